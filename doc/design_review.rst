@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it,
+each working concrete cases through it by hand. A second reading of the plan
+and the requirements added the cases R2-1 to R2-6; nothing was run for either
+reading. Each finding below was fixed in the plan before the RTL was written,
+and each names the test or run that covers it. The runs are the sign-off
+bench runs of ``tb/yass_pfc_tb.sv`` and ``tb/pfc_antenna_tb.sv`` (``+test=NAME``)
+and the unit benches in ``tb/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - HE SU at 20 MHz: coded bits 0, 13, 38 and 51 of each HE-SIG-A symbol
+       land on tones ±27 and ±28, where the L-LTF is empty. Their estimate is
+       noise, and a filter over all 56 tones spreads it into tones ±25 and ±26.
+     - The filter runs over tones -26 to 26 only, with shortened end taps.
+       The edge-tone estimates come from the known L-SIG values and are
+       written during symbol 2 in cycles in which their bank is not read.
+     - Partition run ``edge_tones`` checks the products on the edge tones of
+       later symbols; top runs ``misaligned`` and ``formats20`` decode HE SU
+       and EHT MU through a channel whose edge tones differ from their
+       neighbours.
+   * - DR-2
+     - high
+     - HE ER SU: symbol 5 is the QBPSK repetition of symbol 4, so a real-axis
+       job over symbols 4 and 5 decodes noise, and the 4-bit CRC passes about
+       one time in 16 with a wrong HE-SIG-A.
+     - When the repetition passes and symbol 5 is QBPSK with LENGTH mod 3 = 1,
+       HE-SIG-A is decoded over symbols 4 and 6. The real-axis slots rotate,
+       so symbols 4 to 6 are all held.
+     - Top runs ``formats20`` and ``formats320`` (HE ER SU), with the decision
+       latency counted from symbol 6.
+   * - DR-3
+     - medium
+     - With one lane, two unfinished codewords (HT and VHT after symbol 4, or
+       two U-SIG subblocks) need up to 104 survivor rows against 64, and
+       decoding one again costs 206 cycles against 200.
+     - With one lane, both survivor memories and two sets of path metrics
+       serve it, and one traceback overlaps the next add-compare-select. We
+       build two lanes, and the jobs are chosen by the measurements, so two
+       codewords are open together only for the two U-SIG subblocks.
+     - Workload figure ``decision_cycles`` with two lanes. The one-lane build
+       is not made (see the open items in the README).
+   * - DR-4
+     - medium
+     - After symbol 3 one lane reads the real axis and the other the
+       imaginary axis of the same tones, which lie in opposite banks, so a
+       single-read bank is asked for two words per cycle.
+     - Lanes share a read only when they close on the same symbol and axis.
+       The jobs after symbol 3 are chosen by the QBPSK and repetition
+       measurements, so only one of them runs.
+     - Assertion in the soft-bit store that no bank is given two read
+       addresses in one cycle, active in every top run; runs ``formats20`` and
+       ``formats320`` (HT-MF, VHT, EHT MU with two subblocks).
+   * - DR-5
+     - low
+     - The latency table counted 7 cycles for the FIFO crossing and 52 for a
+       traceback whose first step waits for the last decision word.
+     - 8 and 53 cycles, 104 in all against 120.
+     - Workload figure ``decision_cycles``.
+   * - DR-6
+     - high
+     - A core reset alone while beat 2 of a result packet waits with
+       ``m_axis_tready`` low: emptying the FIFO lowers ``m_axis_tvalid``
+       without a transfer and no ``tlast`` follows.
+     - The FIFO commits whole packets, and a reset of either domain alone
+       keeps every committed packet. The MAC side keeps sending through a core
+       reset.
+     - Top run ``resets``; unit bench ``pfc_mac_unit_tb``.
+   * - DR-7
+     - high
+     - A second configuration packet during a PPDU, while the first request
+       is open, either toggles the request back or rewrites the held
+       registers that the core is about to take.
+     - A MAC-side staging copy. The crossing register is loaded and the
+       request toggled only after a whole packet and the previous
+       acknowledge, and ``s_axis_tready`` is low while the staging copy is
+       full.
+     - Top run ``config`` (back-to-back packets during a PPDU).
+   * - DR-8
+     - high
+     - After power-up an idle lane's clock gate is closed, so its
+       synchronously reset flops never see an edge and stay unknown, reaching
+       ``m_axis_tvalid``; the partition's gated pipeline does the same with
+       ``prod_valid``.
+     - Every clock-gate enable is ORed with its domain's reset.
+     - The four-state simulation after reset (no control output unknown);
+       top run ``resets``.
+   * - DR-9
+     - low
+     - The partitions left reset two cycles after the top, so an L-LTF
+       starting in the first cycle after reset lost subcarriers 0 and 1.
+     - The whole core domain leaves reset on one edge, and the interface
+       specification gives the first cycle in which a subcarrier is accepted.
+     - Top run ``resets`` starts an L-LTF in exactly that cycle and presents
+       a subcarrier one cycle earlier, which must be ignored; the partition
+       runs do the same at the partition's own reset.
+   * - R2-1
+     - high
+     - A FIFO that publishes a Gray beat pointer at the end of a packet moves
+       it by several beats at once, so several bits change together and the
+       MAC side can sample a value that makes the FIFO look empty, dropping
+       ``m_axis_tvalid`` without a transfer.
+     - Only packet counts cross, each step changing one bit. The MAC side
+       reads a whole packet of four beats from its slot.
+     - Assertion in the FIFO that each published count changes at most one
+       bit per cycle; AXI4-Stream assertions in the top bench and the unit
+       bench.
+   * - R2-2
+     - high
+     - The FIFO pointers had no reset rule that keeps committed packets
+       through a reset of one domain: clearing either pointer resends stale
+       beats or loses the first beat of a packet.
+     - Counts and storage are kept through a reset of one domain and cleared
+       only when both domains are in reset together. After a MAC reset the
+       interrupted packet restarts at its first beat.
+     - Top run ``resets`` (MAC reset in mid-packet, core reset with packets
+       waiting); unit bench ``pfc_mac_unit_tb``.
+   * - R2-3
+     - medium
+     - After a core reset alone, the configuration in force depended on how
+       many packets had been sent before, because the toggles could match by
+       chance; a MAC reset alone could start a false transfer.
+     - After a reset of either domain alone, the MAC side transfers its
+       crossing register once by itself, so the core always ends on the MAC
+       side's configuration (the defaults after a MAC reset).
+     - Top run ``config`` (core reset after one and after two packets); unit
+       bench ``pfc_mac_unit_tb``.
+   * - R2-4
+     - medium
+     - Non-HT PPDUs have no closing symbol of their own, so a short one could
+       give no result and block the configuration, which is taken only
+       between PPDUs. A failing L-SIG parity had the same gap.
+     - Every outcome has a closing event that always arrives: RATE other than
+       6 Mb/s and a failing parity close on symbol 2, the 6 Mb/s outcomes on
+       symbol 4, HE and EHT on symbol 5, HE ER SU on symbol 6. A new symbol 0
+       aborts an open PPDU.
+     - Top runs ``formats20`` (non-HT at 54 Mb/s and at 6 Mb/s) and
+       ``misaligned`` (parity failure, abort).
+   * - R2-5
+     - medium
+     - The plan gave neither the FIFO depth nor what happens to a result that
+       does not fit, and the FFT inputs cannot be stalled.
+     - Four packets. Space is checked before the packet is written; a packet
+       that does not fit is dropped whole, the core never stalls, and the
+       loss is counted in the next packet sent.
+     - Top run ``fifo_full``.
+   * - R2-6
+     - high
+     - A reset that asserts asynchronously drove synchronous-reset logic that
+       must keep its state, so a pointer could take half a step, and the
+       partition copies could enter reset in different cycles.
+     - Each synchronizer is followed by two plain flops, and all synchronous
+       resets and partition copies branch from the last one. The first
+       accepting cycle counts these flops.
+     - Top run ``resets``; the ``crossings`` sign-off check on the netlist.

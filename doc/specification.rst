@@ -1,0 +1,536 @@
+=======================
+Yass-PFC specification
+=======================
+
+Yass-PFC classifies the format of each received PPDU and decodes its signal
+fields for an eight-antenna Wi-Fi 7 access-point receiver. It sits between the
+eight per-antenna FFTs and the MAC-side sequencer, and is built on ASAP7 as two
+hardened levels:
+
+- ``pfc_antenna``, the antenna partition, laid out once and placed eight times.
+  It estimates the channel from the two L-LTF symbols, smooths and stores the
+  estimates, estimates the noise per 20 MHz subchannel and forms the combining
+  products y·h* and |h|² for every later symbol.
+- ``yass_pfc``, the top. It sums the eight antennas, measures BPSK against QBPSK
+  energy, the L-SIG repetition and the energy of each subchannel, writes soft
+  bits, decodes the signal fields on two Viterbi lanes, checks parity and CRC,
+  picks the format and sends one result packet per PPDU to the MAC side.
+
+The core runs on ``core_clk`` at 850 MHz (1.176 ns). The AXI4-Stream ports run
+on ``mac_clk`` at 500 MHz, asynchronous to the core. Ports, registers, packet
+formats and reset behaviour are given in the interface specification; the
+memory organisation is in the memory map. This document is the plan: data
+flow, arithmetic, decoding, timing budgets, floorplan, clocking and power.
+
+Data flow
+=========
+
+A PPDU preamble reaches every partition as bursts of 896 subcarriers, one per
+cycle. ``fft_index[12:10]`` carries the preamble symbol number n and
+``fft_index[9:0]`` the subcarrier number k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - Symbol
+   * - 0, 1
+     - L-LTF, first and second
+   * - 2
+     - L-SIG
+   * - 3 to 6
+     - the symbols after L-SIG (RL-SIG, HT-SIG, VHT-SIG-A, HE-SIG-A, U-SIG)
+   * - 7
+     - symbol 7 and every later one (ignored by the top)
+
+Subcarriers are numbered in frequency order, 56 to each of the 16 subchannels:
+subchannel s = k div 56 and position j = k mod 56. Position j carries tone
+t = j - 28 for j < 28 and t = j - 27 otherwise, so a subchannel holds tones -28
+to -1 and 1 to 28 and DC is not streamed. The legacy tones -26 to 26 are
+positions 2 to 53; the edge tones -28, -27, 27 and 28 are positions 0, 1, 54
+and 55. Pilots are tones ±7 and ±21. The FFTs remove any per-subchannel phase
+rotation, so every subchannel carries the 20 MHz legacy structure.
+
+The L-LTF symbols arrive 2,720 cycles apart and the signal symbols 3,400 cycles
+apart (first subcarrier to first subcarrier). ``fft_valid`` may drop between
+any two subcarriers. The eight FFTs share one timing reference, so all eight
+streams carry the same subcarrier in the same cycle.
+
+Data tones
+----------
+
+Two data-tone lists are used. The 48-tone list (L-SIG, HT-SIG, VHT-SIG-A) holds
+the legacy tones without DC and pilots, in ascending order, index e = 0 to 47.
+The 52-tone list (HE-SIG-A, U-SIG) adds the four edge tones, index d = 0 to 51.
+A legacy data tone has d = e + 2, and the edge tones are d = 0, 1, 50 and 51.
+
+Antenna partition
+=================
+
+Every input and output of the partition is registered next to its pin. The
+input register loads a subcarrier when ``fft_valid`` and the registered
+``cfg_enable`` are high and the partition is out of reset. Below, y is the
+input (12-bit I and Q) and ys = y · L(t) is the input with the L-LTF sign of its
+tone removed (both parts negated where L(t) = -1). L(t) is the standard 20 MHz
+L-LTF sequence and is zero on the edge tones.
+
+Estimate store
+--------------
+
+The estimates of 896 subcarriers at 32 bits (16-bit I and Q) are held in two
+``fakeram_256x64`` single-port macros, one word per pair of subcarriers. Word
+p holds subcarriers 2p and 2p+1 and lies in bank p mod 2 at row p div 2. The
+store is described in the memory map.
+
+First L-LTF
+-----------
+
+The raw value r = ys (sign-extended to 16 bits) of every legacy tone is
+written, and zero for the edge tones. One word is written for every two
+subcarriers, so each bank is written once every four cycles.
+
+Second L-LTF: averaging and smoothing
+-------------------------------------
+
+Each word is read back and the two symbols are summed, a = r + ys (14 bits). A
+five-tap symmetric filter smooths the sums across the 52 legacy tones of each
+subchannel, taken in tone order with DC skipped (filter index i = j - 2). At
+the ends the weight of each missing tap is added to the centre tap, so every
+weight set sums to 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - Weights on a[i-2] .. a[i+2]
+   * - 0
+     - -, -, 11, 4, 1
+   * - 1
+     - -, 4, 7, 4, 1
+   * - 2 to 49
+     - 1, 4, 6, 4, 1
+   * - 50
+     - 1, 4, 7, 4, -
+   * - 51
+     - 1, 4, 11, -, -
+
+The estimate is h = S >>> 2 (arithmetic shift), which equals eight times the
+weighted mean of the per-symbol value, and overwrites the raw value. The edge
+tones are written as zero. The weights are small constants, so the filter is a
+shift-add network with carry-save accumulation, as in *RNS implementation of
+FIR filters based on distributed arithmetic using field-programmable logic*
+(section on distributed arithmetic with constant coefficients). During this
+symbol each bank sees one read and one write in every four cycles and never
+both in one cycle.
+
+Noise estimate
+--------------
+
+For every legacy tone the squared difference of the two L-LTF symbols,
+P = (ys1 - r)² summed over I and Q, is accumulated over the 52 legacy tones of
+each subchannel. ``noise_power`` = sum >> 8 (24 bits) is sent once for each
+subchannel, in order s = 0 to 15, during the second L-LTF.
+
+Edge tones from L-SIG
+---------------------
+
+The L-LTF carries nothing on tones ±27 and ±28, which HE-SIG-A and U-SIG use
+for data. L-SIG carries the known values -1, -1, -1 and +1 on tones -28, -27,
+27 and 28, so during symbol 2 their estimates are h = (y · v(t)) << 3, on the
+same scale as the smoothed estimates. Positions 0 and 1 form word 28s (bank 0)
+and positions 54 and 55 form word 28s + 27 (bank 1). Each such word is written
+whole in a cycle in which its bank is not read. This keeps the noise of the
+empty L-LTF edge tones out of the filter (design review finding DR-1).
+
+Products
+--------
+
+For every subcarrier of symbols 2 and later the estimate h of the subcarrier
+is read and the partition sends
+
+- ``prod_re`` = (yI·hI + yQ·hQ) >>> 8 and ``prod_im`` = (yQ·hI - yI·hQ) >>> 8,
+  20-bit signed,
+- ``prod_gain`` = (hI² + hQ²) >> 10, 20-bit unsigned.
+
+Subcarriers of symbols 0 and 1 leave with ``prod_valid``, ``prod_index`` and
+zero products, so the top sees every burst. The read is issued in the cycle
+after the input register and the product leaves the output register four
+cycles after the read, five after the input register. Both banks and both
+halves of a word take the same path, so every subcarrier has the same latency.
+The partition bench measures it as ``product_latency_cycles``.
+
+Top data path
+=============
+
+Sums and soft values
+--------------------
+
+The top registers every partition output once and sums the eight antennas in
+a carry-save adder tree of two stages: RE = Σ ``prod_re`` and IM = Σ
+``prod_im`` (23-bit signed) and G = Σ ``prod_gain`` (23-bit unsigned). A
+disabled antenna sends zeros, so the tree sums all eight unconditionally. The
+noise of each subchannel, NZ_s = Σ ``noise_power`` (27 bits), is held in 16
+registers.
+
+Soft values are scaled by the subchannel's noise with a shift:
+sh = clamp(msb(NZ_s) + SOFT_OFFSET, 0, 31), where msb(x) is the index of the
+highest set bit. The real-axis soft value is clamp(RE >>> sh, -7, 7) and the
+imaginary-axis value clamp(IM >>> sh, -7, 7), each a 4-bit two's-complement
+nibble. A positive value stands for coded bit 1.
+
+Alignment
+---------
+
+The lowest enabled antenna is the reference. In any cycle in which an enabled
+antenna's ``prod_valid``, ``prod_index``, ``noise_valid`` or
+``noise_subchannel`` differs from the reference's, the burst is misaligned. A
+misaligned burst is not combined: the PPDU closes with a result that reports
+it, and the rest of the PPDU is ignored.
+
+Measurements
+------------
+
+Let M be the configured channel mask without the punctured subchannels.
+
+- BPSK against QBPSK, for symbols 3 to 6: E_re(n) and E_im(n) are the sums of
+  |RE| and |IM| over the 48 legacy data tones of the subchannels in M. The
+  symbol is QBPSK when E_im(n) > E_re(n).
+- Puncture, from symbol 2: E_s is the sum of G over the 52 legacy tones of
+  subchannel s. A subchannel of the channel mask is punctured when
+  E_s < NZ_s << PUNCTURE_SHIFT.
+- L-SIG repetition, on symbol 3: the decoded L-SIG is encoded and interleaved
+  again, giving the sign c(e) = ±1 that L-SIG put on each legacy data tone.
+  The correlation Σ c(e) · RE over the subchannels in M and the 48 tones
+  passes when 4 · corr > 3 · E_re(3).
+
+Soft-bit store
+--------------
+
+Each data tone's two soft values are written to the soft-bit store, two
+``fakeregfile_128x64`` macros with a write mask. A word holds one data tone of
+one symbol and axis for all 16 subchannels, a nibble each, and is written a
+nibble at a time. The real axis of symbols 2 to 6 takes three rotating slots
+(slot n mod 3), so symbols 4, 5 and 6 are all held when the HE ER SU job
+closes. The imaginary axis of symbols 3 and 4 takes two slots. A 52-entry
+table gives the bank of each tone's real-axis word; the imaginary-axis word of
+a tone goes to the other bank, so both axes of a tone are written in one cycle.
+In the table the two coded bits of every trellis step lie in different banks
+under both interleavers, so a lane reads one word from each bank per step.
+The table, the slot rotation and the address map are in the memory map.
+
+Decoding
+========
+
+Each Viterbi lane decodes the rate-1/2, K = 7 code with generators 133 and 171
+(octal). Both interleavers are the standard BPSK ones: the 48-tone interleaver
+sends coded bit k to tone e = 3 (k mod 16) + k div 16, and the 52-tone
+interleaver (13 columns, 4 rows) sends coded bit k to tone d = 4 (k mod 13) +
+k div 13.
+
+Combining and branch inputs
+---------------------------
+
+For trellis step m a lane reads the words of coded bits 2m and 2m+1 and sums
+the nibbles of the subchannels that its hypothesis selects (8-bit sum). The
+3-bit branch input is b = sign(sum) · min(3, |sum| >> 1). Combining and branch
+metrics take two cycles.
+
+Add-compare-select
+------------------
+
+The encoder state holds the last six input bits, the most recent as bit 5.
+For input x from state s the coded bits are A = x ⊕ s[4] ⊕ s[3] ⊕ s[1] ⊕ s[0]
+(133) and B = x ⊕ s[5] ⊕ s[4] ⊕ s[3] ⊕ s[0] (171), sent A first, and the next
+state is (x << 5) | (s >> 1). The branch metric for expected bits (cA, cB) is
+(cA ? 3 - bA : 3 + bA) + (cB ? 3 - bB : 3 + bB), from 0 to 12, lower being
+better.
+
+Path metrics are 8 bits and wrap. For next state s' the predecessors are
+p0 = (s' mod 32) << 1 and p1 = p0 + 1. With candidates c0 and c1 (metric plus
+branch metric, modulo 256), p1 wins exactly when (c1 - c0) mod 256 ≥ 128;
+on equal candidates p0 wins. The decision bit of s' is 1 when p1 wins. A
+codeword starts with metric 0 in state 0 and 32 in every other state. The
+spread of the metrics stays below 72 once all states are reached and below 92
+before, so a candidate difference never reaches 128 and no normalisation is
+needed. All 64 states are updated in one cycle.
+
+Survivor memory and traceback
+-----------------------------
+
+Each step's 64 decisions are written as one row of the lane's
+``fakeregfile_64x64``; a codeword has at most 52 steps. After the tail bits the
+traceback starts in state 0 and runs one step per cycle: the row of step m is
+read, the decision of the current state is selected (a 64-to-1 select) and the
+predecessor ((state mod 32) << 1) | decision becomes the next state. The
+decoded bit of step m is bit 5 of the state after step m. The first step
+waits one cycle for the last decision word, so 52 steps take 53 cycles.
+
+Jobs
+----
+
+A 48-tone symbol gives 24 trellis steps and a 52-tone symbol 26. A codeword of
+two symbols is decoded as two segments, and its path metrics and survivor rows
+are kept between them. The measurements of each symbol pick the hypotheses, so
+a lane only decodes what the earlier symbols still allow. Lane 0 and lane 1
+run together only on the two U-SIG subblocks, which close on the same symbol
+and axis and so share every read; no other pair of jobs runs at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Closing symbol
+     - Condition
+     - Job or decision
+   * - 2
+     - always
+     - lane 0: L-SIG, 24 steps, real axis
+   * - 2
+     - L-SIG parity fails
+     - result INVALID
+   * - 2
+     - RATE other than 6 Mb/s
+     - result non-HT
+   * - 3
+     - symbol 3 QBPSK
+     - lane 1: HT-SIG first half, imaginary axis
+   * - 3
+     - BPSK, no repetition
+     - lane 0: VHT-SIG-A first half, real axis
+   * - 3
+     - repetition
+     - none
+   * - 4
+     - HT path
+     - lane 1: HT-SIG second half (imaginary), CRC-8, HT-MF or non-HT
+   * - 4
+     - VHT path, symbol 4 QBPSK
+     - lane 0: VHT-SIG-A second half (imaginary), CRC-8, VHT or non-HT
+   * - 4
+     - VHT path, symbol 4 BPSK
+     - result non-HT
+   * - 4
+     - repetition
+     - lane 0: HE-SIG-A or U-SIG first half, 26 steps, real axis; lane 1 on
+       the second U-SIG subblock when configured and LENGTH mod 3 = 0
+   * - 5
+     - repetition, symbol 5 QBPSK, LENGTH mod 3 = 1
+     - HE ER SU: the symbol-5 job is dropped
+   * - 5
+     - repetition otherwise
+     - second half, 26 steps, real axis, CRC-4, format
+   * - 6
+     - HE ER SU
+     - lane 0 second half on symbol 6, CRC-4, HE ER SU or non-HT
+
+The lanes combine the subchannels of M. For U-SIG, lane 0 combines the first
+80 MHz subblock (subchannels 0 to 3) and lane 1 the configured second subblock,
+each within M.
+
+Checks and format decision
+==========================
+
+Bit i of a field is its i-th decoded bit, the first transmitted being bit 0.
+
+- L-SIG (24 bits): RATE in bits 0 to 3, LENGTH in bits 5 to 16 (bit 5 least
+  significant), even parity over bits 0 to 17. 6 Mb/s is RATE 1, 1, 0, 1.
+- HT-SIG and VHT-SIG-A (48 bits): CRC-8 over bits 0 to 33 in bits 34 to 41.
+- HE-SIG-A and U-SIG (52 bits): the four high bits of the same CRC over bits 0
+  to 41, in bits 42 to 45.
+
+The CRC is the HT-SIG one: generator x⁸ + x² + x + 1, register preset to ones,
+message bits fed in order, the ones' complement of the register sent with its
+high bit first.
+
+After a repetition, LENGTH mod 3 separates the formats: 0 is EHT (U-SIG),
+1 is HE SU, HE ER SU or HE TB, and 2 is HE MU. A passing U-SIG is EHT TB when
+its UL/DL bit (bit 6) is 1 and its PPDU type (bits 26 and 27) is 0, and EHT MU
+otherwise. A passing HE-SIG-A with LENGTH mod 3 = 1 is HE SU when its format
+bit (bit 0) is 1 and HE TB otherwise; HE ER SU is the symbol-6 path. A failing
+CRC gives non-HT with the CRC flag clear.
+
+Every outcome has a closing event that always arrives: a RATE other than
+6 Mb/s or a failing L-SIG parity closes on symbol 2, every HT, VHT and non-HT
+decision at 6 Mb/s closes on symbol 4 (a 6 Mb/s PPDU has at least two data
+symbols), HE and EHT close on symbol 5 and HE ER SU on symbol 6. A PPDU is
+open from the first subcarrier of its symbol 0 at the top until its result is
+queued. A new symbol 0 that arrives while a PPDU is open aborts it, and the
+abort is counted in the next result.
+
+Decision latency
+================
+
+The decision latency runs from the last subcarrier of the closing symbol at a
+partition input to ``m_axis_tvalid`` for its result, with ``m_axis_tready``
+high. The bound is 120 core cycles with two lanes. The worst case is the HE
+and EHT closure on symbol 5 (the HE ER SU closure on symbol 6 is the same
+path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - partition input register to product output register
+     - 5
+   * - partition output to the first top register
+     - 1
+   * - adder tree
+     - 2
+   * - demapping and noise scaling
+     - 2
+   * - store write and read-back of the last tone
+     - 2
+   * - subchannel combining and branch metrics
+     - 2
+   * - 26 add-compare-select steps of symbol 5
+     - 26
+   * - 52 traceback steps, the first waiting for the last decision word
+     - 53
+   * - CRC, field parse and format
+     - 3
+   * - FIFO write and crossing to ``m_axis_tvalid`` (4 ``mac_clk`` cycles)
+     - 8
+   * - total
+     - 104
+
+The sustained workload measures it as ``decision_cycles`` and the longest time
+from a symbol's first subcarrier to the result it closes as
+``symbol_busy_cycles`` (at most 2,720, the L-LTF spacing).
+
+Clocks, resets, modes and scan
+==============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``core_clk``
+     - 1.176 ns
+     - 10 ns
+   * - ``mac_clk``
+     - 2.000 ns
+     - 10 ns
+
+The sign-off modes are ``func`` and ``shift``. Setup uses 35 ps of uncertainty
+and hold 8 ps, with 5% on-chip variation on cells and nets and 10% on the
+SRAM macros, whose timing views are typical only.
+
+Each domain has an asynchronous reset input. Every reset synchronizer asserts
+asynchronously, releases on its own clock after two stages, and feeds two more
+plain flops, so the logic behind it sees a clean synchronous reset on both
+edges. Four synchronizers are used: each reset into its own domain, and each
+into the other domain, where it tells one side that the other is in reset.
+The core reset reaches each partition through one register at the top and the
+partition's own reset flop; the top's own core flops take a copy delayed by
+the same two edges, so the whole core domain leaves reset on one edge. All
+flops other than the synchronizer stages use synchronous reset, because the
+ASAP7 scan flops have no reset pin. Every clock-gate enable is ORed with its
+domain's reset, so reset reaches the flops behind a closed gate.
+
+Crossings:
+
+- the two resets, through the synchronizers above;
+- configuration, from ``mac_clk`` to ``core_clk``: a held crossing register
+  qualified by a request toggle, acknowledged by a toggle back;
+- results, from ``core_clk`` to ``mac_clk``: a four-packet FIFO whose packet
+  counts cross in Gray code.
+
+Only packet counts cross the FIFO, each step changing one bit, so the MAC side
+never sees a partly published pointer when a whole packet is committed.
+
+Scan is full scan on every flop except the synchronizer stages. Flops are
+swapped to ``SDFH`` cells after the floorplan and the chains are stitched by
+location after global placement. A chain stays in one clock domain and never
+ends on a synchronizer's first stage. Each partition has two chains; the top
+joins each partition's two into one top chain and adds two core chains and one
+MAC chain, eleven in all. Clock gates are ``ICG`` cells behind
+``pfc_clock_gate`` with the test enable on ``scan_en``. The partition gates its
+store and product pipeline between bursts and each Viterbi lane is gated
+while idle.
+
+Port budgets
+============
+
+At the top the budgets are the specification's: 470 ps of input delay on the
+FFT streams, and 1,000 ps of input and output delay on AXI4-Stream, counted
+from the mean clock arrival at the registers, with a ``BUFx4_ASAP7_75t_R``
+driver and 10 fF on every port.
+
+At the partition, a south-edge FFT pin of a north-row partition is reached
+across a whole partition (about 85 um) and a channel. From the 1,176 ps period
+we take 470 ps for the FFT, 35 ps of uncertainty and about 100 ps for the
+buffered wire at the top, which leaves the partition input about 570 ps; we
+give the partition input and output budgets of 600 ps each side of its
+registers, and the top's own path from a partition output to its first
+register the rest. The partition registers every pin, so inside it only a
+flop's clock-to-output or setup is spent at the boundary.
+
+Floorplan
+=========
+
+The partition core is 1.2 times as wide as tall, at a starting utilization of
+54% counting cells and macros, on M1 to M6. The two estimate banks sit at
+mid-height on the west and east edges, the west one mirrored so that both face
+their pins inward, with the read multiplexer between them. Data flows from the
+FFT pins on the south edge through the input registers, the L-LTF and filter
+logic and the product pipeline to the output registers on the north edge.
+
+The top is 2:1 on M1 to M7. The partitions stand in two rows of four,
+unrotated, with 12 um channels between them; column c holds antenna 2c in the
+south row and 2c+1 in the north row. The top's own logic and its four macros
+fill a strip along the north edge, with the adder tree at its centre, a lane on
+each side and the MAC-side logic under the AXI4-Stream pins. Partitions use M1
+to M6, so the top crosses them north-south on M7; east-west wiring stays in the
+channels and the strip, and the channels hold only repeaters and clock
+buffers. A 30 x 30 um keep-out at the north-east corner, inside the strip's
+east end, is a placement blockage with a routing blockage on M1 to M5 for the
+chip's process and thermal monitor.
+
+The FFT pins run west to east in antenna order on the south edge, each
+antenna's pins under its partition's column. The AXI4-Stream, clock, reset and
+scan pins are on the north edge west of the keep-out.
+
+``core_clk`` enters on the north edge. The top's tree balances its own flops
+against each partition's clock pin, using the insertion delay from the
+partition's timing view. LVT is the main threshold; SLVT is used only where
+repair needs it and stays at most 25% of the cells.
+
+The sizes below were derived from the plan's estimates and are replaced by the
+first synthesis (see Size).
+
+Power
+=====
+
+The partition has M1 and M2 rails with M5 and M6 straps and its supply pins on
+M6. The top adds M8 and M9 straps over everything, joined to the partitions'
+M6 straps and its own M5 and M6 straps through M7. The top is fed at points on
+its M9 straps that stand for the chip's bumps, on a 50 um pitch, each as the
+strap length under a 16 um pad. The 3% static IR-drop limit per rail is shared
+as 1.0% to the partition and 2.0% to the top, because the drops add. For IR
+each ``fakeram_256x64`` counts 3.0 mW and each 1R1W macro 2.0 mW, added to the
+workload's power (estimates).
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan estimate
+     - Copies
+     - Placed
+   * - ``pfc_antenna``
+     - 26,000
+     - 8
+     - 208,000
+   * - ``yass_pfc`` own cells
+     - 19,000
+     - 1
+     - 19,000
+
+The decoder count is the sizing parameter. With one lane the jobs run in turn
+and the bound becomes 200 cycles; we build two lanes (``DECODERS = 2``), which
+moves the total nearest the planned 227,000 placed cells.

@@ -1,0 +1,24 @@
+// One-read one-write 64 x 64 register file on the kit macro.
+module pfc_regfile_64x64 (
+    input  wire        clock,
+    input  wire        read_enable,
+    input  wire [5:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        write_enable,
+    input  wire [5:0]  write_address,
+    input  wire [63:0] write_data
+);
+
+  fakeregfile_64x64 u_macro (
+      .rdata_out(read_data),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wdata_in(write_data),
+      .wmask_in({64{1'b1}}),
+      .wen_in(write_enable),
+      .ren_in(read_enable),
+      .wclk(clock),
+      .rclk(clock)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// Single-port 256 x 64 estimate bank on the kit macro.
+module pfc_sram_256x64 (
+    input  wire        clock,
+    input  wire        chip_enable,
+    input  wire        write_enable,
+    input  wire [7:0]  address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    fakeram_256x64 u_macro (
+        .rd_out(read_data),
+        .addr_in(address),
+        .we_in(write_enable),
+        .wd_in(write_data),
+        .clk(clock),
+        .ce_in(chip_enable)
+    );
+
+endmodule

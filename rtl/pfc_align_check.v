@@ -1,0 +1,76 @@
+// Compares every enabled antenna's output stream with the reference antenna each cycle.
+module pfc_align_check (
+    input  wire         core_clk,
+    input  wire         reset,
+
+    input  wire [7:0]   antenna_enable,
+    input  wire [7:0]   prod_valid,
+    input  wire [103:0] prod_index,
+    input  wire [7:0]   noise_valid,
+    input  wire [31:0]  noise_subchannel,
+
+    output reg          reference_valid,
+    output reg  [12:0]  reference_index,
+    output reg          reference_noise_valid,
+    output reg  [3:0]   reference_noise_subchannel,
+    output reg          prod_mismatch,
+    output reg          noise_mismatch
+);
+
+    // REFERENCE ANTENNA
+    // Antenna 0 stands in when none is enabled; no partition then sends anything.
+    wire [7:0] lowest_enabled   = antenna_enable & (~antenna_enable + 8'd1);
+    wire [7:0] reference_select = (antenna_enable == 8'd0) ? 8'd1 : lowest_enabled;
+
+    reg        select_valid;
+    reg [12:0] select_index;
+    reg        select_noise_valid;
+    reg [3:0]  select_noise_subchannel;
+    integer    antenna;
+
+    always @(*) begin
+        select_valid            = 1'b0;
+        select_index            = 13'd0;
+        select_noise_valid      = 1'b0;
+        select_noise_subchannel = 4'd0;
+        for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
+            if (reference_select[antenna]) begin
+                select_valid            = select_valid | prod_valid[antenna];
+                select_index            = select_index | prod_index[13*antenna +: 13];
+                select_noise_valid      = select_noise_valid | noise_valid[antenna];
+                select_noise_subchannel = select_noise_subchannel | noise_subchannel[4*antenna +: 4];
+            end
+        end
+    end
+
+    // COMPARISON
+    // Indices are compared only under a valid, so idle outputs never flag a burst.
+    reg [7:0] prod_differs;
+    reg [7:0] noise_differs;
+
+    always @(*) begin
+        for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
+            prod_differs[antenna]  = (prod_valid[antenna] != select_valid)
+                                   | (select_valid & (prod_index[13*antenna +: 13] != select_index));
+            noise_differs[antenna] = (noise_valid[antenna] != select_noise_valid)
+                                   | (select_noise_valid & (noise_subchannel[4*antenna +: 4] != select_noise_subchannel));
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (reset) begin
+            reference_valid       <= 1'b0;
+            reference_noise_valid <= 1'b0;
+            prod_mismatch         <= 1'b0;
+            noise_mismatch        <= 1'b0;
+        end else begin
+            reference_valid       <= select_valid;
+            reference_noise_valid <= select_noise_valid;
+            prod_mismatch         <= |(prod_differs & antenna_enable);
+            noise_mismatch        <= |(noise_differs & antenna_enable);
+        end
+        reference_index            <= select_index;
+        reference_noise_subchannel <= select_noise_subchannel;
+    end
+
+endmodule

@@ -1,0 +1,132 @@
+// Decode job scheduler: starts lane segments and steps their soft-bit reads through the interleaver.
+module pfc_scheduler (
+    input  wire        core_clk,
+    input  wire        reset,
+    input  wire        job_valid,
+    input  wire [1:0]  job_lanes,
+    input  wire [2:0]  job_symbol,
+    input  wire        job_imag,
+    input  wire        job_wide,        // 52-tone interleaver, 26 steps
+    input  wire        job_first,
+    input  wire        job_last,
+    input  wire [31:0] job_mask,        // lane l at [16l+15:16l]
+    output wire [1:0]  lane_start,
+    output wire [1:0]  lane_first,
+    output wire [1:0]  lane_last,
+    output wire [11:0] lane_steps,
+    output wire [31:0] lane_mask,
+    output wire [1:0]  lane_step_valid,
+    output wire [1:0]  read_valid,
+    output wire [5:0]  read_symbol,
+    output wire [1:0]  read_imag,
+    output wire [11:0] read_tone_a,
+    output wire [11:0] read_tone_b
+);
+
+  // INTERLEAVER TABLES
+  // Coded bit k sits on data tone 3 (k mod 16) + k div 16 + 2 with 48 tones, and on
+  // 4 (k mod 13) + k div 13 with 52 tones. Entry m holds the tones of bits 2m and 2m+1.
+  function [5:0] data_tone(input wide, input integer coded_bit);
+    integer tone;
+    begin
+      if (wide) begin
+        tone = 4 * (coded_bit % 13) + coded_bit / 13;
+      end else begin
+        tone = 3 * (coded_bit % 16) + coded_bit / 16 + 2;
+      end
+      data_tone = tone[5:0];
+    end
+  endfunction
+
+  function [32*12-1:0] step_table(input wide);
+    integer step;
+    begin
+      step_table = {32*12{1'b0}};
+      for (step = 0; step < 26; step = step + 1) begin
+        if (wide || step < 24) begin
+          step_table[12 * step +: 12] = {data_tone(wide, 2 * step), data_tone(wide, 2 * step + 1)};
+        end
+      end
+    end
+  endfunction
+
+  localparam [32*12-1:0] STEPS_48 = step_table(1'b0);
+  localparam [32*12-1:0] STEPS_52 = step_table(1'b1);
+
+  // LANE FEEDS
+  // Jobs start in the cycle after their closure and are never queued. The job table never asks
+  // for two different read streams at once, and closures come at least 2,720 cycles apart while
+  // a job ends within about 110.
+  genvar lane;
+  generate
+    for (lane = 0; lane < 2; lane = lane + 1) begin : feeds
+      reg        start;
+      reg        first;
+      reg        last;
+      reg [15:0] mask;
+      reg        reading;
+      reg        step_valid;
+      reg        wide;
+      reg        imag;
+      reg [2:0]  symbol;
+      reg [4:0]  step;
+      reg [5:0]  tone_a;
+      reg [5:0]  tone_b;
+
+      wire        load = job_valid & job_lanes[lane];
+      wire [4:0]  last_step = wide ? 5'd25 : 5'd23;
+      wire        next_wide = load ? job_wide : wide;
+      wire [4:0]  next_step = load ? 5'd0 : step + 5'd1;
+      wire [11:0] next_tones = next_wide ? STEPS_52[12 * next_step +: 12] : STEPS_48[12 * next_step +: 12];
+
+      // SEGMENT CONTROL
+      always @(posedge core_clk) begin
+        if (reset) begin
+          start <= 1'b0;
+          first <= 1'b0;
+          last <= 1'b0;
+          mask <= 16'd0;
+          reading <= 1'b0;
+          step_valid <= 1'b0;
+        end else begin
+          start <= load;
+          step_valid <= reading;
+          if (load) begin
+            first <= job_first;
+            last <= job_last;
+            mask <= job_mask[16 * lane +: 16];
+            reading <= 1'b1;
+          end else if (step == last_step) begin
+            reading <= 1'b0;
+          end
+        end
+      end
+
+      // READ STEPS
+      always @(posedge core_clk) begin
+        if (load) begin
+          wide <= job_wide;
+          imag <= job_imag;
+          symbol <= job_symbol;
+        end
+        if (load | reading) begin
+          step <= next_step;
+          {tone_a, tone_b} <= next_tones;
+        end
+      end
+
+      assign lane_start[lane] = start;
+      assign lane_first[lane] = first;
+      assign lane_last[lane] = last;
+      assign lane_steps[6 * lane +: 6] = wide ? 6'd26 : 6'd24;
+      assign lane_mask[16 * lane +: 16] = mask;
+      assign lane_step_valid[lane] = step_valid;
+      assign read_valid[lane] = reading;
+      assign read_symbol[3 * lane +: 3] = symbol;
+      assign read_imag[lane] = imag;
+      assign read_tone_a[6 * lane +: 6] = tone_a;
+      assign read_tone_b[6 * lane +: 6] = tone_b;
+    end
+  endgenerate
+
+endmodule

@@ -141,7 +141,7 @@ Address  Name                Field                        Default  Use
 0x0000   ANTENNA_ENABLE      [7:0]                        0xFF     bit A enables antenna A, and the lowest enabled antenna is the reference
 0x0001   CHANNEL_MASK        [15:0]                       0xFFFF   bit s admits subchannel s to the measures and the combining
 0x0002   USIG_SECOND         [0] enable, [2:1] subblock   0, 1     decode the second U-SIG from subchannels 4u to 4u+3 on lane 1
-0x0003   SOFT_OFFSET         [4:0], signed                2        added to msb(NZ_s) to give the soft-value shift
+0x0003   SOFT_OFFSET         [4:0], signed               -5        added to msb(NZ_s) to give the soft-value shift
 0x0004   PUNCTURE_SHIFT      [3:0]                        3        shift of the noise in the puncture test
 0x0005   CONFIG_TAG          [15:0]                       0        copied into beat 0 of every result
 =======  ==================  ===========================  =======  ==============================================

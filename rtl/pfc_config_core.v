@@ -34,7 +34,7 @@ module pfc_config_core (
             cfg_channel_mask <= 16'hFFFF;
             cfg_usig_second_enable <= 1'b0;
             cfg_usig_second_subblock <= 2'd1;
-            cfg_soft_offset <= 5'd2;
+            cfg_soft_offset <= 5'b11011;
             cfg_puncture_shift <= 4'd3;
             cfg_config_tag <= 16'h0000;
         end else if (capture) begin

@@ -89,7 +89,7 @@ module pfc_config_mac (
             staging_channel_mask <= 16'hFFFF;
             staging_usig_second_enable <= 1'b0;
             staging_usig_second_subblock <= 2'd1;
-            staging_soft_offset <= 5'd2;
+            staging_soft_offset <= 5'b11011;
             staging_puncture_shift <= 4'd3;
             staging_config_tag <= 16'h0000;
         end else if (beat) begin

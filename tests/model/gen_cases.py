@@ -187,9 +187,8 @@ class TopCase:
 FORMAT_OF = {"non_ht": NON_HT, "ht_mf": HT_MF, "vht": VHT, "he_su": HE_SU, "he_er_su": HE_ER_SU, "he_mu": HE_MU,
              "he_tb": HE_TB, "eht_mu": EHT_MU, "eht_tb": EHT_TB}
 
-# Most cases write SOFT_OFFSET = -5 first. With the reset value 2 the soft values of a 20 MHz PPDU at 15 to
-# 25 dB per antenna stay within one or two steps of zero, where the rounding of the shift biases them
-# towards bit 0, and the signal fields fail their checks.
+# Most cases also write the reset value of SOFT_OFFSET, so that a later change of the default does not
+# change what they test.
 SOFT_OFFSET = -5
 
 

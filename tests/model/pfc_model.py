@@ -246,7 +246,7 @@ class Config:
         self.channel_mask = 0xFFFF
         self.usig_second_enable = 0
         self.usig_second_subblock = 1
-        self.soft_offset = 2
+        self.soft_offset = -5
         self.puncture_shift = 3
         self.config_tag = 0
 

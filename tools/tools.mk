@@ -1,0 +1,19 @@
+# SYNTHESIS, LAYOUT, SIMULATION AND EQUIVALENCE
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# synthesis: $(SYNTH) top T platform DIR sdc FILE out FILE files LIST [resets LIST] [stages DIR] [blackbox LIST] [macro_lib LIST]
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl threads $(THREADS)
+
+# layout: $(LAYOUT) SCRIPT, with the stage's settings in the environment
+LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+
+# simulation: $(SIMULATE) -f FILE_LIST --top BENCH
+SIMULATE = $(SIMULATOR_TOOL) sim
+
+# equivalence of a level's netlist with its RTL: $(EQUIVALENCE) LEVEL NETLIST "CLOCKS" [BLACKBOX LIBERTY]
+EQUIVALENCE = sh tools/eqcheck/run.sh
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIMULATOR_TOOL) --version; $(EQUIVALENCE_TOOL) --version

@@ -1,0 +1,58 @@
+# MARGINS
+set_clock_uncertainty -setup 35 [get_clocks {core_clk mac_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk mac_clk}]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# LOADS AND DRIVERS
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# FFT STREAMS
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set mac_arrival [at_mean_arrival mac_clk]
+set fft_inputs [get_ports {fft*}]
+set_input_delay {*}$core_arrival -max 470 $fft_inputs
+set_input_delay {*}$core_arrival -min 0 $fft_inputs
+
+# SCAN ENABLE
+# The scan enable is static in both modes, so it is given the whole period for its trees at this
+# level and in the partitions.
+set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+
+# AXI4-STREAM
+set axis_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
+set axis_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}]
+set_input_delay {*}$mac_arrival -max 1000 $axis_inputs
+set_input_delay {*}$mac_arrival -min 0 $axis_inputs
+set_output_delay {*}$mac_arrival -max 1000 $axis_outputs
+set_output_delay {*}$mac_arrival -min 0 $axis_outputs
+
+# SCAN CHAINS
+# Chains 0 to 9 (the partitions and two of the top's own) run on core_clk, chain 10 on mac_clk.
+set core_chains {0 1 2 3 4 5 6 7 8 9}
+set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
+set mac_scan_in [get_ports {scan_in[10]}]
+set mac_scan_out [get_ports {scan_out[10]}]
+
+# RESETS
+# Both resets are asynchronous and enter through reset synchronizers, so each is bounded to one core
+# period from its pin, and its hold check is dropped.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mac_rst_n}]
+
+# CLOCK CROSSINGS
+# The two clocks are asynchronous. Every path between them ends at a synchronizer or at data that a
+# synchronized handshake holds still, so it is bounded to one core period and its hold check is dropped.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
+set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks core_clk]

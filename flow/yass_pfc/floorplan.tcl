@@ -1,0 +1,120 @@
+source flow/common/libraries.tcl
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+source flow/common/constraints.tcl
+source flow/yass_pfc/settings.tcl
+
+proc snap {value grid} {
+    expr {$grid * ceil($value / $grid - 1e-9)}
+}
+
+# DIE
+# Two rows of four partitions with channels of at most $channel, and the strip above them. The array
+# steps on the M5 track and site grid (0.432 um) across and on the M6 track grid (0.064 um) up, so
+# the partitions' pins and supply straps fall on the top's tracks.
+set block [ord::get_db_block]
+set partition [[ord::get_db] findMaster pfc_antenna]
+set partition_width [ord::dbu_to_microns [$partition getWidth]]
+set partition_height [ord::dbu_to_microns [$partition getHeight]]
+set pitch_x [expr {0.432 * floor(($partition_width + $channel) / 0.432)}]
+set pitch_y [expr {0.064 * floor(($partition_height + $channel) / 0.064)}]
+set array_width [expr {3 * $pitch_x + $partition_width}]
+set array_height [expr {$pitch_y + $partition_height}]
+set die_height [snap [expr {$core_margin + $array_height + $strip_height}] 0.27]
+set die_width [snap [expr {max($die_aspect * $die_height, $array_width + 2 * $core_margin)}] 0.054]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, partition pitch %.3f x %.3f um" $die_width $die_height $pitch_x $pitch_y]
+
+# PARTITIONS
+# Column c holds antenna 2c in the south row and antenna 2c+1 in the north row, all unrotated.
+set array_x [expr {0.432 * round(($die_width - $array_width) / 2 / 0.432)}]
+set array_y [snap $core_margin 0.064]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pfc_antenna"} continue
+    regexp {(\d+)$} [$inst getName] -> antenna
+    set x [expr {$array_x + ($antenna / 2) * $pitch_x}]
+    set y [expr {$array_y + ($antenna % 2) * $pitch_y}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+set strip_y [expr {$array_y + $array_height}]
+
+# KEEP-OUT
+# The chip's process and thermal monitor sits in the north-east corner: no cells, and no wiring
+# below M6.
+set keepout_box [list [expr {$die_width - [lindex $keepout 0]}] [expr {$die_height - [lindex $keepout 1]}] $die_width $die_height]
+create_blockage -region $keepout_box
+foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value $keepout_box { ord::microns_to_dbu $value }]
+}
+
+# STRIP MACROS
+# Lane 0's survivor memory to the west of the soft-bit banks, lane 1's to the east, the banks at the
+# centre over the adder tree. Each sits against the north core edge and faces its pins to the centre.
+set core_top [expr {$die_height - $core_margin}]
+set centre [expr {$die_width / 2}]
+set strip_macros [dict create \
+    u_decoder.u_lane0.u_survivor_memory.u_macro 0.25 \
+    u_decoder.u_softbit_store.u_bank0.u_macro 0.45 \
+    u_decoder.u_softbit_store.u_bank1.u_macro 0.55 \
+    u_decoder.u_lane1.u_survivor_memory.u_macro 0.70]
+dict for {name share} $strip_macros {
+    set inst [$block findInst $name]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set x [expr {0.432 * round($share * $die_width / 0.432)}]
+    set y [expr {0.048 * floor(($core_top - $height) / 0.048)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$x < $centre ? "MY" : "R0"}] -exact
+    $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+# Rows that reach into the keep-out end at its west side, so that no tap or filler lands there.
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+set keepout_x [ord::microns_to_dbu [lindex $keepout_box 0]]
+set keepout_y [ord::microns_to_dbu [lindex $keepout_box 1]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $keepout_x || [$box yMax] <= $keepout_y} continue
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set sites [expr {($keepout_x - $x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# SCAN FLOPS
+source flow/common/scan_swap.tcl
+
+# POWER GRID
+source flow/yass_pfc/pdn.tcl
+
+# PINS
+# The FFT pins of antenna 2c take the west half of column c and those of antenna 2c+1 the east half,
+# so they run west to east in antenna order under their partitions. The rest stand on the north edge
+# west of the keep-out.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+for {set antenna 0} {$antenna < 8} {incr antenna} {
+    set west [expr {$array_x + ($antenna / 2) * $pitch_x + ($antenna % 2) * $partition_width / 2}]
+    set east [expr {$west + $partition_width / 2}]
+    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $west $east] -pin_names [get_ports fft${antenna}_*]
+}
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $core_margin [expr {[lindex $keepout_box 0] - $core_margin}]] \
+    -pin_names [get_ports $pins_north]
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+
+# PORT BUFFERS
+buffer_ports
+global_connect
+
+write_db $::env(RESULTS_DIR)/floorplan.odb
+write_def $::env(RESULTS_DIR)/floorplan.def
+report_design_area

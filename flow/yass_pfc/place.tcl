@@ -1,0 +1,29 @@
+source flow/common/libraries.tcl
+read_db $::env(RESULTS_DIR)/floorplan.odb
+source flow/common/constraints.tcl
+source flow/yass_pfc/settings.tcl
+source flow/common/scan_stitch.tcl
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+source flow/yass_pfc/scan.tcl
+global_connect
+
+# DESIGN REPAIR
+# The scan enable reaches every flop, and repair builds its buffer tree along with the other long nets.
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+source flow/common/checks.tcl
+
+# REPORTS
+estimate_parasitics -placement
+source flow/common/report_placed.tcl
+
+write_db $::env(RESULTS_DIR)/place.odb
+write_def $::env(RESULTS_DIR)/place.def
+write_verilog $::env(RESULTS_DIR)/place.v

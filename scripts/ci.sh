@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Each step counts as one test; the last line gives the totals.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# MODEL
+step model_tests python3 tests/model/test_model.py
+step memory_map python3 tests/model/gen_memory_map.py
+
+# FUNCTION, BOTH LEVELS
+step signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/pfc_antenna
+step signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc
+
+# PARTITION FLOW THROUGH GLOBAL PLACEMENT
+step partition_place make place LEVEL=pfc_antenna
+step partition_equivalence make equivalence LEVEL=pfc_antenna
+step partition_early make early LEVEL=pfc_antenna
+step partition_floorplan_check make check-floorplan LEVEL=pfc_antenna
+step floorplan_check_bad_input make test-check-floorplan
+
+# TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
+step top_early make early LEVEL=yass_pfc
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

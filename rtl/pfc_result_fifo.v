@@ -144,6 +144,14 @@ module pfc_result_fifo (
     always @(posedge mac_clk) begin
         if (load) begin
             out_data <= slot[fetch_count[1:0]][64 * fetch_beat +: 64];
+        end
+    end
+
+    // tlast is a control output, so it is reset with tvalid and never unknown after reset.
+    always @(posedge mac_clk) begin
+        if (mac_reset) begin
+            out_last <= 1'b0;
+        end else if (load) begin
             out_last <= fetch_beat == 2'd3;
         end
     end

@@ -497,8 +497,9 @@ against each partition's clock pin, using the insertion delay from the
 partition's timing view. LVT is the main threshold; SLVT is used only where
 repair needs it and stays at most 25% of the cells.
 
-The sizes below were derived from the plan's estimates and are replaced by the
-first synthesis (see Size).
+The first cut from the estimates (26,000 cells of about 0.12 um² and two
+16.72 x 42.0 um macros at 54%) was a 100 x 84 um partition core and a 460 x 230 um
+top. The first synthesis replaced these numbers (see Size).
 
 Power
 =====
@@ -515,22 +516,48 @@ workload's power (estimates).
 Size
 ====
 
+The plan's estimates were 26,000 cells for the partition and 19,000 for the top's own logic. The
+first synthesis of the full RTL (run R01) gave:
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Plan estimate
+     - First synthesis
      - Copies
-     - Placed
+     - Placed (run R02, R03)
    * - ``pfc_antenna``
      - 26,000
+     - 6,116
      - 8
-     - 208,000
+     - 8 x 6,462
    * - ``yass_pfc`` own cells
      - 19,000
+     - 22,330
      - 1
-     - 19,000
+     - 30,034
 
-The decoder count is the sizing parameter. With one lane the jobs run in turn
-and the bound becomes 200 cycles; we build two lanes (``DECODERS = 2``), which
-moves the total nearest the planned 227,000 placed cells.
+The partition holds only its pipeline, filter and accumulators, with the store in two macros, so
+it is a quarter of the estimate. We did not pad it, and the outlines below follow the real count.
+The decoder count is the sizing parameter: with one lane the jobs run in turn and the bound
+becomes 200 cycles. We build two lanes, which brings the total nearest the planned 227,000 placed
+cells (about 86,000 with two lanes).
+
+Outlines from the first placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Starting utilization
+   * - ``pfc_antenna``
+     - 73.2 x 61.4
+     - 71.1 x 59.1
+     - 54%
+   * - ``yass_pfc``
+     - 349.9 x 175.0
+     - partitions on an 85.1 x 73.3 um pitch, 38 um strip
+     - 70% with the partitions

@@ -102,3 +102,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan cells after the floorplan and stitched by location after placement"
+
+# MUTANTS
+[[mutants.keep]]
+module = "pfc_antenna"
+reason = "a hardened partition: its mutants are drawn and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "pfc_estimate_store"
+reason = "part of the hardened partition, judged by the partition's own mutants"
+
+[[mutants.keep]]
+module = "pfc_lltf_filter"
+reason = "part of the hardened partition, judged by the partition's own mutants"
+
+[[mutants.keep]]
+module = "pfc_noise_estimate"
+reason = "part of the hardened partition, judged by the partition's own mutants"
+
+[[mutants.keep]]
+module = "pfc_product"
+reason = "part of the hardened partition, judged by the partition's own mutants"
+
+[[mutants.keep]]
+module = "pfc_sram_256x64"
+reason = "part of the hardened partition, judged by the partition's own mutants"

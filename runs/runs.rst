@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 35 ps setup uncertainty; before the clock tree the clocks are ideal. Area is the
+standard-cell area reported by the stage. A record of each run is in the file named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - R01
+     - both
+     - synthesis
+     - +96 / +54
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,239 / 22,940
+     - first_synthesis.rst
+   * - R02
+     - ``pfc_antenna``
+     - global placement
+     - +14.5
+     - 0
+     - +12.1
+     - n/a
+     - n/a
+     - 2,381
+     - partition_placed.rst
+   * - R03
+     - ``yass_pfc``
+     - global placement
+     - +32.7
+     - 0
+     - +22.3
+     - n/a
+     - n/a
+     - 41,316 (with partitions)
+     - top_placed.rst

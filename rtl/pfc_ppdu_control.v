@@ -48,9 +48,13 @@ module pfc_ppdu_control (
   localparam [3:0] DECODE_SYMBOL5 = 4'b1101;
   localparam [3:0] DECODE_SYMBOL6 = 4'b1110;
 
-  reg [3:0] phase;
-  wire      decoding = phase[3];
+  reg  [3:0] phase;
+  wire       decoding = phase[3];
   wire [2:0] phase_symbol = phase[2:0];
+
+  // FORMAT CODES DECIDED HERE
+  localparam [3:0] NON_HT = 4'd0;
+  localparam [3:0] INVALID = 4'd15;
 
   // PPDU FIELDS
   reg [7:0]  sequence_number;
@@ -234,7 +238,7 @@ module pfc_ppdu_control (
       qbpsk4 <= 1'b0;
       qbpsk5 <= 1'b0;
       repetition_seen <= 1'b0;
-      result_format <= 4'd0;
+      result_format <= NON_HT;
       result_symbol <= 3'd0;
       result_misaligned <= 1'b0;
       result_sig_valid <= 1'b0;
@@ -242,7 +246,7 @@ module pfc_ppdu_control (
       result_usig2_valid <= 1'b0;
       result_usig2_crc_ok <= 1'b0;
     end else if (misaligned_close) begin
-      result_format <= 4'd15;
+      result_format <= INVALID;
       result_symbol <= sym_close_symbol;
       result_misaligned <= 1'b1;
     end else if (expected_close) begin
@@ -262,7 +266,7 @@ module pfc_ppdu_control (
       lsig_valid <= 1'b1;
       lsig_parity_ok <= check_parity_ok;
       length_mod3 <= check_length_mod3;
-      result_format <= check_parity_ok ? 4'd0 : 4'd15;
+      result_format <= check_parity_ok ? NON_HT : INVALID;
     end else if (final_done) begin
       result_format <= final_format;
       result_sig_valid <= 1'b1;

@@ -140,8 +140,8 @@ module pfc_softbit_store (
     end
   endgenerate
 
-  // Each bank has a single read port, so both lanes' requests are checked here before they
-  // merge. Two lanes may read in one cycle only when they ask for the same words.
+  // The bank wrapper has a single read port, so the check looks at the two lanes' requests
+  // before they merge. Both lanes may read in one cycle only when they ask for the same words.
   always @(posedge core_clk) begin
     assert (reset || !(read_valid[0] && read_valid[1]) ||
             (bank0_request[6:0] == bank0_request[13:7] && bank1_request[6:0] == bank1_request[13:7]));

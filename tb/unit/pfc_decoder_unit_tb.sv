@@ -96,6 +96,14 @@ module pfc_decoder_unit_tb;
   longint      last_lane_result_cycle = -10;
   int          result_delay_max = 0;
   int          start_count = 0;
+  string       jobs [$];
+  logic [3:0]  stored_real [3][16][52];      // by real slot n mod 3
+  logic [3:0]  stored_imag [2][16][52];      // by imaginary slot n - 3
+  int          job_symbol [2];
+  bit          job_imag [2];
+  bit          job_wide [2];
+  int          job_step [2];
+  int          word_checks = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -316,6 +324,59 @@ module pfc_decoder_unit_tb;
     end
   end
 
+  // STORE CONTENTS AND LANE WORDS
+  // The words that reach a lane must be the soft values last written for its symbol, axis and
+  // tone, whatever the Viterbi decoder makes of them.
+  function automatic logic [63:0] stored_word(input int symbol, input bit imag, input int tone);
+    logic [63:0] word;
+    for (int s = 0; s < 16; s++) begin
+      word[4 * s +: 4] = imag ? stored_imag[symbol - 3][s][tone] : stored_real[symbol % 3][s][tone];
+    end
+    return word;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!reset) begin
+      if (sw_valid && write_enable) begin
+        stored_real[sw_symbol % 3][sw_subchannel][sw_tone] = sw_soft_re;
+        if (sw_imag) stored_imag[sw_symbol - 3][sw_subchannel][sw_tone] = sw_soft_im;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (dut.lane_start[lane]) begin
+          string job;
+          job_symbol[lane] = int'(dut.read_symbol[3 * lane +: 3]);
+          job_imag[lane] = dut.read_imag[lane];
+          job_wide[lane] = dut.lane_steps[6 * lane +: 6] == 6'd26;
+          job_step[lane] = 0;
+          job = $sformatf("lane%0d symbol%0d %s %0d", lane, job_symbol[lane],
+                          job_imag[lane] ? "imag" : "real", dut.lane_steps[6 * lane +: 6]);
+          if (dut.lane_first[lane]) job = {job, " first"};
+          if (dut.lane_last[lane]) job = {job, " last"};
+          jobs.push_back(job);
+        end
+        if (dut.lane_step_valid[lane]) begin
+          automatic int step = job_step[lane];
+          automatic logic [63:0] expected_a = stored_word(job_symbol[lane], job_imag[lane],
+                                                          data_tone(job_wide[lane], 2 * step));
+          automatic logic [63:0] expected_b = stored_word(job_symbol[lane], job_imag[lane],
+                                                          data_tone(job_wide[lane], 2 * step + 1));
+          word_checks++;
+          if (dut.word_a[64 * lane +: 64] !== expected_a || dut.word_b[64 * lane +: 64] !== expected_b) begin
+            errors++;
+            $display("ERROR at cycle %0d: lane %0d step %0d words %h %h, expected %h %h", cycle, lane,
+                     step, dut.word_a[64 * lane +: 64], dut.word_b[64 * lane +: 64], expected_a, expected_b);
+          end
+          job_step[lane] = step + 1;
+        end
+      end
+    end
+  end
+
+  task automatic expect_jobs(input string name, input string expected [$]);
+    check(jobs == expected, $sformatf("%s: jobs %p, expected %p", name, jobs, expected));
+    jobs.delete();
+  endtask
+
   task automatic expect_result(input string name, input logic [63:0] beat_0, input logic [23:0] beat_1,
                                input logic [51:0] beat_2, input logic [51:0] beat_3);
     logic [255:0] expected = {12'd0, beat_3, 12'd0, beat_2, 40'd0, beat_1, beat_0};
@@ -353,6 +414,7 @@ module pfc_decoder_unit_tb;
     send_symbol(3);
     expect_result(name, beat0(bad_parity ? INVALID : NON_HT, !bad_parity, 0, 0, 0, 0, 0, 0, 0, 0, 2,
                               16'd0, opened, tag), lsig, 52'd0, 52'd0);
+    expect_jobs(name, '{"lane0 symbol2 real 24 first last"});
   endtask
 
   // HT-SIG on the imaginary axis of symbols 3 and 4.
@@ -375,6 +437,7 @@ module pfc_decoder_unit_tb;
     send_symbol(5);
     expect_result(name, beat0(corrupt ? NON_HT : HT_MF, 1, !corrupt, 0, 1, 1, 0, 0, 0, 0, 4, 16'd0,
                               opened, tag), lsig, sig, 52'd0);
+    expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane1 symbol3 imag 24 first", "lane1 symbol4 imag 24 last"});
   endtask
 
   // VHT-SIG-A1 on the real axis of symbol 3, A2 on the imaginary axis of symbol 4.
@@ -405,6 +468,8 @@ module pfc_decoder_unit_tb;
     send_symbol(4, 0, qbpsk4, 0);
     expect_result(name, beat0(qbpsk4 ? VHT : NON_HT, 1, qbpsk4, 0, 0, qbpsk4, 0, 0, 0, 0, 4, punct,
                               opened, tag), lsig, qbpsk4 ? sig : 52'd0, 52'd0);
+    if (qbpsk4) expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol3 real 24 first", "lane0 symbol4 imag 24 last"});
+    else expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol3 real 24 first"});
     cfg_channel_mask = ALL;
     punctured = 16'd0;
   endtask
@@ -455,6 +520,14 @@ module pfc_decoder_unit_tb;
                               second && length_mod3 == 0, second && length_mod3 == 0 && !second_corrupt,
                               extended ? 6 : 5, 16'd0, opened, tag),
                   lsig, sig, (second && length_mod3 == 0) ? sig2 : 52'd0);
+    if (second && length_mod3 == 0) begin
+      expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol4 real 26 first", "lane1 symbol4 real 26 first",
+                          "lane0 symbol5 real 26 last", "lane1 symbol5 real 26 last"});
+    end else if (extended) begin
+      expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol4 real 26 first", "lane0 symbol6 real 26 last"});
+    end else begin
+      expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol4 real 26 first", "lane0 symbol5 real 26 last"});
+    end
     cfg_usig_second_enable = 1'b0;
   endtask
 
@@ -479,6 +552,8 @@ module pfc_decoder_unit_tb;
     send_symbol(4, 0, 1, 0);
     send_symbol(5, 1, 0, 0);
     expect_no_result({name, " (rest of the PPDU)"});
+    if (symbol > 2) expect_jobs(name, '{"lane0 symbol2 real 24 first last"});
+    else expect_jobs(name, '{});
   endtask
 
   // A new symbol 0 aborts the open PPDU, which then gives no result.
@@ -500,6 +575,7 @@ module pfc_decoder_unit_tb;
     expect_result({name, " (next PPDU)"}, beat0(NON_HT, 1, 0, 0, 0, 0, 0, 0, 0, 0, 2, 16'd0, opened,
                                                  cfg_config_tag), lsig, 52'd0, 52'd0);
     check(aborts == aborts_before + 1, {name, ": no abort after a result"});
+    expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol2 real 24 first last"});
   endtask
 
   // MAIN
@@ -555,7 +631,7 @@ module pfc_decoder_unit_tb;
 
     check(result_delay_max <= 3, $sformatf("result %0d cycles after the lane result", result_delay_max));
     $display("FIGURE decoder_result_delay_cycles %0d", result_delay_max);
-    $display("%0d jobs started, %0d checks", start_count, checks);
+    $display("%0d jobs started, %0d lane words and %0d other checks", start_count, word_checks, checks);
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
     end else begin

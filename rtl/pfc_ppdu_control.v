@@ -128,7 +128,7 @@ module pfc_ppdu_control (
   // The second U-SIG runs the same segments as lane 0 from the same cycle, so both results
   // arrive together and one decision covers both.
   always @(posedge core_clk) begin
-    assert (reset || !(decoding && usig2) || (lane_result_valid[0] == lane_result_valid[1]));
+    assert ((reset !== 1'b0) || !(decoding && usig2) || (lane_result_valid[0] == lane_result_valid[1]));
   end
 
   // JOBS

@@ -95,6 +95,18 @@ module pfc_result_fifo (
         end
     end
 
+    // Each commit moves the published count by one, so at most one Gray bit changes per edge and
+    // the MAC side never samples a half-moved count.
+    wire [2:0] write_gray_change = (write_count_next ^ {1'b0, write_count_next[2:1]}) ^ write_gray;
+    always @(posedge core_clk) begin
+        assert ((core_reset !== 1'b0) || !accept || (write_gray_change & (write_gray_change - 3'd1)) == 3'd0);
+    end
+
+    wire [2:0] read_gray_change = (read_count_next ^ {1'b0, read_count_next[2:1]}) ^ read_gray;
+    always @(posedge mac_clk) begin
+        assert ((mac_reset !== 1'b0) || !(transfer & out_last) || (read_gray_change & (read_gray_change - 3'd1)) == 3'd0);
+    end
+
     // The whole packet lands in its slot on the edge that commits it.
     always @(posedge core_clk) begin
         if (accept) begin

@@ -143,7 +143,7 @@ module pfc_softbit_store (
   // The bank wrapper has a single read port, so the check looks at the two lanes' requests
   // before they merge. Both lanes may read in one cycle only when they ask for the same words.
   always @(posedge core_clk) begin
-    assert (reset || !(read_valid[0] && read_valid[1]) ||
+    assert ((reset !== 1'b0) || !(read_valid[0] && read_valid[1]) ||
             (bank0_request[6:0] == bank0_request[13:7] && bank1_request[6:0] == bank1_request[13:7]));
   end
 

@@ -24,6 +24,9 @@ step() {
 step model_tests python3 tests/model/test_model.py
 step memory_map python3 tests/model/gen_memory_map.py
 
+# UNIT BENCHES
+step unit_benches bash scripts/run_unit.sh
+
 # FUNCTION, BOTH LEVELS
 step signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/pfc_antenna
 step signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc

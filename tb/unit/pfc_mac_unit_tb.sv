@@ -2,7 +2,7 @@
 
 module pfc_mac_unit_tb;
 
-    localparam [51:0] DEFAULT_CONFIG = {16'h0000, 4'd3, 5'd2, 2'd1, 1'b0, 16'hFFFF, 8'hFF};
+    localparam [51:0] DEFAULT_CONFIG = {16'h0000, 4'd3, 5'b11011, 2'd1, 1'b0, 16'hFFFF, 8'hFF};
     localparam int KIND_WRITE = 0;
     localparam int KIND_ABORT = 1;
     localparam int KIND_RESET = 2;

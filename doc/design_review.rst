@@ -28,9 +28,10 @@ and the unit benches in ``tb/unit/``.
        The edge-tone estimates come from the known L-SIG values and are
        written during symbol 2 in cycles in which their bank is not read.
      - Partition run ``edge_tones`` checks the products on the edge tones of
-       later symbols; top runs ``misaligned`` and ``formats20`` decode HE SU
-       and EHT MU through a channel whose edge tones differ from their
-       neighbours.
+       later symbols bit for bit; top run ``edge_tones`` decodes HE SU and EHT
+       MU through channels whose edge tones differ from their neighbours. The
+       top run alone would not catch an edge estimate copied from the
+       neighbouring tones, which still decodes.
    * - DR-2
      - high
      - HE ER SU: symbol 5 is the QBPSK repetition of symbol 4, so a real-axis
@@ -39,8 +40,8 @@ and the unit benches in ``tb/unit/``.
      - When the repetition passes and symbol 5 is QBPSK with LENGTH mod 3 = 1,
        HE-SIG-A is decoded over symbols 4 and 6. The real-axis slots rotate,
        so symbols 4 to 6 are all held.
-     - Top runs ``formats20`` and ``formats320`` (HE ER SU), with the decision
-       latency counted from symbol 6.
+     - Top runs ``formats20``, ``formats320`` and ``workload`` (HE ER SU), with
+       the decision latency counted from symbol 6.
    * - DR-3
      - medium
      - With one lane, two unfinished codewords (HT and VHT after symbol 4, or
@@ -135,8 +136,9 @@ and the unit benches in ``tb/unit/``.
      - After a reset of either domain alone, the MAC side transfers its
        crossing register once by itself, so the core always ends on the MAC
        side's configuration (the defaults after a MAC reset).
-     - Top run ``config`` (core reset after one and after two packets); unit
-       bench ``pfc_mac_unit_tb``.
+     - Top run ``config`` (a core reset after four packets, then PPDUs that
+       need the MAC side's values); unit bench ``pfc_mac_unit_tb``
+       (configuration after each reset alone).
    * - R2-4
      - medium
      - Non-HT PPDUs have no closing symbol of their own, so a short one could

@@ -1,0 +1,2 @@
+--threads 4
+--build-threads 4

@@ -85,8 +85,73 @@ def read_lef(paths):
     return macros
 
 
-def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
+def read_lef_vias(paths):
+    """The metal and cut layers of each fixed via in the LEF files."""
+    vias, current = {}, None
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA" and words[-1] != ";":
+                current = vias.setdefault(words[1], set())
+            elif current is not None and len(words) >= 2 and words[0] == "LAYER":
+                current.add(words[1])
+            elif current is not None and words[:1] == ["END"]:
+                current = None
+    return vias
+
+
+def read_routing(entry, vias):
+    """Wire segments and vias of one net's regular routing, in DEF units: (layer, box) and (via, point)."""
+    words = entry.replace("(", " ( ").replace(")", " ) ").split()
+    wires, placed = [], []
+    active, layer, point, index = False, None, None, 0
+
+    def values(start):
+        close = words.index(")", start)
+        return words[start + 1:close], close + 1
+
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            active = index + 2 < len(words) and words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            if active:
+                layer, point = words[index + 2], None
+                index += 3
+            else:
+                index += 1
+        elif not active:
+            index += 1
+        elif word == "NEW":
+            layer, point = words[index + 1], None
+            index += 2
+        elif word in ("(", "VIRTUAL"):
+            numbers, index = values(index if word == "(" else index + 1)
+            x = point[0] if numbers[0] == "*" else int(numbers[0])
+            y = point[1] if numbers[1] == "*" else int(numbers[1])
+            if point is not None and word == "(":
+                wires.append((layer, (min(point[0], x), min(point[1], y), max(point[0], x), max(point[1], y))))
+            point = (x, y)
+        elif word == "RECT":
+            numbers, index = values(index + 1)
+            x0, y0, x1, y1 = (int(value) for value in numbers)
+            wires.append((layer, (point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1)))
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif word == "TAPER":
+            index += 1
+        else:
+            if word not in vias:
+                raise ValueError(f"via {word} is defined neither in the LEF nor in the DEF")
+            placed.append((word, point))
+            metals = [name for name in vias[word] if name in LAYERS]
+            if layer in metals and len(metals) == 2:
+                layer = metals[1 - metals.index(layer)]
+            index += 1
+    return wires, placed
+
+
+def read_def(path, vias=None):
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "wires": [], "vias": [], "vias_known": {}}
     text = Path(path).read_text()
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     scale = design["units"]
@@ -121,13 +186,27 @@ def read_def(path):
             "at": (int(placed[2]) / scale, int(placed[3]) / scale) if placed else None,
             "special": "+ SPECIAL" in entry,
         }
+    known = dict(vias or {})
+    for entry in section("VIAS"):
+        words = entry.split()
+        if len(words) >= 2 and words[0] == "-":
+            listed = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", entry)
+            known[words[1]] = set(listed.groups()) if listed else set(re.findall(r"\+ RECT (\S+)", entry))
+    design["vias_known"] = known
+    design["routed"] = False
     for entry in section("NETS"):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
-        design["nets"][unescape(words[1])] = [
-            (unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)
+        name = unescape(words[1])
+        design["nets"][name] = [
+            (unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ", 1)[0])
         ]
+        if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", entry):
+            design["routed"] = True
+            wires, placed = read_routing(entry, known)
+            design["wires"] += [(name, layer, tuple(value / scale for value in box)) for layer, box in wires]
+            design["vias"] += [(name, via, (point[0] / scale, point[1] / scale)) for via, point in placed]
     for entry in section("BLOCKAGES"):
         box = [int(value) / scale for value in re.findall(r"-?\d+", entry.split("RECT", 1)[-1])[:4]]
         kind = re.match(r"- (LAYER (\S+)|PLACEMENT)", entry)
@@ -285,20 +364,7 @@ def check_top_floorplan(design, lef, target):
         if component["master"].startswith("fakeregfile"):
             box = footprint(component, lef)
             check(box[1] >= strip_floor, f"macros: {name} in the north strip")
-    size = target["keepout"]
-    keepout = (die[2] - size, die[3] - size, die[2], die[3])
-
-    def covers(box):
-        return box[0] <= keepout[0] + TOLERANCE and box[1] <= keepout[1] + TOLERANCE and box[2] >= keepout[2] - TOLERANCE and box[3] >= keepout[3] - TOLERANCE
-
-    kinds = {kind for kind, box in design["blockages"] if covers(box)}
-    check("PLACEMENT" in kinds, "keep-out: placement blockage over the north-east 30 x 30 um")
-    for layer in target["keepout_layers"]:
-        check(layer in kinds, f"keep-out: routing blockage on {layer}")
-    inside = [name for name, component in design["components"].items()
-              if component["at"] and lef.get(component["master"])
-              and (lambda box: box[0] < keepout[2] and box[2] > keepout[0] and box[1] < keepout[3] and box[3] > keepout[1])(footprint(component, lef))]
-    check(not inside, f"keep-out: {len(inside)} cells inside it {inside[:3]}")
+    keepout = check_keepout(design, lef, target, routed=False)
     east = [name for name, pin in design["pins"].items()
             if pin["at"] and not pin["special"] and matches(name, target["north"]) and pin["at"][0] >= keepout[0]]
     check(not east, f"pins: {len(east)} north-edge pins at or east of the keep-out {east[:3]}")
@@ -314,6 +380,46 @@ def check_top_floorplan(design, lef, target):
               f"pins: fft{antenna}_* under column {antenna // 2} ({low:.1f} to {high:.1f} um)")
         if antenna:
             check(low > max(spans.get(antenna - 1, [-1])), f"pins: fft{antenna}_* east of fft{antenna - 1}_*")
+
+
+# KEEP-OUT
+def check_keepout(design, lef, target, routed):
+    """Blockages, cells and signal wiring in the north-east keep-out. Returns its box."""
+    die = design["die"]
+    size = target["keepout"]
+    keepout = (die[2] - size, die[3] - size, die[2], die[3])
+
+    def covers(box):
+        return box[0] <= keepout[0] + TOLERANCE and box[1] <= keepout[1] + TOLERANCE and box[2] >= keepout[2] - TOLERANCE and box[3] >= keepout[3] - TOLERANCE
+
+    def overlaps(box):
+        return box[0] < keepout[2] and box[2] > keepout[0] and box[1] < keepout[3] and box[3] > keepout[1]
+
+    kinds = {kind for kind, box in design["blockages"] if covers(box)}
+    check("PLACEMENT" in kinds, f"keep-out: placement blockage over the north-east {size:g} x {size:g} um")
+    for layer in target["keepout_layers"]:
+        check(layer in kinds, f"keep-out: routing blockage on {layer}")
+    unknown = [name for name, component in design["components"].items() if component["at"] and component["master"] not in lef]
+    check(not unknown, f"keep-out: {len(unknown)} placed cells without a LEF size {unknown[:3]}")
+    inside = [name for name, component in design["components"].items()
+              if component["at"] and lef.get(component["master"]) and overlaps(footprint(component, lef))]
+    check(not inside, f"keep-out: {len(inside)} cells inside it {inside[:3]}")
+
+    # Wires are taken along their centre lines. Supply wiring (SPECIALNETS) is not judged here.
+    layers = target["keepout_layers"]
+    if not design["routed"]:
+        if routed:
+            check(False, "keep-out: the DEF of a routed stage has no signal wiring")
+        else:
+            print(f"NOT JUDGED keep-out: signal routing on {layers[0]} to {layers[-1]}, since the DEF has no routed signal nets yet")
+        return keepout
+    wires = [(net, layer) for net, layer, box in design["wires"] if layer in layers and overlaps(box)]
+    vias = [(net, via) for net, via, (x, y) in design["vias"]
+            if design["vias_known"][via] & set(layers) and keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]]
+    print(f"     {len(design['wires'])} signal wire segments and {len(design['vias'])} vias read")
+    check(not wires, f"keep-out: {len(wires)} signal wires on {layers[0]} to {layers[-1]} inside it {wires[:3]}")
+    check(not vias, f"keep-out: {len(vias)} vias touching {layers[0]} to {layers[-1]} inside it {vias[:3]}")
+    return keepout
 
 
 # SCAN CHAINS
@@ -403,13 +509,25 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed level")
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--keepout-only", action="store_true", help="only the keep-out: blockages, cells and signal wiring")
+    parser.add_argument("--routed", action="store_true", help="the DEF comes from a routed stage, so its wiring is judged")
     arguments = parser.parse_args()
     target = TARGETS[arguments.level]
-    settings = read_settings(arguments.settings)
     lef = read_lef(arguments.lef)
-    design = read_def(arguments.def_file)
+    design = read_def(arguments.def_file, read_lef_vias(arguments.lef))
+
+    if arguments.keepout_only:
+        if "keepout" not in target:
+            parser.error(f"{arguments.level} has no keep-out")
+        check_keepout(design, lef, target, arguments.routed)
+        print(f"check_keepout {arguments.level}: {len(failures)} failed")
+        return 1 if failures else 0
+
+    if not arguments.settings:
+        parser.error("--settings is needed unless --keepout-only is given")
+    settings = read_settings(arguments.settings)
 
     check_settings(arguments.level, settings, target)
     check_outline(arguments.level, design, lef, target)

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/checks/logs
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/checks/logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    grep -E "^(FAIL|NOT JUDGED|flat )" "build/checks/logs/$name.log" | head -n 10 | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# A level takes part once it has a netlist. The partition goes first, since the top's clock report
+# reads the partition's.
+levels=()
+for level in pfc_antenna yass_pfc; do
+  [ -f "build/$level/synth.v" ] && levels+=("$level")
+done
+
+# CHECKS
+for level in "${levels[@]}"; do
+  step "scan_shift_$level" make scan-shift LEVEL="$level"
+  step "slvt_share_$level" make slvt-share LEVEL="$level"
+  step "clock_report_$level" make clock-report LEVEL="$level"
+done
+step fourstate make fourstate
+if [ -f build/yass_pfc/synth.v ]; then
+  step check_keepout make check-keepout
+  step flat_timing make flat-timing
+fi
+
+# FAILING CASES
+step test_scan_shift make test-scan-shift
+step test_fourstate make test-fourstate
+step test_slvt_share make test-slvt-share
+step test_check_keepout make test-check-keepout
+step test_clock_report make test-clock-report
+step test_flat_timing make test-flat-timing
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -17,7 +17,7 @@
     "files": ["tb/pfc_antenna_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=lltf_products", "+test=gaps", "+test=enable", "+test=edge_tones"]
+    "plusargs": ["+test=lltf_products", "+test=gaps", "+test=enable", "+test=edge_tones", "+test=enable_drops"]
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/pfc_model.py",

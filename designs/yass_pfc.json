@@ -45,7 +45,8 @@
     "files": ["tb/yass_pfc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=formats20", "+test=formats320", "+test=workload", "+test=resets", "+test=fifo_full", "+test=config", "+test=misaligned", "+test=edge_tones"]
+    "plusargs": ["+test=formats20", "+test=formats320", "+test=workload", "+test=resets", "+test=fifo_full", "+test=config", "+test=misaligned", "+test=edge_tones",
+                 "+test=lowsnr", "+test=quiet_subchannels", "+test=usig_subblocks", "+test=config_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/pfc_model.py",

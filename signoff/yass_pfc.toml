@@ -64,9 +64,119 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "pfc_antenna"
-lef = "build/pfc_antenna/abstract/pfc_antenna.lef"
-gds = "build/pfc_antenna/final.gds"
-lib = { slow = "build/pfc_antenna/abstract/pfc_antenna_slow.lib", typical = "build/pfc_antenna/abstract/pfc_antenna_typical.lib", fast = "build/pfc_antenna/abstract/pfc_antenna_fast.lib" }
+lef = "build/pfc_antenna/views/pfc_antenna.lef"
+gds = "build/pfc_antenna/views/pfc_antenna.gds"
+lib = { slow = "build/pfc_antenna/views/pfc_antenna_slow.lib", typical = "build/pfc_antenna/views/pfc_antenna_typical.lib", fast = "build/pfc_antenna/views/pfc_antenna_fast.lib" }
+
+# POWER
+# The chip's bumps stand on a 50 um grid for each rail, from (25, 25) um for VDD and (50, 50) um for
+# VSS. Each bump feeds the M9 straps of its rail under its 16 um pad, taken as points every 2 um along
+# each strap. The register files count 2.0 mW each; the partition brings its own run's power, with its
+# estimate banks in it.
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 2.0
+sources.VDD = [
+    ["M9", 22.26, 17.0], ["M9", 22.26, 19.0], ["M9", 22.26, 21.0], ["M9", 22.26, 23.0], ["M9", 22.26, 25.0], ["M9", 22.26, 27.0],
+    ["M9", 22.26, 29.0], ["M9", 22.26, 31.0], ["M9", 22.26, 33.0], ["M9", 22.26, 67.0], ["M9", 22.26, 69.0], ["M9", 22.26, 71.0],
+    ["M9", 22.26, 73.0], ["M9", 22.26, 75.0], ["M9", 22.26, 77.0], ["M9", 22.26, 79.0], ["M9", 22.26, 81.0], ["M9", 22.26, 83.0],
+    ["M9", 22.26, 117.0], ["M9", 22.26, 119.0], ["M9", 22.26, 121.0], ["M9", 22.26, 123.0], ["M9", 22.26, 125.0], ["M9", 22.26, 127.0],
+    ["M9", 22.26, 129.0], ["M9", 22.26, 131.0], ["M9", 22.26, 133.0], ["M9", 22.26, 167.0], ["M9", 22.26, 169.0], ["M9", 22.26, 171.0],
+    ["M9", 22.26, 173.0], ["M9", 22.26, 175.0], ["M9", 72.26, 17.0], ["M9", 72.26, 19.0], ["M9", 72.26, 21.0], ["M9", 72.26, 23.0],
+    ["M9", 72.26, 25.0], ["M9", 72.26, 27.0], ["M9", 72.26, 29.0], ["M9", 72.26, 31.0], ["M9", 72.26, 33.0], ["M9", 72.26, 67.0],
+    ["M9", 72.26, 69.0], ["M9", 72.26, 71.0], ["M9", 72.26, 73.0], ["M9", 72.26, 75.0], ["M9", 72.26, 77.0], ["M9", 72.26, 79.0],
+    ["M9", 72.26, 81.0], ["M9", 72.26, 83.0], ["M9", 72.26, 117.0], ["M9", 72.26, 119.0], ["M9", 72.26, 121.0], ["M9", 72.26, 123.0],
+    ["M9", 72.26, 125.0], ["M9", 72.26, 127.0], ["M9", 72.26, 129.0], ["M9", 72.26, 131.0], ["M9", 72.26, 133.0], ["M9", 72.26, 167.0],
+    ["M9", 72.26, 169.0], ["M9", 72.26, 171.0], ["M9", 72.26, 173.0], ["M9", 72.26, 175.0], ["M9", 122.26, 17.0], ["M9", 122.26, 19.0],
+    ["M9", 122.26, 21.0], ["M9", 122.26, 23.0], ["M9", 122.26, 25.0], ["M9", 122.26, 27.0], ["M9", 122.26, 29.0], ["M9", 122.26, 31.0],
+    ["M9", 122.26, 33.0], ["M9", 122.26, 67.0], ["M9", 122.26, 69.0], ["M9", 122.26, 71.0], ["M9", 122.26, 73.0], ["M9", 122.26, 75.0],
+    ["M9", 122.26, 77.0], ["M9", 122.26, 79.0], ["M9", 122.26, 81.0], ["M9", 122.26, 83.0], ["M9", 122.26, 117.0], ["M9", 122.26, 119.0],
+    ["M9", 122.26, 121.0], ["M9", 122.26, 123.0], ["M9", 122.26, 125.0], ["M9", 122.26, 127.0], ["M9", 122.26, 129.0], ["M9", 122.26, 131.0],
+    ["M9", 122.26, 133.0], ["M9", 122.26, 167.0], ["M9", 122.26, 169.0], ["M9", 122.26, 171.0], ["M9", 122.26, 173.0], ["M9", 122.26, 175.0],
+    ["M9", 172.26, 17.0], ["M9", 172.26, 19.0], ["M9", 172.26, 21.0], ["M9", 172.26, 23.0], ["M9", 172.26, 25.0], ["M9", 172.26, 27.0],
+    ["M9", 172.26, 29.0], ["M9", 172.26, 31.0], ["M9", 172.26, 33.0], ["M9", 172.26, 67.0], ["M9", 172.26, 69.0], ["M9", 172.26, 71.0],
+    ["M9", 172.26, 73.0], ["M9", 172.26, 75.0], ["M9", 172.26, 77.0], ["M9", 172.26, 79.0], ["M9", 172.26, 81.0], ["M9", 172.26, 83.0],
+    ["M9", 172.26, 117.0], ["M9", 172.26, 119.0], ["M9", 172.26, 121.0], ["M9", 172.26, 123.0], ["M9", 172.26, 125.0], ["M9", 172.26, 127.0],
+    ["M9", 172.26, 129.0], ["M9", 172.26, 131.0], ["M9", 172.26, 133.0], ["M9", 172.26, 167.0], ["M9", 172.26, 169.0], ["M9", 172.26, 171.0],
+    ["M9", 172.26, 173.0], ["M9", 172.26, 175.0], ["M9", 222.26, 17.0], ["M9", 222.26, 19.0], ["M9", 222.26, 21.0], ["M9", 222.26, 23.0],
+    ["M9", 222.26, 25.0], ["M9", 222.26, 27.0], ["M9", 222.26, 29.0], ["M9", 222.26, 31.0], ["M9", 222.26, 33.0], ["M9", 222.26, 67.0],
+    ["M9", 222.26, 69.0], ["M9", 222.26, 71.0], ["M9", 222.26, 73.0], ["M9", 222.26, 75.0], ["M9", 222.26, 77.0], ["M9", 222.26, 79.0],
+    ["M9", 222.26, 81.0], ["M9", 222.26, 83.0], ["M9", 222.26, 117.0], ["M9", 222.26, 119.0], ["M9", 222.26, 121.0], ["M9", 222.26, 123.0],
+    ["M9", 222.26, 125.0], ["M9", 222.26, 127.0], ["M9", 222.26, 129.0], ["M9", 222.26, 131.0], ["M9", 222.26, 133.0], ["M9", 222.26, 167.0],
+    ["M9", 222.26, 169.0], ["M9", 222.26, 171.0], ["M9", 222.26, 173.0], ["M9", 222.26, 175.0], ["M9", 272.26, 17.0], ["M9", 272.26, 19.0],
+    ["M9", 272.26, 21.0], ["M9", 272.26, 23.0], ["M9", 272.26, 25.0], ["M9", 272.26, 27.0], ["M9", 272.26, 29.0], ["M9", 272.26, 31.0],
+    ["M9", 272.26, 33.0], ["M9", 272.26, 67.0], ["M9", 272.26, 69.0], ["M9", 272.26, 71.0], ["M9", 272.26, 73.0], ["M9", 272.26, 75.0],
+    ["M9", 272.26, 77.0], ["M9", 272.26, 79.0], ["M9", 272.26, 81.0], ["M9", 272.26, 83.0], ["M9", 272.26, 117.0], ["M9", 272.26, 119.0],
+    ["M9", 272.26, 121.0], ["M9", 272.26, 123.0], ["M9", 272.26, 125.0], ["M9", 272.26, 127.0], ["M9", 272.26, 129.0], ["M9", 272.26, 131.0],
+    ["M9", 272.26, 133.0], ["M9", 272.26, 167.0], ["M9", 272.26, 169.0], ["M9", 272.26, 171.0], ["M9", 272.26, 173.0], ["M9", 272.26, 175.0],
+    ["M9", 322.26, 17.0], ["M9", 322.26, 19.0], ["M9", 322.26, 21.0], ["M9", 322.26, 23.0], ["M9", 322.26, 25.0], ["M9", 322.26, 27.0],
+    ["M9", 322.26, 29.0], ["M9", 322.26, 31.0], ["M9", 322.26, 33.0], ["M9", 322.26, 67.0], ["M9", 322.26, 69.0], ["M9", 322.26, 71.0],
+    ["M9", 322.26, 73.0], ["M9", 322.26, 75.0], ["M9", 322.26, 77.0], ["M9", 322.26, 79.0], ["M9", 322.26, 81.0], ["M9", 322.26, 83.0],
+    ["M9", 322.26, 117.0], ["M9", 322.26, 119.0], ["M9", 322.26, 121.0], ["M9", 322.26, 123.0], ["M9", 322.26, 125.0], ["M9", 322.26, 127.0],
+    ["M9", 322.26, 129.0], ["M9", 322.26, 131.0], ["M9", 322.26, 133.0], ["M9", 322.26, 167.0], ["M9", 322.26, 169.0], ["M9", 322.26, 171.0],
+    ["M9", 322.26, 173.0], ["M9", 322.26, 175.0],
+]
+sources.VSS = [
+    ["M9", 44.66, 42.0], ["M9", 44.66, 44.0], ["M9", 44.66, 46.0], ["M9", 44.66, 48.0], ["M9", 44.66, 50.0], ["M9", 44.66, 52.0],
+    ["M9", 44.66, 54.0], ["M9", 44.66, 56.0], ["M9", 44.66, 58.0], ["M9", 44.66, 92.0], ["M9", 44.66, 94.0], ["M9", 44.66, 96.0],
+    ["M9", 44.66, 98.0], ["M9", 44.66, 100.0], ["M9", 44.66, 102.0], ["M9", 44.66, 104.0], ["M9", 44.66, 106.0], ["M9", 44.66, 108.0],
+    ["M9", 44.66, 142.0], ["M9", 44.66, 144.0], ["M9", 44.66, 146.0], ["M9", 44.66, 148.0], ["M9", 44.66, 150.0], ["M9", 44.66, 152.0],
+    ["M9", 44.66, 154.0], ["M9", 44.66, 156.0], ["M9", 44.66, 158.0], ["M9", 57.16, 42.0], ["M9", 57.16, 44.0], ["M9", 57.16, 46.0],
+    ["M9", 57.16, 48.0], ["M9", 57.16, 50.0], ["M9", 57.16, 52.0], ["M9", 57.16, 54.0], ["M9", 57.16, 56.0], ["M9", 57.16, 58.0],
+    ["M9", 57.16, 92.0], ["M9", 57.16, 94.0], ["M9", 57.16, 96.0], ["M9", 57.16, 98.0], ["M9", 57.16, 100.0], ["M9", 57.16, 102.0],
+    ["M9", 57.16, 104.0], ["M9", 57.16, 106.0], ["M9", 57.16, 108.0], ["M9", 57.16, 142.0], ["M9", 57.16, 144.0], ["M9", 57.16, 146.0],
+    ["M9", 57.16, 148.0], ["M9", 57.16, 150.0], ["M9", 57.16, 152.0], ["M9", 57.16, 154.0], ["M9", 57.16, 156.0], ["M9", 57.16, 158.0],
+    ["M9", 94.66, 42.0], ["M9", 94.66, 44.0], ["M9", 94.66, 46.0], ["M9", 94.66, 48.0], ["M9", 94.66, 50.0], ["M9", 94.66, 52.0],
+    ["M9", 94.66, 54.0], ["M9", 94.66, 56.0], ["M9", 94.66, 58.0], ["M9", 94.66, 92.0], ["M9", 94.66, 94.0], ["M9", 94.66, 96.0],
+    ["M9", 94.66, 98.0], ["M9", 94.66, 100.0], ["M9", 94.66, 102.0], ["M9", 94.66, 104.0], ["M9", 94.66, 106.0], ["M9", 94.66, 108.0],
+    ["M9", 94.66, 142.0], ["M9", 94.66, 144.0], ["M9", 94.66, 146.0], ["M9", 94.66, 148.0], ["M9", 94.66, 150.0], ["M9", 94.66, 152.0],
+    ["M9", 94.66, 154.0], ["M9", 94.66, 156.0], ["M9", 94.66, 158.0], ["M9", 107.16, 42.0], ["M9", 107.16, 44.0], ["M9", 107.16, 46.0],
+    ["M9", 107.16, 48.0], ["M9", 107.16, 50.0], ["M9", 107.16, 52.0], ["M9", 107.16, 54.0], ["M9", 107.16, 56.0], ["M9", 107.16, 58.0],
+    ["M9", 107.16, 92.0], ["M9", 107.16, 94.0], ["M9", 107.16, 96.0], ["M9", 107.16, 98.0], ["M9", 107.16, 100.0], ["M9", 107.16, 102.0],
+    ["M9", 107.16, 104.0], ["M9", 107.16, 106.0], ["M9", 107.16, 108.0], ["M9", 107.16, 142.0], ["M9", 107.16, 144.0], ["M9", 107.16, 146.0],
+    ["M9", 107.16, 148.0], ["M9", 107.16, 150.0], ["M9", 107.16, 152.0], ["M9", 107.16, 154.0], ["M9", 107.16, 156.0], ["M9", 107.16, 158.0],
+    ["M9", 144.66, 42.0], ["M9", 144.66, 44.0], ["M9", 144.66, 46.0], ["M9", 144.66, 48.0], ["M9", 144.66, 50.0], ["M9", 144.66, 52.0],
+    ["M9", 144.66, 54.0], ["M9", 144.66, 56.0], ["M9", 144.66, 58.0], ["M9", 144.66, 92.0], ["M9", 144.66, 94.0], ["M9", 144.66, 96.0],
+    ["M9", 144.66, 98.0], ["M9", 144.66, 100.0], ["M9", 144.66, 102.0], ["M9", 144.66, 104.0], ["M9", 144.66, 106.0], ["M9", 144.66, 108.0],
+    ["M9", 144.66, 142.0], ["M9", 144.66, 144.0], ["M9", 144.66, 146.0], ["M9", 144.66, 148.0], ["M9", 144.66, 150.0], ["M9", 144.66, 152.0],
+    ["M9", 144.66, 154.0], ["M9", 144.66, 156.0], ["M9", 144.66, 158.0], ["M9", 157.16, 42.0], ["M9", 157.16, 44.0], ["M9", 157.16, 46.0],
+    ["M9", 157.16, 48.0], ["M9", 157.16, 50.0], ["M9", 157.16, 52.0], ["M9", 157.16, 54.0], ["M9", 157.16, 56.0], ["M9", 157.16, 58.0],
+    ["M9", 157.16, 92.0], ["M9", 157.16, 94.0], ["M9", 157.16, 96.0], ["M9", 157.16, 98.0], ["M9", 157.16, 100.0], ["M9", 157.16, 102.0],
+    ["M9", 157.16, 104.0], ["M9", 157.16, 106.0], ["M9", 157.16, 108.0], ["M9", 157.16, 142.0], ["M9", 157.16, 144.0], ["M9", 157.16, 146.0],
+    ["M9", 157.16, 148.0], ["M9", 157.16, 150.0], ["M9", 157.16, 152.0], ["M9", 157.16, 154.0], ["M9", 157.16, 156.0], ["M9", 157.16, 158.0],
+    ["M9", 194.66, 42.0], ["M9", 194.66, 44.0], ["M9", 194.66, 46.0], ["M9", 194.66, 48.0], ["M9", 194.66, 50.0], ["M9", 194.66, 52.0],
+    ["M9", 194.66, 54.0], ["M9", 194.66, 56.0], ["M9", 194.66, 58.0], ["M9", 194.66, 92.0], ["M9", 194.66, 94.0], ["M9", 194.66, 96.0],
+    ["M9", 194.66, 98.0], ["M9", 194.66, 100.0], ["M9", 194.66, 102.0], ["M9", 194.66, 104.0], ["M9", 194.66, 106.0], ["M9", 194.66, 108.0],
+    ["M9", 194.66, 142.0], ["M9", 194.66, 144.0], ["M9", 194.66, 146.0], ["M9", 194.66, 148.0], ["M9", 194.66, 150.0], ["M9", 194.66, 152.0],
+    ["M9", 194.66, 154.0], ["M9", 194.66, 156.0], ["M9", 194.66, 158.0], ["M9", 207.16, 42.0], ["M9", 207.16, 44.0], ["M9", 207.16, 46.0],
+    ["M9", 207.16, 48.0], ["M9", 207.16, 50.0], ["M9", 207.16, 52.0], ["M9", 207.16, 54.0], ["M9", 207.16, 56.0], ["M9", 207.16, 58.0],
+    ["M9", 207.16, 92.0], ["M9", 207.16, 94.0], ["M9", 207.16, 96.0], ["M9", 207.16, 98.0], ["M9", 207.16, 100.0], ["M9", 207.16, 102.0],
+    ["M9", 207.16, 104.0], ["M9", 207.16, 106.0], ["M9", 207.16, 108.0], ["M9", 207.16, 142.0], ["M9", 207.16, 144.0], ["M9", 207.16, 146.0],
+    ["M9", 207.16, 148.0], ["M9", 207.16, 150.0], ["M9", 207.16, 152.0], ["M9", 207.16, 154.0], ["M9", 207.16, 156.0], ["M9", 207.16, 158.0],
+    ["M9", 244.66, 42.0], ["M9", 244.66, 44.0], ["M9", 244.66, 46.0], ["M9", 244.66, 48.0], ["M9", 244.66, 50.0], ["M9", 244.66, 52.0],
+    ["M9", 244.66, 54.0], ["M9", 244.66, 56.0], ["M9", 244.66, 58.0], ["M9", 244.66, 92.0], ["M9", 244.66, 94.0], ["M9", 244.66, 96.0],
+    ["M9", 244.66, 98.0], ["M9", 244.66, 100.0], ["M9", 244.66, 102.0], ["M9", 244.66, 104.0], ["M9", 244.66, 106.0], ["M9", 244.66, 108.0],
+    ["M9", 244.66, 142.0], ["M9", 244.66, 144.0], ["M9", 244.66, 146.0], ["M9", 244.66, 148.0], ["M9", 244.66, 150.0], ["M9", 244.66, 152.0],
+    ["M9", 244.66, 154.0], ["M9", 244.66, 156.0], ["M9", 244.66, 158.0], ["M9", 257.16, 42.0], ["M9", 257.16, 44.0], ["M9", 257.16, 46.0],
+    ["M9", 257.16, 48.0], ["M9", 257.16, 50.0], ["M9", 257.16, 52.0], ["M9", 257.16, 54.0], ["M9", 257.16, 56.0], ["M9", 257.16, 58.0],
+    ["M9", 257.16, 92.0], ["M9", 257.16, 94.0], ["M9", 257.16, 96.0], ["M9", 257.16, 98.0], ["M9", 257.16, 100.0], ["M9", 257.16, 102.0],
+    ["M9", 257.16, 104.0], ["M9", 257.16, 106.0], ["M9", 257.16, 108.0], ["M9", 257.16, 142.0], ["M9", 257.16, 144.0], ["M9", 257.16, 146.0],
+    ["M9", 257.16, 148.0], ["M9", 257.16, 150.0], ["M9", 257.16, 152.0], ["M9", 257.16, 154.0], ["M9", 257.16, 156.0], ["M9", 257.16, 158.0],
+    ["M9", 294.66, 42.0], ["M9", 294.66, 44.0], ["M9", 294.66, 46.0], ["M9", 294.66, 48.0], ["M9", 294.66, 50.0], ["M9", 294.66, 52.0],
+    ["M9", 294.66, 54.0], ["M9", 294.66, 56.0], ["M9", 294.66, 58.0], ["M9", 294.66, 92.0], ["M9", 294.66, 94.0], ["M9", 294.66, 96.0],
+    ["M9", 294.66, 98.0], ["M9", 294.66, 100.0], ["M9", 294.66, 102.0], ["M9", 294.66, 104.0], ["M9", 294.66, 106.0], ["M9", 294.66, 108.0],
+    ["M9", 294.66, 142.0], ["M9", 294.66, 144.0], ["M9", 294.66, 146.0], ["M9", 294.66, 148.0], ["M9", 294.66, 150.0], ["M9", 294.66, 152.0],
+    ["M9", 294.66, 154.0], ["M9", 294.66, 156.0], ["M9", 294.66, 158.0], ["M9", 307.16, 42.0], ["M9", 307.16, 44.0], ["M9", 307.16, 46.0],
+    ["M9", 307.16, 48.0], ["M9", 307.16, 50.0], ["M9", 307.16, 52.0], ["M9", 307.16, 54.0], ["M9", 307.16, 56.0], ["M9", 307.16, 58.0],
+    ["M9", 307.16, 92.0], ["M9", 307.16, 94.0], ["M9", 307.16, 96.0], ["M9", 307.16, 98.0], ["M9", 307.16, 100.0], ["M9", 307.16, 102.0],
+    ["M9", 307.16, 104.0], ["M9", 307.16, 106.0], ["M9", 307.16, 108.0], ["M9", 307.16, 142.0], ["M9", 307.16, 144.0], ["M9", 307.16, 146.0],
+    ["M9", 307.16, 148.0], ["M9", 307.16, 150.0], ["M9", 307.16, 152.0], ["M9", 307.16, 154.0], ["M9", 307.16, 156.0], ["M9", 307.16, 158.0],
+    ["M9", 344.66, 42.0], ["M9", 344.66, 44.0], ["M9", 344.66, 46.0], ["M9", 344.66, 48.0], ["M9", 344.66, 50.0], ["M9", 344.66, 52.0],
+    ["M9", 344.66, 54.0], ["M9", 344.66, 56.0], ["M9", 344.66, 58.0], ["M9", 344.66, 92.0], ["M9", 344.66, 94.0], ["M9", 344.66, 96.0],
+    ["M9", 344.66, 98.0], ["M9", 344.66, 100.0], ["M9", 344.66, 102.0], ["M9", 344.66, 104.0], ["M9", 344.66, 106.0], ["M9", 344.66, 108.0],
+    ["M9", 344.66, 142.0], ["M9", 344.66, 144.0], ["M9", 344.66, 146.0], ["M9", 344.66, 148.0], ["M9", 344.66, 150.0], ["M9", 344.66, 152.0],
+    ["M9", 344.66, 154.0], ["M9", 344.66, 156.0], ["M9", 344.66, 158.0],
+]
 
 # RESETS
 [[crossing]]
@@ -97,6 +207,17 @@ scheme = "qualified"
 from = ["u_result_fifo.slot*"]
 reason = "packet slots, written whole before the write count that publishes them"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axis_tdata[16]", "s_axis_tdata[17]", "s_axis_tdata[18]", "s_axis_tdata[19]", "s_axis_tdata[20]", "s_axis_tdata[21]", "s_axis_tdata[22]", "s_axis_tdata[23]",
+    "s_axis_tdata[24]", "s_axis_tdata[25]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+    "s_axis_tdata[48]", "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]",
+    "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]",
+]
+reason = "a configuration beat ignores bits 63 to 48, and no register field reaches above bit 15, so bits 31 to 16 are ignored as well (interface specification, Configuration, Packets and Registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -107,23 +228,3 @@ reason = "the flops are swapped to scan cells after the floorplan and stitched b
 [[mutants.keep]]
 module = "pfc_antenna"
 reason = "a hardened partition: its mutants are drawn and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "pfc_estimate_store"
-reason = "part of the hardened partition, judged by the partition's own mutants"
-
-[[mutants.keep]]
-module = "pfc_lltf_filter"
-reason = "part of the hardened partition, judged by the partition's own mutants"
-
-[[mutants.keep]]
-module = "pfc_noise_estimate"
-reason = "part of the hardened partition, judged by the partition's own mutants"
-
-[[mutants.keep]]
-module = "pfc_product"
-reason = "part of the hardened partition, judged by the partition's own mutants"
-
-[[mutants.keep]]
-module = "pfc_sram_256x64"
-reason = "part of the hardened partition, judged by the partition's own mutants"

@@ -661,6 +661,7 @@ class TopModel:
         self.store = SoftStore()
         self.config = Config()
         self.staging = Config()
+        self.receiving = None           # staging copy of a packet whose last beat is still to come
         self.transfer_from = None
         self.transfer_origin = None
         self.reset_until = -1
@@ -763,6 +764,8 @@ class TopModel:
         elif name == "mac_reset":
             hold = int(np.ceil(arguments[0] * MAC_PERIOD_NS / CORE_PERIOD_NS)) + 6
             self.mac_reset_until = cycle + hold
+            if self.receiving is not None:
+                raise ModelError("MAC reset at %d cuts a packet that a later event completes" % cycle)
             self.staging = Config()
             self.transfer_from = self.mac_reset_until + CONFIG_TRANSFER_ESTIMATE
             self.transfer_origin = cycle
@@ -773,7 +776,17 @@ class TopModel:
                 self.tready_since = cycle
             self.tready = arguments[0]
             self.checks.append(("mac_event", cycle))
+        elif name == "config_part":
+            # The packet's first beats. The crossing register keeps the last whole packet until the
+            # config event with the rest arrives, even across a core reset.
+            if self.receiving is None:
+                self.receiving = self.staging.copy()
+            for beat in arguments:
+                self.receiving.apply_beat(beat)
         elif name == "config":
+            if self.receiving is not None:
+                self.staging = self.receiving
+                self.receiving = None
             for beat in arguments:
                 self.staging.apply_beat(beat)
             start = max(cycle, self.mac_reset_until)
@@ -968,7 +981,7 @@ def read_top_case(folder):
             if not fields or fields[0].startswith("#"):
                 continue
             name = fields[1]
-            if name == "config":
+            if name in ("config", "config_part"):
                 arguments = [int(x, 16) for x in fields[2:]]
             else:
                 arguments = [int(x) for x in fields[2:]]

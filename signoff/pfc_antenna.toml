@@ -52,6 +52,12 @@ sdc = ["constraints/pfc_antenna.sdc"]
 name = "shift"
 sdc = ["constraints/pfc_antenna_shift.sdc"]
 
+# POWER
+# Each estimate bank counts 3.0 mW on top of the workload's power. The partition is fed at its M6
+# supply pins, which is the default.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]

@@ -21,3 +21,28 @@ set max_fanout 24                      ;# flow only, for the scan enable and res
 
 # SCAN
 set scan_chains 2
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5               ;# 19 ohm/um against the platform's 51
+set clock_max_skew 20                 ;# ps
+set clock_routing_layers M4-M6
+
+# TIMING REPAIR
+set setup_margin 15                   ;# ps
+set hold_margin 5                     ;# ps, kept for flat timing at the top, which reads a few ps worse
+
+# ROUTING
+set routing_adjustment 0.25
+set detail_route_iterations 64
+
+# FILL
+# The fill of each threshold flavour in use, so that a gap next to an SLVT cell gets SLVT fill.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -11,13 +11,19 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth floorplan place abstract equivalence check-floorplan test-check-floorplan early ci-flow ci hierarchy clean FORCE
+.PHONY: synth floorplan place abstract cts route eco final views signoff equivalence check-floorplan test-check-floorplan early ci-flow ci \
+	hierarchy clean FORCE
 .DELETE_ON_ERROR:
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 place: build/$(LEVEL)/place.odb
 abstract: build/pfc_antenna/abstract/pfc_antenna.lef
+cts: build/$(LEVEL)/cts.odb
+route: build/$(LEVEL)/route.odb
+eco: build/$(LEVEL)/eco.odb
+final: build/$(LEVEL)/final.odb build/$(LEVEL)/final.gds
+views: build/pfc_antenna/views/pfc_antenna.lef
 hierarchy:
 	$(MAKE) place LEVEL=pfc_antenna
 	$(MAKE) place LEVEL=yass_pfc
@@ -60,18 +66,21 @@ build/%/synth.v: build/%/synth.sums
 
 # LAYOUT
 LAYOUT_ENV = DESIGN_NAME=$* RESULTS_DIR=build/$* SYNTH_NETLIST=build/$*/synth.v SDC_FILE=constraints/$*_flow.sdc
-BLOCK_ENV_yass_pfc = BLOCK_LEFS=build/pfc_antenna/abstract/pfc_antenna.lef BLOCK_LIBS=build/pfc_antenna/abstract/pfc_antenna_slow.lib
+# The top is laid out on the partition's hand-off views: its LEF, GDS and the Liberty of each corner.
+PARTITION_VIEWS = build/pfc_antenna/views
+BLOCK_ENV_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib \
+	BLOCK_GDS=$(PARTITION_VIEWS)/pfc_antenna.gds
 
 FLOORPLAN_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_swap.tcl
 PLACE_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
 	flow/common/report_placed.tcl
 INPUTS_pfc_antenna/floorplan = build/pfc_antenna/synth.v $(FLOORPLAN_FILES) \
 	$(addprefix flow/pfc_antenna/,settings.tcl floorplan.tcl pdn.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-INPUTS_yass_pfc/floorplan = build/yass_pfc/synth.v $(FLOORPLAN_FILES) build/pfc_antenna/abstract/pfc_antenna.lef \
+INPUTS_yass_pfc/floorplan = build/yass_pfc/synth.v $(FLOORPLAN_FILES) $(PARTITION_VIEWS)/pfc_antenna.lef \
 	$(addprefix flow/yass_pfc/,settings.tcl floorplan.tcl pdn.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
 INPUTS_pfc_antenna/place = build/pfc_antenna/floorplan.odb $(PLACE_FILES) \
 	$(addprefix flow/pfc_antenna/,settings.tcl place.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-INPUTS_yass_pfc/place = build/yass_pfc/floorplan.odb $(PLACE_FILES) build/pfc_antenna/abstract/pfc_antenna.lef \
+INPUTS_yass_pfc/place = build/yass_pfc/floorplan.odb $(PLACE_FILES) $(PARTITION_VIEWS)/pfc_antenna.lef \
 	$(addprefix flow/yass_pfc/,settings.tcl place.tcl scan.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
 
 define stage_order
@@ -108,6 +117,80 @@ build/pfc_antenna/abstract/pfc_antenna.lef $(ABSTRACT_VIEWS) &: build/pfc_antenn
 			|| { tail -20 build/pfc_antenna/abstract_$$corner.log; exit 1; }; \
 	done
 
+# PARTITION CLOCK TREE, ROUTING AND FINISH
+# Each stage reads the database of the one before and saves its own, so a run restarts from the
+# first stage whose inputs changed.
+TIMING_FILES = flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
+	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
+INPUTS_pfc_antenna/cts = build/pfc_antenna/place.odb $(TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
+	$(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
+INPUTS_pfc_antenna/route = build/pfc_antenna/cts.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl route.tcl)
+INPUTS_pfc_antenna/eco = build/pfc_antenna/route.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl eco.tcl)
+INPUTS_pfc_antenna/final = build/pfc_antenna/eco.odb $(TIMING_FILES) flow/common/checks.tcl \
+	$(addprefix flow/pfc_antenna/,settings.tcl final.tcl)
+INPUTS_pfc_antenna/gds = build/pfc_antenna/final.def flow/common/stream_gds.sh build/platform/done
+build/pfc_antenna/cts.sums: build/pfc_antenna/place.odb
+build/pfc_antenna/route.sums: build/pfc_antenna/cts.odb
+build/pfc_antenna/eco.sums: build/pfc_antenna/route.odb
+build/pfc_antenna/final.sums: build/pfc_antenna/eco.odb
+build/pfc_antenna/gds.sums: build/pfc_antenna/final.odb
+
+define layout_stage
+build/%/$(1).odb: build/%/$(1).sums
+	$$(TIME) env $$(LAYOUT_ENV) $$(BLOCK_ENV_$$*) $$(LAYOUT) flow/$$*/$(1).tcl > build/$$*/$(1).log 2>&1 \
+		|| (tail -20 build/$$*/$(1).log; exit 1)
+	@grep -E "^[a-z_]+ +(slow|fast) +setup|slvt share|^Design area|GRT-9011|antenna violations" build/$$*/$(1).log || true
+endef
+$(foreach stage,cts route eco,$(eval $(call layout_stage,$(stage))))
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/final.sums
+	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$*) $(LAYOUT) flow/$*/final.tcl > build/$*/final.log 2>&1 \
+		|| (tail -20 build/$*/final.log; exit 1)
+	@grep -E "^final +(slow|fast) +setup|slvt share|^Design area" build/$*/final.log
+
+build/%/final.gds: build/%/gds.sums
+	$(TIME) env $(BLOCK_ENV_$*) sh flow/common/stream_gds.sh $* build/$*/final.def $@ > build/$*/gds.log 2>&1 \
+		|| (tail -20 build/$*/gds.log; exit 1)
+
+# PARTITION VIEWS
+# The hand-off views come from the final database. As for the abstract, each corner's Liberty is
+# written in a session of its own, from the constraints without the port drivers.
+INPUTS_pfc_antenna/views = build/pfc_antenna/final.odb build/pfc_antenna/final.spef build/pfc_antenna/final.v \
+	build/pfc_antenna/final.gds flow/pfc_antenna/views.tcl flow/common/libraries.tcl \
+	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
+build/pfc_antenna/views.sums: build/pfc_antenna/final.odb build/pfc_antenna/final.gds
+
+VIEWS = $(addprefix build/pfc_antenna/views/pfc_antenna,.lef .gds .v .spef _slow.lib _typical.lib _fast.lib)
+$(VIEWS) &: build/pfc_antenna/views.sums
+	for corner in SS TT FF; do \
+		$(TIME) env CORNER=$$corner DESIGN_NAME=pfc_antenna RESULTS_DIR=build/pfc_antenna SDC_FILE=constraints/pfc_antenna_flow.sdc \
+			$(LAYOUT) flow/pfc_antenna/views.tcl > build/pfc_antenna/views_$$corner.log 2>&1 \
+			|| { tail -20 build/pfc_antenna/views_$$corner.log; exit 1; }; \
+	done
+	cp build/pfc_antenna/final.gds build/pfc_antenna/views/pfc_antenna.gds
+	cp build/pfc_antenna/final.v build/pfc_antenna/views/pfc_antenna.v
+	cp build/pfc_antenna/final.spef build/pfc_antenna/views/pfc_antenna.spef
+
+# TOP CLOCK TREE, ROUTING AND FINISH
+# The same stage rules as the partition's, with the partition's views in place of its layout.
+TOP_TIMING_FILES = flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
+	$(addprefix flow/yass_pfc/,settings.tcl corners.tcl clock_report.tcl) constraints/yass_pfc_flow.sdc \
+	constraints/yass_pfc_ports.sdc $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _fast.lib)
+INPUTS_yass_pfc/cts = build/yass_pfc/place.odb $(TOP_TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
+	flow/yass_pfc/cts.tcl
+INPUTS_yass_pfc/route = build/yass_pfc/cts.odb $(TOP_TIMING_FILES) flow/yass_pfc/route.tcl
+INPUTS_yass_pfc/final = build/yass_pfc/route.odb $(TOP_TIMING_FILES) flow/common/checks.tcl flow/yass_pfc/final.tcl
+INPUTS_yass_pfc/gds = build/yass_pfc/final.def flow/common/stream_gds.sh build/platform/done \
+	$(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef .gds)
+build/yass_pfc/cts.sums: build/yass_pfc/place.odb
+build/yass_pfc/route.sums: build/yass_pfc/cts.odb
+build/yass_pfc/final.sums: build/yass_pfc/route.odb
+build/yass_pfc/gds.sums: build/yass_pfc/final.odb
+
+# SIGN-OFF
+signoff: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
+	signoff run signoff/$(LEVEL).toml -j $(THREADS)
+
 # CHECKS
 CLOCKS_pfc_antenna = core_clk
 CLOCKS_yass_pfc = core_clk mac_clk
@@ -119,7 +202,7 @@ equivalence: build/$(LEVEL)/place.odb
 
 check-floorplan: build/$(LEVEL)/place.odb
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/place.def \
-		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter yass_pfc,$(LEVEL)),build/pfc_antenna/abstract/pfc_antenna.lef)
+		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter yass_pfc,$(LEVEL)),$(PARTITION_VIEWS)/pfc_antenna.lef)
 
 test-check-floorplan: build/platform/done
 	! python3 scripts/check_floorplan.py --level pfc_antenna --def tests/cases/floorplan/pin_wrong_side.def \
@@ -127,6 +210,157 @@ test-check-floorplan: build/platform/done
 	grep -q "^FAIL pins: fft_valid on the north edge" build/check_floorplan_case.log
 	test "$$(grep -c '^FAIL' build/check_floorplan_case.log)" = 1
 	@echo "check_floorplan fails the case with a pin on the wrong side, and on that pin alone"
+
+# OWN CHECKS
+# Each check reads the latest stage that a level has reached, and each has a test- target that shows
+# it failing on its bad input.
+.PHONY: scan-shift fourstate slvt-share check-keepout clock-report flat-estimates flat-timing own-checks \
+	test-scan-shift test-fourstate test-slvt-share test-check-keepout test-clock-report test-flat-timing
+
+CHECKS = build/checks
+latest = $(firstword $(wildcard $(foreach stage,final eco route cts place,build/$(1)/$(stage).$(2))) build/$(1)/place.$(2))
+CHECK_PARTITION_LEF = $(firstword $(wildcard build/pfc_antenna/views/pfc_antenna.lef) build/pfc_antenna/abstract/pfc_antenna.lef)
+
+# Scan shift
+CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
+CELL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))))
+SCAN_CHAINS_pfc_antenna = 2
+SCAN_CHAINS_yass_pfc = 11
+SCAN_BLOCK_yass_pfc = --block $(call latest,pfc_antenna,v)
+scan_shift = python3 scripts/scan_shift.py --cells $(CELL_MODELS) --simulate "$(SIMULATE)" --options tools/checks.f
+
+$(CELL_MODELS): scripts/liberty_models.py build/platform/done
+	python3 scripts/liberty_models.py --out $@ $(CELL_LIBERTY)
+
+scan-shift: $(CELL_MODELS)
+	$(scan_shift) --level $(LEVEL) --netlist $(call latest,$(LEVEL),v) $(SCAN_BLOCK_$(LEVEL)) \
+		--chains $(SCAN_CHAINS_$(LEVEL)) --work $(CHECKS)/scan_shift/$(LEVEL)
+
+test-scan-shift: $(CELL_MODELS)
+	for mode in clock stitch; do \
+		python3 tests/cases/checks/break_scan_chain.py --mode $$mode $(call latest,pfc_antenna,v) $(CHECKS)/scan_shift_case/$$mode.v \
+		&& ! $(scan_shift) --level pfc_antenna --netlist $(CHECKS)/scan_shift_case/$$mode.v --chains 2 \
+			--work $(CHECKS)/scan_shift_case/$$mode > $(CHECKS)/scan_shift_case/$$mode.log || exit 1; \
+	done
+	grep -q "^FAIL shift scan_in\[.\]: 48 bits judged after [0-9]* cycles, [1-9]" $(CHECKS)/scan_shift_case/clock.log
+	test "$$(grep -c '^FAIL shift' $(CHECKS)/scan_shift_case/clock.log)" = 1
+	grep -q "^FAIL chain scan_in\[.\]: .* 0 scan loads after net" $(CHECKS)/scan_shift_case/stitch.log
+	grep -q "^PASS shift scan_in\[.\]: 48 bits judged after [0-9]* cycles, 0 wrong" $(CHECKS)/scan_shift_case/stitch.log
+	@echo "scan_shift fails the partition with one flop's clock tied low (in simulation) and with one flop's scan input tied low (in the trace), on that chain alone"
+
+# Four-state simulation
+FOURSTATE_BENCH_pfc_antenna = fourstate_antenna_tb
+FOURSTATE_BENCH_yass_pfc = fourstate_top_tb
+fourstate_run = timeout 600 $(SIMULATE) -f tools/checks.f -y models +libext+.v $(addprefix $(2)/,$(call design_files,$(1))) \
+	tb/fourstate_tb.sv --top $(FOURSTATE_BENCH_$(1)) > $(3) 2>&1
+
+fourstate:
+	@mkdir -p $(CHECKS)/fourstate
+	$(call fourstate_run,pfc_antenna,.,$(CHECKS)/fourstate/pfc_antenna.log) || (tail -20 $(CHECKS)/fourstate/pfc_antenna.log; exit 1)
+	$(call fourstate_run,yass_pfc,.,$(CHECKS)/fourstate/yass_pfc.log) || (tail -20 $(CHECKS)/fourstate/yass_pfc.log; exit 1)
+	grep -q "^FOURSTATE PASS$$" $(CHECKS)/fourstate/pfc_antenna.log
+	grep -q "^FOURSTATE PASS$$" $(CHECKS)/fourstate/yass_pfc.log
+	@grep -h "^FOURSTATE [a-z]" $(CHECKS)/fourstate/pfc_antenna.log $(CHECKS)/fourstate/yass_pfc.log
+
+test-fourstate:
+	rm -rf $(CHECKS)/fourstate_case
+	mkdir -p $(CHECKS)/fourstate_case
+	cp -r rtl $(CHECKS)/fourstate_case/
+	patch -d $(CHECKS)/fourstate_case -p1 < tests/cases/checks/staging_full_no_reset.patch
+	! $(call fourstate_run,yass_pfc,$(CHECKS)/fourstate_case,$(CHECKS)/fourstate_case/run.log)
+	grep -q "^FOURSTATE UNKNOWN yass_pfc .* s_axis_tready x$$" $(CHECKS)/fourstate_case/run.log
+	! grep -q "m_axis_tvalid x\|m_axis_tlast x" $(CHECKS)/fourstate_case/run.log
+	@echo "fourstate fails the top without the reset of the staging register, on s_axis_tready alone"
+
+# SLVT share
+slvt-share:
+	python3 scripts/slvt_share.py build/$(LEVEL)/synth.v \
+		$(wildcard $(foreach stage,floorplan place cts route eco final,build/$(LEVEL)/$(stage).def))
+
+test-slvt-share:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/slvt_share.py tests/cases/checks/slvt_heavy.v > $(CHECKS)/slvt_share_case.log
+	grep -q "^FAIL slvt_heavy: SLVT 40.0% of 5 standard cells" $(CHECKS)/slvt_share_case.log
+	@echo "slvt_share fails the netlist with two SLVT cells in five"
+
+# Keep-out
+KEEPOUT_DEF = $(call latest,yass_pfc,def)
+check-keepout:
+	python3 scripts/check_floorplan.py --level yass_pfc --keepout-only --def $(KEEPOUT_DEF) \
+		$(if $(filter %/route.def %/eco.def %/final.def,$(KEEPOUT_DEF)),--routed) --lef $(cell_lefs) $(CHECK_PARTITION_LEF)
+
+test-check-keepout: build/platform/done
+	@mkdir -p $(CHECKS)
+	! python3 scripts/check_floorplan.py --level yass_pfc --keepout-only --routed --def tests/cases/checks/keepout_violations.def \
+		--lef $(cell_lefs) > $(CHECKS)/keepout_case.log
+	grep -q "^FAIL keep-out: 1 cells inside it \['u_inside'\]" $(CHECKS)/keepout_case.log
+	grep -q "^FAIL keep-out: 1 signal wires on M1 to M5 inside it \[('west_to_inside', 'M3')\]" $(CHECKS)/keepout_case.log
+	test "$$(grep -c '^FAIL' $(CHECKS)/keepout_case.log)" = 2
+	@echo "check_keepout fails the case with a cell and an M3 wire in the keep-out, and on those alone"
+
+# Clock report
+# The partition's report of the same corner gives the top its flat figures, so the partition goes first.
+CLOCK_DB = $(call latest,$(LEVEL),odb)
+CLOCK_LIBRARY_SS = slow
+CLOCK_LIBRARY_FF = fast
+CLOCK_ENV_yass_pfc = BLOCK_LEFS=$(CHECK_PARTITION_LEF) BLOCK_LIBS=$(dir $(CHECK_PARTITION_LEF))pfc_antenna_$(CLOCK_LIBRARY_$(1)).lib \
+	PARTITION_REPORT=$(CHECKS)/clock_report/pfc_antenna_$(1).txt
+clock_report = env CORNER=$(2) LEVEL=$(1) DB=$(3) SPEF=$(wildcard $(basename $(3)).spef) SDC=constraints/$(1).sdc \
+	REPORT=$(4).txt $(call CLOCK_ENV_$(1),$(2)) $(LAYOUT) scripts/clock_report.tcl > $(4).log 2>&1 \
+	|| { grep "^FAIL" $(4).log || tail -20 $(4).log; exit 1; }
+
+clock-report:
+	@mkdir -p $(CHECKS)/clock_report
+	$(call clock_report,$(LEVEL),SS,$(CLOCK_DB),$(CHECKS)/clock_report/$(LEVEL)_SS)
+	$(call clock_report,$(LEVEL),FF,$(CLOCK_DB),$(CHECKS)/clock_report/$(LEVEL)_FF)
+	@cat $(CHECKS)/clock_report/$(LEVEL)_SS.txt $(CHECKS)/clock_report/$(LEVEL)_FF.txt
+
+test-clock-report:
+	@mkdir -p $(CHECKS)/clock_report_case
+	env DB=$(call latest,pfc_antenna,odb) OUT=$(CHECKS)/clock_report_case/no_tree.odb \
+		$(LAYOUT) tests/cases/checks/strip_clock_tree.tcl > $(CHECKS)/clock_report_case/strip.log 2>&1
+	! ( $(call clock_report,pfc_antenna,SS,$(CHECKS)/clock_report_case/no_tree.odb,$(CHECKS)/clock_report_case/run) )
+	grep -q "^FAIL clock_report pfc_antenna: no clock tree on core_clk" $(CHECKS)/clock_report_case/run.txt
+	@echo "clock_report fails the partition's database with its clock buffers taken out"
+
+# Flat timing
+# Each level is read at its last stage with parasitics: the final netlist with the flow's extraction,
+# else the placed netlist with parasitics estimated from placement. Clocks propagate only when both
+# levels have their trees.
+flat_final = $(wildcard build/$(1)/final.v build/$(1)/final.spef)
+flat_netlist = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.v,build/$(1)/place.v)
+flat_spef = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.spef,$(CHECKS)/flat_timing/$(1)_estimated.spef)
+FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,yass_pfc)))),propagated,ideal)
+FLAT_SDC = constraints/yass_pfc.sdc
+flat_run = env CORNER=$(1) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) TOP_NETLIST=$(call flat_netlist,yass_pfc) \
+	PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,yass_pfc) CLOCKS=$(FLAT_CLOCKS) SDC=$(2) \
+	$(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
+
+flat-estimates:
+	@mkdir -p $(CHECKS)/flat_timing
+	for level in pfc_antenna yass_pfc; do \
+		if [ ! -f build/$$level/final.spef ] || [ ! -f build/$$level/final.v ]; then \
+			env DB=build/$$level/place.odb SPEF=$(CHECKS)/flat_timing/$${level}_estimated.spef \
+				$(LAYOUT) scripts/estimate_spef.tcl > $(CHECKS)/flat_timing/estimate_$$level.log 2>&1 || exit 1; \
+		fi; \
+	done
+
+flat-timing: flat-estimates
+	for corner in SS FF; do \
+		$(call flat_run,$$corner,$(FLAT_SDC),$(CHECKS)/flat_timing/$$corner.log); status=$$?; \
+		grep -h "^flat \|^FAIL" $(CHECKS)/flat_timing/$$corner.log || tail -20 $(CHECKS)/flat_timing/$$corner.log; \
+		[ $$status -eq 0 ] || failed=1; \
+	done; [ -z "$$failed" ]
+
+test-flat-timing: flat-estimates
+	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(CHECKS)/flat_timing/case.log)
+	grep -q "^FAIL flat_timing SS: negative slack" $(CHECKS)/flat_timing/case.log
+	@echo "flat_timing fails the hierarchy with core_clk shortened to 900 ps"
+
+# Every check for the levels that exist, then every failing case, ending with the counts.
+own-checks:
+	bash scripts/own_checks.sh
 
 # The top is held early on its synthesized netlist, the partition on its placed DEF.
 EARLY_pfc_antenna = build/pfc_antenna/place.def

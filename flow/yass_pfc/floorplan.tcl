@@ -42,6 +42,25 @@ foreach inst [$block getInsts] {
 }
 set strip_y [expr {$array_y + $array_height}]
 
+# CHANNELS
+# The channels between and beside the partitions are kept for repeaters, port buffers and clock
+# buffers. Soft blockages keep global placement out of them, while repair, the tree and legalization
+# may still use them.
+set core_left $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set channel_floor $core_margin
+set array_right [expr {$array_x + $array_width}]
+set channels [list [list $core_left $channel_floor $array_x $strip_y] \
+    [list $array_right $channel_floor $core_right $strip_y] \
+    [list $array_x [expr {$array_y + $partition_height}] $array_right [expr {$array_y + $pitch_y}]]]
+for {set column 1} {$column < 4} {incr column} {
+    set west [expr {$array_x + $column * $pitch_x}]
+    lappend channels [list [expr {$west - $pitch_x + $partition_width}] $channel_floor $west $strip_y]
+}
+foreach box $channels {
+    create_blockage -region $box -soft
+}
+
 # KEEP-OUT
 # The chip's process and thermal monitor sits in the north-east corner: no cells, and no wiring
 # below M6.
@@ -53,21 +72,23 @@ foreach layer $keepout_layers {
 }
 
 # STRIP MACROS
-# Lane 0's survivor memory to the west of the soft-bit banks, lane 1's to the east, the banks at the
-# centre over the adder tree. Each sits against the north core edge and faces its pins to the centre.
+# The soft-bit banks stand at the centre with their pins facing each other across the adder tree,
+# since both lanes read both banks in every step. Lane 0's survivor memory is at the west end and
+# lane 1's east of the tree, and each faces its pins towards the centre. All sit against the north
+# core edge.
 set core_top [expr {$die_height - $core_margin}]
-set centre [expr {$die_width / 2}]
 set strip_macros [dict create \
-    u_decoder.u_lane0.u_survivor_memory.u_macro 0.25 \
-    u_decoder.u_softbit_store.u_bank0.u_macro 0.45 \
-    u_decoder.u_softbit_store.u_bank1.u_macro 0.55 \
-    u_decoder.u_lane1.u_survivor_memory.u_macro 0.70]
-dict for {name share} $strip_macros {
+    u_decoder.u_lane0.u_survivor_memory.u_macro {0.06 MY} \
+    u_decoder.u_softbit_store.u_bank0.u_macro {0.45 MY} \
+    u_decoder.u_softbit_store.u_bank1.u_macro {0.55 R0} \
+    u_decoder.u_lane1.u_survivor_memory.u_macro {0.70 R0}]
+dict for {name place} $strip_macros {
+    lassign $place share orient
     set inst [$block findInst $name]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     set x [expr {0.432 * round($share * $die_width / 0.432)}]
     set y [expr {0.048 * floor(($core_top - $height) / 0.048)}]
-    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$x < $centre ? "MY" : "R0"}] -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 
@@ -99,16 +120,31 @@ source flow/yass_pfc/pdn.tcl
 
 # PINS
 # The FFT pins of antenna 2c take the west half of column c and those of antenna 2c+1 the east half,
-# so they run west to east in antenna order under their partitions. The rest stand on the north edge
-# west of the keep-out.
+# so they run west to east in antenna order under their partitions. On the north edge the mac_clk
+# group stands over the MAC-side logic, between lane 0 and the adder tree, core_clk enters at the
+# centre, and the scan pins of each partition's chain stand over its column.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 for {set antenna 0} {$antenna < 8} {incr antenna} {
     set west [expr {$array_x + ($antenna / 2) * $pitch_x + ($antenna % 2) * $partition_width / 2}]
     set east [expr {$west + $partition_width / 2}]
     set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $west $east] -pin_names [get_ports fft${antenna}_*]
 }
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $core_margin [expr {[lindex $keepout_box 0] - $core_margin}]] \
-    -pin_names [get_ports $pins_north]
+proc north_span {shares} {
+    lassign $shares west east
+    format "top:%.3f-%.3f" [expr {max($::core_margin, $west * $::die_width)}] [expr {$east * $::die_width}]
+}
+set_io_pin_constraint -region [north_span $mac_pin_span] -pin_names [get_ports $pins_mac]
+for {set column 0} {$column < 4} {incr column} {
+    set west [expr {$array_x + $column * $pitch_x}]
+    set east [expr {min($west + $partition_width, [lindex $keepout_box 0] - $core_margin)}]
+    set ports {}
+    foreach chain [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+        lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set_io_pin_constraint -region [format "top:%.3f-%.3f" $west $east] -pin_names [get_ports $ports]
+}
+set_io_pin_constraint -region [north_span $core_pin_span] -pin_names [get_ports $pins_core]
+set_io_pin_constraint -region [north_span $clock_pin_span] -pin_names [get_ports core_clk]
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
 # PORT BUFFERS

@@ -2,7 +2,9 @@
 set die_aspect 2.0                    ;# width over height
 set core_margin 2.16
 set channel 12.0                      ;# at most, between partitions
-set strip_height 38.0                 ;# north strip, from the north row of partitions to the die edge
+# The banks are 33.6 um tall. With a 38 um strip they left 2.4 um of rows and M2 to M4 under them,
+# and the strip's east-west wiring overflowed over them by 3,700 tracks at global routing.
+set strip_height 42.0                 ;# north strip, from the north row of partitions to the die edge
 set keepout {30.0 30.0}               ;# north-east corner
 set keepout_layers {M1 M2 M3 M4 M5}
 set macro_halo {2.16 2.16}
@@ -11,7 +13,11 @@ set max_routing_layer M7
 set tap_distance 25
 
 # PINS
-set pins_north {core_clk mac_clk core_rst_n mac_rst_n s_axis_* m_axis_* scan_*}
+set pins_mac {mac_clk mac_rst_n s_axis_* m_axis_* scan_in[10] scan_out[10]}
+set pins_core {core_rst_n scan_en scan_in[8] scan_out[8] scan_in[9] scan_out[9]}
+set mac_pin_span {0.18 0.36}           ;# shares of the die width, north edge
+set core_pin_span {0.38 0.46}
+set clock_pin_span {0.49 0.51}
 set pin_layers {M4 M5}
 
 # POWER
@@ -23,3 +29,29 @@ set max_fanout 24                     ;# flow only, for the scan enable and rese
 
 # SCAN
 set scan_chains 11
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5               ;# 19 ohm/um against the platform's 51
+set clock_max_skew 30                 ;# ps
+set clock_max_slew 60                 ;# ps at the slow corner; sign-off allows 60 at the typical one
+set clock_register_file_buffer BUFx8_ASAP7_75t_L
+set clock_routing_layers M4-M7
+
+# TIMING REPAIR
+set setup_margin 15                   ;# ps
+set hold_margin 5                     ;# ps
+
+# ROUTING
+set routing_adjustment 0.25
+set detail_route_iterations 64
+
+# FILL
+# The fill of each threshold flavour in use, so that a gap next to an SLVT cell gets SLVT fill.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

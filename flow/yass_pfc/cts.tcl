@@ -1,0 +1,100 @@
+source flow/yass_pfc/corners.tcl
+read_db $::env(RESULTS_DIR)/place.odb
+source flow/common/constraints.tcl
+source flow/yass_pfc/settings.tcl
+source flow/common/macro_clock.tcl
+source flow/common/report_stage.tcl
+source flow/common/plain_names.tcl
+set block [ord::get_db_block]
+plain_names
+
+# CLOCK TREE
+# Only the register files leave the tree while it is built, and join the register tree afterwards.
+# The partitions stay on it as sinks, so that their clock pins are balanced by the insertion delay in
+# their timing views.
+set_wire_rc -clock -layer $clock_wire_layer
+set register_file_clocks {}
+foreach entry [detach_macro_clocks] {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] getName] eq "pfc_antenna"} {
+        [$inst findITerm $pin_name] connect [$block findNet $net_name]
+    } else {
+        lappend register_file_clocks $entry
+    }
+}
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# REGISTER FILE CLOCKS
+# A register file's two clock pins load 25 fF each, which blunted the edges of a leaf they were hung on
+# (89 ps at the typical corner). Each register file therefore gets a buffer of its own at its clock
+# pins, fed from the net that drives the nearest leaf buffer, so that it sits at the leaves' level.
+foreach inst_name [lsort -unique [lmap entry $register_file_clocks { lindex $entry 0 }]] {
+    set inst [$block findInst $inst_name]
+    set pins {}
+    foreach entry $register_file_clocks {
+        lassign $entry entry_inst pin_name net_name
+        if {$entry_inst eq $inst_name} {
+            lappend pins [$inst findITerm $pin_name]
+            set source [$block findNet $net_name]
+        }
+    }
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach leaf [leaf_nets $source] {
+        lassign [[net_driver $leaf] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set name [string map {. _} $inst_name]_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_register_file_buffer] ${name}_buffer]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[[net_driver $nearest] findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    puts [format "register file clock %s from %s, leaf buffer %.1f um away" $inst_name [$nearest getName] \
+        [ord::dbu_to_microns $nearest_distance]]
+}
+estimate_parasitics -placement
+detailed_placement
+report_cts
+
+# PORT BUDGETS ON THE BUILT TREE
+# The port delays count from the registers' mean clock arrival, which exists only once the tree does,
+# so the constraints are read again here.
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK REPORT
+source flow/yass_pfc/clock_report.tcl
+
+# TIMING REPAIR
+# SLVT is freed here and only here, so that its share stays with the paths that need it.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+source flow/yass_pfc/clock_report.tcl
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def

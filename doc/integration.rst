@@ -113,10 +113,11 @@ Level            View                                           Corners or modes
 The SRAM and register-file macros come with the kit and only have typical
 timing views, so we take 10% on-chip variation on them.
 
-At the time of writing the flow stops after placement and the partition
-abstract. It writes the synthesis and placement netlists, the partition's
-LEF and its slow timing view. The typical and fast timing views, the GDS and
-the SPEF come with routing and sign-off, which the flow does not run yet.
+``make views LEVEL=pfc_antenna`` writes the partition's views into
+``build/pfc_antenna/views/`` from its final database, one session a corner
+and from constraints without the port driving cells, so that each view keeps
+its own corner's clock-to-output. The top's GDS, netlist and SPEF come from
+``make final LEVEL=yass_pfc``.
 
 Scan
 ====

@@ -50,3 +50,13 @@ column.
      - n/a
      - 41,316 (with partitions)
      - top_placed.rst
+   * - R04
+     - ``pfc_antenna``
+     - sign-off (OPEN, record only)
+     - +79
+     - 0
+     - +10
+     - 0
+     - 0
+     - 1,029 (cells)
+     - partition_signoff.rst

@@ -9,11 +9,14 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/yass_pfc_ports.sdc
 
 # SCAN PORTS
-set_input_delay {*}$core_arrival -max 600 $core_scan_in
+# The flops' scan inputs keep their setup check with the enable low, so the scan inputs get a
+# functional budget too. It is half the partition's, because the top's wire to a partition's
+# scan pin crosses the die.
+set_input_delay {*}$core_arrival -max 300 $core_scan_in
 set_input_delay {*}$core_arrival -min 0 $core_scan_in
 set_output_delay {*}$core_arrival -max 600 $core_scan_out
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
-set_input_delay {*}$mac_arrival -max 600 $mac_scan_in
+set_input_delay {*}$mac_arrival -max 300 $mac_scan_in
 set_input_delay {*}$mac_arrival -min 0 $mac_scan_in
 set_output_delay {*}$mac_arrival -max 600 $mac_scan_out
 set_output_delay {*}$mac_arrival -min 0 $mac_scan_out

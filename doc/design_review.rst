@@ -148,8 +148,9 @@ and the unit benches in ``tb/unit/``.
        6 Mb/s and a failing parity close on symbol 2, the 6 Mb/s outcomes on
        symbol 4, HE and EHT on symbol 5, HE ER SU on symbol 6. A new symbol 0
        aborts an open PPDU.
-     - Top runs ``formats20`` (non-HT at 54 Mb/s and at 6 Mb/s) and
-       ``misaligned`` (parity failure, abort).
+     - Top runs ``formats20`` (non-HT at 54 Mb/s, closing on symbol 2, and
+       at 6 Mb/s, closing on symbol 4), ``fifo_full`` (an L-SIG parity
+       failure closing on symbol 2) and ``misaligned`` (an abort).
    * - R2-5
      - medium
      - The plan gave neither the FIFO depth nor what happens to a result that

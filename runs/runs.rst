@@ -60,3 +60,13 @@ column.
      - 0
      - 1,029 (cells)
      - partition_signoff.rst
+   * - R05
+     - ``pfc_antenna``
+     - sign-off, SIGNOFF PASS
+     - +79
+     - 0
+     - +10
+     - 0
+     - 0
+     - 1,029 (cells)
+     - signoff_pfc_antenna.txt

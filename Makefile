@@ -191,6 +191,25 @@ build/yass_pfc/gds.sums: build/yass_pfc/final.odb
 signoff: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 	signoff run signoff/$(LEVEL).toml -j $(THREADS)
 
+.PHONY: signoff-all pictures
+PYTHON_EXE ?= python3
+
+# Every level from the committed files to GDS, each signed off whole, then the project's own checks.
+signoff-all:
+	$(MAKE) signoff LEVEL=pfc_antenna
+	$(MAKE) views LEVEL=pfc_antenna
+	$(MAKE) signoff LEVEL=yass_pfc
+	$(MAKE) own-checks
+
+# Small layout pictures for the documents, from the final DEFs.
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+pictures: build/pfc_antenna/final.def build/yass_pfc/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py --def build/pfc_antenna/final.def --out doc/pfc_antenna_final.png \
+		--width 480 --height 400 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+	$(PYTHON_EXE) scripts/layout_picture.py --def build/yass_pfc/final.def --out doc/yass_pfc_final.png \
+		--width 640 --height 320 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/pfc_antenna/views/pfc_antenna.lef)
+
 # CHECKS
 CLOCKS_pfc_antenna = core_clk
 CLOCKS_yass_pfc = core_clk mac_clk

@@ -70,3 +70,13 @@ column.
      - 0
      - 1,029 (cells)
      - signoff_pfc_antenna.txt
+   * - R06
+     - ``yass_pfc``
+     - sign-off, every check passed but ``levels`` (rerun passes)
+     - +114
+     - 0
+     - +6
+     - 0
+     - 0
+     - 4,697 (cells)
+     - signoff_yass_pfc.txt, top_signoff.rst

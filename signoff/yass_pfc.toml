@@ -25,7 +25,7 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -65,7 +65,7 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "pfc_antenna"
 lef = "build/pfc_antenna/views/pfc_antenna.lef"
-gds = "build/pfc_antenna/views/pfc_antenna.gds"
+gds = "build/pfc_antenna/final.gds"
 lib = { slow = "build/pfc_antenna/views/pfc_antenna_slow.lib", typical = "build/pfc_antenna/views/pfc_antenna_typical.lib", fast = "build/pfc_antenna/views/pfc_antenna_fast.lib" }
 
 # POWER
@@ -219,10 +219,10 @@ names = [
 reason = "a configuration beat ignores bits 63 to 48, and no register field reaches above bit 15, so bits 31 to 16 are ignored as well (interface specification, Configuration, Packets and Registers)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_antenna*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan cells after the floorplan and stitched by location after placement"
+reason = "the flops are swapped to scan cells after the floorplan and stitched by location after placement; chains 0 to 7 are stitched through the partitions' scan inputs, which the RTL ties low and which reach only the scan inputs of the partitions' flops, unread while scan_en is low"
 
 # MUTANTS
 [[mutants.keep]]

@@ -22,7 +22,7 @@ yass_pfc,exceptions,8
 yass_pfc,hold_slack_ns,0.006047
 yass_pfc,max_delays_ns,1.176
 yass_pfc,period_ns,1.176
-yass_pfc,power_mw,23.7151
+yass_pfc,power_mw,96.8572
 yass_pfc,setup_slack_ns,0.114429
 yass_pfc,synth_cells,22250
 yass_pfc,timed_endpoints,20856

@@ -80,3 +80,13 @@ column.
      - 0
      - 4,697 (cells)
      - signoff_yass_pfc.txt, top_signoff.rst
+   * - R07
+     - ``yass_pfc``
+     - sign-off, SIGNOFF PASS
+     - +114
+     - 0
+     - +6
+     - 0
+     - 0
+     - 4,697 (cells)
+     - signoff_yass_pfc.txt, top_signoff.rst

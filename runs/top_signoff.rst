@@ -62,3 +62,19 @@ a file of the same content. With the path corrected, ``levels`` passes. The IR d
 little of the top's 2.0% share; the feed points stand for bumps on a 50 um pitch, each as the
 strap length under a 16 um pad. Not judged here: flat timing across the hierarchy, which the own
 check ``make flat-timing`` ran on this layout (setup +68 ps at SS, hold +5.5 ps at FF).
+
+R07: the whole run again
+========================
+
+With ``[[macro]] pfc_antenna`` naming the GDS that the partition's run judged, a second whole run
+of the top on the same layout (commit a4fbeec) ended ``SIGNOFF PASS yass_pfc: 30 passed``. Now that
+the partition's run is found, each of the eight partitions counts with the 9.14 mW of its own run,
+so the top's power is 96.9 mW against 23.7 mW in R06, and the static IR drop rose from 1.90% to
+1.97% on VDD (1.91% on VSS), against the top's 2.0% share. Timing, DRC and LVS are as in R06.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS yass_pfc: 30 passed; not applicable: frozen, antenna, rebuilt, faults

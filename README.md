@@ -10,7 +10,7 @@ sends a result packet per PPDU on AXI4-Stream.
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill (run R06). The partition alone is in `doc/pfc_antenna_final.png`.*
+*`yass_pfc` after routing and fill (the layout of runs R06 and R07). The partition alone is in `doc/pfc_antenna_final.png`.*
 
 ## Targets and results
 
@@ -20,14 +20,14 @@ in `runs/` and the sign-off report lines are kept there.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R05, `runs/signoff_pfc_antenna.txt` (e6d46b7) |
-| Sign-off, top | SIGNOFF PASS | every check passed but `levels` in the whole run, `levels` passed alone after a path fix | R06, `runs/signoff_yass_pfc.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R07, `runs/signoff_yass_pfc.txt` (a4fbeec) |
 | Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R05, R06) |
 | Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R06) |
 | Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R05) |
 | Setup, slow corner, func (partition / top) | no negative slack | +79 ps / +114 ps | R05 / R06 |
 | Hold, every corner (partition / top) | no negative slack | +10 ps / +6 ps | R05 / R06 |
 | Flat timing across the hierarchy | no negative slack | setup +68 ps (SS), hold +5.5 ps (FF) | `make flat-timing` on the R06 layout |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.23% / 1.90% | R05 / R06 |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.23% / 1.97% | R05 / R07 |
 | DRC, LVS, routing | clean | clean at both levels | R05 / R06 |
 | Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R05 / R06 |
 | Mutants caught (all / control) | 85% / 70% | 93% / 75% partition, 93% / 90% top | R05 / R06 |
@@ -41,15 +41,14 @@ in `runs/` and the sign-off report lines are kept there.
 Closed: the specification and interface, the reference model and its cases, the full RTL of both
 levels (frozen), both benches with coverage and mutants, constraints by mode, the flow from
 synthesis to GDS and hand-off views at both levels with scan, clock trees and the power grid, the
-partition's sign-off (SIGNOFF PASS), and the project's own checks (scan shift through all 13 chains,
+sign-off of both levels (SIGNOFF PASS), and the project's own checks (scan shift through all 13 chains,
 four-state run, SLVT share, keep-out, clock report, flat timing), each seen to fail on a bad input.
 
 Open:
 
-- The top is not yet signed off in one whole run. Its last whole run (R06) passed every check but
-  `levels`, which named a copy of the partition's GDS instead of the file that the partition's own
-  run judged; with the path corrected, `levels` passes alone. The top's IR drop (1.90%) leaves
-  little of its 2.0% share.
+- Both levels are signed off (SIGNOFF PASS in one whole run each, R05 and R07). The top's IR drop
+  (1.97% with the eight partitions' power) leaves little of its 2.0% share, and its fast-corner
+  hold slack is +6 ps.
 - The one-lane build (`DECODERS = 1`) is not made; the design is built with two lanes, and the
   one-lane latency (about 157 cycles against 200) is not simulated.
 - The partition came out at a quarter of the planned 26,000 cells; the plan's outlines were

@@ -27,6 +27,7 @@ in `runs/` and the sign-off report lines are kept there.
 | Setup, slow corner, func (partition / top) | no negative slack | +79 ps / +114 ps | R05 / R06 |
 | Hold, every corner (partition / top) | no negative slack | +10 ps / +6 ps | R05 / R06 |
 | Flat timing across the hierarchy | no negative slack | setup +68 ps (SS), hold +5.5 ps (FF) | `make flat-timing` on the R06 layout |
+| Own checks and their failing cases | all pass | 15 passed, 0 failed | `make own-checks` on the R07 layout (cf33c0e) |
 | Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.23% / 1.97% | R05 / R07 |
 | DRC, LVS, routing | clean | clean at both levels | R05 / R06 |
 | Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R05 / R06 |

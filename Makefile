@@ -220,15 +220,20 @@ equivalence: build/$(LEVEL)/place.odb
 	@grep -h "Verdict" build/$(LEVEL)/equivalence.log
 
 check-floorplan: build/$(LEVEL)/place.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/place.def \
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/place.def --netlist build/$(LEVEL)/synth.v \
 		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter yass_pfc,$(LEVEL)),$(PARTITION_VIEWS)/pfc_antenna.lef)
 
-test-check-floorplan: build/platform/done
+test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 	! python3 scripts/check_floorplan.py --level pfc_antenna --def tests/cases/floorplan/pin_wrong_side.def \
-		--settings flow/pfc_antenna/settings.tcl --lef $(cell_lefs) > build/check_floorplan_case.log
+		--netlist build/pfc_antenna/synth.v --settings flow/pfc_antenna/settings.tcl --lef $(cell_lefs) > build/check_floorplan_case.log
 	grep -q "^FAIL pins: fft_valid on the north edge" build/check_floorplan_case.log
 	test "$$(grep -c '^FAIL' build/check_floorplan_case.log)" = 1
 	@echo "check_floorplan fails the case with a pin on the wrong side, and on that pin alone"
+	! python3 scripts/check_floorplan.py --level pfc_antenna --def tests/cases/floorplan/pin_wrong_side.def \
+		--netlist tests/cases/floorplan/shrunk_netlist.v --settings flow/pfc_antenna/settings.tcl --lef $(cell_lefs) \
+		> build/check_floorplan_netlist_case.log
+	grep -q "^FAIL netlist: starting utilization 33.5%" build/check_floorplan_netlist_case.log
+	@echo "check_floorplan fails the netlist that leaves the frozen core at 33.5% against 54%"
 
 # OWN CHECKS
 # Each check reads the latest stage that a level has reached, and each has a test- target that shows

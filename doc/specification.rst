@@ -549,7 +549,7 @@ The decoder count is the sizing parameter: with one lane the jobs run in turn an
 becomes 200 cycles. We build two lanes, which brings the total nearest the planned 227,000 placed
 cells (about 86,000 with two lanes).
 
-Outlines from the first placement:
+Outlines from the first placement (superseded by the frozen outlines below):
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +588,29 @@ are fixed from that commit on:
      - 22,250
      - 35,750
      - 358.0 x 179.0
+
+Frozen outlines
+---------------
+
+Both outlines are given in numbers in the flow's settings, so a netlist change can no longer move
+them. They are derived once here from the frozen netlists.
+
+The partition's frozen netlist holds 6,114 cells of 862.7 um² and the two 16.72 x 42.0 um estimate
+banks (1,404.5 um²), 2,267.2 um² in all. At 54% this asks for a 4,198 um² core. At 1.2 : 1 that
+is 59.15 um tall, which rounds to 219 rows of 0.27 um (59.13 um), and 1.2 times that is 1,314 sites
+of 0.054 um (70.956 um). The core therefore runs from (1.08, 1.08) to (72.036, 60.21) um with four
+rows of margin, and the die is 73.14 x 61.31 um (4,484 um², against the specification's 4,500 um²).
+The frozen netlist fills 54.0% of that core. The floorplan check fails a netlist that leaves 54% by
+more than one point at this core, because such a netlist needs a new outline and not a squeezed one.
+
+The top's die follows the partition's outline. The partitions step by 85.104 um across (73.14 um
+and a 12 um channel, rounded down to the 0.432 um grid of M5 tracks and sites) and by 73.28 um up
+(rounded down to the 0.064 um M6 track grid), which leaves channels of 11.96 and 11.97 um. Two rows
+(134.59 um), the 42 um strip and the 2.16 um core margin give 178.75 um, rounded up to 663 rows as
+179.01 um. Twice that, 358.02 um, is wider than the four columns need (332.77 um with the margins),
+so the die is 358.02 x 179.01 um (64,089 um², against the specification's 64,300 um²). The floorplan
+derives this box again from the partition's LEF and stops when it differs from the frozen one, so a
+changed partition is caught at the top's floorplan instead of moving the die.
 
 At the freeze the benches cover 100% of the partition's lines and branches and 99.3% of the top's
 lines and 98.9% of its branches, and they catch 28 of 30 drawn mutants at each level.

@@ -215,6 +215,18 @@ def read_def(path, vias=None):
     return design
 
 
+def read_netlist_masters(path, lef):
+    """The master of every instance in a flat gate-level netlist."""
+    masters = []
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", Path(path).read_text(), re.M):
+        if found[1] in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        masters.append(found[1])
+    unknown = sorted(set(master for master in masters if master not in lef))
+    check(not unknown, f"netlist: every master has a LEF ({', '.join(unknown[:5]) or 'none missing'})")
+    return masters
+
+
 def matches(name, patterns):
     bare = name.split("[")[0]
     return any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(bare, pattern) for pattern in patterns)
@@ -272,6 +284,31 @@ def check_settings(level, settings, target):
     if "keepout" in target:
         keepout = [float(value) for value in settings.get("keepout", [0, 0])]
         check(keepout == [target["keepout"]] * 2, f"settings: keep-out {keepout} um (target {target['keepout']} square)")
+
+
+def check_frozen_outline(level, design, lef, settings):
+    die = design["die"]
+    frozen = [float(value) for value in settings.get("die_area", [])]
+    check(len(frozen) == 4 and all(abs(a - b) < 0.001 for a, b in zip(die, frozen)),
+          f"outline: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um (frozen {' '.join(settings.get('die_area', ['none']))})")
+    if level == "pfc_antenna":
+        core = core_box(design, lef)
+        frozen = [float(value) for value in settings.get("core_area", [])]
+        check(len(frozen) == 4 and all(abs(a - b) < 0.001 for a, b in zip(core, frozen)),
+              f"outline: core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um (frozen {' '.join(settings.get('core_area', ['none']))})")
+
+
+def check_starting_utilization(netlist, lef, settings, target):
+    masters = read_netlist_masters(netlist, lef)
+    core = [float(value) for value in settings.get("core_area", [])]
+    if len(core) != 4:
+        check(False, "netlist: the settings give no core_area")
+        return
+    area = sum(lef[master]["size"][0] * lef[master]["size"][1] for master in masters if master in lef)
+    utilization = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    check(abs(utilization - target["utilization"]) <= 1.0,
+          f"netlist: starting utilization {utilization:.1f}% of {len(masters)} cells at the frozen core "
+          f"(target {target['utilization']}% within one point)")
 
 
 def check_outline(level, design, lef, target):
@@ -511,6 +548,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--netlist", help="the synthesized netlist, whose starting utilization the frozen core must keep")
     parser.add_argument("--keepout-only", action="store_true", help="only the keep-out: blockages, cells and signal wiring")
     parser.add_argument("--routed", action="store_true", help="the DEF comes from a routed stage, so its wiring is judged")
     arguments = parser.parse_args()
@@ -530,6 +568,11 @@ def main():
     settings = read_settings(arguments.settings)
 
     check_settings(arguments.level, settings, target)
+    check_frozen_outline(arguments.level, design, lef, settings)
+    if "utilization" in target:
+        if not arguments.netlist:
+            parser.error(f"--netlist is needed for {arguments.level}")
+        check_starting_utilization(arguments.netlist, lef, settings, target)
     check_outline(arguments.level, design, lef, target)
     check_pins(design, target, target["max_routing_layer"])
     for master, count in target["macros"].items():

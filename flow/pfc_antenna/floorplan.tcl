@@ -5,9 +5,7 @@ source flow/common/constraints.tcl
 source flow/pfc_antenna/settings.tcl
 
 # CORE
-# The aspect is the core's width over its height; the command takes height over width.
-initialize_floorplan -site asap7sc7p5t -utilization $core_utilization \
-    -aspect_ratio [expr {1.0 / $core_aspect}] -core_space $core_margin
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -1,7 +1,10 @@
 # FLOORPLAN
+# The outline is fixed at the RTL freeze, so a netlist change no longer moves it. The floorplan check
+# holds the frozen netlist's starting utilization at this core to 54% within one point.
+set die_area {0 0 73.14 61.31}
+set core_area {1.08 1.08 72.036 60.21}  ;# 1314 sites by 219 rows, four rows in from the die edge
 set core_aspect 1.2                   ;# width over height
-set core_utilization 54               ;# percent, cells and macros
-set core_margin 1.08                  ;# four rows
+set core_utilization 54               ;# percent, cells and macros of the synthesized netlist
 set macro_halo {2.16 1.08}            ;# x and y, microns
 set min_routing_layer M2
 set max_routing_layer M6

@@ -22,8 +22,14 @@ set array_width [expr {3 * $pitch_x + $partition_width}]
 set array_height [expr {$pitch_y + $partition_height}]
 set die_height [snap [expr {$core_margin + $array_height + $strip_height}] 0.27]
 set die_width [snap [expr {max($die_aspect * $die_height, $array_width + 2 * $core_margin)}] 0.054]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
+
+# The die is fixed at the RTL freeze. A partition whose outline has changed since then derives another
+# die here, and stops the floorplan rather than moving the top's outline.
+if {abs($die_width - [lindex $die_area 2]) > 0.001 || abs($die_height - [lindex $die_area 3]) > 0.001} {
+    error [format "the partition's LEF gives a %.3f x %.3f um die, and the frozen outline is %.3f x %.3f um" \
+        $die_width $die_height [lindex $die_area 2] [lindex $die_area 3]]
+}
+initialize_floorplan -site asap7sc7p5t -die_area $die_area \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "die %.3f x %.3f um, partition pitch %.3f x %.3f um" $die_width $die_height $pitch_x $pitch_y]

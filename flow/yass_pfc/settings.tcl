@@ -1,4 +1,6 @@
 # FLOORPLAN
+# Frozen at the RTL freeze from the partition's 73.14 x 61.31 um outline (specification, Floorplan).
+set die_area {0 0 358.02 179.01}
 set die_aspect 2.0                    ;# width over height
 set core_margin 2.16
 set channel 12.0                      ;# at most, between partitions

@@ -5,12 +5,12 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pfc_antenna ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 73228 61383 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1316 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 59940 FS DO 1316 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 73140 61310 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1314 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 59940 FS DO 1314 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
     - u_store.u_bank0.u_macro fakeram_256x64 + FIRM ( 1080 9648 ) FN ;
-    - u_store.u_bank1.u_macro fakeram_256x64 + FIRM ( 55424 9648 ) N ;
+    - u_store.u_bank1.u_macro fakeram_256x64 + FIRM ( 55316 9648 ) N ;
     - first_flop SDFHx1_ASAP7_75t_L + PLACED ( 20000 40000 ) N ;
     - second_flop SDFHx1_ASAP7_75t_L + PLACED ( 50000 40000 ) N ;
     - scan_in[0]_buffer BUFx2_ASAP7_75t_L + PLACED ( 20000 59940 ) FS ;
@@ -34,27 +34,27 @@ PINS 9 ;
     - fft_valid + NET fft_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
-        + PLACED ( 40020 61371 ) S ;
+        + PLACED ( 40020 61298 ) S ;
     - prod_valid + NET prod_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
-        + PLACED ( 40500 61371 ) S ;
+        + PLACED ( 40500 61298 ) S ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
-        + PLACED ( 20004 61371 ) S ;
+        + PLACED ( 20004 61298 ) S ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
-        + PLACED ( 50004 61371 ) S ;
+        + PLACED ( 50004 61298 ) S ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
-        + PLACED ( 21004 61371 ) S ;
+        + PLACED ( 21004 61298 ) S ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
-        + PLACED ( 51004 61371 ) S ;
+        + PLACED ( 51004 61298 ) S ;
 END PINS
 NETS 8 ;
     - scan_in[0] ( PIN scan_in[0] ) ( scan_in[0]_buffer A ) + USE SIGNAL ;

@@ -33,7 +33,20 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # STRIP MACROS
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
-    -cells {fakeregfile_128x64 fakeregfile_64x64} -halo [concat $macro_halo $macro_halo]
+    -cells {fakeregfile_64x64} -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid register_files -layers {M4 M5}
+
+# SOFT-BIT BANKS
+# Each bank draws about 7 mW through its M4 rails, and the core grid's 5.4 um M5 pitch crosses an
+# 8.4 um bank only once, so nearly all of it went through the few vias of that one strap up to M6.
+# Three M5 pairs of the bank's own grid cross it instead, kept 1.5 um clear of its pin edge.
+dict for {bank offset} {u_decoder.u_softbit_store.u_bank0.u_macro 0.6 u_decoder.u_softbit_store.u_bank1.u_macro -0.132} {
+    set grid [lindex [split $bank .] 2]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $bank -halo [concat $macro_halo $macro_halo]
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch [dict get {0.6 2.5 -0.132 3.0} $offset] \
+        -offset $offset -number_of_straps 3
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen

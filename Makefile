@@ -188,8 +188,9 @@ build/yass_pfc/final.sums: build/yass_pfc/route.odb
 build/yass_pfc/gds.sums: build/yass_pfc/final.odb
 
 # SIGN-OFF
+# SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
 signoff: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
-	signoff run signoff/$(LEVEL).toml -j $(THREADS)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-all pictures
 PYTHON_EXE ?= python3

@@ -396,12 +396,19 @@ early: $(if $(filter pfc_antenna,$(LEVEL)),build/pfc_antenna/place.odb,build/$(L
 # The flow's part of continuous integration: the partition through placement with its checks and
 # equivalence, the floorplan check's own failing case, and the early sign-off of both levels.
 ci-flow:
-	$(MAKE) place check-floorplan equivalence early LEVEL=pfc_antenna
-	$(MAKE) test-check-floorplan
-	$(MAKE) early LEVEL=yass_pfc
+	$(MAKE) THREADS=4 place check-floorplan equivalence early LEVEL=pfc_antenna
+	$(MAKE) THREADS=4 test-check-floorplan
+	$(MAKE) THREADS=4 early LEVEL=yass_pfc
 
 # Continuous integration: every step of scripts/ci.sh, ending with the count of passed and failed steps.
+# The preinstalled tools are tried first, so that a runner that lacks one, or cannot start the
+# sign-off command, stops at once with its name.
+CI_TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL) signoff verilator
 ci:
+	@for tool in $(CI_TOOLS); do \
+		command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
+	done
+	@signoff help > /dev/null || { echo "signoff is installed but does not start for user $$(id -un)" >&2; exit 1; }
 	bash scripts/ci.sh
 
 clean:

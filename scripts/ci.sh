@@ -3,6 +3,13 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# KEEP HOME AND THE CHECKOUT CLEAN
+# Python would leave byte code beside the model, and Yosys (run by the sign-off command) keeps a
+# command history under HOME unless XDG_STATE_HOME points elsewhere.
+export PYTHONDONTWRITEBYTECODE=1
+export XDG_STATE_HOME=$PWD/build/ci/state
+
 passed=0
 failed=0
 
@@ -32,14 +39,14 @@ step signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design
 step signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
-step partition_place make place LEVEL=pfc_antenna
-step partition_equivalence make equivalence LEVEL=pfc_antenna
-step partition_early make early LEVEL=pfc_antenna
-step partition_floorplan_check make check-floorplan LEVEL=pfc_antenna
-step floorplan_check_bad_input make test-check-floorplan
+step partition_place make THREADS=4 place LEVEL=pfc_antenna
+step partition_equivalence make THREADS=4 equivalence LEVEL=pfc_antenna
+step partition_early make THREADS=4 early LEVEL=pfc_antenna
+step partition_floorplan_check make THREADS=4 check-floorplan LEVEL=pfc_antenna
+step floorplan_check_bad_input make THREADS=4 test-check-floorplan
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
-step top_early make early LEVEL=yass_pfc
+step top_early make THREADS=4 early LEVEL=yass_pfc
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

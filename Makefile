@@ -23,7 +23,7 @@ cts: build/$(LEVEL)/cts.odb
 route: build/$(LEVEL)/route.odb
 eco: build/$(LEVEL)/eco.odb
 final: build/$(LEVEL)/final.odb build/$(LEVEL)/final.gds
-views: build/pfc_antenna/views/pfc_antenna.lef
+views: build/$(LEVEL)/views/$(LEVEL).lef
 hierarchy:
 	$(MAKE) place LEVEL=pfc_antenna
 	$(MAKE) place LEVEL=yass_pfc
@@ -152,24 +152,39 @@ build/%/final.gds: build/%/gds.sums
 	$(TIME) env $(BLOCK_ENV_$*) sh flow/common/stream_gds.sh $* build/$*/final.def $@ > build/$*/gds.log 2>&1 \
 		|| (tail -20 build/$*/gds.log; exit 1)
 
-# PARTITION VIEWS
-# The hand-off views come from the final database. As for the abstract, each corner's Liberty is
-# written in a session of its own, from the constraints without the port drivers.
-INPUTS_pfc_antenna/views = build/pfc_antenna/final.odb build/pfc_antenna/final.spef build/pfc_antenna/final.v \
-	build/pfc_antenna/final.gds flow/pfc_antenna/views.tcl flow/common/libraries.tcl \
-	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-build/pfc_antenna/views.sums: build/pfc_antenna/final.odb build/pfc_antenna/final.gds
+# VIEWS
+# Each level hands over its views from its final database. Each corner's Liberty is written in a
+# session of its own, from the flow's constraints without the port drivers, and the top's over the
+# partition's Liberty of that corner. Each mode's constraints are written in another, with the
+# budgets resolved against the routed tree.
+# The parasitics are extracted in OpenROAD from the DEF, as sign-off extracts them, because the layout
+# tool's own extraction moved the partition's worst setup by 10.6 ps.
+EXTRACTION = openroad -no_init -no_splash -exit -threads $(THREADS)
+VIEW_NAMES = .lef .gds .v _SS.spef _TT.spef _FF.spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc
+views_of = $(addprefix build/$(1)/views/$(1),$(VIEW_NAMES) $(if $(filter pfc_antenna,$(1)),.spef))
+VIEW_INPUTS_yass_pfc = $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _typical.lib _fast.lib)
+VIEW_BLOCKS_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(1).lib
+views_session = $(TIME) env DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) $(call VIEW_BLOCKS_$(1),$(2)) $(3) flow/$(1)/views.tcl \
+	> build/$(1)/views_$(4).log 2>&1 || { tail -20 build/$(1)/views_$(4).log; exit 1; }
 
-VIEWS = $(addprefix build/pfc_antenna/views/pfc_antenna,.lef .gds .v .spef _slow.lib _typical.lib _fast.lib)
-$(VIEWS) &: build/pfc_antenna/views.sums
-	for corner in SS TT FF; do \
-		$(TIME) env CORNER=$$corner DESIGN_NAME=pfc_antenna RESULTS_DIR=build/pfc_antenna SDC_FILE=constraints/pfc_antenna_flow.sdc \
-			$(LAYOUT) flow/pfc_antenna/views.tcl > build/pfc_antenna/views_$$corner.log 2>&1 \
-			|| { tail -20 build/pfc_antenna/views_$$corner.log; exit 1; }; \
-	done
-	cp build/pfc_antenna/final.gds build/pfc_antenna/views/pfc_antenna.gds
-	cp build/pfc_antenna/final.v build/pfc_antenna/views/pfc_antenna.v
-	cp build/pfc_antenna/final.spef build/pfc_antenna/views/pfc_antenna.spef
+define level_views
+INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(1)/views.tcl flow/common/libraries.tcl \
+	flow/common/constraints.tcl $(addprefix constraints/$(1),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
+	build/platform/done $(VIEW_INPUTS_$(1))
+build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(VIEW_INPUTS_$(1))
+
+$(call views_of,$(1)) &: build/$(1)/views.sums
+	$$(call views_session,$(1),slow,VIEW=parasitics $$(EXTRACTION),parasitics)
+	$$(call views_session,$(1),slow,VIEW=timing CORNER=SS SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT),SS)
+	$$(call views_session,$(1),typical,VIEW=timing CORNER=TT SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT),TT)
+	$$(call views_session,$(1),fast,VIEW=timing CORNER=FF SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT),FF)
+	$$(call views_session,$(1),slow,VIEW=constraints MODE=func SDC_FILE=constraints/$(1).sdc $$(LAYOUT),func)
+	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(1)_shift.sdc $$(LAYOUT),shift)
+	cp build/$(1)/final.gds build/$(1)/views/$(1).gds
+	cp build/$(1)/final.v build/$(1)/views/$(1).v
+	$(if $(filter pfc_antenna,$(1)),cp build/$(1)/final.spef build/$(1)/views/$(1).spef)
+endef
+$(foreach level,pfc_antenna yass_pfc,$(eval $(call level_views,$(level))))
 
 # TOP CLOCK TREE, ROUTING AND FINISH
 # The same stage rules as the partition's, with the partition's views in place of its layout.
@@ -200,6 +215,7 @@ signoff-all:
 	$(MAKE) signoff LEVEL=pfc_antenna
 	$(MAKE) views LEVEL=pfc_antenna
 	$(MAKE) signoff LEVEL=yass_pfc
+	$(MAKE) views LEVEL=yass_pfc
 	$(MAKE) own-checks
 
 # Small layout pictures for the documents, from the final DEFs.
@@ -239,8 +255,8 @@ test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 # OWN CHECKS
 # Each check reads the latest stage that a level has reached, and each has a test- target that shows
 # it failing on its bad input.
-.PHONY: scan-shift fourstate slvt-share check-keepout clock-report flat-estimates flat-timing own-checks \
-	test-scan-shift test-fourstate test-slvt-share test-check-keepout test-clock-report test-flat-timing
+.PHONY: scan-shift fourstate slvt-share check-keepout clock-report flat-estimates flat-timing check-views own-checks \
+	test-scan-shift test-fourstate test-slvt-share test-check-keepout test-clock-report test-flat-timing test-check-views
 
 CHECKS = build/checks
 latest = $(firstword $(wildcard $(foreach stage,final eco route cts place,build/$(1)/$(stage).$(2))) build/$(1)/place.$(2))
@@ -352,7 +368,8 @@ test-clock-report:
 # Flat timing
 # Each level is read at its last stage with parasitics: the final netlist with the flow's extraction,
 # else the placed netlist with parasitics estimated from placement. Clocks propagate only when both
-# levels have their trees.
+# levels have their trees. Each corner's worst hold and setup paths, classed and with the hold cells
+# on them, are written to hold_paths_<corner>.rpt and setup_paths_<corner>.rpt.
 flat_final = $(wildcard build/$(1)/final.v build/$(1)/final.spef)
 flat_netlist = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.v,build/$(1)/place.v)
 flat_spef = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.spef,$(CHECKS)/flat_timing/$(1)_estimated.spef)
@@ -360,7 +377,7 @@ FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc
 FLAT_SDC = constraints/yass_pfc.sdc
 flat_run = env CORNER=$(1) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) TOP_NETLIST=$(call flat_netlist,yass_pfc) \
 	PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,yass_pfc) CLOCKS=$(FLAT_CLOCKS) SDC=$(2) \
-	$(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
+	REPORT_DIR=$(4) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
 
 flat-estimates:
 	@mkdir -p $(CHECKS)/flat_timing
@@ -373,15 +390,39 @@ flat-estimates:
 
 flat-timing: flat-estimates
 	for corner in SS FF; do \
-		$(call flat_run,$$corner,$(FLAT_SDC),$(CHECKS)/flat_timing/$$corner.log); status=$$?; \
+		$(call flat_run,$$corner,$(FLAT_SDC),$(CHECKS)/flat_timing/$$corner.log,$(CHECKS)/flat_timing); status=$$?; \
 		grep -h "^flat \|^FAIL" $(CHECKS)/flat_timing/$$corner.log || tail -20 $(CHECKS)/flat_timing/$$corner.log; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 
 test-flat-timing: flat-estimates
-	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(CHECKS)/flat_timing/case.log)
+	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(CHECKS)/flat_timing/case.log,$(CHECKS)/flat_timing/case)
 	grep -q "^FAIL flat_timing SS: negative slack" $(CHECKS)/flat_timing/case.log
+	grep -q "^1 .* VIOLATED" $(CHECKS)/flat_timing/case/setup_paths_SS.rpt
 	@echo "flat_timing fails the hierarchy with core_clk shortened to 900 ps"
+
+# Hand-off views
+# The views of both levels are read alone in bare timing sessions: their worst slack against the sign-off
+# runs' at every mode and corner, and the top's Liberty against flat timing at its ports. The top's
+# abstract is held to the keep-out and the planned pin spans. The views are read as they stand and
+# never made here.
+TIMER = sta -no_init -no_splash -exit
+check_views = python3 scripts/check_views.py --jobs $(THREADS) --timer "$(TIMER)" --platform $(PLATFORM_DIR)
+
+check-views: build/platform/done
+	$(check_views) --work $(CHECKS)/views
+
+test-check-views: build/platform/done
+	rm -rf $(CHECKS)/views_case
+	mkdir -p $(CHECKS)/views_case
+	sed -E -f tests/cases/views/scan_out_budget.sed build/pfc_antenna/views/pfc_antenna_func.sdc > $(CHECKS)/views_case/pfc_antenna_func.sdc
+	test "$$(diff build/pfc_antenna/views/pfc_antenna_func.sdc $(CHECKS)/views_case/pfc_antenna_func.sdc | grep -c '^>')" = 1
+	! $(check_views) --level pfc_antenna --only slack --replace pfc_antenna_func.sdc=$(CHECKS)/views_case/pfc_antenna_func.sdc \
+		--work $(CHECKS)/views_case > $(CHECKS)/views_case/run.log
+	grep -q "^FAIL slack pfc_antenna func TT setup: .* at scan_out\[0\]$$" $(CHECKS)/views_case/run.log
+	grep -q "^FAIL slack pfc_antenna func FF setup: .* at scan_out\[0\]$$" $(CHECKS)/views_case/run.log
+	test "$$(grep -c '^FAIL' $(CHECKS)/views_case/run.log)" = 2
+	@echo "check_views fails the partition's functional constraints with the late budget of scan_out[0] 20 ps longer, at TT and FF setup alone"
 
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:

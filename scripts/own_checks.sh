@@ -37,6 +37,9 @@ if [ -f build/yass_pfc/synth.v ]; then
   step check_keepout make check-keepout
   step flat_timing make flat-timing
 fi
+if [ -f build/yass_pfc/final.odb ]; then
+  step check_views make THREADS=4 check-views
+fi
 
 # FAILING CASES
 step test_scan_shift make test-scan-shift
@@ -45,6 +48,7 @@ step test_slvt_share make test-slvt-share
 step test_check_keepout make test-check-keepout
 step test_clock_report make test-clock-report
 step test_flat_timing make test-flat-timing
+step test_check_views make THREADS=4 test-check-views
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,16 +1,54 @@
 source flow/common/libraries.tcl
+set views $::env(RESULTS_DIR)/views
+file mkdir $views
+
+# PARASITICS
+# Sign-off extracts afresh with OpenROAD's extractor, from the DEF, and the layout tool's own
+# extraction put the worst setup 10.6 ps below sign-off's. This step therefore runs in OpenROAD and
+# extracts as sign-off does. ASAP7 has one set of rules, so the SS, TT and FF parasitics are the same.
+if {$::env(VIEW) eq "parasitics"} {
+    read_def $::env(RESULTS_DIR)/final.def
+
+    # setRC.tcl gives the via resistances in kohm, and the extractor reads them from the technology in ohm.
+    set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+    foreach {-> layer resistance} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} [read $handle]] {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000}]
+    }
+    close $handle
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $views/pfc_antenna_SS.spef
+    foreach corner {TT FF} {
+        file copy -force $views/pfc_antenna_SS.spef $views/pfc_antenna_$corner.spef
+    }
+    exit
+}
+
 read_db $::env(RESULTS_DIR)/final.odb
+
+# MODE CONSTRAINTS
+# The constraints keep the port drivers, and every budget counts from the register clock pin that
+# stands nearest the mean arrival at the slow corner, so that the file reads without the sign-off
+# helper. Sign-off picks that pin again at each corner.
+if {$::env(VIEW) eq "constraints"} {
+    read_spef $views/pfc_antenna_SS.spef
+    set ::clock_tree_built 1
+    source flow/common/constraints.tcl
+    set_propagated_clock [all_clocks]
+    write_sdc $views/pfc_antenna_$::env(MODE).sdc
+    exit
+}
 
 # TIMING VIEW
 # The view is written without the constraints' port drivers, which the top's own cells replace, and
-# with the routed parasitics and the built tree.
+# with the routed parasitics and the built tree. It keeps the flow's own extraction, because the top
+# was laid out and signed off on this view.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/final.spef
-set views $::env(RESULTS_DIR)/views
-file mkdir $views
 set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name pfc_antenna_$view $views/pfc_antenna_$view.lib
 

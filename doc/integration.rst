@@ -4,27 +4,89 @@ Integration notes
 
 Yass-PFC is delivered as one hard block, ``yass_pfc``, that holds eight placed
 copies of the hardened antenna partition ``pfc_antenna``. It sits between the
-eight FFTs and the MAC-side sequencer of the receiver. These notes list what
-the chip has to provide and what it receives. The ports and their behaviour
-are given in the interface specification and the design in the
-specification.
+eight FFTs and the MAC-side sequencer of one radio's receiver, and the chip
+places it twice, once per radio. These notes list what the chip has to provide
+and what it receives. The ports and their behaviour are given in the interface
+specification and the design in the specification.
+
+Placement
+=========
+
+The block is 358.02 x 179.01 um in the layouts of R06 to R08. The two
+instances are the same block, with one GDS, one abstract and one set of timing
+views, and each has its own pins, keep-out and scan chains.
+
+- We laid out and analysed the block unmirrored (R0). The IR-drop figures hold
+  only where the chip's bumps fall on the block coordinates given under Power.
+  An instance that is mirrored or rotated, or offset from the bump grid by
+  other than a multiple of 50 um, needs its drop analysed again.
+- Each instance has its own 30 x 30 um keep-out at its north-east corner
+  (x from 328.02 um and y from 149.01 um), left for the chip's process and
+  thermal monitor. The block places no cells there and keeps its signal
+  wiring on M1 to M5 out of it. In the R06 layout no signal wire crosses it at
+  all, but the block's supply straps on M6 to M9 do, so the monitor must be
+  contained in M1 to M5.
+- The east and west edges carry no pins.
+
+Pins
+----
+
+Every signal pin is on M5, on the north or the south edge. The supply pins are
+the block's M9 straps. Signals are routed on M2 to M7 inside the block, and M8
+and M9 carry only its supply straps.
+
+The FFT pins of antenna 2c take the west half of partition column c and those
+of antenna 2c+1 the east half, so they run west to east in antenna order, each
+under its own partition. On the north edge the MAC-side group stands over the
+MAC-side logic, ``core_clk`` enters at the centre, and the scan pins of chains
+2c and 2c+1 stand over column c. Positions are measured from the block's west
+edge in the R06 layout. The floorplan holds each group to its own span of the
+edge, so a new layout can move a pin only within that span.
+
+=====  ==============  =========================================================================================
+Edge   x (um)          Pins
+=====  ==============  =========================================================================================
+south  42.6 to 50.5    ``fft0_*``
+south  51.3 to 54.8    ``fft1_*``
+south  127.7 to 135.6  ``fft2_*``
+south  136.4 to 140.0  ``fft3_*``
+south  212.8 to 220.7  ``fft4_*``
+south  221.5 to 225.0  ``fft5_*``
+south  297.9 to 305.8  ``fft6_*``
+south  306.6 to 310.2  ``fft7_*``
+north  14.7 to 87.8    ``scan_in[1:0]``, ``scan_out[1:0]``
+north  64.5 to 128.8   ``mac_clk``, ``mac_rst_n``, ``s_axis_*``, ``m_axis_*``, ``scan_in[10]``, ``scan_out[10]``
+north  99.9 to 172.9   ``scan_in[3:2]``, ``scan_out[3:2]``
+north  136.1 to 160.1  ``core_rst_n``, ``scan_en``, ``scan_in[9:8]``, ``scan_out[9:8]``
+north  175.5           ``core_clk``
+north  184.9 to 195.9  ``scan_in[5:4]``, ``scan_out[5:4]``
+north  270.1 to 273.8  ``scan_in[7:6]``, ``scan_out[7:6]``
+=====  ==============  =========================================================================================
 
 Clocks
 ======
 
-=============  ==========  ==========  ==============================================
-Clock          Function    Shift       Notes
-=============  ==========  ==========  ==============================================
-``core_clk``   1.176 ns    10 ns       FFT streams, partitions, decoding
-``mac_clk``    2.000 ns    10 ns       AXI4-Stream ports, asynchronous to ``core_clk``
-=============  ==========  ==========  ==============================================
+====================  ==========  ========  ===========  ============================
+Clock                 Function    Shift     Pin x (um)   Mean arrival SS / TT / FF
+====================  ==========  ========  ===========  ============================
+``core_clk``          1.176 ns    10 ns     175.5        347 / 261 / 212 ps
+``mac_clk``           2.000 ns    10 ns     103.6        85 / 62 / 50 ps
+====================  ==========  ========  ===========  ============================
 
-Both clocks enter on the north edge. The block's own tree balances its flops
-against the clock pins of the partitions. Every path between the two clocks
-ends at a synchronizer or at data that a synchronized handshake holds still.
-The constraints bound each such path to one ``core_clk`` period and drop its
-hold check, and the chip's constraints must treat the clocks as asynchronous
-in the same way.
+The arrivals are the mean insertion delay from the pin to the top's registers
+in R07. The top's tree balances its own flops against the clock pins of the
+partitions, and the insertion delay over the top's and the partitions'
+registers together spreads by 31 ps at the slow corner (clock report on the
+R07 layout). ``mac_clk`` is asynchronous to ``core_clk``. Every path between
+the two clocks ends at a synchronizer or at data that a synchronized
+handshake holds still. The constraints bound each
+such path to one ``core_clk`` period and drop its hold check, and the chip's
+constraints must treat the clocks as asynchronous in the same way.
+
+Both clocks must run while their resets are low, because every flop behind
+the synchronizers is reset synchronously. Each partition gates its store and
+product pipeline between bursts and each Viterbi lane is gated while idle,
+with clock-gate cells whose enables are ORed with reset.
 
 Resets
 ======
@@ -34,15 +96,32 @@ Each domain has its own asynchronous, active-low reset, ``core_rst_n`` and
 clock, so the pins need no timing relation to either clock. The constraints
 bound each pin to one ``core_clk`` period from the pin to its synchronizers.
 
-- At power-up both resets are held low together for at least 16 ``mac_clk``
-  cycles and released in either order.
+==============================  ==============  ============  ================================================
+Synchronizer                    Pin             Clock         Drives
+==============================  ==============  ============  ================================================
+``u_core_reset_sync``           ``core_rst_n``  ``core_clk``  the partitions and the top's core logic
+``u_mac_reset_sync``            ``mac_rst_n``   ``mac_clk``   the MAC-side logic
+``u_core_reset_mac_sync``       ``core_rst_n``  ``mac_clk``   the MAC side's view of a core reset
+``u_mac_reset_core_sync``       ``mac_rst_n``   ``core_clk``  the core side's view of a MAC reset
+==============================  ==============  ============  ================================================
+
+Each synchronizer asserts asynchronously, releases after two stages on its
+own clock and feeds two plain flops. The core reset then reaches each
+partition through one register at the top and the partition's own reset flop,
+and the top's own core flops take a copy delayed by the same two edges, so the
+whole core domain leaves reset on one edge. The partitions' reset pins are
+driven by the top and never by the chip.
+
+- At power-up both pins are held low together for at least 16 ``mac_clk``
+  cycles (32 ns) and may then rise in either order.
 - A reset of one domain alone is also held for at least 16 ``mac_clk``
-  cycles and is kept at least four ``mac_clk`` cycles away from a reset of the
-  other domain.
+  cycles. It begins at least four ``mac_clk`` cycles (8 ns) after the other
+  pin has risen and ends at least as long before the other pin falls.
+- Two resets that overlap must stay low together for at least four ``mac_clk``
+  cycles, or the result FIFO can be cleared on one side only.
 
 The interface specification (Resets) gives what each reset keeps and the
-first cycle in which each port works after it. The partitions' resets come
-from the top, so the chip never drives them.
+first cycle in which each port works after it.
 
 Port budgets
 ============
@@ -50,97 +129,213 @@ Port budgets
 The budgets are taken from the mean clock arrival at the block's registers.
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
 
-==================================  ========  ===================================================
-Ports                               Clock     Budget outside the block
-==================================  ========  ===================================================
-``fftA_*``                          core_clk  470 ps input delay
-``s_axis_*``, ``m_axis_tready``     mac_clk   1,000 ps input delay
-``m_axis_*``, ``s_axis_tready``     mac_clk   1,000 ps output delay
-``scan_en``                         core_clk  600 ps input delay
-``scan_in``, ``scan_out``           core_clk  600 ps in function mode, 4,000 ps in shift (chain 10 on ``mac_clk``)
-``core_rst_n``, ``mac_rst_n``                 one ``core_clk`` period from the pin to the synchronizers, no hold check
-==================================  ========  ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside, function mode
+     - Shift mode
+   * - ``fftA_*``
+     - core_clk
+     - 470 ps input delay
+     - 470 ps
+   * - ``s_axis_*``, ``m_axis_tready``
+     - mac_clk
+     - 1,000 ps input delay
+     - 1,000 ps
+   * - ``m_axis_*``, ``s_axis_tready``
+     - mac_clk
+     - 1,000 ps output delay
+     - 1,000 ps
+   * - ``scan_en``
+     - core_clk
+     - none, held low
+     - none, held high
+   * - ``scan_in[9:0]``
+     - core_clk
+     - 300 ps input delay
+     - 4,000 ps
+   * - ``scan_out[9:0]``
+     - core_clk
+     - 600 ps output delay
+     - 4,000 ps
+   * - ``scan_in[10]``
+     - mac_clk
+     - 300 ps input delay
+     - 4,000 ps
+   * - ``scan_out[10]``
+     - mac_clk
+     - 600 ps output delay
+     - 4,000 ps
+   * - ``core_rst_n``, ``mac_rst_n``
+     -
+     - one ``core_clk`` period from the pin to the synchronizers, no hold check
+     - the same
+
+``scan_en`` is static in both modes, so the block takes the whole period for
+its trees. The scan inputs keep a functional budget because the flops' scan
+inputs keep their setup check with ``scan_en`` low. It is half the
+partition's, because the wire from a north-edge pin to a partition's scan pin
+crosses the die.
 
 The partition's own budgets of 600 ps on each side of its registers are
 internal to the block. They are derived in the specification (Port budgets).
-
-Pins and keep-out
-=================
-
-Signal pins are on M4 and M5 and the supply pins on the M9 straps.
-
-- The FFT pins are on the south edge, west to east in antenna order, each
-  antenna's pins under its own partition. Column c holds antenna 2c in the
-  south row and antenna 2c+1 in the north row, and the pins of antenna 2c take
-  the west half of the column and those of antenna 2c+1 the east half.
-- The clock, reset, AXI4-Stream and scan pins are on the north edge, west of
-  the keep-out.
-
-A 30 x 30 um keep-out in the north-east corner is left for the chip's process
-and thermal monitor. The block places no cells there and keeps its wiring on M1
-to M5 out of it.
 
 Power
 =====
 
 The block has one supply, VDD and VSS. The partitions carry their own rails
 and M5 and M6 straps with supply pins on M6, and the top ties them to its M7,
-M8 and M9 straps. The chip feeds the block on the M9 straps at its bumps. The
-IR-drop limits below assume feed points on a 50 um pitch, each the length of
-M9 strap under a 16 um pad, so a sparser bump plan over the block would need
-the drop analysed again.
+M8 and M9 straps. The M8 straps run east-west and the M9 straps north-south,
+each rail's 1.9 um wide at a 12.5 um pitch. The chip feeds the block on the
+M9 straps at its bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (TT, function mode)
+     - Workload
+     - Run
+   * - ``pfc_antenna``
+     - 9.14 mW, 7.85 mW of it in the two estimate banks
+     - partition run ``lltf_products``
+     - R05
+   * - ``yass_pfc``
+     - 96.8 mW, of which 73.1 mW in the eight partitions at 9.14 mW each and
+       23.6 mW in the top's own cells and register files
+     - top run ``workload``
+     - R08
+   * - two instances
+     - 193.5 mW, with both radios running that workload
+     - derived
+     -
+
+The macros' power is an estimate. Each ``fakeram_256x64`` counts 3.0 mW and
+each register file 2.0 mW beyond what its Liberty file states, and the
+activity comes from a run without cell delays, so glitch power is left out.
 
 The static IR-drop limit of 3% per rail is split as 1.0% inside a partition
 and 2.0% in the top, from the feed points to the partitions' supply pins,
 because the drops add.
 
+===============  ======  ================  ================  =====
+Level            Share   VDD               VSS               Run
+===============  ======  ================  ================  =====
+``pfc_antenna``  1.0%    0.23% (1.59 mV)   0.21% (1.48 mV)   R05
+``yass_pfc``     2.0%    1.69% (11.8 mV)   1.55% (10.8 mV)   R08
+===============  ======  ================  ================  =====
+
+Together the two levels drop 1.92% of the 0.7 V supply on VDD. The top's
+worst point is at the soft-bit banks in the strip, which have an M5 grid of
+their own since R08 (1.97% before, in R07). The partition's figure is taken with ideal supplies on
+its M6 pins. The top's figure assumes these bumps, in block coordinates from
+the lower-left corner:
+
+- VDD bumps on a 50 um grid from (25, 25) um, 28 over the block.
+- VSS bumps on a 50 um grid from (50, 50) um, 21 over the block.
+- A 16 um pad on every bump. Each bump feeds the M9 straps of its rail under
+  its pad, modelled as a point every 2 um along each strap (224 points on VDD
+  and 351 on VSS).
+
+A sparser bump plan over the block, or another pad size, needs the drop
+analysed again.
+
 Views handed over
 =================
 
-===============  =============================================  ===================
-Level            View                                           Corners or modes
-===============  =============================================  ===================
-``pfc_antenna``  GDS
-``pfc_antenna``  abstract LEF
-``pfc_antenna``  timing view (Liberty)                          SS, TT, FF
-``pfc_antenna``  netlist and SPEF
-``pfc_antenna``  SDC                                            ``func``, ``shift``
-``yass_pfc``     GDS with the partitions merged in
-``yass_pfc``     netlist and SPEF
-``yass_pfc``     SDC                                            ``func``, ``shift``
-===============  =============================================  ===================
+``make views LEVEL=pfc_antenna`` and ``make views LEVEL=yass_pfc`` write each
+level's views into ``build/<level>/views/`` from its final database. Each level
+gets the same eleven files, named after the level, and the partition keeps a
+twelfth, ``pfc_antenna.spef``, the flow's own extraction that the top's layout
+was timed against:
 
-The SRAM and register-file macros come with the kit and only have typical
-timing views, so we take 10% on-chip variation on them.
+.. list-table::
+   :header-rows: 1
 
-``make views LEVEL=pfc_antenna`` writes the partition's views into
-``build/pfc_antenna/views/`` from its final database, one session a corner
-and from constraints without the port driving cells, so that each view keeps
-its own corner's clock-to-output. The top's GDS, netlist and SPEF come from
-``make final LEVEL=yass_pfc``.
+   * - File
+     - View
+   * - ``<level>.gds``
+     - layout, the top's with the eight partitions merged in
+   * - ``<level>.lef``
+     - abstract
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - timing model at SS, TT and FF
+   * - ``<level>.v``
+     - netlist
+   * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - parasitics, one file for each extraction corner of sign-off
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of the function and shift modes
+
+The corners are the kit's SS at 0.63 V and 100 C, TT at 0.7 V and 25 C and FF
+at 0.77 V and 0 C.
+
+- Each timing model is written in a session of its own, from constraints
+  without the port driving cells, so that each keeps its own corner's
+  clock-to-output and the chip's own drivers take their place.
+- The SDC files stand alone and source nothing. Each budget is resolved to its
+  reference pin, the register clock pin nearest the mean clock arrival at the
+  slow corner, and written against it with ``-reference_pin``. Sign-off picks
+  that pin again at each corner, and the slack differs by under 0.25 ps.
+- The parasitics are extracted from the final DEF as sign-off extracts them.
+  The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same values.
+- The top's abstract blocks every layer in use over the whole die, which covers
+  the keep-out on M1 to M5. The chip's monitor under the keep-out must fit in
+  M1 to M5, because the block's M6 to M9 straps cross it.
+- The top's netlist instantiates ``pfc_antenna`` as a cell, and its
+  parasitics stop at the partitions' pins. Timing through the partitions
+  reads the partition's netlist once and its parasitics once for each
+  instance (``read_spef -path u_antennaA``).
+- The SRAM and register-file macros come with the kit and only have typical
+  timing views, so we take 10% on-chip variation on them, against 5% on cells
+  and nets.
+- The timing models leave out the ``set_max_delay`` bounds on the resets and
+  the clock crossings (the writer drops path exceptions with ``-to``), and a
+  timing model cannot honour ``-ignore_clock_latency``. The chip must keep
+  these bounds in its own constraints, which the handed-over SDC files give.
+
+``make check-views`` reads both levels' views back alone. For each level, mode
+(func, shift) and corner (SS, TT, FF), a bare timing session on the view
+netlist, SPEF and SDC must give sign-off's worst setup and hold slack within
+2 ps. For the top, each port's worst setup and hold slack at SS and FF from the
+top's timing model under the handed-over port constraints must lie within 5 ps
+of flat timing of the top with its eight partitions. The check also holds the
+top's abstract to the keep-out and the planned pin spans, and the GDS to the
+signed-off die. Its figures on the release layout are in the README.
 
 Scan
 ====
 
 The block has 11 full-scan chains, stitched by location after placement. All
 flops are scanned except the first two stages of each synchronizer. Each chain
-stays in one clock domain.
+stays in one clock domain, so no lock-up latches are inserted. Where the chip
+joins chain 10 to a ``core_clk`` chain, it has to add one.
 
-=========  ========  ==================================================
-Chain      Clock     Flops
-=========  ========  ==================================================
-0 to 7     core_clk  both chains of partition ``u_antennaA``, joined (A = chain number)
-8          core_clk  the west half of the top's own ``core_clk`` flops
-9          core_clk  the east half of the top's own ``core_clk`` flops
-10         mac_clk   the top's ``mac_clk`` flops
-=========  ========  ==================================================
+=========  ========  ==============================================================  ======  ============
+Chain      Clock     Flops                                                           Length  ``scan_out``
+=========  ========  ==============================================================  ======  ============
+0 to 7     core_clk  both chains of partition ``u_antennaA`` (A = chain number)      1,010   as shifted
+8          core_clk  the west half of the top's own ``core_clk`` flops               2,290   as shifted
+9          core_clk  the east half of the top's own ``core_clk`` flops               2,290   as shifted
+10         mac_clk   the top's ``mac_clk`` flops                                     189     inverted
+=========  ========  ==============================================================  ======  ============
+
+Chain A enters partition A's first chain of 505 flops and leaves through its
+second. Each scan input is loaded from the previous flop's inverted output,
+because the kit's scan flops have no true output, so every stage inverts. A
+chain of even length returns the shifted data as it went in and chain 10
+returns it inverted. The pattern generator must be told. The lengths and
+senses are those that our scan shift check found on the R07 layout.
 
 ``scan_en`` high selects shift, at 100 MHz on both clocks, and it also drives
 the test enable of every clock gate, so the gated flops shift as well. In
-function mode ``scan_en`` must be held low. Each scan input is loaded from the
-previous flop's inverted output, so every stage inverts the shifted data and
-the pattern generator must be told. In the RTL ``scan_out`` is tied low and
-``scan_in`` is unused, so scan cannot be simulated before layout.
+function mode ``scan_en`` must be held low. Shift timing was signed off with
+setup slack of +839 ps at SS and hold slack of +6 ps at FF at the top (R07).
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unused, so scan cannot
+be simulated before layout.
 
 Memory release
 ==============
@@ -153,7 +348,7 @@ should note what follows from it.
   64-bit halves of the old word now lie in two banks. Both maps are set side by
   side in the memory map.
 - The partition's ports and its product latency are the same with either
-  map.
+  map (memory map, Product latency after the rebanking).
 - The banks have one port and no write mask, so a write of the L-LTF or the
   L-SIG edge tones waits while its bank is read. The interface specification
   (Where requests meet) gives what a read returns in that case.

@@ -511,7 +511,10 @@ Power
 
 The partition has M1 and M2 rails with M5 and M6 straps and its supply pins on
 M6. The top adds M8 and M9 straps over everything, joined to the partitions'
-M6 straps and its own M5 and M6 straps through M7. The top is fed at points on
+M6 straps and its own M5 and M6 straps through M7. Each soft-bit bank, the
+heaviest load in the strip at about 7 mW, has three M5 pairs of its own grid
+across its M4 rails, clear of its pin edge, because the core's 5.4 um M5 pitch
+crosses an 8.4 um bank only once. The top is fed at points on
 its M9 straps that stand for the chip's bumps, on a 50 um pitch, each as the
 strap length under a 16 um pad. The 3% static IR-drop limit per rail is shared
 as 1.0% to the partition and 2.0% to the top, because the drops add. For IR

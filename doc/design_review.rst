@@ -8,7 +8,9 @@ and the requirements added the cases R2-1 to R2-6; nothing was run for either
 reading. Each finding below was fixed in the plan before the RTL was written,
 and each names the test or run that covers it. The runs are the sign-off
 bench runs of ``tb/yass_pfc_tb.sv`` and ``tb/pfc_antenna_tb.sv`` (``+test=NAME``)
-and the unit benches in ``tb/unit/``.
+and the unit benches in ``tb/unit/``. The rows RV-1 to RV-5 are gaps in the hand-over of the
+layouts signed off in R05 and R07, found when those layouts were read as a block owner hands them
+over.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,54 @@ and the unit benches in ``tb/unit/``.
        resets and partition copies branch from the last one. The first
        accepting cycle counts these flops.
      - Top run ``resets``; the ``crossings`` sign-off check on the netlist.
+   * - RV-1
+     - high
+     - The SoC places ``yass_pfc`` twice as a hard block, but only the
+       partition had hand-off views. The top had no LEF, Liberty or
+       mode constraints to integrate it with.
+     - ``make views`` writes the same set for both levels from the final
+       database: GDS (the top's with the partitions merged in), abstract
+       LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF
+       of each extraction corner and the constraints of each mode.
+     - ``make check-views`` on the release layouts (run R08), and its
+       failing cases in ``make test-check-views``.
+   * - RV-2
+     - high
+     - The handed-over constraints sourced the sign-off tool's budget script to
+       place the port budgets at the mean clock arrival, which an
+       integrator does not have.
+     - The views' constraints are written after the clock tree with the
+       budgets resolved to a register clock pin, and source nothing.
+     - ``make check-views``: a bare timing session on the view netlist,
+       SPEF and constraints gives sign-off's worst setup and hold slack
+       within 2 ps at each level, mode and corner (run R08).
+   * - RV-3
+     - medium
+     - The partition's core was sized from the netlist's area at every
+       floorplan, so any netlist change moved both outlines.
+     - Both outlines stand in numbers in the flow's settings, derived once
+       from the frozen netlist in the specification (Frozen outlines). The
+       floorplan check fails a netlist that leaves 54% at that core by more
+       than a point, and the top's floorplan stops when the partition's
+       LEF derives another die.
+     - ``make check-floorplan`` and its failing cases in
+       ``make test-check-floorplan``; the die-area goals of runs R08 and R09.
+   * - RV-4
+     - medium
+     - CI had only been run as the machine's own user, with tools and
+       packages already in place.
+     - ``.ci/run`` installs what the checks use when it is missing, and was
+       run by a new user on a fresh checkout with an empty home folder.
+     - ``.ci/run`` on a fresh clone as a new user (see the README's test
+       section).
+   * - RV-5
+     - medium
+     - The top's static IR drop (1.97% of its 2.0% share) and its hold
+       slack at FF (+6 ps) were signed off without a stated cause, so
+       nobody could tell whether the margin would hold after a change.
+     - The voltage maps were read and the soft-bit banks' supply was found
+       to pass through one M5 strap each; each bank now has three pairs of
+       its own. The worst hold paths at SS and FF are named across all
+       eight copies with the repair cells they depend on.
+     - Run records ``runs/ir_margin.rst`` and ``runs/flat_hold.rst``; the IR
+       figure of runs R08 and R09; ``make flat-timing``.

@@ -3,10 +3,10 @@ Own checks
 =============
 
 Yass-PFC is judged by the sign-off command, which times each level on its own,
-simulates the benches and reads the layout. Six short checks of our own cover
+simulates the benches and reads the layout. Seven short checks of our own cover
 what it leaves out: the scan chains in simulation, unknown control outputs
-after reset, the SLVT share, the keep-out at the top, clock figures per level
-and timing across the hierarchy. Each check reads the latest stage that its
+after reset, the SLVT share, the keep-out at the top, clock figures per level,
+timing across the hierarchy and the hand-off views. Each check reads the latest stage that its
 level has reached (final, else the routed, clock-tree or placed one), and each
 has a failing case under ``tests/cases/checks/`` with a ``test-`` target that
 shows the failure.
@@ -48,6 +48,10 @@ are called through the make variables of ``tools/tools.mk`` (see
      - ``scripts/flat_timing.tcl``
      - ``make flat-timing``
      - ``make test-flat-timing``
+   * - Hand-off views
+     - ``scripts/check_views.py``, ``scripts/check_views.tcl``
+     - ``make check-views``
+     - ``make test-check-views``
 
 Scan shift
 ==========
@@ -207,3 +211,20 @@ Not covered: the shift mode, minimum and maximum RC (the flow writes one
 extraction, which serves both corners), and nets that the SPEF leaves out.
 The run reports the drivers without parasitics; at the final stage these were
 unconnected full-adder carry outputs.
+
+Hand-off views
+==============
+
+``make check-views`` reads the views that ``make views`` wrote, each in a bare
+timing session with nothing but the view netlist, the kit's Liberty of the
+corner, the view SPEF and the handed-over SDC. At each level, mode and corner
+the worst setup and hold slack must equal the sign-off run's within 2 ps. For
+the top it also instantiates the top's timing model alone under the handed-over
+port constraints and compares each port's worst setup and hold slack at SS and
+FF with flat timing of the top and its eight partitions, within 5 ps. The
+reference pins of the budgets are given their flat arrivals, late for ``-max``
+and early for ``-min``, so both sessions count from the same time. It also
+holds the top's abstract to the keep-out and the planned pin spans and the GDS
+to the signed-off die. The failing case moves the partition's late budget on
+``scan_out[0]`` by 20 ps, and the check must fail the TT and FF setup items
+alone (at SS another path is worse).

@@ -90,3 +90,33 @@ column.
      - 0
      - 4,697 (cells)
      - signoff_yass_pfc.txt, top_signoff.rst
+   * - T1 to T3
+     - ``yass_pfc``
+     - routed trials of the soft-bit banks' grid; sign-off ``ir`` only on T3
+     - +168
+     - 0
+     - +7
+     - 0
+     - 366, 369, 0 (router)
+     - 41,785
+     - ir_margin.rst
+   * - R08
+     - both
+     - from an empty build, ``make signoff-all`` with ``--record``; SIGNOFF PASS at both levels
+     - +79 / +171
+     - 0
+     - +10 / +7
+     - 0
+     - 0
+     - 1,029 / 4,678 (cells)
+     - release.rst, flat_hold.rst
+   * - R09
+     - both
+     - ``signoff run --release`` on the R08 build; SIGNOFF PASS at both levels
+     - +79 / +171
+     - 0
+     - +10 / +7
+     - 0
+     - 0
+     - 1,029 / 4,678 (cells)
+     - release.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt

@@ -30,7 +30,7 @@ read_db $::env(RESULTS_DIR)/final.odb
 # MODE CONSTRAINTS
 # The constraints keep the port drivers, and every budget counts from the register clock pin that
 # stands nearest the mean arrival at the slow corner, so that the file reads without the sign-off
-# helper. Sign-off picks that pin again at each corner.
+# budget script. Sign-off picks that pin again at each corner.
 if {$::env(VIEW) eq "constraints"} {
     read_spef $views/pfc_antenna_SS.spef
     set ::clock_tree_built 1

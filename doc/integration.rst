@@ -278,7 +278,8 @@ at 0.77 V and 0 C.
 - The SDC files stand alone and source nothing. Each budget is resolved to its
   reference pin, the register clock pin nearest the mean clock arrival at the
   slow corner, and written against it with ``-reference_pin``. Sign-off picks
-  that pin again at each corner, and the slack differs by under 0.25 ps.
+  that pin again at each corner, and on the release layout the slack read
+  back from these files differs from sign-off's by at most 1.1 ps.
 - The parasitics are extracted from the final DEF as sign-off extracts them.
   The kit has one set of extraction rules, so the three SPEF files of a level
   hold the same values.

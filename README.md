@@ -39,9 +39,9 @@ report lines.
 | Cells, partition / top own | planned 26,000 / 19,000 | 6,114 / 22,250 synthesized | R09 |
 | Power (TT, workload) | | 9.14 mW partition, 96.8 mW top with its partitions | R09 |
 | SLVT share | at most 25% | 0.0% partition, 2.2% top | `make slvt-share` on the R08 layouts |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.23 ps at both levels, both modes, SS, TT and FF | `make check-views` on the R08 layouts |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 1.1 ps at both levels, both modes, SS, TT and FF (24 items) | `make check-views` on the R08 layouts |
 | Top Liberty against flat timing at its ports | within 5 ps | FF: every port; SS: 8 setup and 18 hold ports off by up to 6.0 and 9.2 ps (pessimistic) | `make check-views` on the R08 layouts (listed miss) |
-| Own checks and their failing cases | all pass | OWN_CHECKS_RESULT | `make own-checks` on the R08 layouts (COMMIT_OWN) |
+| Own checks and their failing cases | all pass | 16 passed, 1 failed (`check_views`, the Liberty item below) | `make own-checks` on the R08 layouts (7d6476d) |
 
 ## Release 1.0
 

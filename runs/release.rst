@@ -119,3 +119,29 @@ level) took 63 s at commit 7d6476d.
    SIGNOFF PASS yass_pfc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    15 passed, 0 failed
    2965.74 s wall
+
+Views and own checks
+====================
+
+At commit 7d6476d, on the R08 layouts, ``make views`` wrote the eleven views of each level (the
+partition's LEF and Liberty files came out byte for byte as the top was laid out on them), and
+``make own-checks THREADS=8`` gave 16 passed, 1 failed. The failure is ``check_views``, on the top's
+timing model against flat timing at SS, a listed miss:
+
+.. code-block:: text
+
+   PASS slack yass_pfc func SS setup: 172.2 ps from the views, 171.1 ps at sign-off (+1.11 ps, at most 2), at scan_out[6]
+   PASS slack yass_pfc func FF hold: 6.8 ps from the views, 6.9 ps at sign-off (-0.11 ps, at most 2), at u_config_mac.staging_config_tag[8]$_SDFFE_PP0P_/D
+   FAIL liberty yass_pfc SS setup: 422 of 430 timed ports within 5 ps of flat timing, worst scan_out[1] -6.03 ps
+   FAIL liberty yass_pfc SS hold: 410 of 428 timed ports within 5 ps of flat timing, worst s_axis_tlast -9.17 ps
+   16 passed, 1 failed
+
+All 24 slack items of the views (two levels, two modes, three corners, setup and hold) lie within
+1.11 ps of sign-off. At FF every port of the top's timing model is within 5 ps of flat timing. At
+SS the model reads less slack than flat timing at 26 ports. On the worst, ``s_axis_tlast``, the
+layout tool's timer, which writes the model, gives the path's OA33x2 cell 12.1 ps from A3 to Y
+where OpenSTA gives 19.9 ps, so the model asks 9.7 ps more hold than the flat path's own delays
+give. A model written with the hold uncertainty set to zero had the same tables, so the uncertainty
+is not counted twice. The scan outputs reach the top's ports through the partition's timing model,
+which was written on the flow's own extraction and reads about 6 ps slower than the sign-off
+extraction that flat timing uses.

@@ -219,5 +219,6 @@ over.
        to pass through one M5 strap each; each bank now has three pairs of
        its own. The worst hold paths at SS and FF are named across all
        eight copies with the repair cells they depend on.
-     - Run records ``runs/ir_margin.rst`` and ``runs/flat_hold.rst``; the IR
-       figure of runs R08 and R09; ``make flat-timing``.
+     - The run records "Static IR drop at the top: cause and fix" and
+       "Flat hold paths on the R07 and release layouts"; the IR figure of
+       runs R08 and R09; ``make flat-timing``.

@@ -581,16 +581,16 @@ are fixed from that commit on:
 
    * - Level
      - Synthesized cells
-     - Placed cells (final)
+     - Placed cells (R07 / release)
      - Die (um)
    * - ``pfc_antenna``
      - 6,114
-     - 7,114
-     - 73.1 x 61.3 (core 71.0 x 59.1)
+     - 7,114 / 7,114
+     - 73.14 x 61.31 (core 70.96 x 59.13)
    * - ``yass_pfc``
      - 22,250
-     - 35,750
-     - 358.0 x 179.0
+     - 35,750 / 35,452
+     - 358.02 x 179.01
 
 Frozen outlines
 ---------------

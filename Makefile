@@ -154,21 +154,23 @@ build/%/final.gds: build/%/gds.sums
 
 # VIEWS
 # Each level hands over its views from its final database. Each corner's Liberty is written in a
-# session of its own, from the flow's constraints without the port drivers, and the top's over the
+# session of its own, from the flow's constraints without the port drivers, on the parasitics that
+# sign-off extracts and with the timer set to time as sign-off's does, and the top's over the
 # partition's Liberty of that corner. Each mode's constraints are written in another, with the
 # budgets resolved against the routed tree.
 # The parasitics are extracted in OpenROAD from the DEF, as sign-off extracts them, because the layout
 # tool's own extraction moved the partition's worst setup by 10.6 ps.
 EXTRACTION = openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEW_NAMES = .lef .gds .v _SS.spef _TT.spef _FF.spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc
-views_of = $(addprefix build/$(1)/views/$(1),$(VIEW_NAMES) $(if $(filter pfc_antenna,$(1)),.spef))
+views_of = $(addprefix build/$(1)/views/$(1),$(VIEW_NAMES))
 VIEW_INPUTS_yass_pfc = $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _typical.lib _fast.lib)
 VIEW_BLOCKS_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(1).lib
-views_session = $(TIME) env DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) $(call VIEW_BLOCKS_$(1),$(2)) $(3) flow/$(1)/views.tcl \
+views_session = $(TIME) env DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS) $(call VIEW_BLOCKS_$(1),$(2)) \
+	$(3) flow/$(1)/views.tcl \
 	> build/$(1)/views_$(4).log 2>&1 || { tail -20 build/$(1)/views_$(4).log; exit 1; }
 
 define level_views
-INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(1)/views.tcl flow/common/libraries.tcl \
+INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(1)/views.tcl flow/common/libraries.tcl $(TIMER_SETTINGS) \
 	flow/common/constraints.tcl $(addprefix constraints/$(1),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
 	build/platform/done $(VIEW_INPUTS_$(1))
 build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(VIEW_INPUTS_$(1))
@@ -182,7 +184,6 @@ $(call views_of,$(1)) &: build/$(1)/views.sums
 	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(1)_shift.sdc $$(LAYOUT),shift)
 	cp build/$(1)/final.gds build/$(1)/views/$(1).gds
 	cp build/$(1)/final.v build/$(1)/views/$(1).v
-	$(if $(filter pfc_antenna,$(1)),cp build/$(1)/final.spef build/$(1)/views/$(1).spef)
 endef
 $(foreach level,pfc_antenna yass_pfc,$(eval $(call level_views,$(level))))
 
@@ -366,18 +367,20 @@ test-clock-report:
 	@echo "clock_report fails the partition's database with its clock buffers taken out"
 
 # Flat timing
-# Each level is read at its last stage with parasitics: the final netlist with the flow's extraction,
-# else the placed netlist with parasitics estimated from placement. Clocks propagate only when both
-# levels have their trees. Each corner's worst hold and setup paths, classed and with the hold cells
-# on them, are written to hold_paths_<corner>.rpt and setup_paths_<corner>.rpt.
+# Each level is read at its last stage with parasitics: the final netlist with sign-off's extraction
+# from the views (the flow's own before the views are written), else the placed netlist with
+# parasitics estimated from placement. Clocks propagate only when both levels have their trees. The
+# timer is set to time as sign-off's does. Each corner's worst hold and setup paths, classed and with
+# the hold cells on them, are written to hold_paths_<corner>.rpt and setup_paths_<corner>.rpt.
 flat_final = $(wildcard build/$(1)/final.v build/$(1)/final.spef)
 flat_netlist = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.v,build/$(1)/place.v)
-flat_spef = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.spef,$(CHECKS)/flat_timing/$(1)_estimated.spef)
+flat_extracted = $(firstword $(wildcard build/$(1)/views/$(1)_SS.spef) build/$(1)/final.spef)
+flat_spef = $(if $(word 2,$(call flat_final,$(1))),$(call flat_extracted,$(1)),$(CHECKS)/flat_timing/$(1)_estimated.spef)
 FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,yass_pfc)))),propagated,ideal)
 FLAT_SDC = constraints/yass_pfc.sdc
 flat_run = env CORNER=$(1) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) TOP_NETLIST=$(call flat_netlist,yass_pfc) \
 	PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,yass_pfc) CLOCKS=$(FLAT_CLOCKS) SDC=$(2) \
-	REPORT_DIR=$(4) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
+	REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
 
 flat-estimates:
 	@mkdir -p $(CHECKS)/flat_timing
@@ -403,9 +406,9 @@ test-flat-timing: flat-estimates
 
 # Hand-off views
 # The views of both levels are read alone in bare timing sessions: their worst slack against the sign-off
-# runs' at every mode and corner, and the top's Liberty against flat timing at its ports. The top's
-# abstract is held to the keep-out and the planned pin spans. The views are read as they stand and
-# never made here.
+# runs' at every mode and corner, and at each corner every port of each level's Liberty against timing
+# of its netlist (the partition's own, the top's flat with every copy). The top's abstract is held to
+# the keep-out and the planned pin spans. The views are read as they stand and never made here.
 TIMER = sta -no_init -no_splash -exit
 check_views = python3 scripts/check_views.py --jobs $(THREADS) --timer "$(TIMER)" --platform $(PLATFORM_DIR)
 
@@ -423,6 +426,18 @@ test-check-views: build/platform/done
 	grep -q "^FAIL slack pfc_antenna func FF setup: .* at scan_out\[0\]$$" $(CHECKS)/views_case/run.log
 	test "$$(grep -c '^FAIL' $(CHECKS)/views_case/run.log)" = 2
 	@echo "check_views fails the partition's functional constraints with the late budget of scan_out[0] 20 ps longer, at TT and FF setup alone"
+	for view in slow typical fast; do \
+		awk -f tests/cases/views/prod_valid_delay.awk build/pfc_antenna/views/pfc_antenna_$$view.lib > $(CHECKS)/views_case/pfc_antenna_$$view.lib; \
+	done
+	! $(check_views) --level pfc_antenna --only liberty --work $(CHECKS)/views_case/liberty \
+		$(foreach view,slow typical fast,--replace pfc_antenna_$(view).lib=$(CHECKS)/views_case/pfc_antenna_$(view).lib) \
+		> $(CHECKS)/views_case/liberty.log
+	for corner in SS TT FF; do \
+		grep -q "^FAIL liberty pfc_antenna $$corner setup: 146 of 147 timed ports .*, not \['prod_valid -[0-9.]*'\]$$" $(CHECKS)/views_case/liberty.log && \
+		grep -q "^FAIL liberty pfc_antenna $$corner hold: 146 of 147 timed ports .*, not \['prod_valid +[0-9.]*'\]$$" $(CHECKS)/views_case/liberty.log || exit 1; \
+	done
+	test "$$(grep -c '^FAIL' $(CHECKS)/views_case/liberty.log)" = 6
+	@echo "check_views fails the partition's Liberty with every clock-to-output delay of prod_valid 20 ps longer, at each corner"
 
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:

@@ -18,9 +18,8 @@ PARTITION = "pfc_antenna"
 TOP = "yass_pfc"
 MODES = ("func", "shift")
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
-PORT_CORNERS = ("SS", "FF")
 SLACK_TOLERANCE = 2.0                  # ps, view timing against sign-off
-PORT_TOLERANCE = 5.0                   # ps, the top's Liberty against flat timing
+PORT_TOLERANCE = 5.0                   # ps, each Liberty against timing of its netlist
 SESSION_TIMEOUT = 3600                 # s
 SCRIPT = Path(__file__).with_suffix(".tcl")
 
@@ -178,17 +177,17 @@ def compared_constraints(sdc, out):
     return [" ".join(re.findall(r"get_(?:ports|clocks) \{([^}]*)\}", line)) for line in bounds]
 
 
-def context_netlist(netlist, out):
-    """A design that holds the top's Liberty cell alone, with the top's own ports."""
+def context_netlist(level, netlist, out):
+    """A design that holds the level's Liberty cell alone, with the level's own ports."""
     text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", Path(netlist).read_text(), flags=re.S)
-    module = re.search(rf"^module\s+{TOP}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    module = re.search(rf"^module\s+{level}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        raise ValueError(f"{netlist} has no module {TOP}")
+        raise ValueError(f"{netlist} has no module {level}")
     declarations = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?([^;]+);", module[2], re.M)
     names = [name.strip() for _, _, group in declarations for name in group.split(",")]
-    lines = [f"module {TOP}_context ({', '.join(names)});"]
+    lines = [f"module {level}_context ({', '.join(names)});"]
     lines += [f"  {direction} {width.strip() + ' ' if width else ''}{group.strip()};" for direction, width, group in declarations]
-    lines.append(f"  {TOP} u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {level} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     Path(out).write_text("\n".join(lines) + "\n")
 
@@ -357,7 +356,7 @@ def compare_slacks(level, mode, corner, lines, figures):
               f"{expected * 1000:.1f} ps at sign-off ({off:+.2f} ps, at most {SLACK_TOLERANCE:g}), at {endpoint}")
 
 
-def compare_ports(corner, flat, context, clocks, table):
+def compare_ports(level, corner, flat, context, clocks, table):
     rows = []
     for port in sorted(set(flat) | set(context)):
         if port in clocks:
@@ -387,8 +386,9 @@ def compare_ports(corner, flat, context, clocks, table):
             else:
                 within += 1
         wrong = [text for _, text in sorted(wrong)]
-        check(timed and not wrong, f"liberty {TOP} {corner} {kind}: {within} of {timed} timed ports within {PORT_TOLERANCE:g} ps "
-              f"of flat timing, worst {worst[1]} {worst[0]:+.2f} ps{f', not {wrong[:6]}' if wrong else ''}")
+        check(timed and not wrong, f"liberty {level} {corner} {kind}: {within} of {timed} timed ports within {PORT_TOLERANCE:g} ps "
+              f"of {'flat timing' if level == TOP else 'its netlist'}, worst {worst[1]} {worst[0]:+.2f} ps"
+              f"{f', not {wrong[:6]}' if wrong else ''}")
 
 
 def main():
@@ -435,22 +435,26 @@ def main():
             references[level, mode] = check_standalone(level, mode, view(level, f"{level}_{mode}.sdc"), instances)
 
     # SESSIONS
-    # The flat sessions take longest and go first. The context sessions need their reference arrivals.
+    # The reference sessions take longest and go first. The context sessions need their reference arrivals.
     jobs = {}
+    compared = {}
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        if "liberty" in parts and TOP in levels:
-            pins = arguments.work / f"{TOP}_references.txt"
-            pins.write_text("\n".join(references[TOP, "func"]) + "\n")
-            compared = arguments.work / f"{TOP}_compared.sdc"
-            latency_free = compared_constraints(view(TOP, f"{TOP}_func.sdc"), compared)
-            print(f"note: liberty {TOP}: {len(latency_free)} set_max_delay bounds read without -ignore_clock_latency in both "
-                  f"sessions, since the Liberty's arcs hold the block's clock tree ({'; '.join(latency_free)})")
-            for corner in PORT_CORNERS:
-                jobs["flat", corner] = pool.submit(
-                    timer.run, f"flat_{corner}", "flat", corner, TOP,
-                    [view(PARTITION, f"{PARTITION}.v"), view(TOP, f"{TOP}.v")], compared,
-                    spef=view(TOP, f"{TOP}_{corner}.spef"), partition_spef=view(PARTITION, f"{PARTITION}_{corner}.spef"),
-                    references=pins)
+        if "liberty" in parts:
+            for level in levels:
+                pins = arguments.work / f"{level}_references.txt"
+                pins.write_text("\n".join(references[level, "func"]) + "\n")
+                compared[level] = arguments.work / f"{level}_compared.sdc"
+                latency_free = compared_constraints(view(level, f"{level}_func.sdc"), compared[level])
+                if latency_free:
+                    print(f"note: liberty {level}: {len(latency_free)} set_max_delay bounds read without -ignore_clock_latency in both "
+                          f"sessions, since the Liberty's arcs hold the block's clock tree ({'; '.join(latency_free)})")
+                netlists = [view(PARTITION, f"{PARTITION}.v")] + ([view(TOP, f"{TOP}.v")] if level == TOP else [])
+                for corner in CORNERS:
+                    jobs["flat", level, corner] = pool.submit(
+                        timer.run, f"flat_{level}_{corner}", "flat", corner, level, netlists, compared[level],
+                        spef=view(level, f"{level}_{corner}.spef"),
+                        partition_spef=view(PARTITION, f"{PARTITION}_{corner}.spef") if level == TOP else "",
+                        references=pins)
         if "slack" in parts:
             for level in levels:
                 for mode in MODES:
@@ -460,23 +464,24 @@ def main():
                             timer.run, f"slack_{level}_{mode}_{corner}", "slack", corner, level, [view(level, f"{level}.v")],
                             view(level, f"{level}_{mode}.sdc"), spef=view(level, f"{level}_{corner}.spef"), libraries=libraries)
 
-        if "liberty" in parts and TOP in levels:
-            netlist = arguments.work / f"{TOP}_context.v"
-            context_netlist(view(TOP, f"{TOP}.v"), netlist)
-            for corner in PORT_CORNERS:
-                try:
-                    arrivals = {words[1]: (number(words[2]), number(words[3])) for words in jobs["flat", corner].result()
-                                if words[0] == "reference" and len(words) == 4 and words[2] != "missing"}
-                except (SessionError, ValueError) as error:
-                    jobs["context", corner] = error
-                    continue
-                sdc = arguments.work / f"{TOP}_context_{corner}.sdc"
-                unresolved = context_constraints(compared, arrivals, sdc)
-                check(not unresolved, f"liberty {TOP} {corner}: every port constraint given to the Liberty cell"
-                      f"{f', not {unresolved[:2]}' if unresolved else ''}")
-                jobs["context", corner] = pool.submit(
-                    timer.run, f"context_{corner}", "context", corner, f"{TOP}_context", [netlist], sdc,
-                    libraries=[view(TOP, f"{TOP}_{CORNERS[corner]}.lib")])
+        if "liberty" in parts:
+            for level in levels:
+                netlist = arguments.work / f"{level}_context.v"
+                context_netlist(level, view(level, f"{level}.v"), netlist)
+                for corner in CORNERS:
+                    try:
+                        arrivals = {words[1]: (number(words[2]), number(words[3])) for words in jobs["flat", level, corner].result()
+                                    if words[0] == "reference" and len(words) == 4 and words[2] != "missing"}
+                    except (SessionError, ValueError) as error:
+                        jobs["context", level, corner] = error
+                        continue
+                    sdc = arguments.work / f"{level}_context_{corner}.sdc"
+                    unresolved = context_constraints(compared[level], arrivals, sdc)
+                    check(not unresolved, f"liberty {level} {corner}: every port constraint given to the Liberty cell"
+                          f"{f', not {unresolved[:2]}' if unresolved else ''}")
+                    jobs["context", level, corner] = pool.submit(
+                        timer.run, f"context_{level}_{corner}", "context", corner, f"{level}_context", [netlist], sdc,
+                        libraries=[view(level, f"{level}_{CORNERS[corner]}.lib")])
 
     # SLACK AGAINST SIGN-OFF
     if "slack" in parts:
@@ -494,24 +499,28 @@ def main():
                     except (SessionError, ValueError) as error:
                         check(False, f"slack {level} {mode} {corner}: {error}")
 
-    # LIBERTY AGAINST FLAT TIMING
-    if "liberty" in parts and TOP in levels:
-        clocks = set(re.findall(r"create_clock\s.*\[get_ports \{?([^}\]\s]+)", view(TOP, f"{TOP}_func.sdc").read_text()))
-        for corner in PORT_CORNERS:
-            try:
-                flat = jobs["flat", corner].result()
-                copies = [int(words[1]) for words in flat if words[0] == "copies"]
-                check(copies == [8], f"liberty {TOP} {corner}: flat timing with {copies[0] if copies else 'no'} copies of {PARTITION}")
-                missing = [words[1] for words in flat if words[0] == "reference" and words[2:] == ["missing"]]
-                check(not missing, f"liberty {TOP} {corner}: every reference pin found in the flat netlist"
-                      f"{f', not {missing[:3]}' if missing else ''}")
-                context = jobs["context", corner]
-                if isinstance(context, Exception):
-                    raise context
-                compare_ports(corner, port_slacks(flat), port_slacks(context.result()), clocks,
-                              arguments.work / f"{TOP}_ports_{corner}.tsv")
-            except (SessionError, ValueError) as error:
-                check(False, f"liberty {TOP} {corner}: {error}")
+    # LIBERTY AGAINST TIMING OF THE NETLIST
+    # The partition's Liberty against its own netlist and parasitics, the top's against flat timing of the
+    # top with every partition copy in its netlist.
+    if "liberty" in parts:
+        for level in levels:
+            clocks = set(re.findall(r"create_clock\s.*\[get_ports \{?([^}\]\s]+)", view(level, f"{level}_func.sdc").read_text()))
+            for corner in CORNERS:
+                try:
+                    flat = jobs["flat", level, corner].result()
+                    if level == TOP:
+                        copies = [int(words[1]) for words in flat if words[0] == "copies"]
+                        check(copies == [8], f"liberty {TOP} {corner}: flat timing with {copies[0] if copies else 'no'} copies of {PARTITION}")
+                    missing = [words[1] for words in flat if words[0] == "reference" and words[2:] == ["missing"]]
+                    check(not missing, f"liberty {level} {corner}: every reference pin found in the netlist"
+                          f"{f', not {missing[:3]}' if missing else ''}")
+                    context = jobs["context", level, corner]
+                    if isinstance(context, Exception):
+                        raise context
+                    compare_ports(level, corner, port_slacks(flat), port_slacks(context.result()), clocks,
+                                  arguments.work / f"{level}_ports_{corner}.tsv")
+                except (SessionError, ValueError) as error:
+                    check(False, f"liberty {level} {corner}: {error}")
 
     # ABSTRACT AND GDS
     if "layout" in parts and TOP in levels:

@@ -28,6 +28,7 @@ if {[llength $copies] != 8} {
     exit 1
 }
 report_parasitic_annotation
+source $::env(TIMER_SETTINGS)
 
 # REPORTS
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1

@@ -42,13 +42,15 @@ if {$::env(VIEW) eq "constraints"} {
 
 # TIMING VIEW
 # The view is written without the constraints' port drivers, which the top's own cells replace, and
-# with the routed parasitics and the built tree. It keeps the flow's own extraction, because the top
-# was laid out and signed off on this view.
+# with the built tree and the parasitics extracted above, which are sign-off's. The flow's own
+# extraction made the model about 6 ps slower at the scan outputs than timing of the netlist. The
+# timer is set to time as sign-off's does.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $views/pfc_antenna_$corner.spef
+source $::env(TIMER_SETTINGS)
 set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name pfc_antenna_$view $views/pfc_antenna_$view.lib
 

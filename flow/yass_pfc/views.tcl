@@ -44,7 +44,8 @@ if {$::env(VIEW) eq "constraints"} {
 # they are read.
 # It reads the parasitics extracted above, as flat timing of the views does. With the flow's own
 # extraction, 295 of the 858 port checks at SS were more than 5 ps from flat timing (14.6 ps at worst),
-# against 25 (9.4 ps) with these.
+# against 25 (9.4 ps) with these. The timer is set to time as sign-off's does, since its own timing of
+# inputs that share a net left 18 hold ports up to 9.2 ps pessimistic.
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
@@ -52,7 +53,8 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $views/yass_pfc_SS.spef
+read_spef $views/yass_pfc_$corner.spef
+source $::env(TIMER_SETTINGS)
 set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name yass_pfc_$view $views/yass_pfc_$view.lib
 

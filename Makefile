@@ -204,20 +204,27 @@ build/yass_pfc/final.sums: build/yass_pfc/route.odb
 build/yass_pfc/gds.sums: build/yass_pfc/final.odb
 
 # SIGN-OFF
+# Without LEVEL, every level from the committed files to GDS with its views, each signed off whole,
+# then the project's own checks. With LEVEL, that level to GDS and its sign-off alone.
 # SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
-signoff: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
+.PHONY: signoff-level signoff-all pictures
+ifeq ($(origin LEVEL),file)
+signoff: signoff-all
+else
+signoff: signoff-level
+endif
+
+signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff-all pictures
-PYTHON_EXE ?= python3
-
-# Every level from the committed files to GDS, each signed off whole, then the project's own checks.
 signoff-all:
 	$(MAKE) signoff LEVEL=pfc_antenna
 	$(MAKE) views LEVEL=pfc_antenna
 	$(MAKE) signoff LEVEL=yass_pfc
 	$(MAKE) views LEVEL=yass_pfc
 	$(MAKE) own-checks
+
+PYTHON_EXE ?= python3
 
 # Small layout pictures for the documents, from the final DEFs.
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)

@@ -10,7 +10,7 @@ and each names the test or run that covers it. The runs are the sign-off
 bench runs of ``tb/yass_pfc_tb.sv`` and ``tb/pfc_antenna_tb.sv`` (``+test=NAME``)
 and the unit benches in ``tb/unit/``. The rows RV-1 to RV-5 are gaps in the hand-over of the
 layouts signed off in R05 and R07, found when those layouts were read as a block owner hands them
-over.
+over. The rows RV-6 to RV-9 are faults of release 1.0 found when its hand-over was read again.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +204,15 @@ over.
        ``make test-check-floorplan``; the die-area goals of runs R08 and R09.
    * - RV-4
      - medium
-     - CI had only been run as the machine's own user, with tools and
+     - CI had only been run in the working checkout, with tools and
        packages already in place.
-     - ``.ci/run`` installs what the checks use when it is missing, and was
-       run by a new user on a fresh checkout with an empty home folder.
-     - ``.ci/run`` on a fresh clone as a new user (see the README's test
-       section).
+     - ``.ci/run`` installs what the checks use when it is missing. It was
+       run as root on fresh clones with an empty home folder and a bare
+       environment, also with ``make``, ``time``, ``git`` and NumPy removed
+       first. It was not run by an unprivileged user, who cannot start the
+       sign-off command on this machine image.
+     - ``.ci/run`` on a fresh clone as root with an empty home folder (see
+       the README's test section).
    * - RV-5
      - medium
      - The top's static IR drop (1.97% of its 2.0% share) and its hold
@@ -222,3 +225,44 @@ over.
      - The run records "Static IR drop at the top: cause and fix" and
        "Flat hold paths on the R07 and release layouts"; the IR figure of
        runs R08 and R09; ``make flat-timing``.
+   * - RV-6
+     - high
+     - The top's Liberty read up to 9.2 ps less hold slack and 6.0 ps less
+       setup slack than flat timing at 26 ports at SS. The layout tool that
+       wrote it times two inputs of a cell on one net as switching together
+       (OA33x2 A3 to Y 11.8 ps against sign-off's 19.9 ps), and the
+       partition's model under it was written on the flow's own extraction.
+       The partition's model was not compared with its netlist at all.
+     - Both levels' models are written on sign-off's extraction with that
+       correction switched off. Each level's Liberty is compared at SS, TT
+       and FF, port by port, with timing of its netlist (the top's flat with
+       every copy) within 5 ps.
+     - ``make check-views`` (run R10) and its failing case with the
+       delays of ``prod_valid`` 20 ps longer in ``make test-check-views``;
+       the run record "Timing models against sign-off's timer".
+   * - RV-7
+     - medium
+     - ``check_views`` failed at release 1.0 while the pending list was
+       empty and the README said so, so the release read as signed off
+       although one own check failed.
+     - A failing own check stands in ``signoff/pending`` under a key
+       without a colon, with its figure, for as long as it fails. The
+       README's Release section uses the specification's definition of
+       signed off.
+     - The own checks of run R10 and the pending list at the release
+       commit.
+   * - RV-8
+     - medium
+     - ``make signoff`` without ``LEVEL`` signed off the partition alone,
+       where the specification's sign-off run covers every level.
+     - ``make signoff`` rebuilds every level to GDS with its views, signs
+       each off whole and runs the own checks. ``LEVEL=...`` keeps one
+       level.
+     - Run R10, ``make signoff`` on a fresh clone from an empty build.
+   * - RV-9
+     - low
+     - The README named a tag ``v1.0`` that a clone of the repository does
+       not carry, and RV-4 said CI had been run by a new user.
+     - Each release is named by its commit in the README, and RV-4 says
+       what was run.
+     - The README's Release section and the row RV-4.

@@ -247,9 +247,7 @@ Views handed over
 
 ``make views LEVEL=pfc_antenna`` and ``make views LEVEL=yass_pfc`` write each
 level's views into ``build/<level>/views/`` from its final database. Each level
-gets the same eleven files, named after the level, and the partition keeps a
-twelfth, ``pfc_antenna.spef``, the flow's own extraction that the top's layout
-was timed against:
+gets the same eleven files, named after the level:
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +272,16 @@ at 0.77 V and 0 C.
 
 - Each timing model is written in a session of its own, from constraints
   without the port driving cells, so that each keeps its own corner's
-  clock-to-output and the chip's own drivers take their place.
+  clock-to-output and the chip's own drivers take their place. It is written
+  on the parasitics handed over below, which are sign-off's, and the timer
+  that writes it times each input of a cell alone, as sign-off's timer and
+  the Liberty do. The top's model is written over the partition's model of
+  the same corner, and the top was laid out on that partition model.
+- Each model holds separate late and early arcs to its outputs, with a table
+  over the clock pin's transition and the output load, and setup and hold
+  arcs at its inputs over the clock's and the input's transition. The chip
+  applies its own derates to the model's delay arcs; the checks at the
+  inputs already hold the block's internal 5% (10% on the macros).
 - The SDC files stand alone and source nothing. Each budget is resolved to its
   reference pin, the register clock pin nearest the mean clock arrival at the
   slow corner, and written against it with ``-reference_pin``. Sign-off picks
@@ -301,9 +308,11 @@ at 0.77 V and 0 C.
 ``make check-views`` reads both levels' views back alone. For each level, mode
 (func, shift) and corner (SS, TT, FF), a bare timing session on the view
 netlist, SPEF and SDC must give sign-off's worst setup and hold slack within
-2 ps. For the top, each port's worst setup and hold slack at SS and FF from the
-top's timing model under the handed-over port constraints must lie within 5 ps
-of flat timing of the top with its eight partitions. The check also holds the
+2 ps. For each level and corner (SS, TT, FF), each port's worst setup and hold
+slack from the level's timing model under the handed-over port constraints
+must lie within 5 ps of timing of its netlist with its parasitics: the
+partition's own, and for the top flat timing of the top with its eight
+partitions. Every timed port is compared. The check also holds the
 top's abstract to the keep-out and the planned pin spans, and the GDS to the
 signed-off die. Its figures on the release layout are in the README.
 

@@ -197,9 +197,12 @@ functional constraints (``constraints/yass_pfc.sdc``). Setup and hold must not
 be negative, at the slow corner (SS) and at the fast one (FF), one corner per
 session.
 
-Each level is read at its final stage with the flow's extraction when both
-its final netlist and SPEF exist. Until then the placed netlist is read with
-parasitics estimated from the placed database, and the clocks stay ideal.
+Each level is read at its final stage when both its final netlist and SPEF
+exist, with sign-off's extraction from its views once they are written (the
+flow's own before). Until then the placed netlist is read with parasitics
+estimated from the placed database, and the clocks stay ideal. The layout
+tool's timer is set to time each input of a cell alone, as sign-off's does
+(``tools/README.rst``).
 Clocks are propagated only when both levels are final. The run prints which
 files and clocks it used.
 
@@ -219,12 +222,19 @@ Hand-off views
 timing session with nothing but the view netlist, the kit's Liberty of the
 corner, the view SPEF and the handed-over SDC. At each level, mode and corner
 the worst setup and hold slack must equal the sign-off run's within 2 ps. For
-the top it also instantiates the top's timing model alone under the handed-over
-port constraints and compares each port's worst setup and hold slack at SS and
-FF with flat timing of the top and its eight partitions, within 5 ps. The
-reference pins of the budgets are given their flat arrivals, late for ``-max``
-and early for ``-min``, so both sessions count from the same time. It also
-holds the top's abstract to the keep-out and the planned pin spans and the GDS
-to the signed-off die. The failing case moves the partition's late budget on
-``scan_out[0]`` by 20 ps, and the check must fail the TT and FF setup items
-alone (at SS another path is worse).
+each level and corner (SS, TT, FF) it also instantiates the level's timing
+model alone under the handed-over port constraints and compares each port's
+worst setup and hold slack with timing of the level's netlist and SPEF, within
+5 ps: the partition's own netlist, and for the top flat timing of the top and
+its eight partitions. The reference pins of the budgets are given their
+arrivals in the netlist, late for ``-max`` and early for ``-min``, so both
+sessions count from the same time. It also holds the top's abstract to the
+keep-out and the planned pin spans and the GDS to the signed-off die.
+
+The failing cases of ``make test-check-views``:
+
+- the partition's late budget on ``scan_out[0]`` 20 ps longer, which must fail
+  the TT and FF setup items alone (at SS another path is worse);
+- the partition's three Liberty files with every clock-to-output delay of
+  ``prod_valid`` 20 ps longer (``tests/cases/views/prod_valid_delay.awk``),
+  which must fail the setup and hold items of each corner at that port alone.

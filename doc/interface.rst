@@ -409,7 +409,9 @@ Misaligned burst
   next one. The soft-bit writes of the burst stop from the mismatch on. When
   the burst closes, an open PPDU closes with format 15, ``misaligned`` set and
   the burst's symbol as closing symbol, and the rest of the PPDU is ignored
-  until the next symbol 0. Bursts of symbol 7 and bursts outside a PPDU give
+  until the next symbol 0. A close in the cycle in which the L-SIG result
+  arrives comes first, so the result reports no L-SIG (beat 1 and
+  ``lsig_parity_ok`` are 0). Bursts of symbol 7 and bursts outside a PPDU give
   no result.
 
 A PPDU whose next expected symbol never closes stays open until a symbol 0

@@ -82,6 +82,14 @@ The estimates of 896 subcarriers at 32 bits (16-bit I and Q) are held in two
 p holds subcarriers 2p and 2p+1 and lies in bank p mod 2 at row p div 2. The
 store is described in the memory map.
 
+A bank is enabled only for the accesses that the memory map gives for each
+symbol (Access pattern), so an idle partition leaves both banks off. The
+second L-LTF reads each word once per burst, for the first of its subcarriers
+to be taken, and every later symbol reads the word of every subcarrier taken,
+each read in the cycle after the input register loads the subcarrier. Any
+other access is a fault even where it returns the same data, such as a second
+read of a word during the second L-LTF.
+
 First L-LTF
 -----------
 
@@ -159,6 +167,20 @@ cycles after the read, five after the input register. Both banks and both
 halves of a word take the same path, so every subcarrier has the same latency.
 The partition bench measures it as ``product_latency_cycles``.
 
+Reset
+-----
+
+The partition's reset flop samples ``core_rst_n`` on every edge, and a low
+sample of any length resets the partition, a single cycle included. Let the
+flop sample the pin low on edges r to r + L - 1. Subcarriers sampled on edges
+r + 1 to r + L are not taken, and those taken on edges r - 4 to r are in
+flight and give no product. Subcarriers taken up to edge r - 5 leave as usual,
+and the first one taken after the reset is sampled on edge r + L + 1.
+
+The store keeps its words, but store writes and noise terms in flight are
+lost. A reset during symbols 0 to 2 therefore leaves that PPDU's estimates
+and noise sums undefined, and the next PPDU writes them anew.
+
 Top data path
 =============
 
@@ -216,7 +238,10 @@ table gives the bank of each tone's real-axis word; the imaginary-axis word of
 a tone goes to the other bank, so both axes of a tone are written in one cycle.
 In the table the two coded bits of every trellis step lie in different banks
 under both interleavers, so a lane reads one word from each bank per step.
-The table, the slot rotation and the address map are in the memory map.
+A job therefore reads both banks in each of its 24 or 26 steps, in
+consecutive cycles, and the two U-SIG lanes share those reads. No bank is read
+outside a job. The table, the slot rotation and the address map are in the
+memory map.
 
 Decoding
 ========

@@ -17,7 +17,8 @@
     "files": ["tb/pfc_antenna_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=lltf_products", "+test=gaps", "+test=enable", "+test=edge_tones", "+test=enable_drops"]
+    "plusargs": ["+test=lltf_products", "+test=gaps", "+test=enable", "+test=edge_tones", "+test=enable_drops",
+                 "+test=short_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/pfc_model.py",

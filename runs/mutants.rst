@@ -17,8 +17,48 @@ with new cases, not design changes:
 - ``enable_drops`` at the partition: single missed subcarriers and gaps between the two halves of
   an estimate word.
 
-The partition's own modules are kept out of the top's draw (``[[mutants.keep]]``), because the
-partition's own run draws and judges them.
+These took the top from 23 to 28 of 30 and from 17 to 18 of 20 in control logic. The partition
+stayed at 28 of 30 and 15 of 20.
+
+Directed tests for the survivors
+================================
+
+A second round added directed tests for the survivors:
+
+- Top run ``misaligned`` gained five PPDUs that pass L-SIG at 6 Mb/s and then send only the last
+  16 subcarriers of symbol 3, antenna 5 one subcarrier ahead. These bursts end 43 to 47 cycles
+  after the last subcarrier of symbol 2, and in the RTL the L-SIG result arrives in the cycle in
+  which the one at 45 closes. The interface specification (Misaligned burst) now states that the
+  close then comes first and the result reports no L-SIG. The model decodes L-SIG at the close of
+  symbol 2 and cannot order the two, so the expected results mark these packets with ``M`` lines.
+  The bench takes each of them with or without L-SIG, but requires the form without L-SIG to come
+  first along the sweep and both forms to be seen. Both rules failed on trial cases outside the
+  checkout, with the bursts ending 40 to 44 cycles after symbol 2 (``the misaligned closes do not
+  step across the L-SIG result``) and with the sweep in reverse order (``L-SIG race 2 reports no
+  L-SIG after an earlier close that did``).
+- Partition run ``short_reset`` (new) gives three one-cycle resets with products in flight: in a
+  back-to-back burst of symbol 3, four cycles after a lone subcarrier of symbol 4 and in the cycle
+  after the last subcarrier of symbol 5. The specification (Antenna partition, Reset) now states
+  which subcarriers a reset of any length drops and which it ignores. Stimulus files take an
+  ``R gap cycles`` line for it, and the generator stops where a reset would meet store writes in
+  flight, because the specification leaves the estimates undefined then.
+- The specification (Estimate store, Soft-bit store) now states the exact reads of both stores'
+  macros, and that the estimate banks see no access beyond those of the memory map (Access
+  pattern). The sign-off benches cannot see these pins: the bench may not reach inside the design,
+  and a trial ``bind`` of a monitor to ``fakeram_256x64`` failed the design check with ``fail
+  bench/inside: 1 places where the bench reaches inside the design``. The unit benches assert
+  them instead, which the draw does not run. ``pfc_antenna_unit_tb`` checks the estimate bank
+  reads in every cycle and the number of writes, and it now also runs ``short_reset``.
+  ``pfc_decoder_unit_tb`` checks in every cycle that both soft-bit banks are read exactly during
+  the steps of a job.
+
+Figures from ``signoff run CONFIG --only mutants``, before the second round and after it, both in
+the mutant draw of 2026-12-21 on the checkout's work tree. The draw did not move, and every run
+passes with no mutant on. The bench check passes at both levels after the change, the top's
+twelve runs in about 13 s of simulation and the partition's six in 0.5 s. Coverage is unchanged at
+99.31% of the top's lines and 98.93% of its branches, and 100% of both at the partition. The
+gate-level runs also pass at both levels, on the synthesized and final netlists of the current
+build, ``short_reset`` and the new ``misaligned`` included.
 
 .. list-table::
    :header-rows: 1
@@ -29,32 +69,79 @@ partition's own run draws and judges them.
      - Control, before
      - Control, after
    * - ``yass_pfc``
-     - 23 of 30
      - 28 of 30
-     - 17 of 20
+     - 28 of 30
      - 18 of 20
+     - 19 of 20
    * - ``pfc_antenna``
      - 28 of 30
      - 28 of 30
      - 15 of 20
-     - 15 of 20
+     - 16 of 20
 
-Survivors that no test reaches, with the reason:
+Caught in the second round:
 
-- ``pfc_lsig_encoder.v``, the first tail bit of L-SIG stuck at 0: the traceback from state 0
-  always decodes the tail as zeros, so the stuck value never differs.
-- ``pfc_ppdu_control.v``, ``~sym_rep`` stuck at 1: it adds a lane-0 job on symbol 3 in the
-  repetition path that ends within about 30 cycles, long before the next closure, and the
-  symbol-4 job starts a new codeword.
-- ``pfc_ppdu_control.v``, ``misaligned_close`` in the L-SIG field (control): it needs a misaligned
-  burst to close in the cycle in which the L-SIG result arrives, which the cycle-free model
-  cannot state.
-- ``pfc_softbit_store.v``, bank 0 read enable stuck at 1 (control): the bank reads every cycle but
-  a lane uses a word only in the cycle after its own read; the sign-off command did not prove
-  this on the design.
-- Partition, held-word logic in ``pfc_antenna.v`` and ``pfc_estimate_store.v``: these add a second
-  read of a word during the second L-LTF, which returns the same data because the filter writes
-  word w only after position 2w+3; a held write waits at most one more cycle.
-- Partition, ``pfc_lltf_filter.v`` and ``pfc_product.v``: a repeated last write after reset, and
-  a one-cycle reset with a product in flight, which the top never gives (its reset is held far
-  longer).
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - Bench message
+   * - ``pfc_ppdu_control.v``, ``misaligned_close`` stuck at 0 in the logic of ``lsig_bits``
+       (top, control 102)
+     - ``misaligned``
+     - ``packet 4: got 001306000000640f 0000000000009a4b ...`` (L-SIG bits without the parity flag)
+   * - ``pfc_product.v``, the reset of ``multiply_valid`` lost (partition, control 90)
+     - ``short_reset``
+     - ``product 2984: got index 0d2a ..., expected index 0d2e ...``
+
+The partition's own modules are kept out of the top's draw (``[[mutants.keep]]``), because the
+partition's own run draws and judges them.
+
+Survivors
+=========
+
+None of these changes a port of its level, so no run of the sign-off benches can fail on it. The
+unit benches were run on copies of ``rtl/`` with one mutant written into each, as the last column
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason it survives
+     - Unit bench on the mutant
+   * - ``pfc_lsig_encoder.v``, first tail bit of L-SIG stuck at 0 (top, all 9)
+     - The traceback from state 0 always decodes the tail as zeros, so the stuck value never
+       differs.
+     - not run
+   * - ``pfc_ppdu_control.v``, ``~sym_rep`` stuck at 1 (top, all 28)
+     - It adds a lane-0 job on symbol 3 of a repetition PPDU. The job ends within about 30 cycles
+       and the symbol-4 job starts a new codeword, so only the extra reads and lane activity show.
+     - ``pfc_decoder_unit_tb`` fails on its job list (``HE SU: jobs ... "lane0 symbol3 real 24
+       first" ...``)
+   * - ``pfc_softbit_store.v``, bank 0 read enable stuck at 1 (top, control 104)
+     - The bank reads in every cycle, but a lane uses a word only in the cycle after its own read.
+     - ``pfc_decoder_unit_tb`` fails from the first cycle after reset (``soft-bit bank reads 1 0, a
+       job step does not read``)
+   * - ``pfc_antenna.v``, ``held_word[3]`` inverted (partition, all 7); ``held_word == input_word``
+       stuck at 0 (control 102); ``read_enable | held_second`` stuck at 0 (control 108)
+     - Each reads a word again for its second subcarrier in the second L-LTF. The read returns the
+       same data, because the filter writes word w only after position 2w+3.
+     - ``pfc_antenna_unit_tb`` fails on ``gaps`` and ``short_reset`` (``1 estimate bank reads,
+       expected 0``)
+   * - ``pfc_antenna.v``, ``input_second & !word_held`` stuck at 1 (partition, control 91)
+     - Every subcarrier reads its word, those of the first L-LTF included. Nothing uses the data
+       read in the first L-LTF, and the second L-LTF reads return the same data as above.
+     - ``pfc_antenna_unit_tb`` fails from the first burst (``1 estimate bank reads, expected 0``)
+   * - ``pfc_lltf_filter.v``, ``arrived`` held at 1 through a reset (partition, all 9)
+     - After each reset the filter repeats its last write with the data it last wrote. It differs
+       only where the reset dropped that write, during symbols 0 to 2, where the specification
+       leaves the estimates undefined.
+     - ``pfc_antenna_unit_tb`` fails on ``short_reset`` (``931 estimate bank writes, expected
+       928``)
+   * - ``pfc_estimate_store.v``, the bank-1 held row reloaded in every cycle (partition, control
+       95)
+     - A bank-1 write waits only while bank 1 is read. In bursts that come in order the filter's
+       bank-1 row does not change during that wait, so the reloaded row is the held one.
+     - passes on ``gaps`` and ``short_reset``, as expected

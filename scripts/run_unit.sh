@@ -36,7 +36,8 @@ run_unit() {
 run_unit pfc_viterbi_lane_tb +seed=1 +seed=7
 run_unit pfc_mac_unit_tb +seed=1 +seed=3 +seed=5
 run_unit pfc_decoder_unit_tb +seed=1
-run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable
+run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable \
+  +case=tests/cases/antenna/short_reset
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

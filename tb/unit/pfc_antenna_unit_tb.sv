@@ -49,6 +49,8 @@ module pfc_antenna_unit_tb;
     // CASE FILES
     typedef struct {
         bit        is_enable;
+        bit        is_reset;
+        int        reset_cycles;
         int        gap;
         bit        valid;
         bit [12:0] index;
@@ -89,6 +91,9 @@ module pfc_antenna_unit_tb;
                 entry.is_enable = 1'b1;
                 entry.valid = valid[0];
                 stimulus.push_back(entry);
+            end else if ($sscanf(line, "R %d %d", entry.gap, entry.reset_cycles) == 2) begin
+                entry.is_reset = 1'b1;
+                stimulus.push_back(entry);
             end
         end
         $fclose(file);
@@ -119,6 +124,9 @@ module pfc_antenna_unit_tb;
     int latency_max = -1;
     int reads = 0;
     int writes = 0;
+    int expected_writes = 0;
+    bit read_expected = 1'b0;
+    bit word_read [448];             // words read in the current burst of symbol 1
 
     always @(posedge core_clk)
         edge_count++;
@@ -167,23 +175,62 @@ module pfc_antenna_unit_tb;
         noise_count++;
     endtask
 
+    // BANK ACCESSES
+    // Estimate-store accesses per symbol. The read for a subcarrier shows on the macro pins at the
+    // falling edge after the edge that took it, and the writes are counted.
+    task automatic expect_accesses(input bit [12:0] index);
+        int symbol = index[12:10];
+        int position = index[9:0] % 56;
+        if (symbol >= 2) begin
+            read_expected = 1'b1;
+        end else if (symbol == 1) begin
+            read_expected = !word_read[index[9:1]];
+            word_read[index[9:1]] = 1'b1;
+        end
+        if (symbol != 1)
+            word_read = '{default: 1'b0};
+        if (symbol == 0 && position % 2 == 1)
+            expected_writes++;
+        if (symbol == 1 && position % 2 == 1 && position >= 3)
+            expected_writes += position == 55 ? 2 : 1;
+        if (symbol == 2 && (position == 1 || position == 55))
+            expected_writes++;
+    endtask
+
     // A held write must never be replaced before it reaches its bank. A netlist run
     // (+define+NETLIST) has no such names.
     task automatic check_store();
 `ifndef NETLIST
+        int bank_reads;
         if (|(dut.u_store.request_valid & dut.u_store.held_valid & dut.u_store.bank_read))
             error("store write request while a held write is blocked");
         if (|(dut.u_store.bank_read & dut.u_store.bank_write))
             error("read and write in one bank in one cycle");
-        reads += $countones(dut.u_store.bank_read);
-        writes += $countones(dut.u_store.bank_write);
+        bank_reads = int'(dut.u_store.u_bank0.u_macro.ce_in && !dut.u_store.u_bank0.u_macro.we_in)
+                   + int'(dut.u_store.u_bank1.u_macro.ce_in && !dut.u_store.u_bank1.u_macro.we_in);
+        if (bank_reads != int'(read_expected))
+            error($sformatf("%0d estimate bank reads, expected %0d", bank_reads, read_expected));
+        reads += bank_reads;
+        writes += int'(dut.u_store.u_bank0.u_macro.ce_in && dut.u_store.u_bank0.u_macro.we_in)
+                + int'(dut.u_store.u_bank1.u_macro.ce_in && dut.u_store.u_bank1.u_macro.we_in);
 `endif
     endtask
 
     always @(negedge core_clk) begin
+        read_expected = 1'b0;
         if (fft_valid && enable_sampled && reset_n_sampled) begin
             accepted_edge.push_back(edge_count);
             accepted_index.push_back(fft_index);
+            expect_accesses(fft_index);
+        end
+
+        // A low sample of core_rst_n drops the subcarriers taken on this edge and the four before it
+        if (!core_rst_n) begin
+            while (accepted_edge.size() > 0 && accepted_edge[$] >= edge_count - 4) begin
+                void'(accepted_edge.pop_back());
+                void'(accepted_index.pop_back());
+            end
+            word_read = '{default: 1'b0};
         end
         reset_n_sampled = core_rst_n;
         enable_sampled = cfg_enable;
@@ -201,9 +248,16 @@ module pfc_antenna_unit_tb;
 
     // DRIVER
     // Pins change 0.2 ns after the falling edge, clear of the monitor.
+    int reset_cycles_left = 0;
+
     task automatic next_cycle();
         @(negedge core_clk);
         #0.2;
+        if (reset_cycles_left > 0) begin
+            reset_cycles_left--;
+            if (reset_cycles_left == 0)
+                core_rst_n <= 1'b1;
+        end
     endtask
 
     task automatic idle_cycle();
@@ -229,6 +283,9 @@ module pfc_antenna_unit_tb;
                 idle_cycle();
             if (stimulus[position].is_enable) begin
                 cfg_enable <= stimulus[position].valid;
+            end else if (stimulus[position].is_reset) begin
+                core_rst_n <= 1'b0;
+                reset_cycles_left = stimulus[position].reset_cycles;
             end else begin
                 fft_valid <= stimulus[position].valid;
                 fft_index <= stimulus[position].index;
@@ -249,6 +306,8 @@ module pfc_antenna_unit_tb;
 `ifndef NETLIST
         if (dut.gate_enable !== 1'b0)
             error("clock gate still open when idle");
+        if (writes != expected_writes)
+            error($sformatf("%0d estimate bank writes, expected %0d", writes, expected_writes));
 `endif
         $display("products %0d noise %0d reads %0d writes %0d", product_count, noise_count, reads, writes);
         $display("FIGURE product_latency_cycles %0d", latency_max);

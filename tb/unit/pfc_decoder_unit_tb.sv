@@ -372,6 +372,35 @@ module pfc_decoder_unit_tb;
     end
   end
 
+  // SOFT-BIT BANK READS
+  // From the cycle in which lane_start shows a job, both banks are read in each of its steps and
+  // in no other cycle. The two U-SIG lanes start together and share their reads.
+  int read_steps_left [2] = '{0, 0};
+  int bank_reads = 0;
+
+  always @(posedge core_clk) begin
+    if (!reset) begin
+      automatic bit job_reading = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (dut.lane_start[lane])
+          read_steps_left[lane] = int'(dut.lane_steps[6 * lane +: 6]);
+        if (read_steps_left[lane] > 0) begin
+          job_reading = 1'b1;
+          read_steps_left[lane]--;
+        end
+      end
+      if (dut.u_softbit_store.u_bank0.u_macro.ren_in !== job_reading ||
+          dut.u_softbit_store.u_bank1.u_macro.ren_in !== job_reading) begin
+        errors++;
+        if (errors <= 10)
+          $display("ERROR at cycle %0d: soft-bit bank reads %b %b, a job step %0s", cycle,
+                   dut.u_softbit_store.u_bank0.u_macro.ren_in, dut.u_softbit_store.u_bank1.u_macro.ren_in,
+                   job_reading ? "reads" : "does not read");
+      end
+      bank_reads += int'(dut.u_softbit_store.u_bank0.u_macro.ren_in === 1'b1);
+    end
+  end
+
   task automatic expect_jobs(input string name, input string expected [$]);
     check(jobs == expected, $sformatf("%s: jobs %p, expected %p", name, jobs, expected));
     jobs.delete();
@@ -631,7 +660,8 @@ module pfc_decoder_unit_tb;
 
     check(result_delay_max <= 3, $sformatf("result %0d cycles after the lane result", result_delay_max));
     $display("FIGURE decoder_result_delay_cycles %0d", result_delay_max);
-    $display("%0d jobs started, %0d lane words and %0d other checks", start_count, word_checks, checks);
+    $display("%0d jobs started, %0d lane words, %0d reads of each soft-bit bank and %0d other checks",
+             start_count, word_checks, bank_reads, checks);
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
     end else begin

@@ -64,6 +64,7 @@ class TopCase:
         self.intended = []
         self.packets_sent = 0
         self.at_once = []              # (packet number, cycle) of packets handed over without waiting
+        self.lsig_races = []           # packets whose misaligned close meets the L-SIG result
 
     def event(self, cycle, name, *arguments):
         self.events.append((int(cycle), name, list(arguments)))
@@ -77,15 +78,15 @@ class TopCase:
     def config_part(self, cycle, writes):
         self.event(cycle, "config_part", *[config_beat(address, data) for address, data in writes])
 
-    def burst(self, start, symbol, in_phase, quadrature, valid=0xFF, index_shift=None, length=SUBCARRIERS):
+    def burst(self, start, symbol, in_phase, quadrature, valid=0xFF, index_shift=None, length=SUBCARRIERS, first=0):
         cycles = start + np.arange(length)
-        subcarriers = np.arange(length)
+        subcarriers = first + np.arange(length)
         indices = np.repeat(((symbol << 10) | subcarriers)[:, None], ANTENNAS, axis=1)
         if index_shift:
             for antenna, shift in index_shift.items():
                 indices[:, antenna] = (symbol << 10) | ((subcarriers + shift) % SUBCARRIERS)
-        self.bursts.append((cycles, np.full(length, valid), indices, in_phase[:, :length].T,
-                            quadrature[:, :length].T))
+        self.bursts.append((cycles, np.full(length, valid), indices, in_phase[:, first:first + length].T,
+                            quadrature[:, first:first + length].T))
 
     def lone(self, cycle, symbol, subcarrier, valid=0xFF):
         values = self.rng.integers(-300, 300, size=(ANTENNAS, 1))
@@ -93,9 +94,10 @@ class TopCase:
                             np.full((1, ANTENNAS), (symbol << 10) | subcarrier), values.T, values.T))
 
     def send(self, ppdu, start, channel, offsets=SHORT_OFFSETS, last=None, amplitude=300.0, valid=0xFF,
-             index_shift=None, truncate=None, outcome="decoded", empty_second=False):
+             index_shift=None, truncate=None, tail=None, outcome="decoded", empty_second=False):
         """Sends symbols 0..last of one PPDU; returns the start cycle of every burst.
 
+        truncate=(n, length) keeps the first subcarriers of symbol n and tail=(n, length) its last ones.
         empty_second marks a PPDU that leaves the configured second U-SIG subblock empty."""
         if outcome == "decoded":
             self.intended.append((ppdu, FORMAT_OF[ppdu.form], empty_second))
@@ -108,7 +110,11 @@ class TopCase:
         for n in range(last + 1):
             shift = index_shift.get(n) if index_shift else None
             length = truncate[1] if truncate and truncate[0] == n else SUBCARRIERS
-            self.burst(start + offsets[n], n, in_phase[n], quadrature[n], valid, shift, length)
+            first = 0
+            if tail and tail[0] == n:
+                length = tail[1]
+                first = SUBCARRIERS - length
+            self.burst(start + offsets[n], n, in_phase[n], quadrature[n], valid, shift, length, first)
             starts.append(start + offsets[n])
         self.ppdus += 1
         return starts
@@ -213,6 +219,8 @@ class TopCase:
             handle.write(HEADER + "\n")
             for number, _ in self.at_once:
                 handle.write("H %d\n" % number)
+            for number in self.lsig_races:
+                handle.write("M %d\n" % number)
             for packet, line in zip(self.packets, format_top_expect(self.packets)):
                 handle.write("# %s\n" % describe_packet(packet["beats"]))
                 handle.write(line + "\n")
@@ -388,8 +396,16 @@ def case_config():
     return case
 
 
+# The L-SIG result of the RTL arrives in the cycle in which a misaligned burst closes when the burst's
+# last subcarrier comes 45 cycles after the last one of symbol 2. The model decodes L-SIG at the close of
+# symbol 2, so it cannot say which comes first. These PPDUs step the close across that cycle, and the
+# bench takes each of their results with or without L-SIG, in that order along the sweep.
+LSIG_RACE_OFFSETS = range(43, 48)
+LSIG_RACE_LENGTH = 16
+
+
 def case_misaligned():
-    case = TopCase("misaligned", 13, "misaligned burst and aborted PPDU")
+    case = TopCase("misaligned", 13, "misaligned burst, aborted PPDU and misaligned closes against the L-SIG result")
     case.config(0, mask_writes(0xFFFF, 0x0013))
     shifted = {3: {5: 1}}
     starts = case.send(Ppdu("he_su"), FIRST_START, standard_channel(case.rng), index_shift=shifted,
@@ -397,7 +413,17 @@ def case_misaligned():
     start = starts[-1] + LLTF_SPACING
     starts = case.send(Ppdu("he_mu"), start, standard_channel(case.rng), last=3, outcome=None)
     start = starts[-1] + LLTF_SPACING
-    case.send(Ppdu("non_ht", rate=54), start, standard_channel(case.rng))
+    starts = case.send(Ppdu("non_ht", rate=54), start, standard_channel(case.rng))
+
+    # L-SIG passes at 6 Mb/s, then only the last subcarriers of symbol 3 come, antenna 5 one ahead
+    start = starts[-1] + LLTF_SPACING
+    for offset in LSIG_RACE_OFFSETS:
+        symbol3 = SHORT_OFFSETS[2] + SUBCARRIERS - 1 + offset - (LSIG_RACE_LENGTH - 1)
+        starts = case.send(Ppdu("non_ht", rate=6), start, standard_channel(case.rng),
+                           offsets=SHORT_OFFSETS[:3] + [symbol3], last=3, index_shift=shifted,
+                           tail=(3, LSIG_RACE_LENGTH), outcome=INVALID)
+        case.lsig_races.append(len(case.intended) - 1)
+        start = starts[-1] + 400
     return case
 
 
@@ -509,6 +535,9 @@ TOP_CASES = [case_formats20, case_formats320, case_workload, case_resets, case_f
 
 # PARTITION CASES
 
+PRODUCT_FLIGHT = 4
+WRITE_FLIGHT = 10
+
 
 class AntennaCase:
     def __init__(self, name, seed, description):
@@ -525,11 +554,20 @@ class AntennaCase:
         self.lines.append(("E", gap, value))
         self.idle(gap)
 
-    def burst(self, symbol, in_phase, quadrature, gaps=None, junk=None, missed=()):
-        """missed lists subcarriers presented while cfg_enable is low."""
+    def burst(self, symbol, in_phase, quadrature, gaps=None, junk=None, missed=(), resets=None):
+        """missed lists subcarriers presented while cfg_enable is low. resets maps a subcarrier k to
+        (before, length): core_rst_n falls that many cycles before k is presented and stays low for
+        length cycles."""
         enable = 1
         for k in range(SUBCARRIERS):
             gap = int(gaps[k]) if gaps is not None else 0
+            if resets and k in resets:
+                before, length = resets[k]
+                if before > gap:
+                    raise ModelError("%s: reset %d cycles before subcarrier %d, which follows a gap of %d"
+                                     % (self.name, before, k, gap))
+                self.lines.append(("R", gap - before, length))
+                gap = before
 
             # cfg_enable is registered, so it is dropped while the subcarrier before a missed one is
             # presented. Neither of the two may follow a gap, which would move the change.
@@ -551,19 +589,23 @@ class AntennaCase:
         enable_registered = 1           # cfg_enable as the previous edge took it
         pending_gap = 0
         accepted = []
+        resets = []                     # (first cycle with core_rst_n low, cycles low)
         text = []
         cycles = 0
         for line in self.lines:
             if line[0] == "idle":
                 pending_gap += line[1]
                 continue
-            if line[0] == "E":
-                text.append("E %d %d" % (pending_gap + line[1], line[2]))
+            if line[0] in ("E", "R"):
+                text.append("%s %d %d" % (line[0], pending_gap + line[1], line[2]))
                 cycles += pending_gap + line[1]
                 if pending_gap + line[1]:
                     enable_registered = enable_now
                 pending_gap = 0
-                enable_now = line[2]
+                if line[0] == "E":
+                    enable_now = line[2]
+                else:
+                    resets.append((cycles, line[2]))
                 continue
             _, gap, valid, index, in_phase, quadrature = line
             gap += pending_gap
@@ -574,8 +616,18 @@ class AntennaCase:
             if gap:
                 enable_registered = enable_now
             if valid and enable_registered:
-                accepted.append((index, in_phase, quadrature))
+                accepted.append((index, in_phase, quadrature, cycles - 1))
             enable_registered = enable_now
+
+        # A reset low in cycles r to r + L - 1 ignores the subcarriers of cycles r + 1 to r + L and drops
+        # those of cycles r - 4 to r, which are still in flight. Store writes and noise terms stay in flight
+        # for longer, and the model does not follow them, so no subcarrier of symbols 0 to 2 may come within
+        # WRITE_FLIGHT cycles before a reset or during it.
+        for start, length in resets:
+            for index, _, _, cycle in accepted:
+                if index >> 10 <= 2 and start - WRITE_FLIGHT <= cycle <= start + length:
+                    raise ModelError("%s: the reset at cycle %d meets a store write in flight" % (self.name, start))
+            accepted = [a for a in accepted if not start - PRODUCT_FLIGHT <= a[3] <= start + length]
         indices = [a[0] for a in accepted]
         products, noise = partition.process(indices, [a[1] for a in accepted], [a[2] for a in accepted])
         expect = []
@@ -713,7 +765,34 @@ def case_enable_drops():
     return case
 
 
-ANTENNA_CASES = [case_lltf_products, case_gaps, case_enable, case_antenna_edge_tones, case_enable_drops]
+def case_short_reset():
+    case = AntennaCase("short_reset", 106, "one-cycle resets with products in flight, in a burst and behind a lone subcarrier")
+    in_phase, quadrature = antenna_stream(case.rng, Ppdu("he_su"), standard_channel(case.rng))
+    case.idle(20)
+    spaced_bursts(case, in_phase, quadrature, range(3))
+
+    # Symbol 3 back to back: subcarriers 296 to 300 are in flight and 301 is ignored
+    case.burst(3, in_phase[3], quadrature[3], resets={300: (0, 1)})
+    case.idle(LLTF_SPACING - SUBCARRIERS)
+
+    # Symbol 4: subcarrier 500 alone, the reset four cycles after it, when its product is in the
+    # last stage before the output register
+    gaps = np.zeros(SUBCARRIERS, dtype=np.int64)
+    gaps[500] = 12
+    gaps[501] = 12
+    case.burst(4, in_phase[4], quadrature[4], gaps=gaps, resets={501: (9, 1)})
+    case.idle(LLTF_SPACING - SUBCARRIERS - 24)
+
+    # Symbol 5: the reset in the cycle after the last subcarrier, which loses subcarriers 892 to 895
+    case.burst(5, in_phase[5], quadrature[5])
+    case.lines.append(("R", 0, 1))
+    case.idle(LLTF_SPACING - SUBCARRIERS)
+    spaced_bursts(case, in_phase, quadrature, [6])
+    return case
+
+
+ANTENNA_CASES = [case_lltf_products, case_gaps, case_enable, case_antenna_edge_tones, case_enable_drops,
+                 case_short_reset]
 
 
 def main():

@@ -375,7 +375,8 @@ def expect_lines(path):
 def test_committed_top_case_matches_model():
     folder = os.path.join(CASES, "top", "misaligned")
     top = model.TopModel(*model.read_top_case(folder))
-    assert model.format_top_expect(top.run()) == expect_lines(os.path.join(folder, "expect.txt"))
+    results = [line for line in expect_lines(os.path.join(folder, "expect.txt")) if line.startswith("R ")]
+    assert model.format_top_expect(top.run()) == results
     assert top.ambiguities() == []
 
 

@@ -642,3 +642,12 @@ changed partition is caught at the top's floorplan instead of moving the die.
 
 At the freeze the benches cover 100% of the partition's lines and branches and 99.3% of the top's
 lines and 98.9% of its branches, and they catch 28 of 30 drawn mutants at each level.
+
+Sign-off
+========
+
+The design is signed off when one ``make signoff`` from a clean checkout, which rebuilds every level
+to GDS with its views, gives SIGNOFF PASS at every level and every own check passes (``make
+own-checks``, listed in the verification notes). Until then each miss stands in ``signoff/pending``
+with its figure, a sign-off check under its ``LEVEL:CHECK`` key and an own check under its name
+without a colon, and the README says that the design is not signed off.

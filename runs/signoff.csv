@@ -14,16 +14,16 @@ pfc_antenna,timed_endpoints,4548
 pfc_antenna,wire_length_um,34799.9
 yass_pfc,bench_decision_cycles,94
 yass_pfc,bench_symbol_busy_cycles,989
-yass_pfc,cell_area_um2,4678.02
+yass_pfc,cell_area_um2,4710.65
 yass_pfc,core_area_um2,61787.9
 yass_pfc,die_area_um2,64089.2
 yass_pfc,excepted_endpoints,528
 yass_pfc,exceptions,8
-yass_pfc,hold_slack_ns,0.006931
+yass_pfc,hold_slack_ns,0.007289
 yass_pfc,max_delays_ns,1.176
 yass_pfc,period_ns,1.176
-yass_pfc,power_mw,96.7654
-yass_pfc,setup_slack_ns,0.171061
+yass_pfc,power_mw,96.9652
+yass_pfc,setup_slack_ns,0.138772
 yass_pfc,synth_cells,22250
 yass_pfc,timed_endpoints,20856
-yass_pfc,wire_length_um,289374
+yass_pfc,wire_length_um,286889

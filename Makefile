@@ -170,7 +170,8 @@ views_session = $(TIME) env DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) TIMER_SETTIN
 	> build/$(1)/views_$(4).log 2>&1 || { tail -20 build/$(1)/views_$(4).log; exit 1; }
 
 define level_views
-INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(1)/views.tcl flow/common/libraries.tcl $(TIMER_SETTINGS) \
+INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(1)/views.tcl flow/common/libraries.tcl \
+	flow/common/view_corners.tcl $(TIMER_SETTINGS) \
 	flow/common/constraints.tcl $(addprefix constraints/$(1),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
 	build/platform/done $(VIEW_INPUTS_$(1))
 build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(VIEW_INPUTS_$(1))

@@ -283,10 +283,12 @@ at 0.77 V and 0 C.
   applies its own derates to the model's delay arcs; the checks at the
   inputs already hold the block's internal 5% (10% on the macros).
 - The SDC files stand alone and source nothing. Each budget is resolved to its
-  reference pin, the register clock pin nearest the mean clock arrival at the
-  slow corner, and written against it with ``-reference_pin``. Sign-off picks
-  that pin again at each corner, and on the release layout the slack read
-  back from these files differs from sign-off's by at most 1.1 ps.
+  reference pin, the register clock pin that stays nearest the mean clock
+  arrival at all three corners, and written against it with
+  ``-reference_pin``. Sign-off picks its pin again at each corner alone, and
+  on the layout of run R10 the slack read back from these files differs from
+  sign-off's by at most 0.9 ps (a pin chosen at the slow corner alone gave
+  2.2 ps at TT).
 - The parasitics are extracted from the final DEF as sign-off extracts them.
   The kit has one set of extraction rules, so the three SPEF files of a level
   hold the same values.

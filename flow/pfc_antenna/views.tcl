@@ -1,4 +1,8 @@
-source flow/common/libraries.tcl
+if {$::env(VIEW) eq "constraints"} {
+    source flow/common/view_corners.tcl
+} else {
+    source flow/common/libraries.tcl
+}
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
 
@@ -29,14 +33,24 @@ read_db $::env(RESULTS_DIR)/final.odb
 
 # MODE CONSTRAINTS
 # The constraints keep the port drivers, and every budget counts from the register clock pin that
-# stands nearest the mean arrival at the slow corner, so that the file reads without the sign-off
+# stands nearest the mean arrival at all three corners, so that the file reads without the sign-off
 # budget script. Sign-off picks that pin again at each corner.
 if {$::env(VIEW) eq "constraints"} {
     read_spef $views/pfc_antenna_SS.spef
     set ::clock_tree_built 1
     source flow/common/constraints.tcl
     set_propagated_clock [all_clocks]
-    write_sdc $views/pfc_antenna_$::env(MODE).sdc
+    set sdc $views/pfc_antenna_$::env(MODE).sdc
+    write_sdc $sdc
+
+    # With three corners loaded the writer names the slow corner's library on each driving cell,
+    # which a session at another corner lacks, so the name is taken out.
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set handle [open $sdc w]
+    puts -nonewline $handle [regsub -all { -library \S+} $text ""]
+    close $handle
     exit
 }
 

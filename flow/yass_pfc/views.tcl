@@ -1,4 +1,8 @@
-source flow/common/libraries.tcl
+if {$::env(VIEW) eq "constraints"} {
+    source flow/common/view_corners.tcl
+} else {
+    source flow/common/libraries.tcl
+}
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
 
@@ -28,13 +32,23 @@ read_db $::env(RESULTS_DIR)/final.odb
 
 # MODE CONSTRAINTS
 # As for the partition: port drivers kept, and each budget counted from the register clock pin
-# nearest the mean arrival of its clock at the slow corner.
+# nearest the mean arrival of its clock at all three corners.
 if {$::env(VIEW) eq "constraints"} {
     read_spef $views/yass_pfc_SS.spef
     set ::clock_tree_built 1
     source flow/common/constraints.tcl
     set_propagated_clock [all_clocks]
-    write_sdc $views/yass_pfc_$::env(MODE).sdc
+    set sdc $views/yass_pfc_$::env(MODE).sdc
+    write_sdc $sdc
+
+    # With three corners loaded the writer names the slow corner's library on each driving cell,
+    # which a session at another corner lacks, so the name is taken out.
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set handle [open $sdc w]
+    puts -nonewline $handle [regsub -all { -library \S+} $text ""]
+    close $handle
     exit
 }
 

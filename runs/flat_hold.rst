@@ -14,6 +14,15 @@ On the release layout both corners pass: setup +68.0 ps at SS and +324.4 ps at F
 at SS and +6.9 ps at FF. Both sessions together took 19 s. On the R07 layout they had read setup
 +68.0 and +295.5 ps and hold +15.1 and +5.5 ps.
 
+Since run R10 flat timing reads sign-off's extraction from the views and times each input of a
+cell alone, as sign-off's timer does (``runs/timing_models.rst``). On the layout of R10 it reads
+setup +78.6 ps at SS (the partition's own worst path, now equal to its sign-off) and +333.1 ps at
+FF, and hold +22.9 ps at SS and +7.6 ps at FF. The worst hold path at FF is again a MAC-side port
+input into a staging register (``s_axis_tdata[13]`` to
+``u_config_mac.staging_channel_mask[13]``, top-internal), where the top's sign-off reads +7.3 ps
+on the same endpoint. The copies' worst hold paths read +10.2 ps, the partition's own sign-off
+figure.
+
 Classes
 =======
 

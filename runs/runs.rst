@@ -120,3 +120,45 @@ column.
      - 0
      - 1,029 / 4,678 (cells)
      - release.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt
+   * - T4
+     - ``yass_pfc``
+     - laid out again from the clock tree on the new partition models; sign-off beside the partition's
+       (``levels`` and ``power`` read no partition run), own checks 17 of 17
+     - +159
+     - 0
+     - +4
+     - 0
+     - 0
+     - 4,688 (cells)
+     - timing_models.rst, release_1_0_1.rst
+   * - R10
+     - both
+     - from an empty build, ``make signoff`` with ``--record``; SIGNOFF PASS at both levels, own
+       checks 16 of 17 (``check_views`` read-back 2.18 ps at TT)
+     - +79 / +139
+     - 0
+     - +10 / +7
+     - 0
+     - 0
+     - 1,029 / 4,711 (cells)
+     - release_1_0_1.rst, timing_models.rst
+   * - R11
+     - both
+     - ``signoff run --release`` on the R10 build; SIGNOFF PASS at both levels
+     - +79 / +139
+     - 0
+     - +10 / +7
+     - 0
+     - 0
+     - 1,029 / 4,711 (cells)
+     - release_1_0_1.rst
+   * - R12
+     - both
+     - from an empty build, ``make signoff`` with ``--record``; the same layouts as R10; SIGNOFF PASS at both levels, own checks 17 of 17
+     - +79 / +139
+     - 0
+     - +10 / +7
+     - 0
+     - 0
+     - 1,029 / 4,711 (cells)
+     - release_1_0_1.rst

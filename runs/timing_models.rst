@@ -59,7 +59,9 @@ Results
 =======
 
 The partition's layout did not change. The top was laid out again from its clock tree on the new
-partition models (T4), and rebuilt from an empty build in R10.
+partition models (T4), and rebuilt from an empty build in R10 and again in R12, which gave the same
+layouts. The top's worst port moved from 3.1 ps on T4's layout to 3.9 ps on R10's, so the 5 ps bar
+leaves about 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +90,14 @@ partition models (T4), and rebuilt from an empty build in R10.
      - SS / TT / FF
      - 430 of 430 at each, -3.10 ps (``fft1_i[5]``, TT)
      - 428 of 428 at each, +2.92 ps (``fft1_valid``, SS)
+   * - partition, new (R10 and R12)
+     - SS / TT / FF
+     - 147 of 147 at each, -1.38 ps (``fft_valid``, FF)
+     - 147 of 147 at each, +1.27 ps (``fft_valid``, FF)
+   * - top, new (R10 and R12)
+     - SS / TT / FF
+     - 430 of 430 at each, -3.87 ps (``fft1_valid``, SS)
+     - 428 of 428 at each, +3.59 ps (``fft1_valid``, SS)
 
 Not checked: SPICE of OA33x2 with A2 and A3 switching together, which would show which minimum delay
 is physical (sign-off's timer has no such correction, so the model follows sign-off). The layout

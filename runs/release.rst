@@ -59,6 +59,11 @@ Against R07 the top gained 57 ps of setup slack and 0.9 ps of hold slack, and it
 the same as R05's, DEF line for line, now that its outline stands in numbers. No check failed in either
 run, so nothing was burned down or left pending.
 
+The own checks on these layouts gave 16 passed and 1 failed (``check_views``: the top's Liberty
+against flat timing at 26 ports at SS, up to 9.2 ps). That miss was not entered in the pending list,
+so release 1.0 was not signed off as the specification now defines it. Release 1.0.1 mends it
+(``release_1_0_1.rst``).
+
 Wall time
 =========
 

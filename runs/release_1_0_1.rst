@@ -1,6 +1,6 @@
-==========================================
+=============================================
 R10 to R13: release 1.0.1 from an empty build
-==========================================
+=============================================
 
 Release 1.0.1 keeps the frozen RTL and the partition's layout of release 1.0. The timing models of
 both levels are written on sign-off's parasitics with the timer set as sign-off's
@@ -26,6 +26,9 @@ would, and used 8 threads on a 15-core machine.
   within 0.9 ps at every level, mode and corner. R12 repeated ``make signoff`` on commit 63124db.
   It rebuilt the same layouts as R10 (the same DEF files and the same record), gave SIGNOFF PASS at
   both levels and passed every own check (17 of 17) in 4,510 s.
+- R13 ran ``signoff run --release`` on R12's build at commit 86a7cc5, which adds only run records to
+  63124db, the top first and the partition beside it with its own output folder. Both levels gave
+  SIGNOFF PASS with the pending list empty (``signoff_pfc_antenna.txt``, ``signoff_yass_pfc.txt``).
 
 Results
 =======
@@ -89,6 +92,22 @@ Results
      - 1.69%
      - 96.97 mW
      - 17 of 17
+   * - R13
+     - ``pfc_antenna``
+     - SIGNOFF PASS, 29 checks, ``--release``
+     - +78.6
+     - +10.1
+     - 0.23%
+     - 9.14 mW
+     -
+   * - R13
+     - ``yass_pfc``
+     - SIGNOFF PASS, 30 checks, ``--release``
+     - +138.8
+     - +7.3
+     - 1.69%
+     - 96.97 mW
+     -
 
 Against release 1.0 the top lost 32 ps of setup slack (+171.1 to +138.8 ps at SS) and gained 0.4 ps
 of hold slack at FF, with the same outline, grid and IR drop. The partition's figures did not move,

@@ -162,3 +162,13 @@ column.
      - 0
      - 1,029 / 4,711 (cells)
      - release_1_0_1.rst
+   * - R13
+     - both
+     - ``signoff run --release`` on the R12 build; SIGNOFF PASS at both levels
+     - +79 / +139
+     - 0
+     - +10 / +7
+     - 0
+     - 0
+     - 1,029 / 4,711 (cells)
+     - release_1_0_1.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt

@@ -237,7 +237,7 @@ over. The rows RV-6 to RV-9 are faults of release 1.0 found when its hand-over w
        correction switched off. Each level's Liberty is compared at SS, TT
        and FF, port by port, with timing of its netlist (the top's flat with
        every copy) within 5 ps.
-     - ``make check-views`` (run R10) and its failing case with the
+     - ``make check-views`` (runs R10 and R12) and its failing case with the
        delays of ``prod_valid`` 20 ps longer in ``make test-check-views``;
        the run record "Timing models against sign-off's timer".
    * - RV-7
@@ -249,8 +249,9 @@ over. The rows RV-6 to RV-9 are faults of release 1.0 found when its hand-over w
        without a colon, with its figure, for as long as it fails. The
        README's Release section uses the specification's definition of
        signed off.
-     - The own checks of run R10 and the pending list at the release
-       commit.
+     - The own checks of run R10 (one miss, entered in the pending list)
+       and of run R12 (every check passed), and the pending list at the
+       release commit.
    * - RV-8
      - medium
      - ``make signoff`` without ``LEVEL`` signed off the partition alone,
@@ -258,7 +259,8 @@ over. The rows RV-6 to RV-9 are faults of release 1.0 found when its hand-over w
      - ``make signoff`` rebuilds every level to GDS with its views, signs
        each off whole and runs the own checks. ``LEVEL=...`` keeps one
        level.
-     - Run R10, ``make signoff`` on a fresh clone from an empty build.
+     - Runs R10 and R12, ``make signoff`` on a fresh clone from an empty
+       build.
    * - RV-9
      - low
      - The README named a tag ``v1.0`` that a clone of the repository does

@@ -10,59 +10,99 @@ sends a result packet per PPDU on AXI4-Stream.
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill (the release layout of runs R08 and R09). The partition alone is in `doc/pfc_antenna_final.png`.*
+*`yass_pfc` after routing and fill (the layout of runs R10 and R12). The partition alone is in `doc/pfc_antenna_final.png`.*
 
 ## Targets and results
 
-The RTL is frozen at commit d340731. The figures below come from the release layouts, built from
-an empty build at commit 7a764f2 and signed off whole (R08), then run through the release bars at
-commit 7d6476d (R09). Each figure names its run; the runs are recorded in `runs/` with the sign-off
-report lines.
+The RTL is frozen at commit d340731. The figures below come from run R12, `make signoff` on a fresh
+clone of commit 63124db with an empty build, which rebuilt both levels to GDS with their views,
+signed each off whole and ran the own checks, and from run R13, `signoff run --release` on the same
+build at commit 86a7cc5. R12 reproduced R10's layouts exactly (the same DEF files). Each figure
+names its run; the runs are recorded in `runs/` with the sign-off report lines.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `--release` | R09, `runs/signoff_pfc_antenna.txt` (7d6476d) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | R09, `runs/signoff_yass_pfc.txt` (7d6476d) |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R09) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R09) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R09) |
-| Setup, slow corner, func (partition / top) | no negative slack | +78.6 ps / +171.1 ps | R08, R09 |
-| Hold, every corner (partition / top) | no negative slack | +10.1 ps / +6.9 ps (FF) | R08, R09 |
-| Flat timing across the hierarchy | no negative slack | setup +68.0 ps (SS), hold +6.9 ps (FF), worst hold kept by design | `make flat-timing` on the R08 layout, `runs/flat_hold.rst` |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.23% / 1.69% | R08, R09; cause and fix in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at both levels | R08, R09 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R09 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 75% partition, 93% / 90% top | R09 |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R09 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R09, `make check-floorplan` |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R09 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,114 / 22,250 synthesized | R09 |
-| Power (TT, workload) | | 9.14 mW partition, 96.8 mW top with its partitions | R09 |
-| SLVT share | at most 25% | 0.0% partition, 2.2% top | `make slvt-share` on the R08 layouts |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 1.1 ps at both levels, both modes, SS, TT and FF (24 items) | `make check-views` on the R08 layouts |
-| Top Liberty against flat timing at its ports | within 5 ps | FF: every port; SS: 8 setup and 18 hold ports off by up to 6.0 and 9.2 ps (pessimistic) | `make check-views` on the R08 layouts (listed miss) |
-| Own checks and their failing cases | all pass | 16 passed, 1 failed (`check_views`, the Liberty item below) | `make own-checks` on the R08 layouts (7d6476d) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `--release` | R13, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | R13, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases | all pass | 17 passed, 0 failed | R12, `make own-checks` |
+| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R12) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R12) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R12) |
+| Setup, slow corner, func (partition / top) | no negative slack | +78.6 ps / +138.8 ps | R12 |
+| Hold, every corner (partition / top) | no negative slack | +10.1 ps / +7.3 ps (FF) | R12 |
+| Flat timing across the hierarchy | no negative slack | setup +78.6 ps (SS), hold +7.6 ps (FF), worst hold a port input kept by design | R12, `make flat-timing` |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.23% / 1.69% | R12; cause and fix in `runs/ir_margin.rst` |
+| DRC, LVS, routing | clean | clean at both levels | R12 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R12 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R12, `runs/mutants.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R12 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R12; `make check-floorplan` in CI at 63124db |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R12 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,114 / 22,250 synthesized | R12 |
+| Power (TT, workload) | | 9.14 mW partition, 96.97 mW top with its partitions | R12 |
+| SLVT share | at most 25% | 0.0% partition, 1.8% top | R12, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.9 ps at both levels, both modes, SS, TT and FF (24 items) | R12, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R12, `make check-views`; `runs/timing_models.rst` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. It holds:
+### Release 1.0.1, commit 86a7cc5
 
-- Both levels signed off: `pfc_antenna` and `yass_pfc` each SIGNOFF PASS in a whole run from an
-  empty build (R08, commit 7a764f2) and again under `signoff run --release` (R09, commit 7d6476d),
-  with the pending list empty. No layout stage changed after 7a764f2.
-- The hand-off views of both levels (`make views`), described in the integration notes, with the
-  stand-alone constraints of each mode.
-- The specification, interface, memory map, integration notes, design review and verification
-  notes, and the run records R01 to R09.
+Release 1.0.1 is signed off as the specification defines it (Sign-off): one `make signoff` from a
+fresh clone with an empty build (R12, commit 63124db) gave SIGNOFF PASS at both levels, and every
+own check passed (17 passed, 0 failed). Under the release bars, `signoff run --release` gave SIGNOFF PASS at both
+levels on the same build (R13, commit 86a7cc5, which adds only the record of R12 and documents). The
+pending list `signoff/pending` is empty. An earlier whole run, R10 (commit 4f2c8e0), gave the same
+layouts and SIGNOFF PASS at both levels, but its own checks failed one item of `check_views` (the
+top's constraints read back at TT 2.18 ps off sign-off, against 2 ps), which stood in the pending
+list until the constraints were written with all three corners loaded (`runs/release_1_0_1.rst`).
 
-Open at the release:
+Changed since release 1.0:
 
-- The top's timing model reads up to 9.2 ps less hold slack and up to 6.0 ps less setup slack than
-  flat timing at 26 ports at SS, against the 5 ps that `make check-views` allows (FF is within 5 ps
-  everywhere). Every difference is pessimistic. The model is written by the layout tool, whose timer
-  takes shorter minimum delays than OpenSTA on some state-dependent arcs (OA33x2 from A3 to Y: 12.1
-  against 19.9 ps at SS on the worst path), and the scan outputs pass through the partition's
-  timing model, which was written on the flow's own extraction. The check stays in and fails.
+- The timing models of both levels are written on sign-off's extraction, with the layout tool's
+  timer set to time each input of a cell alone as sign-off's timer does (its default takes up to
+  8.6 ps off a cell whose inputs share a net; `runs/timing_models.rst`). The flow's own partition
+  SPEF is no longer handed over.
+- `make check-views` compares each level's Liberty with timing of its netlist at SS, TT and FF at
+  every timed port (the partition's was not compared before), with a new failing case. The top's
+  model moved from 26 ports outside 5 ps to none (partition within 1.4 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF).
+- The top was laid out again on the new partition models (the partition's layout is unchanged):
+  setup at SS went from +171.1 to +138.8 ps and hold at FF from +6.9 to +7.3 ps.
+- Each mode's handed-over constraints are written with the three corners loaded, so that every
+  budget counts from the register clock pin nearest the mean clock arrival at all of them.
+- `make signoff` without `LEVEL` now rebuilds and signs off every level and runs the own checks.
+- Directed tests for the reachable mutant survivors (`runs/mutants.rst`), with the macros' read
+  activity and the partition's reset stated in the specification.
+- Flat timing reads sign-off's extraction and the same timer setting.
+- The specification defines signed off, and a failing own check must stand in the pending list.
+
+### Release 1.0, commit 30eead8
+
+Release 1.0 gave SIGNOFF PASS at both levels from an empty build (R08, commit 7a764f2) and under the
+release bars (R09, commit 7d6476d), but it was not signed off as the specification now defines it:
+the own check `check_views` failed (the top's Liberty at 26 ports at SS, up to 9.2 ps), and that
+miss was not on the pending list. Its figures stand in `runs/release.rst`. The tag `v1.0` named
+for it in release 1.0's README was made in the working repository only and is not part of the
+repository's history; the release is commit 30eead8.
+
+## Status
+
+Closed: the specification and interface, the reference model and its cases, the full RTL of both
+levels (frozen), both benches with coverage and mutants, constraints by mode, the flow from
+synthesis to GDS with scan, clock trees and the power grid, the outlines fixed in numbers at the
+freeze, the sign-off of both levels from an empty build and under the release bars (R12, R13), the
+hand-off views of both levels with timing models that agree with timing of their netlists at every
+port, the IR and hold margins with their causes (`runs/ir_margin.rst`, `runs/flat_hold.rst`), and
+the project's own checks (scan shift through all 13 chains, four-state run, SLVT share, keep-out,
+clock report, flat timing, views), each seen to fail on a bad input. No pending row stands in
+`signoff/pending`, because no sign-off check and no own check fails.
+
+Open, and judged by no limit:
+
+- Three drawn mutants survive at the top and six at the partition. Five of them add macro reads
+  that return the same data, which the unit benches catch but the sign-off benches cannot observe,
+  because a sign-off bench may not look inside the design; `runs/mutants.rst` gives the reason for
+  each.
 - The cell count is far from the original estimate: the partition has 6,114 cells against the
   planned 26,000, because its store is two SRAMs and its logic a pipeline, and the top's own logic
   has 22,250 against 19,000. Nothing was padded, and the outlines follow the real count. The
@@ -72,23 +112,8 @@ Open at the release:
   lanes, and the one-lane latency (about 157 cycles against 200) is a figure on paper.
 - CI passes as root. On this machine image a new unprivileged user cannot start the sign-off
   command, whose Python lies under a home folder that only root can read.
-- No pending row stands in `signoff/pending`.
-
-## Status
-
-Closed: the specification and interface, the reference model and its cases, the full RTL of both
-levels (frozen), both benches with coverage and mutants, constraints by mode, the flow from
-synthesis to GDS with scan, clock trees and the power grid, the outlines fixed in numbers at the
-freeze, the sign-off of both levels from an empty build and under the release bars (R08, R09), the
-hand-off views of both levels with their read-back check, the IR and hold margins with their causes
-(`runs/ir_margin.rst`, `runs/flat_hold.rst`), and the project's own checks (scan shift through all
-13 chains, four-state run, SLVT share, keep-out, clock report, flat timing, views), each seen to fail
-on a bad input.
-
-Open: the items listed under Release 1.0 above, and these, which no limit judges:
-
-- Four drawn mutants survive at the top and five at the partition; `runs/mutants.rst` gives the
-  reason each is out of reach of a test.
+- The top's hold margin at FF is small (+7.3 ps at sign-off, +7.6 ps flat), on port input paths with no minimum input
+  delay (`runs/flat_hold.rst`).
 - The flow is our own sequence of OpenROAD commands per stage on the OpenROAD flow's ASAP7
   platform, not the flow's own makefile; the GDS is streamed by the flow's KLayout script.
 - The top's equivalence check holds the partitions' scan inputs low through `[[inserted]]`, because
@@ -100,7 +125,8 @@ Open: the items listed under Release 1.0 above, and these, which no limit judges
 - The top's constraints carry no derate for the partition's SRAM, so flat timing runs it at 5%
   rather than 10% (no reported path changed with it added).
 - The timing models leave out path exceptions with `-to` (the clock-crossing and reset bounds); the
-  handed-over constraints carry them.
+  handed-over constraints carry them. The layout stages keep the layout tool's own timing of inputs
+  that share a net, which makes their hold repair more cautious than sign-off.
 
 ## Building and testing
 
@@ -114,17 +140,18 @@ base Debian image can lack: `make`, `time`, `git` and Python 3 from Debian's pac
 only when missing), and NumPy into a virtual environment under `build/ci/python` when `python3`
 cannot import it. The sign-off command, the tools named in `tools/`, Verilator, OpenROAD and the
 ASAP7 platform are assumed preinstalled, and the sign-off command must start for the user that runs
-CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME passed 11 of 11
-as root, also with `make`, `time`, `git` and NumPy removed first (commits 4b9d5ad and 7a764f2).
+CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME and a bare
+environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
+(commits 4b9d5ad and 7a764f2), and again at commit 63124db (953 s). It was not run as an
+unprivileged user.
 
-`make signoff-all` rebuilds both levels from the committed files, signs each off whole, writes the
-views and runs the project's own checks (`SIGNOFF_FLAGS=--record` renews the record).
-
-`make signoff LEVEL=pfc_antenna` and `make signoff LEVEL=yass_pfc` rebuild a level from the
-committed files to GDS and run the whole sign-off on it; `make own-checks` runs the project's own
-checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `views` with `LEVEL=...`), and a stage is redone when the content of one of its inputs
-changes. `scripts/run_bench.sh` runs both benches in the simulator.
+`make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
+views, runs the sign-off command on each level and then the project's own checks
+(`SIGNOFF_FLAGS=--record` renews the record). `make signoff LEVEL=pfc_antenna` or
+`LEVEL=yass_pfc` rebuilds one level to GDS and signs it off alone; `make own-checks` runs the
+project's own checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`,
+`cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when the content of one
+of its inputs changes. `scripts/run_bench.sh` runs both benches in the simulator.
 
 Tools the project needs:
 

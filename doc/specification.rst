@@ -10,7 +10,7 @@ hardened levels:
 - ``pfc_antenna``, the antenna partition, laid out once and placed eight times.
   It estimates the channel from the two L-LTF symbols, smooths and stores the
   estimates, estimates the noise per 20 MHz subchannel and forms the combining
-  products y·h* and |h|² for every later symbol.
+  products y·h* and \|h\|² for every later symbol.
 - ``yass_pfc``, the top. It sums the eight antennas, measures BPSK against QBPSK
   energy, the L-SIG repetition and the energy of each subchannel, writes soft
   bits, decodes the signal fields on two Viterbi lanes, checks parity and CRC,
@@ -215,7 +215,7 @@ Measurements
 Let M be the configured channel mask without the punctured subchannels.
 
 - BPSK against QBPSK, for symbols 3 to 6: E_re(n) and E_im(n) are the sums of
-  |RE| and |IM| over the 48 legacy data tones of the subchannels in M. The
+  \|RE\| and \|IM\| over the 48 legacy data tones of the subchannels in M. The
   symbol is QBPSK when E_im(n) > E_re(n).
 - Puncture, from symbol 2: E_s is the sum of G over the 52 legacy tones of
   subchannel s. A subchannel of the channel mask is punctured when
@@ -257,7 +257,7 @@ Combining and branch inputs
 
 For trellis step m a lane reads the words of coded bits 2m and 2m+1 and sums
 the nibbles of the subchannels that its hypothesis selects (8-bit sum). The
-3-bit branch input is b = sign(sum) · min(3, |sum| >> 1). Combining and branch
+3-bit branch input is b = sign(sum) · min(3, \|sum\| >> 1). Combining and branch
 metrics take two cycles.
 
 Add-compare-select

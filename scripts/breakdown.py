@@ -1,0 +1,573 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import math
+import os
+import re
+import sys
+import tomllib
+from collections import Counter, defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PARTITION = "pfc_antenna"
+TOP = "yass_pfc"
+STAGES = {
+    PARTITION: ("floorplan", "place", "cts", "route", "eco", "final"),
+    TOP: ("floorplan", "place", "cts", "route", "final"),
+}
+POWER_TOLERANCE_MW = 0.05
+AREA_TOLERANCE_UM2 = 0.01
+
+# CLASSES
+# Key, title, power group and whether sign-off's cell_area_um2 and placed_cells count the class.
+CLASSES = (
+    ("logic", "logic from synthesis", "Combinational logic", True),
+    ("rebuilt", "logic rebuilt by repair", "Combinational logic", True),
+    ("tie", "tie cells", "Combinational logic", True),
+    ("register", "registers", "Registers", True),
+    ("clock_gate", "clock gates", "Clock tree", True),
+    ("clock_tree", "clock-tree buffers", "Clock tree", True),
+    ("macro_clock", "macro clock buffers", "Clock tree", True),
+    ("port_buffer", "port buffers", "Buffers and hold cells", True),
+    ("scan_stitch", "scan-stitch buffers", "Buffers and hold cells", True),
+    ("placement_repair", "repair buffers (timing-driven placement)", "Buffers and hold cells", True),
+    ("repair", "repair buffers", "Buffers and hold cells", True),
+    ("hold", "hold cells", "Buffers and hold cells", True),
+    ("unclassified", "unclassified", "Unclassified", True),
+    ("macro", "macros (Liberty)", "Macros by Liberty", False),
+    ("partition", "partitions", "Partitions", False),
+    ("fill", "fill and decap", "Fill, decap and taps", False),
+    ("tap", "tap and end cells", "Fill, decap and taps", False),
+)
+TITLE = {key: title for key, title, _, _ in CLASSES}
+GROUP = {key: group for key, _, group, _ in CLASSES}
+COUNTED = {key for key, _, _, counted in CLASSES if counted}
+ORDER = {key: index for index, (key, _, _, _) in enumerate(CLASSES)}
+GROUPS = ("Macro estimates (configuration)", "Macros by Liberty", "Partitions", "Clock tree", "Registers",
+          "Combinational logic", "Buffers and hold cells", "Fill, decap and taps", "Unclassified")
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+REPAIR_NAME = re.compile(r"^(rebuffer|max_length|load_slew|fanout|wire|split)\d+$")
+REBUILT_NAME = re.compile(r"^(remap|clone)\d+$")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
+            "parameter", "localparam"}
+
+
+class Failure(Exception):
+    pass
+
+
+def need(path):
+    if not Path(path).is_file():
+        raise Failure(f"missing input {path}")
+    return Path(path)
+
+
+def key_of(name):
+    return name.replace("\\", "")
+
+
+# Names that plain_names renames in the clock-tree stage (a bracket without a backslash before it).
+def plain_key(raw):
+    if re.search(r"(^|[^\\])[][]", raw):
+        return key_of(raw.replace("[", "_").replace("]", "_"))
+    return None
+
+
+# INPUTS
+def read_netlist(path):
+    text = need(path).read_text()
+    if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
+        raise Failure(f"{path}: expected a single flat module")
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", text, flags=re.S)
+    cells = {}
+    for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        if master in KEYWORDS:
+            continue
+        key = name[1:] if name.startswith("\\") else name
+        if key in cells:
+            raise Failure(f"{path}: instance {key} appears twice")
+        cells[key] = (name, master)
+    if not cells:
+        raise Failure(f"{path}: no instances found")
+    return cells
+
+
+def read_def(path):
+    declared = None
+    cells = {}
+    statement = []
+    with need(path).open() as handle:
+        for number, line in enumerate(handle, 1):
+            if declared is None:
+                found = re.match(r"COMPONENTS\s+(\d+)\s*;", line)
+                if found:
+                    declared = int(found[1])
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line.split()
+            if not statement or statement[-1] != ";":
+                continue
+            if statement[0] != "-" or len(statement) < 4:
+                raise Failure(f"{path}:{number}: component not understood: {' '.join(statement)[:80]}")
+            raw, master = statement[1], statement[2]
+            if key_of(raw) in cells:
+                raise Failure(f"{path}:{number}: instance {raw} appears twice")
+            cells[key_of(raw)] = (raw, master)
+            statement = []
+        else:
+            raise Failure(f"{path}: no complete COMPONENTS section")
+    if statement:
+        raise Failure(f"{path}: unterminated component at END COMPONENTS")
+    if len(cells) != declared:
+        raise Failure(f"{path}: COMPONENTS declares {declared} and lists {len(cells)}")
+    return cells
+
+
+def read_power(path):
+    columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    rows = {}
+    with need(path).open(newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        if next(reader, None) != columns:
+            raise Failure(f"{path}: header is not {' '.join(columns)}")
+        for row in reader:
+            where = f"{path}:{reader.line_num}"
+            if len(row) != len(columns):
+                raise Failure(f"{where}: {len(row)} fields, expected {len(columns)}")
+            try:
+                internal, switching, leakage, total = (float(value) for value in row[2:])
+            except ValueError:
+                raise Failure(f"{where}: power is not a number: {row[2:]}") from None
+            if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
+                raise Failure(f"{where}: negative or infinite power")
+            if abs(internal + switching + leakage - total) > 1e-12 + 1e-6 * total:
+                raise Failure(f"{where}: total_w is not the sum of its parts")
+            if row[0] in rows:
+                raise Failure(f"{where}: instance {row[0]} appears twice")
+            rows[row[0]] = (row[1], internal, total)
+    if not rows:
+        raise Failure(f"{path}: no instances")
+    return rows
+
+
+def read_figures(path, names):
+    try:
+        figures = json.loads(need(path).read_text())["figures"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{path}: no figures ({error})") from None
+    for name in names:
+        if not isinstance(figures.get(name), (int, float)):
+            raise Failure(f"{path}: figure {name} is missing")
+    return figures
+
+
+def read_estimates(path):
+    with need(path).open("rb") as handle:
+        try:
+            config = tomllib.load(handle)
+        except tomllib.TOMLDecodeError as error:
+            raise Failure(f"{path}: {error}") from None
+    estimates = config.get("power", {}).get("macro_mw", {})
+    if not all(isinstance(value, (int, float)) for value in estimates.values()):
+        raise Failure(f"{path}: [power] macro_mw holds a value that is not a number")
+    return estimates
+
+
+def lef_folder(build):
+    folders = [Path(build) / "platform/asap7/lef"]
+    if "FLOW_HOME" in os.environ:
+        folders.append(Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef")
+    for folder in folders:
+        if folder.is_dir() and any(folder.glob("*.lef")):
+            return folder
+    raise Failure(f"no LEF files in {build}/platform/asap7/lef or $FLOW_HOME/platforms/asap7/lef")
+
+
+def read_sizes(folder):
+    sizes = defaultdict(set)
+    for path in sorted(folder.glob("*.lef")):
+        macro = None
+        for line in path.open():
+            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            if found:
+                macro = found[1]
+                continue
+            found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", line)
+            if found and macro:
+                sizes[macro].add(float(found[1]) * float(found[2]))
+                macro = None
+    return sizes
+
+
+# MACRO CLOCK PINS
+def block(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[start:index + 1]
+    raise ValueError("unbalanced braces")
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"[-+]?\d*\.?\d+(?:[eE][-+]?\d+)?", text)]
+
+
+# Energy per clock transition (J) of each clock pin of a macro, the mean of its rise and fall tables.
+def clock_energies(path, cell):
+    text = need(path).read_text()
+    capacitance = re.search(r"capacitive_load_unit\s*\(\s*([\d.eE+-]+)\s*,\s*\"?(ff|pf)\"?\s*\)", text, re.I)
+    voltage = re.search(r"voltage_unit\s*:\s*\"?([\d.]+)\s*(mV|V)\"?", text)
+    found = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)" % re.escape(cell), text)
+    if not (capacitance and voltage and found):
+        raise Failure(f"{path}: no units or no cell {cell}")
+    farad = float(capacitance[1]) * {"ff": 1e-15, "pf": 1e-12}[capacitance[2].lower()]
+    volt = float(voltage[1]) * {"mV": 1e-3, "V": 1.0}[voltage[2]]
+    energies = {}
+    try:
+        body = block(text, found.start())
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            pin_body = block(body, pin.start())
+            if not re.search(r"\bclock\s*:\s*true\b", pin_body):
+                continue
+            rise, fall = [], []
+            for table in re.finditer(r"\b(rise|fall)_power\s*\([^)]*\)\s*\{", pin_body):
+                values = re.search(r"values\s*\(([^)]*)\)", block(pin_body, table.start()))
+                (rise if table[1] == "rise" else fall).extend(numbers(values[1]) if values else [])
+            if not rise or not fall:
+                raise ValueError(f"clock pin {pin[1]} has no rise and fall power")
+            energies[pin[1]] = (sum(rise) / len(rise) + sum(fall) / len(fall)) / 2 * farad * volt * volt
+    except ValueError as error:
+        raise Failure(f"{path}: {error}") from None
+    return energies
+
+
+def read_activity(path, wanted):
+    rates = {}
+    pattern = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}\s*$')
+    with need(path).open() as handle:
+        for line in handle:
+            if not line.startswith('set "::so::activity('):
+                continue
+            found = pattern.match(line)
+            if not found:
+                raise Failure(f"{path}: line not understood: {line.strip()[:80]}")
+            name = key_of(found[1])
+            if name in wanted:
+                rates[name] = float(found[2])
+    return rates
+
+
+def macro_clocks(signoff, level, power):
+    macros = sorted(name for name, (cell, _, _) in power.items() if cell.startswith("fake"))
+    if not macros:
+        return []
+    libraries = {}
+    for path in sorted((Path(signoff) / level / "power").glob("*.lib")):
+        for cell in re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", path.read_text()):
+            libraries.setdefault(cell, path)
+    energies = {}
+    for cell in sorted({power[name][0] for name in macros}):
+        if cell not in libraries:
+            raise Failure(f"no Liberty for {cell} in {signoff}/{level}/power")
+        energies[cell] = clock_energies(libraries[cell], cell)
+        if not energies[cell]:
+            raise Failure(f"{libraries[cell]}: {cell} has no clock pin")
+    wanted = {f"{name}.{pin}" for name in macros for pin in energies[power[name][0]]}
+    rates = read_activity(Path(signoff) / level / "activity/activity.tcl", wanted)
+    rows = []
+    for name in macros:
+        cell, internal, _ = power[name]
+        pins = sorted(energies[cell])
+        missing = [pin for pin in pins if f"{name}.{pin}" not in rates]
+        if missing:
+            raise Failure(f"no activity for {name} pins {', '.join(missing)}")
+        watts = sum(energies[cell][pin] * rates[f"{name}.{pin}"] for pin in pins)
+        if watts > internal * 1.001 + 1e-9:
+            raise Failure(f"clock pins of {name} come to {watts * 1e3:.4f} mW, above its internal power")
+        rows.append((name, cell, pins, max(rates[f"{name}.{pin}"] for pin in pins), watts * 1e3, internal * 1e3))
+    return rows
+
+
+# STAGES
+def classify(stage, raw, master):
+    name = key_of(raw)
+    if master.startswith(("FILLER", "DECAP")):
+        return "fill"
+    if master.startswith("TAPCELL"):
+        return "tap"
+    if master.startswith("fake"):
+        return "macro"
+    if master == PARTITION:
+        return "partition"
+    if master.startswith("TIE"):
+        return "tie"
+    if master.startswith("ICG"):
+        return "clock_gate"
+    if SEQUENTIAL.match(master):
+        return "register"
+    if stage == "synth":
+        return "logic"
+    if stage == "floorplan" and re.match(r"^(input|output)\d+$", name):
+        return "port_buffer"
+    if stage == "place" and re.match(r"^scan_(in|out)\[\d+\]_buffer$", name):
+        return "scan_stitch"
+
+    # Timing-driven global placement keeps the buffers of its own repair passes under these names,
+    # whereas repair_design names its buffers after the violation it repairs.
+    if stage == "place" and re.match(r"^rebuffer\d+$", name):
+        return "placement_repair"
+    if stage == "cts" and re.match(r"^clk(buf|inv|load)_", name):
+        return "clock_tree"
+    if stage == "cts" and re.match(r"^macro_clock_\w+$|^\w+_clock_buffer$", name):
+        return "macro_clock"
+    if re.match(r"^hold\d+$", name):
+        return "hold"
+    if REPAIR_NAME.match(name):
+        return "repair"
+    if REBUILT_NAME.match(name):
+        return "rebuilt"
+    return "unclassified"
+
+
+def trace(build, level):
+    folder = Path(build) / level
+    current = read_netlist(folder / "synth.v")
+    origin = {key: ("synth", classify("synth", raw, master)) for key, (raw, master) in current.items()}
+    changes = [("synth", len(current), len(current), 0, 0, 0)]
+    added_by = Counter(origin.values())
+    for stage in STAGES[level]:
+        cells = read_def(folder / f"{stage}.def")
+        renamed = {}
+        if stage != STAGES[level][0]:
+            for key in set(current) - set(cells):
+                new = plain_key(current[key][0])
+                if new in cells and new not in current:
+                    renamed[key] = new
+        for old, new in renamed.items():
+            origin[new] = origin[old]
+        added = [key for key in cells if key not in current and key not in renamed.values()]
+        for key in added:
+            origin[key] = (stage, classify(stage, *cells[key]))
+            added_by[origin[key]] += 1
+        removed = [key for key in current if key not in cells and key not in renamed]
+        resized = sum(1 for key in cells if key in current and cells[key][1] != current[key][1])
+        resized += sum(1 for old, new in renamed.items() if cells[new][1] != current[old][1])
+        changes.append((stage, len(cells), len(added), len(removed), resized, len(renamed)))
+        current = cells
+    final = {key: (master, origin[key]) for key, (_, master) in current.items()}
+    return final, changes, added_by
+
+
+# LEVELS
+def breakdown(arguments, level, partition_mw):
+    build, signoff = Path(arguments.build), Path(arguments.signoff)
+    names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "cell_area_um2",
+             "placed_cells", "synth_cells", "logic_cells"]
+    figures = read_figures(signoff / level / "report.json", names)
+    power = read_power(signoff / level / "power/instances.tsv")
+    estimates = read_estimates(Path(arguments.config) / f"{level}.toml")
+    final, changes, added_by = trace(build, level)
+
+    stray = sorted(set(power) ^ set(final))
+    if stray:
+        raise Failure(f"{level}: instances.tsv and final.def differ in {len(stray)} instances, "
+                      f"such as {', '.join(stray[:3])}")
+    for name, (cell, _, _) in power.items():
+        if cell != final[name][0]:
+            raise Failure(f"{level}: {name} is {cell} in instances.tsv and {final[name][0]} in final.def")
+
+    sizes = read_sizes(lef_folder(build))
+    area = {}
+    for master in sorted({master for master, _ in final.values()}):
+        if master == PARTITION:
+            continue
+        if len(sizes.get(master, ())) != 1:
+            raise Failure(f"{master}: {'no' if master not in sizes else 'conflicting'} SIZE in the LEF files")
+        area[master] = next(iter(sizes[master]))
+
+    # Power by class and group
+    mw = Counter()
+    cells = Counter()
+    stage_mw = Counter()
+    for name, (cell, _, total) in power.items():
+        kind = final[name][1][1]
+        mw[kind] += total * 1e3
+        cells[kind] += 1
+        stage_mw[final[name][1]] += total * 1e3
+    counts = Counter(cell for cell, _, _ in power.values())
+    parts = [("Macro estimates (configuration)", f"{counts[cell]} x {cell} at {value:g} mW", counts[cell],
+              counts[cell] * value) for cell, value in sorted(estimates.items()) if counts[cell]]
+    if cells["partition"]:
+        if partition_mw is None:
+            raise Failure(f"{level}: holds partitions and no partition run was read")
+        parts.append(("Partitions", f"{cells['partition']} x {PARTITION} at {partition_mw:.3f} mW",
+                      cells["partition"], cells["partition"] * partition_mw + mw["partition"]))
+    parts += [(GROUP[key], TITLE[key], cells[key], mw[key]) for key, _, _, _ in CLASSES
+              if cells[key] and key != "partition"]
+    parts.sort(key=lambda part: GROUPS.index(part[0]))
+    total_mw = sum(part[3] for part in parts)
+    residual = total_mw - figures["power_mw"]
+
+    # Area by class and stage
+    placed = defaultdict(lambda: [0, 0.0])
+    for master, (stage, kind) in final.values():
+        placed[stage, kind][0] += 1
+        placed[stage, kind][1] += area.get(master, 0.0)
+    order = ("synth",) + STAGES[level]
+    rows = sorted(set(placed) | set(added_by), key=lambda item: (ORDER[item[1]], order.index(item[0])))
+    counted_cells = sum(placed[item][0] for item in placed if item[1] in COUNTED)
+    counted_area = sum(placed[item][1] for item in placed if item[1] in COUNTED)
+    synth = Counter(kind for stage, kind in added_by.elements() if stage == "synth")
+    synth_cells = sum(synth.values()) - synth["macro"] - synth["partition"]
+
+    clock_pins = macro_clocks(signoff, level, power)
+    groups = Counter()
+    for group, _, _, value in parts:
+        groups[group] += value
+    checks = [
+        ("power_mw", total_mw, figures["power_mw"], "sum of all groups"),
+        ("macro_power_mw", sum(groups[group] for group in GROUPS[:3]), figures["macro_power_mw"],
+         "estimates, Liberty macros and partitions"),
+        ("clock_power_mw", groups["Clock tree"], figures["clock_power_mw"], "clock tree"),
+        ("sequential_power_mw", groups["Registers"], figures["sequential_power_mw"], "registers"),
+        ("cell_area_um2", counted_area, figures["cell_area_um2"], "classes other than fill, taps and macros"),
+        ("placed_cells", counted_cells, figures["placed_cells"], "the same classes"),
+        ("synth_cells", synth_cells, figures["synth_cells"], "synth.v without macros and partitions"),
+        ("logic_cells", synth_cells - synth["tie"], figures["logic_cells"], "the same without tie cells"),
+    ]
+    return dict(level=level, figures=figures, parts=parts, groups=groups, total_mw=total_mw, residual=residual,
+                placed=placed, added_by=added_by, stage_mw=stage_mw, rows=rows, changes=changes,
+                clock_pins=clock_pins, checks=checks, counted_area=counted_area, counted_cells=counted_cells)
+
+
+# TABLES
+def table(caption, header, rows, right):
+    rows = [[str(cell) for cell in row] for row in rows]
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.rjust(width) if column in right else cell.ljust(width)
+                         for column, (cell, width) in enumerate(zip(row, widths))).rstrip()
+
+    lines = [f".. table:: {caption}", "", "   " + rule, "   " + line(header), "   " + rule]
+    lines += ["   " + line(row) for row in rows]
+    lines += ["   " + rule, ""]
+    return "\n".join(lines)
+
+
+def share(value, total):
+    return f"{100 * value / total:.1f}" if total else "n/a"
+
+
+def render(result):
+    level = result["level"]
+    power_mw = result["figures"]["power_mw"]
+    out = []
+
+    groups = [(group, f"{value:.3f}", share(value, power_mw)) for group, value in
+              sorted(result["groups"].items(), key=lambda item: GROUPS.index(item[0]))]
+    groups += [("Sum", f"{result['total_mw']:.3f}", share(result["total_mw"], power_mw)),
+               ("Report power_mw", f"{power_mw:.3f}", "100.0"),
+               ("Residual", f"{round(result['residual'], 6) + 0.0:+.6f}", "")]
+    out.append(table(f"Power of ``{level}`` by group (mW)", ["Group", "mW", "Share (%)"], groups, {1, 2}))
+
+    parts = [(group, part, f"{count:,}", f"{value:.3f}", share(value, power_mw))
+             for group, part, count, value in result["parts"]]
+    out.append(table(f"Power of ``{level}`` by class (mW)", ["Group", "Part", "Cells", "mW", "Share (%)"],
+                     parts, {2, 3, 4}))
+
+    if result["clock_pins"]:
+        pins = [(f"``{name}``", cell, ", ".join(names), f"{rate / 1e6:,.1f}", f"{watts:.3f}", f"{internal:.3f}")
+                for name, cell, names, rate, watts, internal in result["clock_pins"]]
+        total = sum(row[4] for row in result["clock_pins"])
+        pins.append(("Sum", "", "", "", f"{total:.3f}", f"{sum(row[5] for row in result['clock_pins']):.3f}"))
+        out.append(table(f"Clock pins of the macros of ``{level}`` (Liberty energy times toggle rate)",
+                         ["Macro", "Cell", "Clock pins", "Toggles (M/s)", "Clock pins mW", "Internal mW"],
+                         pins, {3, 4, 5}))
+
+    placed, added_by = result["placed"], result["added_by"]
+    counted_area = result["counted_area"]
+    rows = []
+    for stage, kind in result["rows"]:
+        count, um2 = placed.get((stage, kind), (0, 0.0))
+        added = added_by.get((stage, kind), 0)
+        counted = kind in COUNTED
+        rows.append((TITLE[kind], stage, f"{added:,}", f"{count:,}", "n/a" if kind == "partition" else f"{um2:,.2f}",
+                     share(um2, counted_area) if counted else "not counted",
+                     "n/a" if kind == "partition" else f"{result['stage_mw'][stage, kind]:.3f}"))
+    rows.append(("Cell area (counted classes)", "", "", f"{result['counted_cells']:,}", f"{counted_area:,.2f}",
+                 "100.0", ""))
+    out.append(table(f"Cells of ``{level}`` by class and the stage that added them",
+                     ["Class", "Stage", "Added", "In final", "Area (um²)", "Share (%)", "Power (mW)"], rows,
+                     {2, 3, 4, 5, 6}))
+
+    if level == TOP:
+        totals = defaultdict(lambda: [0, 0.0])
+        for (stage, kind), (count, um2) in placed.items():
+            totals[kind][0] += count
+            totals[kind][1] += um2
+        rows = [(TITLE[kind], f"{count:,}", "n/a" if kind == "partition" else f"{um2:,.2f}",
+                 share(um2, counted_area) if kind in COUNTED else "not counted")
+                for kind, (count, um2) in sorted(totals.items(), key=lambda item: ORDER[item[0]])]
+        out.append(table(f"Cells of ``{level}`` by class", ["Class", "In final", "Area (um²)", "Share (%)"],
+                         rows, {1, 2, 3}))
+
+    rows = [(stage, f"{count:,}", f"{added:,}", f"{removed:,}", f"{resized:,}", f"{renamed:,}")
+            for stage, count, added, removed, resized, renamed in result["changes"]]
+    out.append(table(f"Instances of ``{level}`` from stage to stage",
+                     ["Stage", "Instances", "First seen", "Removed", "Master changed", "Renamed"],
+                     rows, {1, 2, 3, 4, 5}))
+
+    rows = []
+    for figure, ours, theirs, what in result["checks"]:
+        digits = 0 if figure.endswith("cells") else (2 if figure.endswith("um2") else 4)
+        residual = round(ours - theirs, digits) + 0.0
+        rows.append((figure, what, f"{ours:,.{digits}f}", f"{theirs:,.{digits}f}", f"{residual:+,.{digits}f}"))
+    out.append(table(f"Breakdown of ``{level}`` against its sign-off report",
+                     ["Figure", "Counted as", "Breakdown", "Report", "Residual"], rows, {2, 3, 4}))
+    return "\n".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Power by group and placed cells by class and flow stage of a built and signed-off layout")
+    parser.add_argument("--build", default="build", help="build folder (default build)")
+    parser.add_argument("--signoff", help="sign-off folder (default BUILD/signoff)")
+    parser.add_argument("--config", default=str(ROOT / "signoff"), help="folder of LEVEL.toml (default signoff/)")
+    parser.add_argument("--out", help="write the tables here instead of standard output")
+    arguments = parser.parse_args()
+    arguments.signoff = arguments.signoff or str(Path(arguments.build) / "signoff")
+
+    try:
+        partition = breakdown(arguments, PARTITION, None)
+        top = breakdown(arguments, TOP, partition["figures"]["power_mw"])
+        for result in (partition, top):
+            if abs(result["residual"]) > POWER_TOLERANCE_MW:
+                raise Failure(f"{result['level']}: groups add up to {result['total_mw']:.4f} mW, the report's "
+                              f"power_mw is {result['figures']['power_mw']:.4f} mW")
+            if abs(result["counted_area"] - result["figures"]["cell_area_um2"]) > AREA_TOLERANCE_UM2:
+                raise Failure(f"{result['level']}: counted classes come to {result['counted_area']:.3f} um², the "
+                              f"report's cell_area_um2 is {result['figures']['cell_area_um2']:.3f} um²")
+            if result["counted_cells"] != result["figures"]["placed_cells"]:
+                raise Failure(f"{result['level']}: {result['counted_cells']} counted cells, the report's "
+                              f"placed_cells is {result['figures']['placed_cells']:g}")
+    except Failure as error:
+        print(f"breakdown: FAIL: {error}", file=sys.stderr)
+        return 1
+
+    text = render(partition) + "\n" + render(top)
+    if arguments.out:
+        Path(arguments.out).write_text(text)
+    else:
+        sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

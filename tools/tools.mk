@@ -10,6 +10,9 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl threads $(THREADS)
 # layout: $(LAYOUT) SCRIPT, with the stage's settings in the environment
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
+# layout settings sourced by every stage from placement on, with the reason for each
+LAYOUT_SETTINGS = tools/layout.tcl
+
 # timer settings that make the layout tool time as sign-off does, sourced where a script reads TIMER_SETTINGS
 TIMER_SETTINGS = tools/timer.tcl
 

@@ -1,0 +1,10 @@
+# NOISE CURES
+# Repair on global routes buffered 4,891 nets into and over the partitions for sharper edges against
+# switching neighbours (RSZ-9972 in the top's route log, 4,833 buffers at R12). No limit of the
+# specification or of sign-off asks for these cures, so they are switched off.
+set_signoff_parts -noise_cures 0
+
+# JOINT INPUTS
+# The steps time as sign-off does, without the correction for inputs that switch together, so that
+# hold repair pads the paths that sign-off finds short and no others.
+set_joint_inputs 0

@@ -65,7 +65,8 @@ build/%/synth.v: build/%/synth.sums
 	sh scripts/check_withdrawn_macro.sh $@
 
 # LAYOUT
-LAYOUT_ENV = DESIGN_NAME=$* RESULTS_DIR=build/$* SYNTH_NETLIST=build/$*/synth.v SDC_FILE=constraints/$*_flow.sdc
+LAYOUT_ENV = DESIGN_NAME=$* RESULTS_DIR=build/$* SYNTH_NETLIST=build/$*/synth.v SDC_FILE=constraints/$*_flow.sdc \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 # The top is laid out on the partition's hand-off views: its LEF, GDS and the Liberty of each corner.
 PARTITION_VIEWS = build/pfc_antenna/views
 BLOCK_ENV_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib \
@@ -73,7 +74,7 @@ BLOCK_ENV_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(
 
 FLOORPLAN_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_swap.tcl
 PLACE_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
-	flow/common/report_placed.tcl
+	flow/common/report_placed.tcl $(LAYOUT_SETTINGS)
 INPUTS_pfc_antenna/floorplan = build/pfc_antenna/synth.v $(FLOORPLAN_FILES) \
 	$(addprefix flow/pfc_antenna/,settings.tcl floorplan.tcl pdn.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
 INPUTS_yass_pfc/floorplan = build/yass_pfc/synth.v $(FLOORPLAN_FILES) $(PARTITION_VIEWS)/pfc_antenna.lef \
@@ -120,7 +121,7 @@ build/pfc_antenna/abstract/pfc_antenna.lef $(ABSTRACT_VIEWS) &: build/pfc_antenn
 # PARTITION CLOCK TREE, ROUTING AND FINISH
 # Each stage reads the database of the one before and saves its own, so a run restarts from the
 # first stage whose inputs changed.
-TIMING_FILES = flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
+TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
 	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
 INPUTS_pfc_antenna/cts = build/pfc_antenna/place.odb $(TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
 	$(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
@@ -190,7 +191,7 @@ $(foreach level,pfc_antenna yass_pfc,$(eval $(call level_views,$(level))))
 
 # TOP CLOCK TREE, ROUTING AND FINISH
 # The same stage rules as the partition's, with the partition's views in place of its layout.
-TOP_TIMING_FILES = flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
+TOP_TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
 	$(addprefix flow/yass_pfc/,settings.tcl corners.tcl clock_report.tcl) constraints/yass_pfc_flow.sdc \
 	constraints/yass_pfc_ports.sdc $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _fast.lib)
 INPUTS_yass_pfc/cts = build/yass_pfc/place.odb $(TOP_TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \

@@ -2,6 +2,7 @@ source flow/common/libraries.tcl
 read_db $::env(RESULTS_DIR)/floorplan.odb
 source flow/common/constraints.tcl
 source flow/yass_pfc/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/common/scan_stitch.tcl
 
 # GLOBAL PLACEMENT

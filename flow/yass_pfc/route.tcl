@@ -3,6 +3,7 @@ read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/yass_pfc/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/common/report_stage.tcl
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

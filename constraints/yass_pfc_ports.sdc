@@ -9,6 +9,14 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
+# The partitions' estimate banks get their own constraints' derate where their cells are timed, as in
+# flat timing. An empty list would derate every cell, so the line stands only where the bank is loaded.
+set estimate_banks [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $estimate_banks]} {
+    set_timing_derate -early -cell_delay 0.90 $estimate_banks
+    set_timing_derate -late -cell_delay 1.10 $estimate_banks
+}
+
 # LOADS AND DRIVERS
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -28,7 +36,22 @@ set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 
 # AXI4-STREAM
-set axis_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
+# Bits 31 to 16 and 63 to 48 of a configuration beat are ignored, so their ports drive nothing. A delay
+# counted from a register's clock pin lists such a port as an unconstrained endpoint, so theirs
+# counts from the clock alone. No path starts at them either way.
+set read_bits {}
+set unread_bits {}
+for {set bit 0} {$bit < 64} {incr bit} {
+    if {$bit % 32 < 16} {
+        lappend read_bits "s_axis_tdata\[$bit\]"
+    } else {
+        lappend unread_bits "s_axis_tdata\[$bit\]"
+    }
+}
+set unread_inputs [get_ports $unread_bits]
+set_input_delay -clock mac_clk -max 1000 $unread_inputs
+set_input_delay -clock mac_clk -min 0 $unread_inputs
+set axis_inputs [get_ports [concat $read_bits {s_axis_tvalid s_axis_tlast m_axis_tready}]]
 set axis_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}]
 set_input_delay {*}$mac_arrival -max 1000 $axis_inputs
 set_input_delay {*}$mac_arrival -min 0 $axis_inputs

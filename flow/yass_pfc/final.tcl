@@ -3,6 +3,7 @@ read_db $::env(RESULTS_DIR)/route.odb
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/yass_pfc/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/common/report_stage.tcl
 set_propagated_clock [all_clocks]
 
@@ -12,19 +13,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# UNREAD INPUTS
-# Bits 31 to 16 and 63 to 48 of a configuration beat are ignored, so their ports drive nothing. Once
-# the input delays count from a register's clock pin, the timer lists such a port as an unconstrained
-# endpoint. Their delays are set again against the clock alone before the stage checks, as before the
-# tree; no path starts at them either way.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
-        set port [get_ports [$bterm getName]]
-        unset_input_delay -clock mac_clk $port
-        set_input_delay -clock mac_clk -max 1000 $port
-        set_input_delay -clock mac_clk -min 0 $port
-    }
-}
 source flow/common/checks.tcl
 
 # The database and DEF are written before extraction, which drops the router's patches.

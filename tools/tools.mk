@@ -22,4 +22,7 @@ SIMULATE = $(SIMULATOR_TOOL) sim
 # equivalence of a level's netlist with its RTL: $(EQUIVALENCE) LEVEL NETLIST "CLOCKS" [BLACKBOX LIBERTY]
 EQUIVALENCE = sh tools/eqcheck/run.sh
 
+# the changed RTL against the frozen RTL at one level: $(EQUIVALENCE_RTL) LEVEL
+EQUIVALENCE_RTL = sh tools/eqcheck/rtl_change.sh
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIMULATOR_TOOL) --version; $(EQUIVALENCE_TOOL) --version

@@ -11,6 +11,14 @@ bench runs of ``tb/yass_pfc_tb.sv`` and ``tb/pfc_antenna_tb.sv`` (``+test=NAME``
 and the unit benches in ``tb/unit/``. The rows RV-1 to RV-5 are gaps in the hand-over of the
 layouts signed off in R05 and R07, found when those layouts were read as a block owner hands them
 over. The rows RV-6 to RV-9 are faults of release 1.0 found when its hand-over was read again.
+The rows CG-1 to CG-6 come from a review of the macro clock gates of release 1.1, made before the
+RTL landed by a review with no part in the change, which was given the requirements, the
+specification and the change. It also checked and found sound the enables' timing at the gates (each
+enable is the net that drives the macro's own enable pin, launched by the same edge, and never a port
+or the macro's read data), read data (no unit reads a macro output except in the cycle after an
+access), scan shift (every gate opens with ``scan_en``, and the macros take writes of shifted data as
+before, which every PPDU overwrites before it reads), and zero-delay and four-state simulation of
+netlists with the gates (macro clock edges equal the cycles with an access).
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +276,69 @@ over. The rows RV-6 to RV-9 are faults of release 1.0 found when its hand-over w
      - Each release is named by its commit in the README, and RV-4 says
        what was run.
      - The README's Release section and the row RV-4.
+   * - CG-1
+     - high
+     - With the RTL's gates and the clock tree scripts of release 1.0.1, the
+       partition's script took the bank's clock pin off the gate's output,
+       found no tree below it and put it back, so the gate (``ICGx1``) drove
+       the 25 fF pin alone, about 290 ps of slew at SS. The top's script found
+       no leaf and stopped.
+     - The scripts follow a macro's clock pin back to its gate, take the
+       gate's clock pin off the tree while it is built and hang it on the
+       register tree afterwards. The RTL lands together with them.
+     - The layouts of both levels at the release, their clock-tree logs
+       (``macro clock gate ... fed from ...``) and ``make clock-report``.
+   * - CG-2
+     - medium
+     - The gate was hung a fixed number of tree levels above the nearest
+       leaf. A shallow gated tree could end that climb on a net driven by a
+       weak gate, which the new load would slow. The first trial's
+       ``ICGx3`` gave 82 to 87 ps of slew at the macro pins at SS, above the
+       trees' own 60 ps target, and sign-off does not check slew at macro
+       clock pins.
+     - The gate is ``ICGx8DC``, as fast as the ``BUFx12f`` it replaces into
+       a 25 fF pin, and the climb never stops on a net that no tree buffer
+       drives.
+     - ``make clock-report`` (macro clock pin arrival at each corner) and
+       sign-off's ``clocks`` and ``electrical`` groups at the release.
+   * - CG-3
+     - medium
+     - The documents contradicted the design. The specification said every
+       gate enable is ORed with reset, and the specification, the
+       integration notes and the memory map listed only the pipeline and
+       lane gates and one clock pin for each register file.
+     - The reset rule names the gates in front of flops. The clocking
+       sections and the memory map describe the macros' own gates, and the
+       integration notes give the new power.
+     - The documents at the release commit.
+   * - CG-4
+     - low
+     - The survivor memories already sit behind their lane's gate, and their
+       clock pins drew 0.041 mW at R12, so their four gates save little.
+     - Kept, so that every SRAM wrapper clocks its macro the same way and a
+       wrapper moved under another clock keeps its saving. The four gates
+       cost about 2.8 um2 at the top.
+     - The power and area breakdown of the release layouts.
+   * - CG-5
+     - high
+     - Nothing tested the gating. With every macro gate's enable tied high,
+       all 18 sign-off bench runs and all 9 unit-bench runs still passed.
+     - The unit benches check that each macro clock pin rises in exactly the
+       cycles whose access enable was high at the core clock edge, in both
+       directions.
+     - ``scripts/run_unit.sh``, whose four failing cases
+       (``tests/cases/unit/*.patch``: a bank gate held open, a bank gate on
+       write enable alone, a register-file read gate held open, a survivor
+       write gate held open) must each fail on the new check.
+   * - CG-6
+     - medium
+     - The change reopens the frozen RTL of a signed-off release, and the
+       equivalence checker finds the changed RTL unequal to the frozen RTL
+       at exactly the macro clock pins.
+     - The freeze table names the new RTL commit and its reason. The
+       changed RTL without its macro gates is proved equal to the frozen
+       RTL, its netlist equal to the changed RTL, and each gate's enable is
+       checked to be the macro's own enable pin. Both levels are signed off
+       again from an empty build.
+     - ``make equivalence-rtl`` (the run record "Macro clock gates against
+       the frozen RTL") and the release run.

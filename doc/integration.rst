@@ -86,7 +86,9 @@ constraints must treat the clocks as asynchronous in the same way.
 Both clocks must run while their resets are low, because every flop behind
 the synchronizers is reset synchronously. Each partition gates its store and
 product pipeline between bursts and each Viterbi lane is gated while idle,
-with clock-gate cells whose enables are ORed with reset.
+with clock-gate cells whose enables are ORed with reset. Each memory macro is
+clocked through a gate of its own, only in cycles with an access on that
+clock's port.
 
 Resets
 ======

@@ -456,8 +456,10 @@ The core reset reaches each partition through one register at the top and the
 partition's own reset flop; the top's own core flops take a copy delayed by
 the same two edges, so the whole core domain leaves reset on one edge. All
 flops other than the synchronizer stages use synchronous reset, because the
-ASAP7 scan flops have no reset pin. Every clock-gate enable is ORed with its
-domain's reset, so reset reaches the flops behind a closed gate.
+ASAP7 scan flops have no reset pin. Every clock gate in front of flops has its
+enable ORed with its domain's reset, so reset reaches the flops behind a closed
+gate. The macros' own gates need no reset term, because a macro holds no state
+that reset must clear.
 
 Crossings:
 
@@ -478,7 +480,11 @@ joins each partition's two into one top chain and adds two core chains and one
 MAC chain, eleven in all. Clock gates are ``ICG`` cells behind
 ``pfc_clock_gate`` with the test enable on ``scan_en``. The partition gates its
 store and product pipeline between bursts and each Viterbi lane is gated
-while idle.
+while idle. Each memory macro's clock pin has a gate of its own inside the
+SRAM wrapper, enabled by that macro's access (``ce_in`` for an estimate bank,
+``ren_in`` and ``wen_in`` for a register file's read and write clocks), so a
+macro sees a clock edge only in a cycle with an access. The kit's macro views
+charge every clock edge, accessed or not.
 
 Port budgets
 ============

@@ -157,6 +157,7 @@ module pfc_antenna (
     pfc_estimate_store u_store (
         .clock(pipeline_clock),
         .reset(reset),
+        .test_enable(scan_en),
         .read_enable(read_enable),
         .read_word(input_word),
         .request_valid(request_valid),

@@ -131,6 +131,7 @@ module pfc_decoder (
   pfc_softbit_store u_softbit_store (
       .core_clk(core_clk),
       .reset(reset),
+      .scan_en(scan_en),
       .write_allowed(write_enable),
       .sw_valid(sw_valid),
       .sw_symbol(sw_symbol),

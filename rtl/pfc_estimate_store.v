@@ -2,6 +2,7 @@
 module pfc_estimate_store (
     input  wire         clock,
     input  wire         reset,
+    input  wire         test_enable,
     input  wire         read_enable,
     input  wire [8:0]   read_word,
     input  wire [1:0]   request_valid,
@@ -47,6 +48,7 @@ module pfc_estimate_store (
 
     pfc_sram_256x64 u_bank0 (
         .clock(clock),
+        .test_enable(test_enable),
         .chip_enable(bank_read[0] | bank_write[0]),
         .write_enable(bank_write[0]),
         .address(bank_read[0] ? read_word[8:1] : held_row0),
@@ -56,6 +58,7 @@ module pfc_estimate_store (
 
     pfc_sram_256x64 u_bank1 (
         .clock(clock),
+        .test_enable(test_enable),
         .chip_enable(bank_read[1] | bank_write[1]),
         .write_enable(bank_write[1]),
         .address(bank_read[1] ? read_word[8:1] : held_row1),

@@ -1,6 +1,7 @@
 // One-read one-write 128 x 64 register file with a bit write mask on the kit macro.
 module pfc_regfile_128x64 (
     input  wire        clock,
+    input  wire        test_enable,
     input  wire        read_enable,
     input  wire [6:0]  read_address,
     output wire [63:0] read_data,
@@ -10,6 +11,26 @@ module pfc_regfile_128x64 (
     input  wire [63:0] write_mask
 );
 
+  // CLOCK GATES
+  // The macro draws its clock energy on every edge of either clock, so each clock runs only in
+  // cycles with an access on its port. The read data hold between reads either way.
+  wire read_clock;
+  wire write_clock;
+
+  pfc_clock_gate u_read_clock_gate (
+      .clock(clock),
+      .enable(read_enable),
+      .test_enable(test_enable),
+      .gated_clock(read_clock)
+  );
+
+  pfc_clock_gate u_write_clock_gate (
+      .clock(clock),
+      .enable(write_enable),
+      .test_enable(test_enable),
+      .gated_clock(write_clock)
+  );
+
   fakeregfile_128x64 u_macro (
       .rdata_out(read_data),
       .raddr_in(read_address),
@@ -18,8 +39,8 @@ module pfc_regfile_128x64 (
       .wmask_in(write_mask),
       .wen_in(write_enable),
       .ren_in(read_enable),
-      .wclk(clock),
-      .rclk(clock)
+      .wclk(write_clock),
+      .rclk(read_clock)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module pfc_softbit_store (
     input  wire         core_clk,
     input  wire         reset,
+    input  wire         scan_en,
     input  wire         write_allowed,
     input  wire         sw_valid,
     input  wire [2:0]   sw_symbol,
@@ -154,6 +155,7 @@ module pfc_softbit_store (
   // BANKS
   pfc_regfile_128x64 u_bank0 (
       .clock(core_clk),
+      .test_enable(scan_en),
       .read_enable(read_enable),
       .read_address(bank0_read_address),
       .read_data(bank0_data),
@@ -165,6 +167,7 @@ module pfc_softbit_store (
 
   pfc_regfile_128x64 u_bank1 (
       .clock(core_clk),
+      .test_enable(scan_en),
       .read_enable(read_enable),
       .read_address(bank1_read_address),
       .read_data(bank1_data),

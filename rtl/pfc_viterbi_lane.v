@@ -170,6 +170,7 @@ module pfc_viterbi_lane (
 
   pfc_regfile_64x64 u_survivor_memory (
       .clock(lane_clock),
+      .test_enable(scan_en),
       .read_enable(trace_start | tracing),
       .read_address(row - 6'd1),
       .read_data(survivor_word),

@@ -6,15 +6,20 @@ build_root=build/unit
 passed=0
 failed=0
 
+build_bench() {
+  local top=$1 folder=$2 sources=$3
+  verilator --binary --timing -j 4 --timescale 1ns/1ps --assert \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-TIMESCALEMOD \
+    -y "$sources" -y models +libext+.v+.sv --top-module "$top" --Mdir "$folder/obj" -o "$top" \
+    "tb/unit/$top.sv" > "$folder/build.log" 2>&1
+}
+
 run_unit() {
   local top=$1
   shift
   local folder=$build_root/$top
   mkdir -p "$folder"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --assert \
-       -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-TIMESCALEMOD \
-       -y rtl -y models +libext+.v+.sv --top-module "$top" --Mdir "$folder/obj" -o "$top" \
-       "tb/unit/$top.sv" > "$folder/build.log" 2>&1; then
+  if ! build_bench "$top" "$folder" rtl; then
     echo "FAIL $top: the bench does not build (see $folder/build.log)"
     failed=$((failed + 1))
     return
@@ -33,11 +38,53 @@ run_unit() {
   done
 }
 
+# A broken RTL copy under build/unit/<case>/rtl must make the bench fail with the given message.
+run_broken() {
+  local case=$1 top=$2 run=$3 message=$4
+  local folder=$build_root/$case
+  rm -rf "$folder/rtl"
+  mkdir -p "$folder"
+  cp -r rtl "$folder/rtl"
+  if ! patch -d "$folder" -p1 < "tests/cases/unit/$case.patch" > "$folder/patch.log" 2>&1; then
+    echo "FAIL $case: the patch does not apply (see $folder/patch.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! build_bench "$top" "$folder" "$folder/rtl"; then
+    echo "FAIL $case: $top does not build on the patched RTL (see $folder/build.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  local log=$folder/run.log
+  "$folder/obj/$top" $run > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    echo "FAIL $case: $top $run passes on the patched RTL"
+    failed=$((failed + 1))
+  elif ! grep -q -E "$message" "$log"; then
+    echo "FAIL $case: $top $run fails without '$message': $(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
+    failed=$((failed + 1))
+  else
+    echo "PASS $case $top $run: $(grep -m 1 -E "$message" "$log")"
+    passed=$((passed + 1))
+  fi
+}
+
 run_unit pfc_viterbi_lane_tb +seed=1 +seed=7
 run_unit pfc_mac_unit_tb +seed=1 +seed=3 +seed=5
 run_unit pfc_decoder_unit_tb +seed=1
 run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable \
   +case=tests/cases/antenna/short_reset
+
+# BROKEN MACRO CLOCK GATES
+run_broken sram_gate_open pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
+  'macro clock u_bank[01]\.clk rose with ce_in low'
+run_broken sram_gate_writes_only pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
+  'macro clock u_bank[01]\.clk did not rise with ce_in high'
+run_broken regfile_gate_open pfc_decoder_unit_tb +seed=1 \
+  'macro clock u_softbit_store\.u_bank[01]\.rclk rose with ren_in low'
+run_broken survivor_gate_open pfc_viterbi_lane_tb +seed=1 \
+  'macro clock u_survivor_memory\.wclk rose with wen_in low'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,19 @@
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well before the registers.
 # Their clock pins are therefore taken off before the tree is built and joined to the register tree
-# of the same source afterwards.
+# of the same source afterwards. A macro clock behind a memory wrapper's clock gate moves with its
+# gate: the gate's clock pin is taken off, and the gate stays wired to the macro.
+
+proc is_clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
 
 proc detach_macro_clocks {} {
     set detached {}
@@ -12,8 +24,15 @@ proc detach_macro_clocks {} {
             if {$net eq "NULL" || ![$iterm isInputSignal]} { continue }
             set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq "" || ![sta::is_clock $pin]} { continue }
-            lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-            $iterm disconnect
+            set driver [net_driver $net]
+            if {$driver ne "NULL" && [is_clock_gate $driver]} {
+                set gate_clock [$driver findITerm CLK]
+                lappend detached [list [$driver getName] CLK [[$gate_clock getNet] getName] gate]
+                $gate_clock disconnect
+            } else {
+                lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] macro]
+                $iterm disconnect
+            }
         }
     }
     puts "macro clock pins detached: [llength $detached]"
@@ -25,7 +44,11 @@ proc is_register {inst} {
     expr {![$master isBlock] && [$master isSequential]}
 }
 
-# Nets below a source net through the tree's buffers and inverters that drive registers.
+proc is_tree_buffer {inst} {
+    regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]
+}
+
+# Nets below a source net through the tree's buffers that drive registers.
 proc leaf_nets {source} {
     set leaves {}
     set queue [list $source]
@@ -40,7 +63,7 @@ proc leaf_nets {source} {
             set inst [$iterm getInst]
             if {[is_register $inst]} {
                 set drives_registers 1
-            } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+            } elseif {[is_tree_buffer $inst]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
@@ -51,45 +74,58 @@ proc leaf_nets {source} {
     return $leaves
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+# The net a number of tree buffers above the leaf nearest to a point. The climb stops below a net that
+# no tree buffer drives (a clock gate's output or the clock port), so that a new load never hangs on
+# a weak gate.
+proc net_above_nearest_leaf {source x y levels} {
+    set best ""
+    set best_distance 0
+    foreach net [leaf_nets $source] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { continue }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
     }
-    return NULL
+    if {$best eq ""} { return $source }
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [net_driver $best]
+        if {$driver eq "NULL" || ![is_tree_buffer $driver]} { break }
+        set above [[$driver findITerm A] getNet]
+        set above_driver [net_driver $above]
+        if {$above_driver eq "NULL" || ![is_tree_buffer $above_driver]} { break }
+        set best $above
+    }
+    return $best
 }
 
-# Each macro gets a clock buffer of its own, fed from the net above the leaf buffer nearest to its
-# pin. On a leaf net an estimate bank came 13 ps after the registers and needed more hold buffers,
-# and hung on the net above, its 25 fF clock pin made that whole branch 15 ps late.
-proc attach_macro_clocks {detached buffer_cell} {
+# A gated macro's gate is sized up to drive the macro pin like a tree buffer and joins the net some
+# tree buffers above the leaf nearest to it. The macros need 50 ps of hold on every input, so they are
+# clocked a little ahead of the registers that feed them, where the setup slack into them allows.
+# Any other macro pin gets a clock buffer of its own one level above the leaf. On a leaf net an
+# estimate bank came 13 ps after the registers, and hung on the net above, its 25 fF clock pin made
+# that whole branch 15 ps late.
+proc attach_macro_clocks {detached buffer_cell gate_cell gate_levels} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_cell]
     foreach entry $detached {
-        lassign $entry inst_name pin_name net_name
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set best ""
-        set best_distance 0
-        foreach net [leaf_nets [$block findNet $net_name]] {
-            set driver [net_driver $net]
-            if {$driver eq "NULL"} { continue }
-            lassign [$driver getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            $iterm connect [$block findNet $net_name]
-            puts "macro clock $inst_name/$pin_name on $net_name, which has no tree"
+        lassign $entry inst_name pin_name net_name kind
+        set inst [$block findInst $inst_name]
+        set iterm [$inst findITerm $pin_name]
+        if {$kind eq "gate"} {
+            lassign [$inst getLocation] x y
+            set parent [net_above_nearest_leaf [$block findNet $net_name] $x $y $gate_levels]
+            $iterm connect $parent
+            $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+            puts "macro clock gate $inst_name as $gate_cell, fed from [$parent getName]"
             continue
         }
-        foreach input [[net_driver $best] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
-        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set parent [net_above_nearest_leaf [$block findNet $net_name] $pin_x $pin_y 1]
         set name macro_clock_[string map {. _} $inst_name]
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${name}_net]

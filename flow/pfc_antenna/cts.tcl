@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/place.odb
 source flow/common/constraints.tcl
 source flow/pfc_antenna/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/common/macro_clock.tcl
 source flow/common/report_stage.tcl
 source flow/common/plain_names.tcl
@@ -11,7 +12,7 @@ plain_names
 set_wire_rc -clock -layer $clock_wire_layer
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-attach_macro_clocks $macro_clocks $macro_clock_buffer
+attach_macro_clocks $macro_clocks $macro_clock_buffer $macro_clock_gate $macro_clock_gate_levels
 estimate_parasitics -placement
 detailed_placement
 report_cts

@@ -29,6 +29,8 @@ set scan_chains 2
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate ICGx8DC_ASAP7_75t_L   ;# as fast as BUFx12f into a bank's 25 fF clock pin
+set macro_clock_gate_levels 2           ;# tree buffers above the nearest leaf
 set clock_wire_layer M5               ;# 19 ohm/um against the platform's 51
 set clock_max_skew 20                 ;# ps
 set clock_routing_layers M4-M6

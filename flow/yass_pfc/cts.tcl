@@ -2,6 +2,7 @@ source flow/yass_pfc/corners.tcl
 read_db $::env(RESULTS_DIR)/place.odb
 source flow/common/constraints.tcl
 source flow/yass_pfc/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/common/macro_clock.tcl
 source flow/common/report_stage.tcl
 source flow/common/plain_names.tcl
@@ -27,43 +28,10 @@ set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # REGISTER FILE CLOCKS
-# A register file's two clock pins load 25 fF each, which blunted the edges of a leaf they were hung on
-# (89 ps at the typical corner). Each register file therefore gets a buffer of its own at its clock
-# pins, fed from the net that drives the nearest leaf buffer, so that it sits at the leaves' level.
-foreach inst_name [lsort -unique [lmap entry $register_file_clocks { lindex $entry 0 }]] {
-    set inst [$block findInst $inst_name]
-    set pins {}
-    foreach entry $register_file_clocks {
-        lassign $entry entry_inst pin_name net_name
-        if {$entry_inst eq $inst_name} {
-            lappend pins [$inst findITerm $pin_name]
-            set source [$block findNet $net_name]
-        }
-    }
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-    set nearest ""
-    foreach leaf [leaf_nets $source] {
-        lassign [[net_driver $leaf] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
-    }
-    set name [string map {. _} $inst_name]_clock
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_register_file_buffer] ${name}_buffer]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[[net_driver $nearest] findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        $pin connect $net
-    }
-    puts [format "register file clock %s from %s, leaf buffer %.1f um away" $inst_name [$nearest getName] \
-        [ord::dbu_to_microns $nearest_distance]]
-}
+# Each register file clock pin sits behind its own clock gate, which joins the net that drives the
+# nearest leaf buffer, so that the pin is clocked at about the leaves' level.
+attach_macro_clocks $register_file_clocks $clock_register_file_buffer $clock_register_file_gate \
+    $clock_register_file_gate_levels
 estimate_parasitics -placement
 detailed_placement
 report_cts

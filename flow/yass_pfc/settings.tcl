@@ -39,6 +39,8 @@ set clock_wire_layer M5               ;# 19 ohm/um against the platform's 51
 set clock_max_skew 30                 ;# ps
 set clock_max_slew 60                 ;# ps at the slow corner; sign-off allows 60 at the typical one
 set clock_register_file_buffer BUFx8_ASAP7_75t_L
+set clock_register_file_gate ICGx8DC_ASAP7_75t_L ;# as fast as BUFx12f into a 25 fF clock pin
+set clock_register_file_gate_levels 2   ;# tree buffers above the nearest leaf
 set clock_routing_layers M4-M7
 
 # TIMING REPAIR

@@ -246,6 +246,55 @@ module pfc_antenna_unit_tb;
         end
     end
 
+    // MACRO CLOCK GATES
+    // A bank clock rises exactly in the cycles whose ce_in was high at the core edge. The gated
+    // edge comes a delta after core_clk, when that edge's updates may already have moved ce_in,
+    // so the check uses a copy of ce_in held through the high phase, as the gate latch holds it.
+`ifndef NETLIST
+    wire [1:0]  bank_clock = {dut.u_store.u_bank1.u_macro.clk, dut.u_store.u_bank0.u_macro.clk};
+    wire [1:0]  bank_enable = {dut.u_store.u_bank1.u_macro.ce_in, dut.u_store.u_bank0.u_macro.ce_in};
+    logic [1:0] enable_held;
+    logic       scan_held;
+    logic [1:0] enable_at_edge = 2'b00;
+    bit   [1:0] bank_clock_rose = 2'b00;
+    bit         gate_checks_on = 1'b0;
+    longint     bank_clock_edges [2] = '{0, 0};
+    longint     bank_enabled_cycles [2] = '{0, 0};
+
+    always @(core_clk or bank_enable or dut.scan_en) begin
+        if (!core_clk) begin
+            enable_held = bank_enable;
+            scan_held = dut.scan_en;
+        end
+    end
+
+    always @(posedge core_clk)
+        enable_at_edge <= enable_held;
+
+    for (genvar bank = 0; bank < 2; bank++) begin : bank_clock_check
+        always @(posedge bank_clock[bank]) begin
+            bank_clock_rose[bank] = 1'b1;
+            if (gate_checks_on) begin
+                bank_clock_edges[bank]++;
+                if (enable_held[bank] !== 1'b1 && scan_held !== 1'b1)
+                    error($sformatf("macro clock u_bank%0d.clk rose with ce_in low", bank));
+            end
+        end
+    end
+
+    always @(negedge core_clk) begin
+        for (int bank = 0; bank < 2; bank++) begin
+            if (gate_checks_on && enable_at_edge[bank] === 1'b1) begin
+                bank_enabled_cycles[bank]++;
+                if (!bank_clock_rose[bank])
+                    error($sformatf("macro clock u_bank%0d.clk did not rise with ce_in high", bank));
+            end
+        end
+        bank_clock_rose = 2'b00;
+        gate_checks_on = edge_count >= 4;
+    end
+`endif
+
     // DRIVER
     // Pins change 0.2 ns after the falling edge, clear of the monitor.
     int reset_cycles_left = 0;
@@ -308,6 +357,9 @@ module pfc_antenna_unit_tb;
             error("clock gate still open when idle");
         if (writes != expected_writes)
             error($sformatf("%0d estimate bank writes, expected %0d", writes, expected_writes));
+        for (int bank = 0; bank < 2; bank++)
+            $display("macro clock u_bank%0d.clk: %0d edges, %0d cycles with ce_in", bank,
+                     bank_clock_edges[bank], bank_enabled_cycles[bank]);
 `endif
         $display("products %0d noise %0d reads %0d writes %0d", product_count, noise_count, reads, writes);
         $display("FIGURE product_latency_cycles %0d", latency_max);

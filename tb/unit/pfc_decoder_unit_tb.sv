@@ -401,6 +401,79 @@ module pfc_decoder_unit_tb;
     end
   end
 
+  // MACRO CLOCK GATES
+  // Pin p is the read (even p) or write clock of macro p / 2. A macro clock rises exactly in the
+  // cycles whose enable pin was high at the core edge. The gated edge comes a delta after
+  // core_clk, when that edge's updates may already have moved the enable, so the check uses a copy
+  // of the enables held through the high phase, as the gate latch holds them.
+  string      macro_name [4] = '{"u_softbit_store.u_bank0", "u_softbit_store.u_bank1",
+                                 "u_lane0.u_survivor_memory", "u_lane1.u_survivor_memory"};
+  wire  [7:0] macro_clock = {
+      dut.u_lane1.u_survivor_memory.u_macro.wclk, dut.u_lane1.u_survivor_memory.u_macro.rclk,
+      dut.u_lane0.u_survivor_memory.u_macro.wclk, dut.u_lane0.u_survivor_memory.u_macro.rclk,
+      dut.u_softbit_store.u_bank1.u_macro.wclk, dut.u_softbit_store.u_bank1.u_macro.rclk,
+      dut.u_softbit_store.u_bank0.u_macro.wclk, dut.u_softbit_store.u_bank0.u_macro.rclk};
+  wire  [7:0] macro_enable = {
+      dut.u_lane1.u_survivor_memory.u_macro.wen_in, dut.u_lane1.u_survivor_memory.u_macro.ren_in,
+      dut.u_lane0.u_survivor_memory.u_macro.wen_in, dut.u_lane0.u_survivor_memory.u_macro.ren_in,
+      dut.u_softbit_store.u_bank1.u_macro.wen_in, dut.u_softbit_store.u_bank1.u_macro.ren_in,
+      dut.u_softbit_store.u_bank0.u_macro.wen_in, dut.u_softbit_store.u_bank0.u_macro.ren_in};
+  logic [7:0] enable_held;
+  logic       scan_held;
+  logic [7:0] enable_at_edge = '0;
+  bit   [7:0] macro_clock_rose = '0;
+  bit         gate_checks_on = 1'b0;
+  int         macro_clock_edges [8] = '{default: 0};
+  int         macro_enabled_cycles [8] = '{default: 0};
+  int         gate_errors = 0;
+
+  function automatic string macro_pin(input int pin);
+    return $sformatf("%s.%s", macro_name[pin / 2], pin % 2 ? "wclk" : "rclk");
+  endfunction
+
+  function automatic string enable_pin(input int pin);
+    return pin % 2 ? "wen_in" : "ren_in";
+  endfunction
+
+  task automatic gate_error(input string text);
+    errors++;
+    gate_errors++;
+    if (gate_errors <= 10) $display("ERROR at cycle %0d: %s", cycle, text);
+  endtask
+
+  always @(core_clk or macro_enable or dut.scan_en) begin
+    if (!core_clk) begin
+      enable_held = macro_enable;
+      scan_held = dut.scan_en;
+    end
+  end
+
+  always @(posedge core_clk) enable_at_edge <= enable_held;
+
+  for (genvar pin = 0; pin < 8; pin++) begin : macro_clock_check
+    always @(posedge macro_clock[pin]) begin
+      macro_clock_rose[pin] = 1'b1;
+      if (gate_checks_on) begin
+        macro_clock_edges[pin]++;
+        if (enable_held[pin] !== 1'b1 && scan_held !== 1'b1)
+          gate_error($sformatf("macro clock %s rose with %s low", macro_pin(pin), enable_pin(pin)));
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int pin = 0; pin < 8; pin++) begin
+      if (gate_checks_on && enable_at_edge[pin] === 1'b1) begin
+        macro_enabled_cycles[pin]++;
+        if (!macro_clock_rose[pin])
+          gate_error($sformatf("macro clock %s did not rise with %s high", macro_pin(pin),
+                               enable_pin(pin)));
+      end
+    end
+    macro_clock_rose = '0;
+    gate_checks_on = cycle >= 2;
+  end
+
   task automatic expect_jobs(input string name, input string expected [$]);
     check(jobs == expected, $sformatf("%s: jobs %p, expected %p", name, jobs, expected));
     jobs.delete();
@@ -662,6 +735,10 @@ module pfc_decoder_unit_tb;
     $display("FIGURE decoder_result_delay_cycles %0d", result_delay_max);
     $display("%0d jobs started, %0d lane words, %0d reads of each soft-bit bank and %0d other checks",
              start_count, word_checks, bank_reads, checks);
+    for (int pin = 0; pin < 8; pin++) begin
+      $display("macro clock %s: %0d edges, %0d cycles with %s", macro_pin(pin), macro_clock_edges[pin],
+               macro_enabled_cycles[pin], enable_pin(pin));
+    end
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
     end else begin

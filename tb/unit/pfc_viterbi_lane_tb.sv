@@ -174,6 +174,64 @@ module pfc_viterbi_lane_tb;
   end
   always @(posedge dut.lane_clock) if (idle_before_edge) fail("lane clock ran while idle");
 
+  // SURVIVOR MEMORY CLOCKS
+  // Pin 0 is the read clock and pin 1 the write clock. Each rises exactly in the cycles whose
+  // enable pin was high at the core edge. Both are gated twice and rise some deltas after the core
+  // edge, when that edge's updates may already have moved the enables, so the check uses a copy of
+  // the enables held through the high phase, as the gate latch holds them.
+  wire  [1:0] survivor_clock = {dut.u_survivor_memory.u_macro.wclk, dut.u_survivor_memory.u_macro.rclk};
+  wire  [1:0] survivor_enable = {dut.u_survivor_memory.u_macro.wen_in, dut.u_survivor_memory.u_macro.ren_in};
+  string      survivor_pin [2] = '{"rclk", "wclk"};
+  string      survivor_enable_pin [2] = '{"ren_in", "wen_in"};
+  logic [1:0] enable_held;
+  logic       scan_held;
+  logic [1:0] enable_at_edge = 2'b00;
+  bit   [1:0] survivor_clock_rose = 2'b00;
+  bit         gate_checks_on = 1'b0;
+  int         survivor_clock_edges [2] = '{0, 0};
+  int         survivor_enabled_cycles [2] = '{0, 0};
+  int         gate_errors = 0;
+
+  task automatic gate_fail(input string text);
+    gate_errors++;
+    if (gate_errors <= 10) fail(text);
+    else errors++;
+  endtask
+
+  always @(clock or survivor_enable or scan_en) begin
+    if (!clock) begin
+      enable_held = survivor_enable;
+      scan_held = scan_en;
+    end
+  end
+
+  always @(posedge clock) enable_at_edge <= enable_held;
+
+  for (genvar pin = 0; pin < 2; pin++) begin : survivor_clock_check
+    always @(posedge survivor_clock[pin]) begin
+      survivor_clock_rose[pin] = 1'b1;
+      if (gate_checks_on) begin
+        survivor_clock_edges[pin]++;
+        if (enable_held[pin] !== 1'b1 && scan_held !== 1'b1)
+          gate_fail($sformatf("macro clock u_survivor_memory.%s rose with %s low", survivor_pin[pin],
+                              survivor_enable_pin[pin]));
+      end
+    end
+  end
+
+  always @(negedge clock) begin
+    for (int pin = 0; pin < 2; pin++) begin
+      if (gate_checks_on && enable_at_edge[pin] === 1'b1) begin
+        survivor_enabled_cycles[pin]++;
+        if (!survivor_clock_rose[pin])
+          gate_fail($sformatf("macro clock u_survivor_memory.%s did not rise with %s high",
+                              survivor_pin[pin], survivor_enable_pin[pin]));
+      end
+    end
+    survivor_clock_rose = 2'b00;
+    gate_checks_on = cycle >= 2;
+  end
+
   // STIMULUS
   task automatic idle_inputs();
     job_start = 1'b0;
@@ -328,6 +386,10 @@ module pfc_viterbi_lane_tb;
     end
     $display("codewords %0d, segments %0d, steps %0d, clean decodes %0d", codewords, segments, steps_total, clean_checked);
     $display("lane clock edges %0d of %0d cycles", lane_edges, cycle);
+    for (int pin = 0; pin < 2; pin++) begin
+      $display("macro clock u_survivor_memory.%s: %0d edges, %0d cycles with %s", survivor_pin[pin],
+               survivor_clock_edges[pin], survivor_enabled_cycles[pin], survivor_enable_pin[pin]);
+    end
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
       $fatal(1);

@@ -197,12 +197,14 @@ TOP_TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constr
 INPUTS_yass_pfc/cts = build/yass_pfc/place.odb $(TOP_TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
 	flow/yass_pfc/cts.tcl
 INPUTS_yass_pfc/route = build/yass_pfc/cts.odb $(TOP_TIMING_FILES) flow/yass_pfc/route.tcl
-INPUTS_yass_pfc/final = build/yass_pfc/route.odb $(TOP_TIMING_FILES) flow/common/checks.tcl flow/yass_pfc/final.tcl
+INPUTS_yass_pfc/eco = build/yass_pfc/route.odb $(TOP_TIMING_FILES) flow/yass_pfc/eco.tcl
+INPUTS_yass_pfc/final = build/yass_pfc/eco.odb $(TOP_TIMING_FILES) flow/common/checks.tcl flow/yass_pfc/final.tcl
 INPUTS_yass_pfc/gds = build/yass_pfc/final.def flow/common/stream_gds.sh build/platform/done \
 	$(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef .gds)
 build/yass_pfc/cts.sums: build/yass_pfc/place.odb
 build/yass_pfc/route.sums: build/yass_pfc/cts.odb
-build/yass_pfc/final.sums: build/yass_pfc/route.odb
+build/yass_pfc/eco.sums: build/yass_pfc/route.odb
+build/yass_pfc/final.sums: build/yass_pfc/eco.odb
 build/yass_pfc/gds.sums: build/yass_pfc/final.odb
 
 # SIGN-OFF
@@ -245,6 +247,10 @@ equivalence: build/$(LEVEL)/place.odb
 	$(TIME) $(EQUIVALENCE) $(LEVEL) build/$(LEVEL)/place.v "$(CLOCKS_$(LEVEL))" $(BLACKBOX_$(LEVEL)) > build/$(LEVEL)/equivalence.log 2>&1 \
 		|| (tail -5 build/$(LEVEL)/equivalence.log; exit 1)
 	@grep -h "Verdict" build/$(LEVEL)/equivalence.log
+
+# The macro clock gates against the RTL frozen before them (runs/equivalence_rtl.rst).
+equivalence-rtl: build/platform/done
+	$(EQUIVALENCE_RTL) $(LEVEL)
 
 check-floorplan: build/$(LEVEL)/place.odb
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/place.def --netlist build/$(LEVEL)/synth.v \

@@ -15,8 +15,10 @@ PARTITION = "pfc_antenna"
 TOP = "yass_pfc"
 STAGES = {
     PARTITION: ("floorplan", "place", "cts", "route", "eco", "final"),
-    TOP: ("floorplan", "place", "cts", "route", "final"),
+    TOP: ("floorplan", "place", "cts", "route", "eco", "final"),
 }
+# The top has had an ECO stage since release 1.1, and its earlier layouts are read without it.
+OPTIONAL_STAGES = {TOP: ("eco",)}
 POWER_TOLERANCE_MW = 0.05
 AREA_TOLERANCE_UM2 = 0.01
 
@@ -340,10 +342,12 @@ def trace(build, level):
     origin = {key: ("synth", classify("synth", raw, master)) for key, (raw, master) in current.items()}
     changes = [("synth", len(current), len(current), 0, 0, 0)]
     added_by = Counter(origin.values())
-    for stage in STAGES[level]:
+    stages = [stage for stage in STAGES[level]
+              if stage not in OPTIONAL_STAGES.get(level, ()) or (folder / f"{stage}.def").exists()]
+    for stage in stages:
         cells = read_def(folder / f"{stage}.def")
         renamed = {}
-        if stage != STAGES[level][0]:
+        if stage != stages[0]:
             for key in set(current) - set(cells):
                 new = plain_key(current[key][0])
                 if new in cells and new not in current:

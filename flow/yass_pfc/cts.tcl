@@ -49,12 +49,13 @@ estimate_parasitics -placement
 source flow/yass_pfc/clock_report.tcl
 
 # TIMING REPAIR
-# SLVT is freed here and only here, so that its share stays with the paths that need it.
+# SLVT is freed only from here on, so that its share stays with the paths that need it. Hold is left
+# to the ECO stage on extracted wires: repaired on this stage's estimates as well, it added 721 cells
+# of the 1,611 that one layout carried, against 1,398 in all when left to the ECO stage.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,5 @@
 source flow/yass_pfc/corners.tcl
-read_db $::env(RESULTS_DIR)/route.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/yass_pfc/settings.tcl

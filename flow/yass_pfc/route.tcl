@@ -15,12 +15,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# Hold waits for the extracted wires of the ECO stage. Repaired here, it padded paths that the
+# extracted wires time as met, such as a partition's outputs into the combine tree (36 ps of hold
+# cells on a path with +6.6 ps without them at FF), and 1,520 cells were added against 887 there.
 estimate_parasitics -global_routing
 report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing

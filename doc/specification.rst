@@ -604,8 +604,28 @@ Outlines from the first placement (superseded by the frozen outlines below):
 RTL freeze
 ----------
 
-The RTL is frozen at commit d340731. Both levels were laid out from it, and the outlines below
-are fixed from that commit on:
+The RTL was frozen at commit d340731, and the outlines below are fixed from that commit on. It
+was opened once since, at commit 7641679 for release 1.1, to clock each memory macro through a gate
+of its own. The reason is the power record of release 1.0.1 (the run record "Power and area
+breakdown"): the kit's macro views charge every clock edge, and 9.2 mW of the top's register files
+and 1.6 mW of each partition's banks were clock edges in cycles without an access. Only the SRAM
+wrappers and the wiring of ``scan_en`` to them changed (the run record "Macro clock gates against
+the frozen RTL"), and both levels were laid out again from 7641679 on the frozen outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL commit
+     - Reason
+     - Synthesized cells (partition / top)
+   * - d340731
+     - RTL freeze
+     - 6,114 / 22,250
+   * - 7641679
+     - each memory macro clocked only in cycles with an access (release 1.1)
+     - 6,123 / 22,018
+
+The frozen netlists of d340731:
 
 .. list-table::
    :header-rows: 1

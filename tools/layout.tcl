@@ -8,3 +8,9 @@ set_signoff_parts -noise_cures 0
 # The steps time as sign-off does, without the correction for inputs that switch together, so that
 # hold repair pads the paths that sign-off finds short and no others.
 set_joint_inputs 0
+
+# PORT BUFFERS
+# Input buffers stand at their pins. A level's Liberty times each input from its pin without the
+# driver, and placed anywhere, a buffer left a long wire on the pin's own net: in the top's context
+# the partition's Liberty then read 6.5 ps off flat timing at fft7_i[10] (SS), over the 5 ps bar.
+set_opt_config -keep_port_buffers 1

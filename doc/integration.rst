@@ -201,22 +201,26 @@ M9 straps at its bumps.
      - Workload
      - Run
    * - ``pfc_antenna``
-     - 9.14 mW, 7.85 mW of it in the two estimate banks
+     - 8.29 mW, 7.00 mW of it in the two estimate banks
      - partition run ``lltf_products``
-     - R05
+     - R14
    * - ``yass_pfc``
-     - 96.8 mW, of which 73.1 mW in the eight partitions at 9.14 mW each and
-       23.6 mW in the top's own cells and register files
+     - 81.25 mW, of which 66.34 mW in the eight partitions at 8.29 mW each,
+       9.04 mW in the top's register files and 5.87 mW in its own cells
      - top run ``workload``
-     - R08
+     - R14
    * - two instances
-     - 193.5 mW, with both radios running that workload
+     - 162.5 mW, with both radios running that workload
      - derived
      -
 
 The macros' power is an estimate. Each ``fakeram_256x64`` counts 3.0 mW and
 each register file 2.0 mW beyond what its Liberty file states, and the
 activity comes from a run without cell delays, so glitch power is left out.
+Each macro's clock pin runs only in cycles with an access on its port, because
+the kit's views charge every clock edge. Since release 1.1 this takes the
+macros' clock-pin power from 21.9 mW over the chip to 6.4 mW (R12 against R14,
+run record "Power and area breakdown"). Release 1.0.1 drew 96.97 mW.
 
 The static IR-drop limit of 3% per rail is split as 1.0% inside a partition
 and 2.0% in the top, from the feed points to the partitions' supply pins,
@@ -225,13 +229,14 @@ because the drops add.
 ===============  ======  ================  ================  =====
 Level            Share   VDD               VSS               Run
 ===============  ======  ================  ================  =====
-``pfc_antenna``  1.0%    0.23% (1.59 mV)   0.21% (1.48 mV)   R05
-``yass_pfc``     2.0%    1.69% (11.8 mV)   1.55% (10.8 mV)   R08
+``pfc_antenna``  1.0%    0.20% (1.42 mV)   0.19% (1.32 mV)   R14
+``yass_pfc``     2.0%    1.26% (8.83 mV)   1.16% (8.15 mV)   R14
 ===============  ======  ================  ================  =====
 
-Together the two levels drop 1.92% of the 0.7 V supply on VDD. The top's
-worst point is at the soft-bit banks in the strip, which have an M5 grid of
-their own since R08 (1.97% before, in R07). The partition's figure is taken with ideal supplies on
+Together the two levels drop 1.46% of the 0.7 V supply on VDD. The top's
+worst point is now at ``u_antenna0``, since the soft-bit banks draw less with
+their clocks gated. The banks have an M5 grid of their own since R08, when the
+top read 1.69% (1.97% before, in R07). The partition's figure is taken with ideal supplies on
 its M6 pins. The top's figure assumes these bumps, in block coordinates from
 the lower-left corner:
 
@@ -342,12 +347,14 @@ second. Each scan input is loaded from the previous flop's inverted output,
 because the kit's scan flops have no true output, so every stage inverts. A
 chain of even length returns the shifted data as it went in and chain 10
 returns it inverted. The pattern generator must be told. The lengths and
-senses are those that our scan shift check found on the R07 layout.
+senses are those that our scan shift check found on the R07 layout, and again
+on the R14 layout.
 
 ``scan_en`` high selects shift, at 100 MHz on both clocks, and it also drives
 the test enable of every clock gate, so the gated flops shift as well. In
 function mode ``scan_en`` must be held low. Shift timing was signed off with
-setup slack of +839 ps at SS and hold slack of +6 ps at FF at the top (R07).
+setup slack of +839 ps at SS and hold slack of +6 ps at FF at the top (R07),
+and +841.6 ps and +4.9 ps on the R14 layout.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unused, so scan cannot
 be simulated before layout.
 

@@ -543,7 +543,8 @@ Power
 The partition has M1 and M2 rails with M5 and M6 straps and its supply pins on
 M6. The top adds M8 and M9 straps over everything, joined to the partitions'
 M6 straps and its own M5 and M6 straps through M7. Each soft-bit bank, the
-heaviest load in the strip at about 7 mW, has three M5 pairs of its own grid
+heaviest load in the strip (about 7 mW before its clocks were gated, 2.4 mW
+since), has three M5 pairs of its own grid
 across its M4 rails, clear of its pin edge, because the core's 5.4 um M5 pitch
 crosses an 8.4 um bank only once. The top is fed at points on
 its M9 straps that stand for the chip's bumps, on a 50 um pitch, each as the
@@ -623,7 +624,7 @@ the frozen RTL"), and both levels were laid out again from 7641679 on the frozen
      - 6,114 / 22,250
    * - 7641679
      - each memory macro clocked only in cycles with an access (release 1.1)
-     - 6,123 / 22,018
+     - 6,123 / 21,974 (R14)
 
 The frozen netlists of d340731:
 

@@ -103,7 +103,11 @@ Survivors
 
 None of these changes a port of its level, so no run of the sign-off benches can fail on it. The
 unit benches were run on copies of ``rtl/`` with one mutant written into each, as the last column
-gives.
+gives. Run R14 (release 1.1, with the macros' clock gates) drew the same survivors at both levels,
+93% of all and 80% of control mutants caught at the partition and 93% and 95% at the top. The
+top's L-SIG tail mutant is numbered all 10 there, and the soft-bit read enable sits on line 151.
+With that enable stuck at 1 the bank is now also clocked in every cycle, which costs power but
+changes no output.
 
 .. list-table::
    :header-rows: 1

@@ -172,3 +172,26 @@ column.
      - 0
      - 1,029 / 4,711 (cells)
      - release_1_0_1.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt
+   * - T5 to T14
+     - both
+     - trial layouts for release 1.1 (macro clock gates, noise cures off, hold on extracted wires,
+       port buffers at their pins); T6 signed off whole at both levels, failing ``electrical`` at
+       the top on four hold cells
+     - +120 / +154 (T6)
+     - 0
+     - +11 / +5 (T6)
+     - 0
+     - 0
+     - 1,025 / 4,004 (cells, T6)
+     - release_1_1.rst
+   * - R14
+     - both
+     - from an empty build, ``make signoff`` with ``--record`` at commit 7e3b801; SIGNOFF PASS at
+       both levels, own checks 17 of 17
+     - +120 / +145
+     - 0
+     - +11 / +5
+     - 0
+     - 0
+     - 1,010 / 3,919 (cells)
+     - release_1_1.rst, breakdown.rst

@@ -10,69 +10,109 @@ sends a result packet per PPDU on AXI4-Stream.
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill (the layout of runs R10 and R12). The partition alone is in `doc/pfc_antenna_final.png`.*
+*`yass_pfc` after routing and fill (the layout of run R14, release 1.1). The partition alone is in
+`doc/pfc_antenna_final.png`.*
 
 ## Targets and results
 
-The RTL is frozen at commit d340731. The figures below come from run R12, `make signoff` on a fresh
-clone of commit 63124db with an empty build, which rebuilt both levels to GDS with their views,
-signed each off whole and ran the own checks, and from run R13, `signoff run --release` on the same
-build at commit 86a7cc5. R12 reproduced R10's layouts exactly (the same DEF files). Each figure
-names its run; the runs are recorded in `runs/` with the sign-off report lines.
+The RTL was frozen at commit d340731 and opened once, at commit 7641679, to clock each memory macro
+only in cycles with an access (specification, RTL freeze). The figures below come from run R14,
+`make signoff` on a fresh clone of commit 7e3b801 with an empty build, which rebuilt both levels to
+GDS with their views, signed each off whole and ran the own checks, and from run R15, `signoff run
+--release` on the same build at the release commit. Each figure names its run; the runs are
+recorded in `runs/` with the sign-off report lines.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `--release` | R13, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | R13, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases | all pass | 17 passed, 0 failed | R12, `make own-checks` |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R12) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R12) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R12) |
-| Setup, slow corner, func (partition / top) | no negative slack | +78.6 ps / +138.8 ps | R12 |
-| Hold, every corner (partition / top) | no negative slack | +10.1 ps / +7.3 ps (FF) | R12 |
-| Flat timing across the hierarchy | no negative slack | setup +78.6 ps (SS), hold +7.6 ps (FF), worst hold a port input kept by design | R12, `make flat-timing` |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.23% / 1.69% | R12; cause and fix in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at both levels | R12 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R12 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R12, `runs/mutants.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R12 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R12; `make check-floorplan` in CI at 63124db |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R12 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,114 / 22,250 synthesized | R12 |
-| Power (TT, workload) | | 9.14 mW partition, 96.97 mW top with its partitions | R12 |
-| SLVT share | at most 25% | 0.0% partition, 1.8% top | R12, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.9 ps at both levels, both modes, SS, TT and FF (24 items) | R12, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R12, `make check-views`; `runs/timing_models.rst` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` in R15 | R14, R15, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` in R15 | R14, R15, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases | all pass | 17 passed, 0 failed | R14, `make own-checks` |
+| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R14) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R14) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R14) |
+| Setup, slow corner, func (partition / top) | no negative slack | +120.1 ps / +145.3 ps | R14 |
+| Hold, every corner (partition / top) | no negative slack | +11.1 ps / +4.9 ps (FF) | R14 |
+| Flat timing across the hierarchy | no negative slack | setup +119.9 ps (SS), hold +4.9 ps (FF) | R14, `make flat-timing` |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.20% / 1.26% | R14; cause and fix of the top's margin in `runs/ir_margin.rst` |
+| DRC, LVS, routing | clean | clean at both levels | R14 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R14 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R14, `runs/mutants.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R14 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R14; `make check-floorplan` in CI |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R14 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R14 |
+| SLVT share | at most 25% | 0.2% partition, 0.2% top | R14, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.4 ps at both levels, both modes, SS, TT and FF (24 items) | R14, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.2 ps at 147 ports, top within 4.3 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R14, `make check-views` |
+
+Release 1.1 took back power and area against release 1.0.1 (run R12), with its targets:
+
+| Figure | R12 (release 1.0.1) | Release 1.1 target | R14 (release 1.1) |
+|---|---|---|---|
+| Chip power, TT, workload (top `power_mw`) | 96.97 mW | at most 90.8 mW | 81.25 mW |
+| The design's own power (less the configuration's 56.0 mW of fixed macro estimates) | 40.97 mW | at least 15% less | 25.25 mW, 38.4% less |
+| Top's own cell area (`cell_area_um2`) | 4,710.7 um² | at most 4,240 um² | 3,918.7 um², 16.8% less |
+| Partition power | 9.143 mW | not above R12 | 8.292 mW |
+| Partition cell area | 1,028.7 um² | not above R12 | 1,009.5 um² |
+| Decision latency, symbol busy, product latency | 94, 989, 5 | unchanged | 94, 989, 5 |
+
+`runs/breakdown.rst` splits each level's power by group and the top's cells by class and by the
+stage that added them, at R12 and at R14, and `runs/release_1_1.rst` gives the trials (T5 to T14)
+with what each moved and the classes that stay with their causes.
 
 ## Releases
+
+### Release 1.1
+
+Release 1.1 is signed off as the specification defines it (Sign-off): one `make signoff` from a
+fresh clone with an empty build (R14, commit 7e3b801) gave SIGNOFF PASS at both levels, and every
+own check passed (17 passed, 0 failed). `signoff run --release` on the same build (R15) is given
+with its commit in `runs/release_1_1.rst`. The pending list `signoff/pending` is empty.
+
+Changed since release 1.0.1:
+
+- Each SRAM wrapper clocks its macro through the project's clock gate, enabled by that macro's own
+  access and the scan enable (RTL commit 7641679). A review of the change before it landed found
+  six faults (design review CG-1 to CG-6), each fixed with its covering test. The unit benches check
+  every macro clock edge against its access enable, with four failing cases. The changed RTL
+  without its gates is proved equal to the frozen RTL (`make equivalence-rtl`,
+  `runs/equivalence_rtl.rst`).
+- The clock tree scripts hang each macro's gate, sized to `ICGx8DC`, two tree buffers above the
+  nearest leaf, so that the macros are clocked a little ahead of the registers that feed them.
+- The layout tool's noise cures, which buffered 4,891 nets into and over the partitions for no
+  limit, are off, and its timer times each input of a cell alone in every stage as sign-off does
+  (`tools/`).
+- The top repairs hold once, on extracted wires, in a new ECO stage with design repair after it.
+- Input port buffers stand at their pins at both levels, so that each level's Liberty stays within
+  5 ps of its netlist.
+- The top's constraints give the 32 unread `s_axis_tdata` bits their delay against the clock with
+  the reason, so the final stage changes no constraint, and derate the partitions' estimate banks
+  10% where their cells are timed (flat timing).
+- The specification's freeze table, clocking and reset rule, the memory map and the integration
+  notes describe the macros' gates and the new power.
+
+Release 1.0.1 (commit 86a7cc5) is unchanged in the history and builds from its own commit, as R12
+did.
 
 ### Release 1.0.1, commit 86a7cc5
 
 Release 1.0.1 is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R12, commit 63124db) gave SIGNOFF PASS at both levels, and every
-own check passed (17 passed, 0 failed). Under the release bars, `signoff run --release` gave SIGNOFF PASS at both
-levels on the same build (R13, commit 86a7cc5, which adds only the record of R12 and documents). The
-pending list `signoff/pending` is empty. An earlier whole run, R10 (commit 4f2c8e0), gave the same
-layouts and SIGNOFF PASS at both levels, but its own checks failed one item of `check_views` (the
-top's constraints read back at TT 2.18 ps off sign-off, against 2 ps), which stood in the pending
-list until the constraints were written with all three corners loaded (`runs/release_1_0_1.rst`).
+own check passed (17 passed, 0 failed). Under the release bars, `signoff run --release` gave SIGNOFF
+PASS at both levels on the same build (R13, commit 86a7cc5, which adds only the record of R12 and
+documents). Its figures stand in `runs/release_1_0_1.rst`: setup +78.6 / +138.8 ps, hold +10.1 /
++7.3 ps, IR 0.23% / 1.69%, 9.14 mW for the partition and 96.97 mW for the top with its partitions.
 
 Changed since release 1.0:
 
 - The timing models of both levels are written on sign-off's extraction, with the layout tool's
-  timer set to time each input of a cell alone as sign-off's timer does (its default takes up to
-  8.6 ps off a cell whose inputs share a net; `runs/timing_models.rst`). The flow's own partition
-  SPEF is no longer handed over.
+  timer set to time each input of a cell alone as sign-off's timer does (`runs/timing_models.rst`).
 - `make check-views` compares each level's Liberty with timing of its netlist at SS, TT and FF at
-  every timed port (the partition's was not compared before), with a new failing case. The top's
-  model moved from 26 ports outside 5 ps to none (partition within 1.4 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF).
-- The top was laid out again on the new partition models (the partition's layout is unchanged):
-  setup at SS went from +171.1 to +138.8 ps and hold at FF from +6.9 to +7.3 ps.
-- Each mode's handed-over constraints are written with the three corners loaded, so that every
-  budget counts from the register clock pin nearest the mean clock arrival at all of them.
-- `make signoff` without `LEVEL` now rebuilds and signs off every level and runs the own checks.
-- Directed tests for the reachable mutant survivors (`runs/mutants.rst`), with the macros' read
-  activity and the partition's reset stated in the specification.
+  every timed port, with a new failing case.
+- The top was laid out again on the new partition models.
+- Each mode's handed-over constraints are written with the three corners loaded.
+- `make signoff` without `LEVEL` rebuilds and signs off every level and runs the own checks.
+- Directed tests for the reachable mutant survivors (`runs/mutants.rst`).
 - Flat timing reads sign-off's extraction and the same timer setting.
 - The specification defines signed off, and a failing own check must stand in the pending list.
 
@@ -88,45 +128,51 @@ repository's history; the release is commit 30eead8.
 ## Status
 
 Closed: the specification and interface, the reference model and its cases, the full RTL of both
-levels (frozen), both benches with coverage and mutants, constraints by mode, the flow from
-synthesis to GDS with scan, clock trees and the power grid, the outlines fixed in numbers at the
-freeze, the sign-off of both levels from an empty build and under the release bars (R12, R13), the
-hand-off views of both levels with timing models that agree with timing of their netlists at every
-port, the IR and hold margins with their causes (`runs/ir_margin.rst`, `runs/flat_hold.rst`), and
-the project's own checks (scan shift through all 13 chains, four-state run, SLVT share, keep-out,
-clock report, flat timing, views), each seen to fail on a bad input. No pending row stands in
+levels (frozen, opened once for the macros' clock gates), both benches with coverage and mutants,
+constraints by mode, the flow from synthesis to GDS with scan, clock trees, macro clock gates and
+the power grid, the outlines fixed in numbers at the freeze, the sign-off of both levels from an
+empty build (R14), the hand-off views of both levels with timing models that agree with timing of
+their netlists at every port, the power and area breakdown with release 1.1's recovery against it
+(`runs/breakdown.rst`, `runs/release_1_1.rst`), the IR and hold margins with their causes, and the
+project's own checks (scan shift through all 13 chains, four-state run, SLVT share, keep-out, clock
+report, flat timing, views), each seen to fail on a bad input. No pending row stands in
 `signoff/pending`, because no sign-off check and no own check fails.
 
 Open, and judged by no limit:
 
+- The top's hold margin at FF is small: +4.9 ps at sign-off and in flat timing, at a survivor
+  memory's write address (R12: +7.3 ps). The ECO stage repairs hold to 5 ps on the flow's own
+  extraction, which reads a little more than sign-off's.
+- 1,543 hold cells stay at the top (123 um²), 676 of them on scan links, because the chains are
+  stitched by location before the tree is built and the tree's registers lie up to 87 ps apart.
+  A tighter skew bound did not reduce them (T14); stitching the chains by clock leaf after the tree
+  was not tried (`runs/release_1_1.rst`).
+- That a gated macro behaves as one that sees an edge with its enable low rests on the macro models
+  and the kit's views, not on a proof; scan mode was not compared with the frozen RTL
+  (`runs/equivalence_rtl.rst`). Sign-off does not judge slew at macro clock pins; the gates were
+  sized so that they match the buffers they replaced.
+- A Viterbi lane still reads its survivor memory in the cycle that ends a traceback, whose data it
+  does not use, so the gated read clock rises once per codeword more than needed. The RTL was not
+  changed for it.
 - Three drawn mutants survive at the top and six at the partition. Five of them add macro reads
   that return the same data, which the unit benches catch but the sign-off benches cannot observe,
   because a sign-off bench may not look inside the design; `runs/mutants.rst` gives the reason for
   each.
-- The cell count is far from the original estimate: the partition has 6,114 cells against the
+- The cell count is far from the original estimate: the partition has 6,123 cells against the
   planned 26,000, because its store is two SRAMs and its logic a pipeline, and the top's own logic
-  has 22,250 against 19,000. Nothing was padded, and the outlines follow the real count. The
+  has 21,974 against 19,000. Nothing was padded, and the outlines follow the real count. The
   locked size limits (52,000 and 38,000) are twice the estimates; the size check passes under
   either.
 - The one-lane build (`DECODERS = 1`) is neither built nor simulated; the design is built with two
   lanes, and the one-lane latency (about 157 cycles against 200) is a figure on paper.
 - CI passes as root. On this machine image a new unprivileged user cannot start the sign-off
   command, whose Python lies under a home folder that only root can read.
-- The top's hold margin at FF is small (+7.3 ps at sign-off, +7.6 ps flat), on port input paths with no minimum input
-  delay (`runs/flat_hold.rst`).
 - The flow is our own sequence of OpenROAD commands per stage on the OpenROAD flow's ASAP7
   platform, not the flow's own makefile; the GDS is streamed by the flow's KLayout script.
 - The top's equivalence check holds the partitions' scan inputs low through `[[inserted]]`, because
   the RTL ties them low and the layout stitches the chains through them.
-- The top's final stage clears the input delay of the 32 unread `s_axis_tdata` bits inside the flow
-  script; the port constraints still budget them.
-- Timing repair at global route adds about 5,100 crosstalk buffers over the partitions that no limit
-  asks for.
-- The top's constraints carry no derate for the partition's SRAM, so flat timing runs it at 5%
-  rather than 10% (no reported path changed with it added).
 - The timing models leave out path exceptions with `-to` (the clock-crossing and reset bounds); the
-  handed-over constraints carry them. The layout stages keep the layout tool's own timing of inputs
-  that share a net, which makes their hold repair more cautious than sign-off.
+  handed-over constraints carry them.
 
 ## Building and testing
 

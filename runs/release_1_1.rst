@@ -121,12 +121,16 @@ The breakdown of R14 (``breakdown.rst``) gives every class. These stay, each wit
   against 223 to 233 ps at those flops). T14 built the top's tree with a 15 ps skew bound in
   place of 30 ps: 1,559 hold cells and the same area, so the bound is not the cause, and it was
   dropped. Restitching the chains by clock leaf after the tree was not tried.
+- Hold on port inputs with zero minimum input delay is down to three chains (from ``scan_en``,
+  ``s_axis_tlast`` and one ``scan_in``). The input buffers at their pins give the rest of the
+  port paths the delay that hold asks for.
 - Port buffers, 409 (29.8 um²): one on each input and output, standing at the pin (above).
 - The scan enable's tree, 50 buffers rooted at ``scan_en`` (the flow's fanout limit of 24 on the
   scan enable and reset trees, for 4,793 flops and eight partitions).
 - Repair buffers kept by timing-driven placement (1,503, 82.5 um²) and by ``repair_design``
   (329, 24.4 um²): long nets from the partitions' north edges to the strip and over the
-  partitions, where the bottom row's products cross the top row on M7. Setup at SS is +145.3 ps,
+  partitions, where the bottom row's products cross the top row on M7 (30,454 um of M7 wire at
+  R14), the only layer above the partitions' M6. Setup at SS is +145.3 ps,
   so these are slew and capacitance repairs, not timing.
 - The register files' estimates (8.0 mW) and the partitions' banks (6.0 mW each) are the sign-off
   configuration's fixed figures, which no design change moves.
@@ -138,9 +142,11 @@ Runs
   with an empty ``build/``: both levels to GDS with their views, each signed off whole, then the
   own checks. Both levels gave SIGNOFF PASS (28 and 29 checks, the record rewritten), and every
   own check passed (17 passed, 0 failed), in 3,485 s. ``runs/signoff.csv`` is R14's record.
-- R15 ran ``signoff run --release`` on R14's build at the release commit, the top first and the
-  partition beside it with its own output folder (``signoff_pfc_antenna.txt``,
-  ``signoff_yass_pfc.txt``).
+- R15 ran ``signoff run --release`` on R14's build at commit a675138, which adds only run records
+  and documents to 7e3b801, the top first and the partition beside it, each with its own output
+  folder. Both levels gave SIGNOFF PASS (29 and 30 checks) with the pending list empty, in 13.5
+  and 38.0 minutes (``signoff_pfc_antenna.txt``, ``signoff_yass_pfc.txt``). The release is commit
+  a675138.
 
 .. list-table::
    :header-rows: 1

@@ -195,3 +195,13 @@ column.
      - 0
      - 1,010 / 3,919 (cells)
      - release_1_1.rst, breakdown.rst
+   * - R15
+     - both
+     - ``signoff run --release`` on the R14 build at commit a675138; SIGNOFF PASS at both levels
+     - +120 / +145
+     - 0
+     - +11 / +5
+     - 0
+     - 0
+     - 1,010 / 3,919 (cells)
+     - release_1_1.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt

@@ -19,13 +19,13 @@ The RTL was frozen at commit d340731 and opened once, at commit 7641679, to cloc
 only in cycles with an access (specification, RTL freeze). The figures below come from run R14,
 `make signoff` on a fresh clone of commit 7e3b801 with an empty build, which rebuilt both levels to
 GDS with their views, signed each off whole and ran the own checks, and from run R15, `signoff run
---release` on the same build at the release commit. Each figure names its run; the runs are
-recorded in `runs/` with the sign-off report lines.
+--release` on the same build at commit a675138, which adds only run records and documents. Each
+figure names its run; the runs are recorded in `runs/` with the sign-off report lines.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` in R15 | R14, R15, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` in R15 | R14, R15, `runs/signoff_yass_pfc.txt` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 checks with `--release` | R14, R15, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 checks with `--release` | R14, R15, `runs/signoff_yass_pfc.txt` |
 | Own checks and their failing cases | all pass | 17 passed, 0 failed | R14, `make own-checks` |
 | Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R14) |
 | Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R14) |
@@ -62,12 +62,13 @@ with what each moved and the classes that stay with their causes.
 
 ## Releases
 
-### Release 1.1
+### Release 1.1, commit a675138
 
 Release 1.1 is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R14, commit 7e3b801) gave SIGNOFF PASS at both levels, and every
-own check passed (17 passed, 0 failed). `signoff run --release` on the same build (R15) is given
-with its commit in `runs/release_1_1.rst`. The pending list `signoff/pending` is empty.
+own check passed (17 passed, 0 failed). Under the release bars, `signoff run --release` gave SIGNOFF
+PASS at both levels on the same build (R15, commit a675138, which adds only the records of R14 and
+documents). The pending list `signoff/pending` is empty.
 
 Changed since release 1.0.1:
 
@@ -188,8 +189,8 @@ cannot import it. The sign-off command, the tools named in `tools/`, Verilator, 
 ASAP7 platform are assumed preinstalled, and the sign-off command must start for the user that runs
 CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME and a bare
 environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
-(commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s) and b257ac3 (712 s). It was not
-run as an unprivileged user.
+(commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s) and a675138
+(1,052 s, beside the release run). It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, runs the sign-off command on each level and then the project's own checks

@@ -54,8 +54,8 @@ Noise cures off (area: repair buffers)
 The layout settings (``tools/``) switch the cures off and time each input of a cell alone, as
 sign-off does. On T6 the top's repair on global routes added 11 buffers in place of 4,833, and
 the buffers at placement fell from 12,706 to 6,987 (at R14, 1,503 kept by timing-driven placement
-and 312 of ``repair_design`` remain, against 4,966 and 834). The top's cell area fell from 4,710.7 to 4,003.9 um²
-at sign-off (T6). Sign-off then failed ``electrical`` on four hold cells that drove 16 write-data
+and 312 of ``repair_design`` remain, against 4,966 and 834). The top's cell area fell from
+4,710.7 to 4,003.9 um² at sign-off (T6). Sign-off then failed ``electrical`` on four hold cells that drove 16 write-data
 bits of a register file at 0.51 ns of slew at SS, which the cures had covered before. The ECO stage
 below repairs the limits after hold.
 
@@ -98,10 +98,11 @@ Port buffers at their pins (own check: Liberty against flat timing)
 -------------------------------------------------------------------
 
 On T11 the own check ``check_views`` failed: in the top's context, the partition's Liberty read
-6.5 ps off flat timing at ``fft7_i[10]`` (SS), against the 5 ps bar. The top's ``BUFx2`` drove
-the partition's pin, and inside the partition the pin's own net ran to an input buffer placed
-far from it, which a timing model can only give as a lumped load. With the input buffers at their
-pins at both levels (T12), the top's Liberty was within 4.3 ps of flat timing at every port and
+6.5 ps off flat timing at ``fft7_i[10]`` (SS), against the 5 ps bar. The partition's own check at
+its pins passed, so its model disagreed only under the top's drive. We took as the likely cause a
+long wire from a pin to an input buffer placed far from it, which a timing model can give only as a
+lumped load, and did not trace that path further. With the input buffers at their pins at both
+levels (T12), the top's Liberty was within 4.3 ps of flat timing at every port and
 the partition's within 1.2 ps. With the buffers at their pins in the partition alone (T13), the
 top's worst port was 4.9 ps off, so both levels keep them.
 
@@ -113,10 +114,11 @@ The breakdown of R14 (``breakdown.rst``) gives every class. These stay, each wit
 - Hold cells at the top, 1,543 (123.3 um²). By what they feed, 676 sit on scan paths into a flop's
   scan input, 651 on functional data inputs and 76 on the register files' write data. By where
   their paths start, about 430 chains start at a top register and about 360 at a partition's
-  outputs. The chains are stitched by location before the tree is built, and the tree's registers
-  lie up to 87 ps apart by the timer (``CTS-0928``), so a direct link from one flop's output to
-  the next one's scan input, with 25 ps of clock-to-output at FF, misses hold where the next flop
-  is clocked later. A partition's registers fire about 30 ps before the combine tree's flops that
+  outputs. We read the cause from the tree and the stitching, without tracing every link: the
+  chains are stitched by location before the tree is built, and the tree's registers lie up to
+  87 ps apart by the timer (``CTS-0928``), so a direct link from one flop's output to the next
+  one's scan input, with 25 ps of clock-to-output at FF, misses hold where the next flop is clocked
+  later. On T6 a partition's registers fired about 30 ps before the combine tree's flops that
   capture its products at FF (the partition's clock pin at 115 ps and about 80 ps inside it,
   against 223 to 233 ps at those flops). T14 built the top's tree with a 15 ps skew bound in
   place of 30 ps: 1,559 hold cells and the same area, so the bound is not the cause, and it was
@@ -130,8 +132,8 @@ The breakdown of R14 (``breakdown.rst``) gives every class. These stay, each wit
 - Repair buffers kept by timing-driven placement (1,503, 82.5 um²) and by ``repair_design``
   (329, 24.4 um²): long nets from the partitions' north edges to the strip and over the
   partitions, where the bottom row's products cross the top row on M7 (30,454 um of M7 wire at
-  R14), the only layer above the partitions' M6. Setup at SS is +145.3 ps,
-  so these are slew and capacitance repairs, not timing.
+  R14), the only layer above the partitions' M6. They were not split further by the limit or path
+  that each one serves.
 - The register files' estimates (8.0 mW) and the partitions' banks (6.0 mW each) are the sign-off
   configuration's fixed figures, which no design change moves.
 

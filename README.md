@@ -189,8 +189,8 @@ cannot import it. The sign-off command, the tools named in `tools/`, Verilator, 
 ASAP7 platform are assumed preinstalled, and the sign-off command must start for the user that runs
 CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME and a bare
 environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
-(commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s) and a675138
-(1,052 s, beside the release run). It was not run as an unprivileged user.
+(commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s), a675138
+(1,052 s, beside the release run) and a76fc7a (883 s). It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, runs the sign-off command on each level and then the project's own checks

@@ -44,6 +44,7 @@
     "top": "yass_pfc_tb",
     "files": ["tb/yass_pfc_tb.sv"],
     "inc": [],
+    "defines": ["DECISION_BOUND=120"],
     "data": ["tests/cases"],
     "plusargs": ["+test=formats20", "+test=formats320", "+test=workload", "+test=resets", "+test=fifo_full", "+test=config", "+test=misaligned", "+test=edge_tones",
                  "+test=lowsnr", "+test=quiet_subchannels", "+test=usig_subblocks", "+test=config_reset"]

@@ -1,5 +1,13 @@
 // Top of the PPDU format classifier: eight antenna partitions, combining, decoding and the MAC-side ports.
-module yass_pfc (
+`ifdef YASS_PFC_ONE_LANE
+`define YASS_PFC_DECODERS 1
+`else
+`define YASS_PFC_DECODERS 2
+`endif
+
+module yass_pfc #(
+    parameter integer DECODERS = `YASS_PFC_DECODERS   // Viterbi lanes, 1 or 2
+) (
     input  wire        core_clk,
     input  wire        mac_clk,
     input  wire        core_rst_n,

@@ -1,0 +1,1 @@
+source flow/yass_pfc/settings.tcl

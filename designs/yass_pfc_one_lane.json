@@ -22,7 +22,7 @@
     "rtl/pfc_scheduler.v",
     "rtl/pfc_softbit_store.v",
     "rtl/pfc_regfile_128x64.v",
-    "rtl/pfc_viterbi_lane.v",
+    "rtl/pfc_viterbi_one_lane.v",
     "rtl/pfc_soft_combiner.v",
     "rtl/pfc_branch_metric.v",
     "rtl/pfc_acs_butterfly.v",

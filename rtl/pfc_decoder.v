@@ -1,5 +1,7 @@
-// Signal-field decoder: soft-bit store, job scheduler, two Viterbi lanes, checks and result.
-module pfc_decoder (
+// Signal-field decoder: soft-bit store, job scheduler, Viterbi lanes, checks and result.
+module pfc_decoder #(
+    parameter integer DECODERS = 2     // Viterbi lanes, 1 or 2
+) (
     input  wire         core_clk,
     input  wire         reset,
     input  wire         scan_en,
@@ -47,7 +49,9 @@ module pfc_decoder (
   wire [51:0] lane0_bits;
   wire [51:0] lane1_bits;
 
-  pfc_ppdu_control u_ppdu_control (
+  pfc_ppdu_control #(
+      .DECODERS(DECODERS)
+  ) u_ppdu_control (
       .core_clk(core_clk),
       .reset(reset),
       .sym_start(sym_start),
@@ -94,13 +98,19 @@ module pfc_decoder (
   wire [11:0] lane_steps;
   wire [31:0] lane_mask;
   wire [1:0]  lane_step_valid;
+  wire        lane_slot;
+  wire        step_slot;
+  wire        step_end;
+  wire        step_last;
   wire [1:0]  read_valid;
   wire [5:0]  read_symbol;
   wire [1:0]  read_imag;
   wire [11:0] read_tone_a;
   wire [11:0] read_tone_b;
 
-  pfc_scheduler u_scheduler (
+  pfc_scheduler #(
+      .DECODERS(DECODERS)
+  ) u_scheduler (
       .core_clk(core_clk),
       .reset(reset),
       .job_valid(job_valid),
@@ -117,6 +127,10 @@ module pfc_decoder (
       .lane_steps(lane_steps),
       .lane_mask(lane_mask),
       .lane_step_valid(lane_step_valid),
+      .lane_slot(lane_slot),
+      .step_slot(step_slot),
+      .step_end(step_end),
+      .step_last(step_last),
       .read_valid(read_valid),
       .read_symbol(read_symbol),
       .read_imag(read_imag),
@@ -128,7 +142,9 @@ module pfc_decoder (
   wire [127:0] word_a;
   wire [127:0] word_b;
 
-  pfc_softbit_store u_softbit_store (
+  pfc_softbit_store #(
+      .LANES(DECODERS)
+  ) u_softbit_store (
       .core_clk(core_clk),
       .reset(reset),
       .scan_en(scan_en),
@@ -150,41 +166,67 @@ module pfc_decoder (
   );
 
   // LANES
-  pfc_viterbi_lane u_lane0 (
-      .core_clk(core_clk),
-      .reset(reset),
-      .scan_en(scan_en),
-      .job_start(lane_start[0]),
-      .job_first(lane_first[0]),
-      .job_last(lane_last[0]),
-      .job_steps(lane_steps[5:0]),
-      .lane_mask(lane_mask[15:0]),
-      .step_valid(lane_step_valid[0]),
-      .word_a(word_a[63:0]),
-      .word_b(word_b[63:0]),
-      .busy(lane_busy[0]),
-      .segment_done(),
-      .result_valid(lane_result_valid[0]),
-      .result_bits(lane0_bits)
-  );
+  generate
+    if (DECODERS == 2) begin : two_lanes
+      pfc_viterbi_lane u_lane0 (
+          .core_clk(core_clk),
+          .reset(reset),
+          .scan_en(scan_en),
+          .job_start(lane_start[0]),
+          .job_first(lane_first[0]),
+          .job_last(lane_last[0]),
+          .job_steps(lane_steps[5:0]),
+          .lane_mask(lane_mask[15:0]),
+          .step_valid(lane_step_valid[0]),
+          .word_a(word_a[63:0]),
+          .word_b(word_b[63:0]),
+          .busy(lane_busy[0]),
+          .segment_done(),
+          .result_valid(lane_result_valid[0]),
+          .result_bits(lane0_bits)
+      );
 
-  pfc_viterbi_lane u_lane1 (
-      .core_clk(core_clk),
-      .reset(reset),
-      .scan_en(scan_en),
-      .job_start(lane_start[1]),
-      .job_first(lane_first[1]),
-      .job_last(lane_last[1]),
-      .job_steps(lane_steps[11:6]),
-      .lane_mask(lane_mask[31:16]),
-      .step_valid(lane_step_valid[1]),
-      .word_a(word_a[127:64]),
-      .word_b(word_b[127:64]),
-      .busy(lane_busy[1]),
-      .segment_done(),
-      .result_valid(lane_result_valid[1]),
-      .result_bits(lane1_bits)
-  );
+      pfc_viterbi_lane u_lane1 (
+          .core_clk(core_clk),
+          .reset(reset),
+          .scan_en(scan_en),
+          .job_start(lane_start[1]),
+          .job_first(lane_first[1]),
+          .job_last(lane_last[1]),
+          .job_steps(lane_steps[11:6]),
+          .lane_mask(lane_mask[31:16]),
+          .step_valid(lane_step_valid[1]),
+          .word_a(word_a[127:64]),
+          .word_b(word_b[127:64]),
+          .busy(lane_busy[1]),
+          .segment_done(),
+          .result_valid(lane_result_valid[1]),
+          .result_bits(lane1_bits)
+      );
+    end else begin : one_lane
+      // Slot s of the single lane takes the jobs of lane s.
+      pfc_viterbi_one_lane u_lane (
+          .core_clk(core_clk),
+          .reset(reset),
+          .scan_en(scan_en),
+          .segment_start(lane_start[0]),
+          .segment_slot(lane_slot),
+          .segment_first(lane_first[0]),
+          .step_valid(lane_step_valid[0]),
+          .step_slot(step_slot),
+          .step_end(step_end),
+          .step_last(step_last),
+          .step_mask(lane_mask[15:0]),
+          .word_a(word_a[63:0]),
+          .word_b(word_b[63:0]),
+          .busy(lane_busy[0]),
+          .result_valid(lane_result_valid),
+          .result_bits({lane1_bits, lane0_bits})
+      );
+
+      assign lane_busy[1] = 1'b0;
+    end
+  endgenerate
 
   assign busy = |lane_busy | |read_valid | result_valid;
 

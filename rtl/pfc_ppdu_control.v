@@ -1,5 +1,7 @@
 // PPDU life, hypotheses, decode jobs and the result of each PPDU.
-module pfc_ppdu_control (
+module pfc_ppdu_control #(
+    parameter integer DECODERS = 2
+) (
     input  wire         core_clk,
     input  wire         reset,
     input  wire         sym_start,
@@ -123,13 +125,22 @@ module pfc_ppdu_control (
   wire misaligned_close = close_event & sym_misaligned;
   wire expected_close = close_event & ~sym_misaligned & ~decoding & (sym_close_symbol == phase_symbol);
   wire lsig_done = (phase == DECODE_LSIG) & lane_result_valid[0];
-  wire final_done = decoding & (phase_symbol != 3'd2) & (ht ? lane_result_valid[1] : lane_result_valid[0]);
+  wire final_done;
 
-  // The second U-SIG runs the same segments as lane 0 from the same cycle, so both results
-  // arrive together and one decision covers both.
-  always @(posedge core_clk) begin
-    assert ((reset !== 1'b0) || !(decoding && usig2) || (lane_result_valid[0] == lane_result_valid[1]));
-  end
+  generate
+    if (DECODERS == 2) begin : two_lanes
+      // The second U-SIG runs the same segments as lane 0 from the same cycle, so both results
+      // arrive together and one decision covers both.
+      assign final_done = decoding & (phase_symbol != 3'd2) & (ht ? lane_result_valid[1] : lane_result_valid[0]);
+
+      always @(posedge core_clk) begin
+        assert ((reset !== 1'b0) || !(decoding && usig2) || (lane_result_valid[0] == lane_result_valid[1]));
+      end
+    end else begin : one_lane
+      // Slot 1 is traced back after slot 0, so the second U-SIG's result is the later one.
+      assign final_done = decoding & (phase_symbol != 3'd2) & ((ht | usig2) ? lane_result_valid[1] : lane_result_valid[0]);
+    end
+  endgenerate
 
   // JOBS
   // Every job reads the symbol that has just closed.

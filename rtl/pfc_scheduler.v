@@ -1,5 +1,7 @@
 // Decode job scheduler: starts lane segments and steps their soft-bit reads through the interleaver.
-module pfc_scheduler (
+module pfc_scheduler #(
+    parameter integer DECODERS = 2
+) (
     input  wire        core_clk,
     input  wire        reset,
     input  wire        job_valid,
@@ -16,6 +18,10 @@ module pfc_scheduler (
     output wire [11:0] lane_steps,
     output wire [31:0] lane_mask,
     output wire [1:0]  lane_step_valid,
+    output wire        lane_slot,       // one lane: slot of the segment that starts
+    output wire        step_slot,       // one lane: flags that travel with each step
+    output wire        step_end,
+    output wire        step_last,
     output wire [1:0]  read_valid,
     output wire [5:0]  read_symbol,
     output wire [1:0]  read_imag,
@@ -59,23 +65,108 @@ module pfc_scheduler (
   // a job ends within about 110.
   genvar lane;
   generate
-    for (lane = 0; lane < 2; lane = lane + 1) begin : feeds
+    if (DECODERS == 2) begin : two_lanes
+      for (lane = 0; lane < 2; lane = lane + 1) begin : feeds
+        reg        start;
+        reg        first;
+        reg        last;
+        reg [15:0] mask;
+        reg        reading;
+        reg        step_valid;
+        reg        wide;
+        reg        imag;
+        reg [2:0]  symbol;
+        reg [4:0]  step;
+        reg [5:0]  tone_a;
+        reg [5:0]  tone_b;
+
+        wire        load = job_valid & job_lanes[lane];
+        wire [4:0]  last_step = wide ? 5'd25 : 5'd23;
+        wire        next_wide = load ? job_wide : wide;
+        wire [4:0]  next_step = load ? 5'd0 : step + 5'd1;
+        wire [11:0] next_tones = next_wide ? STEPS_52[12 * next_step +: 12] : STEPS_48[12 * next_step +: 12];
+
+        // SEGMENT CONTROL
+        always @(posedge core_clk) begin
+          if (reset) begin
+            start <= 1'b0;
+            first <= 1'b0;
+            last <= 1'b0;
+            mask <= 16'd0;
+            reading <= 1'b0;
+            step_valid <= 1'b0;
+          end else begin
+            start <= load;
+            step_valid <= reading;
+            if (load) begin
+              first <= job_first;
+              last <= job_last;
+              mask <= job_mask[16 * lane +: 16];
+              reading <= 1'b1;
+            end else if (step == last_step) begin
+              reading <= 1'b0;
+            end
+          end
+        end
+
+        // READ STEPS
+        always @(posedge core_clk) begin
+          if (load) begin
+            wide <= job_wide;
+            imag <= job_imag;
+            symbol <= job_symbol;
+          end
+          if (load | reading) begin
+            step <= next_step;
+            {tone_a, tone_b} <= next_tones;
+          end
+        end
+
+        assign lane_start[lane] = start;
+        assign lane_first[lane] = first;
+        assign lane_last[lane] = last;
+        assign lane_steps[6 * lane +: 6] = wide ? 6'd26 : 6'd24;
+        assign lane_mask[16 * lane +: 16] = mask;
+        assign lane_step_valid[lane] = step_valid;
+        assign read_valid[lane] = reading;
+        assign read_symbol[3 * lane +: 3] = symbol;
+        assign read_imag[lane] = imag;
+        assign read_tone_a[6 * lane +: 6] = tone_a;
+        assign read_tone_b[6 * lane +: 6] = tone_b;
+      end
+
+      assign lane_slot = 1'b0;
+      assign step_slot = 1'b0;
+      assign step_end = 1'b0;
+      assign step_last = 1'b0;
+
+    end else begin : one_lane
+      // A job for both lanes runs the second subblock in slot 1 right after slot 0's reads,
+      // with the same symbol, axis and tones.
       reg        start;
+      reg        slot;
       reg        first;
       reg        last;
       reg [15:0] mask;
+      reg        second;
+      reg [15:0] second_mask;
       reg        reading;
-      reg        step_valid;
       reg        wide;
       reg        imag;
       reg [2:0]  symbol;
       reg [4:0]  step;
       reg [5:0]  tone_a;
       reg [5:0]  tone_b;
+      reg        step_valid;
+      reg        step_slot_flag;
+      reg        step_end_flag;
+      reg        step_last_flag;
+      reg [15:0] step_mask;
 
-      wire        load = job_valid & job_lanes[lane];
-      wire [4:0]  last_step = wide ? 5'd25 : 5'd23;
-      wire        next_wide = load ? job_wide : wide;
+      wire        read_end = reading & (step == (wide ? 5'd25 : 5'd23));
+      wire        load_second = read_end & second;
+      wire        load = job_valid | load_second;
+      wire        next_wide = job_valid ? job_wide : wide;
       wire [4:0]  next_step = load ? 5'd0 : step + 5'd1;
       wire [11:0] next_tones = next_wide ? STEPS_52[12 * next_step +: 12] : STEPS_48[12 * next_step +: 12];
 
@@ -83,49 +174,66 @@ module pfc_scheduler (
       always @(posedge core_clk) begin
         if (reset) begin
           start <= 1'b0;
-          first <= 1'b0;
-          last <= 1'b0;
-          mask <= 16'd0;
+          second <= 1'b0;
           reading <= 1'b0;
           step_valid <= 1'b0;
         end else begin
           start <= load;
           step_valid <= reading;
-          if (load) begin
-            first <= job_first;
-            last <= job_last;
-            mask <= job_mask[16 * lane +: 16];
+          if (job_valid) begin
+            second <= &job_lanes;
             reading <= 1'b1;
-          end else if (step == last_step) begin
+          end else if (load_second) begin
+            second <= 1'b0;
+          end else if (read_end) begin
             reading <= 1'b0;
           end
         end
       end
 
-      // READ STEPS
       always @(posedge core_clk) begin
-        if (load) begin
+        if (job_valid) begin
+          slot <= ~job_lanes[0];
+          first <= job_first;
+          last <= job_last;
+          mask <= job_lanes[0] ? job_mask[15:0] : job_mask[31:16];
+          second_mask <= job_mask[31:16];
           wide <= job_wide;
           imag <= job_imag;
           symbol <= job_symbol;
+        end else if (load_second) begin
+          slot <= 1'b1;
+          mask <= second_mask;
         end
+      end
+
+      // READ STEPS
+      always @(posedge core_clk) begin
         if (load | reading) begin
           step <= next_step;
           {tone_a, tone_b} <= next_tones;
         end
+        step_slot_flag <= slot;
+        step_end_flag <= read_end;
+        step_last_flag <= last;
+        step_mask <= mask;
       end
 
-      assign lane_start[lane] = start;
-      assign lane_first[lane] = first;
-      assign lane_last[lane] = last;
-      assign lane_steps[6 * lane +: 6] = wide ? 6'd26 : 6'd24;
-      assign lane_mask[16 * lane +: 16] = mask;
-      assign lane_step_valid[lane] = step_valid;
-      assign read_valid[lane] = reading;
-      assign read_symbol[3 * lane +: 3] = symbol;
-      assign read_imag[lane] = imag;
-      assign read_tone_a[6 * lane +: 6] = tone_a;
-      assign read_tone_b[6 * lane +: 6] = tone_b;
+      assign lane_start = {1'b0, start};
+      assign lane_first = {1'b0, first};
+      assign lane_last = 2'b00;
+      assign lane_steps = 12'd0;
+      assign lane_mask = {16'd0, step_mask};
+      assign lane_step_valid = {1'b0, step_valid};
+      assign lane_slot = slot;
+      assign step_slot = step_slot_flag;
+      assign step_end = step_end_flag;
+      assign step_last = step_last_flag;
+      assign read_valid = {1'b0, reading};
+      assign read_symbol = {3'd0, symbol};
+      assign read_imag = {1'b0, imag};
+      assign read_tone_a = {6'd0, tone_a};
+      assign read_tone_b = {6'd0, tone_b};
     end
   endgenerate
 

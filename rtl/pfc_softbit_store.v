@@ -1,5 +1,7 @@
 // Soft-bit store of two single-read banks, written a nibble at a time and read by both lanes.
-module pfc_softbit_store (
+module pfc_softbit_store #(
+    parameter integer LANES = 2
+) (
     input  wire         core_clk,
     input  wire         reset,
     input  wire         scan_en,
@@ -112,14 +114,14 @@ module pfc_softbit_store (
 
   // READ REQUESTS
   // Words A and B of a step always lie in different banks.
-  wire [13:0] bank0_request;      // lane l at [7l+6:7l]
-  wire [13:0] bank1_request;
+  wire [7*LANES-1:0] bank0_request;      // lane l at [7l+6:7l]
+  wire [7*LANES-1:0] bank1_request;
   wire [63:0] bank0_data;
   wire [63:0] bank1_data;
 
   genvar lane;
   generate
-    for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
       wire [2:0]  symbol = read_symbol[3 * lane +: 3];
       wire        imag = read_imag[lane];
       wire [10:0] place_a = PLACE[11 * read_tone_a[6 * lane +: 6] +: 11];
@@ -141,16 +143,28 @@ module pfc_softbit_store (
     end
   endgenerate
 
-  // The bank wrapper has a single read port, so the check looks at the two lanes' requests
-  // before they merge. Both lanes may read in one cycle only when they ask for the same words.
-  always @(posedge core_clk) begin
-    assert ((reset !== 1'b0) || !(read_valid[0] && read_valid[1]) ||
-            (bank0_request[6:0] == bank0_request[13:7] && bank1_request[6:0] == bank1_request[13:7]));
-  end
-
   wire       read_enable = |read_valid;
-  wire [6:0] bank0_read_address = read_valid[0] ? bank0_request[6:0] : bank0_request[13:7];
-  wire [6:0] bank1_read_address = read_valid[0] ? bank1_request[6:0] : bank1_request[13:7];
+  wire [6:0] bank0_read_address;
+  wire [6:0] bank1_read_address;
+
+  generate
+    if (LANES == 2) begin : shared_read
+      // The bank wrapper has a single read port, so the check looks at the two lanes' requests
+      // before they merge. Both lanes may read in one cycle only when they ask for the same words.
+      always @(posedge core_clk) begin
+        assert ((reset !== 1'b0) || !(read_valid[0] && read_valid[1]) ||
+                (bank0_request[6:0] == bank0_request[13:7] && bank1_request[6:0] == bank1_request[13:7]));
+      end
+
+      assign bank0_read_address = read_valid[0] ? bank0_request[6:0] : bank0_request[13:7];
+      assign bank1_read_address = read_valid[0] ? bank1_request[6:0] : bank1_request[13:7];
+    end else begin : single_read
+      assign bank0_read_address = bank0_request;
+      assign bank1_read_address = bank1_request;
+      assign word_a[127:64] = 64'd0;
+      assign word_b[127:64] = 64'd0;
+    end
+  endgenerate
 
   // BANKS
   pfc_regfile_128x64 u_bank0 (

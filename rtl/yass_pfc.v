@@ -520,7 +520,9 @@ module yass_pfc #(
     wire [255:0] result_data;
     wire         ppdu_abort;
 
-    pfc_decoder u_decoder (
+    pfc_decoder #(
+        .DECODERS(DECODERS)
+    ) u_decoder (
         .core_clk                 (core_clk),
         .reset                    (reset),
         .scan_en                  (scan_en),

@@ -139,6 +139,10 @@ module pfc_ppdu_control #(
     end else begin : one_lane
       // Slot 1 is traced back after slot 0, so the second U-SIG's result is the later one.
       assign final_done = decoding & (phase_symbol != 3'd2) & ((ht | usig2) ? lane_result_valid[1] : lane_result_valid[0]);
+
+      always @(posedge core_clk) begin
+        assert ((reset !== 1'b0) || !(lane_result_valid[0] && lane_result_valid[1]));
+      end
     end
   endgenerate
 

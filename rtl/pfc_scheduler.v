@@ -170,6 +170,12 @@ module pfc_scheduler #(
       wire [4:0]  next_step = load ? 5'd0 : step + 5'd1;
       wire [11:0] next_tones = next_wide ? STEPS_52[12 * next_step +: 12] : STEPS_48[12 * next_step +: 12];
 
+      // A job must find the feed idle. Symbols close at least 896 cycles apart and both segments of a
+      // job are read within 52.
+      always @(posedge core_clk) begin
+        assert ((reset !== 1'b0) || !(job_valid && (reading || second)));
+      end
+
       // SEGMENT CONTROL
       always @(posedge core_clk) begin
         if (reset) begin

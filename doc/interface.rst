@@ -210,7 +210,9 @@ Beat   Bits     Content
 Bits above a field are 0. Bit i of a field is its i-th decoded bit, the first
 transmitted being bit 0.
 Beat 2 holds the field whichever lane decoded it, so an HT-SIG, which lane 1
-decodes, is reported there too.
+decodes, is reported there too. The one-lane build (``yass_pfc_one_lane``)
+decodes in two slots of one lane where the two-lane build uses two lanes, and
+its packets are the same.
 
 =======  ==================  ==========================================================
 Bits     Field               Meaning
@@ -362,6 +364,8 @@ Soft-bit bank reads
   do. They then ask for the same words and both receive them. In every other
   case at most one lane reads in a cycle. An assertion in the soft-bit store
   fails any cycle in which the two lanes ask one bank for different addresses.
+  With one lane there is a single feed, and the second U-SIG subblock reads
+  the same words again in the 26 cycles after the first subblock's reads.
 
 Soft-bit write and read on one address
   These never meet. A job reads a symbol only after the symbol has closed.
@@ -370,7 +374,7 @@ Soft-bit write and read on one address
   first step of a job reads tones 0 to 5. The following symbols write other
   slots. A real-axis slot is written again three symbols later and an
   imaginary-axis slot not again in the same PPDU, while a job ends within
-  about 110 cycles.
+  about 110 cycles (about 160 with one lane).
 
 Estimate store during the second L-LTF and symbol 2
   A bank is never read and written in one cycle. The read goes first, because

@@ -298,7 +298,8 @@ two symbols is decoded as two segments, and its path metrics and survivor rows
 are kept between them. The measurements of each symbol pick the hypotheses, so
 a lane only decodes what the earlier symbols still allow. Lane 0 and lane 1
 run together only on the two U-SIG subblocks, which close on the same symbol
-and axis and so share every read; no other pair of jobs runs at once.
+and axis and so share every read; no other pair of jobs runs at once. The
+one-lane build runs the same jobs in turn (One-lane build).
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +387,8 @@ Decision latency
 
 The decision latency runs from the last subcarrier of the closing symbol at a
 partition input to ``m_axis_tvalid`` for its result, with ``m_axis_tready``
-high. The bound is 120 core cycles with two lanes. The worst case is the HE
+high. The bound is 120 core cycles with two lanes and 200 with one (One-lane
+build). The worst case is the HE
 and EHT closure on symbol 5 (the HE ER SU closure on symbol 6 is the same
 path):
 
@@ -426,6 +428,98 @@ from the compare of state 0, and the first six steps only lead back to the start
 The sustained workload measures it as ``decision_cycles`` and the longest time
 from a symbol's first subcarrier to the result it closes as
 ``symbol_busy_cycles`` (at most 2,720, the L-LTF spacing).
+
+One-lane build
+==============
+
+The sizing parameter ``DECODERS`` (1 or 2, default 2) sets the number of Viterbi lanes. The
+derivative ``yass_pfc_one_lane`` is the same top module built with the define
+``YASS_PFC_ONE_LANE``, which sets ``DECODERS`` to 1. Ports, clocks, modes, scan chains, the
+soft-bit store, the four top macros and the partition are those of the two-lane build, and the
+decision bound is 200 cycles.
+
+Slots
+-----
+
+The single lane holds two codewords, each in a slot of its own. Slot s has its own 512 bits of
+path metrics behind a clock gate of their own, its own survivor memory (the ``fakeregfile_64x64``
+that lane s has in the two-lane build), its own next-row counter and its own 52-bit result register.
+A job of the job table that names lane l runs in slot l, so the checks, the format decision and
+the result packet read slot 0 where they read lane 0 and slot 1 where they read lane 1. L-SIG,
+VHT-SIG-A, HE-SIG-A, the first U-SIG subblock and HE ER SU run in slot 0, and HT-SIG and the
+second U-SIG subblock in slot 1.
+
+Only the two U-SIG subblocks put two codewords in the lane at once, because symbol 3 picks either
+HT or VHT. Between symbols 4 and 5 slot 0 holds rows 0 to 25 of survivor memory 0 and slot 1 rows
+0 to 25 of survivor memory 1, each with its own path metrics. A step of one slot never writes the
+other slot's metrics or memory, and only a first-segment start of the same slot or a core reset
+loads a slot again.
+
+Schedule
+--------
+
+The scheduler has one read feed. A job for both lanes loads slot 0 with the first subblock's mask
+and keeps the second subblock's. In the cycle of slot 0's last read the feed reloads itself for
+slot 1 with the kept mask, so slot 1's 26 reads of the same symbol, axis and tones follow with no
+gap. Each read carries its slot, its mask, an end-of-segment flag and the codeword's last-segment
+flag down the lane's combining, branch-metric and compare stages, so the two segments overlap in
+the pipeline. A segment start, one cycle ahead of the segment's first read data, carries the slot
+and the first-segment flag, and loads that slot's start metrics and row 0.
+
+The compare of a codeword's last step sets its slot's traceback request and keeps the decision of
+state 0. One traceback unit serves both slots. In a cycle in which no traceback runs it takes a
+pending request (slot 0 first), reads the row before the codeword's last from that slot's memory
+and then runs one row a cycle down to row 6, reading only the rows it uses. The result goes to the
+slot's result register with a one-cycle valid pulse. Slot 0 is traced back while slot 1's segment
+runs its add-compare-select into the other memory, and slot 1's request waits for slot 0's
+traceback to end. The PPDU control then waits for slot 1's result when the second subblock is
+decoded, and for the slot of the job otherwise.
+
+The lane's clock gate is open while it has work in hand: a segment start, a read in the
+pipeline, a pending request, a running traceback or a result pulse. The decoder's busy flag,
+which holds off a configuration hand-over, is the same set of terms with the feed's reads added.
+Every gate has reset ORed into its enable. A new symbol 0 aborts the PPDU in the PPDU control
+alone. Work in the lane runs to its end and its results are ignored, since the control then waits
+for symbol 2, which closes two bursts of 896 subcarriers later, long after the lane's last result. A core reset clears the feed, the kept
+second half, the pipeline flags, the requests, the traceback and the result registers, and loads
+both slots with the start metrics.
+
+Decision latency with one lane
+------------------------------
+
+The worst case is the EHT closure on symbol 5 with the second subblock configured. It takes the
+two-lane path up to slot 0's last compare. Slot 0's traceback starts one cycle later, since the
+request is registered, and slot 1's compare ends during it, so slot 1's whole traceback comes
+after slot 0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - partition input register to the first compare, as with two lanes
+     - 14
+   * - 26 add-compare-select steps of slot 0, symbol 5
+     - 26
+   * - slot 0's traceback request
+     - 1
+   * - slot 0's traceback, 52 steps (slot 1's 26 compare steps run meanwhile)
+     - 53
+   * - slot 1's traceback, 52 steps
+     - 53
+   * - CRC, field parse and format
+     - 3
+   * - FIFO write and crossing to ``m_axis_tvalid``
+     - 8
+   * - total
+     - 158
+
+As with two lanes, each 52-step traceback takes 46 cycles and the crossing takes 3 ``mac_clk``
+edges, so the lane is 47 cycles slower than the two-lane build on this closure: 94 + 47 = 141
+cycles. Every other closure has one codeword and is one cycle slower than with two lanes (the
+registered request). The sign-off bench measured 140 cycles on the one-lane build, in the
+``workload``, ``formats320`` and ``usig_subblocks`` runs, and a longest symbol busy time of
+1,035 cycles.
 
 Clocks, resets, modes and scan
 ==============================
@@ -582,7 +676,8 @@ The partition holds only its pipeline, filter and accumulators, with the store i
 it is a quarter of the estimate. We did not pad it, and the outlines below follow the real count.
 The decoder count is the sizing parameter: with one lane the jobs run in turn and the bound
 becomes 200 cycles. We build two lanes, which brings the total nearest the planned 227,000 placed
-cells (about 86,000 with two lanes).
+cells (about 86,000 with two lanes). Since release 1.2 the one-lane build is delivered as well, as
+its own level (One-lane build).
 
 Outlines from the first placement (superseded by the frozen outlines below):
 

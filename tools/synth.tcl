@@ -1,4 +1,4 @@
-array set option {files {} blackbox {} macro_lib {} resets {} stages {} threads 4}
+array set option {files {} defines {} blackbox {} macro_lib {} resets {} stages {} threads 4}
 array set option $argv
 set lib_dir $option(platform)/lib/NLDM
 
@@ -32,6 +32,9 @@ if {[llength $option(resets)]} {
 }
 foreach module $option(blackbox) {
     read_rtl -blackbox $module
+}
+foreach name $option(defines) {
+    read_rtl -define $name
 }
 read_rtl -top $option(top) {*}$option(files)
 read_sdc -read_dir /opt/signoff $option(sdc)

@@ -4,7 +4,7 @@ LAYOUT_TOOL := laypnr
 SIMULATOR_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
 
-# synthesis: $(SYNTH) top T platform DIR sdc FILE out FILE files LIST [resets LIST] [stages DIR] [blackbox LIST] [macro_lib LIST]
+# synthesis: $(SYNTH) top T platform DIR sdc FILE out FILE files LIST [defines LIST] [resets LIST] [stages DIR] [blackbox LIST] [macro_lib LIST]
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl threads $(THREADS)
 
 # layout: $(LAYOUT) SCRIPT, with the stage's settings in the environment
@@ -24,5 +24,8 @@ EQUIVALENCE = sh tools/eqcheck/run.sh
 
 # the changed RTL against the frozen RTL at one level: $(EQUIVALENCE_RTL) LEVEL
 EQUIVALENCE_RTL = sh tools/eqcheck/rtl_change.sh
+
+# the two-lane RTL against release 1.1's (commit a675138): $(EQUIVALENCE_RELEASE)
+EQUIVALENCE_RELEASE = sh tools/eqcheck/rtl_release.sh
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIMULATOR_TOOL) --version; $(EQUIVALENCE_TOOL) --version

@@ -43,8 +43,12 @@ fi
 lib_flags=$(for lib in $libraries; do printf -- '--lib %s ' "$lib"; done)
 box_flags=${blackbox:+--blackbox $blackbox}
 
+design_field() {
+    python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2], "")
+print(" ".join(value) if isinstance(value, list) else value)' "$1" "$2"
+}
 file_list() {
-    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
+    design_field "$1" files
 }
 
 # SOURCES
@@ -57,6 +61,10 @@ mkdir -p "$frozen"
 git archive "$frozen_commit" rtl designs | tar -x -C "$frozen"
 frozen_files=$(file_list "$frozen/designs/$level.json")
 files=$(file_list "designs/$level.json")
+top=$(design_field "designs/$level.json" top)
+defines=$(design_field "designs/$level.json" defines)
+frozen_define_flags=$(for name in $(design_field "$frozen/designs/$level.json" defines); do printf -- '-D %s ' "$name"; done)
+define_flags=$(for name in $defines; do printf -- '-D %s ' "$name"; done)
 
 ungated=$work/ungated_copy
 mkdir -p "$ungated/rtl"
@@ -85,15 +93,16 @@ ungated_files=$(for file in $files; do printf '%s ' "$ungated/$file"; done)
 reference() {
     name=$1
     folder=$2
-    shift 2
-    (cd "$folder" && gatesyn ref --top "$level" $lib_flags $box_flags --remove-port scan_out \
+    flags=$3
+    shift 3
+    (cd "$folder" && gatesyn ref --top "$top" $flags $lib_flags $box_flags --remove-port scan_out \
         -o "$work/design/$name.v" --findings "$work/design/$name.findings" "$@") > "$work/design/$name.ref.log" 2>&1 \
         || { tail -5 "$work/design/$name.ref.log"; exit 1; }
 }
 
-reference frozen "$frozen" $frozen_files
-reference changed "$root" $files
-reference ungated "$root" $ungated_files
+reference frozen "$frozen" "$frozen_define_flags" $frozen_files
+reference changed "$root" "$define_flags" $files
+reference ungated "$root" "$define_flags" $ungated_files
 
 # NETLISTS
 # The scan outputs leave the netlist as they leave the references.
@@ -104,8 +113,8 @@ synthesize() {
     if [ -n "$blackbox" ]; then
         synth_options="blackbox $blackbox macro_lib $block_lib"
     fi
-    gatesyn tools/synth.tcl threads "$threads" top "$level" platform build/platform/asap7 sdc "constraints/${level}_flow.sdc" \
-        out "$work/design/$name.v" files "$*" resets "$resets" stages "$work/design/${name}_stages" $synth_options \
+    gatesyn tools/synth.tcl threads "$threads" top "$top" platform build/platform/asap7 sdc "constraints/${level}_flow.sdc" \
+        out "$work/design/$name.v" files "$*" defines "$defines" resets "$resets" stages "$work/design/${name}_stages" $synth_options \
         > "$work/design/$name.synth.log" 2>&1 || { tail -5 "$work/design/$name.synth.log"; exit 1; }
     python3 - "$work/design/$name.v" <<'PYTHON'
 import re
@@ -145,7 +154,7 @@ check() {
     cp "$work/design/$reference.v.boxes" "$folder/in/reference.v.boxes"
     cp "$work/design/$netlist.v" "$folder/in/netlist.v"
     cp -r "$work/design/${netlist}_stages" "$folder/in/stages"
-    sed -e "s|@TOP@|$level|" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|$clock_list|" -e "s|@MORE@|$more|" \
+    sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|$clock_list|" -e "s|@MORE@|$more|" \
         -e "s|^budget_wall_s:.*|budget_wall_s: $budget|" tools/eqcheck/job.yaml > "$folder/job.yaml"
     echo "report_json: report.json" >> "$folder/job.yaml"
     start=$(date +%s)
@@ -191,16 +200,16 @@ check ungated_rtl ungated ungated_netlist pass
 # Each gated macro clock must come from a gate whose enable is the macro's own enable pin and whose
 # test enable is scan_en, and the gate's clock must be the net that the ungated copy puts on the pin.
 models=$(echo models/*.v)
-box_command=${blackbox:+blackbox $blackbox; hierarchy -top $level;}
+box_command=${blackbox:+blackbox $blackbox; hierarchy -top $top;}
 yosys_script() {
-    echo "read_verilog -lib $models; read_verilog -sv $*; hierarchy -top $level; $box_command proc; flatten; opt_clean"
+    echo "read_verilog -lib $models; read_verilog -sv $define_flags $*; hierarchy -top $top; $box_command proc; flatten; opt_clean"
 }
 mkdir -p "$work/gates"
 yosys -p "$(yosys_script $files); write_json $work/gates/changed.json" > "$work/gates/changed.log" 2>&1
 yosys -p "$(yosys_script $ungated_files); write_json $work/gates/ungated.json" > "$work/gates/ungated.log" 2>&1
 
 status=0
-python3 - "$work/gates/changed.json" "$work/gates/ungated.json" "$level" > "$work/gates/report.txt" <<'PYTHON' || status=$?
+python3 - "$work/gates/changed.json" "$work/gates/ungated.json" "$top" > "$work/gates/report.txt" <<'PYTHON' || status=$?
 import json
 import sys
 

@@ -17,13 +17,19 @@ libraries="$libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.li
 if [ -n "$block_lib" ]; then
     libraries="$libraries $(cd "$(dirname "$block_lib")" && pwd -P)/$(basename "$block_lib")"
 fi
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
+design_field() {
+    python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2], "")
+print(" ".join(value) if isinstance(value, list) else value)' "designs/$level.json" "$1"
+}
+files=$(design_field files)
+top=$(design_field top)
+define_flags=$(for name in $(design_field defines); do printf -- '-D %s ' "$name"; done)
 
 # REFERENCE
 # The scan outputs exist in the RTL tied low, so they leave both designs.
 lib_flags=$(for lib in $libraries; do printf -- '--lib %s ' "$lib"; done)
 box_flags=${blackbox:+--blackbox $blackbox}
-gatesyn ref --top "$level" $lib_flags $box_flags --remove-port scan_out \
+gatesyn ref --top "$top" $define_flags $lib_flags $box_flags --remove-port scan_out \
     -o "$work/in/reference.v" --findings "$work/in/reference.findings" $files
 
 # CANDIDATE
@@ -49,7 +55,7 @@ if [ "$(echo "$clocks" | wc -w)" -gt 1 ]; then
     # Crossings and glitches are left to sign-off's own checks.
     more="control_rule: off"
 fi
-sed -e "s|@TOP@|$level|" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|$clock_list|" -e "s|@MORE@|$more|" \
+sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|$clock_list|" -e "s|@MORE@|$more|" \
     tools/eqcheck/job.yaml > "$work/job.yaml"
 
 cd "$work"

@@ -7,11 +7,22 @@ TIME := /usr/bin/time -f "%e s, %M kB"
 
 export PLATFORM_DIR
 
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# LEVELS
+# Every top is the module yass_pfc built from its own design file, and all tops share the two-lane
+# top's scripts and constraints. Each top has its own settings file under flow/.
+TOPS = yass_pfc yass_pfc_one_lane
+LEVELS = pfc_antenna $(TOPS)
+flow_of = $(if $(filter $(TOPS),$(1)),yass_pfc,$(1))
+
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2], ""); \
+	print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
+design_files = $(call design_field,$(1),files)
+design_top = $(call design_field,$(1),top)
+design_defines = $(call design_field,$(1),defines)
 cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth floorplan place abstract cts route eco final views signoff equivalence check-floorplan test-check-floorplan early ci-flow ci \
+.PHONY: synth floorplan place abstract cts route eco final views signoff equivalence equivalence-release check-floorplan test-check-floorplan early ci-flow ci \
 	hierarchy clean FORCE
 .DELETE_ON_ERROR:
 
@@ -26,7 +37,7 @@ final: build/$(LEVEL)/final.odb build/$(LEVEL)/final.gds
 views: build/$(LEVEL)/views/$(LEVEL).lef
 hierarchy:
 	$(MAKE) place LEVEL=pfc_antenna
-	$(MAKE) place LEVEL=yass_pfc
+	$(foreach top,$(TOPS),$(MAKE) place LEVEL=$(top) &&) true
 
 # CONTENT STAMPS
 # A stage's stamp holds the sums of its inputs and is rewritten only when they change, so a stage is
@@ -46,6 +57,7 @@ build/platform/done: build/platform.sums
 	cp $< $@
 
 # SYNTHESIS
+# The top module comes from the level's design file, and so do the defines it is read with.
 SYNTH_pfc_antenna =
 SYNTH_yass_pfc = blackbox pfc_antenna macro_lib build/pfc_antenna/abstract/pfc_antenna_slow.lib
 RESETS_pfc_antenna = core_rst_n
@@ -53,20 +65,25 @@ RESETS_yass_pfc = core_rst_n mac_rst_n
 
 INPUTS_pfc_antenna/synth = $(call design_files,pfc_antenna) designs/pfc_antenna.json tools/synth.tcl \
 	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc build/platform/done build/tools.version
-INPUTS_yass_pfc/synth = $(call design_files,yass_pfc) designs/yass_pfc.json tools/synth.tcl \
+define top_synth
+INPUTS_$(1)/synth = $$(call design_files,$(1)) designs/$(1).json tools/synth.tcl \
 	constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc build/platform/done build/tools.version \
 	build/pfc_antenna/abstract/pfc_antenna_slow.lib
+endef
+$(foreach top,$(TOPS),$(eval $(call top_synth,$(top))))
 
 build/%/synth.v: build/%/synth.sums
-	$(TIME) $(SYNTH) top $* platform $(PLATFORM_DIR) sdc constraints/$*_flow.sdc out $@ \
-		files "$(call design_files,$*)" resets "$(RESETS_$*)" stages build/$*/stages $(SYNTH_$*) > build/$*/synth.log 2>&1 \
+	$(TIME) $(SYNTH) top $(call design_top,$*) platform $(PLATFORM_DIR) sdc constraints/$(call flow_of,$*)_flow.sdc out $@ \
+		files "$(call design_files,$*)" defines "$(call design_defines,$*)" resets "$(RESETS_$(call flow_of,$*))" \
+		stages build/$*/stages $(SYNTH_$(call flow_of,$*)) > build/$*/synth.log 2>&1 \
 		|| (tail -20 build/$*/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" build/$*/synth.log
 	sh scripts/check_withdrawn_macro.sh $@
 
 # LAYOUT
-LAYOUT_ENV = DESIGN_NAME=$* RESULTS_DIR=build/$* SYNTH_NETLIST=build/$*/synth.v SDC_FILE=constraints/$*_flow.sdc \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+# A stage runs its family's script on the level's own settings file.
+LAYOUT_ENV = DESIGN_NAME=$(call design_top,$*) RESULTS_DIR=build/$* SYNTH_NETLIST=build/$*/synth.v \
+	SDC_FILE=constraints/$(call flow_of,$*)_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/$*/settings.tcl
 # The top is laid out on the partition's hand-off views: its LEF, GDS and the Liberty of each corner.
 PARTITION_VIEWS = build/pfc_antenna/views
 BLOCK_ENV_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib \
@@ -77,28 +94,34 @@ PLACE_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/
 	flow/common/report_placed.tcl $(LAYOUT_SETTINGS)
 INPUTS_pfc_antenna/floorplan = build/pfc_antenna/synth.v $(FLOORPLAN_FILES) \
 	$(addprefix flow/pfc_antenna/,settings.tcl floorplan.tcl pdn.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-INPUTS_yass_pfc/floorplan = build/yass_pfc/synth.v $(FLOORPLAN_FILES) $(PARTITION_VIEWS)/pfc_antenna.lef \
-	$(addprefix flow/yass_pfc/,settings.tcl floorplan.tcl pdn.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
 INPUTS_pfc_antenna/place = build/pfc_antenna/floorplan.odb $(PLACE_FILES) \
 	$(addprefix flow/pfc_antenna/,settings.tcl place.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-INPUTS_yass_pfc/place = build/yass_pfc/floorplan.odb $(PLACE_FILES) $(PARTITION_VIEWS)/pfc_antenna.lef \
-	$(addprefix flow/yass_pfc/,settings.tcl place.tcl scan.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
+
+# A top's settings file sources the two-lane top's, so both are inputs of each top's stages.
+top_settings = $(sort flow/yass_pfc/settings.tcl flow/$(1)/settings.tcl)
+define top_placement
+INPUTS_$(1)/floorplan = build/$(1)/synth.v $$(FLOORPLAN_FILES) $$(PARTITION_VIEWS)/pfc_antenna.lef $(call top_settings,$(1)) \
+	$$(addprefix flow/yass_pfc/,floorplan.tcl pdn.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
+INPUTS_$(1)/place = build/$(1)/floorplan.odb $$(PLACE_FILES) $$(PARTITION_VIEWS)/pfc_antenna.lef $(call top_settings,$(1)) \
+	$$(addprefix flow/yass_pfc/,place.tcl scan.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
+build/$(1)/synth.sums: build/pfc_antenna/abstract/pfc_antenna.lef
+endef
+$(foreach top,$(TOPS),$(eval $(call top_placement,$(top))))
 
 define stage_order
 build/$(1)/synth.sums: build/platform/done build/tools.version
 build/$(1)/floorplan.sums: build/$(1)/synth.v
 build/$(1)/place.sums: build/$(1)/floorplan.odb
 endef
-$(foreach level,pfc_antenna yass_pfc,$(eval $(call stage_order,$(level))))
-build/yass_pfc/synth.sums: build/pfc_antenna/abstract/pfc_antenna.lef
+$(foreach level,$(LEVELS),$(eval $(call stage_order,$(level))))
 
 build/%/floorplan.odb: build/%/floorplan.sums
-	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$*) $(LAYOUT) flow/$*/floorplan.tcl > build/$*/floorplan.log 2>&1 \
+	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$(call flow_of,$*)) $(LAYOUT) flow/$(call flow_of,$*)/floorplan.tcl > build/$*/floorplan.log 2>&1 \
 		|| (tail -20 build/$*/floorplan.log; exit 1)
 	@tail -1 build/$*/floorplan.log
 
 build/%/place.odb: build/%/place.sums
-	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$*) $(LAYOUT) flow/$*/place.tcl > build/$*/place.log 2>&1 \
+	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$(call flow_of,$*)) $(LAYOUT) flow/$(call flow_of,$*)/place.tcl > build/$*/place.log 2>&1 \
 		|| (tail -20 build/$*/place.log; exit 1)
 	@tail -1 build/$*/place.log
 	sh scripts/check_withdrawn_macro.sh build/$*/place.v
@@ -138,19 +161,20 @@ build/pfc_antenna/gds.sums: build/pfc_antenna/final.odb
 
 define layout_stage
 build/%/$(1).odb: build/%/$(1).sums
-	$$(TIME) env $$(LAYOUT_ENV) $$(BLOCK_ENV_$$*) $$(LAYOUT) flow/$$*/$(1).tcl > build/$$*/$(1).log 2>&1 \
+	$$(TIME) env $$(LAYOUT_ENV) $$(BLOCK_ENV_$$(call flow_of,$$*)) $$(LAYOUT) flow/$$(call flow_of,$$*)/$(1).tcl > build/$$*/$(1).log 2>&1 \
 		|| (tail -20 build/$$*/$(1).log; exit 1)
 	@grep -E "^[a-z_]+ +(slow|fast) +setup|slvt share|^Design area|GRT-9011|antenna violations" build/$$*/$(1).log || true
 endef
 $(foreach stage,cts route eco,$(eval $(call layout_stage,$(stage))))
 
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/final.sums
-	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$*) $(LAYOUT) flow/$*/final.tcl > build/$*/final.log 2>&1 \
+	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$(call flow_of,$*)) $(LAYOUT) flow/$(call flow_of,$*)/final.tcl > build/$*/final.log 2>&1 \
 		|| (tail -20 build/$*/final.log; exit 1)
 	@grep -E "^final +(slow|fast) +setup|slvt share|^Design area" build/$*/final.log
 
 build/%/final.gds: build/%/gds.sums
-	$(TIME) env $(BLOCK_ENV_$*) sh flow/common/stream_gds.sh $* build/$*/final.def $@ > build/$*/gds.log 2>&1 \
+	$(TIME) env $(BLOCK_ENV_$(call flow_of,$*)) sh flow/common/stream_gds.sh $(call design_top,$*) build/$*/final.def $@ \
+		> build/$*/gds.log 2>&1 \
 		|| (tail -20 build/$*/gds.log; exit 1)
 
 # VIEWS
@@ -166,52 +190,57 @@ VIEW_NAMES = .lef .gds .v _SS.spef _TT.spef _FF.spef _slow.lib _typical.lib _fas
 views_of = $(addprefix build/$(1)/views/$(1),$(VIEW_NAMES))
 VIEW_INPUTS_yass_pfc = $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _typical.lib _fast.lib)
 VIEW_BLOCKS_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(1).lib
-views_session = $(TIME) env DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS) $(call VIEW_BLOCKS_$(1),$(2)) \
-	$(3) flow/$(1)/views.tcl \
+# A top's views are named after its level and hold the module yass_pfc.
+views_session = $(TIME) env LEVEL=$(1) DESIGN_NAME=$(call design_top,$(1)) RESULTS_DIR=build/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS) \
+	$(call VIEW_BLOCKS_$(call flow_of,$(1)),$(2)) $(3) flow/$(call flow_of,$(1))/views.tcl \
 	> build/$(1)/views_$(4).log 2>&1 || { tail -20 build/$(1)/views_$(4).log; exit 1; }
 
 define level_views
-INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(1)/views.tcl flow/common/libraries.tcl \
+INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(2)/views.tcl flow/common/libraries.tcl \
 	flow/common/view_corners.tcl $(TIMER_SETTINGS) \
-	flow/common/constraints.tcl $(addprefix constraints/$(1),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
-	build/platform/done $(VIEW_INPUTS_$(1))
-build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(VIEW_INPUTS_$(1))
+	flow/common/constraints.tcl $(addprefix constraints/$(2),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
+	build/platform/done $(VIEW_INPUTS_$(2))
+build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(VIEW_INPUTS_$(2))
 
 $(call views_of,$(1)) &: build/$(1)/views.sums
 	$$(call views_session,$(1),slow,VIEW=parasitics $$(EXTRACTION),parasitics)
-	$$(call views_session,$(1),slow,VIEW=timing CORNER=SS SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT),SS)
-	$$(call views_session,$(1),typical,VIEW=timing CORNER=TT SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT),TT)
-	$$(call views_session,$(1),fast,VIEW=timing CORNER=FF SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT),FF)
-	$$(call views_session,$(1),slow,VIEW=constraints MODE=func SDC_FILE=constraints/$(1).sdc $$(LAYOUT),func)
-	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(1)_shift.sdc $$(LAYOUT),shift)
+	$$(call views_session,$(1),slow,VIEW=timing CORNER=SS SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),SS)
+	$$(call views_session,$(1),typical,VIEW=timing CORNER=TT SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),TT)
+	$$(call views_session,$(1),fast,VIEW=timing CORNER=FF SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),FF)
+	$$(call views_session,$(1),slow,VIEW=constraints MODE=func SDC_FILE=constraints/$(2).sdc $$(LAYOUT),func)
+	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(2)_shift.sdc $$(LAYOUT),shift)
 	cp build/$(1)/final.gds build/$(1)/views/$(1).gds
 	cp build/$(1)/final.v build/$(1)/views/$(1).v
 endef
-$(foreach level,pfc_antenna yass_pfc,$(eval $(call level_views,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level),$(call flow_of,$(level)))))
 
 # TOP CLOCK TREE, ROUTING AND FINISH
 # The same stage rules as the partition's, with the partition's views in place of its layout.
 TOP_TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
-	$(addprefix flow/yass_pfc/,settings.tcl corners.tcl clock_report.tcl) constraints/yass_pfc_flow.sdc \
+	$(addprefix flow/yass_pfc/,corners.tcl clock_report.tcl) constraints/yass_pfc_flow.sdc \
 	constraints/yass_pfc_ports.sdc $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _fast.lib)
-INPUTS_yass_pfc/cts = build/yass_pfc/place.odb $(TOP_TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
-	flow/yass_pfc/cts.tcl
-INPUTS_yass_pfc/route = build/yass_pfc/cts.odb $(TOP_TIMING_FILES) flow/yass_pfc/route.tcl
-INPUTS_yass_pfc/eco = build/yass_pfc/route.odb $(TOP_TIMING_FILES) flow/yass_pfc/eco.tcl
-INPUTS_yass_pfc/final = build/yass_pfc/eco.odb $(TOP_TIMING_FILES) flow/common/checks.tcl flow/yass_pfc/final.tcl
-INPUTS_yass_pfc/gds = build/yass_pfc/final.def flow/common/stream_gds.sh build/platform/done \
-	$(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef .gds)
-build/yass_pfc/cts.sums: build/yass_pfc/place.odb
-build/yass_pfc/route.sums: build/yass_pfc/cts.odb
-build/yass_pfc/eco.sums: build/yass_pfc/route.odb
-build/yass_pfc/final.sums: build/yass_pfc/eco.odb
-build/yass_pfc/gds.sums: build/yass_pfc/final.odb
+define top_timing
+INPUTS_$(1)/cts = build/$(1)/place.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/macro_clock.tcl \
+	flow/common/plain_names.tcl flow/yass_pfc/cts.tcl
+INPUTS_$(1)/route = build/$(1)/cts.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/route.tcl
+INPUTS_$(1)/eco = build/$(1)/route.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/eco.tcl
+INPUTS_$(1)/final = build/$(1)/eco.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/checks.tcl \
+	flow/yass_pfc/final.tcl
+INPUTS_$(1)/gds = build/$(1)/final.def flow/common/stream_gds.sh build/platform/done \
+	$$(addprefix $$(PARTITION_VIEWS)/pfc_antenna,.lef .gds)
+build/$(1)/cts.sums: build/$(1)/place.odb
+build/$(1)/route.sums: build/$(1)/cts.odb
+build/$(1)/eco.sums: build/$(1)/route.odb
+build/$(1)/final.sums: build/$(1)/eco.odb
+build/$(1)/gds.sums: build/$(1)/final.odb
+endef
+$(foreach top,$(TOPS),$(eval $(call top_timing,$(top))))
 
 # SIGN-OFF
 # Without LEVEL, every level from the committed files to GDS with its views, each signed off whole,
 # then the project's own checks. With LEVEL, that level to GDS and its sign-off alone.
 # SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
-.PHONY: signoff-level signoff-all pictures
+.PHONY: signoff-level signoff-all bump-sources pictures
 ifeq ($(origin LEVEL),file)
 signoff: signoff-all
 else
@@ -221,40 +250,52 @@ endif
 signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The tops depend only on the partition's views. Their sign-off runs go one at a time, since each
+# takes most of the machine's memory.
 signoff-all:
 	$(MAKE) signoff LEVEL=pfc_antenna
 	$(MAKE) views LEVEL=pfc_antenna
-	$(MAKE) signoff LEVEL=yass_pfc
-	$(MAKE) views LEVEL=yass_pfc
+	$(foreach top,$(TOPS),$(MAKE) signoff LEVEL=$(top) && $(MAKE) views LEVEL=$(top) &&) true
 	$(MAKE) own-checks
+
+# The bump feed points of a top's sign-off configuration, from the M9 straps of its floorplan.
+bump-sources: build/$(LEVEL)/floorplan.odb
+	python3 scripts/bump_sources.py --def build/$(LEVEL)/floorplan.def --toml signoff/$(LEVEL).toml
 
 PYTHON_EXE ?= python3
 
 # Small layout pictures for the documents, from the final DEFs.
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-pictures: build/pfc_antenna/final.def build/yass_pfc/final.def
+pictures: build/pfc_antenna/final.def $(foreach top,$(TOPS),build/$(top)/final.def)
 	$(PYTHON_EXE) scripts/layout_picture.py --def build/pfc_antenna/final.def --out doc/pfc_antenna_final.png \
 		--width 480 --height 400 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
-	$(PYTHON_EXE) scripts/layout_picture.py --def build/yass_pfc/final.def --out doc/yass_pfc_final.png \
-		--width 640 --height 320 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-		$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/pfc_antenna/views/pfc_antenna.lef)
+	for top in $(TOPS); do \
+		$(PYTHON_EXE) scripts/layout_picture.py --def build/$$top/final.def --out doc/$${top}_final.png \
+			--width 640 --height 320 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+			$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/pfc_antenna/views/pfc_antenna.lef) || exit 1; \
+	done
 
 # CHECKS
 CLOCKS_pfc_antenna = core_clk
 CLOCKS_yass_pfc = core_clk mac_clk
 BLACKBOX_yass_pfc = pfc_antenna build/pfc_antenna/abstract/pfc_antenna_slow.lib
+FAMILY = $(call flow_of,$(LEVEL))
 equivalence: build/$(LEVEL)/place.odb
-	$(TIME) $(EQUIVALENCE) $(LEVEL) build/$(LEVEL)/place.v "$(CLOCKS_$(LEVEL))" $(BLACKBOX_$(LEVEL)) > build/$(LEVEL)/equivalence.log 2>&1 \
-		|| (tail -5 build/$(LEVEL)/equivalence.log; exit 1)
+	$(TIME) $(EQUIVALENCE) $(LEVEL) build/$(LEVEL)/place.v "$(CLOCKS_$(FAMILY))" $(BLACKBOX_$(FAMILY)) \
+		> build/$(LEVEL)/equivalence.log 2>&1 || (tail -5 build/$(LEVEL)/equivalence.log; exit 1)
 	@grep -h "Verdict" build/$(LEVEL)/equivalence.log
 
 # The macro clock gates against the RTL frozen before them (runs/equivalence_rtl.rst).
 equivalence-rtl: build/platform/done
 	$(EQUIVALENCE_RTL) $(LEVEL)
 
+# The two-lane RTL against release 1.1's (runs/equivalence_release.rst).
+equivalence-release: build/platform/done build/pfc_antenna/views/pfc_antenna.lef
+	$(EQUIVALENCE_RELEASE)
+
 check-floorplan: build/$(LEVEL)/place.odb
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/place.def --netlist build/$(LEVEL)/synth.v \
-		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter yass_pfc,$(LEVEL)),$(PARTITION_VIEWS)/pfc_antenna.lef)
+		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter $(TOPS),$(LEVEL)),$(PARTITION_VIEWS)/pfc_antenna.lef)
 
 test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 	! python3 scripts/check_floorplan.py --level pfc_antenna --def tests/cases/floorplan/pin_wrong_side.def \
@@ -278,6 +319,9 @@ CHECKS = build/checks
 latest = $(firstword $(wildcard $(foreach stage,final eco route cts place,build/$(1)/$(stage).$(2))) build/$(1)/place.$(2))
 CHECK_PARTITION_LEF = $(firstword $(wildcard build/pfc_antenna/views/pfc_antenna.lef) build/pfc_antenna/abstract/pfc_antenna.lef)
 
+# The keep-out, flat timing and view checks read LEVEL when it is a top, and the two-lane top otherwise.
+TOP_LEVEL = $(if $(filter $(TOPS),$(LEVEL)),$(LEVEL),yass_pfc)
+
 # Scan shift
 CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
 CELL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -291,8 +335,8 @@ $(CELL_MODELS): scripts/liberty_models.py build/platform/done
 	python3 scripts/liberty_models.py --out $@ $(CELL_LIBERTY)
 
 scan-shift: $(CELL_MODELS)
-	$(scan_shift) --level $(LEVEL) --netlist $(call latest,$(LEVEL),v) $(SCAN_BLOCK_$(LEVEL)) \
-		--chains $(SCAN_CHAINS_$(LEVEL)) --work $(CHECKS)/scan_shift/$(LEVEL)
+	$(scan_shift) --level $(LEVEL) --top $(call design_top,$(LEVEL)) --netlist $(call latest,$(LEVEL),v) $(SCAN_BLOCK_$(FAMILY)) \
+		--chains $(SCAN_CHAINS_$(FAMILY)) --work $(CHECKS)/scan_shift/$(LEVEL)
 
 test-scan-shift: $(CELL_MODELS)
 	for mode in clock stitch; do \
@@ -309,16 +353,15 @@ test-scan-shift: $(CELL_MODELS)
 # Four-state simulation
 FOURSTATE_BENCH_pfc_antenna = fourstate_antenna_tb
 FOURSTATE_BENCH_yass_pfc = fourstate_top_tb
-fourstate_run = timeout 600 $(SIMULATE) -f tools/checks.f -y models +libext+.v $(addprefix $(2)/,$(call design_files,$(1))) \
-	tb/fourstate_tb.sv --top $(FOURSTATE_BENCH_$(1)) > $(3) 2>&1
+fourstate_run = timeout 600 $(SIMULATE) -f tools/checks.f -y models +libext+.v $(addprefix +define+,$(call design_defines,$(1))) \
+	$(addprefix $(2)/,$(call design_files,$(1))) tb/fourstate_tb.sv --top $(FOURSTATE_BENCH_$(call flow_of,$(1))) > $(3) 2>&1
 
 fourstate:
 	@mkdir -p $(CHECKS)/fourstate
-	$(call fourstate_run,pfc_antenna,.,$(CHECKS)/fourstate/pfc_antenna.log) || (tail -20 $(CHECKS)/fourstate/pfc_antenna.log; exit 1)
-	$(call fourstate_run,yass_pfc,.,$(CHECKS)/fourstate/yass_pfc.log) || (tail -20 $(CHECKS)/fourstate/yass_pfc.log; exit 1)
-	grep -q "^FOURSTATE PASS$$" $(CHECKS)/fourstate/pfc_antenna.log
-	grep -q "^FOURSTATE PASS$$" $(CHECKS)/fourstate/yass_pfc.log
-	@grep -h "^FOURSTATE [a-z]" $(CHECKS)/fourstate/pfc_antenna.log $(CHECKS)/fourstate/yass_pfc.log
+	$(foreach level,$(LEVELS),$(call fourstate_run,$(level),.,$(CHECKS)/fourstate/$(level).log) \
+		|| { tail -20 $(CHECKS)/fourstate/$(level).log; exit 1; };)
+	$(foreach level,$(LEVELS),grep -q "^FOURSTATE PASS$$" $(CHECKS)/fourstate/$(level).log &&) true
+	@grep -h "^FOURSTATE [a-z]" $(foreach level,$(LEVELS),$(CHECKS)/fourstate/$(level).log)
 
 test-fourstate:
 	rm -rf $(CHECKS)/fourstate_case
@@ -342,9 +385,9 @@ test-slvt-share:
 	@echo "slvt_share fails the netlist with two SLVT cells in five"
 
 # Keep-out
-KEEPOUT_DEF = $(call latest,yass_pfc,def)
+KEEPOUT_DEF = $(call latest,$(TOP_LEVEL),def)
 check-keepout:
-	python3 scripts/check_floorplan.py --level yass_pfc --keepout-only --def $(KEEPOUT_DEF) \
+	python3 scripts/check_floorplan.py --level $(TOP_LEVEL) --keepout-only --def $(KEEPOUT_DEF) \
 		$(if $(filter %/route.def %/eco.def %/final.def,$(KEEPOUT_DEF)),--routed) --lef $(cell_lefs) $(CHECK_PARTITION_LEF)
 
 test-check-keepout: build/platform/done
@@ -363,8 +406,8 @@ CLOCK_LIBRARY_SS = slow
 CLOCK_LIBRARY_FF = fast
 CLOCK_ENV_yass_pfc = BLOCK_LEFS=$(CHECK_PARTITION_LEF) BLOCK_LIBS=$(dir $(CHECK_PARTITION_LEF))pfc_antenna_$(CLOCK_LIBRARY_$(1)).lib \
 	PARTITION_REPORT=$(CHECKS)/clock_report/pfc_antenna_$(1).txt
-clock_report = env CORNER=$(2) LEVEL=$(1) DB=$(3) SPEF=$(wildcard $(basename $(3)).spef) SDC=constraints/$(1).sdc \
-	REPORT=$(4).txt $(call CLOCK_ENV_$(1),$(2)) $(LAYOUT) scripts/clock_report.tcl > $(4).log 2>&1 \
+clock_report = env CORNER=$(2) LEVEL=$(1) DB=$(3) SPEF=$(wildcard $(basename $(3)).spef) SDC=constraints/$(call flow_of,$(1)).sdc \
+	REPORT=$(4).txt $(call CLOCK_ENV_$(call flow_of,$(1)),$(2)) $(LAYOUT) scripts/clock_report.tcl > $(4).log 2>&1 \
 	|| { grep "^FAIL" $(4).log || tail -20 $(4).log; exit 1; }
 
 clock-report:
@@ -386,20 +429,22 @@ test-clock-report:
 # from the views (the flow's own before the views are written), else the placed netlist with
 # parasitics estimated from placement. Clocks propagate only when both levels have their trees. The
 # timer is set to time as sign-off's does. Each corner's worst hold and setup paths, classed and with
-# the hold cells on them, are written to hold_paths_<corner>.rpt and setup_paths_<corner>.rpt.
+# the hold cells on them, are written to hold_paths_<corner>.rpt and setup_paths_<corner>.rpt in the
+# top's own folder.
 flat_final = $(wildcard build/$(1)/final.v build/$(1)/final.spef)
 flat_netlist = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.v,build/$(1)/place.v)
 flat_extracted = $(firstword $(wildcard build/$(1)/views/$(1)_SS.spef) build/$(1)/final.spef)
 flat_spef = $(if $(word 2,$(call flat_final,$(1))),$(call flat_extracted,$(1)),$(CHECKS)/flat_timing/$(1)_estimated.spef)
-FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,yass_pfc)))),propagated,ideal)
+FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,$(TOP_LEVEL))))),propagated,ideal)
 FLAT_SDC = constraints/yass_pfc.sdc
-flat_run = env CORNER=$(1) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) TOP_NETLIST=$(call flat_netlist,yass_pfc) \
-	PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,yass_pfc) CLOCKS=$(FLAT_CLOCKS) SDC=$(2) \
-	REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
+FLAT_DIR = $(CHECKS)/flat_timing/$(TOP_LEVEL)
+flat_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) \
+	TOP_NETLIST=$(call flat_netlist,$(TOP_LEVEL)) PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,$(TOP_LEVEL)) \
+	CLOCKS=$(FLAT_CLOCKS) SDC=$(2) REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
 
 flat-estimates:
-	@mkdir -p $(CHECKS)/flat_timing
-	for level in pfc_antenna yass_pfc; do \
+	@mkdir -p $(FLAT_DIR)
+	for level in pfc_antenna $(TOP_LEVEL); do \
 		if [ ! -f build/$$level/final.spef ] || [ ! -f build/$$level/final.v ]; then \
 			env DB=build/$$level/place.odb SPEF=$(CHECKS)/flat_timing/$${level}_estimated.spef \
 				$(LAYOUT) scripts/estimate_spef.tcl > $(CHECKS)/flat_timing/estimate_$$level.log 2>&1 || exit 1; \
@@ -408,27 +453,28 @@ flat-estimates:
 
 flat-timing: flat-estimates
 	for corner in SS FF; do \
-		$(call flat_run,$$corner,$(FLAT_SDC),$(CHECKS)/flat_timing/$$corner.log,$(CHECKS)/flat_timing); status=$$?; \
-		grep -h "^flat \|^FAIL" $(CHECKS)/flat_timing/$$corner.log || tail -20 $(CHECKS)/flat_timing/$$corner.log; \
+		$(call flat_run,$$corner,$(FLAT_SDC),$(FLAT_DIR)/$$corner.log,$(FLAT_DIR)); status=$$?; \
+		grep -h "^flat \|^FAIL" $(FLAT_DIR)/$$corner.log || tail -20 $(FLAT_DIR)/$$corner.log; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 
 test-flat-timing: flat-estimates
-	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(CHECKS)/flat_timing/case.log,$(CHECKS)/flat_timing/case)
-	grep -q "^FAIL flat_timing SS: negative slack" $(CHECKS)/flat_timing/case.log
-	grep -q "^1 .* VIOLATED" $(CHECKS)/flat_timing/case/setup_paths_SS.rpt
+	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(FLAT_DIR)/case.log,$(FLAT_DIR)/case)
+	grep -q "^FAIL flat_timing SS: negative slack" $(FLAT_DIR)/case.log
+	grep -q "^1 .* VIOLATED" $(FLAT_DIR)/case/setup_paths_SS.rpt
 	@echo "flat_timing fails the hierarchy with core_clk shortened to 900 ps"
 
 # Hand-off views
-# The views of both levels are read alone in bare timing sessions: their worst slack against the sign-off
-# runs' at every mode and corner, and at each corner every port of each level's Liberty against timing
-# of its netlist (the partition's own, the top's flat with every copy). The top's abstract is held to
-# the keep-out and the planned pin spans. The views are read as they stand and never made here.
+# The views of the partition and a top are read alone in bare timing sessions: their worst slack against
+# the sign-off runs' at every mode and corner, and at each corner every port of each level's Liberty
+# against timing of its netlist (the partition's own, the top's flat with every copy). The top's abstract
+# is held to the keep-out and the planned pin spans. The views are read as they stand and never made here.
 TIMER = sta -no_init -no_splash -exit
-check_views = python3 scripts/check_views.py --jobs $(THREADS) --timer "$(TIMER)" --platform $(PLATFORM_DIR)
+SIGNOFF_DIR = build/signoff
+check_views = python3 scripts/check_views.py --jobs $(THREADS) --timer "$(TIMER)" --platform $(PLATFORM_DIR) --signoff $(SIGNOFF_DIR)
 
 check-views: build/platform/done
-	$(check_views) --work $(CHECKS)/views
+	$(check_views) --level pfc_antenna --level $(TOP_LEVEL) --work $(CHECKS)/views/$(TOP_LEVEL)
 
 test-check-views: build/platform/done
 	rm -rf $(CHECKS)/views_case
@@ -458,11 +504,10 @@ test-check-views: build/platform/done
 own-checks:
 	bash scripts/own_checks.sh
 
-# The top is held early on its synthesized netlist, the partition on its placed DEF.
-EARLY_pfc_antenna = build/pfc_antenna/place.def
-EARLY_yass_pfc = build/yass_pfc/synth.v
+# A top is held early on its synthesized netlist, the partition on its placed DEF.
+EARLY = $(if $(filter pfc_antenna,$(LEVEL)),build/pfc_antenna/place.def,build/$(LEVEL)/synth.v)
 early: $(if $(filter pfc_antenna,$(LEVEL)),build/pfc_antenna/place.odb,build/$(LEVEL)/synth.v)
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) --out build/signoff-early/$(LEVEL)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY) --out build/signoff-early/$(LEVEL)
 
 # The flow's part of continuous integration: the partition through placement with its checks and
 # equivalence, the floorplan check's own failing case, and the early sign-off of both levels.
@@ -483,6 +528,6 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf build/pfc_antenna build/yass_pfc build/platform build/*.sums build/tools.version
+	rm -rf $(addprefix build/,$(LEVELS)) build/platform build/*.sums build/tools.version
 
 FORCE:

@@ -12,13 +12,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "pfc_antenna"
-TOP = "yass_pfc"
-STAGES = {
-    PARTITION: ("floorplan", "place", "cts", "route", "eco", "final"),
-    TOP: ("floorplan", "place", "cts", "route", "eco", "final"),
-}
+TOPS = ("yass_pfc", "yass_pfc_one_lane")
+STAGES = {level: ("floorplan", "place", "cts", "route", "eco", "final") for level in (PARTITION, *TOPS)}
 # The top has had an ECO stage since release 1.1, and its earlier layouts are read without it.
-OPTIONAL_STAGES = {TOP: ("eco",)}
+OPTIONAL_STAGES = {"yass_pfc": ("eco",)}
 POWER_TOLERANCE_MW = 0.05
 AREA_TOLERANCE_UM2 = 0.01
 
@@ -511,7 +508,7 @@ def render(result):
                      ["Class", "Stage", "Added", "In final", "Area (um²)", "Share (%)", "Power (mW)"], rows,
                      {2, 3, 4, 5, 6}))
 
-    if level == TOP:
+    if level != PARTITION:
         totals = defaultdict(lambda: [0, 0.0])
         for (stage, kind), (count, um2) in placed.items():
             totals[kind][0] += count
@@ -545,12 +542,13 @@ def main():
     parser.add_argument("--signoff", help="sign-off folder (default BUILD/signoff)")
     parser.add_argument("--config", default=str(ROOT / "signoff"), help="folder of LEVEL.toml (default signoff/)")
     parser.add_argument("--out", help="write the tables here instead of standard output")
+    parser.add_argument("--top", default=TOPS[0], choices=TOPS, help=f"the top level (default {TOPS[0]})")
     arguments = parser.parse_args()
     arguments.signoff = arguments.signoff or str(Path(arguments.build) / "signoff")
 
     try:
         partition = breakdown(arguments, PARTITION, None)
-        top = breakdown(arguments, TOP, partition["figures"]["power_mw"])
+        top = breakdown(arguments, arguments.top, partition["figures"]["power_mw"])
         for result in (partition, top):
             if abs(result["residual"]) > POWER_TOLERANCE_MW:
                 raise Failure(f"{result['level']}: groups add up to {result['total_mw']:.4f} mW, the report's "

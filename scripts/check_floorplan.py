@@ -34,6 +34,7 @@ TARGETS = {
         "chains": 11,
     },
 }
+TARGETS["yass_pfc_one_lane"] = TARGETS["yass_pfc"]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOLERANCE = 0.01
 
@@ -52,8 +53,13 @@ def unescape(name):
 
 
 def read_settings(path):
+    """The plain settings of a settings file, after those of the files that it sources, which it overrides."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        sourced = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if sourced:
+            settings.update(read_settings(sourced[1]))
+            continue
         found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if found:
             value = found[2].strip("{}").split()
@@ -533,7 +539,7 @@ def check_chains(level, design, lef, target):
     scan_flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
     missing = [name for name in scan_flops if in_chain[name] != 1]
     check(not missing, f"scan: {len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on exactly one chain {missing[:3]}")
-    if level == "yass_pfc":
+    if level != "pfc_antenna":
         for name, component in design["components"].items():
             if component["master"] == "pfc_antenna":
                 check(in_chain[name] == 2, f"scan: both chains of {name} joined into one top chain")

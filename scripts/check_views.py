@@ -15,7 +15,7 @@ from pathlib import Path
 from check_floorplan import read_settings
 
 PARTITION = "pfc_antenna"
-TOP = "yass_pfc"
+TOPS = ("yass_pfc", "yass_pfc_one_lane")
 MODES = ("func", "shift")
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SLACK_TOLERANCE = 2.0                  # ps, view timing against sign-off
@@ -94,6 +94,11 @@ def cell_libraries(platform, corner, folder):
             found.append(files[0])
     found += [platform / "lib" / "NLDM" / f"{macro}.lib" for macro in ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")]
     return found
+
+
+def design_of(level):
+    """The module of a level, from its design file."""
+    return json.loads(Path(f"designs/{level}.json").read_text())["top"]
 
 
 def number(text):
@@ -179,15 +184,16 @@ def compared_constraints(sdc, out):
 
 def context_netlist(level, netlist, out):
     """A design that holds the level's Liberty cell alone, with the level's own ports."""
+    design = design_of(level)
     text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", Path(netlist).read_text(), flags=re.S)
-    module = re.search(rf"^module\s+{level}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    module = re.search(rf"^module\s+{design}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        raise ValueError(f"{netlist} has no module {level}")
+        raise ValueError(f"{netlist} has no module {design}")
     declarations = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?([^;]+);", module[2], re.M)
     names = [name.strip() for _, _, group in declarations for name in group.split(",")]
     lines = [f"module {level}_context ({', '.join(names)});"]
     lines += [f"  {direction} {width.strip() + ' ' if width else ''}{group.strip()};" for direction, width, group in declarations]
-    lines.append(f"  {level} u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {design} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     Path(out).write_text("\n".join(lines) + "\n")
 
@@ -289,7 +295,7 @@ def planned_spans(settings, width, partition_size):
     return groups
 
 
-def check_top_layout(lef_path, partition_lef, settings_path, gds_path):
+def check_top_layout(level, lef_path, partition_lef, settings_path, gds_path):
     settings = read_settings(settings_path)
     for key in ("pins_mac", "pins_core", "keepout", "keepout_layers"):
         if isinstance(settings.get(key), str):
@@ -302,12 +308,12 @@ def check_top_layout(lef_path, partition_lef, settings_path, gds_path):
     # KEEP-OUT
     for layer in settings["keepout_layers"]:
         left = uncovered(keepout, [box for shape_layer, box in lef["obstructions"] if shape_layer == layer])
-        check(not left, f"lef {TOP}: obstruction over the north-east keep-out ({keepout[0]:.2f}, {keepout[1]:.2f}) to "
+        check(not left, f"lef {level}: obstruction over the north-east keep-out ({keepout[0]:.2f}, {keepout[1]:.2f}) to "
               f"({width:.2f}, {height:.2f}) on {layer}{f', open at {left[:2]}' if left else ''}")
     inside = sorted({name for name, pin in lef["pins"].items() for layer, box in pin["shapes"]
                      if pin["use"] not in ("POWER", "GROUND") and layer in settings["keepout_layers"]
                      and box[0] < keepout[2] and box[2] > keepout[0] and box[1] < keepout[3] and box[3] > keepout[1]})
-    check(not inside, f"lef {TOP}: no signal pin inside the keep-out{f', but {inside[:4]}' if inside else ''}")
+    check(not inside, f"lef {level}: no signal pin inside the keep-out{f', but {inside[:4]}' if inside else ''}")
 
     # PINS
     signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -323,23 +329,23 @@ def check_top_layout(lef_path, partition_lef, settings_path, gds_path):
             if not on_edge or not west - 1e-3 <= x <= east + 1e-3:
                 wrong.append(f"{name} at {x:.2f}")
         placed.update(names)
-        check(names and not wrong, f"lef {TOP}: {label}, {len(names)} pins on the {edge} edge from {west:.2f} to {east:.2f} um"
+        check(names and not wrong, f"lef {level}: {label}, {len(names)} pins on the {edge} edge from {west:.2f} to {east:.2f} um"
               f"{f', not {wrong[:4]}' if wrong else ''}")
     stray = sorted(set(signals) - placed)
-    check(not stray, f"lef {TOP}: every one of {len(signals)} signal pins in a planned group{f', not {stray[:6]}' if stray else ''}")
+    check(not stray, f"lef {level}: every one of {len(signals)} signal pins in a planned group{f', not {stray[:6]}' if stray else ''}")
 
     # GDS
     try:
         import klayout.db as db
         layout = db.Layout()
         layout.read(str(gds_path))
-        top = layout.cell(TOP)
+        top = layout.cell(design_of(level))
         partition = layout.cell(PARTITION)
         copies = sum(instance.cell.name == PARTITION for instance in top.each_inst()) if top else 0
         drawn = partition is not None and not partition.is_empty()
-        check(copies == 8 and drawn, f"gds {TOP}: {copies} placements of a drawn {PARTITION} ({'drawn' if drawn else 'empty'})")
+        check(copies == 8 and drawn, f"gds {level}: {copies} placements of a drawn {PARTITION} ({'drawn' if drawn else 'empty'})")
     except (ImportError, OSError, RuntimeError) as error:
-        check(False, f"gds {TOP}: {gds_path} not read: {error}")
+        check(False, f"gds {level}: {gds_path} not read: {error}")
 
 
 # TIMING
@@ -387,7 +393,7 @@ def compare_ports(level, corner, flat, context, clocks, table):
                 within += 1
         wrong = [text for _, text in sorted(wrong)]
         check(timed and not wrong, f"liberty {level} {corner} {kind}: {within} of {timed} timed ports within {PORT_TOLERANCE:g} ps "
-              f"of {'flat timing' if level == TOP else 'its netlist'}, worst {worst[1]} {worst[0]:+.2f} ps"
+              f"of {'its netlist' if level == PARTITION else 'flat timing'}, worst {worst[1]} {worst[0]:+.2f} ps"
               f"{f', not {wrong[:6]}' if wrong else ''}")
 
 
@@ -396,16 +402,19 @@ def main():
     parser.add_argument("--build", default="build", type=Path)
     parser.add_argument("--signoff", default="build/signoff", type=Path)
     parser.add_argument("--platform", default="build/platform/asap7", type=Path)
-    parser.add_argument("--settings", default="flow/yass_pfc/settings.tcl")
+    parser.add_argument("--settings", help="a top's settings file (default flow/LEVEL/settings.tcl)")
     parser.add_argument("--work", default="build/checks/views", type=Path)
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="the bare timing session's command")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--level", action="append", choices=[PARTITION, TOP], help="default: both")
+    parser.add_argument("--level", action="append", choices=[PARTITION, *TOPS], help=f"default: {PARTITION} and {TOPS[0]}")
     parser.add_argument("--only", action="append", choices=["slack", "liberty", "layout"], help="default: all")
     parser.add_argument("--replace", action="append", default=[], metavar="VIEW=FILE",
                         help="read FILE in place of the view of that name, such as pfc_antenna_func.sdc")
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE",
+                        help="read a level's sign-off figures from FILE in place of SIGNOFF/LEVEL/report.json")
     arguments = parser.parse_args()
-    levels = arguments.level or [PARTITION, TOP]
+    levels = arguments.level or [PARTITION, TOPS[0]]
+    reports = dict(item.split("=", 1) for item in arguments.report)
     parts = arguments.only or ["slack", "liberty", "layout"]
     arguments.work.mkdir(parents=True, exist_ok=True)
     replaced = dict(item.split("=", 1) for item in arguments.replace)
@@ -448,20 +457,21 @@ def main():
                 if latency_free:
                     print(f"note: liberty {level}: {len(latency_free)} set_max_delay bounds read without -ignore_clock_latency in both "
                           f"sessions, since the Liberty's arcs hold the block's clock tree ({'; '.join(latency_free)})")
-                netlists = [view(PARTITION, f"{PARTITION}.v")] + ([view(TOP, f"{TOP}.v")] if level == TOP else [])
+                netlists = [view(PARTITION, f"{PARTITION}.v")] + ([] if level == PARTITION else [view(level, f"{level}.v")])
                 for corner in CORNERS:
                     jobs["flat", level, corner] = pool.submit(
-                        timer.run, f"flat_{level}_{corner}", "flat", corner, level, netlists, compared[level],
+                        timer.run, f"flat_{level}_{corner}", "flat", corner, design_of(level), netlists, compared[level],
                         spef=view(level, f"{level}_{corner}.spef"),
-                        partition_spef=view(PARTITION, f"{PARTITION}_{corner}.spef") if level == TOP else "",
+                        partition_spef="" if level == PARTITION else view(PARTITION, f"{PARTITION}_{corner}.spef"),
                         references=pins)
         if "slack" in parts:
             for level in levels:
                 for mode in MODES:
                     for corner, library in CORNERS.items():
-                        libraries = [view(PARTITION, f"{PARTITION}_{library}.lib")] if level == TOP else []
+                        libraries = [] if level == PARTITION else [view(PARTITION, f"{PARTITION}_{library}.lib")]
                         jobs["slack", level, mode, corner] = pool.submit(
-                            timer.run, f"slack_{level}_{mode}_{corner}", "slack", corner, level, [view(level, f"{level}.v")],
+                            timer.run, f"slack_{level}_{mode}_{corner}", "slack", corner, design_of(level),
+                            [view(level, f"{level}.v")],
                             view(level, f"{level}_{mode}.sdc"), spef=view(level, f"{level}_{corner}.spef"), libraries=libraries)
 
         if "liberty" in parts:
@@ -486,7 +496,7 @@ def main():
     # SLACK AGAINST SIGN-OFF
     if "slack" in parts:
         for level in levels:
-            report = arguments.signoff / level / "report.json"
+            report = Path(reports.get(level, arguments.signoff / level / "report.json"))
             try:
                 figures = signoff_figures(report)
             except (OSError, ValueError, KeyError) as error:
@@ -508,9 +518,9 @@ def main():
             for corner in CORNERS:
                 try:
                     flat = jobs["flat", level, corner].result()
-                    if level == TOP:
+                    if level != PARTITION:
                         copies = [int(words[1]) for words in flat if words[0] == "copies"]
-                        check(copies == [8], f"liberty {TOP} {corner}: flat timing with {copies[0] if copies else 'no'} copies of {PARTITION}")
+                        check(copies == [8], f"liberty {level} {corner}: flat timing with {copies[0] if copies else 'no'} copies of {PARTITION}")
                     missing = [words[1] for words in flat if words[0] == "reference" and words[2:] == ["missing"]]
                     check(not missing, f"liberty {level} {corner}: every reference pin found in the netlist"
                           f"{f', not {missing[:3]}' if missing else ''}")
@@ -523,12 +533,14 @@ def main():
                     check(False, f"liberty {level} {corner}: {error}")
 
     # ABSTRACT AND GDS
-    if "layout" in parts and TOP in levels:
+    for level in levels:
+        if "layout" not in parts or level == PARTITION:
+            continue
         try:
-            check_top_layout(view(TOP, f"{TOP}.lef"), view(PARTITION, f"{PARTITION}.lef"), arguments.settings,
-                             view(TOP, f"{TOP}.gds"))
+            check_top_layout(level, view(level, f"{level}.lef"), view(PARTITION, f"{PARTITION}.lef"),
+                             arguments.settings or f"flow/{level}/settings.tcl", view(level, f"{level}.gds"))
         except (OSError, ValueError, KeyError, IndexError) as error:
-            check(False, f"lef {TOP}: not read: {error}")
+            check(False, f"lef {level}: not read: {error}")
 
     print(f"check_views: {len(failures)} failed")
     return 1 if failures else 0

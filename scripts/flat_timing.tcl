@@ -4,7 +4,7 @@ source flow/common/libraries.tcl
 # The partition's netlist defines pfc_antenna, so every copy at the top is linked to its own gates.
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier yass_pfc
+link_design -hier $::env(DESIGN_NAME)
 
 # Before the clock tree is built the clocks stay ideal, and the port budgets count from zero latency.
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]

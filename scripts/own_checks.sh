@@ -19,29 +19,32 @@ step() {
   fi
 }
 
-# A level takes part once it has a netlist. The partition goes first, since the top's clock report
+# A level takes part once it has a netlist. The partition goes first, since a top's clock report
 # reads the partition's.
 levels=()
-for level in pfc_antenna yass_pfc; do
+for level in pfc_antenna yass_pfc yass_pfc_one_lane; do
   [ -f "build/$level/synth.v" ] && levels+=("$level")
 done
 
 # CHECKS
 for level in "${levels[@]}"; do
+  step "check_floorplan_$level" make check-floorplan LEVEL="$level"
   step "scan_shift_$level" make scan-shift LEVEL="$level"
   step "slvt_share_$level" make slvt-share LEVEL="$level"
   step "clock_report_$level" make clock-report LEVEL="$level"
 done
 step fourstate make fourstate
-if [ -f build/yass_pfc/synth.v ]; then
-  step check_keepout make check-keepout
-  step flat_timing make flat-timing
-fi
-if [ -f build/yass_pfc/final.odb ]; then
-  step check_views make THREADS=4 check-views
-fi
+for level in "${levels[@]}"; do
+  [ "$level" = pfc_antenna ] && continue
+  step "check_keepout_$level" make check-keepout LEVEL="$level"
+  step "flat_timing_$level" make flat-timing LEVEL="$level"
+  if [ -f "build/$level/final.odb" ]; then
+    step "check_views_$level" make THREADS=4 check-views LEVEL="$level"
+  fi
+done
 
 # FAILING CASES
+step test_check_floorplan make test-check-floorplan
 step test_scan_shift make test-scan-shift
 step test_fourstate make test-fourstate
 step test_slvt_share make test-slvt-share

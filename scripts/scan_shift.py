@@ -360,6 +360,7 @@ endmodule
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--top", help="the level's module (default: the level's name)")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--block", action="append", default=[], metavar="NETLIST",
                         help="netlist of a hardened block instantiated in the level, simulated with it")
@@ -370,6 +371,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
+    top = arguments.top or arguments.level
 
     failures = []
 
@@ -393,10 +395,10 @@ def main():
             chain = chains[port]
             check(judged(chain), f"{block.name} chain {port}: {chain['flops']} flops to {chain['end']} "
                                  f"{chain['problem'] or ''}".rstrip())
-    if arguments.level not in modules:
-        print(f"FAIL {arguments.netlist} has no module {arguments.level}")
+    if top not in modules:
+        print(f"FAIL {arguments.netlist} has no module {top}")
         return 1
-    module = modules[arguments.level]
+    module = modules[top]
     chains = trace_chains(module, blocks)
     check(len(chains) == arguments.chains, f"{len(chains)} chains (target {arguments.chains})")
     for port in sorted(chains, key=bit_index):

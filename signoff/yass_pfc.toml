@@ -76,6 +76,7 @@ lib = { slow = "build/pfc_antenna/views/pfc_antenna_slow.lib", typical = "build/
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
+# Sources written by scripts/bump_sources.py from build/yass_pfc/floorplan.def
 sources.VDD = [
     ["M9", 22.56, 17.0], ["M9", 22.56, 19.0], ["M9", 22.56, 21.0], ["M9", 22.56, 23.0], ["M9", 22.56, 25.0], ["M9", 22.56, 27.0],
     ["M9", 22.56, 29.0], ["M9", 22.56, 31.0], ["M9", 22.56, 33.0], ["M9", 22.56, 67.0], ["M9", 22.56, 69.0], ["M9", 22.56, 71.0],

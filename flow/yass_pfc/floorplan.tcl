@@ -2,7 +2,7 @@ source flow/common/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 source flow/common/constraints.tcl
-source flow/yass_pfc/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 proc snap {value grid} {
     expr {$grid * ceil($value / $grid - 1e-9)}
@@ -78,16 +78,8 @@ foreach layer $keepout_layers {
 }
 
 # STRIP MACROS
-# The soft-bit banks stand at the centre with their pins facing each other across the adder tree,
-# since both lanes read both banks in every step. Lane 0's survivor memory is at the west end and
-# lane 1's east of the tree, and each faces its pins towards the centre. All sit against the north
-# core edge.
+# All sit against the north core edge, at the places that the level's settings give.
 set core_top [expr {$die_height - $core_margin}]
-set strip_macros [dict create \
-    u_decoder.u_lane0.u_survivor_memory.u_macro {0.06 MY} \
-    u_decoder.u_softbit_store.u_bank0.u_macro {0.45 MY} \
-    u_decoder.u_softbit_store.u_bank1.u_macro {0.55 R0} \
-    u_decoder.u_lane1.u_survivor_memory.u_macro {0.70 R0}]
 dict for {name place} $strip_macros {
     lassign $place share orient
     set inst [$block findInst $name]

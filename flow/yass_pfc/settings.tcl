@@ -14,6 +14,18 @@ set min_routing_layer M2
 set max_routing_layer M7
 set tap_distance 25
 
+# STRIP MACROS
+# West edge as a share of the die width, and orientation. The soft-bit banks stand at the centre with
+# their pins facing each other across the adder tree, since both lanes read both banks in every step.
+# Lane 0's survivor memory is at the west end and lane 1's east of the tree, and each faces its pins
+# towards the centre.
+set strip_macros {
+    u_decoder.two_lanes.u_lane0.u_survivor_memory.u_macro {0.06 MY}
+    u_decoder.u_softbit_store.u_bank0.u_macro {0.45 MY}
+    u_decoder.u_softbit_store.u_bank1.u_macro {0.55 R0}
+    u_decoder.two_lanes.u_lane1.u_survivor_memory.u_macro {0.70 R0}
+}
+
 # PINS
 set pins_mac {mac_clk mac_rst_n s_axis_* m_axis_* scan_in[10] scan_out[10]}
 set pins_core {core_rst_n scan_en scan_in[8] scan_out[8] scan_in[9] scan_out[9]}

@@ -4,6 +4,7 @@ if {$::env(VIEW) eq "constraints"} {
     source flow/common/libraries.tcl
 }
 set views $::env(RESULTS_DIR)/views
+set level $::env(LEVEL)
 file mkdir $views
 
 # PARASITICS
@@ -21,9 +22,9 @@ if {$::env(VIEW) eq "parasitics"} {
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $views/yass_pfc_SS.spef
+    write_spef $views/${level}_SS.spef
     foreach corner {TT FF} {
-        file copy -force $views/yass_pfc_SS.spef $views/yass_pfc_$corner.spef
+        file copy -force $views/${level}_SS.spef $views/${level}_$corner.spef
     }
     exit
 }
@@ -34,11 +35,11 @@ read_db $::env(RESULTS_DIR)/final.odb
 # As for the partition: port drivers kept, and each budget counted from the register clock pin
 # nearest the mean arrival of its clock at all three corners.
 if {$::env(VIEW) eq "constraints"} {
-    read_spef $views/yass_pfc_SS.spef
+    read_spef $views/${level}_SS.spef
     set ::clock_tree_built 1
     source flow/common/constraints.tcl
     set_propagated_clock [all_clocks]
-    set sdc $views/yass_pfc_$::env(MODE).sdc
+    set sdc $views/${level}_$::env(MODE).sdc
     write_sdc $sdc
 
     # With three corners loaded the writer names the slow corner's library on each driving cell,
@@ -67,13 +68,13 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $views/yass_pfc_$corner.spef
+read_spef $views/${level}_$corner.spef
 source $::env(TIMER_SETTINGS)
 set view [dict get {SS slow TT typical FF fast} $corner]
-write_timing_model -library_name yass_pfc_$view $views/yass_pfc_$view.lib
+write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
 
 # PHYSICAL VIEW
 # The abstract blocks every layer in use over the whole die, which covers the keep-out on M1 to M5.
 if {$view eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/yass_pfc.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -19,6 +19,12 @@ or the macro's read data), read data (no unit reads a macro output except in the
 access), scan shift (every gate opens with ``scan_en``, and the macros take writes of shifted data as
 before, which every PPDU overwrites before it reads), and zero-delay and four-state simulation of
 netlists with the gates (macro clock edges equal the cycles with an access).
+The rows OL-1 to OL-6 come from a review of the one-lane build of release 1.2, made before its RTL
+landed by a review with no part in it, which was given the requirements, the specification and the
+design of the one-lane decoder. It worked through the scheduler with one lane, the two U-SIG
+subblocks in turn, two codewords open between symbols 4 and 5, the traceback of one codeword beside
+the compares of the other, each job's own soft-bit reads, and an abort, a new symbol 0 and either
+reset with two codewords open.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +348,68 @@ netlists with the gates (macro clock edges equal the cycles with an access).
        again from an empty build.
      - ``make equivalence-rtl`` (the run record "Macro clock gates against
        the frozen RTL") and the release run.
+   * - OL-1
+     - high
+     - One lane, a segment that ends without a traceback (the first half
+       of a codeword that stays open until symbol 5). The lane's clock
+       enable and ``busy`` followed the step feed and the traceback request
+       alone, so they fell with the segment's last step while its last two
+       compares were still in the pipeline.
+     - The enable and ``busy`` hold while any stage of the lane holds a
+       step, a traceback is requested or running, or a result is out
+       (``lane_active`` in ``pfc_viterbi_one_lane``).
+     - Unit bench ``pfc_viterbi_one_lane_tb`` (checks ``busy`` and the gated
+       clocks cycle by cycle, and every compare's survivor write); the
+       one-lane runs ``usig_subblocks`` and ``formats320``.
+   * - OL-2
+     - high
+     - One lane, EHT with the second U-SIG subblock configured. The PPDU
+       control's assertion that both lanes return the two subblocks'
+       results in one cycle would fire, since one lane returns them in turn.
+     - The two-lane assertion stands in the two-lane build alone. The
+       one-lane build asserts instead that the two slots never return a
+       result in the same cycle, and the control waits for slot 1 whenever
+       the PPDU has a second codeword.
+     - The one-lane runs ``usig_subblocks`` and ``formats320``; the
+       two-lane runs as at release 1.1.
+   * - OL-3
+     - medium
+     - One lane, slot 0's last step followed directly by slot 1's first.
+       The step mask changed one cycle ahead of the step it belongs to, so
+       slot 0's last step was compared with slot 1's mask.
+     - The scheduler registers the mask with the soft-bit read, so mask,
+       slot and the end flags reach the lane in the cycle of their step.
+     - Unit bench ``pfc_decoder_unit_tb`` built with ``DECODERS=1``; the
+       one-lane run ``usig_subblocks``.
+   * - OL-4
+     - medium
+     - The one-lane netlist had no floorplan of its own. With the two-lane
+       places, the two survivor memories of the one lane would stand at the
+       west end and east of the adder tree, about 225 um apart, with the lane's
+       compares between them.
+     - The one-lane floorplan derives its strip and die from its own cells
+       and puts the lane between its two survivor memories, whose pins face
+       each other, east of the soft-bit banks.
+     - The one-lane layout of the release run, ``make check-floorplan
+       LEVEL=yass_pfc_one_lane`` and its sign-off.
+   * - OL-5
+     - low
+     - The one-lane decision latency was given three ways (about 157 cycles
+       in the README, a stage table and a traceback length that did not add
+       up), so none of them could be checked against a run.
+     - One stage table in the specification (section "One-lane build")
+       gives 158 cycles on paper and 141 with the lane's 46-cycle
+       tracebacks, beside the measured figure.
+     - The one-lane runs ``formats320`` and ``usig_subblocks`` (140 cycles)
+       and the figure ``bench_decision_cycles`` of the one-lane sign-off.
+   * - OL-6
+     - low
+     - Two jobs must never share the single soft-bit feed. Nothing checked
+       it, and a second job that arrived while the first read would have
+       been lost without a trace. The review also asked for an assertion
+       that slot 1's reads address its own rows, which was not added.
+     - The one-lane scheduler asserts that every job finds the feed idle.
+       Slot 1's read rows are checked by the unit bench's expected read
+       rows instead of an assertion in the RTL.
+     - Every one-lane bench run (the assertion is on in sign-off's
+       simulations); unit bench ``pfc_viterbi_one_lane_tb``.

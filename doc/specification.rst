@@ -708,6 +708,13 @@ and 1.6 mW of each partition's banks were clock edges in cycles without an acces
 wrappers and the wiring of ``scan_en`` to them changed (the run record "Macro clock gates against
 the frozen RTL"), and both levels were laid out again from 7641679 on the frozen outlines.
 
+It was opened a second time at commit 0610aee for release 1.2, with the assertions of c3a2732, to
+make ``DECODERS`` the sizing parameter that this specification has named since release 1.0. The
+RTL wrote out two lanes, so the one-lane size that the requirements accept had never been built
+and stood open since release 1.0. The two-lane RTL is proved equal to release 1.1's (the run record
+"Two-lane RTL against release 1.1"), and its outline stays frozen. The one-lane top has an outline
+of its own (section "One-lane build").
+
 .. list-table::
    :header-rows: 1
 
@@ -720,6 +727,9 @@ the frozen RTL"), and both levels were laid out again from 7641679 on the frozen
    * - 7641679
      - each memory macro clocked only in cycles with an access (release 1.1)
      - 6,123 / 21,974 (R14)
+   * - 0610aee, c3a2732
+     - ``DECODERS`` selects one or two lanes, the one-lane build (release 1.2)
+     - 6,123 / 21,974 with two lanes, 19,497 with one (R16)
 
 The frozen netlists of d340731:
 

@@ -76,45 +76,45 @@ lib = { slow = "build/pfc_antenna/views/pfc_antenna_slow.lib", typical = "build/
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
+# Sources written by scripts/bump_sources.py from build/yass_pfc_one_lane/floorplan.def
 sources.VDD = [
     ["M9", 22.56, 17.0], ["M9", 22.56, 19.0], ["M9", 22.56, 21.0], ["M9", 22.56, 23.0], ["M9", 22.56, 25.0], ["M9", 22.56, 27.0],
     ["M9", 22.56, 29.0], ["M9", 22.56, 31.0], ["M9", 22.56, 33.0], ["M9", 22.56, 67.0], ["M9", 22.56, 69.0], ["M9", 22.56, 71.0],
     ["M9", 22.56, 73.0], ["M9", 22.56, 75.0], ["M9", 22.56, 77.0], ["M9", 22.56, 79.0], ["M9", 22.56, 81.0], ["M9", 22.56, 83.0],
     ["M9", 22.56, 117.0], ["M9", 22.56, 119.0], ["M9", 22.56, 121.0], ["M9", 22.56, 123.0], ["M9", 22.56, 125.0], ["M9", 22.56, 127.0],
     ["M9", 22.56, 129.0], ["M9", 22.56, 131.0], ["M9", 22.56, 133.0], ["M9", 22.56, 167.0], ["M9", 22.56, 169.0], ["M9", 22.56, 171.0],
-    ["M9", 22.56, 173.0], ["M9", 22.56, 175.0], ["M9", 72.56, 17.0], ["M9", 72.56, 19.0], ["M9", 72.56, 21.0], ["M9", 72.56, 23.0],
-    ["M9", 72.56, 25.0], ["M9", 72.56, 27.0], ["M9", 72.56, 29.0], ["M9", 72.56, 31.0], ["M9", 72.56, 33.0], ["M9", 72.56, 67.0],
-    ["M9", 72.56, 69.0], ["M9", 72.56, 71.0], ["M9", 72.56, 73.0], ["M9", 72.56, 75.0], ["M9", 72.56, 77.0], ["M9", 72.56, 79.0],
-    ["M9", 72.56, 81.0], ["M9", 72.56, 83.0], ["M9", 72.56, 117.0], ["M9", 72.56, 119.0], ["M9", 72.56, 121.0], ["M9", 72.56, 123.0],
-    ["M9", 72.56, 125.0], ["M9", 72.56, 127.0], ["M9", 72.56, 129.0], ["M9", 72.56, 131.0], ["M9", 72.56, 133.0], ["M9", 72.56, 167.0],
-    ["M9", 72.56, 169.0], ["M9", 72.56, 171.0], ["M9", 72.56, 173.0], ["M9", 72.56, 175.0], ["M9", 122.56, 17.0], ["M9", 122.56, 19.0],
-    ["M9", 122.56, 21.0], ["M9", 122.56, 23.0], ["M9", 122.56, 25.0], ["M9", 122.56, 27.0], ["M9", 122.56, 29.0], ["M9", 122.56, 31.0],
-    ["M9", 122.56, 33.0], ["M9", 122.56, 67.0], ["M9", 122.56, 69.0], ["M9", 122.56, 71.0], ["M9", 122.56, 73.0], ["M9", 122.56, 75.0],
-    ["M9", 122.56, 77.0], ["M9", 122.56, 79.0], ["M9", 122.56, 81.0], ["M9", 122.56, 83.0], ["M9", 122.56, 117.0], ["M9", 122.56, 119.0],
-    ["M9", 122.56, 121.0], ["M9", 122.56, 123.0], ["M9", 122.56, 125.0], ["M9", 122.56, 127.0], ["M9", 122.56, 129.0], ["M9", 122.56, 131.0],
-    ["M9", 122.56, 133.0], ["M9", 122.56, 167.0], ["M9", 122.56, 169.0], ["M9", 122.56, 171.0], ["M9", 122.56, 173.0], ["M9", 122.56, 175.0],
-    ["M9", 172.56, 17.0], ["M9", 172.56, 19.0], ["M9", 172.56, 21.0], ["M9", 172.56, 23.0], ["M9", 172.56, 25.0], ["M9", 172.56, 27.0],
-    ["M9", 172.56, 29.0], ["M9", 172.56, 31.0], ["M9", 172.56, 33.0], ["M9", 172.56, 67.0], ["M9", 172.56, 69.0], ["M9", 172.56, 71.0],
-    ["M9", 172.56, 73.0], ["M9", 172.56, 75.0], ["M9", 172.56, 77.0], ["M9", 172.56, 79.0], ["M9", 172.56, 81.0], ["M9", 172.56, 83.0],
-    ["M9", 172.56, 117.0], ["M9", 172.56, 119.0], ["M9", 172.56, 121.0], ["M9", 172.56, 123.0], ["M9", 172.56, 125.0], ["M9", 172.56, 127.0],
-    ["M9", 172.56, 129.0], ["M9", 172.56, 131.0], ["M9", 172.56, 133.0], ["M9", 172.56, 167.0], ["M9", 172.56, 169.0], ["M9", 172.56, 171.0],
-    ["M9", 172.56, 173.0], ["M9", 172.56, 175.0], ["M9", 222.56, 17.0], ["M9", 222.56, 19.0], ["M9", 222.56, 21.0], ["M9", 222.56, 23.0],
-    ["M9", 222.56, 25.0], ["M9", 222.56, 27.0], ["M9", 222.56, 29.0], ["M9", 222.56, 31.0], ["M9", 222.56, 33.0], ["M9", 222.56, 67.0],
-    ["M9", 222.56, 69.0], ["M9", 222.56, 71.0], ["M9", 222.56, 73.0], ["M9", 222.56, 75.0], ["M9", 222.56, 77.0], ["M9", 222.56, 79.0],
-    ["M9", 222.56, 81.0], ["M9", 222.56, 83.0], ["M9", 222.56, 117.0], ["M9", 222.56, 119.0], ["M9", 222.56, 121.0], ["M9", 222.56, 123.0],
-    ["M9", 222.56, 125.0], ["M9", 222.56, 127.0], ["M9", 222.56, 129.0], ["M9", 222.56, 131.0], ["M9", 222.56, 133.0], ["M9", 222.56, 167.0],
-    ["M9", 222.56, 169.0], ["M9", 222.56, 171.0], ["M9", 222.56, 173.0], ["M9", 222.56, 175.0], ["M9", 272.56, 17.0], ["M9", 272.56, 19.0],
-    ["M9", 272.56, 21.0], ["M9", 272.56, 23.0], ["M9", 272.56, 25.0], ["M9", 272.56, 27.0], ["M9", 272.56, 29.0], ["M9", 272.56, 31.0],
-    ["M9", 272.56, 33.0], ["M9", 272.56, 67.0], ["M9", 272.56, 69.0], ["M9", 272.56, 71.0], ["M9", 272.56, 73.0], ["M9", 272.56, 75.0],
-    ["M9", 272.56, 77.0], ["M9", 272.56, 79.0], ["M9", 272.56, 81.0], ["M9", 272.56, 83.0], ["M9", 272.56, 117.0], ["M9", 272.56, 119.0],
-    ["M9", 272.56, 121.0], ["M9", 272.56, 123.0], ["M9", 272.56, 125.0], ["M9", 272.56, 127.0], ["M9", 272.56, 129.0], ["M9", 272.56, 131.0],
-    ["M9", 272.56, 133.0], ["M9", 272.56, 167.0], ["M9", 272.56, 169.0], ["M9", 272.56, 171.0], ["M9", 272.56, 173.0], ["M9", 272.56, 175.0],
+    ["M9", 22.56, 173.0], ["M9", 72.56, 17.0], ["M9", 72.56, 19.0], ["M9", 72.56, 21.0], ["M9", 72.56, 23.0], ["M9", 72.56, 25.0],
+    ["M9", 72.56, 27.0], ["M9", 72.56, 29.0], ["M9", 72.56, 31.0], ["M9", 72.56, 33.0], ["M9", 72.56, 67.0], ["M9", 72.56, 69.0],
+    ["M9", 72.56, 71.0], ["M9", 72.56, 73.0], ["M9", 72.56, 75.0], ["M9", 72.56, 77.0], ["M9", 72.56, 79.0], ["M9", 72.56, 81.0],
+    ["M9", 72.56, 83.0], ["M9", 72.56, 117.0], ["M9", 72.56, 119.0], ["M9", 72.56, 121.0], ["M9", 72.56, 123.0], ["M9", 72.56, 125.0],
+    ["M9", 72.56, 127.0], ["M9", 72.56, 129.0], ["M9", 72.56, 131.0], ["M9", 72.56, 133.0], ["M9", 72.56, 167.0], ["M9", 72.56, 169.0],
+    ["M9", 72.56, 171.0], ["M9", 72.56, 173.0], ["M9", 122.56, 17.0], ["M9", 122.56, 19.0], ["M9", 122.56, 21.0], ["M9", 122.56, 23.0],
+    ["M9", 122.56, 25.0], ["M9", 122.56, 27.0], ["M9", 122.56, 29.0], ["M9", 122.56, 31.0], ["M9", 122.56, 33.0], ["M9", 122.56, 67.0],
+    ["M9", 122.56, 69.0], ["M9", 122.56, 71.0], ["M9", 122.56, 73.0], ["M9", 122.56, 75.0], ["M9", 122.56, 77.0], ["M9", 122.56, 79.0],
+    ["M9", 122.56, 81.0], ["M9", 122.56, 83.0], ["M9", 122.56, 117.0], ["M9", 122.56, 119.0], ["M9", 122.56, 121.0], ["M9", 122.56, 123.0],
+    ["M9", 122.56, 125.0], ["M9", 122.56, 127.0], ["M9", 122.56, 129.0], ["M9", 122.56, 131.0], ["M9", 122.56, 133.0], ["M9", 122.56, 167.0],
+    ["M9", 122.56, 169.0], ["M9", 122.56, 171.0], ["M9", 122.56, 173.0], ["M9", 172.56, 17.0], ["M9", 172.56, 19.0], ["M9", 172.56, 21.0],
+    ["M9", 172.56, 23.0], ["M9", 172.56, 25.0], ["M9", 172.56, 27.0], ["M9", 172.56, 29.0], ["M9", 172.56, 31.0], ["M9", 172.56, 33.0],
+    ["M9", 172.56, 67.0], ["M9", 172.56, 69.0], ["M9", 172.56, 71.0], ["M9", 172.56, 73.0], ["M9", 172.56, 75.0], ["M9", 172.56, 77.0],
+    ["M9", 172.56, 79.0], ["M9", 172.56, 81.0], ["M9", 172.56, 83.0], ["M9", 172.56, 117.0], ["M9", 172.56, 119.0], ["M9", 172.56, 121.0],
+    ["M9", 172.56, 123.0], ["M9", 172.56, 125.0], ["M9", 172.56, 127.0], ["M9", 172.56, 129.0], ["M9", 172.56, 131.0], ["M9", 172.56, 133.0],
+    ["M9", 172.56, 167.0], ["M9", 172.56, 169.0], ["M9", 172.56, 171.0], ["M9", 172.56, 173.0], ["M9", 222.56, 17.0], ["M9", 222.56, 19.0],
+    ["M9", 222.56, 21.0], ["M9", 222.56, 23.0], ["M9", 222.56, 25.0], ["M9", 222.56, 27.0], ["M9", 222.56, 29.0], ["M9", 222.56, 31.0],
+    ["M9", 222.56, 33.0], ["M9", 222.56, 67.0], ["M9", 222.56, 69.0], ["M9", 222.56, 71.0], ["M9", 222.56, 73.0], ["M9", 222.56, 75.0],
+    ["M9", 222.56, 77.0], ["M9", 222.56, 79.0], ["M9", 222.56, 81.0], ["M9", 222.56, 83.0], ["M9", 222.56, 117.0], ["M9", 222.56, 119.0],
+    ["M9", 222.56, 121.0], ["M9", 222.56, 123.0], ["M9", 222.56, 125.0], ["M9", 222.56, 127.0], ["M9", 222.56, 129.0], ["M9", 222.56, 131.0],
+    ["M9", 222.56, 133.0], ["M9", 222.56, 167.0], ["M9", 222.56, 169.0], ["M9", 222.56, 171.0], ["M9", 222.56, 173.0], ["M9", 272.56, 17.0],
+    ["M9", 272.56, 19.0], ["M9", 272.56, 21.0], ["M9", 272.56, 23.0], ["M9", 272.56, 25.0], ["M9", 272.56, 27.0], ["M9", 272.56, 29.0],
+    ["M9", 272.56, 31.0], ["M9", 272.56, 33.0], ["M9", 272.56, 67.0], ["M9", 272.56, 69.0], ["M9", 272.56, 71.0], ["M9", 272.56, 73.0],
+    ["M9", 272.56, 75.0], ["M9", 272.56, 77.0], ["M9", 272.56, 79.0], ["M9", 272.56, 81.0], ["M9", 272.56, 83.0], ["M9", 272.56, 117.0],
+    ["M9", 272.56, 119.0], ["M9", 272.56, 121.0], ["M9", 272.56, 123.0], ["M9", 272.56, 125.0], ["M9", 272.56, 127.0], ["M9", 272.56, 129.0],
+    ["M9", 272.56, 131.0], ["M9", 272.56, 133.0], ["M9", 272.56, 167.0], ["M9", 272.56, 169.0], ["M9", 272.56, 171.0], ["M9", 272.56, 173.0],
     ["M9", 322.56, 17.0], ["M9", 322.56, 19.0], ["M9", 322.56, 21.0], ["M9", 322.56, 23.0], ["M9", 322.56, 25.0], ["M9", 322.56, 27.0],
     ["M9", 322.56, 29.0], ["M9", 322.56, 31.0], ["M9", 322.56, 33.0], ["M9", 322.56, 67.0], ["M9", 322.56, 69.0], ["M9", 322.56, 71.0],
     ["M9", 322.56, 73.0], ["M9", 322.56, 75.0], ["M9", 322.56, 77.0], ["M9", 322.56, 79.0], ["M9", 322.56, 81.0], ["M9", 322.56, 83.0],
     ["M9", 322.56, 117.0], ["M9", 322.56, 119.0], ["M9", 322.56, 121.0], ["M9", 322.56, 123.0], ["M9", 322.56, 125.0], ["M9", 322.56, 127.0],
     ["M9", 322.56, 129.0], ["M9", 322.56, 131.0], ["M9", 322.56, 133.0], ["M9", 322.56, 167.0], ["M9", 322.56, 169.0], ["M9", 322.56, 171.0],
-    ["M9", 322.56, 173.0], ["M9", 322.56, 175.0],
+    ["M9", 322.56, 173.0],
 ]
 sources.VSS = [
     ["M9", 44.66, 42.0], ["M9", 44.66, 44.0], ["M9", 44.66, 46.0], ["M9", 44.66, 48.0], ["M9", 44.66, 50.0], ["M9", 44.66, 52.0],

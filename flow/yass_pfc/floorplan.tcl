@@ -90,6 +90,60 @@ dict for {name place} $strip_macros {
     $inst setPlacementStatus FIRM
 }
 
+# PIN ACCESS
+# Some signal pins of the banks end 0.024 um short of one of the bank's own supply rails on M4. A via
+# from M5 onto such a pin lands with M4 reaching 0.061 um east, over the rail, and the router left
+# that short on the one-lane top. A V4 obstruction over each of these pins leaves them the approach
+# along M4 from outside the bank.
+proc master_to_die {inst rect} {
+    lassign $rect x0 y0 x1 y1
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+}
+set via_reach [ord::microns_to_dbu 0.061]
+set cut_layer [[ord::get_db_tech] findLayer V4]
+dict for {name place} $strip_macros {
+    set inst [$block findInst $name]
+    set rails {}
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    lappend rails $rect
+                } else {
+                    lappend pins $rect
+                }
+            }
+        }
+    }
+    set guarded 0
+    foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        foreach rail $rails {
+            lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
+            if {$rail_y0 < $y1 && $y0 < $rail_y1 && $rail_x1 > $x1 && $rail_x0 - $x1 < $via_reach} {
+                odb::dbObstruction_create $block $cut_layer {*}[master_to_die $inst $pin]
+                incr guarded
+                break
+            }
+        }
+    }
+    puts "pin access: $guarded pins of $name kept from vias"
+}
+
 # ROWS AND TAPS
 # Rows that reach into the keep-out end at its west side, so that no tap or filler lands there.
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]

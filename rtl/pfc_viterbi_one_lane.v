@@ -273,11 +273,15 @@ module pfc_viterbi_one_lane (
   end
 
   // RESULTS
+  // Each slot's half is written on its own: the reader of the sign-off command's mutation runs
+  // dropped slot 1's half of a part-select indexed by the slot.
   always @(posedge lane_clock) begin
     if (reset) begin
       result_bits <= 104'd0;
-    end else if (trace_end) begin
-      result_bits[52 * trace_slot +: 52] <= next_trace_bits;
+    end else if (trace_end & ~trace_slot) begin
+      result_bits[51:0] <= next_trace_bits;
+    end else if (trace_end & trace_slot) begin
+      result_bits[103:52] <= next_trace_bits;
     end
   end
 

@@ -521,6 +521,41 @@ registered request). The sign-off bench measured 140 cycles on the one-lane buil
 ``workload``, ``formats320`` and ``usig_subblocks`` runs, and a longest symbol busy time of
 1,035 cycles.
 
+Floorplan with one lane
+-----------------------
+
+The one-lane top keeps the two-lane rules: 2 : 1, signals on M1 to M7 and supply on M8 and M9,
+channels of at most 12 um, the 30 x 30 um keep-out at the north-east corner, the FFT pins south in
+antenna order from the west, the AXI4-Stream and clock pins north. The partition array and its
+channels are the same, so only the strip changes.
+
+The two-lane strip is 42 um tall. Its 40.08 um of rows over the 353.70 um core (14,177 um²), less
+the keep-out (775 um²) and the four macros with their halos (1,672 um²), leave 11,731 um² for the
+top's 3,240.8 um² of synthesized cells, 27.6%. At the same share the one-lane netlist, with 2,942.7 um²
+of cells and the same four macros, needs 13,099 um² of core, which a 2 : 1 die reaches at a height
+of 176.50 um. That rounds up to 654 rows, so the strip is 39.8 um and the die 353.16 x 176.58 um
+(62,361 um², against 64,089 um² with two lanes and the specification's 64,300 um²). The partition
+array needs 332.77 um of width with its margins, so the die's width is set by the 2 : 1 aspect.
+
+The soft-bit banks keep their two-lane places at the centre of the strip, pins facing each other
+across the adder tree. The lane stands east of them, between its two survivor memories, whose pins
+face each other across the compare logic, so that both memories are near the lane's compares and
+its traceback unit.
+
+What differs from two lanes
+---------------------------
+
+- One Viterbi lane instead of two, with two sets of path metrics and both survivor memories.
+- One soft-bit read feed. The second U-SIG subblock is read after the first instead of beside it.
+- One traceback unit for both slots, so the second subblock's result comes one traceback later
+  (the decision latency above).
+- The one-lane outline above. Ports, pin groups, clocks, modes, constraints, scan chains, power
+  grid and the partition are the same.
+
+The reference model is a transaction model of the PPDUs and does not depend on the lane count. Its
+own tests ran once, as before. Every case under ``tests/cases/top`` was run on both builds by the
+sign-off bench.
+
 Clocks, resets, modes and scan
 ==============================
 
@@ -708,8 +743,9 @@ and 1.6 mW of each partition's banks were clock edges in cycles without an acces
 wrappers and the wiring of ``scan_en`` to them changed (the run record "Macro clock gates against
 the frozen RTL"), and both levels were laid out again from 7641679 on the frozen outlines.
 
-It was opened a second time at commit 0610aee for release 1.2, with the assertions of c3a2732, to
-make ``DECODERS`` the sizing parameter that this specification has named since release 1.0. The
+It was opened a second time at commit 0610aee for release 1.2, with the assertions of c3a2732 and a
+rewritten result register of the one-lane lane in 536c9ab, to make ``DECODERS`` the sizing
+parameter that this specification has named since release 1.0. The
 RTL wrote out two lanes, so the one-lane size that the requirements accept had never been built
 and stood open since release 1.0. The two-lane RTL is proved equal to release 1.1's (the run record
 "Two-lane RTL against release 1.1"), and its outline stays frozen. The one-lane top has an outline
@@ -727,7 +763,7 @@ of its own (section "One-lane build").
    * - 7641679
      - each memory macro clocked only in cycles with an access (release 1.1)
      - 6,123 / 21,974 (R14)
-   * - 0610aee, c3a2732
+   * - 0610aee, c3a2732, 536c9ab
      - ``DECODERS`` selects one or two lanes, the one-lane build (release 1.2)
      - 6,123 / 21,974 with two lanes, 19,497 with one (R16)
 

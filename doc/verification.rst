@@ -3,10 +3,12 @@ Own checks
 =============
 
 Yass-PFC is judged by the sign-off command, which times each level on its own,
-simulates the benches and reads the layout. Seven short checks of our own cover
-what it leaves out: the scan chains in simulation, unknown control outputs
-after reset, the SLVT share, the keep-out at the top, clock figures per level,
-timing across the hierarchy and the hand-off views. Each check reads the latest stage that its
+simulates the benches and reads the layout. Eight short checks of our own cover
+what it leaves out: the floorplan's targets, the scan chains in simulation,
+unknown control outputs after reset, the SLVT share, the keep-out at the top,
+clock figures per level, timing across the hierarchy and the hand-off views.
+Every check runs on both tops, ``yass_pfc`` and ``yass_pfc_one_lane``, as well
+as the partition where it applies. Each check reads the latest stage that its
 level has reached (final, else the routed, clock-tree or placed one), and each
 has a failing case under ``tests/cases/checks/`` with a ``test-`` target that
 shows the failure.
@@ -24,6 +26,10 @@ are called through the make variables of ``tools/tools.mk`` (see
      - Script
      - Run
      - Failing case
+   * - Floorplan
+     - ``scripts/check_floorplan.py``
+     - ``make check-floorplan LEVEL=...``
+     - ``make test-check-floorplan``
    * - Scan shift
      - ``scripts/scan_shift.py``
      - ``make scan-shift LEVEL=...``
@@ -38,7 +44,7 @@ are called through the make variables of ``tools/tools.mk`` (see
      - ``make test-slvt-share``
    * - Keep-out
      - ``scripts/check_floorplan.py``
-     - ``make check-keepout``
+     - ``make check-keepout LEVEL=...``
      - ``make test-check-keepout``
    * - Clock report
      - ``scripts/clock_report.tcl``
@@ -46,12 +52,23 @@ are called through the make variables of ``tools/tools.mk`` (see
      - ``make test-clock-report``
    * - Flat timing
      - ``scripts/flat_timing.tcl``
-     - ``make flat-timing``
+     - ``make flat-timing LEVEL=...``
      - ``make test-flat-timing``
    * - Hand-off views
      - ``scripts/check_views.py``, ``scripts/check_views.tcl``
-     - ``make check-views``
+     - ``make check-views LEVEL=...``
      - ``make test-check-views``
+
+Floorplan
+=========
+
+The placed DEF of a level is held to the targets of its outline: the aspect
+ratio, the frozen die of its settings file, the macros and their count, the
+pin edges, the highest routing layer, the placed utilization, the channels and
+keep-out at a top, and every scan flop on one of the level's chains. The
+one-lane top is held to the two-lane top's targets with its own die. The
+failing case is a partition DEF with ``fft_valid`` on the north edge, which
+must fail on that pin alone.
 
 Scan shift
 ==========

@@ -535,6 +535,41 @@ def render(result):
     return "\n".join(out)
 
 
+def render_comparison(base, other):
+    """Power by group and cells by class of two tops side by side, each row marked when the second is not lower."""
+    out = []
+
+    def row(name, first, second, digits):
+        change = round(second - first, digits) + 0.0
+        return (name, f"{first:,.{digits}f}", f"{second:,.{digits}f}", f"{change:+,.{digits}f}",
+                "lower" if change < 0 else "not lower")
+
+    header = ["", f"``{base['level']}``", f"``{other['level']}``", "Change", ""]
+    rows = [row(figure, base["figures"][figure], other["figures"][figure], 0 if figure.endswith("cells") else 3)
+            for figure in ("power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "cell_area_um2",
+                           "placed_cells", "synth_cells")]
+    out.append(table("Sign-off figures of the two tops", header, rows, {1, 2, 3}))
+
+    groups = sorted(set(base["groups"]) | set(other["groups"]), key=GROUPS.index)
+    rows = [row(group, base["groups"][group], other["groups"][group], 3) for group in groups]
+    out.append(table("Power by group (mW)", header, rows, {1, 2, 3}))
+
+    def totals(result):
+        found = defaultdict(lambda: [0, 0.0])
+        for (stage, kind), (count, um2) in result["placed"].items():
+            if kind in COUNTED:
+                found[kind][0] += count
+                found[kind][1] += um2
+        return found
+
+    first, second = totals(base), totals(other)
+    kinds = sorted(set(first) | set(second), key=lambda kind: ORDER[kind])
+    rows = [row(f"{TITLE[kind]} (um²)", first[kind][1], second[kind][1], 2) for kind in kinds]
+    rows += [row(f"{TITLE[kind]} (cells)", first[kind][0], second[kind][0], 0) for kind in kinds]
+    out.append(table("Placed cells by class (counted classes)", header, rows, {1, 2, 3}))
+    return "\n".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Power by group and placed cells by class and flow stage of a built and signed-off layout")
@@ -543,13 +578,16 @@ def main():
     parser.add_argument("--config", default=str(ROOT / "signoff"), help="folder of LEVEL.toml (default signoff/)")
     parser.add_argument("--out", help="write the tables here instead of standard output")
     parser.add_argument("--top", default=TOPS[0], choices=TOPS, help=f"the top level (default {TOPS[0]})")
+    parser.add_argument("--against", choices=TOPS,
+                        help="also break down this top and compare it with --top, row by row")
     arguments = parser.parse_args()
     arguments.signoff = arguments.signoff or str(Path(arguments.build) / "signoff")
 
     try:
         partition = breakdown(arguments, PARTITION, None)
         top = breakdown(arguments, arguments.top, partition["figures"]["power_mw"])
-        for result in (partition, top):
+        other = breakdown(arguments, arguments.against, partition["figures"]["power_mw"]) if arguments.against else None
+        for result in (partition, top) + ((other,) if other else ()):
             if abs(result["residual"]) > POWER_TOLERANCE_MW:
                 raise Failure(f"{result['level']}: groups add up to {result['total_mw']:.4f} mW, the report's "
                               f"power_mw is {result['figures']['power_mw']:.4f} mW")
@@ -564,6 +602,8 @@ def main():
         return 1
 
     text = render(partition) + "\n" + render(top)
+    if other:
+        text += "\n" + render(other) + "\n" + render_comparison(top, other)
     if arguments.out:
         Path(arguments.out).write_text(text)
     else:

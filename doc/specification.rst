@@ -531,9 +531,9 @@ channels are the same, so only the strip changes.
 
 The two-lane strip is 42 um tall. Its 40.08 um of rows over the 353.70 um core (14,177 um²), less
 the keep-out (775 um²) and the four macros with their halos (1,672 um²), leave 11,731 um² for the
-top's 3,240.8 um² of synthesized cells, 27.6%. At the same share the one-lane netlist, with 2,942.7 um²
-of cells and the same four macros, needs 13,099 um² of core, which a 2 : 1 die reaches at a height
-of 176.50 um. That rounds up to 654 rows, so the strip is 39.8 um and the die 353.16 x 176.58 um
+top's 3,240.8 um² of synthesized cells, 27.6%. At the same share the one-lane netlist, with 2,937.6 um²
+of cells and the same four macros, needs 13,081 um² of core, which a 2 : 1 die reaches at a height
+of 176.44 um. That rounds up to 654 rows, so the strip is 39.8 um and the die 353.16 x 176.58 um
 (62,361 um², against 64,089 um² with two lanes and the specification's 64,300 um²). The partition
 array needs 332.77 um of width with its margins, so the die's width is set by the 2 : 1 aspect.
 
@@ -765,7 +765,7 @@ of its own (section "One-lane build").
      - 6,123 / 21,974 (R14)
    * - 0610aee, c3a2732, 536c9ab
      - ``DECODERS`` selects one or two lanes, the one-lane build (release 1.2)
-     - 6,123 / 21,974 with two lanes, 19,497 with one (R16)
+     - 6,123 / 21,974 with two lanes, 19,405 with one (R16)
 
 The frozen netlists of d340731:
 

@@ -4,8 +4,8 @@ source flow/yass_pfc/settings.tcl
 # The strip gives the one-lane netlist the share of free area that the two-lane netlist has in its
 # 42 um strip. There, 40.08 um of rows over the 353.70 um core (14,177 um2), less the keep-out
 # (775 um2) and the four macros with their halos (1,672 um2), leave 11,731 um2 for 3,240.8 um2 of
-# synthesized cells (27.6%). The one-lane netlist has 2,942.7 um2 of cells beside the same four macros,
-# so it needs 13,099 um2 of core, which a 2 : 1 die reaches at a height of 176.50 um.
+# synthesized cells (27.6%). The one-lane netlist has 2,937.6 um2 of cells beside the same four macros,
+# so it needs 13,081 um2 of core, which a 2 : 1 die reaches at a height of 176.44 um.
 # That rounds up to 654 rows, a 39.8 um strip and a 353.16 x 176.58 um die, still wider than the
 # partition array needs (332.77 um).
 set die_area {0 0 353.16 176.58}

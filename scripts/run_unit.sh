@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the lane, the partition, the decoder and the MAC side, each at a few seeds.
+# Unit benches of the lanes, the partition, the decoder and the MAC side, each at a few seeds.
 set -u
 cd "$(dirname "$0")/.."
 build_root=build/unit
@@ -8,19 +8,31 @@ failed=0
 
 build_bench() {
   local top=$1 folder=$2 sources=$3
+  shift 3
   verilator --binary --timing -j 4 --timescale 1ns/1ps --assert \
     -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-TIMESCALEMOD \
     -y "$sources" -y models +libext+.v+.sv --top-module "$top" --Mdir "$folder/obj" -o "$top" \
-    "tb/unit/$top.sv" > "$folder/build.log" 2>&1
+    "$@" "tb/unit/$top.sv" > "$folder/build.log" 2>&1
 }
 
 run_unit() {
-  local top=$1
-  shift
-  local folder=$build_root/$top
+  run_unit_in "$1" "$1" "" "${@:2}"
+}
+
+# A bench built with one of its parameters overridden, in a folder of its own.
+run_unit_with() {
+  local top=$1 parameter=$2
+  run_unit_in "$top" "$top.${parameter//[^A-Za-z0-9]/_}" "-G$parameter" "${@:3}"
+}
+
+run_unit_in() {
+  local top=$1 name=$2 option=$3
+  shift 3
+  local folder=$build_root/$name
+  local label=$top${option:+ $option}
   mkdir -p "$folder"
-  if ! build_bench "$top" "$folder" rtl; then
-    echo "FAIL $top: the bench does not build (see $folder/build.log)"
+  if ! build_bench "$top" "$folder" rtl $option; then
+    echo "FAIL $label: the bench does not build (see $folder/build.log)"
     failed=$((failed + 1))
     return
   fi
@@ -29,10 +41,10 @@ run_unit() {
     "$folder/obj/$top" $run > "$log" 2>&1
     local status=$?
     if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
-      echo "PASS $top $run"
+      echo "PASS $label $run"
       passed=$((passed + 1))
     else
-      echo "FAIL $top $run: $(grep -m 1 -E 'BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
+      echo "FAIL $label $run: $(grep -m 1 -E 'BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
       failed=$((failed + 1))
     fi
   done
@@ -71,8 +83,10 @@ run_broken() {
 }
 
 run_unit pfc_viterbi_lane_tb +seed=1 +seed=7
+run_unit pfc_viterbi_one_lane_tb +seed=1 +seed=7 +seed=13
 run_unit pfc_mac_unit_tb +seed=1 +seed=3 +seed=5
 run_unit pfc_decoder_unit_tb +seed=1
+run_unit_with pfc_decoder_unit_tb DECODERS=1 +seed=1
 run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable \
   +case=tests/cases/antenna/short_reset
 
@@ -85,6 +99,10 @@ run_broken regfile_gate_open pfc_decoder_unit_tb +seed=1 \
   'macro clock u_softbit_store\.u_bank[01]\.rclk rose with ren_in low'
 run_broken survivor_gate_open pfc_viterbi_lane_tb +seed=1 \
   'macro clock u_survivor_memory\.wclk rose with wen_in low'
+
+# ONE-LANE SLOTS
+run_broken survivor_slot_write pfc_viterbi_one_lane_tb +seed=1 \
+  'survivor memory 0 row [0-9]+ of open codeword [0-9]+ overwritten'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

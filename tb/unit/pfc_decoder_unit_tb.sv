@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module pfc_decoder_unit_tb;
+module pfc_decoder_unit_tb #(
+    parameter int DECODERS = 2
+);
 
   // CLOCK AND PORTS
   logic core_clk = 1'b0;
@@ -35,7 +37,9 @@ module pfc_decoder_unit_tb;
   wire  [255:0] result_data;
   wire          ppdu_abort;
 
-  pfc_decoder dut (
+  pfc_decoder #(
+      .DECODERS(DECODERS)
+  ) dut (
       .core_clk(core_clk),
       .reset(reset),
       .scan_en(1'b0),
@@ -94,6 +98,8 @@ module pfc_decoder_unit_tb;
   int          aborts = 0;
   longint      last_close_cycle = -10;
   longint      last_lane_result_cycle = -10;
+  longint      last_start_cycle = -10;
+  bit          last_start_slot = 1'b0;
   int          result_delay_max = 0;
   int          start_count = 0;
   string       jobs [$];
@@ -103,9 +109,78 @@ module pfc_decoder_unit_tb;
   bit          job_imag [2];
   bit          job_wide [2];
   int          job_step [2];
+  int          job_entry [2];
   int          word_checks = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // LANE VIEW
+  // Lane l of the two-lane build, or slot l of the one-lane build: its segment starts, its steps and
+  // the words they read. With one lane the job's length and last flag come with the feed's steps.
+  logic [1:0]  view_start;
+  logic [1:0]  view_first;
+  logic [1:0]  view_wide;
+  logic [1:0]  view_step;
+  logic [1:0]  view_step_end;
+  logic [1:0]  view_last;
+  logic [63:0] view_word_a [2];
+  logic [63:0] view_word_b [2];
+  logic [7:0]  macro_clock;
+  logic [7:0]  macro_enable;
+  string       survivor_name [2];
+
+  generate
+    if (DECODERS == 2) begin : two_lane_view
+      always_comb begin
+        view_start = dut.lane_start;
+        view_first = dut.lane_first;
+        view_wide = {dut.lane_steps[11:6] == 6'd26, dut.lane_steps[5:0] == 6'd26};
+        view_step = dut.lane_step_valid;
+        view_step_end = 2'b00;
+        view_last = dut.lane_last;
+        view_word_a = '{dut.word_a[63:0], dut.word_a[127:64]};
+        view_word_b = '{dut.word_b[63:0], dut.word_b[127:64]};
+        macro_clock[7:4] = {dut.two_lanes.u_lane1.u_survivor_memory.u_macro.wclk,
+                            dut.two_lanes.u_lane1.u_survivor_memory.u_macro.rclk,
+                            dut.two_lanes.u_lane0.u_survivor_memory.u_macro.wclk,
+                            dut.two_lanes.u_lane0.u_survivor_memory.u_macro.rclk};
+        macro_enable[7:4] = {dut.two_lanes.u_lane1.u_survivor_memory.u_macro.wen_in,
+                             dut.two_lanes.u_lane1.u_survivor_memory.u_macro.ren_in,
+                             dut.two_lanes.u_lane0.u_survivor_memory.u_macro.wen_in,
+                             dut.two_lanes.u_lane0.u_survivor_memory.u_macro.ren_in};
+      end
+
+      initial survivor_name = '{"two_lanes.u_lane0.u_survivor_memory", "two_lanes.u_lane1.u_survivor_memory"};
+    end else begin : one_lane_view
+      always_comb begin
+        view_start = {2{dut.lane_start[0]}} & {dut.lane_slot, ~dut.lane_slot};
+        view_first = {2{dut.lane_first[0]}};
+        view_wide = {2{dut.u_scheduler.one_lane.wide}};
+        view_step = {2{dut.lane_step_valid[0]}} & {dut.step_slot, ~dut.step_slot};
+        view_step_end = view_step & {2{dut.step_end}};
+        view_last = {2{dut.step_last}};
+        view_word_a = '{dut.word_a[63:0], dut.word_a[63:0]};
+        view_word_b = '{dut.word_b[63:0], dut.word_b[63:0]};
+        macro_clock[7:4] = {dut.one_lane.u_lane.u_survivor_memory1.u_macro.wclk,
+                            dut.one_lane.u_lane.u_survivor_memory1.u_macro.rclk,
+                            dut.one_lane.u_lane.u_survivor_memory0.u_macro.wclk,
+                            dut.one_lane.u_lane.u_survivor_memory0.u_macro.rclk};
+        macro_enable[7:4] = {dut.one_lane.u_lane.u_survivor_memory1.u_macro.wen_in,
+                             dut.one_lane.u_lane.u_survivor_memory1.u_macro.ren_in,
+                             dut.one_lane.u_lane.u_survivor_memory0.u_macro.wen_in,
+                             dut.one_lane.u_lane.u_survivor_memory0.u_macro.ren_in};
+      end
+
+      initial survivor_name = '{"one_lane.u_lane.u_survivor_memory0", "one_lane.u_lane.u_survivor_memory1"};
+    end
+  endgenerate
+
+  always_comb begin
+    macro_clock[3:0] = {dut.u_softbit_store.u_bank1.u_macro.wclk, dut.u_softbit_store.u_bank1.u_macro.rclk,
+                        dut.u_softbit_store.u_bank0.u_macro.wclk, dut.u_softbit_store.u_bank0.u_macro.rclk};
+    macro_enable[3:0] = {dut.u_softbit_store.u_bank1.u_macro.wen_in, dut.u_softbit_store.u_bank1.u_macro.ren_in,
+                         dut.u_softbit_store.u_bank0.u_macro.wen_in, dut.u_softbit_store.u_bank0.u_macro.ren_in};
+  end
 
   task automatic check(input bit condition, input string what);
     checks++;
@@ -313,13 +388,17 @@ module pfc_decoder_unit_tb;
       if (ppdu_abort) aborts++;
       if (sym_close) last_close_cycle <= cycle;
       if (dut.lane_result_valid != 2'b00) last_lane_result_cycle <= cycle;
-      if (dut.lane_start != 2'b00) begin
+      if (view_start != 2'b00) begin
         start_count++;
-        if (cycle != last_close_cycle + 1) begin
+        // With one lane, slot 1 of a U-SIG job starts with slot 0's last read.
+        if (cycle != last_close_cycle + 1 &&
+            !(DECODERS == 1 && view_start[1] && cycle == last_start_cycle + 26 && last_start_slot == 0)) begin
           errors++;
           $display("ERROR at cycle %0d: job started %0d cycles after its closure", cycle,
                    cycle - last_close_cycle);
         end
+        last_start_cycle <= cycle;
+        last_start_slot <= view_start[1];
       end
     end
   end
@@ -342,31 +421,43 @@ module pfc_decoder_unit_tb;
         if (sw_imag) stored_imag[sw_symbol - 3][sw_subchannel][sw_tone] = sw_soft_im;
       end
       for (int lane = 0; lane < 2; lane++) begin
-        if (dut.lane_start[lane]) begin
+        if (view_start[lane]) begin
           string job;
-          job_symbol[lane] = int'(dut.read_symbol[3 * lane +: 3]);
-          job_imag[lane] = dut.read_imag[lane];
-          job_wide[lane] = dut.lane_steps[6 * lane +: 6] == 6'd26;
+          job_symbol[lane] = int'(dut.read_symbol[2:0]);
+          job_imag[lane] = dut.read_imag[0];
+          if (DECODERS == 2) begin
+            job_symbol[lane] = int'(dut.read_symbol[3 * lane +: 3]);
+            job_imag[lane] = dut.read_imag[lane];
+          end
+          job_wide[lane] = view_wide[lane];
           job_step[lane] = 0;
           job = $sformatf("lane%0d symbol%0d %s %0d", lane, job_symbol[lane],
-                          job_imag[lane] ? "imag" : "real", dut.lane_steps[6 * lane +: 6]);
-          if (dut.lane_first[lane]) job = {job, " first"};
-          if (dut.lane_last[lane]) job = {job, " last"};
+                          job_imag[lane] ? "imag" : "real", job_wide[lane] ? 26 : 24);
+          if (view_first[lane]) job = {job, " first"};
+          if (DECODERS == 2 && view_last[lane]) job = {job, " last"};
+          job_entry[lane] = jobs.size();
           jobs.push_back(job);
         end
-        if (dut.lane_step_valid[lane]) begin
+        if (view_step[lane]) begin
           automatic int step = job_step[lane];
           automatic logic [63:0] expected_a = stored_word(job_symbol[lane], job_imag[lane],
                                                           data_tone(job_wide[lane], 2 * step));
           automatic logic [63:0] expected_b = stored_word(job_symbol[lane], job_imag[lane],
                                                           data_tone(job_wide[lane], 2 * step + 1));
           word_checks++;
-          if (dut.word_a[64 * lane +: 64] !== expected_a || dut.word_b[64 * lane +: 64] !== expected_b) begin
+          if (view_word_a[lane] !== expected_a || view_word_b[lane] !== expected_b) begin
             errors++;
             $display("ERROR at cycle %0d: lane %0d step %0d words %h %h, expected %h %h", cycle, lane,
-                     step, dut.word_a[64 * lane +: 64], dut.word_b[64 * lane +: 64], expected_a, expected_b);
+                     step, view_word_a[lane], view_word_b[lane], expected_a, expected_b);
           end
           job_step[lane] = step + 1;
+        end
+        if (view_step_end[lane]) begin
+          if (job_step[lane] != (job_wide[lane] ? 26 : 24)) begin
+            errors++;
+            $display("ERROR at cycle %0d: slot %0d segment ends after %0d steps", cycle, lane, job_step[lane]);
+          end
+          if (view_last[lane] && job_entry[lane] < jobs.size()) jobs[job_entry[lane]] = {jobs[job_entry[lane]], " last"};
         end
       end
     end
@@ -374,7 +465,8 @@ module pfc_decoder_unit_tb;
 
   // SOFT-BIT BANK READS
   // From the cycle in which lane_start shows a job, both banks are read in each of its steps and
-  // in no other cycle. The two U-SIG lanes start together and share their reads.
+  // in no other cycle. The two U-SIG lanes start together and share their reads, and with one lane
+  // slot 1's reads follow slot 0's.
   int read_steps_left [2] = '{0, 0};
   int bank_reads = 0;
 
@@ -382,8 +474,8 @@ module pfc_decoder_unit_tb;
     if (!reset) begin
       automatic bit job_reading = 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
-        if (dut.lane_start[lane])
-          read_steps_left[lane] = int'(dut.lane_steps[6 * lane +: 6]);
+        if (view_start[lane])
+          read_steps_left[lane] = view_wide[lane] ? 26 : 24;
         if (read_steps_left[lane] > 0) begin
           job_reading = 1'b1;
           read_steps_left[lane]--;
@@ -406,18 +498,6 @@ module pfc_decoder_unit_tb;
   // cycles whose enable pin was high at the core edge. The gated edge comes a delta after
   // core_clk, when that edge's updates may already have moved the enable, so the check uses a copy
   // of the enables held through the high phase, as the gate latch holds them.
-  string      macro_name [4] = '{"u_softbit_store.u_bank0", "u_softbit_store.u_bank1",
-                                 "u_lane0.u_survivor_memory", "u_lane1.u_survivor_memory"};
-  wire  [7:0] macro_clock = {
-      dut.u_lane1.u_survivor_memory.u_macro.wclk, dut.u_lane1.u_survivor_memory.u_macro.rclk,
-      dut.u_lane0.u_survivor_memory.u_macro.wclk, dut.u_lane0.u_survivor_memory.u_macro.rclk,
-      dut.u_softbit_store.u_bank1.u_macro.wclk, dut.u_softbit_store.u_bank1.u_macro.rclk,
-      dut.u_softbit_store.u_bank0.u_macro.wclk, dut.u_softbit_store.u_bank0.u_macro.rclk};
-  wire  [7:0] macro_enable = {
-      dut.u_lane1.u_survivor_memory.u_macro.wen_in, dut.u_lane1.u_survivor_memory.u_macro.ren_in,
-      dut.u_lane0.u_survivor_memory.u_macro.wen_in, dut.u_lane0.u_survivor_memory.u_macro.ren_in,
-      dut.u_softbit_store.u_bank1.u_macro.wen_in, dut.u_softbit_store.u_bank1.u_macro.ren_in,
-      dut.u_softbit_store.u_bank0.u_macro.wen_in, dut.u_softbit_store.u_bank0.u_macro.ren_in};
   logic [7:0] enable_held;
   logic       scan_held;
   logic [7:0] enable_at_edge = '0;
@@ -428,7 +508,8 @@ module pfc_decoder_unit_tb;
   int         gate_errors = 0;
 
   function automatic string macro_pin(input int pin);
-    return $sformatf("%s.%s", macro_name[pin / 2], pin % 2 ? "wclk" : "rclk");
+    string macro_name = (pin < 4) ? $sformatf("u_softbit_store.u_bank%0d", pin / 2) : survivor_name[pin / 2 - 2];
+    return $sformatf("%s.%s", macro_name, pin % 2 ? "wclk" : "rclk");
   endfunction
 
   function automatic string enable_pin(input int pin);

@@ -240,7 +240,7 @@ $(foreach top,$(TOPS),$(eval $(call top_timing,$(top))))
 # Without LEVEL, every level from the committed files to GDS with its views, each signed off whole,
 # then the project's own checks. With LEVEL, that level to GDS and its sign-off alone.
 # SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
-.PHONY: signoff-level signoff-all bump-sources pictures
+.PHONY: signoff-level signoff-all bump-sources pictures $(addprefix signoff-top-,$(TOPS))
 ifeq ($(origin LEVEL),file)
 signoff: signoff-all
 else
@@ -250,13 +250,16 @@ endif
 signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The tops depend only on the partition's views. Their sign-off runs go one at a time, since each
-# takes most of the machine's memory.
+# The tops depend only on the partition's views, so they are built and signed off side by side.
 signoff-all:
 	$(MAKE) signoff LEVEL=pfc_antenna
 	$(MAKE) views LEVEL=pfc_antenna
-	$(foreach top,$(TOPS),$(MAKE) signoff LEVEL=$(top) && $(MAKE) views LEVEL=$(top) &&) true
+	$(MAKE) -j 2 $(addprefix signoff-top-,$(TOPS))
 	$(MAKE) own-checks
+
+signoff-top-%:
+	$(MAKE) signoff LEVEL=$*
+	$(MAKE) views LEVEL=$*
 
 # The bump feed points of a top's sign-off configuration, from the M9 straps of its floorplan.
 bump-sources: build/$(LEVEL)/floorplan.odb

@@ -34,9 +34,10 @@ step memory_map python3 tests/model/gen_memory_map.py
 # UNIT BENCHES
 step unit_benches bash scripts/run_unit.sh
 
-# FUNCTION, BOTH LEVELS
+# FUNCTION, EVERY LEVEL
 step signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/pfc_antenna
 step signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc
+step signoff_yass_pfc_one_lane signoff run signoff/yass_pfc_one_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc_one_lane
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step partition_place make THREADS=4 place LEVEL=pfc_antenna

@@ -21,10 +21,17 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
   fi
 }
 
+# The design's defines and its bench's defines, as Verilator options.
+defines_of() {
+  python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+print(" ".join("-D" + name for name in design.get("defines", []) + design["bench"].get("defines", [])))' "$1"
+}
+
 run_bench() {
   local top=$1 list=$2 design=$3
   shift 3
-  local folder=$build_root/$top
+  local folder=$build_root/$(basename "$design" .json)
   mkdir -p "$folder"
 
   mapfile -t runs < <(runs_of "$design" "$@")
@@ -36,7 +43,7 @@ run_bench() {
 
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-       --top-module "$top" --Mdir "$folder/obj" -o "$top" \
+       --top-module "$top" --Mdir "$folder/obj" -o "$top" $(defines_of "$design") \
        -f "$list" > "$folder/build.log" 2>&1; then
     for run in "${runs[@]}"; do
       echo "FAIL $top $run: the bench does not build (see $folder/build.log)"
@@ -69,7 +76,7 @@ run_bench() {
 }
 
 benches=("$@")
-[ ${#benches[@]} -eq 0 ] && benches=(top antenna)
+[ ${#benches[@]} -eq 0 ] && benches=(top one_lane antenna)
 
 for bench in "${benches[@]}"; do
   case $bench in
@@ -78,12 +85,15 @@ for bench in "${benches[@]}"; do
         +test=formats20 +test=formats320 +test=workload +test=resets +test=fifo_full +test=config +test=misaligned \
         +test=edge_tones +test=er_su
       ;;
+    one_lane)
+      run_bench yass_pfc_tb tb/bench.f designs/yass_pfc_one_lane.json
+      ;;
     antenna)
       run_bench pfc_antenna_tb tb/antenna_bench.f designs/pfc_antenna.json \
         +test=lltf_products +test=gaps +test=enable +test=edge_tones
       ;;
     *)
-      echo "unknown bench $bench (top or antenna)"
+      echo "unknown bench $bench (top, one_lane or antenna)"
       failed=$((failed + 1))
       ;;
   esac

@@ -257,7 +257,8 @@ signoff-all:
 	$(MAKE) -j 2 $(addprefix signoff-top-,$(TOPS))
 	$(MAKE) own-checks
 
-signoff-top-%:
+# A static pattern, since make looks for no implicit rule of a phony target.
+$(addprefix signoff-top-,$(TOPS)): signoff-top-%:
 	$(MAKE) signoff LEVEL=$*
 	$(MAKE) views LEVEL=$*
 

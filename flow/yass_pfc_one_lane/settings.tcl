@@ -21,3 +21,10 @@ set strip_macros {
     u_decoder.one_lane.u_lane.u_survivor_memory0.u_macro {0.64 MY}
     u_decoder.one_lane.u_lane.u_survivor_memory1.u_macro {0.84 R0}
 }
+
+# ECO
+# The scan input ports reach registers at the ends of the deepest clock branches. Their hold budget
+# counts from a reference register, which flat timing picks among the partitions' registers and
+# sign-off among the top's. At 5 ps the path from scan_in[9] kept 10 ps in the flow, 7.5 ps at
+# sign-off and -1.0 ps in flat timing at FF (R16).
+set hold_margin 12                    ;# ps

@@ -203,14 +203,14 @@ M9 straps at its bumps.
    * - ``pfc_antenna``
      - 8.29 mW, 7.00 mW of it in the two estimate banks
      - partition run ``lltf_products``
-     - R14
+     - R17
    * - ``yass_pfc``
-     - 81.25 mW, of which 66.34 mW in the eight partitions at 8.29 mW each,
-       9.04 mW in the top's register files and 5.87 mW in its own cells
+     - 81.22 mW, of which 66.36 mW in the eight partitions at 8.29 mW each,
+       9.04 mW in the top's register files and 5.82 mW in its own cells
      - top run ``workload``
-     - R14
+     - R17
    * - two instances
-     - 162.5 mW, with both radios running that workload
+     - 162.4 mW, with both radios running that workload
      - derived
      -
 
@@ -229,11 +229,11 @@ because the drops add.
 ===============  ======  ================  ================  =====
 Level            Share   VDD               VSS               Run
 ===============  ======  ================  ================  =====
-``pfc_antenna``  1.0%    0.20% (1.42 mV)   0.19% (1.32 mV)   R14
-``yass_pfc``     2.0%    1.26% (8.83 mV)   1.16% (8.15 mV)   R14
+``pfc_antenna``  1.0%    0.14% (0.99 mV)   0.14% (0.99 mV)   R17
+``yass_pfc``     2.0%    1.26% (8.83 mV)   1.17% (8.16 mV)   R17
 ===============  ======  ================  ================  =====
 
-Together the two levels drop 1.46% of the 0.7 V supply on VDD. The top's
+Together the two levels drop 1.40% of the 0.7 V supply on VDD. The top's
 worst point is now at ``u_antenna0``, since the soft-bit banks draw less with
 their clocks gated. The banks have an M5 grid of their own since R08, when the
 top read 1.69% (1.97% before, in R07). The partition's figure is taken with ideal supplies on
@@ -249,11 +249,60 @@ the lower-left corner:
 A sparser bump plan over the block, or another pad size, needs the drop
 analysed again.
 
+One-lane build
+==============
+
+The one-lane top ``yass_pfc_one_lane`` is the same module, ``yass_pfc``, built with the define
+``YASS_PFC_ONE_LANE`` (specification, One-lane build). A chip takes one build or the other, since
+both hand over a module of that name. Its ports, pin groups, clocks, modes, resets, port budgets,
+scan chains and supply straps are those of the two-lane top, and it places eight copies of the same
+partition. The decision latency is at most 200 core cycles instead of 120 (140 measured, R17).
+
+``make views LEVEL=yass_pfc_one_lane`` writes its views into ``build/yass_pfc_one_lane/views/``,
+named after the level, with the same eleven files as each other level.
+
+- The block is 353.16 x 176.58 um (62,361 um²), against 358.02 x 179.01 um with two lanes. Its
+  keep-out is 30 x 30 um at its own north-east corner, x from 323.16 um and y from 146.58 um.
+- The pins keep their edges and groups. The FFT pins and the scan pins of the partition columns
+  stand about 2.2 um further west than on the two-lane block, because the partition array is
+  centred on the narrower die, and the north groups take the same shares of the die's width. In the
+  layout of run R17:
+
+=====  ==============  =========================================================================================
+Edge   x (um)          Pins
+=====  ==============  =========================================================================================
+south  44.9 to 49.1    ``fft0_*``
+south  49.2 to 56.3    ``fft1_*``
+south  130.1 to 134.1  ``fft2_*``
+south  134.2 to 141.4  ``fft3_*``
+south  215.1 to 219.3  ``fft4_*``
+south  219.4 to 226.5  ``fft5_*``
+south  300.3 to 304.3  ``fft6_*``
+south  304.4 to 311.6  ``fft7_*``
+north  12.6 to 76.1    ``scan_in[1:0]``, ``scan_out[1:0]``
+north  63.7 to 127.1   ``mac_clk``, ``mac_rst_n``, ``s_axis_*``, ``m_axis_*``, ``scan_in[10]``, ``scan_out[10]``
+north  97.7 to 170.2   ``scan_in[3:2]``, ``scan_out[3:2]``
+north  134.2 to 162.4  ``core_rst_n``, ``scan_en``, ``scan_in[9:8]``, ``scan_out[9:8]``
+north  173.1           ``core_clk``
+north  182.8 to 189.6  ``scan_in[5:4]``, ``scan_out[5:4]``
+north  267.9 to 281.9  ``scan_in[7:6]``, ``scan_out[7:6]``
+=====  ==============  =========================================================================================
+
+- Mean clock insertion delay to the registers (clock report, R17): ``core_clk`` 365 ps at SS and
+  217 ps at FF (two lanes: 386 and 237 ps), ``mac_clk`` 83 and 47 ps (88 and 50 ps).
+- Power at TT on the ``workload`` run: 81.02 mW (two lanes: 81.22 mW), of which 66.36 mW in the
+  eight partitions, 9.05 mW in the register files and 5.62 mW in the top's own cells (R17).
+- Static IR drop at the top: 1.15% (8.06 mV) on VDD and 1.03% (7.24 mV) on VSS, R17, with the
+  bumps on the same grids from the block's own lower-left corner (28 VDD and 21 VSS bumps over the
+  block, modelled as 217 points on VDD and 351 on VSS). With the partition's 0.14% the two levels
+  drop 1.29% on VDD.
+
 Views handed over
 =================
 
-``make views LEVEL=pfc_antenna`` and ``make views LEVEL=yass_pfc`` write each
-level's views into ``build/<level>/views/`` from its final database. Each level
+``make views LEVEL=pfc_antenna``, ``make views LEVEL=yass_pfc`` and ``make views
+LEVEL=yass_pfc_one_lane`` write each level's views into ``build/<level>/views/`` from its final
+database. Each level
 gets the same eleven files, named after the level:
 
 .. list-table::

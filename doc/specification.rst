@@ -519,7 +519,8 @@ edges, so the lane is 47 cycles slower than the two-lane build on this closure: 
 cycles. Every other closure has one codeword and is one cycle slower than with two lanes (the
 registered request). The sign-off bench measured 140 cycles on the one-lane build, in the
 ``workload``, ``formats320`` and ``usig_subblocks`` runs, and a longest symbol busy time of
-1,035 cycles.
+1,035 cycles (run R17). The measured figure is one cycle below the derived 141. We did not trace
+that cycle through the waveforms, so the derivation stands as an upper estimate.
 
 Floorplan with one lane
 -----------------------
@@ -765,7 +766,7 @@ of its own (section "One-lane build").
      - 6,123 / 21,974 (R14)
    * - 0610aee, c3a2732, 536c9ab
      - ``DECODERS`` selects one or two lanes, the one-lane build (release 1.2)
-     - 6,123 / 21,974 with two lanes, 19,405 with one (R16)
+     - 6,123 / 21,974 with two lanes, 19,405 with one (R17)
 
 The frozen netlists of d340731:
 

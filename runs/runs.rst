@@ -205,3 +205,38 @@ column.
      - 0
      - 1,010 / 3,919 (cells)
      - release_1_1.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt
+   * - T15 to T18
+     - ``yass_pfc_one_lane``
+     - trial layouts of the one-lane top to routing (bank1 mirrored: no pin access; bank1 upright at
+       three places and two die heights: a short at ``rdata_out[0]``; T18 with V4 obstructions over
+       the banks' pins next to a supply rail: routed clean)
+     - +120 (T18, routed)
+     - 0
+     - -47 (T18, before the ECO stage)
+     - 0
+     - 0 (T18)
+     - n/a
+     - release_1_2.rst
+   * - R16
+     - all three
+     - from an empty build, ``make signoff`` with ``--record`` at commit 1e03639; SIGNOFF PASS at all
+       three levels, own checks 25 of 27 (one-lane flat hold at FF -1.0 ps, one-lane views 2.6 ps
+       from sign-off at the same scan input)
+     - +123 / +147 / +117
+     - 0
+     - +10.6 / +10.0 / +7.5
+     - 0
+     - 0
+     - 1,012 / 4,047 / 3,732 (cells)
+     - release_1_2.rst
+   * - R17
+     - all three
+     - from an empty build, ``make signoff`` with ``--record`` at commit b94baf4 (one-lane hold margin
+       12 ps); SIGNOFF PASS at all three levels, own checks 27 of 27, 3,491 s
+     - +123 / +147 / +117
+     - 0
+     - +10.6 / +10.0 / +14.4
+     - 0
+     - 0
+     - 1,012 / 4,047 / 3,841 (cells)
+     - release_1_2.rst, breakdown.rst

@@ -6,61 +6,135 @@ the channel from the L-LTF, keep the smoothed estimates in two 256x64 SRAMs each
 of the old memory release is withdrawn) and form the combining products. The top (`yass_pfc`) sums
 the antennas, measures BPSK against QBPSK, the L-SIG repetition and puncturing, writes soft bits,
 decodes the signal fields on two Viterbi lanes, checks parity and CRC, picks one of nine formats and
-sends a result packet per PPDU on AXI4-Stream.
+sends a result packet per PPDU on AXI4-Stream. The one-lane derivative (`yass_pfc_one_lane`) is the
+same top built with one Viterbi lane that holds two codewords, for a decision bound of 200 cycles
+instead of 120, on a smaller die.
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill (the layout of run R14, release 1.1). The partition alone is in
-`doc/pfc_antenna_final.png`.*
+*`yass_pfc` after routing and fill (the layout of run R17, release 1.2). The partition alone is in
+`doc/pfc_antenna_final.png` and the one-lane top in `doc/yass_pfc_one_lane_final.png`.*
 
 ## Targets and results
 
-The RTL was frozen at commit d340731 and opened once, at commit 7641679, to clock each memory macro
-only in cycles with an access (specification, RTL freeze). The figures below come from run R14,
-`make signoff` on a fresh clone of commit 7e3b801 with an empty build, which rebuilt both levels to
-GDS with their views, signed each off whole and ran the own checks, and from run R15, `signoff run
---release` on the same build at commit a675138, which adds only run records and documents. Each
-figure names its run; the runs are recorded in `runs/` with the sign-off report lines.
+The RTL was frozen at commit d340731 and opened twice: at commit 7641679 to clock each memory macro
+only in cycles with an access (release 1.1), and at commits 0610aee, c3a2732 and 536c9ab to make the
+decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze). The
+figures below come from run R17, `make signoff` on a fresh clone of commit b94baf4 with an empty
+build, which rebuilt all three levels to GDS with their views, signed each off whole and ran the own
+checks on both tops. Run R18, `signoff run --release` at each level on the same build, follows at
+the commit that adds R17's records and these documents. Each figure names its run; the runs are
+recorded in `runs/` with the sign-off report lines.
+
+### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 checks with `--release` | R14, R15, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 checks with `--release` | R14, R15, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases | all pass | 17 passed, 0 failed | R14, `make own-checks` |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R14) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R14) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R14) |
-| Setup, slow corner, func (partition / top) | no negative slack | +120.1 ps / +145.3 ps | R14 |
-| Hold, every corner (partition / top) | no negative slack | +11.1 ps / +4.9 ps (FF) | R14 |
-| Flat timing across the hierarchy | no negative slack | setup +119.9 ps (SS), hold +4.9 ps (FF) | R14, `make flat-timing` |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.20% / 1.26% | R14; cause and fix of the top's margin in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at both levels | R14 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.3% / 98.9% top | R14 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R14, `runs/mutants.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R14 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R14; `make check-floorplan` in CI |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R14 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R14 |
-| SLVT share | at most 25% | 0.2% partition, 0.2% top | R14, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.4 ps at both levels, both modes, SS, TT and FF (24 items) | R14, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.2 ps at 147 ports, top within 4.3 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R14, `make check-views` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R17, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R17, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases, all levels | all pass | 27 passed, 0 failed | R17, `make own-checks` |
+| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R17) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R17) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R17) |
+| Setup, slow corner, func (partition / top) | no negative slack | +123.0 ps / +146.6 ps | R17 |
+| Hold, every corner (partition / top) | no negative slack | +10.6 ps / +10.0 ps (FF) | R17 |
+| Flat timing across the hierarchy | no negative slack | setup +122.9 ps (SS), hold +10.0 ps (FF) | R17, `make flat-timing LEVEL=yass_pfc` |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R17; cause and fix of the top's margin in `runs/ir_margin.rst` |
+| DRC, LVS, routing | clean | clean at all three levels | R17 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R17 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R17, `runs/mutants.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R17 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R17; `make check-floorplan` |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R17 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R17 |
+| SLVT share | at most 25% | 0.2% partition, 0.1% top | R17, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.5 ps at both levels, both modes, SS, TT and FF (24 items) | R17, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.2 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R17, `make check-views` |
+| Two-lane RTL against release 1.1's | equivalent | equivalent, and a broken netlist found to differ | `make equivalence-release`, `runs/equivalence_release.rst` |
 
-Release 1.1 took back power and area against release 1.0.1 (run R12), with its targets:
+Against release 1.1 (R14), the two-lane top draws 81.22 mW instead of 81.25 mW, and its cell area
+is 4,046.6 um² instead of 3,918.7 um²: the ECO stage left 2,984 hold cells against 1,543, on the
+partition's new power grid (`runs/release_1_2.rst`) and a netlist with new instance names. The
+worst hold slack at FF rose from +4.9 to +10.0 ps. The partition draws 8.295 mW (8.292 mW) in
+1,011.5 um² (1,009.5 um²), and its drop fell from 0.20% to 0.14% with the straps moved.
 
-| Figure | R12 (release 1.0.1) | Release 1.1 target | R14 (release 1.1) |
+### One-lane top
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Chip power, TT, workload (top `power_mw`) | 96.97 mW | at most 90.8 mW | 81.25 mW |
-| The design's own power (less the configuration's 56.0 mW of fixed macro estimates) | 40.97 mW | at least 15% less | 25.25 mW, 38.4% less |
-| Top's own cell area (`cell_area_um2`) | 4,710.7 um² | at most 4,240 um² | 3,918.7 um², 16.8% less |
-| Partition power | 9.143 mW | not above R12 | 8.292 mW |
-| Partition cell area | 1,028.7 um² | not above R12 | 1,009.5 um² |
-| Decision latency, symbol busy, product latency | 94, 989, 5 | unchanged | 94, 989, 5 |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R17, `runs/signoff_yass_pfc_one_lane.txt` |
+| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R17); specification, Decision latency with one lane |
+| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R17) |
+| Product latency | exactly 5 cycles | 5 (the same partition) | R17 |
+| Setup, slow corner, func | no negative slack | +116.9 ps | R17 |
+| Hold, SS and FF, both modes | no negative slack | +33.9 ps (SS), +14.4 ps (FF) | R17 |
+| Flat timing across the hierarchy | no negative slack | setup +116.9 ps (SS), hold +10.6 ps (FF) | R17, `make flat-timing LEVEL=yass_pfc_one_lane` |
+| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% VDD, 1.03% VSS (0.14%) | R17 |
+| SLVT share | at most 25% | 0.1% | R17, `make slvt-share` |
+| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R17; specification, Floorplan with one lane |
+| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R17 |
+| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R17, `runs/mutants.rst` |
+| Cells, own | at most 38,000 | 19,405 synthesized | R17 |
+| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.6 ps of sign-off (24 items); Liberty within 4.1 ps of flat timing at 430 setup and 428 hold ports | R17, `make check-views LEVEL=yass_pfc_one_lane` |
 
-`runs/breakdown.rst` splits each level's power by group and the top's cells by class and by the
-stage that added them, at R12 and at R14, and `runs/release_1_1.rst` gives the trials (T5 to T14)
-with what each moved and the classes that stay with their causes.
+Against the two-lane top (`python3 scripts/breakdown.py --top yass_pfc --against yass_pfc_one_lane`
+on R17's build, `runs/breakdown.rst`):
+
+| Figure | `yass_pfc` | `yass_pfc_one_lane` | Change |
+|---|---|---|---|
+| Chip power, TT, workload (`power_mw`) | 81.221 mW | 81.020 mW | -0.201 mW |
+| Clock tree | 1.823 mW | 1.615 mW | -0.208 mW |
+| Registers | 3.661 mW | 3.666 mW | +0.004 mW, not lower |
+| Macros by Liberty, fixed macro estimates, partitions | 75.401 mW | 75.405 mW | +0.003 mW, not lower |
+| Top's cell area (`cell_area_um2`) | 4,046.6 um² | 3,840.6 um² | -206.0 um² |
+| Synthesized logic, registers | 3,593.8 um² | 3,236.0 um² | -357.8 um² |
+| Hold cells | 2,984, 246.1 um² | 4,223, 346.3 um² | +100.1 um², not lower |
+| Repair and timing-driven placement buffers, logic rebuilt by repair | 108.9 um² | 166.0 um² | +57.1 um², not lower |
+| Die | 64,089 um² | 62,361 um² | -1,728 um² |
+
+The power hardly moves, because 75.4 mW of the chip's 81.2 mW are the eight partitions and the four
+register files, which both builds share. The lane's two sets of path metrics and both survivor
+memories stay, and the one lane runs the second U-SIG subblock's steps after the first's, so the
+register power does not fall with the 110 fewer registers. The one-lane top repairs hold to 12 ps
+instead of 5 (`runs/release_1_2.rst`), which costs the extra hold cells, and its add-compare-select
+loop carries the slot select, so setup repair rebuilt logic and added buffers there (synthesis
+slack +28 ps against +71 ps with two lanes). Each cause was reasoned from the breakdown's classes;
+no path or activity was traced for the register and macro rows.
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is signed off as the specification defines it (Sign-off): one `make signoff` from a
+fresh clone with an empty build (R17, commit b94baf4) gave SIGNOFF PASS at all three levels, and
+every own check passed on both tops (27 passed, 0 failed). The run under the release bars (R18)
+follows on the same build at the commit that adds R17's records. The pending list `signoff/pending`
+is empty.
+
+Changed since release 1.1:
+
+- The decoder count `DECODERS` (1 or 2, default 2) selects the Viterbi lanes in the decoder and the
+  scheduler (RTL commits 0610aee, c3a2732, 536c9ab). The one-lane lane holds two codewords in
+  slots with their own path metrics, survivor memory, rows and result, and one traceback unit
+  overlaps one slot's traceback with the other's compares. A review before the RTL landed found six
+  faults (design review OL-1 to OL-6), each fixed with its covering test.
+- The two-lane RTL is proved equal to release 1.1's (`make equivalence-release`,
+  `runs/equivalence_release.rst`), and the two-lane top's sign-off figures are unchanged.
+- New level `yass_pfc_one_lane`: its own floorplan derived from its cells (2 : 1, 62,361 um²), scan
+  chains, clock tree with the macros' gates, power grid, routing, ECO stage, GDS, views and every
+  own check. Both tops keep vias off the soft-bit banks' pins that end next to a bank supply rail on
+  M4 (`runs/release_1_2.rst`).
+- One top bench for both builds, the bound taken from the level's design file. `+then=CASE` plays a
+  second case in one run, and two new cases (`two_codewords`, `lowsnr_paths`) run inside the twelve
+  runs of both tops. A unit bench of the one-lane lane checks the slots' rows and the traceback
+  overlap, with a failing patch.
+- `make signoff` rebuilds and signs off all three levels, the tops side by side, and the own checks
+  now include the floorplan check.
+- The partition's M5 straps moved 2.7 um east, off the estimate banks' pin edges, where a strap's
+  via stood 39 nm from a signal wire in every partition of release 1.1 (M4.S.2, 40 nm), as the
+  one-lane top's DRC showed. The partition, its views and both tops were laid out again on it.
+- The one-lane top repairs hold to 12 ps in its ECO stage, because a scan-input path read -1.0 ps
+  in flat timing at FF with 5 ps (R16).
 
 ### Release 1.1, commit a675138
 
@@ -94,6 +168,21 @@ Changed since release 1.0.1:
 
 Release 1.0.1 (commit 86a7cc5) is unchanged in the history and builds from its own commit, as R12
 did.
+
+Release 1.1 took back power and area against release 1.0.1 (run R12), with these targets:
+
+| Figure | R12 (release 1.0.1) | Release 1.1 target | R14 (release 1.1) |
+|---|---|---|---|
+| Chip power, TT, workload (top `power_mw`) | 96.97 mW | at most 90.8 mW | 81.25 mW |
+| The design's own power (less the configuration's 56.0 mW of fixed macro estimates) | 40.97 mW | at least 15% less | 25.25 mW, 38.4% less |
+| Top's own cell area (`cell_area_um2`) | 4,710.7 um² | at most 4,240 um² | 3,918.7 um², 16.8% less |
+| Partition power | 9.143 mW | not above R12 | 8.292 mW |
+| Partition cell area | 1,028.7 um² | not above R12 | 1,009.5 um² |
+| Decision latency, symbol busy, product latency | 94, 989, 5 | unchanged | 94, 989, 5 |
+
+`runs/breakdown.rst` splits each level's power by group and the top's cells by class and by the
+stage that added them, at R12 and at R14, and `runs/release_1_1.rst` gives the trials (T5 to T14)
+with what each moved and the classes that stay with their causes.
 
 ### Release 1.0.1, commit 86a7cc5
 
@@ -129,14 +218,15 @@ repository's history; the release is commit 30eead8.
 ## Status
 
 Closed: the specification and interface, the reference model and its cases, the full RTL of both
-levels (frozen, opened once for the macros' clock gates), both benches with coverage and mutants,
-constraints by mode, the flow from synthesis to GDS with scan, clock trees, macro clock gates and
-the power grid, the outlines fixed in numbers at the freeze, the sign-off of both levels from an
-empty build (R14), the hand-off views of both levels with timing models that agree with timing of
-their netlists at every port, the power and area breakdown with release 1.1's recovery against it
-(`runs/breakdown.rst`, `runs/release_1_1.rst`), the IR and hold margins with their causes, and the
-project's own checks (scan shift through all 13 chains, four-state run, SLVT share, keep-out, clock
-report, flat timing, views), each seen to fail on a bad input. No pending row stands in
+builds (frozen, opened for the macros' clock gates and for the decoder count), one top bench for
+both builds and the partition's bench with coverage and mutants, constraints by mode, the flow from
+synthesis to GDS with scan, clock trees, macro clock gates and the power grid for all three levels,
+the outlines fixed in numbers, the sign-off of all three levels from an empty build (R17), the
+hand-off views of every level with timing models that agree with timing of their netlists at every
+port, the two-lane RTL proved equal to release 1.1's, the power and area breakdown of both tops
+(`runs/breakdown.rst`), the IR and hold margins with their causes, and the project's own checks
+(floorplan, scan shift through every chain, four-state run, SLVT share, keep-out, clock report,
+flat timing, views) on both tops, each seen to fail on a bad input. No pending row stands in
 `signoff/pending`, because no sign-off check and no own check fails.
 
 Open, and judged by no limit:
@@ -155,17 +245,31 @@ Open, and judged by no limit:
 - A Viterbi lane still reads its survivor memory in the cycle that ends a traceback, whose data it
   does not use, so the gated read clock rises once per codeword more than needed. The RTL was not
   changed for it.
-- Three drawn mutants survive at the top and six at the partition. Five of them add macro reads
-  that return the same data, which the unit benches catch but the sign-off benches cannot observe,
-  because a sign-off bench may not look inside the design; `runs/mutants.rst` gives the reason for
-  each.
+- Two drawn mutants survive at the two-lane top (one more in its control draw), four at the
+  one-lane top (one more in control) and six at the partition. The one-lane top meets the bar of 26
+  of 30 with no margin. Macro reads and writes that change no data are caught by the unit benches
+  but not by the sign-off benches, because a sign-off bench may not look inside the design;
+  `runs/mutants.rst` gives the reason for each, and says which reasons were reasoned and not run.
+- The sign-off command's mutation step reads the RTL with a reader that left slot 1's half of a
+  slot-indexed part-select at zero, where the RTL bench and the netlists were right. The one-lane
+  RTL writes each half in its own branch since 536c9ab (`runs/release_1_2.rst`); the reader was
+  not changed, and other RTL written that way would meet the same fault.
+- The `two_codewords` case judges that both codewords are open at each abort and reset from the
+  ports and the one-lane schedule's timing, since a sign-off bench may not look inside the design.
+  The two-lane build plays the case with the same window, which was not checked against the two
+  lanes' own schedule.
+- The two-lane top carries 2,984 hold cells against 1,543 at release 1.1 (246.1 against 123.3 um²)
+  and its cell area grew by 3.3%, on the partition's new grid and a netlist with new instance
+  names. Its power fell by 0.03 mW. The extra hold cells were not traced path by path.
+- The one-lane top's 12 ps hold margin costs 1,239 more hold cells than the two-lane top's
+  (100 um²). A margin on the scan-input paths alone was not tried.
+- The V4 obstruction over 52 pins of each soft-bit bank leaves those pins only their approach
+  along M4 from outside the bank. It was judged on the routed layouts of both tops alone.
 - The cell count is far from the original estimate: the partition has 6,123 cells against the
   planned 26,000, because its store is two SRAMs and its logic a pipeline, and the top's own logic
-  has 21,974 against 19,000. Nothing was padded, and the outlines follow the real count. The
+  has 21,974 against 19,000 (19,405 with one lane). Nothing was padded, and the outlines follow the real count. The
   locked size limits (52,000 and 38,000) are twice the estimates; the size check passes under
   either.
-- The one-lane build (`DECODERS = 1`) is neither built nor simulated; the design is built with two
-  lanes, and the one-lane latency (about 157 cycles against 200) is a figure on paper.
 - CI passes as root. On this machine image a new unprivileged user cannot start the sign-off
   command, whose Python lies under a home folder that only root can read.
 - The flow is our own sequence of OpenROAD commands per stage on the OpenROAD flow's ASAP7
@@ -178,7 +282,7 @@ Open, and judged by no limit:
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the unit benches, the sign-off
-command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow
+command's lock, design, bench, coverage and mutants checks at all three levels, the partition's flow
 through global placement with its equivalence check, the early sign-off of both levels and the
 floorplan check with its failing case, and prints `N passed, M failed`.
 
@@ -194,11 +298,11 @@ environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy r
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, runs the sign-off command on each level and then the project's own checks
-(`SIGNOFF_FLAGS=--record` renews the record). `make signoff LEVEL=pfc_antenna` or
-`LEVEL=yass_pfc` rebuilds one level to GDS and signs it off alone; `make own-checks` runs the
+(`SIGNOFF_FLAGS=--record` renews the record). `make signoff LEVEL=pfc_antenna`,
+`LEVEL=yass_pfc` or `LEVEL=yass_pfc_one_lane` rebuilds one level to GDS and signs it off alone; `make own-checks` runs the
 project's own checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`,
 `cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when the content of one
-of its inputs changes. `scripts/run_bench.sh` runs both benches in the simulator.
+of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds and the partition's bench.
 
 Tools the project needs:
 

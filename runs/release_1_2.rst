@@ -106,10 +106,14 @@ Runs
   28 checks, the record rewritten) and every own check passed (27 passed, 0 failed), in 3,491 s.
   ``runs/signoff.csv`` is R17's record. The layouts are the same as R16's but for the one-lane top
   from its ECO stage on.
-- R18 runs ``signoff run --release`` at each level on R17's build at the commit that adds R17's
-  record and the documents, each level with its own output folder. Its result is in ``runs.rst``
-  and the README, with the report lines in ``signoff_pfc_antenna.txt``, ``signoff_yass_pfc.txt``
-  and ``signoff_yass_pfc_one_lane.txt``.
+- R18 ran ``signoff run --release`` at each level on R17's build at commit 8b47f27, which adds R17's
+  record and the documents, each level with its own output folder: SIGNOFF PASS at all three levels
+  (28, 29 and 29 checks), in 14, 73 and 72 minutes beside a CI run. The clone
+  lay outside the working folder, so the command found no lock to compare (``lock`` not applicable);
+  ``signoff lock`` at 8b47f27 in the working checkout gave LOCK PASS. The report lines are in
+  ``signoff_pfc_antenna.txt``, ``signoff_yass_pfc.txt`` and ``signoff_yass_pfc_one_lane.txt``,
+  without the line of the lock check, which names the folder that it looked for. The
+  release is commit 8b47f27.
 
 .. list-table::
    :header-rows: 1

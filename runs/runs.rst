@@ -240,3 +240,15 @@ column.
      - 0
      - 1,012 / 4,047 / 3,841 (cells)
      - release_1_2.rst, breakdown.rst
+   * - R18
+     - all three
+     - ``signoff run --release`` on the R17 build at commit 8b47f27, each level with its own output
+       folder; SIGNOFF PASS at all three levels (28, 29 and 29 checks; ``lock`` not applicable in
+       that clone, ``signoff lock`` passed at 8b47f27)
+     - +123 / +147 / +117
+     - 0
+     - +10.6 / +10.0 / +14.4
+     - 0
+     - 0
+     - 1,012 / 4,047 / 3,841 (cells)
+     - release_1_2.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt

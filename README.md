@@ -22,16 +22,16 @@ only in cycles with an access (release 1.1), and at commits 0610aee, c3a2732 and
 decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze). The
 figures below come from run R17, `make signoff` on a fresh clone of commit b94baf4 with an empty
 build, which rebuilt all three levels to GDS with their views, signed each off whole and ran the own
-checks on both tops. Run R18, `signoff run --release` at each level on the same build, follows at
-the commit that adds R17's records and these documents. Each figure names its run; the runs are
+checks on both tops, and from run R18, `signoff run --release` at each level on the same build at
+commit 8b47f27, which adds only R17's records and documents. Each figure names its run; the runs are
 recorded in `runs/` with the sign-off report lines.
 
 ### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R17, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R17, `runs/signoff_yass_pfc.txt` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 checks with `--release` | R17, R18, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 checks with `--release` | R17, R18, `runs/signoff_yass_pfc.txt` |
 | Own checks and their failing cases, all levels | all pass | 27 passed, 0 failed | R17, `make own-checks` |
 | Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R17) |
 | Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R17) |
@@ -62,7 +62,7 @@ worst hold slack at FF rose from +4.9 to +10.0 ps. The partition draws 8.295 mW 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R17, `runs/signoff_yass_pfc_one_lane.txt` |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 checks with `--release` | R17, R18, `runs/signoff_yass_pfc_one_lane.txt` |
 | Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R17); specification, Decision latency with one lane |
 | Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R17) |
 | Product latency | exactly 5 cycles | 5 (the same partition) | R17 |
@@ -103,13 +103,16 @@ no path or activity was traced for the register and macro rows.
 
 ## Releases
 
-### Release 1.2
+### Release 1.2, commit 8b47f27
 
 Release 1.2 is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R17, commit b94baf4) gave SIGNOFF PASS at all three levels, and
-every own check passed on both tops (27 passed, 0 failed). The run under the release bars (R18)
-follows on the same build at the commit that adds R17's records. The pending list `signoff/pending`
-is empty.
+every own check passed on both tops (27 passed, 0 failed). Under the release bars, `signoff run
+--release` gave SIGNOFF PASS at each level on the same build (R18, commit 8b47f27, which adds only the
+records of R17 and documents), in 14, 73 and 72 minutes. R18 ran in a clone outside
+the working folder, where the sign-off command found no lock to compare and reported `lock` as not
+applicable; `signoff lock` at 8b47f27 in the working checkout gave LOCK PASS. The pending list
+`signoff/pending` is empty.
 
 Changed since release 1.1:
 
@@ -270,6 +273,8 @@ Open, and judged by no limit:
   has 21,974 against 19,000 (19,405 with one lane). Nothing was padded, and the outlines follow the real count. The
   locked size limits (52,000 and 38,000) are twice the estimates; the size check passes under
   either.
+- CI took 1,791 s at 8b47f27 beside three sign-off runs; its time on an idle machine, against the
+  20 minutes it should keep to, was not measured.
 - CI passes as root. On this machine image a new unprivileged user cannot start the sign-off
   command, whose Python lies under a home folder that only root can read.
 - The flow is our own sequence of OpenROAD commands per stage on the OpenROAD flow's ASAP7
@@ -294,7 +299,10 @@ ASAP7 platform are assumed preinstalled, and the sign-off command must start for
 CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME and a bare
 environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
 (commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s), a675138
-(1,052 s, beside the release run) and a76fc7a (883 s). It was not run as an unprivileged user.
+(1,052 s, beside the release run), a76fc7a (883 s) and 8b47f27 (12 of 12, 1,791 s, beside the
+three release runs of R18). CI was not timed on an idle machine, so that it keeps to about 20
+minutes with the one-lane level's coverage and mutants is not shown. It was not run as an
+unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, runs the sign-off command on each level and then the project's own checks

@@ -27,17 +27,45 @@ step() {
   fi
 }
 
+# A step started in the background; collect waits for each and counts it like a step.
+background=()
+step_background() {
+  local name=$1
+  shift
+  ( start=$SECONDS; "$@" > "build/ci/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "build/ci/$name.status" ) &
+  background+=("$name")
+}
+
+collect() {
+  wait
+  local name status time
+  for name in "${background[@]}"; do
+    read -r status time < "build/ci/$name.status" || status=1
+    if [ "$status" = 0 ]; then
+      echo "PASS $name ($time s)"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name (${time:-?} s)"
+      tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+      failed=$((failed + 1))
+    fi
+  done
+  background=()
+}
+
 # MODEL
 step model_tests python3 tests/model/test_model.py
 step memory_map python3 tests/model/gen_memory_map.py
 
 # UNIT BENCHES
-step unit_benches bash scripts/run_unit.sh
+step_background unit_benches env UNIT_JOBS=2 bash scripts/run_unit.sh
 
 # FUNCTION, EVERY LEVEL
-step signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/pfc_antenna
-step signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc
-step signoff_yass_pfc_one_lane signoff run signoff/yass_pfc_one_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc_one_lane
+# The three levels side by side, beside the unit benches above.
+step_background signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/pfc_antenna
+step_background signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc
+step_background signoff_yass_pfc_one_lane signoff run signoff/yass_pfc_one_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc_one_lane
+collect
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step partition_place make THREADS=4 place LEVEL=pfc_antenna

@@ -3,8 +3,19 @@
 set -u
 cd "$(dirname "$0")/.."
 build_root=build/unit
-passed=0
-failed=0
+results=$build_root/results
+rm -rf "$results"
+mkdir -p "$results"
+
+# Each bench is built and run in a job of its own, at most UNIT_JOBS at a time, and prints one PASS
+# or FAIL line for each run; the lines are gathered in the order of this file.
+jobs_max=${UNIT_JOBS:-4}
+job=0
+spawn() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do wait -n; done
+  job=$((job + 1))
+  "$@" > "$results/$(printf %02d $job)" 2>&1 &
+}
 
 build_bench() {
   local top=$1 folder=$2 sources=$3
@@ -33,7 +44,6 @@ run_unit_in() {
   mkdir -p "$folder"
   if ! build_bench "$top" "$folder" rtl $option; then
     echo "FAIL $label: the bench does not build (see $folder/build.log)"
-    failed=$((failed + 1))
     return
   fi
   for run in "$@"; do
@@ -42,10 +52,8 @@ run_unit_in() {
     local status=$?
     if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
       echo "PASS $label $run"
-      passed=$((passed + 1))
     else
       echo "FAIL $label $run: $(grep -m 1 -E 'BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
-      failed=$((failed + 1))
     fi
   done
 }
@@ -59,12 +67,10 @@ run_broken() {
   cp -r rtl "$folder/rtl"
   if ! patch -d "$folder" -p1 < "tests/cases/unit/$case.patch" > "$folder/patch.log" 2>&1; then
     echo "FAIL $case: the patch does not apply (see $folder/patch.log)"
-    failed=$((failed + 1))
     return
   fi
   if ! build_bench "$top" "$folder" "$folder/rtl"; then
     echo "FAIL $case: $top does not build on the patched RTL (see $folder/build.log)"
-    failed=$((failed + 1))
     return
   fi
   local log=$folder/run.log
@@ -72,37 +78,43 @@ run_broken() {
   local status=$?
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
     echo "FAIL $case: $top $run passes on the patched RTL"
-    failed=$((failed + 1))
   elif ! grep -q -E "$message" "$log"; then
     echo "FAIL $case: $top $run fails without '$message': $(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
-    failed=$((failed + 1))
   else
     echo "PASS $case $top $run: $(grep -m 1 -E "$message" "$log")"
-    passed=$((passed + 1))
   fi
 }
 
-run_unit pfc_viterbi_lane_tb +seed=1 +seed=7
-run_unit pfc_viterbi_one_lane_tb +seed=1 +seed=7 +seed=13
-run_unit pfc_mac_unit_tb +seed=1 +seed=3 +seed=5
-run_unit pfc_decoder_unit_tb +seed=1
-run_unit_with pfc_decoder_unit_tb DECODERS=1 +seed=1
-run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable \
+spawn run_unit pfc_viterbi_lane_tb +seed=1 +seed=7
+spawn run_unit pfc_viterbi_one_lane_tb +seed=1 +seed=7 +seed=13
+spawn run_unit pfc_mac_unit_tb +seed=1 +seed=3 +seed=5
+spawn run_unit pfc_decoder_unit_tb +seed=1
+spawn run_unit_with pfc_decoder_unit_tb DECODERS=1 +seed=1
+spawn run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable \
   +case=tests/cases/antenna/short_reset
 
 # BROKEN MACRO CLOCK GATES
-run_broken sram_gate_open pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
+spawn run_broken sram_gate_open pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
   'macro clock u_bank[01]\.clk rose with ce_in low'
-run_broken sram_gate_writes_only pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
+spawn run_broken sram_gate_writes_only pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
   'macro clock u_bank[01]\.clk did not rise with ce_in high'
-run_broken regfile_gate_open pfc_decoder_unit_tb +seed=1 \
+spawn run_broken regfile_gate_open pfc_decoder_unit_tb +seed=1 \
   'macro clock u_softbit_store\.u_bank[01]\.rclk rose with ren_in low'
-run_broken survivor_gate_open pfc_viterbi_lane_tb +seed=1 \
+spawn run_broken survivor_gate_open pfc_viterbi_lane_tb +seed=1 \
   'macro clock u_survivor_memory\.wclk rose with wen_in low'
 
 # ONE-LANE SLOTS
-run_broken survivor_slot_write pfc_viterbi_one_lane_tb +seed=1 \
+spawn run_broken survivor_slot_write pfc_viterbi_one_lane_tb +seed=1 \
   'survivor memory 0 row [0-9]+ of open codeword [0-9]+ overwritten'
 
+wait
+cat "$results"/*
+passed=$(cat "$results"/* | grep -c '^PASS')
+failed=$(cat "$results"/* | grep -c '^FAIL')
+expected=18
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "FAIL unit benches: $((passed + failed)) results, $expected expected"
+  failed=$((failed + 1))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

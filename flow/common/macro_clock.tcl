@@ -136,3 +136,57 @@ proc attach_macro_clocks {detached buffer_cell gate_cell gate_levels} {
         puts "macro clock $inst_name/$pin_name on $name, fed from [$parent getName]"
     }
 }
+
+# Registers that drive a macro's inputs through logic, by the leaf net that clocks them.
+proc macro_launch_registers {inst pin_pattern} {
+    set by_leaf {}
+    set seen {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [string match $pin_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set master [$driver getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            if {![is_clock_gate $driver]} {
+                dict lappend by_leaf [[[$driver findITerm CLK] getNet] getName] [$driver getName]
+            }
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+        }
+    }
+    dict map {leaf names} $by_leaf { lsort -unique $names }
+}
+
+# The launch registers of some macros' inputs are clocked later than their leaf by a chain of
+# buffers, one chain a leaf, so that data into the macros holds past their clock without hold cells
+# on every bit. A register that feeds several of the macros gets one chain.
+proc delay_macro_launch {inst_names pin_pattern buffer_cell count} {
+    set block [ord::get_db_block]
+    set by_leaf {}
+    foreach inst_name $inst_names {
+        dict for {leaf names} [macro_launch_registers [$block findInst $inst_name] $pin_pattern] {
+            dict lappend by_leaf $leaf {*}$names
+        }
+    }
+    set added 0
+    dict for {leaf names} $by_leaf {
+        set names [lsort -unique $names]
+        set pins [lmap name $names { get_pins $name/CLK }]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set tag macro_launch_[incr added]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name $tag -net_name $tag
+        }
+        puts "macro launch: [llength $names] registers on $leaf behind $count $buffer_cell"
+    }
+}

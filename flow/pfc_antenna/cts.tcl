@@ -13,6 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 attach_macro_clocks $macro_clocks $macro_clock_buffer $macro_clock_gate $macro_clock_gate_levels
+delay_macro_launch {u_store.u_bank0.u_macro u_store.u_bank1.u_macro} wd_in* $macro_launch_buffer $macro_launch_buffers
 estimate_parasitics -placement
 detailed_placement
 report_cts
@@ -27,11 +28,26 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN CHAINS IN TREE ORDER
+source flow/common/scan_stitch.tcl
+source flow/common/scan_reorder.tcl
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+scan_reorder partition $flops core_clk $chains {fast slow}
+plain_names
+estimate_parasitics -placement
+
 # TIMING REPAIR
 allow_slvt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,12 @@
 source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/route.odb
+
+# ROUTED TIMING
+# The wires go in before the constraints, so that the port budgets' reference register is picked
+# with them, as sign-off picks it.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/route.spef
+read_spef $::env(RESULTS_DIR)/route.spef
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/pfc_antenna/settings.tcl
@@ -9,16 +16,12 @@ set_propagated_clock [all_clocks]
 allow_slvt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
-# ROUTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/route.spef
-read_spef $::env(RESULTS_DIR)/route.spef
 report_stage routed
 
 # HOLD REPAIR ON EXTRACTED WIRES
 # Hold is repaired once more on the routed wires, and only the touched nets are routed again.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -droute_end_iter $detail_route_iterations \

@@ -24,6 +24,7 @@ set max_fanout 24                      ;# flow only, for the scan enable and res
 
 # SCAN
 set scan_chains 2
+set scan_order_band 6                 ;# ps of arrival summed over the fast and slow corners
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -31,6 +32,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_gate ICGx8DC_ASAP7_75t_L   ;# as fast as BUFx12f into a bank's 25 fF clock pin
 set macro_clock_gate_levels 2           ;# tree buffers above the nearest leaf
+set macro_launch_buffer BUFx4_ASAP7_75t_L
+set macro_launch_buffers 2              ;# in front of the registers that write the banks
 set clock_wire_layer M5               ;# 19 ohm/um against the platform's 51
 set clock_max_skew 20                 ;# ps
 set clock_routing_layers M4-M6

@@ -45,6 +45,31 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PARTITION CLOCK PINS
+source flow/yass_pfc/partition_clocks.tcl
+balance_partition_clocks core_clk core_clk [regsub {_slow\.lib$} $::env(BLOCK_LIBS) _fast.lib] fast \
+    $partition_clock_buffer $partition_clock_max_buffers
+
+# SCAN CHAINS IN TREE ORDER
+# The partitions' chains are ordered inside them. The top's own core_clk flops keep chains 8 and 9,
+# and its mac_clk flops chain 10.
+source flow/common/scan_stitch.tcl
+source flow/common/scan_reorder.tcl
+set core_flops {}
+set mac_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    switch [scan_clock_port [$inst findITerm CLK]] {
+        core_clk { lappend core_flops $inst }
+        mac_clk { lappend mac_flops $inst }
+        default { error "scan flop [$inst getName] has no clock port behind it" }
+    }
+}
+scan_reorder core $core_flops core_clk {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}} {fast slow}
+scan_reorder mac $mac_flops mac_clk {{scan_in[10] scan_out[10]}} {fast slow}
+plain_names
+estimate_parasitics -placement
+
 # CLOCK REPORT
 source flow/yass_pfc/clock_report.tcl
 

@@ -1,5 +1,10 @@
 source flow/yass_pfc/corners.tcl
 read_db $::env(RESULTS_DIR)/route.odb
+
+# ROUTED TIMING
+# The wires go in before the constraints, so that the port budgets' reference register is picked
+# with them, as sign-off picks it.
+read_spef $::env(RESULTS_DIR)/route.spef
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source $::env(LEVEL_SETTINGS)
@@ -10,14 +15,11 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
-# ROUTED TIMING
-read_spef $::env(RESULTS_DIR)/route.spef
-
 # HOLD REPAIR ON EXTRACTED WIRES
 # Only the touched nets are routed again. A hold cell can be left driving a macro's write data bits
 # over a long wire (0.51 ns of slew at SS on one layout), so the limits are repaired after it.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_design
 detailed_placement
 global_route -end_incremental

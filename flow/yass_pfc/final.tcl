@@ -1,5 +1,6 @@
 source flow/yass_pfc/corners.tcl
 read_db $::env(RESULTS_DIR)/eco.odb
+read_spef $::env(RESULTS_DIR)/eco.spef
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source $::env(LEVEL_SETTINGS)

@@ -43,6 +43,7 @@ set max_fanout 24                     ;# flow only, for the scan enable and rese
 
 # SCAN
 set scan_chains 11
+set scan_order_band 6                 ;# ps of arrival summed over the fast and slow corners
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -54,6 +55,8 @@ set clock_register_file_buffer BUFx8_ASAP7_75t_L
 set clock_register_file_gate ICGx8DC_ASAP7_75t_L ;# as fast as BUFx12f into a 25 fF clock pin
 set clock_register_file_gate_levels 2   ;# tree buffers above the nearest leaf
 set clock_routing_layers M4-M7
+set partition_clock_buffer BUFx4_ASAP7_75t_L ;# in front of each partition's clock pin, balanced at FF
+set partition_clock_max_buffers 6
 
 # TIMING REPAIR
 set setup_margin 15                   ;# ps

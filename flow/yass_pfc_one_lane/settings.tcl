@@ -22,9 +22,7 @@ set strip_macros {
     u_decoder.one_lane.u_lane.u_survivor_memory1.u_macro {0.84 R0}
 }
 
-# ECO
-# The scan input ports reach registers at the ends of the deepest clock branches. Their hold budget
-# counts from a reference register, which flat timing picks among the partitions' registers and
-# sign-off among the top's. At 5 ps the path from scan_in[9] kept 10 ps in the flow, 7.5 ps at
-# sign-off and -1.0 ps in flat timing at FF (R16).
-set hold_margin 12                    ;# ps
+# TIMING REPAIR
+# At 15 ps the repair left 78 ps at SS on the lane's adder path from the soft-bit store's lane select,
+# whose register sits 70 ps later on the tree than the lane's (run R20b, release 1.3 record).
+set setup_margin 60                   ;# ps

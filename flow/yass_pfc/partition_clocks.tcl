@@ -1,0 +1,161 @@
+# PARTITION CLOCK PINS BALANCED AT THE FAST CORNER
+# The tree takes each partition's clock pin as a sink, but one tree cannot be balanced at every
+# corner: the partition's own tree scales by about 1.9 from the fast corner to the slow one, and the
+# top's by about 1.6. The short paths, from a partition's registers into the top's flops that capture
+# from them, are at the fast corner, so the pin is balanced there: clock buffers go in front of the
+# pin until the partition's registers, at the pin's arrival plus the midpoint of the view's earliest
+# and latest register latency, fire within half a buffer's delay of the mean arrival of those
+# capture flops. The residual at the slow corner (the partition later than the top) is timed, not
+# assumed: it costs partition-to-top setup and top-to-partition hold there.
+
+# Earliest and latest register latency behind a clock pin in a Liberty view, at a rising input slew:
+# {min max} in the view's time unit, from its min_ and max_clock_tree_path tables.
+proc view_clock_tree_paths {lib_file pin slew} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set templates {}
+    foreach {-> name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]+)"\)} $text] {
+        dict set templates $name [split $index ,]
+    }
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { error "view_clock_tree_paths: no pin $pin in $lib_file" }
+    set found {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+        if {![regexp -start $start $pattern $text -> template values]} {
+            error "view_clock_tree_paths: no ${kind}_clock_tree_path on $pin in $lib_file"
+        }
+        lappend found [table_at [dict get $templates $template] [split $values ,] $slew]
+    }
+    return $found
+}
+
+# Linear interpolation in a one-dimensional table, held at its ends.
+proc table_at {index values x} {
+    if {$x <= [lindex $index 0]} { return [lindex $values 0] }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        set x1 [lindex $index $i]
+        if {$x <= $x1} {
+            set x0 [lindex $index $i-1]
+            set y0 [lindex $values $i-1]
+            set y1 [lindex $values $i]
+            return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+        }
+    }
+    return [lindex $values end]
+}
+
+# The rising clock's arrival at a pin in ps, midway between early and late, at one scene.
+proc clock_pin_arrival {pin clock scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "partition_clocks: no arrival of $clock at [get_full_name $pin] in scene $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The clock pins of the registers whose data inputs a partition's outputs reach through logic.
+proc capture_clock_pins {inst_name} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    set seen {}
+    set clocks {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                if {[string match SDFH* [$master getName]] && [[$load getMTerm] getName] eq "D"} {
+                    dict set clocks "[$inst getName]/CLK" 1
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    return [dict keys $clocks]
+}
+
+proc partition_clock_facts {inst_name pin_name clock lib_file scene} {
+    set pin [get_pins $inst_name/$pin_name]
+    set arrival [clock_pin_arrival $pin $clock $scene]
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    lassign [view_clock_tree_paths $lib_file $pin_name $slew] earliest latest
+    set capture {}
+    foreach name $::capture_pins($inst_name) {
+        lappend capture [clock_pin_arrival [get_pins $name] $clock $scene]
+    }
+    set capture_mean [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
+    set registers [expr {$arrival + ($earliest + $latest) / 2.0}]
+    list $arrival $registers $capture_mean [expr {$registers - $capture_mean}] [llength $capture]
+}
+
+# The buffer that drives a pin's net, once insert_buffer has put it there.
+proc pin_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    error "partition_clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+}
+
+# Takes a buffer out in front of a pin again.
+proc unbuffer_pin {iterm buffer} {
+    set above [[$buffer findITerm A] getNet]
+    set below [[$buffer findITerm Y] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+    $iterm connect $above
+}
+
+# Buffers each partition's clock pin until its registers meet their capture flops at the scene, to
+# within half the delay that the last buffer added. A buffer that overshoots by more than the gap
+# it closed goes again.
+proc balance_partition_clocks {clock pin_name lib_file scene buffer_cell max_buffers} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "pfc_antenna"} { continue }
+        set name [$inst getName]
+        set iterm [$inst findITerm $pin_name]
+        set ::capture_pins($name) [capture_clock_pins $name]
+        if {![llength $::capture_pins($name)]} { error "partition_clocks: no register captures from $name" }
+        lassign [partition_clock_facts $name $pin_name $clock $lib_file $scene] arrival registers capture gap count
+        puts [format "partition clock %s before: pin %.1f ps, registers %.1f ps, %d capture flops %.1f ps, gap %+.1f ps at %s" \
+            $name $arrival $registers $count $capture $gap $scene]
+        set added 0
+        while {$added < $max_buffers && $gap < 0} {
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/$pin_name] \
+                -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]] \
+                -buffer_name partition_clock_${name}_$added -net_name partition_clock_${name}_$added
+            set buffer [pin_driver $iterm]
+            estimate_parasitics -placement
+            set new_gap [lindex [partition_clock_facts $name $pin_name $clock $lib_file $scene] 3]
+            if {abs($new_gap) > abs($gap)} {
+                unbuffer_pin $iterm $buffer
+                estimate_parasitics -placement
+                break
+            }
+            incr added
+            set step [expr {$new_gap - $gap}]
+            set gap $new_gap
+            if {$gap > -$step / 2.0} { break }
+        }
+        lassign [partition_clock_facts $name $pin_name $clock $lib_file $scene] arrival registers capture gap
+        puts [format "partition clock %s after %d buffers: pin %.1f ps, registers %.1f ps, capture flops %.1f ps, gap %+.1f ps at %s" \
+            $name $added $arrival $registers $capture $gap $scene]
+    }
+}

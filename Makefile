@@ -147,10 +147,10 @@ build/pfc_antenna/abstract/pfc_antenna.lef $(ABSTRACT_VIEWS) &: build/pfc_antenn
 TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
 	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
 INPUTS_pfc_antenna/cts = build/pfc_antenna/place.odb $(TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
-	$(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
+	flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl $(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
 INPUTS_pfc_antenna/route = build/pfc_antenna/cts.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl route.tcl)
 INPUTS_pfc_antenna/eco = build/pfc_antenna/route.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl eco.tcl)
-INPUTS_pfc_antenna/final = build/pfc_antenna/eco.odb $(TIMING_FILES) flow/common/checks.tcl \
+INPUTS_pfc_antenna/final = build/pfc_antenna/eco.odb build/pfc_antenna/eco.spef $(TIMING_FILES) flow/common/checks.tcl \
 	$(addprefix flow/pfc_antenna/,settings.tcl final.tcl)
 INPUTS_pfc_antenna/gds = build/pfc_antenna/final.def flow/common/stream_gds.sh build/platform/done
 build/pfc_antenna/cts.sums: build/pfc_antenna/place.odb
@@ -221,10 +221,11 @@ TOP_TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constr
 	constraints/yass_pfc_ports.sdc $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _fast.lib)
 define top_timing
 INPUTS_$(1)/cts = build/$(1)/place.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/macro_clock.tcl \
-	flow/common/plain_names.tcl flow/yass_pfc/cts.tcl
+	flow/common/plain_names.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl \
+	$$(addprefix flow/yass_pfc/,cts.tcl partition_clocks.tcl) $$(PARTITION_VIEWS)/pfc_antenna_fast.lib
 INPUTS_$(1)/route = build/$(1)/cts.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/route.tcl
 INPUTS_$(1)/eco = build/$(1)/route.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/eco.tcl
-INPUTS_$(1)/final = build/$(1)/eco.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/checks.tcl \
+INPUTS_$(1)/final = build/$(1)/eco.odb build/$(1)/eco.spef $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/checks.tcl \
 	flow/yass_pfc/final.tcl
 INPUTS_$(1)/gds = build/$(1)/final.def flow/common/stream_gds.sh build/platform/done \
 	$$(addprefix $$(PARTITION_VIEWS)/pfc_antenna,.lef .gds)
@@ -441,10 +442,14 @@ flat_extracted = $(firstword $(wildcard build/$(1)/views/$(1)_SS.spef) build/$(1
 flat_spef = $(if $(word 2,$(call flat_final,$(1))),$(call flat_extracted,$(1)),$(CHECKS)/flat_timing/$(1)_estimated.spef)
 FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,$(TOP_LEVEL))))),propagated,ideal)
 FLAT_SDC = constraints/yass_pfc.sdc
+# Behind both trees the port budgets count from the reference registers of the top's handed-over
+# constraints, which are made again first if the top's layout has changed since.
+FLAT_REFERENCE = $(if $(filter propagated,$(FLAT_CLOCKS)),build/$(TOP_LEVEL)/views/$(TOP_LEVEL)_func.sdc)
 FLAT_DIR = $(CHECKS)/flat_timing/$(TOP_LEVEL)
 flat_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) \
 	TOP_NETLIST=$(call flat_netlist,$(TOP_LEVEL)) PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,$(TOP_LEVEL)) \
-	CLOCKS=$(FLAT_CLOCKS) SDC=$(2) REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
+	CLOCKS=$(FLAT_CLOCKS) SDC=$(2) REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) $(if $(FLAT_REFERENCE),REFERENCE_SDC=$(FLAT_REFERENCE)) \
+	$(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
 
 flat-estimates:
 	@mkdir -p $(FLAT_DIR)
@@ -455,14 +460,14 @@ flat-estimates:
 		fi; \
 	done
 
-flat-timing: flat-estimates
+flat-timing: flat-estimates $(FLAT_REFERENCE)
 	for corner in SS FF; do \
 		$(call flat_run,$$corner,$(FLAT_SDC),$(FLAT_DIR)/$$corner.log,$(FLAT_DIR)); status=$$?; \
 		grep -h "^flat \|^FAIL" $(FLAT_DIR)/$$corner.log || tail -20 $(FLAT_DIR)/$$corner.log; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 
-test-flat-timing: flat-estimates
+test-flat-timing: flat-estimates $(FLAT_REFERENCE)
 	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(FLAT_DIR)/case.log,$(FLAT_DIR)/case)
 	grep -q "^FAIL flat_timing SS: negative slack" $(FLAT_DIR)/case.log
 	grep -q "^1 .* VIOLATED" $(FLAT_DIR)/case/setup_paths_SS.rpt

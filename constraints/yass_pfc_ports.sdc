@@ -21,10 +21,22 @@ if {[llength $estimate_banks]} {
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# FFT STREAMS
+# REFERENCE REGISTERS
+# The budgets count from the top register nearest the mean clock arrival. Flat timing reads both
+# levels' registers, among which at_mean_arrival would rank the partitions' own, so it names the
+# top's registers in port_reference, as the handed-over constraints give them.
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival core_clk]
-set mac_arrival [at_mean_arrival mac_clk]
+foreach clock {core_clk mac_clk} {
+    if {[info exists ::port_reference($clock)]} {
+        set arrival($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+    } else {
+        set arrival($clock) [at_mean_arrival $clock]
+    }
+}
+set core_arrival $arrival(core_clk)
+set mac_arrival $arrival(mac_clk)
+
+# FFT STREAMS
 set fft_inputs [get_ports {fft*}]
 set_input_delay {*}$core_arrival -max 470 $fft_inputs
 set_input_delay {*}$core_arrival -min 0 $fft_inputs

@@ -11,6 +11,29 @@ set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 if {$propagated} {
     set ::clock_tree_built 1
 }
+
+# REFERENCE REGISTERS
+# Behind the trees, port budgets count from the registers that the top's handed-over constraints
+# name, not from the register nearest the mean of both levels' registers.
+if {$propagated && ![info exists ::env(REFERENCE_SDC)]} {
+    puts "FAIL flat_timing $::env(CORNER): propagated clocks and no handed-over constraints to take the reference registers from"
+    exit 1
+}
+if {$propagated} {
+    set handle [open $::env(REFERENCE_SDC)]
+    set text [read $handle]
+    close $handle
+    foreach clock {core_clk mac_clk} {
+        set pattern [string map [list CLOCK $clock] \
+            {set_input_delay [^\n]*-clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}]
+        if {![regexp $pattern $text -> pin]} {
+            puts "FAIL flat_timing $::env(CORNER): $::env(REFERENCE_SDC) names no reference register of $clock"
+            exit 1
+        }
+        set ::port_reference($clock) $pin
+        puts "flat reference register of $clock: $pin"
+    }
+}
 read_sdc $::env(SDC)
 if {$propagated} {
     set_propagated_clock [all_clocks]

@@ -604,7 +604,8 @@ never sees a partly published pointer when a whole packet is committed.
 
 Scan is full scan on every flop except the synchronizer stages. Flops are
 swapped to ``SDFH`` cells after the floorplan and the chains are stitched by
-location after global placement. A chain stays in one clock domain and never
+location after global placement and again in clock-tree order after the tree
+(Clock tree and hold). A chain stays in one clock domain and never
 ends on a synchronizer's first stage. Each partition has two chains; the top
 joins each partition's two into one top chain and adds two core chains and one
 MAC chain, eleven in all. Clock gates are ``ICG`` cells behind
@@ -811,6 +812,51 @@ changed partition is caught at the top's floorplan instead of moving the die.
 
 At the freeze the benches cover 100% of the partition's lines and branches and 99.3% of the top's
 lines and 98.9% of its branches, and they catch 28 of 30 drawn mutants at each level.
+
+Clock tree and hold
+===================
+
+Hold is fixed where it arises, and hold cells pad only what is left. Each item below names the
+place in the flow that does it.
+
+- Scan order. The chains are stitched by location after global placement and stitched again after
+  the clock tree, in tree order (``flow/common/scan_reorder.tcl``). Flops are grouped by the leaf
+  net that clocks them, and leaves are linked earliest first, in bands of 6 ps of their arrival
+  summed over the fast and slow corners, nearest first within a band. A link inside a leaf has no
+  skew, and on the tree's estimated wires a link between leaves climbs by little more than a band.
+  After routing some links climb further (up to 25 ps at SS on the release 1.3 layouts) and are
+  timed like any other. One corner alone does not serve, because some branches of the top's tree
+  are early at the fast corner and late at the slow one. Each chain starts on the leaf that lies
+  earliest against the mean arrival at both corners. That does not spare the scan input its hold
+  cells: its budget counts from a reference register with no common clock path to credit, so the
+  5% derate acts on the whole clock latency, and the ECO stage pads each scan input. Chain counts,
+  ports and group membership stay as at placement, and the lengths of a group's chains differ by
+  one flop at most.
+- Partition clock pins (``flow/yass_pfc/partition_clocks.tcl``). The top's tree takes each
+  partition's clock pin as a sink, but the partition's own tree scales by about 1.9 from the fast
+  corner to the slow one and the top's by about 1.6, so no single tree balances the pin at every
+  corner. The short paths are at the fast corner, so after the tree clock buffers go in front of
+  each pin until the partition's registers (the pin's arrival plus the midpoint of the earliest and
+  latest register latency in the partition's fast view) fire within half a buffer's delay of the
+  mean arrival of the top flops that capture from that partition. At the slow corner the partition
+  then fires later than those flops, which costs partition-to-top setup and top-to-partition hold
+  there, and both are timed at sign-off and in flat timing, not assumed. The balance is made on
+  the tree's estimated wires, and routing moves it by up to about 15 ps at FF.
+- Estimate bank inputs (``delay_macro_launch`` in ``flow/common/macro_clock.tcl``). An estimate
+  bank needs 50 ps of hold on every input, and its gate already hangs at the top of the gated
+  pipeline branch, which it must stay behind. The registers that drive its write data are clocked
+  two ``BUFx4`` later than their leaf instead, one chain of buffers a leaf, which gives every write
+  data bit the margin that hold cells would otherwise give bit by bit.
+- Port budgets. Every budget counts from the top register nearest the mean arrival. Each stage
+  reads its wires before the constraints, so that the register is ranked with them, as sign-off
+  ranks it. The flow and the handed-over constraints pick one register with every corner of their
+  session loaded, sign-off one at each corner alone, and the two picks differ by a few ps at a
+  corner. Flat timing reads both levels' registers and takes the register that the top's handed-over
+  constraints name, so that the partitions' registers are not ranked among the top's.
+- Hold repair. Every stage pads only the paths below its 5 ps margin. The layout tool's default
+  also pads paths that already meet the margin, and that default is switched off in the tool
+  settings. The ECO stage keeps 5 ps on every path at every level, because sign-off reads hold about
+  a picosecond below the flow's own extraction.
 
 Sign-off
 ========

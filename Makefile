@@ -442,14 +442,20 @@ flat_extracted = $(firstword $(wildcard build/$(1)/views/$(1)_SS.spef) build/$(1
 flat_spef = $(if $(word 2,$(call flat_final,$(1))),$(call flat_extracted,$(1)),$(CHECKS)/flat_timing/$(1)_estimated.spef)
 FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,$(TOP_LEVEL))))),propagated,ideal)
 FLAT_SDC = constraints/yass_pfc.sdc
-# Behind both trees the port budgets count from the reference registers of the top's handed-over
-# constraints, which are made again first if the top's layout has changed since.
-FLAT_REFERENCE = $(if $(filter propagated,$(FLAT_CLOCKS)),build/$(TOP_LEVEL)/views/$(TOP_LEVEL)_func.sdc)
 FLAT_DIR = $(CHECKS)/flat_timing/$(TOP_LEVEL)
+# Behind both trees the port budgets count from the registers that sign-off picks at each corner. A
+# session reads the top as sign-off does, on the hand-off SPEF, which is made again first if the
+# top's layout has changed since, and names them for flat timing.
+FLAT_REFERENCE = $(if $(filter propagated,$(FLAT_CLOCKS)),build/$(TOP_LEVEL)/views/$(TOP_LEVEL)_SS.spef)
+reference_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PARTITION_LEF=$(CHECK_PARTITION_LEF) PARTITION_LIB=$(dir $(CHECK_PARTITION_LEF))pfc_antenna_slow.lib \
+	TOP_NETLIST=build/$(TOP_LEVEL)/final.v TOP_SPEF=$(FLAT_REFERENCE) SDC=$(FLAT_SDC) \
+	REFERENCE_FILE=$(FLAT_DIR)/reference_$(1).txt $(EXTRACTION) scripts/reference_pins.tcl > $(FLAT_DIR)/reference_$(1).log 2>&1 \
+	|| { grep "^FAIL" $(FLAT_DIR)/reference_$(1).log || tail -20 $(FLAT_DIR)/reference_$(1).log; false; }
 flat_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) \
 	TOP_NETLIST=$(call flat_netlist,$(TOP_LEVEL)) PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,$(TOP_LEVEL)) \
-	CLOCKS=$(FLAT_CLOCKS) SDC=$(2) REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) $(if $(FLAT_REFERENCE),REFERENCE_SDC=$(FLAT_REFERENCE)) \
-	$(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
+	CLOCKS=$(FLAT_CLOCKS) SDC=$(2) REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) \
+	$(if $(FLAT_REFERENCE),REFERENCE_FILE=$(FLAT_DIR)/reference_$(1).txt) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
 
 flat-estimates:
 	@mkdir -p $(FLAT_DIR)
@@ -462,12 +468,14 @@ flat-estimates:
 
 flat-timing: flat-estimates $(FLAT_REFERENCE)
 	for corner in SS FF; do \
+		$(if $(FLAT_REFERENCE),$(call reference_run,$$corner) &&) \
 		$(call flat_run,$$corner,$(FLAT_SDC),$(FLAT_DIR)/$$corner.log,$(FLAT_DIR)); status=$$?; \
 		grep -h "^flat \|^FAIL" $(FLAT_DIR)/$$corner.log || tail -20 $(FLAT_DIR)/$$corner.log; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 
 test-flat-timing: flat-estimates $(FLAT_REFERENCE)
+	$(if $(FLAT_REFERENCE),$(call reference_run,SS))
 	! $(call flat_run,SS,tests/cases/checks/short_period.sdc,$(FLAT_DIR)/case.log,$(FLAT_DIR)/case)
 	grep -q "^FAIL flat_timing SS: negative slack" $(FLAT_DIR)/case.log
 	grep -q "^1 .* VIOLATED" $(FLAT_DIR)/case/setup_paths_SS.rpt

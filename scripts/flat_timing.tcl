@@ -13,25 +13,25 @@ if {$propagated} {
 }
 
 # REFERENCE REGISTERS
-# Behind the trees, port budgets count from the registers that the top's handed-over constraints
-# name, not from the register nearest the mean of both levels' registers.
-if {$propagated && ![info exists ::env(REFERENCE_SDC)]} {
-    puts "FAIL flat_timing $::env(CORNER): propagated clocks and no handed-over constraints to take the reference registers from"
+# Behind the trees, port budgets count from the top registers that sign-off picks at this corner
+# (scripts/reference_pins.tcl), not from the register nearest the mean of both levels' registers.
+if {$propagated && ![info exists ::env(REFERENCE_FILE)]} {
+    puts "FAIL flat_timing $::env(CORNER): propagated clocks and no reference registers"
     exit 1
 }
 if {$propagated} {
-    set handle [open $::env(REFERENCE_SDC)]
-    set text [read $handle]
-    close $handle
-    foreach clock {core_clk mac_clk} {
-        set pattern [string map [list CLOCK $clock] \
-            {set_input_delay [^\n]*-clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}]
-        if {![regexp $pattern $text -> pin]} {
-            puts "FAIL flat_timing $::env(CORNER): $::env(REFERENCE_SDC) names no reference register of $clock"
-            exit 1
-        }
+    set handle [open $::env(REFERENCE_FILE)]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line clock pin
         set ::port_reference($clock) $pin
         puts "flat reference register of $clock: $pin"
+    }
+    close $handle
+    foreach clock {core_clk mac_clk} {
+        if {![info exists ::port_reference($clock)]} {
+            puts "FAIL flat_timing $::env(CORNER): $::env(REFERENCE_FILE) names no reference register of $clock"
+            exit 1
+        }
     }
 }
 read_sdc $::env(SDC)

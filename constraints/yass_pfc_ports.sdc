@@ -23,8 +23,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # REFERENCE REGISTERS
 # The budgets count from the top register nearest the mean clock arrival. Flat timing reads both
-# levels' registers, among which at_mean_arrival would rank the partitions' own, so it names the
-# top's registers in port_reference, as the handed-over constraints give them.
+# levels' registers, among which at_mean_arrival would rank the partitions' own, so it names in
+# port_reference the top registers that sign-off picks at its corner.
 source /opt/signoff/sdc.tcl
 foreach clock {core_clk mac_clk} {
     if {[info exists ::port_reference($clock)]} {

@@ -851,8 +851,9 @@ place in the flow that does it.
   reads its wires before the constraints, so that the register is ranked with them, as sign-off
   ranks it. The flow and the handed-over constraints pick one register with every corner of their
   session loaded, sign-off one at each corner alone, and the two picks differ by a few ps at a
-  corner. Flat timing reads both levels' registers and takes the register that the top's handed-over
-  constraints name, so that the partitions' registers are not ranked among the top's.
+  corner. Flat timing reads both levels' registers, so it takes at each corner the register that
+  a session reading the top as sign-off does picks there, and the partitions' registers are not
+  ranked among the top's.
 - Hold repair. Every stage pads only the paths below its 5 ps margin. The layout tool's default
   also pads paths that already meet the margin, and that default is switched off in the tool
   settings. The ECO stage keeps 5 ps on every path at every level, because sign-off reads hold about

@@ -224,7 +224,8 @@ INPUTS_$(1)/cts = build/$(1)/place.odb $$(TOP_TIMING_FILES) $(call top_settings,
 	flow/common/plain_names.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl \
 	$$(addprefix flow/yass_pfc/,cts.tcl partition_clocks.tcl) $$(PARTITION_VIEWS)/pfc_antenna_fast.lib
 INPUTS_$(1)/route = build/$(1)/cts.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/route.tcl
-INPUTS_$(1)/eco = build/$(1)/route.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/eco.tcl
+INPUTS_$(1)/eco = build/$(1)/route.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) \
+	$$(addprefix flow/yass_pfc/,eco.tcl partition_clocks.tcl)
 INPUTS_$(1)/final = build/$(1)/eco.odb build/$(1)/eco.spef $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/checks.tcl \
 	flow/yass_pfc/final.tcl
 INPUTS_$(1)/gds = build/$(1)/final.def flow/common/stream_gds.sh build/platform/done \

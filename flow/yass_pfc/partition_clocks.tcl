@@ -6,7 +6,8 @@
 # pin until the partition's registers, at the pin's arrival plus the midpoint of the view's earliest
 # and latest register latency, fire within half a buffer's delay of the mean arrival of those
 # capture flops. The residual at the slow corner (the partition later than the top) is timed, not
-# assumed: it costs partition-to-top setup and top-to-partition hold there.
+# assumed: it costs partition-to-top setup and top-to-partition hold there. The ECO stage makes the
+# balance again on the routed wires.
 
 # Earliest and latest register latency behind a clock pin in a Liberty view, at a rising input slew:
 # {min max} in the view's time unit, from its min_ and max_clock_tree_path tables.
@@ -122,40 +123,75 @@ proc unbuffer_pin {iterm buffer} {
 }
 
 # Buffers each partition's clock pin until its registers meet their capture flops at the scene, to
-# within half the delay that the last buffer added. A buffer that overshoots by more than the gap
-# it closed goes again.
+# within half the delay that the last buffer added. A buffer that leaves the gap wider than before
+# goes again. Wires are estimated from placement after each change.
 proc balance_partition_clocks {clock pin_name lib_file scene buffer_cell max_buffers} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "pfc_antenna"} { continue }
-        set name [$inst getName]
-        set iterm [$inst findITerm $pin_name]
-        set ::capture_pins($name) [capture_clock_pins $name]
-        if {![llength $::capture_pins($name)]} { error "partition_clocks: no register captures from $name" }
-        lassign [partition_clock_facts $name $pin_name $clock $lib_file $scene] arrival registers capture gap count
-        puts [format "partition clock %s before: pin %.1f ps, registers %.1f ps, %d capture flops %.1f ps, gap %+.1f ps at %s" \
-            $name $arrival $registers $count $capture $gap $scene]
+    foreach name [partition_names] {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm $pin_name]
+        set gap [report_partition_clock $name $pin_name $clock $lib_file $scene before]
         set added 0
-        while {$added < $max_buffers && $gap < 0} {
-            lassign [$iterm getAvgXY] found x y
-            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/$pin_name] \
-                -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]] \
-                -buffer_name partition_clock_${name}_$added -net_name partition_clock_${name}_$added
-            set buffer [pin_driver $iterm]
+        set step 0.0
+        while {$added < $max_buffers && $gap < -$step / 2.0} {
+            add_partition_clock_buffer $name $pin_name $buffer_cell tree$added
             estimate_parasitics -placement
             set new_gap [lindex [partition_clock_facts $name $pin_name $clock $lib_file $scene] 3]
             if {abs($new_gap) > abs($gap)} {
-                unbuffer_pin $iterm $buffer
+                unbuffer_pin $iterm [pin_driver $iterm]
                 estimate_parasitics -placement
                 break
             }
             incr added
             set step [expr {$new_gap - $gap}]
             set gap $new_gap
-            if {$gap > -$step / 2.0} { break }
         }
-        lassign [partition_clock_facts $name $pin_name $clock $lib_file $scene] arrival registers capture gap
-        puts [format "partition clock %s after %d buffers: pin %.1f ps, registers %.1f ps, capture flops %.1f ps, gap %+.1f ps at %s" \
-            $name $added $arrival $registers $capture $gap $scene]
+        report_partition_clock $name $pin_name $clock $lib_file $scene "after $added buffers"
     }
+}
+
+# The same on routed wires, where a changed net has no parasitics until it is routed again: the
+# number of buffers to add, or to take out of those that the tree stage put there, is the gap over
+# the delay of one buffer (step), rounded, and each partition is changed once.
+proc rebalance_partition_clocks {clock pin_name lib_file scene buffer_cell step} {
+    foreach name [partition_names] {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm $pin_name]
+        set gap [report_partition_clock $name $pin_name $clock $lib_file $scene "on routed wires"]
+        set count [expr {round(-$gap / $step)}]
+        set changed 0
+        for {set index 0} {$index < $count} {incr index} {
+            add_partition_clock_buffer $name $pin_name $buffer_cell eco$index
+            incr changed
+        }
+        for {set index 0} {$index < -$count} {incr index} {
+            set driver [pin_driver $iterm]
+            if {![string match partition_clock_${name}_* [$driver getName]]} break
+            unbuffer_pin $iterm $driver
+            incr changed -1
+        }
+        puts [format "partition clock %s %+d buffers on routed wires" $name $changed]
+    }
+}
+
+proc partition_names {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq "pfc_antenna" ? [$inst getName] : [continue]}
+    }
+}
+
+proc report_partition_clock {name pin_name clock lib_file scene label} {
+    if {![info exists ::capture_pins($name)]} {
+        set ::capture_pins($name) [capture_clock_pins $name]
+        if {![llength $::capture_pins($name)]} { error "partition_clocks: no register captures from $name" }
+    }
+    lassign [partition_clock_facts $name $pin_name $clock $lib_file $scene] arrival registers capture gap count
+    puts [format "partition clock %s %s: pin %.1f ps, registers %.1f ps, %d capture flops %.1f ps, gap %+.1f ps at %s" \
+        $name $label $arrival $registers $count $capture $gap $scene]
+    return $gap
+}
+
+proc add_partition_clock_buffer {name pin_name buffer_cell suffix} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/$pin_name] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]] \
+        -buffer_name partition_clock_${name}_$suffix -net_name partition_clock_${name}_$suffix
 }

@@ -57,6 +57,7 @@ set clock_register_file_gate_levels 2   ;# tree buffers above the nearest leaf
 set clock_routing_layers M4-M7
 set partition_clock_buffer BUFx4_ASAP7_75t_L ;# in front of each partition's clock pin, balanced at FF
 set partition_clock_max_buffers 6
+set partition_clock_step 13           ;# ps at FF that one of them adds, from the tree stage's balance
 
 # TIMING REPAIR
 set setup_margin 15                   ;# ps

@@ -28,13 +28,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 foreach clock {core_clk mac_clk} {
     if {[info exists ::port_reference($clock)]} {
-        set arrival($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+        set port_arrival($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
     } else {
-        set arrival($clock) [at_mean_arrival $clock]
+        set port_arrival($clock) [at_mean_arrival $clock]
     }
 }
-set core_arrival $arrival(core_clk)
-set mac_arrival $arrival(mac_clk)
+set core_arrival $port_arrival(core_clk)
+set mac_arrival $port_arrival(mac_clk)
 
 # FFT STREAMS
 set fft_inputs [get_ports {fft*}]

@@ -322,6 +322,9 @@ def classify(stage, raw, master):
         return "placement_repair"
     if stage == "cts" and re.match(r"^clk(buf|inv|load)_", name):
         return "clock_tree"
+    # Buffers that the flow puts in front of partition clock pins and the estimate banks' writers.
+    if stage in ("cts", "eco") and re.match(r"^(partition_clock|macro_launch)_\w+$", name):
+        return "clock_tree"
     if stage == "cts" and re.match(r"^macro_clock_\w+$|^\w+_clock_buffer$", name):
         return "macro_clock"
     if re.match(r"^hold\d+$", name):

@@ -25,6 +25,18 @@ design of the one-lane decoder. It worked through the scheduler with one lane, t
 subblocks in turn, two codewords open between symbols 4 and 5, the traceback of one codeword beside
 the compares of the other, each job's own soft-bit reads, and an abort, a new symbol 0 and either
 reset with two codewords open.
+The rows H13-1 to H13-4 are the faults that a review of the plan for release 1.3 (hold fixed at its
+causes) found in that plan, with the runs that cover them. The rows HR-1 to HR-8 come from a review
+of the same work made before the layouts of release 1.3 were run for the record, by a reviewer with
+no part in it, which was given the requirements, the specification, the trace of the hold cells of
+release 1.2 (run record "Hold cells of R17 and release 1.1"), the planned flow changes and the trial layouts R20c. It
+probed those layouts with read-only timer sessions. It checked and found sound the partitions'
+``scan_out[0]`` to ``scan_in[1]`` links through the top after both reorders (at least 95 ps of hold
+at FF), that no reordered link changes order between the corners, that every chain stays in one
+clock domain and never ends on a synchronizer stage (those are not scan flops), partition-to-top
+setup at SS with the partitions later than their capture flops (at least 630 ps), and that the shift
+constraints and the scan-shift check need nothing new for the new order. It did not run the
+equivalence, structure or crossings checks or flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +425,100 @@ reset with two codewords open.
        rows instead of an assertion in the RTL.
      - Every one-lane bench run (the assertion is on in sign-off's
        simulations); unit bench ``pfc_viterbi_one_lane_tb``.
+   * - H13-1
+     - high
+     - The top's tree already takes each partition pin as a sink with its view's insertion delay,
+       yet at FF the pin arrives at 115 ps and the partition's registers at about 195 ps against
+       223 to 233 ps at the combine tree's flops. No single tree balances every corner: the
+       partition's own tree scales about 1.9 from FF to SS and the top's about 1.6.
+     - The trace found that the tree balanced each pin with the view's latest register latency
+       (``max_clock_tree_path``). After the tree, clock buffers go in front of each pin until the
+       partition's registers (pin plus the view's midpoint latency) meet the mean arrival of the top
+       flops that capture from it at FF, and the ECO stage makes the balance again on the routed
+       wires. The residual at SS is timed.
+     - Trace tables of the run record "Hold cells of R17 and release 1.1"; the balance lines of each top's clock-tree and ECO
+       logs; sign-off hold and setup at SS and FF and flat timing of R21.
+   * - H13-2
+     - high
+     - A bar of +5 ps hold at sign-off contradicts a margin set by class: at R14 the ECO stage's
+       5 ps gave +5.7 ps in the flow and +4.9 ps at sign-off, and meeting +5 ps everywhere costs
+       about 200 hold cells a ps.
+     - Hold stays at the locked no negative slack and is reported. The ECO stage keeps 5 ps on every
+       path at every level, the one-lane top's 12 ps goes, and no class gets more.
+     - Sign-off hold at SS and FF in both modes and flat timing of R21.
+   * - H13-3
+     - medium
+     - Flat timing picked its budgets' reference among all registers, most of them the partitions'
+       early ones, while sign-off picks among the top's (R16: ``scan_in[9]`` at -1.0 ps flat and
+       +7.5 ps at sign-off).
+     - Flat timing takes at each corner the registers that a session reading the top as sign-off
+       does picks there (``scripts/reference_pins.tcl``). The trace also found that the flow picked
+       its register before the wires were read, so the ECO and finish stages now read them first.
+     - The flat-timing logs of R21 name the registers of sign-off's constraints at SS and FF.
+   * - H13-4
+     - low
+     - The trace's baselines were not in R17's build: release 1.1's 1,543 hold cells and the
+       one-lane top's 2,834 at 5 ps.
+     - Release 1.1 was rebuilt from its commit and the one-lane ECO rerun at 5 ps on R17's routed
+       database.
+     - Run record "Hold cells of R17 and release 1.1" (R11 and OL5).
+   * - HR-1
+     - high
+     - Choosing a chain's head leaf cannot spare the scan input its hold cells. Its budget counts
+       from a reference register with no common clock path, so the 5% derate acts on the whole
+       clock latency (about 39 ps at SS, 23 ps at FF). On R20c's one-lane top the head lay 5.6 ps
+       before the reference, and sign-off still missed by 11.6 ps at FF.
+     - The specification no longer credits the head choice, and the ECO stage pads each scan input
+       with a few hold cells.
+     - Sign-off hold of both tops in R21 (no scan input below 0).
+   * - HR-2
+     - high
+     - The tops' clock-tree and routing stages leave their worst hold ends failing (two-lane
+       ``scan_in[8]`` at -43 ps after the tree and -56 ps after global routing), and everything
+       falls to the ECO stage.
+     - No change: the tops repair hold only in the ECO stage, on extracted wires, by design, and
+       the cells that the setup repair's own hold pass adds in the earlier stages are counted in
+       the record. The specification says which stages repair hold.
+     - ECO logs and sign-off hold of R21.
+   * - HR-3
+     - high
+     - New cells and nets named with bare brackets after the reorder lose their parasitics at
+       sign-off (R20c one-lane, ``scan_in[9]_buffer``, -11.6 ps at FF). Any chain could repeat it.
+     - The reorder sweeps buffers left without loads only after every chain of its group is
+       stitched, never sweeps a port buffer, and the clock-tree stage renames bare brackets again
+       after it.
+     - Sign-off ``parasitics`` and slack at all three levels in R21.
+   * - HR-4
+     - high
+     - Flat timing took its reference from the handed-over constraints only if they existed when
+       make read the Makefile, from a file that could be older than the layout, and fell back to
+       ranking both levels' registers without a message.
+     - A session that reads the top as sign-off does names the registers at each corner, the
+       top's views are a prerequisite of flat timing, and flat timing fails without the names.
+     - ``make test-flat-timing``; the flat-timing logs of R21 against sign-off's constraints.
+   * - HR-5
+     - medium
+     - The flow picks one reference register for both of its corners and sign-off one at each
+       corner. On R20c they differed by up to 7.6 ps at SS (two-lane) and 6.6 ps at FF (one-lane),
+       which output-port hold at 0 ps of minimum delay would see.
+     - Not changed. The difference is measured and listed in the README as open, and sign-off
+       judges every port end at each corner.
+     - Sign-off hold at SS, TT and FF of R21.
+   * - HR-6
+     - medium
+     - The partition pins were balanced on estimated wires, and on R20c's routed one-lane top the
+       gaps at FF had drifted to +1.7 to +15.5 ps, leaving top-to-partition hold at 5.0 ps.
+     - The ECO stage balances the pins again on the routed wires, adding or taking out buffers.
+       The midpoint rule stays and is listed.
+     - The balance lines of each top's ECO log in R21; sign-off hold on the partition pins.
+   * - HR-7
+     - low
+     - The reorder's claims do not survive routing: some links climb 24 to 25 ps at SS on R20c.
+     - The specification says the bands hold on the tree's estimated wires, and routed links are
+       timed like any other.
+     - Sign-off hold of R21.
+   * - HR-8
+     - low
+     - Two setting comments cited run records that were not in ``runs/``.
+     - The release 1.3 run record lands with the settings' trials and runs.
+     - This record.

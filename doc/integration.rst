@@ -377,7 +377,9 @@ signed-off die. Its figures on the release layout are in the README.
 Scan
 ====
 
-The block has 11 full-scan chains, stitched by location after placement. All
+The block has 11 full-scan chains, stitched by location after placement and
+again in clock-tree order after the tree (specification, Clock tree and hold),
+so the order of flops along a chain follows the tree, not the floorplan. All
 flops are scanned except the first two stages of each synchronizer. Each chain
 stays in one clock domain, so no lock-up latches are inserted. Where the chip
 joins chain 10 to a ``core_clk`` chain, it has to add one.
@@ -386,8 +388,8 @@ joins chain 10 to a ``core_clk`` chain, it has to add one.
 Chain      Clock     Flops                                                           Length  ``scan_out``
 =========  ========  ==============================================================  ======  ============
 0 to 7     core_clk  both chains of partition ``u_antennaA`` (A = chain number)      1,010   as shifted
-8          core_clk  the west half of the top's own ``core_clk`` flops               2,290   as shifted
-9          core_clk  the east half of the top's own ``core_clk`` flops               2,290   as shifted
+8          core_clk  the western leaves of the top's own ``core_clk`` flops          2,290   as shifted
+9          core_clk  the eastern leaves of the top's own ``core_clk`` flops          2,290   as shifted
 10         mac_clk   the top's ``mac_clk`` flops                                     189     inverted
 =========  ========  ==============================================================  ======  ============
 

@@ -840,8 +840,10 @@ place in the flow that does it.
   latest register latency in the partition's fast view) fire within half a buffer's delay of the
   mean arrival of the top flops that capture from that partition. At the slow corner the partition
   then fires later than those flops, which costs partition-to-top setup and top-to-partition hold
-  there, and both are timed at sign-off and in flat timing, not assumed. The balance is made on
-  the tree's estimated wires, and routing moves it by up to about 15 ps at FF.
+  there, and both are timed at sign-off and in flat timing, not assumed. Routing moved a balance
+  made on the tree's estimated wires by up to 18 ps at FF, so the ECO stage makes it again on the
+  routed wires, adding or taking out buffers, and routes and extracts the changed clock nets before
+  it repairs hold.
 - Estimate bank inputs (``delay_macro_launch`` in ``flow/common/macro_clock.tcl``). An estimate
   bank needs 50 ps of hold on every input, and its gate already hangs at the top of the gated
   pipeline branch, which it must stay behind. The registers that drive its write data are clocked
@@ -854,7 +856,8 @@ place in the flow that does it.
   corner. Flat timing reads both levels' registers, so it takes at each corner the register that
   a session reading the top as sign-off does picks there, and the partitions' registers are not
   ranked among the top's.
-- Hold repair. Every stage pads only the paths below its 5 ps margin. The layout tool's default
+- Hold repair. The partition repairs hold after its tree, on global routes and in its ECO stage,
+  the tops in their ECO stage alone, and each pads only the paths below its 5 ps margin. The layout tool's default
   also pads paths that already meet the margin, and that default is switched off in the tool
   settings. The ECO stage keeps 5 ps on every path at every level, because sign-off reads hold about
   a picosecond below the flow's own extraction.

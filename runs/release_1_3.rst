@@ -85,11 +85,149 @@ slack`` where noted.
    * - R20f
      - pins balanced again on global routes instead
      - 58 / 84 cells at the tops, but on the extracted wires the partitions fired 3 to 18 ps after
-       their capture flops at FF
+       their capture flops at FF, because the global routes' estimate put the top's leaves later
    * - R20g
-     - pins balanced again on the routed, extracted wires, which are routed and extracted again
-       before hold repair
-     - (see below)
+     - pins balanced again on the extracted wires in the ECO stage, measured after each change, the
+       changed clock nets routed and extracted before hold repair
+     - rejected: a buffer taken out and put back by the measuring loop left its new net unrouted,
+       so sign-off found 3 and 4 nets without parasitics and hold at -1.0 and -4.0 ps at FF
+   * - R20h
+     - as R20g, but the number of buffers to add or take out is the gap over one buffer's 13 ps,
+       each pin changed once and nothing put back
+     - hold cells 103 / 233 / 220; sign-off slack, parasitics and routing pass at both tops
+       (hold +3.5 and +3.7 ps, setup +169.7 and +197.8 ps)
+
+The partition pins on R20h's final wires, from the pin's arrival plus the midpoint of the view's
+register latency against the mean arrival of the top flops that capture from the partition (ps,
+positive where the partition fires later). R21 gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, corner
+     - u_antenna0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - two lanes, FF
+     - +3.6
+     - +1.9
+     - -0.2
+     - -0.4
+     - +4.2
+     - -2.9
+     - +1.9
+     - -1.2
+   * - two lanes, SS
+     - +7.6
+     - +4.6
+     - +4.2
+     - -5.9
+     - +5.6
+     - -2.0
+     - -3.0
+     - -7.3
+   * - one lane, FF
+     - -0.1
+     - -3.4
+     - -0.4
+     - +1.2
+     - +4.9
+     - -6.2
+     - +1.6
+     - +3.9
+   * - one lane, SS
+     - +0.2
+     - -2.5
+     - -1.8
+     - +2.8
+     - +8.4
+     - -11.3
+     - -1.0
+     - +7.2
+
+The ECO stage took one buffer out in front of four pins of the two-lane top and five of the
+one-lane top, where routing had made the partitions late. At SS the residual stays within -11.3
+and +8.4 ps, smaller than the 20 ps that the plan expected, and partition-to-top setup at SS keeps
+over 600 ps.
+
+Runs
+====
+
+- R21 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of commit e7bce10 with
+  an empty ``build/``: SIGNOFF PASS at all three levels (28, 29 and 29 checks, the record renewed)
+  and 27 of 27 own checks, in 3,070 s. ``runs/signoff.csv`` is R21's record. A first try (R20, the
+  same at commit b3c8026) stopped at once, because the sign-off command takes ``--record`` and
+  ``--release`` only in runs of their own.
+- R22 rebuilt all three levels from an empty ``build/`` with ``THREADS=8`` in a clone of commit
+  1ae5ffb that finds the lock (1ae5ffb adds only R21's record and documents to e7bce10), in 2
+  minutes, then ran ``signoff run signoff/<level>.toml --release -j 4 --out build/release/<level>``
+  at each level, the tops side by side once their layouts stood. The partition gave SIGNOFF PASS
+  with 29 checks (``lock`` among them) in 5 minutes, the two-lane top SIGNOFF PASS with 30 checks in
+  30 minutes. The one-lane top gave SIGNOFF FAIL in 29 minutes on ``levels`` ("no run of its own
+  has judged this GDS") and ``record`` (chip power 14.682 mW against 81.012, the partitions left
+  out): the two-lane top found the partition's run under ``build/release/``, the one-lane top did
+  not, and the sign-off command's guide names ``build/signoff/`` as the place of a partition's run.
+  Every figure of the three reports other than that power equals R21's record (cell area, slack,
+  wire length, power of the partition and of the two-lane chip).
+- R22b ran the partition's ``signoff run --release`` again on R22's build, into ``build/signoff/``,
+  and then the one-lane top's with ``-j 8``: SIGNOFF PASS with 29 and 30 checks, in 5 and 16 minutes. The report lines of R22
+  (partition, two-lane top) and R22b (one-lane top) are in ``runs/signoff_<level>.txt``.
+- Flat timing of R21 names the same reference registers as sign-off's constraints at SS and FF on
+  both tops (``build/checks/flat_timing/<top>/reference_<corner>.txt`` against the
+  ``effective.sdc`` of each sign-off corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R17 → R21)
+     - ``pfc_antenna``
+     - ``yass_pfc``
+     - ``yass_pfc_one_lane``
+     - Target
+   * - Hold cells (``scripts/breakdown.py``)
+     - 432 → 103
+     - 2,984 → 233
+     - 4,223 → 220
+     - at most 200 / 1,000 / 1,000
+   * - Hold slack, worst of SS and FF, sign-off (ps)
+     - +10.6 → +5.9
+     - +10.0 → +3.5
+     - +14.4 → +3.7
+     - no negative slack
+   * - Flat timing, setup SS / hold FF (ps)
+     - n/a
+     - +122.9 / +10.0 → +104.9 / +4.2
+     - +116.9 / +10.6 → +104.9 / +2.8
+     - no negative slack
+   * - Setup slack, SS, func (ps)
+     - +123.0 → +105.0
+     - +146.6 → +169.7
+     - +116.9 → +197.8
+     - at least +100
+   * - Cell area (um²)
+     - 1,011.5 → 982.7
+     - 4,046.6 → 3,810.5
+     - 3,840.6 → 3,527.9
+     - at most 1,000 / 3,900 / 3,650
+   * - Chip power, TT, workload (mW)
+     - 8.295 → 8.291
+     - 81.221 → 81.082
+     - 81.020 → 81.012
+     - not above R17
+   * - ECO hold margin
+     - 5 ps
+     - 5 ps
+     - 12 → 5 ps
+     - 5 ps on every path
+
+The worst hold paths at sign-off of R21 are at a soft-bit bank's write address (two-lane, FF) and
+into the combine tree from a partition (one-lane, FF). Flat timing reads the partitions' own paths
+too, whose setup at SS (+104.9 ps) is the partition's.
 
 What stays
 ==========
@@ -98,6 +236,21 @@ What stays
   which the bank writers' delayed leaves raise. A balance on the view's clock-to-output arcs was not
   tried.
 - The flow picks one reference register for its two corners and sign-off one at each corner. The
-  review of this work measured up to 7.6 ps between them on R20c.
+  review of this work measured up to 7.6 ps between them on R20c. Flat timing takes sign-off's.
 - The tops' clock-tree stage runs the setup repair's own hold pass, which the option above does not
-  reach. It inserted a few dozen cells at each top, some on setup paths.
+  reach. It inserted 5 and 13 cells at the tops in R21, and 42 on one layout of R20, some of them on
+  a setup path.
+- The one-lane top's setup repair aims at 60 ps, against 15 at the other levels, so that its setup
+  does not fall below R17's (+78.1 ps in the flow on R20b at 15 ps). It adds timing-driven buffers
+  and SLVT cells (1.5% SLVT against 0.1% at R17).
+- The partition's setup at SS fell from +123.0 to +105.0 ps, on a filter path whose registers are
+  not among the delayed bank writers. Its cause was not traced.
+
+What was not run
+================
+
+- Equivalence of the final netlists with the RTL ran only inside sign-off's ``equiv`` check.
+- No hold cell of R21 was traced with ``scripts/hold_trace.tcl``; the counts come from
+  ``scripts/breakdown.py``.
+- A balance of the partition pins on the views' clock-to-output arcs instead of the midpoint
+  latency was not tried.

@@ -252,3 +252,52 @@ column.
      - 0
      - 1,012 / 4,047 / 3,841 (cells)
      - release_1_2.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt
+   * - R20a to R20h
+     - all three
+     - ``make final`` in the working build while the causes of hold were fixed (trials in the record);
+       R20h: slack, parasitics and routing checks of sign-off pass at both tops
+     - +105 / +170 / +198 (R20h, sign-off)
+     - 0
+     - +5.9 / +3.5 / +3.7 (R20h, sign-off)
+     - 0
+     - 0
+     - hold cells 103 / 233 / 220
+     - release_1_3.rst
+   * - R21
+     - all three
+     - from an empty build, ``make signoff`` with ``--record`` at commit e7bce10; SIGNOFF PASS at all
+       three levels (28, 29, 29 checks), own checks 27 of 27, 3,070 s
+     - +105 / +170 / +198
+     - 0
+     - +5.9 / +3.5 / +3.7
+     - 0
+     - 0
+     - 983 / 3,811 / 3,528 (cells)
+     - release_1_3.rst, breakdown.rst
+   * - R22
+     - all three
+     - a clone of commit 1ae5ffb that finds the lock, all three levels rebuilt from an empty build at
+       ``THREADS=8``, then ``signoff run --release`` at each level with its own output folder under
+       ``build/release/``; SIGNOFF PASS at the partition (29 checks, ``lock`` passed) and the
+       two-lane top (30 checks); SIGNOFF FAIL at the one-lane top on ``levels`` and ``record``,
+       because it did not find the partition's run there (chip power 14.68 mW without the
+       partitions); every other figure equal to R21's
+     - +105 / +170 / +198
+     - 0
+     - +5.9 / +3.5 / +3.7
+     - 0
+     - 0
+     - 983 / 3,811 / 3,528 (cells)
+     - release_1_3.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt
+   * - R22b
+     - partition, one-lane top
+     - on R22's build, the partition's ``signoff run --release`` again under ``build/signoff/``, where
+       the sign-off command looks for a partition's run, then the one-lane top's (``-j 8``); SIGNOFF PASS at
+       both (29 and 30 checks)
+     - +105 / +198
+     - 0
+     - +5.9 / +3.7
+     - 0
+     - 0
+     - 983 / 3,528 (cells)
+     - release_1_3.rst, signoff_yass_pfc_one_lane.txt

@@ -12,96 +12,148 @@ instead of 120, on a smaller die.
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill (the layout of run R17, release 1.2). The partition alone is in
+*`yass_pfc` after routing and fill (the layout of run R21, release 1.3). The partition alone is in
 `doc/pfc_antenna_final.png` and the one-lane top in `doc/yass_pfc_one_lane_final.png`.*
 
 ## Targets and results
 
 The RTL was frozen at commit d340731 and opened twice: at commit 7641679 to clock each memory macro
 only in cycles with an access (release 1.1), and at commits 0610aee, c3a2732 and 536c9ab to make the
-decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze). The
-figures below come from run R17, `make signoff` on a fresh clone of commit b94baf4 with an empty
-build, which rebuilt all three levels to GDS with their views, signed each off whole and ran the own
-checks on both tops, and from run R18, `signoff run --release` at each level on the same build at
-commit 8b47f27, which adds only R17's records and documents. Each figure names its run; the runs are
-recorded in `runs/` with the sign-off report lines.
+decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze).
+Release 1.3 changed no RTL, model, bench or case: `git diff 8b47f27 -- rtl models tb/yass_pfc_tb.sv
+tb/bench.f tests/cases/top tests/cases/antenna` is empty. The figures below come from run R21,
+`make signoff` on a fresh clone of commit e7bce10 with an empty build, which rebuilt all three levels
+to GDS with their views, signed each off whole and ran the own checks on both tops, and from run
+R22, which rebuilt all three levels from an empty build in a clone of commit 1ae5ffb (which adds
+only R21's record and documents) and ran `signoff run --release` at each level; R22's sign-off
+figures equal R21's. Release 1.2's figures (R17) stand beside them where they moved. Each
+figure names its run; the runs are recorded in `runs/` with the sign-off report lines.
 
 ### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 checks with `--release` | R17, R18, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 checks with `--release` | R17, R18, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases, all levels | all pass | 27 passed, 0 failed | R17, `make own-checks` |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R17) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R17) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R17) |
-| Setup, slow corner, func (partition / top) | no negative slack | +123.0 ps / +146.6 ps | R17 |
-| Hold, every corner (partition / top) | no negative slack | +10.6 ps / +10.0 ps (FF) | R17 |
-| Flat timing across the hierarchy | no negative slack | setup +122.9 ps (SS), hold +10.0 ps (FF) | R17, `make flat-timing LEVEL=yass_pfc` |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R17; cause and fix of the top's margin in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at all three levels | R17 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R17 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R17, `runs/mutants.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R17 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R17; `make check-floorplan` |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R17 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R17 |
-| SLVT share | at most 25% | 0.2% partition, 0.1% top | R17, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.5 ps at both levels, both modes, SS, TT and FF (24 items) | R17, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.2 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R17, `make check-views` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R21, R22, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R21, R22, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases, all levels | all pass | 27 passed, 0 failed | R21, `make own-checks` |
+| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R21) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R21) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R21) |
+| Hold cells (partition / top) | at most 200 / 1,000 | 103 / 233 (R17: 432 / 2,984) | R21, `scripts/breakdown.py`, `runs/breakdown.rst` |
+| Setup, slow corner, func (partition / top) | at least +100 ps | +105.0 ps / +169.7 ps (R17: +123.0 / +146.6) | R21 |
+| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.5 ps, both at FF (R17: +10.6 / +10.0) | R21 |
+| Flat timing across the hierarchy | no negative slack | setup +104.9 ps (SS), hold +4.2 ps (FF) | R21, `make flat-timing LEVEL=yass_pfc` |
+| Cell area (partition / top) | at most 1,000 / 3,900 um² | 982.7 / 3,810.5 um² (R17: 1,011.5 / 4,046.6) | R21 |
+| Chip power, TT, workload (partition / chip) | not above R17 | 8.291 / 81.08 mW (R17: 8.295 / 81.22) | R21 |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R21; cause and fix of the top's margin in `runs/ir_margin.rst` |
+| DRC, LVS, routing | clean | clean at all three levels | R21 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R21 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R21, `runs/mutants.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R21 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R21; `make check-floorplan` |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R21 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R21 |
+| SLVT share | at most 25% | 0.0% partition, 0.2% top | R21, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 1.1 ps at both levels, both modes, SS, TT and FF (24 items) | R21, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R21, `make check-views` |
 | Two-lane RTL against release 1.1's | equivalent | equivalent, and a broken netlist found to differ | `make equivalence-release`, `runs/equivalence_release.rst` |
 
-Against release 1.1 (R14), the two-lane top draws 81.22 mW instead of 81.25 mW, and its cell area
-is 4,046.6 um² instead of 3,918.7 um²: the ECO stage left 2,984 hold cells against 1,543, on the
-partition's new power grid (`runs/release_1_2.rst`) and a netlist with new instance names. The
-worst hold slack at FF rose from +4.9 to +10.0 ps. The partition draws 8.295 mW (8.292 mW) in
-1,011.5 um² (1,009.5 um²), and its drop fell from 0.20% to 0.14% with the straps moved.
+Against release 1.2 (R17), the hold cells fell from 432 to 103 in the partition and from 2,984 to
+233 at the top, where they fixed hold at its causes (`runs/release_1_3.rst`). The worst hold slack
+at FF fell from +10.0 to +3.5 ps at the top, since hold repair no longer pads paths that already
+meet its 5 ps, and the partition's setup at SS fell from +123.0 to +105.0 ps on a filter path whose
+cause was not traced.
 
 ### One-lane top
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 checks with `--release` | R17, R18, `runs/signoff_yass_pfc_one_lane.txt` |
-| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R17); specification, Decision latency with one lane |
-| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R17) |
-| Product latency | exactly 5 cycles | 5 (the same partition) | R17 |
-| Setup, slow corner, func | no negative slack | +116.9 ps | R17 |
-| Hold, SS and FF, both modes | no negative slack | +33.9 ps (SS), +14.4 ps (FF) | R17 |
-| Flat timing across the hierarchy | no negative slack | setup +116.9 ps (SS), hold +10.6 ps (FF) | R17, `make flat-timing LEVEL=yass_pfc_one_lane` |
-| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% VDD, 1.03% VSS (0.14%) | R17 |
-| SLVT share | at most 25% | 0.1% | R17, `make slvt-share` |
-| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R17; specification, Floorplan with one lane |
-| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R17 |
-| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R17, `runs/mutants.rst` |
-| Cells, own | at most 38,000 | 19,405 synthesized | R17 |
-| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.6 ps of sign-off (24 items); Liberty within 4.1 ps of flat timing at 430 setup and 428 hold ports | R17, `make check-views LEVEL=yass_pfc_one_lane` |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R21, R22b, `runs/signoff_yass_pfc_one_lane.txt` |
+| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R21); specification, Decision latency with one lane |
+| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R21) |
+| Product latency | exactly 5 cycles | 5 (the same partition) | R21 |
+| Hold cells | at most 1,000 | 220 (R17: 4,223 at a 12 ps ECO margin) | R21, `scripts/breakdown.py` |
+| Setup, slow corner, func | at least +100 ps | +197.8 ps (R17: +116.9) | R21 |
+| Hold, SS and FF, both modes | no negative slack | +13.1 ps (SS), +3.7 ps (FF) (R17: +33.9 / +14.4) | R21 |
+| Flat timing across the hierarchy | no negative slack | setup +104.9 ps (SS), hold +2.8 ps (FF) | R21, `make flat-timing LEVEL=yass_pfc_one_lane` |
+| Cell area, top's own | at most 3,650 um² | 3,527.9 um² (R17: 3,840.6) | R21 |
+| Chip power, TT, workload | not above R17 | 81.01 mW (R17: 81.02) | R21 |
+| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R21 |
+| SLVT share | at most 25% | 1.5% | R21, `make slvt-share` |
+| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R21; specification, Floorplan with one lane |
+| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R21 |
+| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R21, `runs/mutants.rst` |
+| Cells, own | at most 38,000 | 19,405 synthesized | R21 |
+| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 1.7 ps of sign-off (24 items); Liberty within 3.8 ps of flat timing at 430 setup and 428 hold ports | R21, `make check-views LEVEL=yass_pfc_one_lane` |
 
 Against the two-lane top (`python3 scripts/breakdown.py --top yass_pfc --against yass_pfc_one_lane`
-on R17's build, `runs/breakdown.rst`):
+on R21's build, `runs/breakdown.rst`):
 
 | Figure | `yass_pfc` | `yass_pfc_one_lane` | Change |
 |---|---|---|---|
-| Chip power, TT, workload (`power_mw`) | 81.221 mW | 81.020 mW | -0.201 mW |
-| Clock tree | 1.823 mW | 1.615 mW | -0.208 mW |
-| Registers | 3.661 mW | 3.666 mW | +0.004 mW, not lower |
-| Macros by Liberty, fixed macro estimates, partitions | 75.401 mW | 75.405 mW | +0.003 mW, not lower |
-| Top's cell area (`cell_area_um2`) | 4,046.6 um² | 3,840.6 um² | -206.0 um² |
-| Synthesized logic, registers | 3,593.8 um² | 3,236.0 um² | -357.8 um² |
-| Hold cells | 2,984, 246.1 um² | 4,223, 346.3 um² | +100.1 um², not lower |
-| Repair and timing-driven placement buffers, logic rebuilt by repair | 108.9 um² | 166.0 um² | +57.1 um², not lower |
+| Chip power, TT, workload (`power_mw`) | 81.082 mW | 81.012 mW | -0.071 mW |
+| Clock tree | 1.781 mW | 1.693 mW | -0.088 mW |
+| Registers | 3.668 mW | 3.656 mW | -0.012 mW |
+| Macros by Liberty, fixed macro estimates, partitions | 75.372 mW | 75.375 mW | +0.003 mW, not lower |
+| Top's cell area (`cell_area_um2`) | 3,810.5 um² | 3,527.9 um² | -282.6 um² |
+| Synthesized logic, registers | 3,566.2 um² | 3,279.9 um² | -286.3 um² |
+| Hold cells | 233, 18.5 um² | 220, 17.6 um² | -0.9 um² |
+| Repair and timing-driven placement buffers, logic rebuilt by repair | 132.9 um² | 137.9 um² | +5.0 um², not lower |
 | Die | 64,089 um² | 62,361 um² | -1,728 um² |
 
-The power hardly moves, because 75.4 mW of the chip's 81.2 mW are the eight partitions and the four
+The power hardly moves, because 75.4 mW of the chip's 81.1 mW are the eight partitions and the four
 register files, which both builds share. The lane's two sets of path metrics and both survivor
 memories stay, and the one lane runs the second U-SIG subblock's steps after the first's, so the
-register power does not fall with the 110 fewer registers. The one-lane top repairs hold to 12 ps
-instead of 5 (`runs/release_1_2.rst`), which costs the extra hold cells, and its add-compare-select
-loop carries the slot select, so setup repair rebuilt logic and added buffers there (synthesis
-slack +28 ps against +71 ps with two lanes). Each cause was reasoned from the breakdown's classes;
-no path or activity was traced for the register and macro rows.
+register power falls little with the 110 fewer registers. The one-lane top's setup repair aims at
+60 ps instead of 15 (`runs/release_1_3.rst`), which adds timing-driven buffers on its lane's
+add-compare-select loop, where the slot select rides. Each cause was reasoned from the breakdown's
+classes; no path or activity was traced for the register and macro rows.
 
 ## Releases
+
+### Release 1.3, commit 1ae5ffb
+
+Release 1.3 is signed off as the specification defines it (Sign-off): one `make signoff` from a
+fresh clone with an empty build (R21, commit e7bce10) gave SIGNOFF PASS at all three levels, and
+every own check passed on both tops (27 passed, 0 failed). Under the release bars, `signoff run
+--release` gave SIGNOFF PASS at each level, with 29, 30 and 30 checks, in a clone that found the
+lock, so `lock` was judged and passed. It ran on a rebuild of all three levels from an empty build
+at commit 1ae5ffb, which adds only R21's record and documents, with the same thread count as R21
+(R22: 2 minutes to build, 5, 30 and 30 minutes of sign-off, the levels side by side); every
+sign-off figure equals R21's. The one-lane top's first release run failed `levels` and `record`
+(its chip power read 14.68 mW without the partitions): the partition's release run stood under
+`build/release/`, where the sign-off command found it for the two-lane top but not for the
+one-lane top, and it looks for a partition's run under `build/signoff/`. The partition's release
+run was repeated there (5 minutes) and the one-lane top's release run passed, alone with eight
+check jobs in 16 minutes (R22b). The pending list
+`signoff/pending` is empty. The RTL, the models, the top bench and its cases are release 1.2's.
+
+Changed since release 1.2, each fixing a cause of hold that the trace of release 1.2's hold cells
+found (`runs/hold_trace.rst`, `runs/release_1_3.rst`):
+
+- The scan chains are stitched again after the clock tree, by clock leaf, earliest first by their
+  arrival summed over both corners, with the same chains, ports and balanced lengths, at every
+  level (specification, Clock tree and hold). Scan links took 760 hold cells at the two-lane top and
+  2,537 at the one-lane top in release 1.2.
+- Each partition's clock pin is buffered after the top's tree, and again in the ECO stage on the
+  routed wires, until the partition's registers fire within a few ps of the top flops that capture
+  from it at FF (-6.2 to +4.9 ps at both tops in R21). The tree had balanced the pins with the
+  views' latest register latency, so the partitions fired up to 30 ps early.
+- Hold repair pads only endpoints below its 5 ps margin at every stage; the layout tool's default
+  also padded endpoints that met it (`tools/`). The one-lane top's 12 ps ECO margin is gone, and its
+  setup repair aims at 60 ps.
+- The partition's estimate bank writers are clocked two buffers later than their leaf, which gives
+  the banks' 50 ps input hold without a hold cell on every write data bit.
+- The ECO and finish stages read their wires before the constraints, so that the port budgets'
+  reference register is ranked with them, as sign-off ranks it. Flat timing counts the budgets
+  from the registers that sign-off picks at each corner, found by a session that reads the top as
+  sign-off does (`scripts/reference_pins.tcl`), where it had ranked the partitions' registers too.
+  The top's constraints take such a register through `port_reference` (a constraint change, review
+  row HR-4); sign-off's own reading is unchanged.
+- Two reviews before the layouts ran: four faults of the plan (design review H13-1 to H13-4) and
+  eight of the work (HR-1 to HR-8), each with its fix or the reason it stands, and its covering run.
+- CI runs the unit benches two at a time and the three levels' function checks side by side, and
+  took 612 s on an idle machine (b3d5f05).
 
 ### Release 1.2, commit 8b47f27
 
@@ -224,7 +276,8 @@ Closed: the specification and interface, the reference model and its cases, the 
 builds (frozen, opened for the macros' clock gates and for the decoder count), one top bench for
 both builds and the partition's bench with coverage and mutants, constraints by mode, the flow from
 synthesis to GDS with scan, clock trees, macro clock gates and the power grid for all three levels,
-the outlines fixed in numbers, the sign-off of all three levels from an empty build (R17), the
+the outlines fixed in numbers, the sign-off of all three levels from an empty build (R21), hold
+fixed at its causes with the hold cells traced by class (`runs/hold_trace.rst`), the
 hand-off views of every level with timing models that agree with timing of their netlists at every
 port, the two-lane RTL proved equal to release 1.1's, the power and area breakdown of both tops
 (`runs/breakdown.rst`), the IR and hold margins with their causes, and the project's own checks
@@ -234,13 +287,23 @@ flat timing, views) on both tops, each seen to fail on a bad input. No pending r
 
 Open, and judged by no limit:
 
-- The top's hold margin at FF is small: +4.9 ps at sign-off and in flat timing, at a survivor
-  memory's write address (R12: +7.3 ps). The ECO stage repairs hold to 5 ps on the flow's own
-  extraction, which reads a little more than sign-off's.
-- 1,543 hold cells stay at the top (123 um²), 676 of them on scan links, because the chains are
-  stitched by location before the tree is built and the tree's registers lie up to 87 ps apart.
-  A tighter skew bound did not reduce them (T14); stitching the chains by clock leaf after the tree
-  was not tried (`runs/release_1_1.rst`).
+- Hold at FF is small at every level: +5.9 ps (partition), +3.5 ps (two-lane) and +3.7 ps
+  (one-lane) at sign-off, and +4.2 and +2.8 ps in flat timing (R21). The ECO stage repairs hold to
+  5 ps on the flow's own extraction and pads no path that meets that, and sign-off reads a little
+  less.
+- The flow picks one reference register for the port budgets with its two corners loaded, and
+  sign-off one at each corner. The review measured up to 7.6 ps between them on a trial layout
+  (design review HR-5); no port path misses at sign-off, and flat timing takes sign-off's.
+- The partition clock pins are balanced on the midpoint of the view's earliest and latest
+  register latency, which the delayed bank writers raise. At SS the partitions fire -11.3 to
+  +8.4 ps from their capture flops (R21). A balance on the views' clock-to-output arcs was not
+  tried.
+- The tops' clock-tree stage runs the layout tool's setup repair, whose own hold pass the hold
+  option does not reach (5 and 13 cells in R21, 42 on one trial layout, some of them on a setup
+  path).
+- The partition's setup at SS fell from +123.0 to +105.0 ps (R21), on a filter path away from the
+  delayed bank writers; its cause was not traced. The one-lane top reaches +197.8 ps with its
+  setup repair aimed at 60 ps, which costs 1.5% SLVT cells.
 - That a gated macro behaves as one that sees an edge with its enable low rests on the macro models
   and the kit's views, not on a proof; scan mode was not compared with the frozen RTL
   (`runs/equivalence_rtl.rst`). Sign-off does not judge slew at macro clock pins; the gates were
@@ -261,11 +324,8 @@ Open, and judged by no limit:
   ports and the one-lane schedule's timing, since a sign-off bench may not look inside the design.
   The two-lane build plays the case with the same window, which was not checked against the two
   lanes' own schedule.
-- The two-lane top carries 2,984 hold cells against 1,543 at release 1.1 (246.1 against 123.3 um²)
-  and its cell area grew by 3.3%, on the partition's new grid and a netlist with new instance
-  names. Its power fell by 0.03 mW. The extra hold cells were not traced path by path.
-- The one-lane top's 12 ps hold margin costs 1,239 more hold cells than the two-lane top's
-  (100 um²). A margin on the scan-input paths alone was not tried.
+- Release 1.2's rise of hold cells at the two-lane top (1,543 to 2,984) was traced to a late group
+  of the top's tree (skew, 1,336 cells more) and to partition outputs (`runs/hold_trace.rst`).
 - The V4 obstruction over 52 pins of each soft-bit bank leaves those pins only their approach
   along M4 from outside the bank. It was judged on the routed layouts of both tops alone.
 - The cell count is far from the original estimate: the partition has 6,123 cells against the
@@ -273,8 +333,12 @@ Open, and judged by no limit:
   has 21,974 against 19,000 (19,405 with one lane). Nothing was padded, and the outlines follow the real count. The
   locked size limits (52,000 and 38,000) are twice the estimates; the size check passes under
   either.
-- CI took 1,791 s at 8b47f27 beside three sign-off runs; its time on an idle machine, against the
-  20 minutes it should keep to, was not measured.
+- CI was timed alone on an idle machine once, at b3d5f05 (612 s). Later commits changed files
+  that its partition placement and early checks read, but none of its steps, and it was not timed
+  alone again.
+- The hold-cell classes are printed by `scripts/hold_trace.py` from sessions of
+  `scripts/hold_trace.tcl` (command lines in `runs/hold_trace.rst`), not by `scripts/breakdown.py`,
+  because they need timing sessions of each level; no make target runs them.
 - CI passes as root. On this machine image a new unprivileged user cannot start the sign-off
   command, whose Python lies under a home folder that only root can read.
 - The flow is our own sequence of OpenROAD commands per stage on the OpenROAD flow's ASAP7
@@ -299,10 +363,10 @@ ASAP7 platform are assumed preinstalled, and the sign-off command must start for
 CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME and a bare
 environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
 (commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s), a675138
-(1,052 s, beside the release run), a76fc7a (883 s) and 8b47f27 (12 of 12, 1,791 s, beside the
-three release runs of R18). CI was not timed on an idle machine, so that it keeps to about 20
-minutes with the one-lane level's coverage and mutants is not shown. It was not run as an
-unprivileged user.
+(1,052 s, beside the release run), a76fc7a (883 s), 8b47f27 (12 of 12, 1,791 s, beside the three
+release runs of R18) and b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
+two at a time and the three levels' function checks side by side). Nothing had to move into `make
+signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, runs the sign-off command on each level and then the project's own checks

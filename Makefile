@@ -264,6 +264,17 @@ $(addprefix signoff-top-,$(TOPS)): signoff-top-%:
 	$(MAKE) signoff LEVEL=$*
 	$(MAKE) views LEVEL=$*
 
+# The release bars on a built tree (after `make signoff`): the partition first, under build/signoff/
+# where a top's `levels` check and its chip power look for the partition's run, then both tops side
+# by side, each in its own folder. In a clone beside the specification's lock, `lock` is judged too.
+.PHONY: release $(addprefix release-top-,$(TOPS))
+release:
+	signoff run signoff/pfc_antenna.toml --release -j $(THREADS)
+	$(MAKE) -j 2 $(addprefix release-top-,$(TOPS))
+
+$(addprefix release-top-,$(TOPS)): release-top-%:
+	signoff run signoff/$*.toml --release -j $(THREADS) --out build/release/$*
+
 # The bump feed points of a top's sign-off configuration, from the M9 straps of its floorplan.
 bump-sources: build/$(LEVEL)/floorplan.odb
 	python3 scripts/bump_sources.py --def build/$(LEVEL)/floorplan.def --toml signoff/$(LEVEL).toml

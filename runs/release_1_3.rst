@@ -175,7 +175,8 @@ Runs
   Every figure of the three reports other than that power equals R21's record (cell area, slack,
   wire length, power of the partition and of the two-lane chip).
 - R22b ran the partition's ``signoff run --release`` again on R22's build, into ``build/signoff/``,
-  and then the one-lane top's with ``-j 8``: SIGNOFF PASS with 29 and 30 checks, in 5 and 16 minutes. The report lines of R22
+  and then the one-lane top's with ``-j 8``: SIGNOFF PASS with 29 and 30 checks, in 5 and 16 minutes.
+  ``make release`` runs the three in that order since. The report lines of R22
   (partition, two-lane top) and R22b (one-lane top) are in ``runs/signoff_<level>.txt``.
 - Flat timing of R21 names the same reference registers as sign-off's constraints at SS and FF on
   both tops (``build/checks/flat_timing/<top>/reference_<corner>.txt`` against the

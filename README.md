@@ -125,7 +125,7 @@ sign-off figure equals R21's. The one-lane top's first release run failed `level
 `build/release/`, where the sign-off command found it for the two-lane top but not for the
 one-lane top, and it looks for a partition's run under `build/signoff/`. The partition's release
 run was repeated there (5 minutes) and the one-lane top's release run passed, alone with eight
-check jobs in 16 minutes (R22b). The pending list
+check jobs in 16 minutes (R22b). `make release` now runs them in that order. The pending list
 `signoff/pending` is empty. The RTL, the models, the top bench and its cases are release 1.2's.
 
 Changed since release 1.2, each fixing a cause of hold that the trace of release 1.2's hold cells
@@ -375,6 +375,11 @@ views, runs the sign-off command on each level and then the project's own checks
 project's own checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`,
 `cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when the content of one
 of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds and the partition's bench.
+
+`make release` then runs the sign-off command under the release bars on the built tree: the
+partition first, under `build/signoff/`, where a top's `levels` check and its chip power look for
+the partition's run, then both tops side by side, each in `build/release/<level>`. In a clone beside
+the specification's lock, `lock` is judged too. The target was added after R22 (`runs/release_1_3.rst`).
 
 Tools the project needs:
 

@@ -529,6 +529,31 @@ test-check-views: build/platform/done
 	test "$$(grep -c '^FAIL' $(CHECKS)/views_case/liberty.log)" = 6
 	@echo "check_views fails the partition's Liberty with every clock-to-output delay of prod_valid 20 ps longer, at each corner"
 
+# HOLD TRACE
+# Every hold cell of each level classed by the path it pads and by its cause, with the stage that
+# added it (runs/hold_trace.rst): a timing session of the final and of the routed database of each
+# level, read as the ECO and finish stages read them, then the tables of all three levels, and where
+# the partition's registers that drive or capture its ports stand against its views' latency at FF and
+# SS. A report, not a check: it judges nothing, and a session that fails stops it.
+HOLD_TRACE = $(CHECKS)/hold_trace
+hold_trace_session = env LEVEL=$(1) OUT_DIR=$(HOLD_TRACE)/$(2) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(call design_top,$(1)) \
+	DB=build/$(1)/$(2).odb SPEF=build/$(1)/$(2).spef SDC_FILE=constraints/$(call flow_of,$(1))_flow.sdc \
+	LEVEL_SETTINGS=flow/$(1)/settings.tcl LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(BLOCK_ENV_$(call flow_of,$(1))) \
+	$(LAYOUT) scripts/hold_trace.tcl > $(HOLD_TRACE)/$(1)_$(2).log 2>&1 || { tail -20 $(HOLD_TRACE)/$(1)_$(2).log; exit 1; }
+.PHONY: hold-trace
+hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb final.spef route.odb)) build/pfc_antenna/views/pfc_antenna.lef
+	rm -rf $(HOLD_TRACE) && mkdir -p $(HOLD_TRACE)/final $(HOLD_TRACE)/route
+	$(foreach level,$(LEVELS),$(call hold_trace_session,$(level),final) && $(call hold_trace_session,$(level),route) && ) true
+	python3 scripts/hold_trace.py classes --layout build=$(HOLD_TRACE)/final --before build=$(HOLD_TRACE)/route \
+		--build build=build > $(HOLD_TRACE)/classes.rst
+	python3 scripts/hold_trace.py captures --layout build=$(HOLD_TRACE)/final >> $(HOLD_TRACE)/classes.rst
+	cat $(HOLD_TRACE)/classes.rst
+	for corner in FF SS; do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(PARTITION_VIEWS) $(TIMER) scripts/partition_latency.tcl \
+			> $(HOLD_TRACE)/partition_latency_$$corner.log 2>&1 || { tail -20 $(HOLD_TRACE)/partition_latency_$$corner.log; exit 1; }; \
+		grep -E "^(outputs|inputs|all|view) " $(HOLD_TRACE)/partition_latency_$$corner.log; \
+	done
+
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:
 	bash scripts/own_checks.sh

@@ -382,6 +382,34 @@ def report_references(arguments):
             print(f"The sign-off run left no constraints for {level} under {signoff}.\n")
 
 
+# Where the top flops that partition outputs pad stand against the mean arrival of every top flop
+# that captures from that partition, on which the partition's pin is balanced.
+def report_captures(arguments):
+    for name, folder in named_dirs(arguments.layout, "--layout").items():
+        for level in levels_in(folder):
+            if level == "pfc_antenna":
+                continue
+            means = {}
+            for row in read_tsv(folder / f"{level}_partitions.tsv"):
+                means[(row["instance"], row["corner"])] = float(row["capture_mean"])
+            endpoints = {}
+            for row in read_tsv(folder / f"{level}_hold.tsv"):
+                if row["class"] != "partition_output":
+                    continue
+                instance = row["start"].split("/")[0]
+                key = (instance, row["corner"])
+                if key not in means:
+                    raise Failure(f"{level}: no capture mean of {instance} at {row['corner']}")
+                endpoints[row["end"]] = (row["corner"], float(row["capture_arrival"]) - means[key])
+            rows = []
+            for corner in sorted({corner for corner, _ in endpoints.values()}):
+                gaps = [gap for each, gap in endpoints.values() if each == corner]
+                rows.append([corner, number(len(gaps)), ps(min(gaps)), ps(statistics.mean(gaps)), ps(max(gaps))])
+            table(f"{name}, {level}: top flops that partition outputs pad, against the mean arrival of "
+                  f"the partition's capture flops (ps, later positive)",
+                  ["Corner", "Endpoints", "Earliest", "Mean", "Latest"], rows)
+
+
 def register_spread_flat(flat, level, corner):
     arrivals = defaultdict(list)
     path = flat / f"flat_{level}_{corner}_registers.tsv"
@@ -409,10 +437,12 @@ def main():
     references.add_argument("--layout", required=True, metavar="NAME=DIR")
     references.add_argument("--build", required=True, metavar="DIR")
     references.add_argument("--flat", metavar="DIR")
+    captures = commands.add_parser("captures", help="capture flops of padded partition outputs against the balance")
+    captures.add_argument("--layout", action="append", required=True, metavar="NAME=DIR")
     arguments = parser.parse_args()
     try:
         {"classes": report_classes, "compare": report_compare, "clocks": report_clocks,
-         "references": report_references}[arguments.command](arguments)
+         "references": report_references, "captures": report_captures}[arguments.command](arguments)
     except Failure as failure:
         print(f"hold_trace: {failure}", file=sys.stderr)
         return 1

@@ -1,0 +1,79 @@
+# CLOCK ARRIVAL OF THE PARTITION'S REGISTERS BY ROLE
+# A bare timing session of the partition's hand-off netlist, parasitics and functional constraints at
+# one corner. It prints the clock arrival behind the clock port of the registers that launch the
+# partition's outputs, of those that capture its inputs and of every register, against the earliest
+# and latest register latency that the corner's Liberty view gives the top (min_ and max_clock_tree_path,
+# over its slew index). The top balances each partition pin on the midpoint of that view's two
+# latencies; this shows where the registers that drive the top's capture flops stand against it.
+# Environment: PLATFORM_DIR, CORNER (SS, TT or FF), VIEWS (the partition's views folder).
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+set view [dict get {SS slow TT typical FF fast} $corner]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+    }
+}
+foreach macro {fakeram_256x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+read_verilog $views/pfc_antenna.v
+link_design pfc_antenna
+read_sdc $views/pfc_antenna_func.sdc
+read_spef $views/pfc_antenna_$corner.spef
+
+# Mean of the early and late rising arrival of core_clk at a register's clock pin, in ps.
+proc clock_arrival {pin} {
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "partition_latency: no rising core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The clock pins of the registers among some pins, one entry a register: {name pin ...}.
+proc clock_pins_of {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} { continue }
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+            dict set found [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return $found
+}
+
+proc summary {name pins} {
+    if {[dict size $pins] == 0} { error "partition_latency: no register in group $name" }
+    set values [lsort -real [lmap pin [dict values $pins] { clock_arrival $pin }]]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    puts [format "%-8s %s registers %4d  earliest %6.1f  mean %6.1f  latest %6.1f ps" $name $::corner \
+        [llength $values] [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+set outputs [get_ports -filter "direction == output"]
+set inputs [lsearch -all -inline -not [get_ports -filter "direction == input"] [get_ports core_clk]]
+set launch [clock_pins_of [get_fanin -to $outputs -startpoints_only -flat]]
+set capture [clock_pins_of [get_fanout -from $inputs -endpoints_only -flat]]
+set registers {}
+foreach pin [all_registers -clock_pins] { dict set registers [get_full_name $pin] $pin }
+summary outputs $launch
+summary inputs $capture
+summary all $registers
+
+# The view's tables, as the top reads them.
+set handle [open $views/pfc_antenna_$view.lib]
+set text [read $handle]
+close $handle
+foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> values]} {
+        error "partition_latency: no ${kind}_clock_tree_path in the $view view"
+    }
+    set values [split $values ,]
+    puts [format "view     %s %s_clock_tree_path %6.1f to %6.1f ps over the slew index" $corner $kind [lindex $values 0] [lindex $values end]]
+}

@@ -176,7 +176,12 @@ Runs
   wire length, power of the partition and of the two-lane chip).
 - R22b ran the partition's ``signoff run --release`` again on R22's build, into ``build/signoff/``,
   and then the one-lane top's with ``-j 8``: SIGNOFF PASS with 29 and 30 checks, in 5 and 16 minutes.
-  ``make release`` runs the three in that order since. The report lines of R22
+  ``make release`` runs the three in that order since.
+- R23 ran ``make release THREADS=4`` at commit f38fbbe on R22's build in the same clone: SIGNOFF PASS
+  at the partition (29 checks), the two-lane top and the one-lane top (30 each), with ``lock`` and
+  ``levels`` passed, in 2,255 s. Its figures equal R22's.
+- R24 ran ``make hold-trace THREADS=4`` at commit ef3035b on R22's build: the hold cells of all
+  three levels by class, cause and stage, in ``runs/hold_trace_release_1_3.rst``. The report lines of R22
   (partition, two-lane top) and R22b (one-lane top) are in ``runs/signoff_<level>.txt``.
 - Flat timing of R21 names the same reference registers as sign-off's constraints at SS and FF on
   both tops (``build/checks/flat_timing/<top>/reference_<corner>.txt`` against the
@@ -233,6 +238,9 @@ too, whose setup at SS (+104.9 ps) is the partition's.
 What stays
 ==========
 
+- The hold cells that stay at each level, by class and cause, with the reason of each class, are in
+  ``runs/hold_trace_release_1_3.rst`` (R24). Partition outputs keep 197 and 167 at the tops, most
+  behind one partition that the ECO stage's balance left early.
 - The partition pin balance uses the midpoint of the view's earliest and latest register latency,
   which the bank writers' delayed leaves raise. A balance on the view's clock-to-output arcs was not
   tried.
@@ -251,7 +259,7 @@ What was not run
 ================
 
 - Equivalence of the final netlists with the RTL ran only inside sign-off's ``equiv`` check.
-- No hold cell of R21 was traced with ``scripts/hold_trace.tcl``; the counts come from
-  ``scripts/breakdown.py``.
+- The hold cells of R21 were not traced on R21's own build; R24 traced R22's, whose figures equal
+  R21's.
 - A balance of the partition pins on the views' clock-to-output arcs instead of the midpoint
   latency was not tried.

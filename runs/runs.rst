@@ -301,3 +301,26 @@ column.
      - 0
      - 983 / 3,528 (cells)
      - release_1_3.rst, signoff_yass_pfc_one_lane.txt
+   * - R23
+     - all three
+     - ``make release THREADS=4`` at commit f38fbbe on R22's build: the partition's release run under
+       ``build/signoff/``, then both tops side by side; SIGNOFF PASS at all three levels (29, 30
+       and 30 checks, ``lock`` and ``levels`` passed), 2,255 s
+     - +105 / +170 / +198
+     - 0
+     - +5.9 / +3.5 / +3.7
+     - 0
+     - 0
+     - 983 / 3,811 / 3,528 (cells)
+     - release_1_3.rst
+   * - R24
+     - all three
+     - ``make hold-trace THREADS=4`` at commit ef3035b on R22's build: hold cells 103 / 233 / 220 by
+       class, cause and stage; partition outputs 197 and 167 at the tops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold_trace_release_1_3.rst

@@ -136,9 +136,10 @@ found (`runs/hold_trace.rst`, `runs/release_1_3.rst`):
   level (specification, Clock tree and hold). Scan links took 760 hold cells at the two-lane top and
   2,537 at the one-lane top in release 1.2.
 - Each partition's clock pin is buffered after the top's tree, and again in the ECO stage on the
-  routed wires, until the partition's registers fire within a few ps of the top flops that capture
-  from it at FF (-6.2 to +4.9 ps at both tops in R21). The tree had balanced the pins with the
-  views' latest register latency, so the partitions fired up to 30 ps early.
+  routed wires, until the partition's registers, at the pin's arrival plus the midpoint of the
+  view's earliest and latest register latency, fire within a few ps of the mean arrival of the top
+  flops that capture from it at FF (-6.2 to +4.9 ps at both tops in R21). The tree had balanced the
+  pins with the views' latest register latency, so the partitions fired up to 30 ps early.
 - Hold repair pads only endpoints below its 5 ps margin at every stage; the layout tool's default
   also padded endpoints that met it (`tools/`). The one-lane top's 12 ps ECO margin is gone, and its
   setup repair aims at 60 ps.
@@ -153,7 +154,7 @@ found (`runs/hold_trace.rst`, `runs/release_1_3.rst`):
 - Two reviews before the layouts ran: four faults of the plan (design review H13-1 to H13-4) and
   eight of the work (HR-1 to HR-8), each with its fix or the reason it stands, and its covering run.
 - CI runs the unit benches two at a time and the three levels' function checks side by side, and
-  took 612 s on an idle machine (b3d5f05).
+  took 612 s on an idle machine at b3d5f05 and 301 s at f38fbbe.
 
 ### Release 1.2, commit 8b47f27
 
@@ -276,8 +277,10 @@ Closed: the specification and interface, the reference model and its cases, the 
 builds (frozen, opened for the macros' clock gates and for the decoder count), one top bench for
 both builds and the partition's bench with coverage and mutants, constraints by mode, the flow from
 synthesis to GDS with scan, clock trees, macro clock gates and the power grid for all three levels,
-the outlines fixed in numbers, the sign-off of all three levels from an empty build (R21), hold
-fixed at its causes with the hold cells traced by class (`runs/hold_trace.rst`), the
+the outlines fixed in numbers, the sign-off of all three levels from an empty build (R21) and
+under the release bars with the lock judged (R22, R22b, and R23 by `make release`), hold fixed at
+its causes with the hold cells traced by class before (`runs/hold_trace.rst`) and after
+(`make hold-trace`, R24, `runs/hold_trace_release_1_3.rst`), the
 hand-off views of every level with timing models that agree with timing of their netlists at every
 port, the two-lane RTL proved equal to release 1.1's, the power and area breakdown of both tops
 (`runs/breakdown.rst`), the IR and hold margins with their causes, and the project's own checks
@@ -296,8 +299,14 @@ Open, and judged by no limit:
   (design review HR-5); no port path misses at sign-off, and flat timing takes sign-off's.
 - The partition clock pins are balanced on the midpoint of the view's earliest and latest
   register latency, which the delayed bank writers raise. At SS the partitions fire -11.3 to
-  +8.4 ps from their capture flops (R21). A balance on the views' clock-to-output arcs was not
+  +8.4 ps from their capture flops (R21). The registers that drive the partition's outputs sit 5
+  to 6 ps before that midpoint at FF (R24). A balance on the views' clock-to-output arcs was not
   tried.
+- Partition outputs keep 197 hold cells at the two-lane top and 167 at the one-lane top (R24), on
+  top flops 9 to 29 ps later than the mean capture arrival that the pin is balanced on. Most sit
+  behind `u_antenna5`, where the ECO stage's balance took out a 13 ps buffer for an 11.2 ps gap
+  and left the partition early; a balance that rounds towards a late partition, or a finer step,
+  was not tried (`runs/hold_trace_release_1_3.rst`).
 - The tops' clock-tree stage runs the layout tool's setup repair, whose own hold pass the hold
   option does not reach (5 and 13 cells in R21, 42 on one trial layout, some of them on a setup
   path).
@@ -333,12 +342,11 @@ Open, and judged by no limit:
   has 21,974 against 19,000 (19,405 with one lane). Nothing was padded, and the outlines follow the real count. The
   locked size limits (52,000 and 38,000) are twice the estimates; the size check passes under
   either.
-- CI was timed alone on an idle machine once, at b3d5f05 (612 s). Later commits changed files
-  that its partition placement and early checks read, but none of its steps, and it was not timed
-  alone again.
-- The hold-cell classes are printed by `scripts/hold_trace.py` from sessions of
-  `scripts/hold_trace.tcl` (command lines in `runs/hold_trace.rst`), not by `scripts/breakdown.py`,
-  because they need timing sessions of each level; no make target runs them.
+- The hold-cell classes are printed by `make hold-trace` (`scripts/hold_trace.tcl` sessions and
+  `scripts/hold_trace.py`), not by `scripts/breakdown.py`, because they need timing sessions of
+  each level. The trace takes a partition output's launch at the view's earliest register latency,
+  about 23 ps before its launching registers at FF (R24), so its skew figures for that class are
+  too large; its counts are not affected.
 - CI passes as root. On this machine image a new unprivileged user cannot start the sign-off
   command, whose Python lies under a home folder that only root can read.
 - The flow is our own sequence of OpenROAD commands per stage on the OpenROAD flow's ASAP7
@@ -364,8 +372,9 @@ CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty 
 environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
 (commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s), a675138
 (1,052 s, beside the release run), a76fc7a (883 s), 8b47f27 (12 of 12, 1,791 s, beside the three
-release runs of R18) and b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
-two at a time and the three levels' function checks side by side). Nothing had to move into `make
+release runs of R18), b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
+two at a time and the three levels' function checks side by side) and f38fbbe (12 of 12, 301 s,
+alone on an idle machine after the release runs of R22). Nothing had to move into `make
 signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
@@ -379,7 +388,10 @@ of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds 
 `make release` then runs the sign-off command under the release bars on the built tree: the
 partition first, under `build/signoff/`, where a top's `levels` check and its chip power look for
 the partition's run, then both tops side by side, each in `build/release/<level>`. In a clone beside
-the specification's lock, `lock` is judged too. The target was added after R22 (`runs/release_1_3.rst`).
+the specification's lock, `lock` is judged too. The target was added after R22, and on R22's build
+at commit f38fbbe gave SIGNOFF PASS at all three levels in 2,255 s (R23, `runs/release_1_3.rst`).
+`make hold-trace` prints every level's hold cells by class, cause and stage from the build's
+final and routed databases (R24, 30 s).
 
 Tools the project needs:
 

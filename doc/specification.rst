@@ -602,7 +602,8 @@ Crossings:
 Only packet counts cross the FIFO, each step changing one bit, so the MAC side
 never sees a partly published pointer when a whole packet is committed.
 
-Scan is full scan on every flop except the synchronizer stages. Flops are
+Scan is full scan on every flop except the synchronizer stages and the spare
+flops (Spare cells), which stand on no chain until a fix uses them. Flops are
 swapped to ``SDFH`` cells after the floorplan and the chains are stitched by
 location after global placement and again in clock-tree order after the tree
 (Clock tree and hold). A chain stays in one clock domain and never
@@ -650,8 +651,8 @@ south row and 2c+1 in the north row. The top's own logic and its four macros
 fill a strip along the north edge, with the adder tree at its centre, a lane on
 each side and the MAC-side logic under the AXI4-Stream pins. Partitions use M1
 to M6, so the top crosses them north-south on M7; east-west wiring stays in the
-channels and the strip, and the channels hold only repeaters and clock
-buffers. A 30 x 30 um keep-out at the north-east corner, inside the strip's
+channels and the strip, and the channels hold only repeaters, clock
+buffers and the spare clusters that serve the logic placed there (Spare cells). A 30 x 30 um keep-out at the north-east corner, inside the strip's
 east end, is a placement blockage with a routing blockage on M1 to M5 for the
 chip's process and thermal monitor.
 
@@ -861,6 +862,87 @@ place in the flow that does it.
   also pads paths that already meet the margin, and that default is switched off in the tool
   settings. The ECO stage keeps 5 ps on every path at every level, because sign-off reads hold about
   a picosecond below the flow's own extraction.
+
+Spare cells
+===========
+
+Every level carries clusters of spare cells, so that a fix found after tape-out
+goes out as a change of metal and via layers only. A cluster holds 14 LVT
+cells, 1.604 um² in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs tied to
+   * - ``spare_NN_inv0``, ``spare_NN_inv1``
+     - ``INVx2``
+     - low
+   * - ``spare_NN_buf2``, ``spare_NN_buf4``
+     - ``BUFx2``, ``BUFx4``
+     - low
+   * - ``spare_NN_nand2``
+     - ``NAND2x1``
+     - high
+   * - ``spare_NN_nor2``
+     - ``NOR2x1``
+     - low
+   * - ``spare_NN_aoi21``, ``spare_NN_oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - low, high
+   * - ``spare_NN_xor2``, ``spare_NN_xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - low, high
+   * - ``spare_NN_ao22``
+     - ``AO22x1`` (a 2:1 multiplexer with one of the inverters)
+     - high
+   * - ``spare_NN_flop``
+     - ``SDFHx1``
+     - low (clock, data, scan input and scan enable)
+   * - ``spare_NN_tiehi``, ``spare_NN_tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - drive ``spare_NN_high`` and ``spare_NN_low``
+
+NN numbers the clusters of a level from 00. Every spare input is tied to its
+own cluster's tie cells and every output is left open, so a spare loads no
+functional net. The gates, the tie cells and both tie nets are dont_touch, so
+that no repair step sizes, buffers or removes them. The flop is left free,
+because the tree builder stops at a dont_touch flop. Its clock pin is tied
+low, so it is no sink of the tree, and it stands on no chain.
+
+A cluster is complete when it has all 14 cells, and its centre is the mean of
+their centres. The reach rule sets the amount: every register and gate of a
+level's synthesized netlist must have a complete cluster within 25 um,
+Manhattan, from its centre to the cluster's centre, wherever it sits, channels
+included. The place stage inserts the clusters after global placement, before
+detailed placement (``flow/common/spare_cells.tcl``). It chooses the centres
+for a reach of 20 um, so that the cells that later stages move keep within
+25 um. Candidate centres lie on a 1 um grid in the core, clear of the macros
+and partitions with their halos and of the keep-out. Two greedy orders are
+tried (the centre that serves most unserved cells, and the one that serves most
+among the centres that reach the hardest cell) and the one with fewer clusters
+is kept. A cell that global placement left over a macro or partition is counted
+at the nearest edge, where legalization will put it. The reach check measures
+the rule on every layout stage (``make spare-reach``).
+
+Every flow step that finds scan flops or registers by cell name skips the
+``spare_`` prefix: the scan stitching by location, the tops' trace of each flop
+to its clock port, the chain order after the tree and the stage checks. The
+stage checks allow a register with no clock only where it is a spare flop
+whose clock pin is on its cluster's ``spare_NN_low``. The scan swap runs
+before the spares exist. Every own check and figure that counts cells,
+registers or flops names the spares as a class of their own, and the cell
+area targets count them.
+
+A fix that uses a spare flop links it into the nearest chain of its clock
+domain within the same metal change: the flop's clock pin goes to the leaf
+net of the nearest flop of that domain, its scan enable to that flop's scan
+enable net, and it is placed in the chain after that flop (its scan input on
+that flop's output, the next flop's scan input on its own), which keeps the
+chain in tree order and adds one stage to the chain's length and inversion.
+Otherwise the README lists it as a non-scan flop with the reason. The
+integration notes give the metal-only procedure.
 
 Sign-off
 ========

@@ -4,6 +4,26 @@
 with_output_to_variable gaps {
     check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 }
+
+# Only a spare flop may stand with no clock, and only with its clock pin on its cluster's tie net.
+set block [ord::get_db_block]
+set tied_spares 0
+set kept {}
+foreach line [split $gaps \n] {
+    if {[regexp {^\s+((spare_\d+_)flop)/CLK$} $line -> name prefix]} {
+        set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+        if {$clock_net ne "NULL" && [$clock_net getName] eq "${prefix}low"} {
+            incr tied_spares
+            continue
+        }
+    }
+    lappend kept $line
+}
+set gaps [join $kept \n]
+if {$tied_spares} {
+    regsub {Warning: There are \d+ unclocked register/latch pins\.\s*(\n\s*\n|$)} $gaps {} gaps
+    puts "spare flops with their clock tied low: $tied_spares"
+}
 if {[string trim $gaps] ne ""} {
     puts $gaps
     error "the timing constraints leave gaps"

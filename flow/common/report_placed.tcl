@@ -10,6 +10,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # CELL COUNTS
+# Spare cells are a row of their own, so that the flop, buffer and logic rows hold the design's cells.
 set block [ord::get_db_block]
 set counts {}
 foreach inst [$block getInsts] {
@@ -18,6 +19,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match TAPCELL* [$master getName]]} {
         set kind tap
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
         set kind flop
     } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {

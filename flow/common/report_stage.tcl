@@ -19,6 +19,7 @@ proc report_stage {stage} {
     report_cell_counts $stage
 }
 
+# Spare cells are counted among the cells, as sign-off counts them, and again on a row of their own.
 proc report_cell_counts {stage} {
     set counts {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -34,6 +35,7 @@ proc report_cell_counts {stage} {
         }
         dict incr counts cells
         if {[string match *_SL $name]} { dict incr counts slvt }
+        if {[string match spare_* [$inst getName]]} { dict incr counts spare }
     }
     dict for {kind count} $counts {
         puts [format "%s cells %-9s %7d" $stage $kind $count]

@@ -8,6 +8,7 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match spare_* $name]} { continue }
     if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size flavour]} {
         continue
     }

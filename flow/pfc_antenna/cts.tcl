@@ -31,9 +31,10 @@ estimate_parasitics -placement
 # SCAN CHAINS IN TREE ORDER
 source flow/common/scan_stitch.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/spare_cells.tcl
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { lappend flops $inst }
 }
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -48,6 +49,11 @@ allow_slvt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# SPARE CELLS AGAIN
+# Repair rebuilds some synthesized logic away from where global placement left it, into the channels
+# too, so every synthesized cell that no cluster serves any more gets one of its own.
+insert_spares $spare_top_up_radius $macro_halo
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,17 +4,22 @@ source flow/common/constraints.tcl
 source flow/pfc_antenna/settings.tcl
 source $::env(LAYOUT_SETTINGS)
 source flow/common/scan_stitch.tcl
+source flow/common/spare_cells.tcl
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+puts "spare targets: [mark_spare_targets]"
+insert_spares $spare_radius $macro_halo
 
 # SCAN CHAINS
 # Chains of equal length, cut from the flops in order from west to east.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         lappend flops [list [lindex [location $inst] 0] $inst]
     }
 }

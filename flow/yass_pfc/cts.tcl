@@ -55,10 +55,11 @@ balance_partition_clocks core_clk core_clk [regsub {_slow\.lib$} $::env(BLOCK_LI
 # and its mac_clk flops chain 10.
 source flow/common/scan_stitch.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/spare_cells.tcl
 set core_flops {}
 set mac_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     switch [scan_clock_port [$inst findITerm CLK]] {
         core_clk { lappend core_flops $inst }
         mac_clk { lappend mac_flops $inst }
@@ -81,6 +82,11 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# SPARE CELLS AGAIN
+# Repair rebuilds some synthesized logic away from where global placement left it, into the channels
+# too, so every synthesized cell that no cluster serves any more gets one of its own.
+insert_spares $spare_top_up_radius $macro_halo
 detailed_placement
 check_placement -verbose
 global_connect

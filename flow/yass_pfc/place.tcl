@@ -4,10 +4,15 @@ source flow/common/constraints.tcl
 source $::env(LEVEL_SETTINGS)
 source $::env(LAYOUT_SETTINGS)
 source flow/common/scan_stitch.tcl
+source flow/common/spare_cells.tcl
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+puts "spare targets: [mark_spare_targets]"
+insert_spares $spare_radius $macro_halo
 
 # SCAN CHAINS
 source flow/yass_pfc/scan.tcl

@@ -53,7 +53,7 @@ for {set antenna 0} {$antenna < 8} {incr antenna} {
 set core_flops {}
 set mac_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     switch [clock_root [$inst findITerm CLK]] {
         core_clk { lappend core_flops [list [lindex [location $inst] 0] $inst] }
         mac_clk { lappend mac_flops $inst }

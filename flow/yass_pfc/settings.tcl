@@ -40,6 +40,8 @@ set supply_pin_layer M9
 # PLACEMENT
 set place_density 0.70                 ;# at 0.60 the logic spread and lost 200 ps; 0.70 and 0.80 met
 set max_fanout 24                     ;# flow only, for the scan enable and reset trees
+set spare_radius 20                    ;# um at placement, five short of the reach rule, for cells that move later
+set spare_top_up_radius 22             ;# um after the tree's repair, for the moves of routing and the ECO
 
 # SCAN
 set scan_chains 11

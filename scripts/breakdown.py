@@ -21,6 +21,8 @@ AREA_TOLERANCE_UM2 = 0.01
 
 # CLASSES
 # Key, title, power group and whether sign-off's cell_area_um2 and placed_cells count the class.
+# Spare cells load no functional net and draw leakage alone, so they are a group of their own. Sign-off
+# counts the spare flops in sequential_power_mw, so that figure is checked against registers and spare flops.
 CLASSES = (
     ("logic", "logic from synthesis", "Combinational logic", True),
     ("rebuilt", "logic rebuilt by repair", "Combinational logic", True),
@@ -34,6 +36,7 @@ CLASSES = (
     ("placement_repair", "repair buffers (timing-driven placement)", "Buffers and hold cells", True),
     ("repair", "repair buffers", "Buffers and hold cells", True),
     ("hold", "hold cells", "Buffers and hold cells", True),
+    ("spare", "spare cells", "Spare cells", True),
     ("unclassified", "unclassified", "Unclassified", True),
     ("macro", "macros (Liberty)", "Macros by Liberty", False),
     ("partition", "partitions", "Partitions", False),
@@ -45,11 +48,12 @@ GROUP = {key: group for key, _, group, _ in CLASSES}
 COUNTED = {key for key, _, _, counted in CLASSES if counted}
 ORDER = {key: index for index, (key, _, _, _) in enumerate(CLASSES)}
 GROUPS = ("Macro estimates (configuration)", "Macros by Liberty", "Partitions", "Clock tree", "Registers",
-          "Combinational logic", "Buffers and hold cells", "Fill, decap and taps", "Unclassified")
+          "Combinational logic", "Buffers and hold cells", "Spare cells", "Fill, decap and taps", "Unclassified")
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 REPAIR_NAME = re.compile(r"^(rebuffer|max_length|load_slew|fanout|wire|split)\d+$")
 REBUILT_NAME = re.compile(r"^(remap|clone)\d+$")
+SPARE_PREFIX = "spare_"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "parameter", "localparam"}
 
@@ -164,13 +168,17 @@ def read_figures(path, names):
     return figures
 
 
+# The files that a configuration includes add up, as sign-off reads them, from the project's root.
 def read_estimates(path):
     with need(path).open("rb") as handle:
         try:
             config = tomllib.load(handle)
         except tomllib.TOMLDecodeError as error:
             raise Failure(f"{path}: {error}") from None
-    estimates = config.get("power", {}).get("macro_mw", {})
+    estimates = dict(config.get("power", {}).get("macro_mw", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        estimates.update(read_estimates(ROOT / name))
     if not all(isinstance(value, (int, float)) for value in estimates.values()):
         raise Failure(f"{path}: [power] macro_mw holds a value that is not a number")
     return estimates
@@ -295,6 +303,9 @@ def macro_clocks(signoff, level, power):
 # STAGES
 def classify(stage, raw, master):
     name = key_of(raw)
+    # The spare gates, their tie cells and the spare flop, whatever their masters.
+    if name.startswith(SPARE_PREFIX):
+        return "spare"
     if master.startswith(("FILLER", "DECAP")):
         return "fill"
     if master.startswith("TAPCELL"):
@@ -398,11 +409,15 @@ def breakdown(arguments, level, partition_mw):
     mw = Counter()
     cells = Counter()
     stage_mw = Counter()
+    spare_flops = Counter()
     for name, (cell, _, total) in power.items():
         kind = final[name][1][1]
         mw[kind] += total * 1e3
         cells[kind] += 1
         stage_mw[final[name][1]] += total * 1e3
+        if kind == "spare" and SEQUENTIAL.match(cell):
+            spare_flops["cells"] += 1
+            spare_flops["mw"] += total * 1e3
     counts = Counter(cell for cell, _, _ in power.values())
     parts = [("Macro estimates (configuration)", f"{counts[cell]} x {cell} at {value:g} mW", counts[cell],
               counts[cell] * value) for cell, value in sorted(estimates.items()) if counts[cell]]
@@ -438,7 +453,8 @@ def breakdown(arguments, level, partition_mw):
         ("macro_power_mw", sum(groups[group] for group in GROUPS[:3]), figures["macro_power_mw"],
          "estimates, Liberty macros and partitions"),
         ("clock_power_mw", groups["Clock tree"], figures["clock_power_mw"], "clock tree"),
-        ("sequential_power_mw", groups["Registers"], figures["sequential_power_mw"], "registers"),
+        ("sequential_power_mw", groups["Registers"] + spare_flops["mw"], figures["sequential_power_mw"],
+         "registers and spare flops" if spare_flops["cells"] else "registers"),
         ("cell_area_um2", counted_area, figures["cell_area_um2"], "classes other than fill, taps and macros"),
         ("placed_cells", counted_cells, figures["placed_cells"], "the same classes"),
         ("synth_cells", synth_cells, figures["synth_cells"], "synth.v without macros and partitions"),

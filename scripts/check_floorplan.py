@@ -536,9 +536,20 @@ def check_chains(level, design, lef, target):
         for inst in flops:
             if re.search(r"(^|[./])stage[12]([$\[]|$)", inst):
                 check(False, f"scan: synchronizer stage {inst} on chain {port}")
-    scan_flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
+    # Spare flops stand on no chain and have their clock pin on a tie-low net, so they are counted apart.
+    flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
+    spare_flops = [name for name in flops if name.startswith("spare_")]
+    scan_flops = [name for name in flops if not name.startswith("spare_")]
     missing = [name for name in scan_flops if in_chain[name] != 1]
     check(not missing, f"scan: {len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on exactly one chain {missing[:3]}")
+    low = {net for net, pins in design["nets"].items()
+           if any(design["components"].get(inst, {}).get("master", "").startswith("TIELO") for inst, _ in pins)}
+    clock_nets = {inst: net for net, pins in design["nets"].items() for inst, pin in pins if pin == "CLK"}
+    chained = [name for name in spare_flops if in_chain[name]]
+    untied = [name for name in spare_flops if clock_nets.get(name) not in low]
+    state = [f"{len(chained)} on a chain {chained[:3]}" if chained else "on no chain",
+             f"{len(untied)} with the clock not tied low {untied[:3]}" if untied else "clock tied low"]
+    check(not chained and not untied, f"scan: {len(spare_flops)} spare flops, {', '.join(state)}")
     if level != "pfc_antenna":
         for name, component in design["components"].items():
             if component["master"] == "pfc_antenna":

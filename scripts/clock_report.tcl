@@ -16,11 +16,14 @@ proc fail {reason} {
 }
 
 # UTILIZATION
-# Taps, fill and decap cells are left out, and macros and partitions are counted apart.
+# Taps, fill and decap cells are left out, and macros and partitions are counted apart. Spare cells
+# are counted among the cells, as sign-off counts them, and shown apart.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -28,6 +31,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_cells
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -35,12 +42,15 @@ report "clock_report $level [file rootname [file tail $::env(DB)]] corner $corne
 report [format "utilization %.1f%% of the core with macros, %.1f%% of the area macros leave (%.0f um2 of cells)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}] \
     [expr {$cell_area / $dbu / $dbu}]]
+report [format "spare cells %d, %.1f um2 of the cells' area" $spare_cells [expr {$spare_area / $dbu / $dbu}]]
 
 # CLOCK TREE PRESENCE
 # Each clock port is followed through buffers, inverters and clock gates. Before the tree is built a few
 # nets carry hundreds of sinks, and a built tree keeps every net small.
 set fanout_limit 64
 set tree_found 0
+set register_pattern {^(DFF|SDF|ASYNC_DFF|DHL|DLL)}
+set clocked {}
 foreach port {core_clk mac_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} continue
@@ -64,6 +74,9 @@ foreach port {core_clk mac_clk} {
                 lappend nets [[$inst findITerm GCLK] getNet]
             } else {
                 incr sinks
+                if {[regexp $register_pattern $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    dict set clocked [$inst getName] $port
+                }
             }
         }
         if {$loads > $widest} {
@@ -79,6 +92,31 @@ foreach port {core_clk mac_clk} {
 }
 if {!$tree_found} {
     fail "neither core_clk nor mac_clk is a port of $level"
+}
+
+# REGISTERS WITHOUT A CLOCK
+# A spare flop has its clock pin tied low, so it is counted apart and must be no sink of a tree.
+set registers 0
+set spare_flops 0
+set unclocked {}
+foreach inst [$block getInsts] {
+    if {![regexp $register_pattern [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+        if {[dict exists $clocked $name]} {
+            fail "spare flop $name is a sink of [dict get $clocked $name]"
+        }
+        incr spare_flops
+    } elseif {[dict exists $clocked $name]} {
+        incr registers
+    } else {
+        lappend unclocked $name
+    }
+}
+report "registers $registers on a clock network, [llength $unclocked] without a clock"
+report "spare flops $spare_flops, on no clock network and counted apart from the registers"
+if {[llength $unclocked]} {
+    fail "[llength $unclocked] registers without a clock, such as [join [lrange $unclocked 0 2] {, }]"
 }
 
 # TIMING

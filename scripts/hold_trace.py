@@ -84,6 +84,19 @@ def endpoint_slacks(folder, level):
     return slacks
 
 
+# Spare cells pad no path and are no clock sinks, so the tables leave them out and name them here.
+def spare_note(name, folder, level):
+    path = folder / f"{level}_spares.tsv"
+    if not path.is_file():
+        return f"{name}, {level}: the trace holds no count of spare cells.\n"
+    rows = read_tsv(path)
+    if len(rows) != 1:
+        raise Failure(f"{path}: {len(rows)} rows, expected one")
+    cells, flops, size = int(rows[0]["cells"]), int(rows[0]["flops"]), float(rows[0]["area"])
+    return (f"{name}, {level}: {number(cells)} spare cells ({number(flops)} of them flops, {area(size)} um2) "
+            f"are neither hold cells nor registers of a clock and are left out.\n")
+
+
 # OUTPUT
 def table(title, header, rows, widths=None):
     print(f".. list-table:: {title}")
@@ -157,6 +170,7 @@ def report_classes(arguments):
                 header.append("ECO cells on an endpoint that met the margin before")
             table(f"{name}, {level}: hold cells by class and cause (margin {margin} ps)", header,
                   class_rows(rows, before, eco_cells))
+            print(spare_note(name, folder, level))
             report_stages(name, level, rows, stages)
             report_skew(name, level, rows)
 
@@ -253,6 +267,8 @@ def report_clocks(arguments):
                                    ps(max(values)), ps(max(values) - min(values))])
         table(f"{name}: register clock arrivals (ps, midway between early and late)",
               ["Level", "Clock", "Corner", "Registers", "Min", "Mean", "Max", "Spread"], spread)
+        for level in levels_in(folder):
+            print(spare_note(name, folder, level))
         report_links(name, folder)
         for level in levels_in(folder):
             if (folder / f"{level}_partitions.tsv").is_file():

@@ -99,12 +99,16 @@ proc is_block {cell} {
     expr {$master ne "NULL" && [$master isBlock]}
 }
 
-# Rising-edge register clock pins of a clock, without macros, partitions and clock gates.
+proc is_spare {cell} {
+    string match spare_* [get_name $cell]
+}
+
+# Rising-edge register clock pins of a clock, without macros, partitions, clock gates and spare flops.
 proc register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [is_clock_gate_cell $cell]} continue
+        if {[get_property $cell is_macro] || [is_clock_gate_cell $cell] || [is_spare $cell]} continue
         if {!$::flat && [is_block $cell]} continue
         lappend pins $pin
     }
@@ -385,6 +389,25 @@ if {!$flat} {
     puts "hold_trace $level: [llength $hold_cells] hold cells, [dict size $traced] paths, in $out_dir/${level}_hold.tsv"
 }
 
+# SPARE CELLS
+# Spare cells pad no path and the spare flops have their clock tied low, so the trace leaves them out
+# and counts them here.
+if {!$flat} {
+    set spare_cells [get_cells -quiet spare_*]
+    set spare_flops 0
+    set spare_area 0.0
+    foreach cell $spare_cells {
+        incr spare_flops [regexp {^(DFF|SDF|ASYNC_DFF)} [get_property $cell ref_name]]
+        set spare_area [expr {$spare_area + [get_property $cell area]}]
+    }
+    set handle [open $out_dir/${level}_spares.tsv w]
+    puts $handle [join {level cells flops area} \t]
+    puts $handle [join [list $level [llength $spare_cells] $spare_flops [format %.3f $spare_area]] \t]
+    close $handle
+    puts [format "hold_trace %s: %d spare cells, %d of them flops, %.2f um2, left out" $level \
+        [llength $spare_cells] $spare_flops $spare_area]
+}
+
 # ENDPOINTS
 # The worst hold slack of every endpoint below 100 ps at each corner, so that a trace of the
 # database before the ECO shows which endpoints met the margin before their hold cells came.
@@ -455,7 +478,7 @@ if {$flat} {
 # SCAN LINKS
 # Every scan input fed from a register of the level, with its hold check's capture less launch at each corner.
 set scan_inputs [lmap pin [all_registers -data_pins] {
-    expr {[get_property $pin lib_pin_name] eq "SI" ? $pin : [continue]}
+    expr {[get_property $pin lib_pin_name] eq "SI" && ![is_spare [get_cells -of_objects $pin]] ? $pin : [continue]}
 }]
 set handle [open $out_dir/${level}_links.tsv w]
 puts $handle [join {level corner start end slack launch_arrival capture_arrival crpr skew hold_delay} \t]
@@ -491,7 +514,7 @@ if {$top} {
             if {[is_port $pin]} continue
             set cell [get_cells -of_objects $pin]
             if {[get_full_name $cell] eq $name || [get_property $pin lib_pin_name] ne "D"} continue
-            if {[is_block $cell] || ![string match SDFH* [get_property $cell ref_name]]} continue
+            if {[is_block $cell] || ![string match SDFH* [get_property $cell ref_name]] || [is_spare $cell]} continue
             dict set capture [get_full_name $cell] [clock_pin_of $cell]
         }
         set pin [get_pins $name/core_clk]

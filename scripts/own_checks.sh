@@ -32,6 +32,7 @@ for level in "${levels[@]}"; do
   step "scan_shift_$level" make scan-shift LEVEL="$level"
   step "slvt_share_$level" make slvt-share LEVEL="$level"
   step "clock_report_$level" make clock-report LEVEL="$level"
+  step "spare_reach_$level" make spare-reach LEVEL="$level"
 done
 step fourstate make fourstate
 for level in "${levels[@]}"; do
@@ -52,6 +53,11 @@ step test_check_keepout make test-check-keepout
 step test_clock_report make test-clock-report
 step test_flat_timing make test-flat-timing
 step test_check_views make THREADS=4 test-check-views
+step test_spare_reach make test-spare-reach
+step test_base_digest make test-base-digest
+
+# SPARE CELL CASES
+step test_spare_cells make test-spare-cells
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -59,11 +59,21 @@ set outputs [get_ports -filter "direction == output"]
 set inputs [lsearch -all -inline -not [get_ports -filter "direction == input"] [get_ports core_clk]]
 set launch [clock_pins_of [get_fanin -to $outputs -startpoints_only -flat]]
 set capture [clock_pins_of [get_fanout -from $inputs -endpoints_only -flat]]
+
+# Spare flops have their clock tied low, so they are counted apart from the registers.
 set registers {}
-foreach pin [all_registers -clock_pins] { dict set registers [get_full_name $pin] $pin }
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_name [get_cells -of_objects $pin]]]} {
+        incr spare_flops
+        continue
+    }
+    dict set registers [get_full_name $pin] $pin
+}
 summary outputs $launch
 summary inputs $capture
 summary all $registers
+puts [format "%-8s %s spare flops %4d  on no clock and not among the registers" all $corner $spare_flops]
 
 # The view's tables, as the top reads them.
 set handle [open $views/pfc_antenna_$view.lib]

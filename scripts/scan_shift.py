@@ -15,6 +15,8 @@ ALTERNATE = 16
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+TIE_LOW = re.compile(r"^TIELO")
+SPARE = "spare_"
 TIMEOUT_S = 3600
 
 
@@ -408,11 +410,22 @@ def main():
         check(chain["end"] == wanted and not chain["problem"],
               f"chain {port}: {chain['flops']} flops, {chain['inversions']} inversions ({inversion}), "
               f"ends at {chain['end']} {chain['problem'] or ''}".rstrip())
+    # Spare flops stand on no chain and have their clock pin on a tie-low net, so they are counted apart.
     scan_flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
-    on_chain = [instance for chain in chains.values() for instance, pin in chain["visited"] if instance in scan_flops]
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
+    scan_flops -= spare_flops
+    visited = [instance for chain in chains.values() for instance, pin in chain["visited"]]
+    on_chain = [instance for instance in visited if instance in scan_flops]
     check(len(on_chain) == len(set(on_chain)) == len(scan_flops),
           f"{len(set(on_chain))} of {len(scan_flops)} scan flops of {arguments.level} on a chain, "
           f"{len(on_chain) - len(set(on_chain))} on more than one")
+    low = {"1'b0"} | {net for master, pins in module.instances.values() if TIE_LOW.match(master)
+                      for nets in pins.values() for net in nets}
+    spares_on_chain = sorted(spare_flops & set(visited))
+    untied = sorted(name for name in spare_flops if (module.instances[name][1].get("CLK") or [None])[0] not in low)
+    state = [f"{len(spares_on_chain)} on a chain ({', '.join(spares_on_chain[:3])})" if spares_on_chain else "on no chain",
+             f"{len(untied)} with the clock not tied low ({', '.join(untied[:3])})" if untied else "clock tied low"]
+    check(not spares_on_chain and not untied, f"{len(spare_flops)} spare flops, {', '.join(state)}")
     if not any(judged(chain) for chain in chains.values()):
         print(f"scan_shift {arguments.level}: no chain can be simulated")
         return 1

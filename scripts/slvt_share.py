@@ -8,23 +8,28 @@ from pathlib import Path
 
 STANDARD = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = "spare_"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
-def masters_of_netlist(text):
+def cells_of_netlist(text):
     text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", text, flags=re.S)
-    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M)
-    return Counter(master for master in found if master not in KEYWORDS)
+    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M)
+    return [(name.lstrip("\\"), master) for master, name in found if master not in KEYWORDS]
 
 
-def masters_of_def(text):
+def cells_of_def(text):
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise ValueError("no COMPONENTS section")
-    masters = Counter(re.findall(r"^\s*-\s+\S+\s+(\S+)", section[2], re.M))
-    if sum(masters.values()) != int(section[1]):
-        raise ValueError(f"COMPONENTS declares {section[1]} and lists {sum(masters.values())}")
-    return masters
+    cells = [(name.replace("\\", ""), master) for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section[2], re.M)]
+    if len(cells) != int(section[1]):
+        raise ValueError(f"COMPONENTS declares {section[1]} and lists {len(cells)}")
+    return cells
+
+
+def share_of(part, whole):
+    return f"{100.0 * part / whole:.1f}%" if whole else "n/a"
 
 
 def main():
@@ -41,11 +46,12 @@ def main():
             opener = gzip.open if path.endswith(".gz") else open
             with opener(path, "rt") as handle:
                 text = handle.read()
-            masters = masters_of_def(text) if ".def" in path else masters_of_netlist(text)
+            cells = cells_of_def(text) if ".def" in path else cells_of_netlist(text)
         except (OSError, ValueError) as error:
             print(f"FAIL {stage}: {path} not read: {error}")
             failed += 1
             continue
+        masters = Counter(master for _, master in cells)
         standard = {master: count for master, count in masters.items() if STANDARD.search(master) and not PHYSICAL.match(master)}
         excluded = Counter()
         for master, count in masters.items():
@@ -62,6 +68,17 @@ def main():
         failed += verdict == "FAIL"
         listed = ", ".join(f"{master} {count}" for master, count in sorted(excluded.items())) or "none"
         print(f"{stage:<12} {total:>9} {slvt:>7} {share:>6.1f}%  {listed}")
+
+        # Spare cells are counted among the standard cells, as sign-off counts them.
+        spares = Counter(master for name, master in cells if name.startswith(SPARE) and master in standard)
+        others = ", ".join(f"{master} {count}" for master, count in sorted(spares.items()) if not master.endswith("_L"))
+        rest = total - sum(spares.values())
+        rest_slvt = slvt - sum(count for master, count in spares.items() if master.endswith("_SL"))
+        line = f"{'':<12} {sum(spares.values()):>9} spare cells"
+        if spares:
+            line += (f" ({'not all LVT: ' + others if others else 'all LVT'}) are counted in the share, "
+                     f"which is {share_of(rest_slvt, rest)} of the {rest} cells without them")
+        print(line)
         print(f"{verdict} {stage}: SLVT {share:.1f}% of {total} standard cells (at most {arguments.limit:g}%)")
     return 1 if failed else 0
 

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+KINDS = ("placement", "gds_base", "grid_metal")
+
+# BASE LAYERS
+# A metal-only change keeps the front-end layers of the ASAP7 layer map (GDS 1 to 17, the SDT, VT and
+# SRAM markers 88, 97, 98, 99 and 110, and the cell boundary 100), V0 (18) and the library cells' own
+# M1 (19). The router starts at M2 (min_routing_layer) and draws no V0, but its V1 vias land on M1
+# pads and the power grid draws M1 rails in the level's own cell, so M1 counts only in cells that hold
+# no instances.
+FRONT_END = {1, 2, 3, 7, 8, 10, 11, 12, 13, 16, 17, 88, 97, 98, 99, 100, 110}
+V0 = 18
+M1 = 19
+STATUSES = {"PLACED", "FIXED", "COVER", "UNPLACED"}
+
+# GRID METAL
+# No signal is routed above M7, so a metal-only fix keeps V7, M8, V8 and M9, which carry only the
+# supply grid. Their shapes are digested flat and merged, so that the frozen check's start, a base
+# rebuilt from the release's commit, is held to the released grid too.
+GRID_METAL = {75, 80, 85, 90}
+
+
+# PLACEMENT
+def def_statements(path):
+    text = Path(path).read_text()
+    head, found, _ = text.partition("\nEND COMPONENTS")
+    if not found:
+        raise ValueError("no END COMPONENTS")
+    head = re.sub(r"^\s*#.*$", "", head, flags=re.M)
+    for statement in head.split(";"):
+        tokens = statement.split()
+        while len(tokens) >= 2 and tokens[0] == "END":
+            tokens = tokens[2:]
+        if tokens:
+            yield tokens
+
+
+def component_line(tokens):
+    name, master = tokens[1], tokens[2]
+    for index in range(3, len(tokens)):
+        if tokens[index - 1] == "+" and tokens[index] in STATUSES:
+            status = tokens[index]
+            if status == "UNPLACED":
+                return f"component {name} {master} UNPLACED"
+            place = tokens[index + 1:index + 6]
+            if len(place) < 5 or place[0] != "(" or place[3] != ")":
+                raise ValueError(f"component {name}: placement not understood")
+            return f"component {name} {master} {status} {place[1]} {place[2]} {place[4]}"
+    return f"component {name} {master} UNPLACED"
+
+
+def placement_digest(path):
+    header, rows, components = [], [], {}
+    declared = None
+    for tokens in def_statements(path):
+        keyword = tokens[0]
+        if keyword in ("DESIGN", "UNITS", "DIEAREA"):
+            header.append(" ".join(token for token in tokens if token not in "()"))
+        elif keyword == "ROW":
+            rows.append(" ".join(tokens))
+        elif keyword == "COMPONENTS":
+            declared = int(tokens[1])
+        elif keyword == "-" and declared is not None:
+            line = component_line(tokens)
+            if tokens[1] in components:
+                raise ValueError(f"component {tokens[1]} listed twice")
+            components[tokens[1]] = line
+    if declared is None or not any(line.startswith("DIEAREA") for line in header) or not rows:
+        raise ValueError("no COMPONENTS, DIEAREA or ROW statements")
+    if declared != len(components):
+        raise ValueError(f"COMPONENTS declares {declared} and lists {len(components)}")
+    rows.sort(key=lambda row: row.split()[1])
+    digest = hashlib.sha256()
+    for line in header + rows + [components[name] for name in sorted(components)]:
+        digest.update(line.encode() + b"\n")
+    return digest.hexdigest(), f"{len(components):,} components, {len(rows):,} rows"
+
+
+# GDS BASE LAYERS
+def shape_line(layer, shape):
+    if shape.is_text():
+        return f"{layer} text {shape.text}"
+    if shape.is_box() or shape.is_polygon() or shape.is_path():
+        return f"{layer} {shape.polygon}"
+    raise ValueError(f"shape not understood on {layer}: {shape}")
+
+
+def gds_digest(path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    layers = [(index, layout.get_info(index)) for index in layout.layer_indexes()]
+    counted_layers = set()
+
+    # Via cells draw on no front-end layer and no V0. They and their instances are the router's.
+    def base_layers(leaf):
+        return [(index, info) for index, info in layers
+                if info.layer in FRONT_END or info.layer == V0 or (leaf and info.layer == M1)]
+
+    via_cells = set()
+    for cell in layout.each_cell():
+        if cell.child_instances() or cell.is_empty():
+            continue
+        if all(cell.shapes(index).is_empty() for index, _ in base_layers(False)):
+            via_cells.add(cell.cell_index())
+
+    digest = hashlib.sha256(f"dbu {layout.dbu:g}\n".encode())
+    cells = sorted((cell for cell in layout.each_cell() if cell.cell_index() not in via_cells), key=lambda cell: cell.name)
+    names = {cell.cell_index(): cell.name for cell in layout.each_cell()}
+    instances = 0
+    for cell in cells:
+        lines = []
+        for index, info in base_layers(cell.child_instances() == 0):
+            shapes = cell.shapes(index)
+            if not shapes.is_empty():
+                counted_layers.add(info.layer)
+                lines += [shape_line(f"{info.layer}/{info.datatype}", shape) for shape in shapes.each()]
+        placed = []
+        for instance in cell.each_inst():
+            if instance.cell_index in via_cells:
+                continue
+            transforms = instance.cell_inst.each_cplx_trans() if instance.is_regular_array() else [instance.cplx_trans]
+            placed += [f"instance {names[instance.cell_index]} {transform}" for transform in transforms]
+        instances += len(placed)
+        digest.update(f"cell {cell.name}\n".encode())
+        for line in sorted(lines) + sorted(placed):
+            digest.update(line.encode() + b"\n")
+    listed = " ".join(str(layer) for layer in sorted(counted_layers))
+    return digest.hexdigest(), f"{len(cells)} cells, {instances:,} instances, layers {listed}"
+
+
+def grid_digest(path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    digest = hashlib.sha256(f"dbu {layout.dbu:g}\n".encode())
+    counted = []
+    polygons = 0
+    for index in sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer, layout.get_info(index).datatype)):
+        info = layout.get_info(index)
+        if info.layer not in GRID_METAL:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merge()
+        lines = sorted(str(polygon) for polygon in region.each())
+        if lines:
+            counted.append(f"{info.layer}/{info.datatype}")
+        polygons += len(lines)
+        digest.update(f"layer {info.layer}/{info.datatype}\n".encode())
+        for line in lines:
+            digest.update(line.encode() + b"\n")
+    return digest.hexdigest(), f"{polygons:,} merged polygons on {' '.join(counted) or 'no layer'}"
+
+
+# RECORDS
+def read_record(path):
+    record = {"digests": {}}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) == 2 and fields[0] == "commit" and re.fullmatch(r"[0-9a-f]{7,40}", fields[1]):
+            key, value = "commit", fields[1]
+        elif len(fields) == 2 and fields[0] == "threads" and fields[1].isdigit():
+            key, value = "threads", fields[1]
+        elif len(fields) == 3 and fields[1] in KINDS and re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+            key, value = (fields[0], fields[1]), fields[2]
+        else:
+            raise ValueError(f"line {number} not understood: {line.strip()}")
+        table = record["digests"] if isinstance(key, tuple) else record
+        if key in table:
+            raise ValueError(f"line {number} repeats {' '.join(key) if isinstance(key, tuple) else key}")
+        table[key] = value
+    return record
+
+
+def check_record(record, path, level, commit, need):
+    problems = []
+    for key in need:
+        if key not in record:
+            problems.append(f"FAIL base_digest {level} {key}: no {key} line in {path}")
+    if commit and "commit" in record and not commit.startswith(record["commit"]):
+        problems.append(f"FAIL base_digest {level} commit: {commit[:12]} is not the recorded commit {record['commit'][:12]}")
+    for kind in KINDS:
+        if (level, kind) not in record["digests"]:
+            problems.append(f"FAIL base_digest {level} {kind}: no record in {path}")
+    return problems
+
+
+def digests_of(level, def_path, gds_path):
+    results = {}
+    for kind, function, path in (("placement", placement_digest, def_path), ("gds_base", gds_digest, gds_path),
+                                 ("grid_metal", grid_digest, gds_path)):
+        try:
+            results[kind], summary = function(path)
+        except Exception as error:
+            print(f"FAIL base_digest {level} {kind}: {path} not read: {error}")
+            continue
+        print(f"{kind} {level} {results[kind]} ({summary})")
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Digests of a level's placement and GDS base layers, and their comparison with the record")
+    parser.add_argument("mode", choices=["digest", "compare", "threads"])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--gds")
+    parser.add_argument("--out", help="file for the level's record lines")
+    parser.add_argument("--record", help="compare, threads: file of recorded digests")
+    parser.add_argument("--commit", help="compare, threads: the full hash the level was built from")
+    arguments = parser.parse_args()
+    level = arguments.level
+
+    if arguments.mode != "digest":
+        try:
+            record = read_record(arguments.record)
+        except (OSError, ValueError, TypeError) as error:
+            print(f"FAIL base_digest {level} record: {arguments.record} not read: {error}")
+            return 1
+        need = ("commit", "threads") if arguments.mode == "threads" else ("commit",) if arguments.commit else ()
+        problems = check_record(record, arguments.record, level, arguments.commit, need)
+        if problems:
+            print("\n".join(problems))
+            return 1
+        if arguments.mode == "threads":
+            print(record["threads"])
+            return 0
+
+    results = digests_of(level, arguments.def_path, arguments.gds)
+    if len(results) != len(KINDS):
+        return 1
+    if arguments.out:
+        Path(arguments.out).write_text("".join(f"{level} {kind} {results[kind]}\n" for kind in KINDS))
+    if arguments.mode == "digest":
+        return 0
+
+    failed = 0
+    for kind in KINDS:
+        recorded = record["digests"][(level, kind)]
+        if results[kind] == recorded:
+            print(f"PASS base_digest {level} {kind}: equal to the record")
+        else:
+            print(f"FAIL base_digest {level} {kind}: {results[kind][:16]} against the recorded {recorded[:16]}")
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -91,7 +91,7 @@ BLOCK_ENV_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(
 
 FLOORPLAN_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_swap.tcl
 PLACE_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
-	flow/common/report_placed.tcl $(LAYOUT_SETTINGS)
+	flow/common/report_placed.tcl flow/common/spare_cells.tcl flow/common/spare_sites.py $(LAYOUT_SETTINGS)
 INPUTS_pfc_antenna/floorplan = build/pfc_antenna/synth.v $(FLOORPLAN_FILES) \
 	$(addprefix flow/pfc_antenna/,settings.tcl floorplan.tcl pdn.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
 INPUTS_pfc_antenna/place = build/pfc_antenna/floorplan.odb $(PLACE_FILES) \
@@ -147,7 +147,7 @@ build/pfc_antenna/abstract/pfc_antenna.lef $(ABSTRACT_VIEWS) &: build/pfc_antenn
 TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
 	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
 INPUTS_pfc_antenna/cts = build/pfc_antenna/place.odb $(TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
-	flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl $(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
+	flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/spare_cells.tcl $(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
 INPUTS_pfc_antenna/route = build/pfc_antenna/cts.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl route.tcl)
 INPUTS_pfc_antenna/eco = build/pfc_antenna/route.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl eco.tcl)
 INPUTS_pfc_antenna/final = build/pfc_antenna/eco.odb build/pfc_antenna/eco.spef $(TIMING_FILES) flow/common/checks.tcl \
@@ -221,7 +221,7 @@ TOP_TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constr
 	constraints/yass_pfc_ports.sdc $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _fast.lib)
 define top_timing
 INPUTS_$(1)/cts = build/$(1)/place.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/macro_clock.tcl \
-	flow/common/plain_names.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl \
+	flow/common/plain_names.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/spare_cells.tcl \
 	$$(addprefix flow/yass_pfc/,cts.tcl partition_clocks.tcl) $$(PARTITION_VIEWS)/pfc_antenna_fast.lib
 INPUTS_$(1)/route = build/$(1)/cts.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/route.tcl
 INPUTS_$(1)/eco = build/$(1)/route.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) \
@@ -529,6 +529,51 @@ test-check-views: build/platform/done
 	test "$$(grep -c '^FAIL' $(CHECKS)/views_case/liberty.log)" = 6
 	@echo "check_views fails the partition's Liberty with every clock-to-output delay of prod_valid 20 ps longer, at each corner"
 
+# SPARE REACH
+# Every register and gate of a level's netlist against the complete spare clusters of its latest
+# layout. The failing cases are the partition's layout with one cluster left, and with one cell of a
+# cluster taken out.
+.PHONY: spare-reach test-spare-reach
+SPARE_CASE = $(CHECKS)/spare_reach_case
+spare_reach = python3 scripts/spare_reach.py --level $(1) --def $(2) --netlist build/$(1)/synth.v \
+	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(CHECK_PARTITION_LEF))
+
+spare-reach: build/platform/done
+	$(call spare_reach,$(LEVEL),$(call latest,$(LEVEL),def))
+
+test-spare-reach: build/platform/done
+	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)
+	python3 tests/cases/checks/strip_spares.py --clusters 1 $(call latest,pfc_antenna,def) $(SPARE_CASE)/one_cluster.def
+	! $(call spare_reach,pfc_antenna,$(SPARE_CASE)/one_cluster.def) > $(SPARE_CASE)/one_cluster.log
+	grep -q "^FAIL spare_reach pfc_antenna: [0-9,]* targets beyond 25 um, farthest [0-9.]* um (.*)$$" $(SPARE_CASE)/one_cluster.log
+	grep -q "^spares pfc_antenna: 1 clusters, 14 cells, 1.60 um2$$" $(SPARE_CASE)/one_cluster.log
+	test "$$(grep -c '^FAIL' $(SPARE_CASE)/one_cluster.log)" = 1
+	python3 tests/cases/checks/strip_spares.py --drop spare_00_xor2 $(call latest,pfc_antenna,def) $(SPARE_CASE)/no_xor2.def
+	! $(call spare_reach,pfc_antenna,$(SPARE_CASE)/no_xor2.def) > $(SPARE_CASE)/no_xor2.log
+	grep -q "^FAIL spare_reach pfc_antenna: cluster spare_00 incomplete, missing xor2$$" $(SPARE_CASE)/no_xor2.log
+	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out"
+
+# SPARE CELL CASES
+# The scan shift check on the partition with three spare flops added (one tied as the spare cells are,
+# one put on a chain, one on the clock) beside a scan flop on no chain, and the clock report on its
+# database with one register's clock pin tied low beside a spare flop.
+SPARE_CELLS_CASE = $(CHECKS)/spare_cells_case
+.PHONY: test-spare-cells
+test-spare-cells: $(CELL_MODELS)
+	@mkdir -p $(SPARE_CELLS_CASE)
+	python3 tests/cases/checks/break_scan_chain.py --mode spares $(call latest,pfc_antenna,v) $(SPARE_CELLS_CASE)/spares.v
+	! $(scan_shift) --level pfc_antenna --netlist $(SPARE_CELLS_CASE)/spares.v --chains 2 --work $(SPARE_CELLS_CASE)/scan \
+		> $(SPARE_CELLS_CASE)/scan.log
+	grep -q "^FAIL [0-9]* spare flops, 1 on a chain (spare_98_flop), 1 with the clock not tied low (spare_99_flop)$$" $(SPARE_CELLS_CASE)/scan.log
+	grep -q "^FAIL [0-9]* of [0-9]* scan flops of pfc_antenna on a chain, 0 on more than one$$" $(SPARE_CELLS_CASE)/scan.log
+	@echo "scan_shift fails the spare flop on a chain, the spare flop on the clock and the scan flop on no chain"
+	env DB=$(call latest,pfc_antenna,odb) OUT=$(SPARE_CELLS_CASE)/unclocked.odb $(LAYOUT) tests/cases/checks/unclock_register.tcl \
+		> $(SPARE_CELLS_CASE)/unclock.log 2>&1
+	! ( $(call clock_report,pfc_antenna,SS,$(SPARE_CELLS_CASE)/unclocked.odb,$(SPARE_CELLS_CASE)/clock) )
+	grep -q "^spare flops [1-9][0-9]*, on no clock network" $(SPARE_CELLS_CASE)/clock.txt
+	grep -q "^FAIL clock_report pfc_antenna: 1 registers without a clock" $(SPARE_CELLS_CASE)/clock.txt
+	@echo "clock_report fails the register with its clock pin tied low and counts the spare flop apart"
+
 # HOLD TRACE
 # Every hold cell of each level classed by the path it pads and by its cause, with the stage that
 # added it (runs/hold_trace.rst): a timing session of the final and of the routed database of each
@@ -553,6 +598,118 @@ hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb fina
 			> $(HOLD_TRACE)/partition_latency_$$corner.log 2>&1 || { tail -20 $(HOLD_TRACE)/partition_latency_$$corner.log; exit 1; }; \
 		grep -E "^(outputs|inputs|all|view) " $(HOLD_TRACE)/partition_latency_$$corner.log; \
 	done
+
+# BASE DIGEST
+# A metal-only release is patched on a base rebuilt from the base release's commit, and that base must
+# match the digests of the released placement and GDS base layers (scripts/base_digest.py). The record
+# (runs/base_digest.txt) holds a line `commit <hash>`, a line `threads <count>` and for each level the
+# lines `<level> placement <sha256>` and `<level> gds_base <sha256>`. base-digest prints the digests of
+# LEVEL's build and writes its two lines to build/<level>/base_digest.txt. base-rebuild clones COMMIT
+# under build/base/, builds LEVEL there at the recorded thread count (a top on the partition's views,
+# built in the same clone) and compares its digests with the record.
+.PHONY: base-digest base-rebuild test-base-digest
+BASE_DIGEST ?= runs/base_digest.txt
+BASE_CASE = $(CHECKS)/base_digest_case
+base_digest = $(PYTHON_EXE) scripts/base_digest.py
+base_compare = $(base_digest) compare --level $(1) --def $(2) --gds $(3) --record $(4)
+
+base-digest:
+	$(base_digest) digest --level $(LEVEL) --def build/$(LEVEL)/final.def --gds build/$(LEVEL)/final.gds \
+		--out build/$(LEVEL)/base_digest.txt
+
+# The clone's make is given none of this make's command line, so that the record alone sets THREADS.
+BASE_COMMIT = $(shell git rev-parse --verify --quiet "$(COMMIT)^{commit}" 2> /dev/null)
+BASE_CLONE = build/base/$(shell git rev-parse --short "$(BASE_COMMIT)" 2> /dev/null)
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS make -C $(BASE_CLONE)
+base_threads = $(base_digest) threads --level $(LEVEL) --record $(BASE_DIGEST) --commit $(BASE_COMMIT)
+
+base-rebuild:
+	@test -n "$(COMMIT)" && test -n "$(BASE_COMMIT)" || { echo "FAIL base_digest $(LEVEL) commit: COMMIT=$(COMMIT) names no commit"; exit 1; }
+	$(base_threads)
+	rm -rf $(BASE_CLONE)
+	git clone --quiet --no-checkout . $(BASE_CLONE)
+	git -C $(BASE_CLONE) checkout --quiet --detach $(BASE_COMMIT)
+	mkdir $(BASE_CLONE)/build
+	threads=$$($(base_threads)) && \
+		$(if $(filter $(TOPS),$(LEVEL)),$(BASE_MAKE) final views LEVEL=pfc_antenna THREADS=$$threads &&) \
+		$(BASE_MAKE) final LEVEL=$(LEVEL) THREADS=$$threads
+	$(call base_compare,$(LEVEL),$(BASE_CLONE)/build/$(LEVEL)/final.def,$(BASE_CLONE)/build/$(LEVEL)/final.gds,$(BASE_DIGEST)) \
+		--commit $(BASE_COMMIT) --out $(BASE_CLONE)/build/$(LEVEL)/base_digest.txt
+
+test-base-digest:
+	rm -rf $(BASE_CASE) && mkdir -p $(BASE_CASE)
+	$(base_digest) digest --level pfc_antenna --def build/pfc_antenna/final.def --gds build/pfc_antenna/final.gds \
+		--out $(BASE_CASE)/record.txt > $(BASE_CASE)/record.log
+	$(call base_compare,pfc_antenna,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(BASE_CASE)/record.txt) \
+		> $(BASE_CASE)/same.log
+	test "$$(grep -c '^PASS base_digest pfc_antenna' $(BASE_CASE)/same.log)" = 3
+	! $(call base_compare,yass_pfc,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(BASE_CASE)/record.txt) \
+		> $(BASE_CASE)/missing.log
+	grep -q "^FAIL base_digest yass_pfc placement: no record in $(BASE_CASE)/record.txt$$" $(BASE_CASE)/missing.log
+	for change in move master filler; do \
+		$(PYTHON_EXE) tests/cases/checks/change_base.py $$change build/pfc_antenna/final.def $(BASE_CASE)/$$change.def && \
+		$(PYTHON_EXE) tests/cases/checks/change_base.py $$change build/pfc_antenna/final.gds $(BASE_CASE)/$$change.gds && \
+		! $(call base_compare,pfc_antenna,$(BASE_CASE)/$$change.def,build/pfc_antenna/final.gds,$(BASE_CASE)/record.txt) \
+			> $(BASE_CASE)/$${change}_def.log && \
+		grep -q "^FAIL base_digest pfc_antenna placement: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/$${change}_def.log && \
+		grep -q "^PASS base_digest pfc_antenna gds_base: equal to the record$$" $(BASE_CASE)/$${change}_def.log && \
+		! $(call base_compare,pfc_antenna,build/pfc_antenna/final.def,$(BASE_CASE)/$$change.gds,$(BASE_CASE)/record.txt) \
+			> $(BASE_CASE)/$${change}_gds.log && \
+		grep -q "^FAIL base_digest pfc_antenna gds_base: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/$${change}_gds.log && \
+		grep -q "^PASS base_digest pfc_antenna placement: equal to the record$$" $(BASE_CASE)/$${change}_gds.log || exit 1; \
+	done
+	$(base_digest) digest --level yass_pfc --def build/yass_pfc/final.def --gds build/yass_pfc/final.gds \
+		--out $(BASE_CASE)/top_record.txt > $(BASE_CASE)/top_record.log
+	$(PYTHON_EXE) tests/cases/checks/change_base.py grid build/yass_pfc/final.gds $(BASE_CASE)/grid.gds
+	! $(call base_compare,yass_pfc,build/yass_pfc/final.def,$(BASE_CASE)/grid.gds,$(BASE_CASE)/top_record.txt) \
+		> $(BASE_CASE)/grid.log
+	grep -q "^FAIL base_digest yass_pfc grid_metal: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/grid.log
+	test "$$(grep -c '^PASS base_digest yass_pfc' $(BASE_CASE)/grid.log)" = 2
+	@echo "base_digest fails the partition's final DEF and GDS with a filler moved by one site, made SL or removed, each on its own digest alone, and the two-lane top's GDS with one M9 shape moved on its grid digest alone"
+
+# METAL-ONLY TRIAL
+# A fix tried on a copy of the two-lane top's base and never released: the RTL patch in eco/ applied
+# to a scratch worktree and synthesized, its logic mapped onto the nearest spares of the base's final
+# database, the changed nets routed while every other net is held as special wiring, spliced into the
+# base's DEF and streamed. The base must match the recorded digests before the patch, and the patched
+# layout after it. Sign-off then judges the patched layout against the base under
+# signoff/yass_pfc_trial.toml.
+TRIAL = build/trial
+TRIAL_LANES = u_decoder.two_lanes.u_lane0 u_decoder.two_lanes.u_lane1
+TRIAL_CHECKS = frozen,equiv,rtl,slack,routing,drc,parasitics
+TRIAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib
+.PHONY: trial-eco trial-layout trial-signoff
+trial-eco: trial-layout trial-signoff
+
+trial-layout: $(addprefix build/yass_pfc/final,.odb .def .v .gds) $(PARTITION_VIEWS)/pfc_antenna.lef
+	$(call base_compare,yass_pfc,build/yass_pfc/final.def,build/yass_pfc/final.gds,$(BASE_DIGEST))
+	$(MAKE) spare-reach LEVEL=yass_pfc
+	rm -rf $(TRIAL) && git worktree prune && mkdir -p $(TRIAL)
+	git worktree add --detach $(TRIAL)/source HEAD > $(TRIAL)/worktree.log 2>&1
+	patch -d $(TRIAL)/source -p1 < eco/viterbi_read_end.patch
+	python3 -c 'import json, sys; design = json.load(open("designs/yass_pfc.json")); \
+		design["files"] = ["$(TRIAL)/source/" + name for name in design["files"]]; \
+		json.dump(design, open("$(TRIAL)/yass_pfc.json", "w"), indent=2)'
+	$(TIME) $(SYNTH) top yass_pfc platform $(PLATFORM_DIR) sdc constraints/yass_pfc_flow.sdc out $(TRIAL)/synth.v \
+		files "$(addprefix $(TRIAL)/source/,$(call design_files,yass_pfc))" defines "$(call design_defines,yass_pfc)" \
+		resets "$(RESETS_yass_pfc)" $(SYNTH_yass_pfc) > $(TRIAL)/synth.log 2>&1 || (tail -20 $(TRIAL)/synth.log; exit 1)
+	python3 scripts/spare_map.py --netlist build/yass_pfc/final.v --def build/yass_pfc/final.def --liberty $(CELL_LIBERTY) \
+		$(addprefix --lane ,$(TRIAL_LANES)) --out $(TRIAL)/edits.txt
+	env $(TRIAL_ENV) BASE_DB=build/yass_pfc/final.odb EDITS=$(TRIAL)/edits.txt CHANGED_NETS=$(TRIAL)/changed_nets.txt \
+		OUT_DIR=$(TRIAL) $(LAYOUT) flow/yass_pfc/trial_eco.tcl > $(TRIAL)/trial_eco.log 2>&1 || (tail -20 $(TRIAL)/trial_eco.log; exit 1)
+	env $(TRIAL_ENV) DEF=$(TRIAL)/patched_unrouted.def CHANGED_NETS=$(TRIAL)/changed_nets.txt ROUTING_LAYERS=M2-M7 \
+		OUT_DIR=$(TRIAL) $(LAYOUT) flow/common/route_changed_nets.tcl > $(TRIAL)/route_changed.log 2>&1 \
+		|| (tail -20 $(TRIAL)/route_changed.log; exit 1)
+	grep -h "^held nets\|^routing violations" $(TRIAL)/route_changed.log
+	python3 scripts/splice_def.py --base $(TRIAL)/patched_unrouted.def --routed $(TRIAL)/routed_changed.def \
+		--nets $(TRIAL)/changed_nets.txt --start build/yass_pfc/final.def --out $(TRIAL)/patched.def
+	env BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_GDS=$(PARTITION_VIEWS)/pfc_antenna.gds \
+		sh flow/common/stream_gds.sh yass_pfc $(TRIAL)/patched.def $(TRIAL)/patched.gds > $(TRIAL)/gds.log 2>&1 \
+		|| (tail -20 $(TRIAL)/gds.log; exit 1)
+	$(call base_compare,yass_pfc,$(TRIAL)/patched.def,$(TRIAL)/patched.gds,$(BASE_DIGEST))
+
+trial-signoff:
+	signoff run signoff/yass_pfc_trial.toml --only $(TRIAL_CHECKS) -j $(THREADS) --out build/trial_eco
 
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:

@@ -554,25 +554,43 @@ test-spare-reach: build/platform/done
 	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out"
 
 # SPARE CELL CASES
-# The scan shift check on the partition with three spare flops added (one tied as the spare cells are,
-# one put on a chain, one on the clock) beside a scan flop on no chain, and the clock report on its
-# database with one register's clock pin tied low beside a spare flop.
+# The scan shift check on the partition with spare flops added: a free one beside one in use, linked
+# into a chain in front of a flop on its clock and scan enable nets, which both pass; one on no chain
+# with its clock on another cluster's tie-low net; one on a chain with its clock still tied. The clock
+# report on its database with one register's clock pin tied low, beside the same three spare flops.
 SPARE_CELLS_CASE = $(CHECKS)/spare_cells_case
+spare_case_shift = $(scan_shift) --level pfc_antenna --netlist $(SPARE_CELLS_CASE)/$(1).v --chains 2 \
+	--work $(SPARE_CELLS_CASE)/$(1) > $(SPARE_CELLS_CASE)/$(1).log
 .PHONY: test-spare-cells
 test-spare-cells: $(CELL_MODELS)
 	@mkdir -p $(SPARE_CELLS_CASE)
-	python3 tests/cases/checks/break_scan_chain.py --mode spares $(call latest,pfc_antenna,v) $(SPARE_CELLS_CASE)/spares.v
-	! $(scan_shift) --level pfc_antenna --netlist $(SPARE_CELLS_CASE)/spares.v --chains 2 --work $(SPARE_CELLS_CASE)/scan \
-		> $(SPARE_CELLS_CASE)/scan.log
-	grep -q "^FAIL [0-9]* spare flops, 1 on a chain (spare_98_flop), 1 with the clock not tied low (spare_99_flop)$$" $(SPARE_CELLS_CASE)/scan.log
-	grep -q "^FAIL [0-9]* of [0-9]* scan flops of pfc_antenna on a chain, 0 on more than one$$" $(SPARE_CELLS_CASE)/scan.log
-	@echo "scan_shift fails the spare flop on a chain, the spare flop on the clock and the scan flop on no chain"
+	for case in in_use foreign_clock tied_on_chain; do \
+		python3 tests/cases/checks/break_scan_chain.py --mode spares --spare $$case $(call latest,pfc_antenna,v) \
+			$(SPARE_CELLS_CASE)/$$case.v || exit 1; \
+	done
+	$(call spare_case_shift,in_use)
+	grep -q "^PASS [0-9]* free spare flops, on no chain, clock on their own cluster's tie-low net$$" $(SPARE_CELLS_CASE)/in_use.log
+	grep -q "^PASS 1 spare flops on a chain, none with its clock tied (spare_96_flop)$$" $(SPARE_CELLS_CASE)/in_use.log
+	grep -q "^PASS \([0-9]*\) of \1 scan flops of pfc_antenna on a chain, 0 on more than one$$" $(SPARE_CELLS_CASE)/in_use.log
+	grep -q "^     spares in use: 1 (spare_96_flop), 1 of them flops$$" $(SPARE_CELLS_CASE)/in_use.log
+	test "$$(grep -c '^FAIL' $(SPARE_CELLS_CASE)/in_use.log)" = 0
+	@echo "scan_shift passes the free spare flop, and the spare flop in use as a scan flop of its chain"
+	! $(call spare_case_shift,foreign_clock)
+	grep -q "^FAIL [0-9]* free spare flops, 1 other on no chain with the clock off its own cluster's tie-low net (spare_99_flop on spare_98_low)$$" \
+		$(SPARE_CELLS_CASE)/foreign_clock.log
+	grep -q "^FAIL \([0-9]*\) of [0-9]* scan flops of pfc_antenna on a chain, 0 on more than one$$" $(SPARE_CELLS_CASE)/foreign_clock.log
+	test "$$(grep -c '^FAIL' $(SPARE_CELLS_CASE)/foreign_clock.log)" = 2
+	! $(call spare_case_shift,tied_on_chain)
+	grep -q "^FAIL 1 spare flops on a chain with the clock still tied (spare_98_flop on spare_98_low)$$" $(SPARE_CELLS_CASE)/tied_on_chain.log
+	grep -q "^FAIL shift scan_in\[.\]: 48 bits judged after [0-9]* cycles, [1-9]" $(SPARE_CELLS_CASE)/tied_on_chain.log
+	@echo "scan_shift fails the spare flop with its clock on another cluster's tie net, and the spare flop on a chain with its clock tied"
 	env DB=$(call latest,pfc_antenna,odb) OUT=$(SPARE_CELLS_CASE)/unclocked.odb $(LAYOUT) tests/cases/checks/unclock_register.tcl \
 		> $(SPARE_CELLS_CASE)/unclock.log 2>&1
 	! ( $(call clock_report,pfc_antenna,SS,$(SPARE_CELLS_CASE)/unclocked.odb,$(SPARE_CELLS_CASE)/clock) )
 	grep -q "^spare flops [1-9][0-9]*, on no clock network" $(SPARE_CELLS_CASE)/clock.txt
-	grep -q "^FAIL clock_report pfc_antenna: 1 registers without a clock" $(SPARE_CELLS_CASE)/clock.txt
-	@echo "clock_report fails the register with its clock pin tied low and counts the spare flop apart"
+	grep -q "^spares in use 2 (spare_96_flop, spare_98_flop), 2 of them flops, 1 on a clock network$$" $(SPARE_CELLS_CASE)/clock.txt
+	grep -q "^FAIL clock_report pfc_antenna: 2 registers without a clock, such as .*spare_98_flop" $(SPARE_CELLS_CASE)/clock.txt
+	@echo "clock_report counts the free spare flop apart and the spare flop in use as a sink, and fails the register and the spare flop without a clock"
 
 # HOLD TRACE
 # Every hold cell of each level classed by the path it pads and by its cause, with the stage that

@@ -21,8 +21,9 @@ AREA_TOLERANCE_UM2 = 0.01
 
 # CLASSES
 # Key, title, power group and whether sign-off's cell_area_um2 and placed_cells count the class.
-# Spare cells load no functional net and draw leakage alone, so they are a group of their own. Sign-off
-# counts the spare flops in sequential_power_mw, so that figure is checked against registers and spare flops.
+# Free spare cells load no functional net and draw leakage alone, so they are a group of their own with
+# their tie cells. A spare that a fix has wired in is classed by its function. Sign-off counts the spare
+# flops in sequential_power_mw, so that figure is checked against registers and free spare flops.
 CLASSES = (
     ("logic", "logic from synthesis", "Combinational logic", True),
     ("rebuilt", "logic rebuilt by repair", "Combinational logic", True),
@@ -53,7 +54,7 @@ GROUPS = ("Macro estimates (configuration)", "Macros by Liberty", "Partitions", 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 REPAIR_NAME = re.compile(r"^(rebuffer|max_length|load_slew|fanout|wire|split)\d+$")
 REBUILT_NAME = re.compile(r"^(remap|clone)\d+$")
-SPARE_PREFIX = "spare_"
+SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "parameter", "localparam"}
 
@@ -99,6 +100,7 @@ def read_netlist(path):
 
 
 def read_def(path):
+    """The components of a DEF, and the nets on the pins of its spare cells."""
     declared = None
     cells = {}
     statement = []
@@ -123,11 +125,34 @@ def read_def(path):
             statement = []
         else:
             raise Failure(f"{path}: no complete COMPONENTS section")
-    if statement:
-        raise Failure(f"{path}: unterminated component at END COMPONENTS")
-    if len(cells) != declared:
-        raise Failure(f"{path}: COMPONENTS declares {declared} and lists {len(cells)}")
-    return cells
+        if statement:
+            raise Failure(f"{path}: unterminated component at END COMPONENTS")
+        if len(cells) != declared:
+            raise Failure(f"{path}: COMPONENTS declares {declared} and lists {len(cells)}")
+
+        # Only the connections, which come before the first property of a net.
+        spare_pins = defaultdict(dict)
+        net, section = None, False
+        for line in handle:
+            if not section:
+                section = re.match(r"NETS\s+\d+\s*;", line) is not None
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                net, words = key_of(words[1]), words[2:]
+            if net is None:
+                continue
+            pins = words[:words.index("+")] if "+" in words else words
+            for index in range(len(pins) - 3):
+                if pins[index] == "(" and pins[index + 3] == ")" and SPARE.match(key_of(pins[index + 1])):
+                    spare_pins[key_of(pins[index + 1])][pins[index + 2]] = net
+            if "+" in words or words[-1:] == [";"]:
+                net = None
+        else:
+            raise Failure(f"{path}: no complete NETS section")
+    return cells, spare_pins
 
 
 def read_power(path):
@@ -182,6 +207,38 @@ def read_estimates(path):
     if not all(isinstance(value, (int, float)) for value in estimates.values()):
         raise Failure(f"{path}: [power] macro_mw holds a value that is not a number")
     return estimates
+
+
+def read_directions(folder):
+    directions, macro, pin = defaultdict(dict), None, None
+    for path in sorted(folder.glob("*.lef")):
+        for line in path.open():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                directions[macro][pin] = words[1]
+    return directions
+
+
+# A spare is free while every input is on its own cluster's tie nets and no output is on a net. The tie
+# cells belong to their cluster.
+def free_spares(cells, spare_pins, directions):
+    free = set()
+    for key, (_, master) in cells.items():
+        found = SPARE.match(key)
+        if not found:
+            continue
+        ties = {f"spare_{found[1]}_high", f"spare_{found[1]}_low"}
+        pins = spare_pins.get(key, {})
+        inputs = [pin for pin, way in directions.get(master, {}).items() if way == "INPUT"]
+        outputs = [pin for pin, way in directions.get(master, {}).items() if way == "OUTPUT"]
+        tied = inputs and all(pins.get(pin) in ties for pin in inputs)
+        if found[2] in ("tiehi", "tielo") or tied and not any(pin in pins for pin in outputs):
+            free.add(key)
+    return free
 
 
 def lef_folder(build):
@@ -301,11 +358,12 @@ def macro_clocks(signoff, level, power):
 
 
 # STAGES
-def classify(stage, raw, master):
+def classify(stage, raw, master, spares=()):
     name = key_of(raw)
-    # The spare gates, their tie cells and the spare flop, whatever their masters.
-    if name.startswith(SPARE_PREFIX):
-        return "spare"
+    if SPARE.match(name):
+        if name in spares:
+            return "spare"
+        return "register" if SEQUENTIAL.match(master) else "logic"
     if master.startswith(("FILLER", "DECAP")):
         return "fill"
     if master.startswith("TAPCELL"):
@@ -347,7 +405,7 @@ def classify(stage, raw, master):
     return "unclassified"
 
 
-def trace(build, level):
+def trace(build, level, directions):
     folder = Path(build) / level
     current = read_netlist(folder / "synth.v")
     origin = {key: ("synth", classify("synth", raw, master)) for key, (raw, master) in current.items()}
@@ -356,7 +414,8 @@ def trace(build, level):
     stages = [stage for stage in STAGES[level]
               if stage not in OPTIONAL_STAGES.get(level, ()) or (folder / f"{stage}.def").exists()]
     for stage in stages:
-        cells = read_def(folder / f"{stage}.def")
+        cells, spare_pins = read_def(folder / f"{stage}.def")
+        spares = free_spares(cells, spare_pins, directions)
         renamed = {}
         if stage != stages[0]:
             for key in set(current) - set(cells):
@@ -367,8 +426,12 @@ def trace(build, level):
             origin[new] = origin[old]
         added = [key for key in cells if key not in current and key not in renamed.values()]
         for key in added:
-            origin[key] = (stage, classify(stage, *cells[key]))
+            origin[key] = (stage, classify(stage, *cells[key], spares))
             added_by[origin[key]] += 1
+        # A spare keeps the stage that added it, and its class follows its connections.
+        for key in cells:
+            if SPARE.match(key) and key not in added:
+                origin[key] = (origin[key][0], classify(stage, *cells[key], spares))
         removed = [key for key in current if key not in cells and key not in renamed]
         resized = sum(1 for key in cells if key in current and cells[key][1] != current[key][1])
         resized += sum(1 for old, new in renamed.items() if cells[new][1] != current[old][1])
@@ -386,7 +449,8 @@ def breakdown(arguments, level, partition_mw):
     figures = read_figures(signoff / level / "report.json", names)
     power = read_power(signoff / level / "power/instances.tsv")
     estimates = read_estimates(Path(arguments.config) / f"{level}.toml")
-    final, changes, added_by = trace(build, level)
+    final, changes, added_by = trace(build, level, read_directions(lef_folder(build)))
+    in_use = Counter(kind for key, (_, (_, kind)) in final.items() if SPARE.match(key) and kind != "spare")
 
     stray = sorted(set(power) ^ set(final))
     if stray:
@@ -462,7 +526,8 @@ def breakdown(arguments, level, partition_mw):
     ]
     return dict(level=level, figures=figures, parts=parts, groups=groups, total_mw=total_mw, residual=residual,
                 placed=placed, added_by=added_by, stage_mw=stage_mw, rows=rows, changes=changes,
-                clock_pins=clock_pins, checks=checks, counted_area=counted_area, counted_cells=counted_cells)
+                clock_pins=clock_pins, checks=checks, counted_area=counted_area, counted_cells=counted_cells,
+                in_use=in_use)
 
 
 # TABLES
@@ -526,6 +591,10 @@ def render(result):
     out.append(table(f"Cells of ``{level}`` by class and the stage that added them",
                      ["Class", "Stage", "Added", "In final", "Area (um²)", "Share (%)", "Power (mW)"], rows,
                      {2, 3, 4, 5, 6}))
+    in_use = result["in_use"]
+    if in_use:
+        out.append(f"{sum(in_use.values())} spare cells of ``{level}`` are in use and counted by their function, "
+                   f"{in_use['logic']} as logic and {in_use['register']} as registers.\n")
 
     if level != PARTITION:
         totals = defaultdict(lambda: [0, 0.0])

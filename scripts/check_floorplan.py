@@ -75,7 +75,8 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO" or words[0] == "SITE" and words[-1] != ";":
-                current = macros.setdefault(words[1], {"size": (0.0, 0.0), "class": "", "pins": defaultdict(list)})
+                current = macros.setdefault(words[1], {"size": (0.0, 0.0), "class": "", "pins": defaultdict(list),
+                                                       "directions": {}})
             elif current is None:
                 continue
             elif words[0] == "SIZE":
@@ -84,6 +85,8 @@ def read_lef(paths):
                 current["class"] = words[1]
             elif words[0] == "PIN":
                 pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                current["directions"][pin] = words[1]
             elif words[0] == "RECT" and pin:
                 current["pins"][pin].append(tuple(float(value) for value in words[1:5]))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -465,6 +468,33 @@ def check_keepout(design, lef, target, routed):
     return keepout
 
 
+# SPARE CELLS
+# A spare is free while every input is on its own cluster's tie nets and no output is on a net, and
+# the tie cells belong to their cluster. A spare that a fix has wired in is an ordinary cell.
+SPARE = re.compile(r"spare_(\d+)_(\w+)$")
+
+
+def free_spares(design, lef):
+    connected = defaultdict(dict)
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            connected[inst][pin] = net
+    free, in_use = set(), set()
+    for name, component in design["components"].items():
+        found = SPARE.match(name)
+        if not found:
+            continue
+        if found[2] in ("tiehi", "tielo"):
+            free.add(name)
+            continue
+        ties = {f"spare_{found[1]}_high", f"spare_{found[1]}_low"}
+        directions = lef.get(component["master"], {}).get("directions", {})
+        tied = all(connected[name].get(pin) in ties for pin, way in directions.items() if way == "INPUT")
+        open_outputs = not any(pin in connected[name] for pin, way in directions.items() if way == "OUTPUT")
+        (free if directions and tied and open_outputs else in_use).add(name)
+    return free, in_use
+
+
 # SCAN CHAINS
 def trace_chains(design, lef):
     """Follows each scan_in port to its scan_out port through flops, port buffers and partitions."""
@@ -536,20 +566,34 @@ def check_chains(level, design, lef, target):
         for inst in flops:
             if re.search(r"(^|[./])stage[12]([$\[]|$)", inst):
                 check(False, f"scan: synchronizer stage {inst} on chain {port}")
-    # Spare flops stand on no chain and have their clock pin on a tie-low net, so they are counted apart.
     flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
-    spare_flops = [name for name in flops if name.startswith("spare_")]
-    scan_flops = [name for name in flops if not name.startswith("spare_")]
+    free, in_use = free_spares(design, lef)
+    scan_flops = [name for name in flops if name not in free]
     missing = [name for name in scan_flops if in_chain[name] != 1]
     check(not missing, f"scan: {len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on exactly one chain {missing[:3]}")
-    low = {net for net, pins in design["nets"].items()
-           if any(design["components"].get(inst, {}).get("master", "").startswith("TIELO") for inst, _ in pins)}
+
+    # A free spare flop stands on no chain with its clock on its own cluster's tie-low net. A spare flop
+    # in use is judged above as a scan flop, and its clock must no longer be tied.
+    tied = {net for net, pins in design["nets"].items()
+            if any(design["components"].get(inst, {}).get("master", "").startswith("TIE") for inst, _ in pins)}
     clock_nets = {inst: net for net, pins in design["nets"].items() for inst, pin in pins if pin == "CLK"}
-    chained = [name for name in spare_flops if in_chain[name]]
-    untied = [name for name in spare_flops if clock_nets.get(name) not in low]
-    state = [f"{len(chained)} on a chain {chained[:3]}" if chained else "on no chain",
-             f"{len(untied)} with the clock not tied low {untied[:3]}" if untied else "clock tied low"]
-    check(not chained and not untied, f"scan: {len(spare_flops)} spare flops, {', '.join(state)}")
+    spare_flops = {name for name in flops if SPARE.match(name)}
+    chained = {name for name in spare_flops if in_chain[name]}
+    off_tie = {name for name in spare_flops - chained if clock_nets.get(name) != f"spare_{SPARE.match(name)[1]}_low"}
+    still_tied = {name for name in chained if clock_nets.get(name) is None or clock_nets[name] in tied}
+
+    def clocks(names):
+        return [f"{name} on {clock_nets.get(name)}" for name in sorted(names)[:3]]
+
+    free_flops = len(spare_flops & free - off_tie)
+    check(not off_tie, f"scan: {free_flops} free spare flops, {len(off_tie)} other on no chain with the clock off its own "
+                       f"cluster's tie-low net {clocks(off_tie)}" if off_tie else
+                       f"scan: {free_flops} free spare flops, on no chain, clock on their own cluster's tie-low net")
+    if in_use:
+        print(f"     scan: {len(in_use)} spares in use {sorted(in_use)[:3]}, {len(spare_flops & in_use)} of them flops")
+    if chained:
+        check(not still_tied, f"scan: {len(still_tied)} spare flops on a chain with the clock still tied {clocks(still_tied)}"
+              if still_tied else f"scan: {len(chained)} spare flops on a chain, none with its clock tied {sorted(chained)[:3]}")
     if level != "pfc_antenna":
         for name, component in design["components"].items():
             if component["master"] == "pfc_antenna":

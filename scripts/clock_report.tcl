@@ -1,4 +1,5 @@
 source flow/common/libraries.tcl
+source flow/common/spare_cells.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
 set level $::env(LEVEL)
@@ -16,14 +17,16 @@ proc fail {reason} {
 }
 
 # UTILIZATION
-# Taps, fill and decap cells are left out, and macros and partitions are counted apart. Spare cells
-# are counted among the cells, as sign-off counts them, and shown apart.
+# Taps, fill and decap cells are left out, and macros and partitions are counted apart. Free spare
+# cells and their tie cells are counted among the cells, as sign-off counts them, and shown apart. A
+# spare in use is an ordinary cell.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 set macro_area 0.0
 set spare_cells 0
 set spare_area 0.0
+set spares_in_use {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -31,9 +34,11 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
-        if {[string match spare_* [$inst getName]]} {
+        if {[is_spare $inst] || [is_tie_of_spares $inst]} {
             incr spare_cells
             set spare_area [expr {$spare_area + $area}]
+        } elseif {[regexp "^$spare_prefix\\d+_" [$inst getName]]} {
+            lappend spares_in_use [$inst getName]
         }
     }
 }
@@ -95,26 +100,47 @@ if {!$tree_found} {
 }
 
 # REGISTERS WITHOUT A CLOCK
-# A spare flop has its clock pin tied low, so it is counted apart and must be no sink of a tree.
+# A free spare flop has its clock pin on its own cluster's tie-low net, so it is counted apart. A spare
+# flop in use is a register like any other and must be a sink of a tree.
 set registers 0
 set spare_flops 0
+set misclocked {}
 set unclocked {}
+set in_use_flops 0
+set in_use_clocked 0
 foreach inst [$block getInsts] {
     if {![regexp $register_pattern [[$inst getMaster] getName]]} continue
     set name [$inst getName]
-    if {[string match spare_* $name]} {
-        if {[dict exists $clocked $name]} {
-            fail "spare flop $name is a sink of [dict get $clocked $name]"
+    if {[is_spare $inst]} {
+        regexp "^$spare_prefix\\d+_" $name prefix
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || [$clock_net getName] ne "${prefix}low"} {
+            lappend misclocked $name
         }
         incr spare_flops
-    } elseif {[dict exists $clocked $name]} {
+        continue
+    }
+    if {$name in $spares_in_use} {
+        incr in_use_flops
+        incr in_use_clocked [dict exists $clocked $name]
+    }
+    if {[dict exists $clocked $name]} {
         incr registers
     } else {
         lappend unclocked $name
     }
 }
+if {[llength $spares_in_use]} {
+    set names [lrange [lsort $spares_in_use] 0 2]
+    if {[llength $spares_in_use] > 3} { lappend names ... }
+    report "spares in use [llength $spares_in_use] ([join $names {, }]), $in_use_flops of them flops,\
+        $in_use_clocked on a clock network"
+}
 report "registers $registers on a clock network, [llength $unclocked] without a clock"
 report "spare flops $spare_flops, on no clock network and counted apart from the registers"
+if {[llength $misclocked]} {
+    fail "[llength $misclocked] free spare flops with the clock off their own cluster's tie-low net, such as [join [lrange $misclocked 0 2] {, }]"
+}
 if {[llength $unclocked]} {
     fail "[llength $unclocked] registers without a clock, such as [join [lrange $unclocked 0 2] {, }]"
 }

@@ -99,11 +99,23 @@ proc is_block {cell} {
     expr {$master ne "NULL" && [$master isBlock]}
 }
 
+# A spare is free while every input is on its own cluster's tie nets and no output is on a net, and
+# the tie cells belong to their cluster. A spare that a fix has wired in is an ordinary cell.
 proc is_spare {cell} {
-    string match spare_* [get_name $cell]
+    if {![regexp {^(.*/)?(spare_\d+_)([a-z0-9]+)$} [get_full_name $cell] -> path prefix kind]} { return 0 }
+    if {$kind in {tiehi tielo}} { return 1 }
+    set ties [list $path${prefix}high $path${prefix}low]
+    foreach pin [get_pins -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "NULL"} { set net {} }  ;# an open pin
+        set direction [get_property $pin direction]
+        if {$direction eq "output" && [llength $net]} { return 0 }
+        if {$direction eq "input" && (![llength $net] || [get_full_name $net] ni $ties)} { return 0 }
+    }
+    return 1
 }
 
-# Rising-edge register clock pins of a clock, without macros, partitions, clock gates and spare flops.
+# Rising-edge register clock pins of a clock, without macros, partitions, clock gates and free spare flops.
 proc register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -390,10 +402,18 @@ if {!$flat} {
 }
 
 # SPARE CELLS
-# Spare cells pad no path and the spare flops have their clock tied low, so the trace leaves them out
-# and counts them here.
+# Free spare cells pad no path and the free spare flops have their clock tied low, so the trace leaves
+# them out and counts them here. A spare in use is traced as an ordinary cell.
 if {!$flat} {
-    set spare_cells [get_cells -quiet spare_*]
+    set spare_cells {}
+    set spares_in_use {}
+    foreach cell [get_cells -quiet spare_*] {
+        if {[is_spare $cell]} {
+            lappend spare_cells $cell
+        } else {
+            lappend spares_in_use [get_full_name $cell]
+        }
+    }
     set spare_flops 0
     set spare_area 0.0
     foreach cell $spare_cells {
@@ -406,6 +426,11 @@ if {!$flat} {
     close $handle
     puts [format "hold_trace %s: %d spare cells, %d of them flops, %.2f um2, left out" $level \
         [llength $spare_cells] $spare_flops $spare_area]
+    if {[llength $spares_in_use]} {
+        set names [lrange [lsort $spares_in_use] 0 2]
+        if {[llength $spares_in_use] > 3} { lappend names ... }
+        puts "hold_trace $level: [llength $spares_in_use] spares in use ([join $names {, }]), traced as ordinary cells"
+    }
 }
 
 # ENDPOINTS

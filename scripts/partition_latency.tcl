@@ -60,20 +60,42 @@ set inputs [lsearch -all -inline -not [get_ports -filter "direction == input"] [
 set launch [clock_pins_of [get_fanin -to $outputs -startpoints_only -flat]]
 set capture [clock_pins_of [get_fanout -from $inputs -endpoints_only -flat]]
 
-# Spare flops have their clock tied low, so they are counted apart from the registers.
+# A spare is free while every input is on its own cluster's tie nets and no output is on a net. A free
+# spare flop has its clock tied low, so it is counted apart from the registers. A spare flop in use is
+# a register like any other.
+proc is_spare {cell} {
+    if {![regexp {^(spare_\d+_)([a-z0-9]+)$} [get_full_name $cell] -> prefix kind]} { return 0 }
+    if {$kind in {tiehi tielo}} { return 1 }
+    foreach pin [get_pins -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "NULL"} { set net {} }  ;# an open pin
+        set direction [get_property $pin direction]
+        if {$direction eq "output" && [llength $net]} { return 0 }
+        if {$direction eq "input" && (![llength $net] || [get_full_name $net] ni [list ${prefix}high ${prefix}low])} { return 0 }
+    }
+    return 1
+}
+
 set registers {}
 set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_name [get_cells -of_objects $pin]]]} {
+    if {[is_spare [get_cells -of_objects $pin]]} {
         incr spare_flops
         continue
     }
     dict set registers [get_full_name $pin] $pin
 }
+set spares_in_use 0
+foreach cell [get_cells -quiet spare_*] {
+    incr spares_in_use [expr {![is_spare $cell]}]
+}
 summary outputs $launch
 summary inputs $capture
 summary all $registers
 puts [format "%-8s %s spare flops %4d  on no clock and not among the registers" all $corner $spare_flops]
+if {$spares_in_use} {
+    puts [format "%-8s %s spares in use %4d  counted by their function, the flops among the registers" all $corner $spares_in_use]
+}
 
 # The view's tables, as the top reads them.
 set handle [open $views/pfc_antenna_$view.lib]

@@ -15,8 +15,8 @@ ALTERNATE = 16
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
-TIE_LOW = re.compile(r"^TIELO")
-SPARE = "spare_"
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 TIMEOUT_S = 3600
 
 
@@ -267,6 +267,44 @@ def bit_index(bit):
     return int(found[1]) if found else 0
 
 
+# SPARE CELLS
+def read_directions(path):
+    """The direction of every pin of the cell models."""
+    directions, master = {}, None
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"module (\S+)", line)
+        if found:
+            master = directions.setdefault(found[1], {})
+        found = re.match(r"\s*(input|output)\s+(\w+)\s*;", line)
+        if found and master is not None:
+            master[found[2]] = found[1]
+    return directions
+
+
+# A spare is free while every input is on its own cluster's tie nets and no output is on a net. The
+# tie cells belong to their cluster. A spare that a fix has wired in is an ordinary cell.
+def free_spares(module, directions):
+    free, in_use = set(), set()
+    for name, (master, pins) in module.instances.items():
+        found = SPARE.match(name)
+        if not found:
+            continue
+        if found[2] in ("tiehi", "tielo"):
+            free.add(name)
+            continue
+        ties = {f"spare_{found[1]}_high", f"spare_{found[1]}_low"}
+        ports = directions.get(master, {})
+        tied = all(pins.get(pin) and set(pins[pin]) <= ties for pin, way in ports.items() if way == "input")
+        open_outputs = not any(pins.get(pin) for pin, way in ports.items() if way == "output")
+        (free if ports and tied and open_outputs else in_use).add(name)
+    return free, in_use
+
+
+def listed(names, count=3):
+    names = sorted(names)
+    return ", ".join(names[:count]) + (", ..." if len(names) > count else "")
+
+
 # BENCH
 def judged(chain):
     return chain["end"] is not None and not chain["problem"]
@@ -386,6 +424,7 @@ def main():
     try:
         block_modules = [module for path in arguments.block for module in read_netlist(path).values()]
         modules = read_netlist(arguments.netlist)
+        directions = read_directions(arguments.cells)
     except (NetlistError, OSError, ValueError, KeyError) as error:
         print(f"FAIL netlist not read: {error}")
         return 1
@@ -410,22 +449,40 @@ def main():
         check(chain["end"] == wanted and not chain["problem"],
               f"chain {port}: {chain['flops']} flops, {chain['inversions']} inversions ({inversion}), "
               f"ends at {chain['end']} {chain['problem'] or ''}".rstrip())
-    # Spare flops stand on no chain and have their clock pin on a tie-low net, so they are counted apart.
     scan_flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
-    spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
-    scan_flops -= spare_flops
+    free, in_use = free_spares(module, directions)
+    scan_flops -= free
     visited = [instance for chain in chains.values() for instance, pin in chain["visited"]]
     on_chain = [instance for instance in visited if instance in scan_flops]
     check(len(on_chain) == len(set(on_chain)) == len(scan_flops),
           f"{len(set(on_chain))} of {len(scan_flops)} scan flops of {arguments.level} on a chain, "
           f"{len(on_chain) - len(set(on_chain))} on more than one")
-    low = {"1'b0"} | {net for master, pins in module.instances.values() if TIE_LOW.match(master)
-                      for nets in pins.values() for net in nets}
-    spares_on_chain = sorted(spare_flops & set(visited))
-    untied = sorted(name for name in spare_flops if (module.instances[name][1].get("CLK") or [None])[0] not in low)
-    state = [f"{len(spares_on_chain)} on a chain ({', '.join(spares_on_chain[:3])})" if spares_on_chain else "on no chain",
-             f"{len(untied)} with the clock not tied low ({', '.join(untied[:3])})" if untied else "clock tied low"]
-    check(not spares_on_chain and not untied, f"{len(spare_flops)} spare flops, {', '.join(state)}")
+
+    # SPARE FLOPS
+    # A free spare flop stands on no chain with its clock on its own cluster's tie-low net. A spare flop
+    # in use is judged above as a scan flop, and its clock must no longer be tied.
+    def clock_of(name):
+        return (module.instances[name][1].get("CLK") or [None])[0]
+
+    tied = {"1'b0", "1'b1"} | {net for master, pins in module.instances.values() if TIE.match(master)
+                               for nets in pins.values() for net in nets}
+    spare_flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master) and SPARE.match(name)}
+    chained = spare_flops & set(visited)
+    off_tie = {name for name in spare_flops - chained if clock_of(name) != f"spare_{SPARE.match(name)[1]}_low"}
+    still_tied = {name for name in chained if clock_of(name) is None or clock_of(name) in tied}
+
+    def clocks(names):
+        return listed(f"{name} on {clock_of(name) or 'no net'}" for name in names)
+
+    free_flops = len(spare_flops & free - off_tie)
+    check(not off_tie, f"{free_flops} free spare flops, {len(off_tie)} other on no chain with the clock off its own "
+                       f"cluster's tie-low net ({clocks(off_tie)})" if off_tie else
+                       f"{free_flops} free spare flops, on no chain, clock on their own cluster's tie-low net")
+    if in_use:
+        print(f"     spares in use: {len(in_use)} ({listed(in_use)}), {len(spare_flops & in_use)} of them flops")
+    if chained:
+        check(not still_tied, f"{len(still_tied)} spare flops on a chain with the clock still tied ({clocks(still_tied)})"
+              if still_tied else f"{len(chained)} spare flops on a chain, none with its clock tied ({listed(chained)})")
     if not any(judged(chain) for chain in chains.values()):
         print(f"scan_shift {arguments.level}: no chain can be simulated")
         return 1

@@ -8,7 +8,8 @@ from pathlib import Path
 
 STANDARD = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-SPARE = "spare_"
+SPARE = re.compile(r"spare_(\d+)_(\w+)$")
+OUTPUT_PINS = {"Y", "QN", "H", "L"}  # of the spare cells' masters
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
@@ -26,6 +27,47 @@ def cells_of_def(text):
     if len(cells) != int(section[1]):
         raise ValueError(f"COMPONENTS declares {section[1]} and lists {len(cells)}")
     return cells
+
+
+# SPARE CELLS
+# A spare is free while every input is on its own cluster's tie nets and no output is on a net, and
+# the tie cells belong to their cluster. A spare that a fix has wired in is an ordinary cell. Neither
+# file names the pins of a master, so an input left open is not seen.
+def spare_pins_of_netlist(text):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", text, flags=re.S)
+    pins = {}
+    for name, body in re.findall(r"^\s*[A-Za-z_][\w$]*\s+\\?(spare_\d+_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins[name] = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body) if net.strip()}
+    return pins
+
+
+def spare_pins_of_def(text):
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError("no NETS section")
+    pins = {}
+    for entry in re.split(r";\s*$", section[2], flags=re.M):
+        found = re.match(r"\s*-\s+(\S+)", entry)
+        if not found or "spare_" not in entry:
+            continue
+        net = found[1].replace("\\", "")
+        for cell, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ", 1)[0]):
+            if SPARE.match(cell):
+                pins.setdefault(cell, {})[pin] = net
+    return pins
+
+
+def spares_in_use(cells, pins):
+    used = set()
+    for name, _ in cells:
+        found = SPARE.match(name)
+        if not found or found[2] in ("tiehi", "tielo"):
+            continue
+        ties = {f"spare_{found[1]}_high", f"spare_{found[1]}_low"}
+        connected = pins.get(name, {})
+        if not connected or any(pin in OUTPUT_PINS or net not in ties for pin, net in connected.items()):
+            used.add(name)
+    return used
 
 
 def share_of(part, whole):
@@ -46,7 +88,10 @@ def main():
             opener = gzip.open if path.endswith(".gz") else open
             with opener(path, "rt") as handle:
                 text = handle.read()
-            cells = cells_of_def(text) if ".def" in path else cells_of_netlist(text)
+            if ".def" in path:
+                cells, pins = cells_of_def(text), spare_pins_of_def(text)
+            else:
+                cells, pins = cells_of_netlist(text), spare_pins_of_netlist(text)
         except (OSError, ValueError) as error:
             print(f"FAIL {stage}: {path} not read: {error}")
             failed += 1
@@ -69,8 +114,9 @@ def main():
         listed = ", ".join(f"{master} {count}" for master, count in sorted(excluded.items())) or "none"
         print(f"{stage:<12} {total:>9} {slvt:>7} {share:>6.1f}%  {listed}")
 
-        # Spare cells are counted among the standard cells, as sign-off counts them.
-        spares = Counter(master for name, master in cells if name.startswith(SPARE) and master in standard)
+        # Free spare cells are counted among the standard cells, as sign-off counts them.
+        in_use = spares_in_use(cells, pins)
+        spares = Counter(master for name, master in cells if SPARE.match(name) and name not in in_use and master in standard)
         others = ", ".join(f"{master} {count}" for master, count in sorted(spares.items()) if not master.endswith("_L"))
         rest = total - sum(spares.values())
         rest_slvt = slvt - sum(count for master, count in spares.items() if master.endswith("_SL"))
@@ -79,6 +125,9 @@ def main():
             line += (f" ({'not all LVT: ' + others if others else 'all LVT'}) are counted in the share, "
                      f"which is {share_of(rest_slvt, rest)} of the {rest} cells without them")
         print(line)
+        if in_use:
+            print(f"{'':<12} {len(in_use):>9} spares in use ({', '.join(sorted(in_use)[:3])}"
+                  f"{', ...' if len(in_use) > 3 else ''}), counted with the cells without them")
         print(f"{verdict} {stage}: SLVT {share:.1f}% of {total} standard cells (at most {arguments.limit:g}%)")
     return 1 if failed else 0
 

@@ -543,12 +543,12 @@ spare-reach: build/platform/done
 
 test-spare-reach: build/platform/done
 	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)
-	python3 tests/cases/checks/strip_spares.py --clusters 1 $(call latest,pfc_antenna,def) $(SPARE_CASE)/one_cluster.def
+	python3 scripts/cases/strip_spares.py --clusters 1 $(call latest,pfc_antenna,def) $(SPARE_CASE)/one_cluster.def
 	! $(call spare_reach,pfc_antenna,$(SPARE_CASE)/one_cluster.def) > $(SPARE_CASE)/one_cluster.log
 	grep -q "^FAIL spare_reach pfc_antenna: [0-9,]* targets beyond 25 um, farthest [0-9.]* um (.*)$$" $(SPARE_CASE)/one_cluster.log
 	grep -q "^spares pfc_antenna: 1 clusters, 14 cells, 1.60 um2$$" $(SPARE_CASE)/one_cluster.log
 	test "$$(grep -c '^FAIL' $(SPARE_CASE)/one_cluster.log)" = 1
-	python3 tests/cases/checks/strip_spares.py --drop spare_00_xor2 $(call latest,pfc_antenna,def) $(SPARE_CASE)/no_xor2.def
+	python3 scripts/cases/strip_spares.py --drop spare_00_xor2 $(call latest,pfc_antenna,def) $(SPARE_CASE)/no_xor2.def
 	! $(call spare_reach,pfc_antenna,$(SPARE_CASE)/no_xor2.def) > $(SPARE_CASE)/no_xor2.log
 	grep -q "^FAIL spare_reach pfc_antenna: cluster spare_00 incomplete, missing xor2$$" $(SPARE_CASE)/no_xor2.log
 	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out"
@@ -565,7 +565,7 @@ spare_case_shift = $(scan_shift) --level pfc_antenna --netlist $(SPARE_CELLS_CAS
 test-spare-cells: $(CELL_MODELS)
 	@mkdir -p $(SPARE_CELLS_CASE)
 	for case in in_use foreign_clock tied_on_chain; do \
-		python3 tests/cases/checks/break_scan_chain.py --mode spares --spare $$case $(call latest,pfc_antenna,v) \
+		python3 scripts/cases/spare_flops.py --case $$case $(call latest,pfc_antenna,v) \
 			$(SPARE_CELLS_CASE)/$$case.v || exit 1; \
 	done
 	$(call spare_case_shift,in_use)
@@ -584,7 +584,7 @@ test-spare-cells: $(CELL_MODELS)
 	grep -q "^FAIL 1 spare flops on a chain with the clock still tied (spare_98_flop on spare_98_low)$$" $(SPARE_CELLS_CASE)/tied_on_chain.log
 	grep -q "^FAIL shift scan_in\[.\]: 48 bits judged after [0-9]* cycles, [1-9]" $(SPARE_CELLS_CASE)/tied_on_chain.log
 	@echo "scan_shift fails the spare flop with its clock on another cluster's tie net, and the spare flop on a chain with its clock tied"
-	env DB=$(call latest,pfc_antenna,odb) OUT=$(SPARE_CELLS_CASE)/unclocked.odb $(LAYOUT) tests/cases/checks/unclock_register.tcl \
+	env DB=$(call latest,pfc_antenna,odb) OUT=$(SPARE_CELLS_CASE)/unclocked.odb $(LAYOUT) scripts/cases/unclock_register.tcl \
 		> $(SPARE_CELLS_CASE)/unclock.log 2>&1
 	! ( $(call clock_report,pfc_antenna,SS,$(SPARE_CELLS_CASE)/unclocked.odb,$(SPARE_CELLS_CASE)/clock) )
 	grep -q "^spare flops [1-9][0-9]*, on no clock network" $(SPARE_CELLS_CASE)/clock.txt
@@ -665,8 +665,8 @@ test-base-digest:
 		> $(BASE_CASE)/missing.log
 	grep -q "^FAIL base_digest yass_pfc placement: no record in $(BASE_CASE)/record.txt$$" $(BASE_CASE)/missing.log
 	for change in move master filler; do \
-		$(PYTHON_EXE) tests/cases/checks/change_base.py $$change build/pfc_antenna/final.def $(BASE_CASE)/$$change.def && \
-		$(PYTHON_EXE) tests/cases/checks/change_base.py $$change build/pfc_antenna/final.gds $(BASE_CASE)/$$change.gds && \
+		$(PYTHON_EXE) scripts/cases/change_base.py $$change build/pfc_antenna/final.def $(BASE_CASE)/$$change.def && \
+		$(PYTHON_EXE) scripts/cases/change_base.py $$change build/pfc_antenna/final.gds $(BASE_CASE)/$$change.gds && \
 		! $(call base_compare,pfc_antenna,$(BASE_CASE)/$$change.def,build/pfc_antenna/final.gds,$(BASE_CASE)/record.txt) \
 			> $(BASE_CASE)/$${change}_def.log && \
 		grep -q "^FAIL base_digest pfc_antenna placement: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/$${change}_def.log && \
@@ -678,7 +678,7 @@ test-base-digest:
 	done
 	$(base_digest) digest --level yass_pfc --def build/yass_pfc/final.def --gds build/yass_pfc/final.gds \
 		--out $(BASE_CASE)/top_record.txt > $(BASE_CASE)/top_record.log
-	$(PYTHON_EXE) tests/cases/checks/change_base.py grid build/yass_pfc/final.gds $(BASE_CASE)/grid.gds
+	$(PYTHON_EXE) scripts/cases/change_base.py grid build/yass_pfc/final.gds $(BASE_CASE)/grid.gds
 	! $(call base_compare,yass_pfc,build/yass_pfc/final.def,$(BASE_CASE)/grid.gds,$(BASE_CASE)/top_record.txt) \
 		> $(BASE_CASE)/grid.log
 	grep -q "^FAIL base_digest yass_pfc grid_metal: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/grid.log

@@ -44,6 +44,14 @@ scan_reorder partition $flops core_clk $chains {fast slow}
 plain_names
 estimate_parasitics -placement
 
+# SPARE CELLS
+# The clusters go in after the tree and the chain order, so that the tree is built on the placement
+# it had without them. Inserted after global placement, they moved sinks in legalization, and the
+# one-lane top's tree came out with 148 BUFx12f against 52 and 0.26 mW more (run R26).
+insert_spares $spare_radius $macro_halo
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 allow_slvt
 repair_design

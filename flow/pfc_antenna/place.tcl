@@ -10,9 +10,10 @@ source flow/common/spare_cells.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-# SPARE CELLS
+# SPARE CELL TARGETS
+# The spares go in after the clock tree. The synthesized cells that they must serve are marked here,
+# so that the tree stage finds them among the cells that repair adds.
 puts "spare targets: [mark_spare_targets]"
-insert_spares $spare_radius $macro_halo
 
 # SCAN CHAINS
 # Chains of equal length, cut from the flops in order from west to east.

@@ -186,7 +186,8 @@ build/%/final.gds: build/%/gds.sums
 # The parasitics are extracted in OpenROAD from the DEF, as sign-off extracts them, because the layout
 # tool's own extraction moved the partition's worst setup by 10.6 ps.
 EXTRACTION = openroad -no_init -no_splash -exit -threads $(THREADS)
-VIEW_NAMES = .lef .gds .v _SS.spef _TT.spef _FF.spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc
+VIEW_NAMES = .lef .gds .v _SS.spef _TT.spef _FF.spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc \
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,_$(mode)_$(corner).sdc))
 views_of = $(addprefix build/$(1)/views/$(1),$(VIEW_NAMES))
 VIEW_INPUTS_yass_pfc = $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _typical.lib _fast.lib)
 VIEW_BLOCKS_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(1).lib
@@ -194,6 +195,11 @@ VIEW_BLOCKS_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=
 views_session = $(TIME) env LEVEL=$(1) DESIGN_NAME=$(call design_top,$(1)) RESULTS_DIR=build/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS) \
 	$(call VIEW_BLOCKS_$(call flow_of,$(1)),$(2)) $(3) flow/$(call flow_of,$(1))/views.tcl \
 	> build/$(1)/views_$(4).log 2>&1 || { tail -20 build/$(1)/views_$(4).log; exit 1; }
+
+# Each mode's constraints are also written for each corner alone, in a session of their own, so that
+# their budgets count from the register that sign-off picks at that corner.
+corner_constraints = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(call views_session,$(1),slow,VIEW=constraints \
+	MODE=$(mode) CORNER=$(corner) SDC_FILE=constraints/$(2)$(if $(filter shift,$(mode)),_shift).sdc $(LAYOUT),$(mode)_$(corner));))
 
 define level_views
 INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(2)/views.tcl flow/common/libraries.tcl \
@@ -209,6 +215,7 @@ $(call views_of,$(1)) &: build/$(1)/views.sums
 	$$(call views_session,$(1),fast,VIEW=timing CORNER=FF SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),FF)
 	$$(call views_session,$(1),slow,VIEW=constraints MODE=func SDC_FILE=constraints/$(2).sdc $$(LAYOUT),func)
 	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(2)_shift.sdc $$(LAYOUT),shift)
+	$$(call corner_constraints,$(1),$(2))
 	cp build/$(1)/final.gds build/$(1)/views/$(1).gds
 	cp build/$(1)/final.v build/$(1)/views/$(1).v
 endef
@@ -508,14 +515,19 @@ check-views: build/platform/done
 test-check-views: build/platform/done
 	rm -rf $(CHECKS)/views_case
 	mkdir -p $(CHECKS)/views_case
-	sed -E -f tests/cases/views/scan_out_budget.sed build/pfc_antenna/views/pfc_antenna_func.sdc > $(CHECKS)/views_case/pfc_antenna_func.sdc
-	test "$$(diff build/pfc_antenna/views/pfc_antenna_func.sdc $(CHECKS)/views_case/pfc_antenna_func.sdc | grep -c '^>')" = 1
-	! $(check_views) --level pfc_antenna --only slack --replace pfc_antenna_func.sdc=$(CHECKS)/views_case/pfc_antenna_func.sdc \
+	for corner in SS TT FF; do \
+		sed -E -f tests/cases/views/scan_out_budget.sed build/pfc_antenna/views/pfc_antenna_func_$$corner.sdc \
+			> $(CHECKS)/views_case/pfc_antenna_func_$$corner.sdc && \
+		test "$$(diff build/pfc_antenna/views/pfc_antenna_func_$$corner.sdc $(CHECKS)/views_case/pfc_antenna_func_$$corner.sdc \
+			| grep -c '^>')" = 1 || exit 1; \
+	done
+	! $(check_views) --level pfc_antenna --only slack \
+		$(foreach corner,SS TT FF,--replace pfc_antenna_func_$(corner).sdc=$(CHECKS)/views_case/pfc_antenna_func_$(corner).sdc) \
 		--work $(CHECKS)/views_case > $(CHECKS)/views_case/run.log
 	grep -q "^FAIL slack pfc_antenna func TT setup: .* at scan_out\[0\]$$" $(CHECKS)/views_case/run.log
 	grep -q "^FAIL slack pfc_antenna func FF setup: .* at scan_out\[0\]$$" $(CHECKS)/views_case/run.log
 	test "$$(grep -c '^FAIL' $(CHECKS)/views_case/run.log)" = 2
-	@echo "check_views fails the partition's functional constraints with the late budget of scan_out[0] 20 ps longer, at TT and FF setup alone"
+	@echo "check_views fails the partition's functional constraints of each corner with the late budget of scan_out[0] 20 ps longer, at TT and FF setup alone"
 	for view in slow typical fast; do \
 		awk -f tests/cases/views/prod_valid_delay.awk build/pfc_antenna/views/pfc_antenna_$$view.lib > $(CHECKS)/views_case/pfc_antenna_$$view.lib; \
 	done

@@ -430,6 +430,7 @@ def main():
 
     missing = [str(view(level, f"{level}{suffix}")) for level in levels
                for suffix in [".v", ".lef", ".gds"] + [f"_{mode}.sdc" for mode in MODES]
+               + [f"_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
                + [f"_{corner}.spef" for corner in CORNERS] + [f"_{name}.lib" for name in CORNERS.values()]
                if not view(level, f"{level}{suffix}").is_file()]
     if not check(not missing, f"views: every view of {' and '.join(levels)} present{f', not {missing[:4]}' if missing else ''}"):
@@ -442,6 +443,8 @@ def main():
         instances = instances_of(view(level, f"{level}.v"))
         for mode in MODES:
             references[level, mode] = check_standalone(level, mode, view(level, f"{level}_{mode}.sdc"), instances)
+            for corner in CORNERS:
+                check_standalone(level, f"{mode} {corner}", view(level, f"{level}_{mode}_{corner}.sdc"), instances)
 
     # SESSIONS
     # The reference sessions take longest and go first. The context sessions need their reference arrivals.
@@ -472,7 +475,8 @@ def main():
                         jobs["slack", level, mode, corner] = pool.submit(
                             timer.run, f"slack_{level}_{mode}_{corner}", "slack", corner, design_of(level),
                             [view(level, f"{level}.v")],
-                            view(level, f"{level}_{mode}.sdc"), spef=view(level, f"{level}_{corner}.spef"), libraries=libraries)
+                            view(level, f"{level}_{mode}_{corner}.sdc"), spef=view(level, f"{level}_{corner}.spef"),
+                            libraries=libraries)
 
         if "liberty" in parts:
             for level in levels:

@@ -18,9 +18,13 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
 # nearest the mean clock arrival at all three. Sign-off picks its pin at each corner alone, and a pin
 # chosen at the slow corner alone read back 2.2 ps off at TT. A partition takes its own view of each
 # corner, which lies beside the slow one.
-define_corners SS TT FF
+# A session of one named corner writes that corner's own constraints, whose budgets count from the
+# register that sign-off picks at that corner.
+set view_corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {SS TT FF}}]
+define_corners {*}$view_corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach {corner view} {SS slow TT typical FF fast} {
+    if {$corner ni $view_corners} { continue }
     foreach flavour {LVT RVT SLVT} {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
             read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]

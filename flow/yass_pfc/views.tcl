@@ -39,7 +39,7 @@ if {$::env(VIEW) eq "constraints"} {
     set ::clock_tree_built 1
     source flow/common/constraints.tcl
     set_propagated_clock [all_clocks]
-    set sdc $views/${level}_$::env(MODE).sdc
+    set sdc $views/${level}_$::env(MODE)[expr {[info exists ::env(CORNER)] ? "_$::env(CORNER)" : ""}].sdc
     write_sdc $sdc
 
     # With three corners loaded the writer names the slow corner's library on each driving cell,

@@ -288,14 +288,14 @@ bump-sources: build/$(LEVEL)/floorplan.odb
 
 PYTHON_EXE ?= python3
 
-# Small layout pictures for the documents, from the final DEFs.
+# Small layout pictures for the documents, from the final DEFs, with the spare clusters marked in red.
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 pictures: build/pfc_antenna/final.def $(foreach top,$(TOPS),build/$(top)/final.def)
 	$(PYTHON_EXE) scripts/layout_picture.py --def build/pfc_antenna/final.def --out doc/pfc_antenna_final.png \
-		--width 480 --height 400 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+		--width 480 --height 400 --mark spare_ --mark-grow 1.0 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 	for top in $(TOPS); do \
 		$(PYTHON_EXE) scripts/layout_picture.py --def build/$$top/final.def --out doc/$${top}_final.png \
-			--width 640 --height 320 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+			--width 640 --height 320 --mark spare_ --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 			$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/pfc_antenna/views/pfc_antenna.lef) || exit 1; \
 	done
 

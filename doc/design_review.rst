@@ -38,6 +38,22 @@ setup at SS with the partitions later than their capture flops (at least 630 ps)
 constraints and the scan-shift check need nothing new for the new order. It did not run the
 equivalence, structure or crossings checks or flat timing.
 
+The rows SP-1 to SP-5 are the faults that a reading of the plan for release 1.4 (spare cells in the
+base) found before any flow ran. The rows SR-1 to SR-5 come from a review of the spare plan and of
+the metal-only trial's method, made before the layouts of release 1.4 were run for the record, by a
+reviewer with no part in them, which was given the specification, the flow and trial scripts, the
+sign-off command's guide on frozen layouts and ECOs, and a working build with spares and one trial
+layout (R25). It probed them with read-only scripts over the DEFs and netlists. It checked and found
+sound the tie nets (12 and 16 pins at every stage, no foreign pin and no buffer), that no spare flop
+is on a chain or a tree, that every spare sits within 3.5 um of its cluster's centre, and the fix's
+function: a traceback cannot start as another ends, because a job's start clears ``tracing`` and
+PPDUs close at least 2,720 cycles apart, the read that the fix holds off (row 6, address 5) is used
+by nothing, the memory model keeps its last output and ``trace_bits`` is loaded again at the next
+start. It measured the fix's timing on that layout (the read clock gate's enable +322 ps of setup at
+SS and +117 ps of hold at FF, the memory's ``ren_in`` +18.4 ps of hold at FF). It did not simulate
+the patched netlist. The rows RR-1 and RR-2 are faults that the record runs of release 1.4 found
+after that review, each with its fix and the run that covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 24
@@ -522,3 +538,118 @@ equivalence, structure or crossings checks or flat timing.
      - Two setting comments cited run records that were not in ``runs/``.
      - The release 1.3 run record lands with the settings' trials and runs.
      - This record.
+   * - SP-1
+     - high
+     - The spare scan flop matches the flow's ``SDFH*`` queries. The tops' scan and tree stages
+       trace each flop's clock to a port and stop at a tied clock, the partition stitches every
+       ``SDFH*`` flop by location (a spare would join a chain with a dead clock), the chain order
+       after the tree asks for an arrival at its clock pin, and the stage checks report the tied
+       clock pin as an unclocked register and stop.
+     - Every spare carries the prefix ``spare_``. Each query that finds scan flops or registers skips
+       a free spare (by its connections, SR-3), and the stage checks allow a register with no clock
+       only where it is a free spare flop on its own cluster's tie-low net.
+     - ``make test-spare-cells`` (a spare flop on a chain with its clock tied, and one on another
+       cluster's tie net, fail the scan shift check); the scan shift check through every chain and
+       each stage's checks in R28.
+   * - SP-2
+     - medium
+     - At 3% of own area the partition reaches 1,012.2 um² against its 1,000 um² target and the
+       two-lane top 3,924.8 against 3,900. Judging only the area without spares relaxes the targets,
+       and clusters only near channel crossings miss logic more than 25 um from a crossing.
+     - The reach rule sets the amount, the area targets stay on the full cell area, the reach check
+       covers the synthesized netlist's registers and gates wherever they sit, and the channel rule
+       names spares.
+     - ``make spare-reach`` and its failing cases (``make test-spare-reach``); sign-off
+       ``cell_area_um2`` at every level in R28.
+   * - SP-3
+     - medium
+     - The frozen check compares the patched layout with a base rebuilt from the base release's
+       commit, and nothing shows that the rebuild equals the released base (R22 matched R21 only on
+       sign-off figures).
+     - The release records digests of each level's placement and GDS base layers
+       (``runs/base_digest.txt``), and the trial and ``make base-rebuild`` stop unless the base
+       matches them.
+     - ``make test-base-digest`` (a filler moved, made SL or removed stops it); R31.
+   * - SP-4
+     - medium
+     - The router also moves neighbours and clock trunks, so held layers would fail ``frozen`` or
+       more masks would change than planned, and moved trunks would shift hold at FF, where a
+       metal-only change can add no hold cell.
+     - Every net that the fix does not touch is held as special wiring while the changed nets are
+       routed (``flow/common/route_changed_nets.tcl``), the kept layers are listed in the trial's
+       frozen table, and hold is judged at sign-off on the patched layout in both modes.
+     - Trial sign-off in R29 (``frozen``, ``slack``, ``routing``, ``drc``).
+   * - SP-5
+     - low
+     - The one-lane lane already holds its reads low at the end of a traceback, so the open item is
+       true only of the two-lane lane, and a trial on the one-lane top would change no function.
+     - The first fix is the two-lane top's, one gate per lane. The README's open item is corrected
+       for the one-lane top, which gets no trial.
+     - Trial R29; the README's open list.
+   * - SR-1
+     - medium
+     - The two-lane top failed its own reach rule from the tree stage on (``_25399_`` 31.5 um from
+       the nearest cluster on R25's working build). Clusters were placed only from global placement,
+       and the tree stage's setup repair rebuilt logic into the channels, so the 5 um margin covered
+       cells that move but not logic that repair rebuilds. The trial did not ask for the reach.
+     - The tree stage adds clusters for every synthesized cell that no cluster then serves within
+       22 um, after its repair and before legalization. The trial runs the reach check first.
+     - ``make spare-reach`` at every level in R28; ``make trial-layout`` in R29.
+   * - SR-2
+     - medium
+     - A spare that a fix uses still counted as free: the mapping picked the same inverter and NOR
+       again on the patched layout (an inverter-NOR loop), the reach check counted its cluster as
+       complete, and the edit cleared dont_touch on the tie nets for good.
+     - A spare is free only while every input is on its own cluster's tie nets and no output is on a
+       net, in the mapping, the reach check and the flow. A cluster with a spare in use serves no
+       reach. The edit sets dont_touch again on the spares and tie nets.
+     - ``scripts/spare_map.py`` and ``make spare-reach`` on the patched layout of R26t.
+   * - SR-3
+     - medium
+     - The prefix was read as "unused", which clashes with the specification's procedure for a
+       spare flop: a flop wired in as specified keeps its name, so the scan shift and clock checks
+       failed it and the chain order after the tree dropped it. A spare flop on another cluster's
+       tie-low net passed the stage checks.
+     - Free or in use is decided from connections at every step and check. A spare in use is an
+       ordinary cell, and a free spare flop must sit on its own cluster's tie-low net.
+     - ``make test-spare-cells`` (a spare flop wired into a chain passes as a scanned flop).
+   * - SR-4
+     - medium
+     - The base digest held only front-end layers, V0 and the cells' M1, so moving every M6 to M9
+       shape of the top left it unchanged, while the trial's frozen table keeps M8, M9, V7 and V8
+       against the rebuilt base.
+     - A third digest, ``grid_metal``, covers V7, M8, V8 and M9 (the supply grid above the signal
+       layers), recorded and compared with the other two.
+     - ``make test-base-digest`` (one M9 shape moved by 80 nm fails ``grid_metal`` alone); R29, R31.
+   * - SR-5
+     - low
+     - Held as special wiring, the clock nets lose their non-default spacing: on R25's trial lane 1's
+       rerouted read enable ran 24 nm from ``clknet_13_1__f_core_clk`` for 4.6 um on M4, where the
+       rule asks 48 nm. Sign-off's routing check reads only the LEF's rules.
+     - In the routing session the clock nets' held shapes are drawn wider by the rule's extra
+       spacing (they never leave the session), and the session fails on any router marker that
+       names a changed net.
+     - The trial routing log of R29 (0 markers on the changed nets); a read of R25e's second trial
+       layout by a one-off script outside the project found no changed wire nearer than the rule
+       to a clock net.
+   * - RR-1
+     - high
+     - Inserted after global placement, the clusters moved sinks in legalization and changed the
+       partition's synthesis view, so every tree came out otherwise (R26): four more buffers in
+       the partition, 148 ``BUFx12f`` against 52 at the one-lane top, chip power 81.180 and
+       81.389 mW against 81.13 and 81.06, and 353 hold cells at the one-lane top, 221 of them
+       padded by the setup repair's finishing step on global routes.
+     - The clusters go in after the tree and the chain order, before the tree stage's repair;
+       the synthesized cells are still marked at placement. Placement, the partition's tree and
+       the tops' synthesis are release 1.3's again.
+     - R28's sign-off power and the breakdown's hold cells (``runs/breakdown.rst``).
+   * - RR-2
+     - medium
+     - A mode's handed-over constraints count every budget from one register for all three
+       corners, and sign-off picks one at each corner. On R27's one-lane top sign-off's registers
+       at SS and TT lay 2.5 ps apart in arrival with no register within 1 ps of the mean, and the
+       views read back 2.7 ps from sign-off at TT (``check_views``, at most 2 ps).
+     - Each level also hands over each mode's constraints for each corner, written with that
+       corner alone, and the view check reads those. A register chosen to stay nearest sign-off's
+       at every corner was the same one, 2.48 ps off, so no single file can serve all three.
+     - ``make check-views`` at both tops in R28 (within 0.01 ps); ``make test-check-views``.

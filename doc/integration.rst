@@ -303,7 +303,7 @@ Views handed over
 ``make views LEVEL=pfc_antenna``, ``make views LEVEL=yass_pfc`` and ``make views
 LEVEL=yass_pfc_one_lane`` write each level's views into ``build/<level>/views/`` from its final
 database. Each level
-gets the same eleven files, named after the level:
+gets the same seventeen files, named after the level:
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,8 @@ gets the same eleven files, named after the level:
      - parasitics, one file for each extraction corner of sign-off
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of the function and shift modes
+   * - ``<level>_func_<corner>.sdc``, ``<level>_shift_<corner>.sdc``
+     - the same constraints for one corner (SS, TT, FF), budgets counted from that corner's register
 
 The corners are the kit's SS at 0.63 V and 100 C, TT at 0.7 V and 25 C and FF
 at 0.77 V and 0 C.
@@ -339,12 +341,16 @@ at 0.77 V and 0 C.
   applies its own derates to the model's delay arcs; the checks at the
   inputs already hold the block's internal 5% (10% on the macros).
 - The SDC files stand alone and source nothing. Each budget is resolved to its
-  reference pin, the register clock pin that stays nearest the mean clock
-  arrival at all three corners, and written against it with
-  ``-reference_pin``. Sign-off picks its pin again at each corner alone, and
-  on the layout of run R10 the slack read back from these files differs from
-  sign-off's by at most 0.9 ps (a pin chosen at the slow corner alone gave
-  2.2 ps at TT).
+  reference pin and written against it with ``-reference_pin``. In a mode's
+  file that pin is the register clock pin that stays nearest the mean clock
+  arrival at all three corners. Sign-off picks its pin again at each corner
+  alone, and the arrivals can leave a gap about the mean: on the one-lane top
+  of run R27 no register lay within 1 ps of it at SS or TT, sign-off's pins at
+  SS and at TT lay 2.5 ps apart, and the mode's file read back 2.7 ps from
+  sign-off at TT. Each corner's file therefore counts from the pin that
+  sign-off picks at that corner and reads back as sign-off does (within
+  0.01 ps at every level, mode and corner in R27b and R28). Use a corner's file
+  for that corner.
 - The parasitics are extracted from the final DEF as sign-off extracts them.
   The kit has one set of extraction rules, so the three SPEF files of a level
   hold the same values.
@@ -408,6 +414,79 @@ setup slack of +839 ps at SS and hold slack of +6 ps at FF at the top (R07),
 and +841.6 ps and +4.9 ps on the R14 layout.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unused, so scan cannot
 be simulated before layout.
+
+Spare cells and metal-only fixes
+================================
+
+Every level carries clusters of spare cells (specification, Spare cells), so that a fix found
+after tape-out can go out as a change of metal and via layers only. The partition's clusters are
+inside its abstract, and each of the eight copies has its own. The chip sees none of them: their
+inputs are tied inside each cluster and their outputs are open.
+
+Each cluster holds one of each kind of the specification's table (two ``INVx2``), so a level has
+as many spares of each kind as it has clusters. In the layouts of release 1.4 (run R28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Places
+   * - ``pfc_antenna``
+     - 8
+     - 112
+     - 12.83 um²
+     - between the estimate banks, along the data flow from the FFT input registers at the south
+       edge to the output registers at the north edge
+   * - ``yass_pfc``
+     - 47
+     - 658
+     - 75.38 um²
+     - 33 in the strip (around both lanes, the soft-bit store, the combine tree and the MAC-side
+       logic), 5 in the channel between the partition rows, 4 in the channels between columns and
+       5 at the south ends of those channels, beside the FFT input logic
+   * - ``yass_pfc_one_lane``
+     - 49
+     - 686
+     - 78.59 um²
+     - 30 in the strip, 8 in the channel between the rows, 6 in the channels between columns and
+       5 at their south ends
+
+The clusters are placed by the flow from each layout's own cells, so a layout of another netlist
+carries others, in other places. The spares' cells are named ``spare_NN_<kind>`` in every netlist
+and DEF handed over, the partition's under each copy's instance.
+
+A fix is made on the released base and never on a new layout:
+
+1. Rebuild the base. ``make base-rebuild COMMIT=<release commit> LEVEL=<level>`` clones the release
+   commit, lays the level out at the thread count recorded in ``runs/base_digest.txt`` and stops
+   unless its placement (every component, place and orientation, fill and taps), its GDS base
+   layers (front-end layers, V0 and the cells' own M1) and its supply grid above the signal layers
+   (V7, M8, V8, M9) match the recorded digests. A layout tool of another version can place
+   differently, and the digest is the only proof that the rebuild is the released base.
+2. Write the RTL change as a patch in ``eco/`` and synthesize the patched RTL in a scratch worktree;
+   ``rtl/`` stays as released.
+3. Map the new logic onto the nearest free spares with a script on the base's final database
+   (``scripts/spare_map.py`` for the trial below). A spare is free while every input is on its own
+   cluster's tie nets and no output is on a net. The edit cuts the ties it needs and keeps
+   dont_touch on the spares and tie nets.
+4. Route the changed nets only. Every other net is held as special wiring while they are routed,
+   because the router otherwise moves neighbours and clock trunks (``flow/common/route_changed_nets.tcl``);
+   the changed nets' wiring is then spliced into the base's DEF (``scripts/splice_def.py``), which
+   also lists the layers that they leave and take. The base has no metal fill, so no fill is
+   changed. Stream the GDS.
+5. Sign off the patched layout with a configuration whose ``[frozen]`` table keeps the base layers,
+   placement, ports, pins, pin order, outline and clock tree and lists the metal layers that the fix
+   keeps, with equivalence against the patched RTL's synthesis. Hold is judged on the patched layout
+   in both modes, because a metal-only change can add no hold cell.
+
+A fix that uses a spare flop links it into the nearest chain of its clock domain in the same change
+(specification, Spare cells), which adds one stage to that chain's length and inversion, or the
+README lists it as a non-scan flop with the reason. ``make trial-eco`` runs these steps for the
+trial fix of the two-lane top, which holds each Viterbi lane's survivor memory read off in the last
+cycle of a traceback. It is not released.
 
 Memory release
 ==============

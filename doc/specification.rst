@@ -915,16 +915,27 @@ A cluster is complete when it has all 14 cells, and its centre is the mean of
 their centres. The reach rule sets the amount: every register and gate of a
 level's synthesized netlist must have a complete cluster within 25 um,
 Manhattan, from its centre to the cluster's centre, wherever it sits, channels
-included. The place stage inserts the clusters after global placement, before
-detailed placement (``flow/common/spare_cells.tcl``). It chooses the centres
-for a reach of 20 um, so that the cells that later stages move keep within
-25 um. Candidate centres lie on a 1 um grid in the core, clear of the macros
-and partitions with their halos and of the keep-out. Two greedy orders are
-tried (the centre that serves most unserved cells, and the one that serves most
-among the centres that reach the hardest cell) and the one with fewer clusters
-is kept. A cell that global placement left over a macro or partition is counted
-at the nearest edge, where legalization will put it. The reach check measures
-the rule on every layout stage (``make spare-reach``).
+included. A cell that repair has rebuilt is measured at the cells that took it
+over. The place stage marks the synthesized cells after global placement
+(``flow/common/spare_cells.tcl``), and the tree stage inserts the clusters
+after the tree and the chain order, before its repair, and legalizes them. It
+chooses the centres for a reach of 20 um, so that the cells that later stages
+move keep within 25 um. The tree stage's setup repair rebuilds some logic
+elsewhere, into the channels too, so after it the stage adds a cluster for
+every marked cell that no cluster then serves within 22 um. Candidate centres
+lie on a 1 um grid in the core, clear of the macros and partitions with their
+halos and of the keep-out. Two greedy orders are tried (the centre that serves
+most unserved cells, and the one that serves most among the centres that reach
+the hardest cell) and the one with fewer clusters is kept. The reach check
+measures the rule on every layout stage from the tree on (``make
+spare-reach``).
+
+The clusters go in after the tree, so that each level's tree is built on the
+placement that it has without them. Inserted after global placement, they
+moved sinks in legalization and changed the partition's synthesis view, and
+the trees came out otherwise: four more buffers in the partition (15 uW each)
+and 148 ``BUFx12f`` against 52 at the one-lane top (0.26 mW more), with 221
+hold cells added on global routes there (run R26).
 
 Every flow step that finds scan flops or registers by cell name skips the
 ``spare_`` prefix: the scan stitching by location, the tops' trace of each flop

@@ -1,44 +1,44 @@
 name,figure,value
 pfc_antenna,bench_product_latency_cycles,5
-pfc_antenna,cell_area_um2,982.736
+pfc_antenna,cell_area_um2,995.989
 pfc_antenna,core_area_um2,4195.63
 pfc_antenna,die_area_um2,4484.21
 pfc_antenna,excepted_endpoints,0
 pfc_antenna,exceptions,2
-pfc_antenna,hold_slack_ns,0.005869
+pfc_antenna,hold_slack_ns,0.005896
 pfc_antenna,period_ns,1.176
-pfc_antenna,power_mw,8.29125
-pfc_antenna,setup_slack_ns,0.104999
+pfc_antenna,power_mw,8.29205
+pfc_antenna,setup_slack_ns,0.127272
 pfc_antenna,synth_cells,6123
 pfc_antenna,timed_endpoints,4552
-pfc_antenna,wire_length_um,35807.4
+pfc_antenna,wire_length_um,36024
 yass_pfc,bench_decision_cycles,94
 yass_pfc,bench_symbol_busy_cycles,989
-yass_pfc,cell_area_um2,3810.53
+yass_pfc,cell_area_um2,3887.71
 yass_pfc,core_area_um2,61787.9
 yass_pfc,die_area_um2,64089.2
 yass_pfc,excepted_endpoints,528
 yass_pfc,exceptions,8
-yass_pfc,hold_slack_ns,0.00345
+yass_pfc,hold_slack_ns,0.003665
 yass_pfc,max_delays_ns,1.176
 yass_pfc,period_ns,1.176
-yass_pfc,power_mw,81.0824
-yass_pfc,setup_slack_ns,0.1697
+yass_pfc,power_mw,81.0792
+yass_pfc,setup_slack_ns,0.168583
 yass_pfc,synth_cells,21974
 yass_pfc,timed_endpoints,20872
-yass_pfc,wire_length_um,268343
+yass_pfc,wire_length_um,269472
 yass_pfc_one_lane,bench_decision_cycles,140
 yass_pfc_one_lane,bench_symbol_busy_cycles,1035
-yass_pfc_one_lane,cell_area_um2,3527.88
+yass_pfc_one_lane,cell_area_um2,3591.16
 yass_pfc_one_lane,core_area_um2,60091.2
 yass_pfc_one_lane,die_area_um2,62361
 yass_pfc_one_lane,excepted_endpoints,528
 yass_pfc_one_lane,exceptions,8
-yass_pfc_one_lane,hold_slack_ns,0.003718
+yass_pfc_one_lane,hold_slack_ns,0.003269
 yass_pfc_one_lane,max_delays_ns,1.176
 yass_pfc_one_lane,period_ns,1.176
-yass_pfc_one_lane,power_mw,81.0117
-yass_pfc_one_lane,setup_slack_ns,0.197755
+yass_pfc_one_lane,power_mw,81.016
+yass_pfc_one_lane,setup_slack_ns,0.1467
 yass_pfc_one_lane,synth_cells,19405
 yass_pfc_one_lane,timed_endpoints,20430
-yass_pfc_one_lane,wire_length_um,273684
+yass_pfc_one_lane,wire_length_um,274621

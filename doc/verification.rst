@@ -10,8 +10,10 @@ clock figures per level, timing across the hierarchy and the hand-off views.
 Every check runs on both tops, ``yass_pfc`` and ``yass_pfc_one_lane``, as well
 as the partition where it applies. Each check reads the latest stage that its
 level has reached (final, else the routed, clock-tree or placed one), and each
-has a failing case under ``tests/cases/checks/`` with a ``test-`` target that
-shows the failure.
+has a failing case with a ``test-`` target that shows the failure. The bad
+inputs of the release 1.3 checks lie under ``tests/cases/checks/``; those of the
+spare, base digest and spare flop checks are written into ``build/`` by the
+scripts under ``scripts/cases/`` from the level's own layout.
 
 ``make own-checks`` runs every check for each level that has a netlist, then
 every failing case, and ends with the line ``N passed, M failed``. Logs and
@@ -58,6 +60,33 @@ are called through the make variables of ``tools/tools.mk`` (see
      - ``scripts/check_views.py``, ``scripts/check_views.tcl``
      - ``make check-views LEVEL=...``
      - ``make test-check-views``
+   * - Spare reach
+     - ``scripts/spare_reach.py``
+     - ``make spare-reach LEVEL=...``
+     - ``make test-spare-reach`` (one cluster left; one spare XOR taken out)
+   * - Base digest
+     - ``scripts/base_digest.py``
+     - ``make base-digest LEVEL=...``, ``make base-rebuild COMMIT=... LEVEL=...``
+     - ``make test-base-digest`` (a filler moved, made SL or removed; one M9 shape moved)
+   * - Spare flops in the scan and clock checks
+     - ``scripts/scan_shift.py``, ``scripts/clock_report.tcl``
+     - with the scan shift and clock report
+     - ``make test-spare-cells`` (a spare flop on another cluster's tie net, one on a chain with
+       its clock tied; one wired into a chain passes)
+
+The spare reach check takes every register and gate of a level's synthesized
+netlist and finds it in the layout by name, or, where repair has rebuilt it, at
+the cells that took over its nets, and measures the Manhattan distance from its
+centre to the centre of the nearest complete cluster of free spares (every
+input on its own cluster's tie nets, no output on a net). It fails above
+25 um, on an incomplete cluster, on any register or non-buffer gate that the
+layout no longer holds, and when more than 2% of the targets are missing.
+
+The base digest check holds a level's final placement (every component with its
+master, place, orientation and status, fill and taps included, with the die and
+rows), its GDS base layers (front-end layers, V0 and the cells' own M1) and its
+supply grid above the signal layers (V7, M8, V8, M9) to the digests recorded in
+``runs/base_digest.txt``.
 
 Floorplan
 =========

@@ -324,3 +324,94 @@ column.
      - n/a
      - n/a
      - hold_trace_release_1_3.rst
+   * - R25a to R25f
+     - all three
+     - ``make final`` in the working build while the spare plan was set (record); R25e: the trial on
+       R25d's two-lane top with its seven sign-off checks passed
+     - +118 / +159 / +139 (R25f, flow)
+     - 0
+     - +5.7 / +5.1 / +5.1 (R25f, flow)
+     - 0
+     - 0
+     - clusters 8 / 47 / 49 (R25f)
+     - release_1_4.rst
+   * - R26
+     - all three
+     - from an empty build, ``make signoff`` with ``--record`` at commit b37c220, clusters placed
+       after global placement; SIGNOFF PASS at all three levels, own checks 33 of 33, 2,839 s;
+       chip power 81.180 and 81.389 mW and 353 one-lane hold cells over their targets
+     - +122 / +171 / +127
+     - 0
+     - +4.8 / +4.2 / +4.0
+     - 0
+     - 0
+     - 996 / 3,887 / 3,628 (cells)
+     - release_1_4.rst
+   * - R26t
+     - two-lane top
+     - the metal-only trial on R26's base: 10 nets rerouted, seven trial checks passed (2,121 s at
+       ``-j 3``)
+     - +171
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - no cell changed
+     - trial_eco_1_4.rst
+   * - R27
+     - all three
+     - from an empty build, ``make signoff`` with ``--record`` at commit 4ff2ae4, clusters after the
+       tree; SIGNOFF PASS at all three levels, own checks 32 of 33 (the one-lane top's views 2.74 ps
+       from sign-off at TT), 2,517 s; R27b: views for each corner, check passed
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4.rst
+   * - R28
+     - all three
+     - from an empty build, ``make signoff`` with ``--record`` at commit 8b8a447 (the release's
+       run); SIGNOFF PASS at all three levels (28, 29, 29 checks), own checks 33 of 33, 2,480 s;
+       digests equal R27's
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4.rst, breakdown.rst
+   * - R29
+     - two-lane top
+     - the metal-only trial on R27's build (R28's base): 10 nets rerouted, no cell changed, seven
+       trial checks passed (2,246 s at ``-j 3``)
+     - +169
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - no cell changed
+     - trial_eco_1_4.rst
+   * - R30
+     - all three
+     - R30_TEXT
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt
+   * - R31
+     - two-lane top
+     - ``make base-rebuild COMMIT=8b8a447 LEVEL=yass_pfc``: the partition and the top rebuilt in a
+       clone at six threads, all three digests equal to the record (108 s); R31b, against a record
+       holding R26's digests for that commit, stopped on ``placement`` and ``gds_base``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst

@@ -132,7 +132,8 @@ Record runs
      - the seven trial checks pass (run record "Metal-only trial on the release 1.4 base")
    * - R30
      - ``make release THREADS=6`` on R28's build in a clone beside the lock
-     - R30_RESULT
+     - SIGNOFF PASS at all three levels, 29, 30 and 30 checks, ``lock`` passed at each and ``levels``
+       at both tops, 1,895 s (``runs/signoff_<level>.txt``)
    * - R31
      - ``make base-rebuild COMMIT=8b8a447 LEVEL=yass_pfc`` in the working checkout
      - the partition and the top rebuilt in a clone of the commit at the recorded six threads; all

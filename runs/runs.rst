@@ -395,7 +395,9 @@ column.
      - trial_eco_1_4.rst
    * - R30
      - all three
-     - R30_TEXT
+     - ``make release THREADS=6`` on R28's build at commit ea1bb9c in a clone beside the lock: the
+       partition's release run under ``build/signoff/``, then both tops side by side; SIGNOFF PASS
+       at all three levels (29, 30 and 30 checks, ``lock`` and ``levels`` passed), 1,895 s
      - +127 / +169 / +147
      - 0
      - +5.9 / +3.7 / +3.3

@@ -10,106 +10,149 @@ sends a result packet per PPDU on AXI4-Stream. The one-lane derivative (`yass_pf
 same top built with one Viterbi lane that holds two codewords, for a decision bound of 200 cycles
 instead of 120, on a smaller die.
 
-![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner](doc/yass_pfc_final.png)
+![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner, the spare-cell clusters marked in red](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill (the layout of run R21, release 1.3). The partition alone is in
-`doc/pfc_antenna_final.png` and the one-lane top in `doc/yass_pfc_one_lane_final.png`.*
+*`yass_pfc` after routing and fill, with its 47 spare-cell clusters marked in red (the layout of run
+R28, release 1.4). The partition alone is in `doc/pfc_antenna_final.png` and the one-lane top in
+`doc/yass_pfc_one_lane_final.png`.*
 
 ## Targets and results
 
 The RTL was frozen at commit d340731 and opened twice: at commit 7641679 to clock each memory macro
 only in cycles with an access (release 1.1), and at commits 0610aee, c3a2732 and 536c9ab to make the
 decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze).
-Release 1.3 changed no RTL, model, bench or case: `git diff 8b47f27 -- rtl models tb/yass_pfc_tb.sv
-tb/bench.f tests/cases/top tests/cases/antenna` is empty. The figures below come from run R21,
-`make signoff` on a fresh clone of commit e7bce10 with an empty build, which rebuilt all three levels
-to GDS with their views, signed each off whole and ran the own checks on both tops, and from run
-R22, which rebuilt all three levels from an empty build in a clone of commit 1ae5ffb (which adds
-only R21's record and documents) and ran `signoff run --release` at each level; R22's sign-off
-figures equal R21's. Release 1.2's figures (R17) stand beside them where they moved. Each
-figure names its run; the runs are recorded in `runs/` with the sign-off report lines.
+Releases 1.3 and 1.4 changed no RTL, model, bench or case: `git diff 1ae5ffb -- rtl models tb
+tests/cases` is empty. Release 1.4 adds spare-cell clusters to every level (specification, Spare
+cells). The figures below come from run R28, `make signoff` with `--record` on a fresh clone of
+commit 8b8a447 with an empty build, which rebuilt all three levels to GDS with their views, signed
+each off whole and ran the own checks, and from run R30, `make release` on R28's build. Release
+1.3's figures (R21) stand beside them. Each figure names its run; the runs are recorded in `runs/`
+with the sign-off report lines.
 
 ### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R21, R22, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R21, R22, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases, all levels | all pass | 27 passed, 0 failed | R21, `make own-checks` |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R21) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R21) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R21) |
-| Hold cells (partition / top) | at most 200 / 1,000 | 103 / 233 (R17: 432 / 2,984) | R21, `scripts/breakdown.py`, `runs/breakdown.rst` |
-| Setup, slow corner, func (partition / top) | at least +100 ps | +105.0 ps / +169.7 ps (R17: +123.0 / +146.6) | R21 |
-| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.5 ps, both at FF (R17: +10.6 / +10.0) | R21 |
-| Flat timing across the hierarchy | no negative slack | setup +104.9 ps (SS), hold +4.2 ps (FF) | R21, `make flat-timing LEVEL=yass_pfc` |
-| Cell area (partition / top) | at most 1,000 / 3,900 um² | 982.7 / 3,810.5 um² (R17: 1,011.5 / 4,046.6) | R21 |
-| Chip power, TT, workload (partition / chip) | not above R17 | 8.291 / 81.08 mW (R17: 8.295 / 81.22) | R21 |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R21; cause and fix of the top's margin in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at all three levels | R21 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R21 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R21, `runs/mutants.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R21 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R21; `make check-floorplan` |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R21 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R21 |
-| SLVT share | at most 25% | 0.0% partition, 0.2% top | R21, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 1.1 ps at both levels, both modes, SS, TT and FF (24 items) | R21, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.9 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R21, `make check-views` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R28, R30, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R28, R30, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases, all levels | all pass | 33 passed, 0 failed | R28, `make own-checks` |
+| Spare reach (partition / top) | every register and gate of the synthesized netlist within 25 um of a complete cluster | 8 clusters, farthest cell 20.3 um / 47 clusters, 24.4 um | R28, `make spare-reach` |
+| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 658 cells, 75.38 um² | R28, `runs/breakdown.rst` |
+| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R28) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R28) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R28) |
+| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 260 (R21: 103 / 233) | R28, `scripts/breakdown.py`, `runs/breakdown.rst` |
+| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +168.6 ps (R21: +105.0 / +169.7) | R28 |
+| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.7 ps, both at FF (R21: +5.9 / +3.5) | R28 |
+| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +3.3 ps (FF) (R21: +104.9 / +4.2) | R28, `make flat-timing LEVEL=yass_pfc` |
+| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,887.7 um² (R21: 982.7 / 3,810.5) | R28 |
+| Chip power, TT, workload (partition / chip) | chip not above 81.13 mW (release 1.4) | 8.292 / 81.079 mW (R21: 8.291 / 81.082) | R28 |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R28; cause and fix of the top's margin in `runs/ir_margin.rst` |
+| DRC, LVS, routing | clean | clean at all three levels | R28 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R28 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R28, `runs/mutants.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R28 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R28; `make check-floorplan` |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R28 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R28 |
+| SLVT share, spares counted | at most 25% | 0.2% partition, 0.1% top | R28, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.01 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items) | R28, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.6 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R28, `make check-views` |
 | Two-lane RTL against release 1.1's | equivalent | equivalent, and a broken netlist found to differ | `make equivalence-release`, `runs/equivalence_release.rst` |
+| Base digests (placement, GDS base layers, supply grid) | recorded; a rebuild must match | recorded for all three levels (`runs/base_digest.txt`); a rebuild from the commit matched | R28, R31 |
+| Metal-only trial on the base | `frozen`, `equiv`, `rtl`, `slack`, `routing`, `drc`, `parasitics` pass, base layers unchanged | all seven passed; no cell added, moved or resized, 10 nets rerouted | R29, `runs/trial_eco_1_4.rst` |
 
-Against release 1.2 (R17), the hold cells fell from 432 to 103 in the partition and from 2,984 to
-233 at the top, where they fixed hold at its causes (`runs/release_1_3.rst`). The worst hold slack
-at FF fell from +10.0 to +3.5 ps at the top, since hold repair no longer pads paths that already
-meet its 5 ps, and the partition's setup at SS fell from +123.0 to +105.0 ps on a filter path whose
-cause was not traced.
+Against release 1.3 (R21), the spares add 12.83 um² to the partition and 75.38 um² to the top, and
+every other figure moves within the layouts' noise. The partition's setup at SS rose from +105.0 to
++127.3 ps, because the filter path that limited R21 lost 20 ps to its clock there and no longer
+limits (`runs/release_1_4.rst`). The top has 27 hold cells more (236 at the ECO stage against 210),
+on a tree that came out with 250 buffers against 270.
 
 ### One-lane top
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R21, R22b, `runs/signoff_yass_pfc_one_lane.txt` |
-| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R21); specification, Decision latency with one lane |
-| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R21) |
-| Product latency | exactly 5 cycles | 5 (the same partition) | R21 |
-| Hold cells | at most 1,000 | 220 (R17: 4,223 at a 12 ps ECO margin) | R21, `scripts/breakdown.py` |
-| Setup, slow corner, func | at least +100 ps | +197.8 ps (R17: +116.9) | R21 |
-| Hold, SS and FF, both modes | no negative slack | +13.1 ps (SS), +3.7 ps (FF) (R17: +33.9 / +14.4) | R21 |
-| Flat timing across the hierarchy | no negative slack | setup +104.9 ps (SS), hold +2.8 ps (FF) | R21, `make flat-timing LEVEL=yass_pfc_one_lane` |
-| Cell area, top's own | at most 3,650 um² | 3,527.9 um² (R17: 3,840.6) | R21 |
-| Chip power, TT, workload | not above R17 | 81.01 mW (R17: 81.02) | R21 |
-| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R21 |
-| SLVT share | at most 25% | 1.5% | R21, `make slvt-share` |
-| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R21; specification, Floorplan with one lane |
-| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R21 |
-| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R21, `runs/mutants.rst` |
-| Cells, own | at most 38,000 | 19,405 synthesized | R21 |
-| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 1.7 ps of sign-off (24 items); Liberty within 3.8 ps of flat timing at 430 setup and 428 hold ports | R21, `make check-views LEVEL=yass_pfc_one_lane` |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R28, R30, `runs/signoff_yass_pfc_one_lane.txt` |
+| Spare reach | as above | 49 clusters, farthest cell 21.8 um | R28, `make spare-reach` |
+| Spare cells | reported as a class | 686 cells, 78.59 um² | R28, `runs/breakdown.rst` |
+| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R28); specification, Decision latency with one lane |
+| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R28) |
+| Product latency | exactly 5 cycles | 5 (the same partition) | R28 |
+| Hold cells | at most 300 (release 1.4) | 226 (R21: 220) | R28, `scripts/breakdown.py` |
+| Setup, slow corner, func | at least +100 ps | +146.7 ps (R21: +197.8) | R28 |
+| Hold, SS and FF, both modes | no negative slack | +18.3 ps (SS), +3.3 ps (FF) (R21: +13.1 / +3.7) | R28 |
+| Flat timing across the hierarchy | no negative slack | setup +126.0 ps (SS), hold +3.2 ps (FF) (R21: +104.9 / +2.8) | R28, `make flat-timing LEVEL=yass_pfc_one_lane` |
+| Cell area, top's own, spares included | at most 3,650 um² | 3,591.2 um² (R21: 3,527.9) | R28 |
+| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.016 mW (R21: 81.012) | R28 |
+| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R28 |
+| SLVT share, spares counted | at most 25% | 0.1% | R28, `make slvt-share` |
+| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R28; specification, Floorplan with one lane |
+| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R28 |
+| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R28, `runs/mutants.rst` |
+| Cells, own | at most 38,000 | 19,405 synthesized | R28 |
+| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.01 ps of sign-off (24 items); Liberty within 4.6 ps of flat timing at 430 setup and 428 hold ports (R21: 3.8 ps) | R28, `make check-views LEVEL=yass_pfc_one_lane` |
+
+The one-lane top's setup at SS fell from +197.8 to +146.7 ps, still above its bar: its setup repair
+aims at 60 ps, and the tree came out with 263 buffers against 303 (R21).
 
 Against the two-lane top (`python3 scripts/breakdown.py --top yass_pfc --against yass_pfc_one_lane`
-on R21's build, `runs/breakdown.rst`):
+on R28's build, `runs/breakdown.rst`):
 
 | Figure | `yass_pfc` | `yass_pfc_one_lane` | Change |
 |---|---|---|---|
-| Chip power, TT, workload (`power_mw`) | 81.082 mW | 81.012 mW | -0.071 mW |
-| Clock tree | 1.781 mW | 1.693 mW | -0.088 mW |
-| Registers | 3.668 mW | 3.656 mW | -0.012 mW |
-| Macros by Liberty, fixed macro estimates, partitions | 75.372 mW | 75.375 mW | +0.003 mW, not lower |
-| Top's cell area (`cell_area_um2`) | 3,810.5 um² | 3,527.9 um² | -282.6 um² |
-| Synthesized logic, registers | 3,566.2 um² | 3,279.9 um² | -286.3 um² |
-| Hold cells | 233, 18.5 um² | 220, 17.6 um² | -0.9 um² |
-| Repair and timing-driven placement buffers, logic rebuilt by repair | 132.9 um² | 137.9 um² | +5.0 um², not lower |
+| Chip power, TT, workload (`power_mw`) | 81.079 mW | 81.016 mW | -0.063 mW |
+| Clock tree | 1.761 mW | 1.691 mW | -0.070 mW |
+| Registers | 3.667 mW | 3.663 mW | -0.004 mW |
+| Macros by Liberty, fixed macro estimates, partitions | 75.378 mW | 75.381 mW | +0.003 mW, not lower |
+| Top's cell area (`cell_area_um2`) | 3,887.7 um² | 3,591.2 um² | -296.6 um² |
+| Synthesized logic, registers | 3,565.0 um² | 3,255.4 um² | -309.7 um² |
+| Hold cells | 260, 22.1 um² | 226, 17.5 um² | -4.6 um² |
+| Spare cells | 658, 75.4 um² | 686, 78.6 um² | +3.2 um², not lower |
+| Repair and timing-driven placement buffers, logic rebuilt by repair | 134.0 um² | 144.0 um² | +10.0 um², not lower |
 | Die | 64,089 um² | 62,361 um² | -1,728 um² |
 
 The power hardly moves, because 75.4 mW of the chip's 81.1 mW are the eight partitions and the four
-register files, which both builds share. The lane's two sets of path metrics and both survivor
-memories stay, and the one lane runs the second U-SIG subblock's steps after the first's, so the
-register power falls little with the 110 fewer registers. The one-lane top's setup repair aims at
-60 ps instead of 15 (`runs/release_1_3.rst`), which adds timing-driven buffers on its lane's
-add-compare-select loop, where the slot select rides. Each cause was reasoned from the breakdown's
-classes; no path or activity was traced for the register and macro rows.
+register files, which both builds share. The one-lane top carries two clusters more than the
+two-lane top on its smaller die, because its logic spreads into more of the channels (eight clusters
+in the channel between the partition rows against five). Each cause was reasoned from the
+breakdown's classes; no path or activity was traced for the register and macro rows.
 
 ## Releases
+
+### Release 1.4
+
+Release 1.4 is signed off as the specification defines it (Sign-off): one `make signoff` from a
+fresh clone with an empty build (R28, commit 8b8a447) gave SIGNOFF PASS at all three levels, and
+every own check passed (33 passed, 0 failed), the spare reach check and its failing cases among
+them. Under the release bars, `make release` on R28's build gave SIGNOFF PASS at each level, with
+29, 30 and 30 checks, `lock` passed at each level and `levels` at both tops, in 1,895 s (R30, at
+commit ea1bb9c, which adds only R28's record to 8b8a447). The pending list `signoff/pending` is empty, and `git diff 1ae5ffb -- rtl models
+tb tests/cases` is empty.
+
+Changed since release 1.3 (`runs/release_1_4.rst`):
+
+- Every level carries clusters of 14 LVT spare cells (1.604 um²): 8 in the partition, 47 at the
+  two-lane top and 49 at the one-lane top, placed by query where the synthesized logic lies so that
+  every register and gate has a complete cluster within 25 um. Their inputs are tied to their own
+  cluster's tie cells, their outputs are open, and the gates, ties and tie nets are dont_touch
+  (specification, Spare cells). The clusters go in after the clock tree, because inserted after
+  global placement they changed every tree and R26 missed chip power and the one-lane top's hold
+  cells (design review RR-1).
+- Every flow step and own check that finds scan flops or registers skips a spare while it is free,
+  judged from its connections, so a spare that a fix wires in is an ordinary cell (SP-1, SR-3). The
+  stage checks allow an unclocked register only where it is a free spare flop on its own cluster's
+  tie-low net. Every own check and figure that counts cells names the spares as a class.
+- New own checks with failing cases: the spare reach (`make spare-reach`), the base digest of each
+  level's placement, GDS base layers and supply grid above the signal layers
+  (`runs/base_digest.txt`, `make base-digest`, `make base-rebuild COMMIT=... LEVEL=...`), and the
+  spare flop rules of the scan shift and clock checks.
+- Each level's hand-off views add each mode's constraints for each corner, whose budgets count from
+  the register that sign-off picks at that corner (design review RR-2, integration notes).
+- `make trial-eco` tries the first metal-only fix on the two-lane top's base (R29,
+  `runs/trial_eco_1_4.rst`); it is not released.
+- Two reviews: five faults of the plan (design review SP-1 to SP-5) and five of the spare plan and
+  the trial's method (SR-1 to SR-5), and two faults that the record runs found (RR-1, RR-2), each
+  with its fix and covering run.
 
 ### Release 1.3, commit 1ae5ffb
 
@@ -276,50 +319,74 @@ repository's history; the release is commit 30eead8.
 Closed: the specification and interface, the reference model and its cases, the full RTL of both
 builds (frozen, opened for the macros' clock gates and for the decoder count), one top bench for
 both builds and the partition's bench with coverage and mutants, constraints by mode, the flow from
-synthesis to GDS with scan, clock trees, macro clock gates and the power grid for all three levels,
-the outlines fixed in numbers, the sign-off of all three levels from an empty build (R21) and
-under the release bars with the lock judged (R22, R22b, and R23 by `make release`), hold fixed at
-its causes with the hold cells traced by class before (`runs/hold_trace.rst`) and after
-(`make hold-trace`, R24, `runs/hold_trace_release_1_3.rst`), the
-hand-off views of every level with timing models that agree with timing of their netlists at every
-port, the two-lane RTL proved equal to release 1.1's, the power and area breakdown of both tops
-(`runs/breakdown.rst`), the IR and hold margins with their causes, and the project's own checks
-(floorplan, scan shift through every chain, four-state run, SLVT share, keep-out, clock report,
-flat timing, views) on both tops, each seen to fail on a bad input. No pending row stands in
-`signoff/pending`, because no sign-off check and no own check fails.
+synthesis to GDS with scan, clock trees, macro clock gates, spare-cell clusters and the power grid
+for all three levels, the outlines fixed in numbers, the sign-off of all three levels from an empty
+build (R28) and under the release bars with the lock judged (R30, `make release`), hold fixed at its
+causes with the hold cells traced by class (`runs/hold_trace.rst`, `make hold-trace`), the base
+digests of release 1.4 with a rebuild from its commit that matched them (R31), a metal-only trial
+on the two-lane top's base that passed the trial's sign-off checks (R29), the hand-off views of
+every level with timing models that agree with timing of their netlists at every port and
+constraints for each mode and corner, the two-lane RTL proved equal to release 1.1's, the power and
+area breakdown of both tops (`runs/breakdown.rst`), the IR and hold margins with their causes, and
+the project's own checks (floorplan, scan shift through every chain, four-state run, SLVT share,
+keep-out, clock report, flat timing, views, spare reach, base digest) on both tops, each seen to
+fail on a bad input. No pending row stands in `signoff/pending`, because no sign-off check and no
+own check fails.
 
 Open, and judged by no limit:
 
-- Hold at FF is small at every level: +5.9 ps (partition), +3.5 ps (two-lane) and +3.7 ps
-  (one-lane) at sign-off, and +4.2 and +2.8 ps in flat timing (R21). The ECO stage repairs hold to
+- Hold at FF is small at every level: +5.9 ps (partition), +3.7 ps (two-lane) and +3.3 ps
+  (one-lane) at sign-off, and +3.3 and +3.2 ps in flat timing (R28). The ECO stage repairs hold to
   5 ps on the flow's own extraction and pads no path that meets that, and sign-off reads a little
-  less.
+  less. A metal-only fix can add no hold cell, so its hold at FF rests on this margin (the trial
+  kept the base's +3.7 ps, R29).
 - The flow picks one reference register for the port budgets with its two corners loaded, and
   sign-off one at each corner. The review measured up to 7.6 ps between them on a trial layout
-  (design review HR-5); no port path misses at sign-off, and flat timing takes sign-off's.
+  (design review HR-5), and on R27's one-lane top sign-off's own registers at SS and TT lay 2.5 ps
+  apart, so a mode's handed-over constraints read back 2.7 ps from sign-off at TT (RR-2). The
+  views now add each corner's constraints, which read back within 0.01 ps; the flow's own choice
+  is unchanged, no port path misses at sign-off, and flat timing takes sign-off's registers.
 - The partition clock pins are balanced on the midpoint of the view's earliest and latest
-  register latency, which the delayed bank writers raise. At SS the partitions fire -11.3 to
-  +8.4 ps from their capture flops (R21). The registers that drive the partition's outputs sit 5
-  to 6 ps before that midpoint at FF (R24). A balance on the views' clock-to-output arcs was not
-  tried.
-- Partition outputs keep 197 hold cells at the two-lane top and 167 at the one-lane top (R24), on
-  top flops 9 to 29 ps later than the mean capture arrival that the pin is balanced on. Most sit
-  behind `u_antenna5`, where the ECO stage's balance took out a 13 ps buffer for an 11.2 ps gap
-  and left the partition early; a balance that rounds towards a late partition, or a finer step,
-  was not tried (`runs/hold_trace_release_1_3.rst`).
-- The tops' clock-tree stage runs the layout tool's setup repair, whose own hold pass the hold
-  option does not reach (5 and 13 cells in R21, 42 on one trial layout, some of them on a setup
-  path).
-- The partition's setup at SS fell from +123.0 to +105.0 ps (R21), on a filter path away from the
-  delayed bank writers; its cause was not traced. The one-lane top reaches +197.8 ps with its
-  setup repair aimed at 60 ps, which costs 1.5% SLVT cells.
+  register latency, which the delayed bank writers raise. The registers that drive the partition's
+  outputs sat 5 to 6 ps before that midpoint at FF in release 1.3 (R24). A balance on the views'
+  clock-to-output arcs was not tried, and the balance was not traced again on R28.
+- Partition outputs kept 197 and 167 hold cells at the tops in release 1.3 (R24), on top flops 9
+  to 29 ps later than the mean capture arrival that the pin is balanced on, most behind
+  `u_antenna5`. A balance that rounds towards a late partition, or a finer step, was not tried.
+  The hold cells of R28 were counted by the breakdown but not traced by class.
+- The tops' setup repair finishes with a sizing step that pads hold on its own, which the hold
+  option does not reach: 4 and 57 cells at the tree stage and 20 and 9 on global routes at the two
+  tops in R28. In R26, with the spares placed before the tree, that step padded 221 ends at the
+  one-lane top's global routes (design review RR-1).
+- The partition's worst setup path at SS is the noise estimate's accumulation in R28 (+127.3 ps),
+  whose data takes 0.98 ns and which loses 8 ps to the tree. Release 1.3's drop to +105.0 ps came
+  from the filter path's clock, whose launch leaf was 38 ps later than its capture leaf in R21
+  (`runs/release_1_4.rst`). A tighter skew bound changed nothing, because the tree builder's own
+  estimate of its skew was 3.4 ps.
+- The one-lane top's setup repair aims at 60 ps; its SLVT share is 0.1% in R28.
+- The two-lane Viterbi lanes still read their survivor memory in the cycle that ends a traceback,
+  whose data they do not use. The one-lane lane already holds its reads low then
+  (`reading = trace_start | (tracing & ~trace_end)`), so this item is true only of the two-lane
+  top. The fix was tried as a metal-only change on the release 1.4 base (R29,
+  `runs/trial_eco_1_4.rst`) and is not released; the patched RTL and netlist were not simulated.
+- The metal-only trial routes each changed net again in full, so its two gates change M1 to M7 and
+  V1 to V6: lane 0's read enable ran 80 um on M6 and M7 in the base. Keeping the unchanged branches
+  of a net and routing only the new ones was not tried. The clock nets' non-default spacing to the
+  changed nets rests on the router and on one read of a working trial layout, not on a check of the
+  project.
+- The reach check scores a synthesized cell that repair rebuilt (153 / 309 / 320 of them in R28) at
+  the cells that took it over, by shared nets. Once a fix uses a cluster, the cells it served can
+  lie beyond 25 um of the next free one (one cell, 27.6 um, at the two-lane top after the trial,
+R29).
+- No spare flop has been used on a layout: the chain rule for one in use is shown on a netlist case
+  (`make test-spare-cells`). The DEF keeps no dont_touch, so a database read back from a patched DEF
+  loses it on the spares.
+- The base digest record holds no tool versions: a rebuild with another layout tool or KLayout
+  version fails the digest without saying why.
 - That a gated macro behaves as one that sees an edge with its enable low rests on the macro models
   and the kit's views, not on a proof; scan mode was not compared with the frozen RTL
   (`runs/equivalence_rtl.rst`). Sign-off does not judge slew at macro clock pins; the gates were
   sized so that they match the buffers they replaced.
-- A Viterbi lane still reads its survivor memory in the cycle that ends a traceback, whose data it
-  does not use, so the gated read clock rises once per codeword more than needed. The RTL was not
-  changed for it.
 - Two drawn mutants survive at the two-lane top (one more in its control draw), four at the
   one-lane top (one more in control) and six at the partition. The one-lane top meets the bar of 26
   of 30 with no margin. Macro reads and writes that change no data are caught by the unit benches
@@ -374,8 +441,8 @@ environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy r
 (1,052 s, beside the release run), a76fc7a (883 s), 8b47f27 (12 of 12, 1,791 s, beside the three
 release runs of R18), b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
 two at a time and the three levels' function checks side by side) and f38fbbe (12 of 12, 301 s,
-alone on an idle machine after the release runs of R22). Nothing had to move into `make
-signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
+alone on an idle machine after the release runs of R22) and 8af0e2d (12 of 12, 490 s, beside the
+release runs of R30). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, runs the sign-off command on each level and then the project's own checks
@@ -391,7 +458,12 @@ the partition's run, then both tops side by side, each in `build/release/<level>
 the specification's lock, `lock` is judged too. The target was added after R22, and on R22's build
 at commit f38fbbe gave SIGNOFF PASS at all three levels in 2,255 s (R23, `runs/release_1_3.rst`).
 `make hold-trace` prints every level's hold cells by class, cause and stage from the build's
-final and routed databases (R24, 30 s).
+final and routed databases (R24, 30 s). `make spare-reach LEVEL=...` measures the reach rule on a
+level's latest layout. `make base-digest LEVEL=...` prints a built level's digests, and `make
+base-rebuild COMMIT=... LEVEL=...` clones a commit under `build/base/`, lays the level out there at
+the thread count of `runs/base_digest.txt` and stops unless its digests match the record (R31 took
+the two-lane top, with the partition first, from commit 8b8a447). `make trial-eco` runs the
+metal-only trial on a built tree (`make trial-layout`, about 2 minutes, then `make trial-signoff`).
 
 Tools the project needs:
 
@@ -412,8 +484,9 @@ Tools the project needs:
 | `tests/model/`, `tests/cases/` | the reference model, the case generator and the generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow, one Tcl script per stage and level |
-| `signoff/`, `designs/` | sign-off configurations with the locked limits, design descriptions |
-| `scripts/` | the project's own checks, CI and bench scripts, the layout pictures |
+| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane top's shared with the metal-only trial's through `yass_pfc_setup.toml`), design descriptions |
+| `scripts/` | the project's own checks, CI and bench scripts, the layout pictures, the metal-only trial's mapping and DEF splice; `scripts/cases/` writes the new checks' bad inputs into `build/` |
+| `eco/` | RTL patches of metal-only fixes, applied by make to a scratch worktree (the read-enable trial) |
 | `doc/` | specification, interface, memory map, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off report lines |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |

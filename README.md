@@ -119,9 +119,10 @@ breakdown's classes; no path or activity was traced for the register and macro r
 
 ## Releases
 
-### Release 1.4
+### Release 1.4, commit bec8003
 
-Release 1.4 is signed off as the specification defines it (Sign-off): one `make signoff` from a
+Release 1.4 is commit bec8003, which adds only records and documents to the flow of commit 8b8a447.
+It is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R28, commit 8b8a447) gave SIGNOFF PASS at all three levels, and
 every own check passed (33 passed, 0 failed), the spare reach check and its failing cases among
 them. Under the release bars, `make release` on R28's build gave SIGNOFF PASS at each level, with

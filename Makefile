@@ -1,7 +1,11 @@
 include tools/tools.mk
 
 LEVEL ?= pfc_antenna
-THREADS ?= 4
+
+# Every level is built at the thread count that the base record names, since a layout repeats exactly
+# only at a fixed count.
+RECORD_THREADS := $(shell awk '$$1 == "threads" { print $$2 }' runs/base_digest.txt)
+THREADS ?= $(RECORD_THREADS)
 PLATFORM_DIR := build/platform/asap7
 TIME := /usr/bin/time -f "%e s, %M kB"
 
@@ -246,8 +250,10 @@ endef
 $(foreach top,$(TOPS),$(eval $(call top_timing,$(top))))
 
 # SIGN-OFF
-# Without LEVEL, every level from the committed files to GDS with its views, each signed off whole,
-# then the project's own checks. With LEVEL, that level to GDS and its sign-off alone.
+# Without LEVEL, every level from the committed files to GDS with its views, each compared with the
+# base record and signed off whole, then the project's own checks. With LEVEL, that level to GDS and
+# its sign-off alone. The two-lane top is the release 1.4 base with a metal-only change (METAL-ONLY
+# CHANGE below).
 # SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
 .PHONY: signoff-level signoff-all bump-sources pictures $(addprefix signoff-top-,$(TOPS))
 ifeq ($(origin LEVEL),file)
@@ -261,6 +267,8 @@ signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 
 # The tops depend only on the partition's views, so they are built and signed off side by side.
 signoff-all:
+	$(MAKE) final LEVEL=pfc_antenna
+	$(MAKE) base-check LEVEL=pfc_antenna
 	$(MAKE) signoff LEVEL=pfc_antenna
 	$(MAKE) views LEVEL=pfc_antenna
 	$(MAKE) -j 2 $(addprefix signoff-top-,$(TOPS))
@@ -268,6 +276,8 @@ signoff-all:
 
 # A static pattern, since make looks for no implicit rule of a phony target.
 $(addprefix signoff-top-,$(TOPS)): signoff-top-%:
+	$(MAKE) final LEVEL=$*
+	$(MAKE) base-check LEVEL=$*
 	$(MAKE) signoff LEVEL=$*
 	$(MAKE) views LEVEL=$*
 
@@ -317,8 +327,10 @@ equivalence-rtl: build/platform/done
 equivalence-release: build/platform/done build/pfc_antenna/views/pfc_antenna.lef
 	$(EQUIVALENCE_RELEASE)
 
-check-floorplan: build/$(LEVEL)/place.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/place.def --netlist build/$(LEVEL)/synth.v \
+# The two-lane top's placement is its base's.
+PLACED_DIR = $(if $(filter yass_pfc,$(LEVEL)),$(BASE_BUILD)/yass_pfc,build/$(LEVEL))
+check-floorplan: $(if $(filter yass_pfc,$(LEVEL)),base-layout,build/$(LEVEL)/place.odb)
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(PLACED_DIR)/place.def --netlist $(PLACED_DIR)/synth.v \
 		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter $(TOPS),$(LEVEL)),$(PARTITION_VIEWS)/pfc_antenna.lef)
 
 test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
@@ -543,12 +555,15 @@ test-check-views: build/platform/done
 
 # SPARE REACH
 # Every register and gate of a level's netlist against the complete spare clusters of its latest
-# layout. The failing cases are the partition's layout with one cluster left, and with one cell of a
-# cluster taken out.
+# layout. The two-lane top, whose metal-only change used spares, is judged by the reach to a free cell
+# of each kind, with the reach to a complete cluster reported, and its targets are the base's cells.
+# The failing cases are the partition's layout with one cluster left, and with one cell of a cluster
+# taken out, and the two-lane base with the NORs of the clusters nearest its read clock gates in use.
 .PHONY: spare-reach test-spare-reach
 SPARE_CASE = $(CHECKS)/spare_reach_case
-spare_reach = python3 scripts/spare_reach.py --level $(1) --def $(2) --netlist build/$(1)/synth.v \
-	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(CHECK_PARTITION_LEF))
+REACH_NETLIST = $(if $(filter yass_pfc,$(1)),$(BASE_BUILD)/yass_pfc/synth.v,build/$(1)/synth.v)
+spare_reach = python3 scripts/spare_reach.py --level $(1) --def $(2) --netlist $(call REACH_NETLIST,$(1)) \
+	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(CHECK_PARTITION_LEF)) $(if $(filter yass_pfc,$(1)),--per-kind)
 
 spare-reach: build/platform/done
 	$(call spare_reach,$(LEVEL),$(call latest,$(LEVEL),def))
@@ -563,7 +578,13 @@ test-spare-reach: build/platform/done
 	python3 scripts/cases/strip_spares.py --drop spare_00_xor2 $(call latest,pfc_antenna,def) $(SPARE_CASE)/no_xor2.def
 	! $(call spare_reach,pfc_antenna,$(SPARE_CASE)/no_xor2.def) > $(SPARE_CASE)/no_xor2.log
 	grep -q "^FAIL spare_reach pfc_antenna: cluster spare_00 incomplete, missing xor2$$" $(SPARE_CASE)/no_xor2.log
-	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out"
+	python3 scripts/cases/use_spares.py --use spare_40_nor2 --use spare_25_nor2 $(BASE_BUILD)/yass_pfc/final.def \
+		$(SPARE_CASE)/nearest_nors.def
+	! $(call spare_reach,yass_pfc,$(SPARE_CASE)/nearest_nors.def) > $(SPARE_CASE)/nearest_nors.log
+	grep -q "^FAIL spare_reach yass_pfc NOR2x1_ASAP7_75t_L: 1 targets beyond 25 um of a free one, farthest 27.6 um (_41893_)$$" \
+		$(SPARE_CASE)/nearest_nors.log
+	test "$$(grep -c '^FAIL' $(SPARE_CASE)/nearest_nors.log)" = 1
+	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out, and the two-lane base with the NORs of spare_40 and spare_25 in use"
 
 # SPARE CELL CASES
 # The scan shift check on the partition with spare flops added: a free one beside one in use, linked
@@ -637,7 +658,7 @@ hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb fina
 # LEVEL's build and writes its two lines to build/<level>/base_digest.txt. base-rebuild clones COMMIT
 # under build/base/, builds LEVEL there at the recorded thread count (a top on the partition's views,
 # built in the same clone) and compares its digests with the record.
-.PHONY: base-digest base-rebuild test-base-digest
+.PHONY: base-digest test-base-digest
 BASE_DIGEST ?= runs/base_digest.txt
 BASE_CASE = $(CHECKS)/base_digest_case
 base_digest = $(PYTHON_EXE) scripts/base_digest.py
@@ -647,25 +668,12 @@ base-digest:
 	$(base_digest) digest --level $(LEVEL) --def build/$(LEVEL)/final.def --gds build/$(LEVEL)/final.gds \
 		--out build/$(LEVEL)/base_digest.txt
 
-# The clone's make is given none of this make's command line, so that the record alone sets THREADS.
-BASE_COMMIT = $(shell git rev-parse --verify --quiet "$(COMMIT)^{commit}" 2> /dev/null)
-BASE_CLONE = build/base/$(shell git rev-parse --short "$(BASE_COMMIT)" 2> /dev/null)
-BASE_MAKE = env -u MAKEFLAGS -u MFLAGS make -C $(BASE_CLONE)
-base_threads = $(base_digest) threads --level $(LEVEL) --record $(BASE_DIGEST) --commit $(BASE_COMMIT)
-
-base-rebuild:
-	@test -n "$(COMMIT)" && test -n "$(BASE_COMMIT)" || { echo "FAIL base_digest $(LEVEL) commit: COMMIT=$(COMMIT) names no commit"; exit 1; }
-	$(base_threads)
-	rm -rf $(BASE_CLONE)
-	git clone --quiet --no-checkout . $(BASE_CLONE)
-	git -C $(BASE_CLONE) checkout --quiet --detach $(BASE_COMMIT)
-	mkdir $(BASE_CLONE)/build
-	threads=$$($(base_threads)) && \
-		$(if $(filter $(TOPS),$(LEVEL)),$(BASE_MAKE) final views LEVEL=pfc_antenna THREADS=$$threads &&) \
-		$(BASE_MAKE) final LEVEL=$(LEVEL) THREADS=$$threads
-	$(call base_compare,$(LEVEL),$(BASE_CLONE)/build/$(LEVEL)/final.def,$(BASE_CLONE)/build/$(LEVEL)/final.gds,$(BASE_DIGEST)) \
-		--commit $(BASE_COMMIT) --out $(BASE_CLONE)/build/$(LEVEL)/base_digest.txt
-
+# base-check compares a level's final layout with the record: every kind for the partition and the
+# one-lane top, which are released again unchanged, and for the patched two-lane top the base kinds,
+# with each metal and via layer listed as equal or changed.
+base-check:
+	$(call base_compare,$(LEVEL),build/$(LEVEL)/final.def,build/$(LEVEL)/final.gds,$(BASE_DIGEST)) \
+		$(if $(filter yass_pfc,$(LEVEL)),--patched) --out build/$(LEVEL)/base_digest.txt
 test-base-digest:
 	rm -rf $(BASE_CASE) && mkdir -p $(BASE_CASE)
 	$(base_digest) digest --level pfc_antenna --def build/pfc_antenna/final.def --gds build/pfc_antenna/final.gds \
@@ -697,49 +705,74 @@ test-base-digest:
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(BASE_CASE)/grid.log)" = 2
 	@echo "base_digest fails the partition's final DEF and GDS with a filler moved by one site, made SL or removed, each on its own digest alone, and the two-lane top's GDS with one M9 shape moved on its grid digest alone"
 
-# METAL-ONLY TRIAL
-# A fix tried on a copy of the two-lane top's base and never released: the RTL patch in eco/ applied
-# to a scratch worktree and synthesized, its logic mapped onto the nearest spares of the base's final
-# database, the changed nets routed while every other net is held as special wiring, spliced into the
-# base's DEF and streamed. The base must match the recorded digests before the patch, and the patched
-# layout after it. Sign-off then judges the patched layout against the base under
-# signoff/yass_pfc_trial.toml.
-TRIAL = build/trial
-TRIAL_LANES = u_decoder.two_lanes.u_lane0 u_decoder.two_lanes.u_lane1
-TRIAL_CHECKS = frozen,equiv,rtl,slack,routing,drc,parasitics
-TRIAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib
-.PHONY: trial-eco trial-layout trial-signoff
-trial-eco: trial-layout trial-signoff
+# METAL-ONLY CHANGE
+# The two-lane top is never laid out from the RTL in rtl/. Its base is rebuilt in a clone of the
+# record's commit under build/base/, on this tree's partition build and at the record's thread count,
+# and must match every recorded digest before anything is patched. The new RTL is synthesized here
+# for the equivalence checks. Its difference is mapped onto an inverter and a NOR of a free cluster
+# for each lane (scripts/spare_map.py), the connections are made on the base's final database, each
+# changed net keeps the branches of its old wiring that still serve it (scripts/eco_branches.py), the
+# router joins only what is still apart while every other net is held as special wiring, and the new
+# wiring is spliced into the base's DEF and streamed. Sign-off judges the patched layout against the
+# base (the [frozen] table of signoff/yass_pfc.toml).
+.PHONY: base-layout base-check
+RECORD_COMMIT := $(shell awk '$$1 == "commit" { print $$2 }' runs/base_digest.txt)
+BASE_TREE = build/base/$(shell echo $(RECORD_COMMIT) | cut -c1-7)
+BASE_BUILD = $(BASE_TREE)/build
+BASE_TOP = $(BASE_BUILD)/yass_pfc
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS make -C $(BASE_TREE)
+METAL = build/yass_pfc/metal
+METAL_LANES = u_decoder.two_lanes.u_lane0 u_decoder.two_lanes.u_lane1
+METAL_LEFS = $(cell_lefs) $(PARTITION_VIEWS)/pfc_antenna.lef
+METAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib
+# The new connections may use M2 to M4. On M2 and M3 alone one of them took a long detour and left a
+# joint of two abutting patches.
+METAL_LAYERS = M2-M4
 
-trial-layout: $(addprefix build/yass_pfc/final,.odb .def .v .gds) $(PARTITION_VIEWS)/pfc_antenna.lef
-	$(call base_compare,yass_pfc,build/yass_pfc/final.def,build/yass_pfc/final.gds,$(BASE_DIGEST))
-	$(MAKE) spare-reach LEVEL=yass_pfc
-	rm -rf $(TRIAL) && git worktree prune && mkdir -p $(TRIAL)
-	git worktree add --detach $(TRIAL)/source HEAD > $(TRIAL)/worktree.log 2>&1
-	patch -d $(TRIAL)/source -p1 < eco/viterbi_read_end.patch
-	python3 -c 'import json, sys; design = json.load(open("designs/yass_pfc.json")); \
-		design["files"] = ["$(TRIAL)/source/" + name for name in design["files"]]; \
-		json.dump(design, open("$(TRIAL)/yass_pfc.json", "w"), indent=2)'
-	$(TIME) $(SYNTH) top yass_pfc platform $(PLATFORM_DIR) sdc constraints/yass_pfc_flow.sdc out $(TRIAL)/synth.v \
-		files "$(addprefix $(TRIAL)/source/,$(call design_files,yass_pfc))" defines "$(call design_defines,yass_pfc)" \
-		resets "$(RESETS_yass_pfc)" $(SYNTH_yass_pfc) > $(TRIAL)/synth.log 2>&1 || (tail -20 $(TRIAL)/synth.log; exit 1)
-	python3 scripts/spare_map.py --netlist build/yass_pfc/final.v --def build/yass_pfc/final.def --liberty $(CELL_LIBERTY) \
-		$(addprefix --lane ,$(TRIAL_LANES)) --out $(TRIAL)/edits.txt
-	env $(TRIAL_ENV) BASE_DB=build/yass_pfc/final.odb EDITS=$(TRIAL)/edits.txt CHANGED_NETS=$(TRIAL)/changed_nets.txt \
-		OUT_DIR=$(TRIAL) $(LAYOUT) flow/yass_pfc/trial_eco.tcl > $(TRIAL)/trial_eco.log 2>&1 || (tail -20 $(TRIAL)/trial_eco.log; exit 1)
-	env $(TRIAL_ENV) DEF=$(TRIAL)/patched_unrouted.def CHANGED_NETS=$(TRIAL)/changed_nets.txt ROUTING_LAYERS=M2-M7 \
-		OUT_DIR=$(TRIAL) $(LAYOUT) flow/common/route_changed_nets.tcl > $(TRIAL)/route_changed.log 2>&1 \
-		|| (tail -20 $(TRIAL)/route_changed.log; exit 1)
-	grep -h "^held nets\|^routing violations" $(TRIAL)/route_changed.log
-	python3 scripts/splice_def.py --base $(TRIAL)/patched_unrouted.def --routed $(TRIAL)/routed_changed.def \
-		--nets $(TRIAL)/changed_nets.txt --start build/yass_pfc/final.def --out $(TRIAL)/patched.def
+# The clone's make is given none of this make's command line, and its partition is a link to this
+# tree's, whose content stamps it finds up to date.
+$(BASE_TREE)/.checkout:
+	rm -rf $(BASE_TREE)
+	git clone --quiet --no-checkout . $(BASE_TREE)
+	git -C $(BASE_TREE) checkout --quiet --detach $(RECORD_COMMIT)
+	mkdir -p $(BASE_TREE)/build
+	ln -s $(abspath build/pfc_antenna) $(BASE_TREE)/build/pfc_antenna
+	touch $@
+
+base-layout: $(BASE_TREE)/.checkout build/pfc_antenna/views/pfc_antenna.lef
+	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(RECORD_THREADS) > $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
+	$(call base_compare,yass_pfc,$(BASE_TOP)/final.def,$(BASE_TOP)/final.gds,$(BASE_DIGEST)) --out $(BASE_TOP)/base_digest.txt
+
+INPUTS_yass_pfc/metal = $(addprefix $(BASE_TOP)/,final.odb final.def final.v final.gds synth.v base_digest.txt) \
+	build/yass_pfc/synth.v runs/base_digest.txt scripts/spare_map.py scripts/spare_reach.py scripts/liberty_models.py \
+	scripts/eco_branches.py scripts/splice_def.py flow/yass_pfc/spare_edits.tcl flow/common/route_connections.tcl \
+	flow/yass_pfc/metal_final.tcl flow/common/stream_gds.sh $(TOP_TIMING_FILES) $(call top_settings,yass_pfc) \
+	flow/common/libraries.tcl $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef .gds _slow.lib _fast.lib) build/platform/done
+build/yass_pfc/metal.sums: base-layout build/yass_pfc/synth.v
+
+$(addprefix build/yass_pfc/final,.odb .def .v .spef .gds) &: build/yass_pfc/metal.sums
+	rm -rf $(METAL) && mkdir -p $(METAL)
+	python3 scripts/spare_map.py --netlist $(BASE_TOP)/final.v --def $(BASE_TOP)/final.def --liberty $(CELL_LIBERTY) \
+		--synth $(BASE_TOP)/synth.v --lef $(METAL_LEFS) $(addprefix --lane ,$(METAL_LANES)) --out $(METAL)/edits.txt \
+		> $(METAL)/spare_map.log || { tail -5 $(METAL)/spare_map.log; exit 1; }
+	grep "^#" $(METAL)/spare_map.log
+	env $(METAL_ENV) BASE_DB=$(BASE_TOP)/final.odb EDITS=$(METAL)/edits.txt CHANGED_NETS=$(METAL)/changed_nets.txt \
+		OUT_DIR=$(METAL) $(LAYOUT) flow/yass_pfc/spare_edits.tcl > $(METAL)/spare_edits.log 2>&1 || (tail -20 $(METAL)/spare_edits.log; exit 1)
+	python3 scripts/eco_branches.py --base $(BASE_TOP)/final.def --patched $(METAL)/patched_unrouted.def --nets $(METAL)/changed_nets.txt \
+		--lef $(METAL_LEFS) --out $(METAL)/pieces.json --shapes $(METAL)/pieces.txt | tee $(METAL)/eco_branches.log
+	env $(METAL_ENV) DEF=$(METAL)/patched_unrouted.def SHAPES=$(METAL)/pieces.txt ROUTING_LAYERS=$(METAL_LAYERS) OUT_DIR=$(METAL) \
+		$(LAYOUT) flow/common/route_connections.tcl > $(METAL)/route_connections.log 2>&1 || (tail -20 $(METAL)/route_connections.log; exit 1)
+	grep -h "^kept pieces\|^held nets\|^routing violations" $(METAL)/route_connections.log
+	python3 scripts/splice_def.py --base $(METAL)/patched_unrouted.def --routed $(METAL)/routed_connections.def \
+		--nets $(METAL)/changed_nets.txt --pieces $(METAL)/pieces.json --start $(BASE_TOP)/final.def --out build/yass_pfc/final.def
+	python3 scripts/eco_branches.py --check build/yass_pfc/final.def --nets $(METAL)/changed_nets.txt --lef $(METAL_LEFS)
 	env BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_GDS=$(PARTITION_VIEWS)/pfc_antenna.gds \
-		sh flow/common/stream_gds.sh yass_pfc $(TRIAL)/patched.def $(TRIAL)/patched.gds > $(TRIAL)/gds.log 2>&1 \
-		|| (tail -20 $(TRIAL)/gds.log; exit 1)
-	$(call base_compare,yass_pfc,$(TRIAL)/patched.def,$(TRIAL)/patched.gds,$(BASE_DIGEST))
-
-trial-signoff:
-	signoff run signoff/yass_pfc_trial.toml --only $(TRIAL_CHECKS) -j $(THREADS) --out build/trial_eco
+		sh flow/common/stream_gds.sh yass_pfc build/yass_pfc/final.def build/yass_pfc/final.gds > build/yass_pfc/gds.log 2>&1 \
+		|| (tail -20 build/yass_pfc/gds.log; exit 1)
+	$(TIME) env $(METAL_ENV) DESIGN_NAME=yass_pfc RESULTS_DIR=build/yass_pfc DEF=build/yass_pfc/final.def \
+		SDC_FILE=constraints/yass_pfc_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/yass_pfc/settings.tcl \
+		$(LAYOUT) flow/yass_pfc/metal_final.tcl > build/yass_pfc/final.log 2>&1 || (tail -20 build/yass_pfc/final.log; exit 1)
+	@grep -E "^final +(slow|fast) +setup|^new path|^dont_touch" build/yass_pfc/final.log
 
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:

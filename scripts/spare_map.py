@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_models import expression, read_cells  # noqa: E402
+import spare_reach  # noqa: E402
 
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
@@ -119,6 +121,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lane", action="append", required=True, help="instance path of a Viterbi lane")
+    parser.add_argument("--synth", required=True, help="the base's synthesized netlist, whose cells the reach rule counts")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--candidates", type=int, default=8, help="free clusters tried for each lane, nearest first")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -127,8 +132,8 @@ def main():
     library = read_cells(args.liberty)
     mask = (1 << (1 << STATE_BITS)) - 1
     wanted = trace_end_table()
-    used = set()
     edits = []
+    lanes = []
     for lane in args.lane:
         # READ ENABLE AND ITS LOADS
         macro = f"{lane}.u_survivor_memory.u_macro"
@@ -156,22 +161,54 @@ def main():
                     drivers[net] = name
         trace_end = min(true_nets, key=lambda net: (distance(places[drivers[net]], target), net))
 
-        # NEAREST CLUSTER WITH A FREE INVERTER AND NOR
-        clusters = sorted({name.split("_")[1] for name in places if re.match(r"spare_\d+_", name)})
-        free = [number for number in clusters
-                if all(is_free(cells, library, f"spare_{number}_{kind}") and f"spare_{number}_{kind}" not in used
-                       for kind in ("inv0", "nor2"))]
-        if not free:
-            sys.exit(f"spare_map: {lane}: no free cluster")
-        number = min(free, key=lambda number: distance(places[f"spare_{number}_nor2"], target))
-        inverter = f"spare_{number}_inv0"
+        lanes.append((lane, macro, gate, enable, trace_end, places[gate]))
+
+    # CLUSTERS
+    # Each lane takes an inverter and the NOR of one free cluster. The pair of clusters is the one
+    # nearest the read clock gates that leaves every register and gate within the reach limit of a free
+    # cell of each kind, since a cluster holds one NOR only.
+    components, nets = spare_reach.read_def(args.def_file)
+    lef = spare_reach.read_lef(args.lef)
+    targets = spare_reach.read_netlist(args.synth)
+    _, _, _, names, points = spare_reach.target_points(targets, components, nets, lef)
+    _, whole, failures = spare_reach.clusters_of("base", components, lef, nets)
+    if failures:
+        sys.exit(f"spare_map: {failures[0]}")
+    clusters = sorted({name.split("_")[1] for name in places if re.match(r"spare_\d+_", name)})
+    free = [number for number in clusters
+            if is_free(cells, library, f"spare_{number}_nor2")
+            and any(is_free(cells, library, f"spare_{number}_{kind}") for kind in ("inv0", "inv1"))]
+    nearest = [sorted(free, key=lambda number: distance(places[f"spare_{number}_nor2"], lane[5]))[:args.candidates]
+               for lane in lanes]
+    options = []
+    for choice in itertools.product(*nearest):
+        if len(set(choice)) < len(choice):
+            continue
+        taken = {f"spare_{number}": {"nor2", inverter_of(cells, library, number)} for number in choice}
+        left = {cluster: (point, used | taken.get(cluster, set())) for cluster, (point, used) in whole.items()}
+        sites = spare_reach.kind_sites(left)
+        reach = max(spare_reach.reach_to(points, list(sites[master].values())).max()
+                    for master in ("INVx2_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L"))
+        far = max(distance(places[f"spare_{number}_nor2"], lane[5]) for number, lane in zip(choice, lanes))
+        options.append((reach > spare_reach.LIMIT, far, reach, choice))
+    if not options:
+        sys.exit("spare_map: no free clusters for the lanes")
+    over, far, reach, choice = min(options)
+    if over:
+        sys.exit(f"spare_map: every choice leaves a target {reach:.1f} um from a free cell of a kind")
+    print(f"# clusters {' '.join(choice)}: farthest target {reach:.1f} um from a free inverter or NOR "
+          f"(limit {spare_reach.LIMIT:g} um), NOR at most {far:.1f} um from its read clock gate")
+    for rank, (over, far, reach, other) in enumerate(sorted(options)[:args.candidates]):
+        print(f"#   option {rank}: clusters {' '.join(other)}, reach {reach:.1f} um, NOR at most {far:.1f} um from its gate")
+
+    for (lane, macro, gate, enable, trace_end, target), number in zip(lanes, choice):
+        inverter = f"spare_{number}_{inverter_of(cells, library, number)}"
         nor = f"spare_{number}_nor2"
-        used.update((inverter, nor))
         tag = lane.rsplit(".", 1)[-1]
         inverted = f"eco_{tag}_read_enable_n"
         gated = f"eco_{tag}_read_enable"
-        reach = distance(places[nor], target)
-        edits.append(f"# {lane}: read enable {enable}, trace_end {trace_end}, cluster {number} at {reach:.1f} um from the read clock gate")
+        edits.append(f"# {lane}: read enable {enable}, trace_end {trace_end}, cluster {number} at "
+                     f"{distance(places[nor], target):.1f} um from the read clock gate")
         edits.append(f"connect {inverter} A {enable}")
         edits.append(f"connect {inverter} Y {inverted}")
         edits.append(f"connect {nor} A {inverted}")
@@ -181,6 +218,10 @@ def main():
         edits.append(f"connect {gate} ENA {gated}")
         print(edits[-8])
     Path(args.out).write_text("\n".join(edits) + "\n")
+
+
+def inverter_of(cells, library, number):
+    return next(kind for kind in ("inv0", "inv1") if is_free(cells, library, f"spare_{number}_{kind}"))
 
 
 if __name__ == "__main__":

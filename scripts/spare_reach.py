@@ -177,7 +177,7 @@ def clusters_of(level, components, lef, nets):
     count = sum(len(cluster) for cluster in cells.values())
     print(f"spares {level}: {len(cells)} clusters, {count} cells, {area:.2f} um2")
 
-    complete = {}
+    complete, whole = {}, {}
     for index, cluster in sorted(cells.items()):
         missing = [kind for kind in CLUSTER if kind not in cluster or cluster[kind]["at"] is None]
         wrong = [f"{kind} {cluster[kind]['master']}" for kind in CLUSTER
@@ -187,14 +187,45 @@ def clusters_of(level, components, lef, nets):
             problems += [f"wrong master on {', '.join(wrong)}"] if wrong else []
             failures.append(f"FAIL spare_reach {level}: cluster spare_{index} incomplete, {'; '.join(problems)}")
             continue
+        centres = [centre(component, lef) for component in cluster.values()]
+        whole[f"spare_{index}"] = (tuple(sum(axis) / len(centres) for axis in zip(*centres)), used.get(index, set()))
         if used.get(index):
             print(f"in use {level}: cluster spare_{index} serves no reach, its {', '.join(sorted(used[index]))} in use")
             continue
-        centres = [centre(component, lef) for component in cluster.values()]
-        complete[f"spare_{index}"] = tuple(sum(axis) / len(centres) for axis in zip(*centres))
+        complete[f"spare_{index}"] = whole[f"spare_{index}"][0]
     if not complete:
         failures.append(f"FAIL spare_reach {level}: no complete cluster")
-    return complete, failures
+    return complete, whole, failures
+
+
+# A kind of spare is a master of the cluster other than its tie cells. A free cell is measured at its
+# cluster's centre, as the reach rule measures a complete cluster.
+def kind_sites(whole):
+    sites = defaultdict(dict)
+    for cluster, (point, used) in whole.items():
+        for kind, master in CLUSTER.items():
+            if not master.startswith("TIE") and kind not in used:
+                sites[master][cluster] = point
+    return sites
+
+
+def target_points(cells, components, nets, lef):
+    """The targets of the netlist, each with the layout points at which it is measured."""
+    targets = {name: cell for name, cell in cells.items() if lef[cell["master"]]["class"] != "BLOCK"}
+    located, how = locate_targets(cells, targets, components, nets, lef)
+    names = [name for name in targets if name in located and all(components[cell]["at"] for cell in located[name])]
+    points = [[centre(components[cell], lef) for cell in located[name]] for name in names]
+    return targets, located, how, names, points
+
+
+def reach_to(points, sites):
+    """Each target's distance to the nearest of the sites, taken at its farthest layout point."""
+    owner = numpy.repeat(numpy.arange(len(points)), [len(cell_points) for cell_points in points])
+    xy = numpy.array([point for cell_points in points for point in cell_points])
+    nearest = numpy.abs(xy[:, None, :] - numpy.array(sites)[None, :, :]).sum(axis=2).min(axis=1)
+    reach = numpy.zeros(len(points))
+    numpy.maximum.at(reach, owner, nearest)
+    return reach
 
 
 # TARGETS IN THE LAYOUT
@@ -269,6 +300,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--per-kind", action="store_true", help="judge the reach to a free cell of each kind")
     arguments = parser.parse_args()
     level = arguments.level
 
@@ -285,12 +317,11 @@ def main():
         return 1
 
     failures = []
-    clusters, cluster_failures = clusters_of(level, components, lef, nets)
+    clusters, whole, cluster_failures = clusters_of(level, components, lef, nets)
     failures += cluster_failures
 
     # Targets
-    targets = {name: cell for name, cell in cells.items() if lef[cell["master"]]["class"] != "BLOCK"}
-    located, how = locate_targets(cells, targets, components, nets, lef)
+    targets, located, how, names, points = target_points(cells, components, nets, lef)
     unplaced = sorted(cell for cells_at in located.values() for cell in cells_at if components[cell]["at"] is None)
     if unplaced:
         failures.append(f"FAIL spare_reach {level}: {len(unplaced)} target cells unplaced ({', '.join(unplaced[:5])})")
@@ -327,24 +358,35 @@ def main():
               f"at most {MISSING_SHARE:g}%), no register or gate among them")
 
     # Reach
+    # After a fix has used spares, the check is the reach to a free cell of each kind, and the reach to
+    # a complete cluster is reported with every target beyond the limit.
     if clusters and not unplaced:
-        names = [name for name in targets if name in located]
-        points = [[centre(components[cell], lef) for cell in located[name]] for name in names]
-        owner = numpy.repeat(numpy.arange(len(names)), [len(cell_points) for cell_points in points])
-        xy = numpy.array([point for cell_points in points for point in cell_points])
-        sites = numpy.array(list(clusters.values()))
-        nearest = numpy.abs(xy[:, None, :] - sites[None, :, :]).sum(axis=2).min(axis=1)
-        reach = numpy.zeros(len(names))
-        numpy.maximum.at(reach, owner, nearest)
+        reach = reach_to(points, list(clusters.values()))
         order = numpy.argsort(-reach)
         beyond = int((reach > LIMIT).sum())
         worst = ", ".join(names[index] for index in order[:min(beyond, 5)])
-        if beyond:
+        if arguments.per_kind:
+            listed = ", ".join(f"{names[index]} {reach[index]:.1f} um" for index in order[:beyond])
+            print(f"complete clusters {level}: {len(clusters)}, farthest {reach[order[0]]:.1f} um ({names[order[0]]}), "
+                  f"{beyond:,} targets beyond {LIMIT:g} um{': ' + listed if beyond else ''}")
+        elif beyond:
             failures.append(f"FAIL spare_reach {level}: {beyond:,} targets beyond {LIMIT:g} um, farthest "
                             f"{reach[order[0]]:.1f} um ({worst})")
         else:
             print(f"PASS spare_reach {level}: {len(names):,} targets, {len(clusters)} complete clusters, "
                   f"farthest {reach[order[0]]:.1f} um ({names[order[0]]}), limit {LIMIT:g} um")
+    if arguments.per_kind and whole and not unplaced:
+        for master, sites in sorted(kind_sites(whole).items()):
+            reach = reach_to(points, list(sites.values()))
+            order = numpy.argsort(-reach)
+            beyond = int((reach > LIMIT).sum())
+            worst = ", ".join(names[index] for index in order[:min(beyond, 5)])
+            if beyond:
+                failures.append(f"FAIL spare_reach {level} {master}: {beyond:,} targets beyond {LIMIT:g} um of a free one, "
+                                f"farthest {reach[order[0]]:.1f} um ({worst})")
+            else:
+                print(f"PASS spare_reach {level} {master}: {len(names):,} targets, free in {len(sites)} clusters, "
+                      f"farthest {reach[order[0]]:.1f} um ({names[order[0]]}), limit {LIMIT:g} um")
 
     for failure in failures:
         print(failure)

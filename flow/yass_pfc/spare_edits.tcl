@@ -3,8 +3,8 @@ read_db $::env(BASE_DB)
 set block [ord::get_db_block]
 
 # SPARE CONNECTIONS
-# Each edit moves one pin of a spare or of a load onto a net, and every net that gains or loses a
-# pin is routed again. The spares and their tie nets are dont_touch, which is cleared for the edit.
+# Each edit moves one pin of a spare or of a load onto a net. The spares and their tie nets are
+# dont_touch, which is cleared for the edit.
 set changed {}
 set edits 0
 set in [open $::env(EDITS)]
@@ -43,7 +43,8 @@ foreach net [$block getNets] {
     if {[regexp {^spare_\d+_(high|low)$} [$net getName]]} { $net setDoNotTouch 1 }
 }
 
-# The changed nets lose their wires, so that only they are routed again.
+# The changed nets lose their wires here. What of them still serves comes back from the base's DEF
+# (scripts/eco_branches.py).
 set out [open $::env(CHANGED_NETS) w]
 foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]

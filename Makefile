@@ -267,6 +267,7 @@ signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 
 # The tops depend only on the partition's views, so they are built and signed off side by side.
 signoff-all:
+	@test "$(THREADS)" = "$(RECORD_THREADS)" || { echo "THREADS=$(THREADS), but the base record's layouts were built at $(RECORD_THREADS)"; exit 1; }
 	$(MAKE) final LEVEL=pfc_antenna
 	$(MAKE) base-check LEVEL=pfc_antenna
 	$(MAKE) signoff LEVEL=pfc_antenna
@@ -652,28 +653,31 @@ hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb fina
 
 # BASE DIGEST
 # A metal-only release is patched on a base rebuilt from the base release's commit, and that base must
-# match the digests of the released placement and GDS base layers (scripts/base_digest.py). The record
-# (runs/base_digest.txt) holds a line `commit <hash>`, a line `threads <count>` and for each level the
-# lines `<level> placement <sha256>` and `<level> gds_base <sha256>`. base-digest prints the digests of
-# LEVEL's build and writes its two lines to build/<level>/base_digest.txt. base-rebuild clones COMMIT
-# under build/base/, builds LEVEL there at the recorded thread count (a top on the partition's views,
-# built in the same clone) and compares its digests with the record.
+# match the digests of the released layouts (scripts/base_digest.py). The record (runs/base_digest.txt)
+# holds a line `commit <hash>`, a line `threads <count>` and for each level the lines
+# `<level> placement|gds_base|grid_metal <sha256>` and `<level> layer <name> <sha256>` for every metal
+# and via layer of its GDS. base-digest prints the digests of LEVEL's build and writes its lines to
+# build/<level>/base_digest.txt.
 .PHONY: base-digest test-base-digest
 BASE_DIGEST ?= runs/base_digest.txt
 BASE_CASE = $(CHECKS)/base_digest_case
 base_digest = $(PYTHON_EXE) scripts/base_digest.py
 base_compare = $(base_digest) compare --level $(1) --def $(2) --gds $(3) --record $(4)
 
+LAYER_JOBS = 4
 base-digest:
-	$(base_digest) digest --level $(LEVEL) --def build/$(LEVEL)/final.def --gds build/$(LEVEL)/final.gds \
-		--out build/$(LEVEL)/base_digest.txt
+	$(base_digest) digest --layers --jobs $(LAYER_JOBS) --level $(LEVEL) --def build/$(LEVEL)/final.def \
+		--gds build/$(LEVEL)/final.gds --out build/$(LEVEL)/base_digest.txt
 
-# base-check compares a level's final layout with the record: every kind for the partition and the
-# one-lane top, which are released again unchanged, and for the patched two-lane top the base kinds,
-# with each metal and via layer listed as equal or changed.
+# base-check compares a level's final layout with the record: every kind and layer for the partition
+# and the one-lane top, which are released again unchanged, and for the patched two-lane top the base
+# kinds, with each metal and via layer listed as equal or changed and every layer that its frozen
+# table keeps equal.
+FROZEN_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/yass_pfc.toml", "rb"))["frozen"]["layers"]))')
 base-check:
-	$(call base_compare,$(LEVEL),build/$(LEVEL)/final.def,build/$(LEVEL)/final.gds,$(BASE_DIGEST)) \
-		$(if $(filter yass_pfc,$(LEVEL)),--patched) --out build/$(LEVEL)/base_digest.txt
+	$(call base_compare,$(LEVEL),build/$(LEVEL)/final.def,build/$(LEVEL)/final.gds,$(BASE_DIGEST)) --jobs $(LAYER_JOBS) \
+		$(if $(filter yass_pfc,$(LEVEL)),--patched --equal-list --keep $(FROZEN_LAYERS),--layers) \
+		--out build/$(LEVEL)/base_digest.txt > build/$(LEVEL)/base_check.log; status=$$?; cat build/$(LEVEL)/base_check.log; exit $$status
 test-base-digest:
 	rm -rf $(BASE_CASE) && mkdir -p $(BASE_CASE)
 	$(base_digest) digest --level pfc_antenna --def build/pfc_antenna/final.def --gds build/pfc_antenna/final.gds \
@@ -704,6 +708,91 @@ test-base-digest:
 	grep -q "^FAIL base_digest yass_pfc grid_metal: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/grid.log
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(BASE_CASE)/grid.log)" = 2
 	@echo "base_digest fails the partition's final DEF and GDS with a filler moved by one site, made SL or removed, each on its own digest alone, and the two-lane top's GDS with one M9 shape moved on its grid digest alone"
+
+# LAYER DIGEST CASES
+# Each metal and via layer has a digest of its own (base_digest.py --layers). The partition's cases run
+# on a record made from its own build: one M3 wire moved fails M3 alone, which --patched lists as
+# changed, a missing layer record and a missing GDS fail, and --patched still fails a filler moved in
+# the GDS. The top's case moves an M3 wire inside the partition's cell, which must fail the top's M3,
+# since the partition's GDS counts there.
+.PHONY: test-layer-digest
+LAYER_CASE = $(CHECKS)/layer_digest_case
+layer_compare = $(call base_compare,$(1),$(2),$(3),$(4)) --layers --jobs $(LAYER_JOBS)
+layer_record = $(base_digest) digest --layers --jobs $(LAYER_JOBS) --level $(1) --def build/$(1)/final.def \
+	--gds build/$(1)/final.gds --out $(2)
+ALL_BUT_M3 = layers = ["M1", "M2", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+test-layer-digest:
+	rm -rf $(LAYER_CASE) && mkdir -p $(LAYER_CASE)
+	$(call layer_record,pfc_antenna,$(LAYER_CASE)/record.txt) > $(LAYER_CASE)/record.log
+	$(call layer_compare,pfc_antenna,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(LAYER_CASE)/record.txt) \
+		> $(LAYER_CASE)/same.log
+	test "$$(grep -c '^PASS base_digest pfc_antenna layer [MV][0-9]: equal to the record$$' $(LAYER_CASE)/same.log)" = 18
+	test "$$(grep -c '^PASS base_digest pfc_antenna' $(LAYER_CASE)/same.log)" = 21
+
+	grep -v "^pfc_antenna layer M3 " $(LAYER_CASE)/record.txt > $(LAYER_CASE)/no_m3.txt
+	! $(call layer_compare,pfc_antenna,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(LAYER_CASE)/no_m3.txt) \
+		> $(LAYER_CASE)/no_m3.log
+	grep -q "^FAIL base_digest pfc_antenna layer M3: no record in $(LAYER_CASE)/no_m3.txt$$" $(LAYER_CASE)/no_m3.log
+	! $(call layer_compare,pfc_antenna,build/pfc_antenna/final.def,$(LAYER_CASE)/none.gds,$(LAYER_CASE)/record.txt) \
+		> $(LAYER_CASE)/no_gds.log
+	grep -q "^FAIL base_digest pfc_antenna layers: $(LAYER_CASE)/none.gds not read: " $(LAYER_CASE)/no_gds.log
+
+	$(PYTHON_EXE) scripts/cases/change_base.py wire build/pfc_antenna/final.gds $(LAYER_CASE)/wire.gds
+	! $(call layer_compare,pfc_antenna,build/pfc_antenna/final.def,$(LAYER_CASE)/wire.gds,$(LAYER_CASE)/record.txt) \
+		> $(LAYER_CASE)/wire.log
+	grep -q "^FAIL base_digest pfc_antenna layer M3: [0-9a-f]* against the recorded [0-9a-f]*$$" $(LAYER_CASE)/wire.log
+	test "$$(grep -c '^FAIL' $(LAYER_CASE)/wire.log)" = 1
+	test "$$(grep -c '^PASS base_digest pfc_antenna' $(LAYER_CASE)/wire.log)" = 20
+	$(call layer_compare,pfc_antenna,build/pfc_antenna/final.def,$(LAYER_CASE)/wire.gds,$(LAYER_CASE)/record.txt) \
+		--patched --equal-list > $(LAYER_CASE)/wire_patched.log
+	grep -q "^CHANGED base_digest pfc_antenna layer M3: [0-9a-f]* against the recorded [0-9a-f]*$$" $(LAYER_CASE)/wire_patched.log
+	test "$$(grep -c '^EQUAL base_digest pfc_antenna layer' $(LAYER_CASE)/wire_patched.log)" = 17
+	test "$$(grep -c '^PASS base_digest pfc_antenna' $(LAYER_CASE)/wire_patched.log)" = 3
+	grep -qxF '$(ALL_BUT_M3)' $(LAYER_CASE)/wire_patched.log
+
+	$(PYTHON_EXE) scripts/cases/change_base.py move build/pfc_antenna/final.gds $(LAYER_CASE)/move.gds
+	! $(call layer_compare,pfc_antenna,build/pfc_antenna/final.def,$(LAYER_CASE)/move.gds,$(LAYER_CASE)/record.txt) \
+		--patched > $(LAYER_CASE)/move_patched.log
+	grep -q "^FAIL base_digest pfc_antenna gds_base: [0-9a-f]* against the recorded [0-9a-f]*$$" $(LAYER_CASE)/move_patched.log
+	test "$$(grep -c '^FAIL' $(LAYER_CASE)/move_patched.log)" = 1
+
+	$(call layer_record,yass_pfc,$(LAYER_CASE)/top_record.txt) > $(LAYER_CASE)/top_record.log
+	$(PYTHON_EXE) scripts/cases/change_base.py wire --cell pfc_antenna build/yass_pfc/final.gds $(LAYER_CASE)/block_wire.gds
+	! $(call layer_compare,yass_pfc,build/yass_pfc/final.def,$(LAYER_CASE)/block_wire.gds,$(LAYER_CASE)/top_record.txt) \
+		> $(LAYER_CASE)/block_wire.log
+	grep -q "^FAIL base_digest yass_pfc layer M3: [0-9a-f]* against the recorded [0-9a-f]*$$" $(LAYER_CASE)/block_wire.log
+	test "$$(grep -c '^FAIL' $(LAYER_CASE)/block_wire.log)" = 1
+	test "$$(grep -c '^PASS base_digest yass_pfc' $(LAYER_CASE)/block_wire.log)" = 20
+	@echo "base_digest --layers fails the partition's GDS with one M3 wire moved on its M3 digest alone, which --patched lists as changed, a missing layer record and a missing GDS, --patched still fails a filler moved in the GDS, and the two-lane top fails its M3 alone with an M3 wire of the partition's cell moved"
+
+
+# SPARE DONT_TOUCH
+# Every free spare but the flops, every tie cell and every tie net of the clusters must be dont_touch
+# in a level's final database (scripts/check_dont_touch.tcl). The failing cases clear it on one free
+# NOR and on one tie-high net of the two-lane top.
+.PHONY: check-dont-touch test-dont-touch
+DONT_TOUCH_CASE = $(CHECKS)/dont_touch_case
+DONT_TOUCH_DB ?= build/$(LEVEL)/final.odb
+check_dont_touch = env LEVEL=$(1) DB=$(2) $(LAYOUT) scripts/check_dont_touch.tcl
+clear_dont_touch = env DB=$(1) CLEAR=$(2) OUT=$(3) $(LAYOUT) scripts/cases/clear_dont_touch.tcl
+
+check-dont-touch:
+	$(call check_dont_touch,$(LEVEL),$(DONT_TOUCH_DB))
+
+test-dont-touch:
+	rm -rf $(DONT_TOUCH_CASE) && mkdir -p $(DONT_TOUCH_CASE)
+	$(call check_dont_touch,yass_pfc,build/yass_pfc/final.odb) > $(DONT_TOUCH_CASE)/final.log
+	grep -q "^PASS dont_touch yass_pfc: [0-9]* free spares, 94 tie cells and 94 tie nets, all dont_touch$$" $(DONT_TOUCH_CASE)/final.log
+	$(call clear_dont_touch,build/yass_pfc/final.odb,spare_10_nor2,$(DONT_TOUCH_CASE)/spare.odb) > $(DONT_TOUCH_CASE)/spare_case.log
+	! $(call check_dont_touch,yass_pfc,$(DONT_TOUCH_CASE)/spare.odb) > $(DONT_TOUCH_CASE)/spare.log
+	grep -q "^FAIL dont_touch yass_pfc: 1 free spares without dont_touch (spare_10_nor2)$$" $(DONT_TOUCH_CASE)/spare.log
+	test "$$(grep -c '^FAIL' $(DONT_TOUCH_CASE)/spare.log)" = 1
+	$(call clear_dont_touch,build/yass_pfc/final.odb,spare_10_high,$(DONT_TOUCH_CASE)/net.odb) > $(DONT_TOUCH_CASE)/net_case.log
+	! $(call check_dont_touch,yass_pfc,$(DONT_TOUCH_CASE)/net.odb) > $(DONT_TOUCH_CASE)/net.log
+	grep -q "^FAIL dont_touch yass_pfc: 1 tie nets without dont_touch (spare_10_high)$$" $(DONT_TOUCH_CASE)/net.log
+	test "$$(grep -c '^FAIL' $(DONT_TOUCH_CASE)/net.log)" = 1
+	@echo "check_dont_touch fails the two-lane top's final database with dont_touch cleared on the free spare spare_10_nor2, and on the tie net spare_10_high"
 
 # METAL-ONLY CHANGE
 # The two-lane top is never laid out from the RTL in rtl/. Its base is rebuilt in a clone of the
@@ -739,14 +828,21 @@ $(BASE_TREE)/.checkout:
 	ln -s $(abspath build/pfc_antenna) $(BASE_TREE)/build/pfc_antenna
 	touch $@
 
+# The partition must come out of the clone's build untouched: a file of it newer than the build's
+# start means that the clone's make found an input of it changed.
 base-layout: $(BASE_TREE)/.checkout build/pfc_antenna/views/pfc_antenna.lef
+	touch $(BASE_TREE)/build.start
 	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(RECORD_THREADS) > $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
-	$(call base_compare,yass_pfc,$(BASE_TOP)/final.def,$(BASE_TOP)/final.gds,$(BASE_DIGEST)) --out $(BASE_TOP)/base_digest.txt
+	@touched=$$(find build/pfc_antenna/ -newer $(BASE_TREE)/build.start -type f | head -5); \
+		test -z "$$touched" || { echo "FAIL base_layout: the base's build remade the partition: $$touched"; exit 1; }
+	$(call base_compare,yass_pfc,$(BASE_TOP)/final.def,$(BASE_TOP)/final.gds,$(BASE_DIGEST)) --layers --jobs $(LAYER_JOBS) \
+		--out $(BASE_TOP)/base_digest.txt
 
 INPUTS_yass_pfc/metal = $(addprefix $(BASE_TOP)/,final.odb final.def final.v final.gds synth.v base_digest.txt) \
 	build/yass_pfc/synth.v runs/base_digest.txt scripts/spare_map.py scripts/spare_reach.py scripts/liberty_models.py \
 	scripts/eco_branches.py scripts/splice_def.py flow/yass_pfc/spare_edits.tcl flow/common/route_connections.tcl \
-	flow/yass_pfc/metal_final.tcl flow/common/stream_gds.sh $(TOP_TIMING_FILES) $(call top_settings,yass_pfc) \
+	flow/yass_pfc/metal_final.tcl flow/common/check_changed_nets.tcl flow/common/extract_def.tcl scripts/check_spef_nets.py \
+	flow/common/stream_gds.sh $(TOP_TIMING_FILES) $(call top_settings,yass_pfc) \
 	flow/common/libraries.tcl $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef .gds _slow.lib _fast.lib) build/platform/done
 build/yass_pfc/metal.sums: base-layout build/yass_pfc/synth.v
 
@@ -766,6 +862,12 @@ $(addprefix build/yass_pfc/final,.odb .def .v .spef .gds) &: build/yass_pfc/meta
 	python3 scripts/splice_def.py --base $(METAL)/patched_unrouted.def --routed $(METAL)/routed_connections.def \
 		--nets $(METAL)/changed_nets.txt --pieces $(METAL)/pieces.json --start $(BASE_TOP)/final.def --out build/yass_pfc/final.def
 	python3 scripts/eco_branches.py --check build/yass_pfc/final.def --nets $(METAL)/changed_nets.txt --lef $(METAL_LEFS)
+	env $(METAL_ENV) DEF=build/yass_pfc/final.def CHANGED_NETS=$(METAL)/changed_nets.txt OUT_DIR=$(METAL) \
+		$(LAYOUT) flow/common/check_changed_nets.tcl > $(METAL)/check_changed_nets.log 2>&1 || (grep "markers" $(METAL)/check_changed_nets.log; exit 1)
+	grep -h "^rule markers" $(METAL)/check_changed_nets.log
+	env $(METAL_ENV) DEF=build/yass_pfc/final.def SPEF=$(METAL)/changed.spef $(EXTRACTION) flow/common/extract_def.tcl \
+		> $(METAL)/extract.log 2>&1 || (tail -20 $(METAL)/extract.log; exit 1)
+	python3 scripts/check_spef_nets.py --spef $(METAL)/changed.spef --nets $(METAL)/changed_nets.txt
 	env BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_GDS=$(PARTITION_VIEWS)/pfc_antenna.gds \
 		sh flow/common/stream_gds.sh yass_pfc build/yass_pfc/final.def build/yass_pfc/final.gds > build/yass_pfc/gds.log 2>&1 \
 		|| (tail -20 build/yass_pfc/gds.log; exit 1)
@@ -773,6 +875,27 @@ $(addprefix build/yass_pfc/final,.odb .def .v .spef .gds) &: build/yass_pfc/meta
 		SDC_FILE=constraints/yass_pfc_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/yass_pfc/settings.tcl \
 		$(LAYOUT) flow/yass_pfc/metal_final.tcl > build/yass_pfc/final.log 2>&1 || (tail -20 build/yass_pfc/final.log; exit 1)
 	@grep -E "^final +(slow|fast) +setup|^new path|^dont_touch" build/yass_pfc/final.log
+
+# METAL-ONLY CHECK CASES
+# The checks after the splice, each on a bad input of its own: the edited DEF whose changed nets have
+# no wiring yet fails the wiring join and the extracted trees, and the spliced DEF with a via standing
+# alone beside lane 0's new inverter net fails the rule check on that net.
+.PHONY: test-metal-change
+METAL_CASE = $(CHECKS)/metal_case
+test-metal-change:
+	rm -rf $(METAL_CASE) && mkdir -p $(METAL_CASE)
+	! python3 scripts/eco_branches.py --check $(METAL)/patched_unrouted.def --nets $(METAL)/changed_nets.txt --lef $(METAL_LEFS) \
+		> $(METAL_CASE)/unrouted_join.log
+	grep -q "^FAIL eco_branches eco_u_lane0_read_enable_n: 2 pins, 0 pieces of wiring, not joined$$" $(METAL_CASE)/unrouted_join.log
+	env $(METAL_ENV) DEF=$(METAL)/patched_unrouted.def SPEF=$(METAL_CASE)/unrouted.spef $(EXTRACTION) flow/common/extract_def.tcl \
+		> $(METAL_CASE)/extract.log 2>&1
+	! python3 scripts/check_spef_nets.py --spef $(METAL_CASE)/unrouted.spef --nets $(METAL)/changed_nets.txt > $(METAL_CASE)/unrouted_trees.log
+	grep -q "^FAIL check_spef_nets eco_u_lane0_read_enable: " $(METAL_CASE)/unrouted_trees.log
+	python3 scripts/cases/add_lone_via.py --net eco_u_lane0_read_enable_n build/yass_pfc/final.def $(METAL_CASE)/lone_via.def
+	! env $(METAL_ENV) DEF=$(METAL_CASE)/lone_via.def CHANGED_NETS=$(METAL)/changed_nets.txt OUT_DIR=$(METAL_CASE) \
+		$(LAYOUT) flow/common/check_changed_nets.tcl > $(METAL_CASE)/lone_via.log 2>&1
+	grep -q "^checked eco_u_lane0_read_enable_n in .*: [1-9][0-9]* markers on changed nets$$" $(METAL_CASE)/lone_via.log
+	@echo "the wiring join and the extracted trees fail the changed nets before routing, and the rule check fails a lone via on lane 0's inverter net"
 
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -23,6 +24,18 @@ STATUSES = {"PLACED", "FIXED", "COVER", "UNPLACED"}
 # supply grid. Their shapes are digested flat and merged, so that the frozen check's start, a base
 # rebuilt from the release's commit, is held to the released grid too.
 GRID_METAL = {75, 80, 85, 90}
+
+# METAL AND VIA LAYERS
+# The ASAP7 layer map's numbers, bottom up. Each layer is digested flat from the level's top cell, with
+# every datatype on its number (drawing, pin, label, net, blockage) merged apart and its texts listed.
+# A top's GDS holds the partition's full GDS (not its abstract) as a cell, and its shapes are on the
+# top's masks, so they count in the top's layers: a partition changed under the top fails there too.
+LAYER_MAP = (("V0", 18), ("M1", 19), ("V1", 21), ("M2", 20), ("V2", 25), ("M3", 30), ("V3", 35), ("M4", 40),
+             ("V4", 45), ("M5", 50), ("V5", 55), ("M6", 60), ("V6", 65), ("M7", 70), ("V7", 75), ("M8", 80),
+             ("V8", 85), ("M9", 90))
+LAYER_NAMES = [name for name, _ in LAYER_MAP]
+# Merging the lower layers of a top takes most of a minute each, so they go first in the pool.
+LAYER_ORDER = ["V0", "V1", "M1", "M2", "M3", "V2"] + [name for name, _ in LAYER_MAP if name not in ("V0", "V1", "M1", "M2", "M3", "V2")]
 
 
 # PLACEMENT
@@ -160,12 +173,64 @@ def grid_digest(path):
     return digest.hexdigest(), f"{polygons:,} merged polygons on {' '.join(counted) or 'no layer'}"
 
 
+# LAYER DIGESTS
+layouts = {}
+
+
+def layer_digest(job):
+    import klayout.db as db
+
+    path, name = job
+    if path not in layouts:
+        layout = db.Layout()
+        layout.read(path)
+        layouts[path] = layout
+    layout = layouts[path]
+    top = layout.top_cell()
+    number = dict(LAYER_MAP)[name]
+    digest = hashlib.sha256(f"dbu {layout.dbu:g}\nlayer {name} {number}\n".encode())
+    counted, polygons, texts = [], 0, 0
+    indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
+    for index in sorted(indexes, key=lambda index: layout.get_info(index).datatype):
+        datatype = layout.get_info(index).datatype
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merge()
+        shapes = sorted(str(polygon) for polygon in region.each())
+        labels = sorted(str(text) for text in db.Texts(top.begin_shapes_rec(index)).each())
+        if not shapes and not labels:
+            continue
+        counted.append(f"{number}/{datatype}")
+        polygons += len(shapes)
+        texts += len(labels)
+        digest.update(f"datatype {datatype}\n".encode())
+        for line in shapes + ["texts"] + labels:
+            digest.update(line.encode() + b"\n")
+    return name, digest.hexdigest(), f"{polygons:,} merged polygons, {texts:,} texts on {' '.join(counted) or 'no datatype'}"
+
+
+def layer_digests(level, gds_path, jobs):
+    try:
+        with open(gds_path, "rb"):
+            pass
+        with multiprocessing.get_context("fork").Pool(max(1, min(jobs, len(LAYER_NAMES)))) as pool:
+            found = {name: (digest, summary) for name, digest, summary in
+                     pool.imap_unordered(layer_digest, [(gds_path, name) for name in LAYER_ORDER])}
+    except Exception as error:
+        print(f"FAIL base_digest {level} layers: {gds_path} not read: {error}")
+        return {}
+    results = {}
+    for name in LAYER_NAMES:
+        results[name], summary = found[name]
+        print(f"layer {name} {level} {results[name]} ({summary})")
+    return results
+
+
 # RECORDS
 def read_record(path):
     record = {"digests": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if not fields:
+        if not fields or fields[0].startswith("#"):
             continue
         if len(fields) == 2 and fields[0] == "commit" and re.fullmatch(r"[0-9a-f]{7,40}", fields[1]):
             key, value = "commit", fields[1]
@@ -173,6 +238,9 @@ def read_record(path):
             key, value = "threads", fields[1]
         elif len(fields) == 3 and fields[1] in KINDS and re.fullmatch(r"[0-9a-f]{64}", fields[2]):
             key, value = (fields[0], fields[1]), fields[2]
+        elif (len(fields) == 4 and fields[1] == "layer" and fields[2] in LAYER_NAMES
+              and re.fullmatch(r"[0-9a-f]{64}", fields[3])):
+            key, value = (fields[0], "layer", fields[2]), fields[3]
         else:
             raise ValueError(f"line {number} not understood: {line.strip()}")
         table = record["digests"] if isinstance(key, tuple) else record
@@ -182,7 +250,7 @@ def read_record(path):
     return record
 
 
-def check_record(record, path, level, commit, need):
+def check_record(record, path, level, commit, need, layers):
     problems = []
     for key in need:
         if key not in record:
@@ -192,6 +260,9 @@ def check_record(record, path, level, commit, need):
     for kind in KINDS:
         if (level, kind) not in record["digests"]:
             problems.append(f"FAIL base_digest {level} {kind}: no record in {path}")
+    for name in LAYER_NAMES if layers else ():
+        if (level, "layer", name) not in record["digests"]:
+            problems.append(f"FAIL base_digest {level} layer {name}: no record in {path}")
     return problems
 
 
@@ -209,7 +280,7 @@ def digests_of(level, def_path, gds_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Digests of a level's placement and GDS base layers, and their comparison with the record")
+    parser = argparse.ArgumentParser(description="Digests of a level's placement, GDS base layers, supply grid and metal and via layers, and their comparison with the record")
     parser.add_argument("mode", choices=["digest", "compare", "threads"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path")
@@ -217,8 +288,19 @@ def main():
     parser.add_argument("--out", help="file for the level's record lines")
     parser.add_argument("--record", help="compare, threads: file of recorded digests")
     parser.add_argument("--commit", help="compare, threads: the full hash the level was built from")
+    parser.add_argument("--layers", action="store_true", help="digest, compare: also every metal and via layer")
+    parser.add_argument("--patched", action="store_true",
+                        help="compare: the layers too, a changed one listed and not failed, while the base kinds must still match")
+    parser.add_argument("--equal-list", action="store_true", help="compare with --patched: print the equal layers as a TOML list")
+    parser.add_argument("--keep", nargs="+", default=[], help="compare with --patched: layers that must be equal")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the layer digests")
     arguments = parser.parse_args()
     level = arguments.level
+    if arguments.patched and arguments.mode != "compare":
+        parser.error("--patched is a mode of compare")
+    if arguments.equal_list and not arguments.patched:
+        parser.error("--equal-list needs --patched")
+    arguments.layers = arguments.layers or arguments.patched
 
     if arguments.mode != "digest":
         try:
@@ -227,7 +309,7 @@ def main():
             print(f"FAIL base_digest {level} record: {arguments.record} not read: {error}")
             return 1
         need = ("commit", "threads") if arguments.mode == "threads" else ("commit",) if arguments.commit else ()
-        problems = check_record(record, arguments.record, level, arguments.commit, need)
+        problems = check_record(record, arguments.record, level, arguments.commit, need, arguments.layers)
         if problems:
             print("\n".join(problems))
             return 1
@@ -236,10 +318,13 @@ def main():
             return 0
 
     results = digests_of(level, arguments.def_path, arguments.gds)
-    if len(results) != len(KINDS):
+    layers = layer_digests(level, arguments.gds, arguments.jobs) if arguments.layers else {}
+    if len(results) != len(KINDS) or (arguments.layers and len(layers) != len(LAYER_NAMES)):
         return 1
     if arguments.out:
-        Path(arguments.out).write_text("".join(f"{level} {kind} {results[kind]}\n" for kind in KINDS))
+        lines = [f"{level} {kind} {results[kind]}\n" for kind in KINDS]
+        lines += [f"{level} layer {name} {layers[name]}\n" for name in LAYER_NAMES if name in layers]
+        Path(arguments.out).write_text("".join(lines))
     if arguments.mode == "digest":
         return 0
 
@@ -251,6 +336,34 @@ def main():
         else:
             print(f"FAIL base_digest {level} {kind}: {results[kind][:16]} against the recorded {recorded[:16]}")
             failed += 1
+
+    # A patched layout lists its changed layers and passes them, so that the equal ones can be frozen.
+    equal = []
+    for name in layers:
+        recorded = record["digests"][(level, "layer", name)]
+        if layers[name] == recorded:
+            equal.append(name)
+            print(f"{'EQUAL' if arguments.patched else 'PASS'} base_digest {level} layer {name}: equal to the record")
+        elif arguments.patched:
+            print(f"CHANGED base_digest {level} layer {name}: {layers[name][:16]} against the recorded {recorded[:16]}")
+        else:
+            print(f"FAIL base_digest {level} layer {name}: {layers[name][:16]} against the recorded {recorded[:16]}")
+            failed += 1
+    if arguments.patched:
+        changed = [name for name in layers if name not in equal]
+        print(f"layers {level}: {len(equal)} equal, {len(changed)} changed ({' '.join(changed) or 'none'})")
+    for name in arguments.keep:
+        if name not in layers:
+            print(f"FAIL base_digest {level} layer {name}: no such layer to keep")
+            failed += 1
+        elif name not in equal:
+            print(f"FAIL base_digest {level} layer {name}: changed, but kept by the frozen table")
+            failed += 1
+    if arguments.keep and not failed:
+        print(f"PASS base_digest {level} kept layers: {' '.join(arguments.keep)} equal to the record")
+    if arguments.equal_list:
+        frozen = sorted(equal, key=lambda name: (name[0], int(name[1:])))
+        print("layers = [" + ", ".join(f'"{name}"' for name in frozen) + "]")
     return 1 if failed else 0
 
 

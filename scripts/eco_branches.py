@@ -411,8 +411,21 @@ def main():
                 moved = {pin: pin_shapes[pin] for pin in gone if owner[pin] == target}
                 clear = [element for element in rest
                          if not any(shapes_touch(element["shapes"], other["shapes"], GAP) for other in kept[name])]
+                # A branch is kept only between two or more of its pins, so that no stub toward the
+                # old net's junction is left to dangle.
                 for piece in pieces_of(clear, moved):
-                    if not piece["pins"] or length(piece["elements"]) < args.min_piece * base.scale:
+                    if len(piece["pins"]) < 2:
+                        continue
+                    # What the path leaves stays where it lies on the path's own metal (a jog
+                    # between overlapping vias, a patch); a group that reaches away is a stub.
+                    path = minimal(piece["elements"], piece["pins"], pin_shapes)
+                    metal = [shape for member in path for shape in member["shapes"]]
+                    for group in pieces_of([e for e in piece["elements"] if e not in path], {}):
+                        if all(any(shapes_touch([shape], [other], GAP) for other in metal)
+                               for member in group["elements"] for shape in member["shapes"] if shape[0].startswith("M")):
+                            path += group["elements"]
+                    piece["elements"] = path
+                    if length(piece["elements"]) < args.min_piece * base.scale:
                         continue
                     result[target]["pieces"].append({"from": name, "pins": piece["pins"], "text": [e["text"] for e in piece["elements"]],
                                                      "shapes": [s for e in piece["elements"] for s in e["shapes"]],

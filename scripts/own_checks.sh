@@ -33,6 +33,7 @@ for level in "${levels[@]}"; do
   step "slvt_share_$level" make slvt-share LEVEL="$level"
   step "clock_report_$level" make clock-report LEVEL="$level"
   step "spare_reach_$level" make spare-reach LEVEL="$level"
+  step "dont_touch_$level" make check-dont-touch LEVEL="$level"
 done
 step fourstate make fourstate
 for level in "${levels[@]}"; do
@@ -55,6 +56,9 @@ step test_flat_timing make test-flat-timing
 step test_check_views make THREADS=4 test-check-views
 step test_spare_reach make test-spare-reach
 step test_base_digest make test-base-digest
+step test_layer_digest make test-layer-digest
+step test_dont_touch make test-dont-touch
+step test_metal_change make test-metal-change
 
 # SPARE CELL CASES
 step test_spare_cells make test-spare-cells

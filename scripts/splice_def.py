@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--nets", required=True, help="the changed nets, one a line")
     parser.add_argument("--start", help="the base DEF, to list the layers that the changed nets leave and take")
     parser.add_argument("--pieces", help="JSON of the kept branches of each changed net (scripts/eco_branches.py)")
+    parser.add_argument("--raw", action="store_true", help="the router's wiring as it comes, for the failing case")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -162,7 +163,8 @@ def main():
         if "ROUTED" in base_nets[name]:
             sys.exit(f"splice_def: changed net {name} is routed in {args.base}")
         head = base_nets[name].rstrip().rstrip(";").rstrip()
-        base_nets[name] = head + "\n      + ROUTED " + "\n      NEW ".join(split_at_nodes(kept, new)) + " ;"
+        wiring = kept + new if args.raw else split_at_nodes(kept, new)
+        base_nets[name] = head + "\n      + ROUTED " + "\n      NEW ".join(wiring) + " ;"
         taken |= layers(" ".join("NEW " + text for text in new))
     nets = f"NETS {len(order)} ;\n" + "\n".join(base_nets[name] for name in order) + "\nEND NETS\n"
 

@@ -68,8 +68,8 @@ puts "kept pieces as pins [dict size $pins], nets routed [llength [lsearch -all 
 
 # HELD WIRING
 # Every other net becomes special wiring with its own shapes, so that the router takes it as fixed
-# metal. Special wiring keeps no non-default rule, so the clock nets' wires are drawn wider by the
-# rule's extra spacing, which keeps the new connections that far away.
+# metal. Special wiring keeps no non-default rule, so the clock nets' wires and vias are drawn wider
+# by the rule's extra spacing, which keeps the new connections that far away.
 set held 0
 set widened 0
 set iterator [odb::new_dbWireShapeItr]
@@ -95,7 +95,16 @@ foreach net [$block getNets] {
                 lassign [$shape getViaXY] x y
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
-                odb::dbSBox_create $swire_held $via $x $y NONE
+                if {$rule eq "NULL"} {
+                    odb::dbSBox_create $swire_held $via $x $y NONE
+                } else {
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        set grow [dict get $growth [$layer getName]]
+                        odb::dbSBox_create $swire_held $layer [expr {$x + [$box xMin] - $grow}] [expr {$y + [$box yMin] - $grow}] \
+                            [expr {$x + [$box xMax] + $grow}] [expr {$y + [$box yMax] + $grow}] NONE
+                    }
+                }
             } else {
                 set box [$shape getBox]
                 set layer [$shape getTechLayer]
@@ -120,7 +129,8 @@ write_def $::env(OUT_DIR)/routed_connections.def
 
 # The router's closing check also reports the widened clock wires against their neighbours, and each
 # net's reached piece against its own held shapes, which are one net after the splice. Neither leaves
-# this session, so only the other markers that name a routed net count.
+# this session, so only the other markers that name a routed net count here, and the spliced layout
+# is checked again as a whole (flow/common/check_changed_nets.tcl).
 set in [open $::env(OUT_DIR)/route_connections_drc.rpt]
 set on_routed 0
 foreach line [split [read $in] \n] {

@@ -3,12 +3,13 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # DONT TOUCH
-# The DEF keeps no dont_touch, so every spare and every tie net gets it back, and no later repair can
-# resize, buffer or remove them.
+# The DEF keeps no dont_touch, so every spare but the flops and every tie net gets it back, and no
+# later repair can resize, buffer or remove them. A spare flop stays free of it as in the base, since
+# the tree builder stops at a dont_touch flop.
 set spares 0
 set ties 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
         $inst setDoNotTouch 1
         incr spares
     }
@@ -42,8 +43,10 @@ foreach inst [$block getInsts] {
     foreach corner {slow fast} {
         foreach delay {max min} {
             set path [lindex [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay $delay -corner $corner] 0]
+            set slack [expr {[$path slack] * 1e12}]
             puts [format "new path %s %s %s slack %.1f ps to %s" [$inst getName] $corner \
-                [expr {$delay eq "max" ? "setup" : "hold"}] [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+                [expr {$delay eq "max" ? "setup" : "hold"}] $slack [get_full_name [$path pin]]]
+            if {$slack < 0} { error "the new path through [$inst getName] misses at $corner" }
         }
     }
 }

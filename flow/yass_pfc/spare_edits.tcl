@@ -11,11 +11,11 @@ set in [open $::env(EDITS)]
 foreach line [split [read $in] \n] {
     if {[string trim $line] eq "" || [string match #* $line]} { continue }
     lassign $line verb inst_name pin_name net_name
-    if {$verb ne "connect"} { error "trial_eco: cannot read '$line'" }
+    if {$verb ne "connect"} { error "spare_edits: cannot read '$line'" }
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "trial_eco: no instance $inst_name" }
+    if {$inst eq "NULL"} { error "spare_edits: no instance $inst_name" }
     set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL"} { error "trial_eco: no pin $inst_name/$pin_name" }
+    if {$iterm eq "NULL"} { error "spare_edits: no pin $inst_name/$pin_name" }
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]
@@ -36,8 +36,9 @@ close $in
 puts "edits $edits, nets changed [dict size $changed]"
 
 # The spares in use and the tie nets keep dont_touch, so that no later repair resizes or buffers them.
+# A spare flop stays free of it, as in the base.
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
     if {[regexp {^spare_\d+_(high|low)$} [$net getName]]} { $net setDoNotTouch 1 }

@@ -4,13 +4,15 @@ import re
 import sys
 from pathlib import Path
 
-# Every change but "grid" takes the first filler with an L master by instance name: "move" shifts it
-# by one site, "master" swaps it for the SL filler of the same size, "filler" removes it. "grid"
-# shifts the top cell's first M9 shape by 80 nm (a GDS alone).
-parser = argparse.ArgumentParser(description="Copy of a final DEF or GDS with one base-layer change")
-parser.add_argument("change", choices=["move", "master", "filler", "grid"])
+# Every change but "grid" and "wire" takes the first filler with an L master by instance name: "move"
+# shifts it by one site, "master" swaps it for the SL filler of the same size, "filler" removes it.
+# "grid" shifts the top cell's first M9 shape by 80 nm, and "wire" the longest M3 shape of the top
+# cell, or of the cell that --cell names, by one M3 track (36 nm) across the wire (a GDS alone).
+parser = argparse.ArgumentParser(description="Copy of a final DEF or GDS with one base-layer or signal-metal change")
+parser.add_argument("change", choices=["move", "master", "filler", "grid", "wire"])
 parser.add_argument("source")
 parser.add_argument("out")
+parser.add_argument("--cell", help="wire: the cell whose M3 shape moves")
 arguments = parser.parse_args()
 change = arguments.change
 
@@ -58,6 +60,19 @@ def change_gds():
         shapes[0].transform(db.Trans(round(0.08 / layout.dbu), 0))
         layout.write(arguments.out)
         return note
+    if change == "wire":
+        cell = layout.cell(arguments.cell) if arguments.cell else top
+        if cell is None:
+            sys.exit(f"{arguments.source}: no cell {arguments.cell}")
+        layer = layout.find_layer(30, 0)
+        shapes = [] if layer is None else [shape for shape in cell.shapes(layer).each() if not shape.is_text()]
+        if not shapes:
+            sys.exit(f"{arguments.source}: no M3 shape in {cell.name}")
+        wire = max(shapes, key=lambda shape: (shape.bbox().height(), shape.bbox().width(), str(shape.bbox())))
+        note = f"M3 shape of {cell.name} at {wire.bbox()} moved by 36 nm in x"
+        wire.transform(db.Trans(round(0.036 / layout.dbu), 0))
+        layout.write(arguments.out)
+        return note
     fillers = [instance for instance in top.each_inst() if instance.cell.name.startswith("FILLER") and instance.cell.name.endswith("_L")]
     if not fillers:
         sys.exit(f"{arguments.source}: no filler with an L master in {top.name}")
@@ -82,8 +97,8 @@ def change_gds():
 
 Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
 if arguments.source.endswith(".def"):
-    if change == "grid":
-        sys.exit("the grid change is made in a GDS")
+    if change in ("grid", "wire"):
+        sys.exit(f"the {change} change is made in a GDS")
     text, note = change_def(Path(arguments.source).read_text())
     Path(arguments.out).write_text(text)
 else:

@@ -28,4 +28,7 @@ EQUIVALENCE_RTL = sh tools/eqcheck/rtl_change.sh
 # the two-lane RTL against release 1.1's (commit a675138): $(EQUIVALENCE_RELEASE)
 EQUIVALENCE_RELEASE = sh tools/eqcheck/rtl_release.sh
 
+# the RTL against release 1.4's (commit bec8003), the survivor memories' read enables apart: $(EQUIVALENCE_READ_END)
+EQUIVALENCE_READ_END = sh tools/eqcheck/rtl_read_end.sh
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIMULATOR_TOOL) --version; $(EQUIVALENCE_TOOL) --version

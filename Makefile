@@ -832,7 +832,7 @@ $(BASE_TREE)/.checkout:
 # start means that the clone's make found an input of it changed.
 base-layout: $(BASE_TREE)/.checkout build/pfc_antenna/views/pfc_antenna.lef
 	touch $(BASE_TREE)/build.start
-	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(RECORD_THREADS) > $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
+	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(RECORD_THREADS) >> $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
 	@touched=$$(find build/pfc_antenna/ -newer $(BASE_TREE)/build.start -type f | head -5); \
 		test -z "$$touched" || { echo "FAIL base_layout: the base's build remade the partition: $$touched"; exit 1; }
 	$(call base_compare,yass_pfc,$(BASE_TOP)/final.def,$(BASE_TOP)/final.gds,$(BASE_DIGEST)) --layers --jobs $(LAYER_JOBS) \
@@ -896,6 +896,79 @@ test-metal-change:
 		$(LAYOUT) flow/common/check_changed_nets.tcl > $(METAL_CASE)/lone_via.log 2>&1
 	grep -q "^checked eco_u_lane0_read_enable_n in .*: [1-9][0-9]* markers on changed nets$$" $(METAL_CASE)/lone_via.log
 	@echo "the wiring join and the extracted trees fail the changed nets before routing, and the rule check fails a lone via on lane 0's inverter net"
+
+# RELEASE 1.4.1, VITERBI LANE READ END
+# Release 1.4's RTL is taken from its commit at run time, into build/rtlwork alone.
+RELEASE_COMMIT = bec8003
+RTL_WORK = build/rtlwork
+.PHONY: rtl-unit test-lane-read-end release-compare test-release-compare equivalence-read-end
+
+# Unit benches
+# scripts/run_unit.sh as CI runs it, one bench at a time, in a tree under build/rtlwork whose build
+# folder is its own. The tree holds a copy of rtl/ because the script's broken cases copy rtl/
+# recursively and patch the copy, and a link would take the patch into the work tree.
+UNIT_TREE = $(RTL_WORK)/unit_tree
+rtl-unit:
+	rm -rf $(UNIT_TREE) && mkdir -p $(UNIT_TREE)/scripts $(UNIT_TREE)/build
+	cp -r rtl $(UNIT_TREE)/rtl
+	ln -s $(abspath models) $(abspath tb) $(abspath tests) $(UNIT_TREE)/
+	ln -s $(abspath scripts/run_unit.sh) $(UNIT_TREE)/scripts/run_unit.sh
+	UNIT_JOBS=1 bash $(UNIT_TREE)/scripts/run_unit.sh > $(RTL_WORK)/unit.txt; status=$$?; cat $(RTL_WORK)/unit.txt; exit $$status
+
+# Lane read end on release 1.4
+# The lane bench, built as scripts/run_unit.sh builds it, on release 1.4's lane must fail on the
+# read-end check with every traceback end read, and on nothing else.
+LANE_CASE = $(RTL_WORK)/lane_read_end
+LANE_READ_END_MESSAGE = survivor memory read in the last traceback step
+test-lane-read-end:
+	rm -rf $(LANE_CASE) && mkdir -p $(LANE_CASE)/release
+	git show $(RELEASE_COMMIT):rtl/pfc_viterbi_lane.v > $(LANE_CASE)/release/pfc_viterbi_lane.v
+	! cmp -s rtl/pfc_viterbi_lane.v $(LANE_CASE)/release/pfc_viterbi_lane.v
+	verilator --binary --timing -j 4 --timescale 1ns/1ps --assert \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-TIMESCALEMOD \
+		-y $(LANE_CASE)/release -y rtl -y models +libext+.v+.sv --top-module pfc_viterbi_lane_tb \
+		--Mdir $(LANE_CASE)/obj -o pfc_viterbi_lane_tb tb/unit/pfc_viterbi_lane_tb.sv > $(LANE_CASE)/build.log 2>&1
+	for seed in 1 7; do \
+		! $(LANE_CASE)/obj/pfc_viterbi_lane_tb +seed=$$seed > $(LANE_CASE)/seed$$seed.log 2>&1 || exit 1; \
+		grep -q "^BENCH FAIL" $(LANE_CASE)/seed$$seed.log || exit 1; \
+		grep -q "^ERROR cycle [0-9]*: $(LANE_READ_END_MESSAGE): u_survivor_memory.ren_in high$$" $(LANE_CASE)/seed$$seed.log || exit 1; \
+		grep -q "^ERROR cycle [0-9]*: $(LANE_READ_END_MESSAGE): macro clock u_survivor_memory.rclk rose$$" $(LANE_CASE)/seed$$seed.log || exit 1; \
+		! grep "^ERROR" $(LANE_CASE)/seed$$seed.log | grep -v "$(LANE_READ_END_MESSAGE)" || exit 1; \
+		ends=$$(sed -n 's/^last traceback steps \([1-9][0-9]*\), survivor reads in them \1$$/\1/p' $(LANE_CASE)/seed$$seed.log); \
+		test -n "$$ends" && grep -q "^BENCH FAIL ($$((2 * ends)) errors)$$" $(LANE_CASE)/seed$$seed.log || exit 1; \
+		echo "seed $$seed: $$ends traceback ends, each read, $$((2 * ends)) errors"; \
+	done
+	@echo "the lane bench fails on release 1.4's lane with '$(LANE_READ_END_MESSAGE)' at every traceback end, and on nothing else"
+
+# Transcript compare
+# Every lane run of scripts/run_unit.sh and every top run of the design file, on release 1.4's RTL and
+# on the work tree's, each with the ports of every lane and of the top written at every clock edge.
+COMPARE = $(RTL_WORK)/release_compare
+release_compare = python3 scripts/release_compare.py --simulate "$(SIMULATE)" --options tools/checks.f \
+	--release $(RELEASE_COMMIT)
+release-compare:
+	$(release_compare) --work $(COMPARE) > $(RTL_WORK)/release_compare.txt; status=$$?; cat $(RTL_WORK)/release_compare.txt; \
+		exit $$status
+
+# The compare on a copy of the RTL whose lane raises result_valid a cycle late, which the top bench
+# still passes, must fail on the lane's and the top's ports.
+COMPARE_CASE = $(RTL_WORK)/release_compare_case
+test-release-compare:
+	rm -rf $(COMPARE_CASE) && mkdir -p $(COMPARE_CASE)
+	python3 scripts/cases/late_lane_result.py rtl $(COMPARE_CASE)/rtl
+	! $(release_compare) --rtl $(COMPARE_CASE)/rtl --work $(COMPARE_CASE)/work \
+		--only lane:+seed=1 top:+test=workload > $(COMPARE_CASE)/compare.txt
+	grep "^FAIL" $(COMPARE_CASE)/compare.txt
+	grep -q "^FAIL compare lane +seed=1 pfc_viterbi_lane_tb.dut: first difference at core edge [0-9]* .*result_valid" $(COMPARE_CASE)/compare.txt
+	grep -q "^FAIL compare top +test=workload yass_pfc_tb.dut.u_decoder.two_lanes.u_lane0: first difference at core edge [0-9]* .*result_valid" $(COMPARE_CASE)/compare.txt
+	grep -q "^FAIL compare top +test=workload ports: first difference at core edge [0-9]*, mac edge [0-9]* .*m_axis_tvalid" $(COMPARE_CASE)/compare.txt
+	grep -q "^top +test=workload: release 1.4 BENCH PASS (exit 0), candidate BENCH PASS (exit 0)" $(COMPARE_CASE)/compare.txt
+	@echo "release_compare fails the lane whose result is a cycle late on the lane's and the top's ports, where the top bench passes"
+
+# Equivalence with release 1.4
+# The work tree's RTL against release 1.4's (build/rtlwork/equivalence_read_end/summary.txt).
+equivalence-read-end: build/platform/done build/pfc_antenna/views/pfc_antenna.lef
+	THREADS=$(THREADS) $(EQUIVALENCE_READ_END)
 
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:

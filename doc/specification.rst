@@ -290,6 +290,12 @@ predecessor ((state mod 32) << 1) | decision becomes the next state. The
 decoded bit of step m is bit 5 of the state after step m. The first step
 waits one cycle for the last decision word, so 52 steps take 53 cycles.
 
+The survivor memory is read only for a word that a later step uses. Its read
+enable, which also enables the gate of its read clock, is held low in the
+traceback's last step, so an N-step codeword reads rows N - 2 down to 6 and the
+read clock rises only for those reads. The lane of the one-lane build reads the
+same rows. The reads of each codeword and PPDU are listed in the memory map.
+
 Jobs
 ----
 

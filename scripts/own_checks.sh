@@ -60,6 +60,11 @@ step test_layer_digest make test-layer-digest
 step test_dont_touch make test-dont-touch
 step test_metal_change make test-metal-change
 
+# RELEASE 1.4.1 RTL
+step release_compare make release-compare
+step test_release_compare make test-release-compare
+step test_lane_read_end make test-lane-read-end
+
 # SPARE CELL CASES
 step test_spare_cells make test-spare-cells
 

@@ -228,9 +228,29 @@ module pfc_viterbi_lane_tb;
                               survivor_pin[pin], survivor_enable_pin[pin]));
       end
     end
+    check_read_end();
     survivor_clock_rose = 2'b00;
     gate_checks_on = cycle >= 2;
   end
+
+  // TRACEBACK END
+  // The edge that raises result_valid ends the traceback's last step, whose word no step uses, so
+  // the survivor memory must see neither its read enable nor a read clock edge there.
+  int trace_ends_checked = 0;
+  int trace_end_reads = 0;
+
+  task automatic check_read_end();
+    if (gate_checks_on && cycle == expected_result_cycle) begin
+      trace_ends_checked++;
+      if (enable_at_edge[0] !== 1'b0 || survivor_clock_rose[0]) begin
+        trace_end_reads++;
+        if (enable_at_edge[0] !== 1'b0)
+          gate_fail("survivor memory read in the last traceback step: u_survivor_memory.ren_in high");
+        if (survivor_clock_rose[0])
+          gate_fail("survivor memory read in the last traceback step: macro clock u_survivor_memory.rclk rose");
+      end
+    end
+  endtask
 
   // STIMULUS
   task automatic idle_inputs();
@@ -390,6 +410,8 @@ module pfc_viterbi_lane_tb;
       $display("macro clock u_survivor_memory.%s: %0d edges, %0d cycles with %s", survivor_pin[pin],
                survivor_clock_edges[pin], survivor_enabled_cycles[pin], survivor_enable_pin[pin]);
     end
+    $display("last traceback steps %0d, survivor reads in them %0d", trace_ends_checked, trace_end_reads);
+    if (trace_ends_checked == 0) fail("no traceback end was checked");
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
       $fatal(1);

@@ -769,8 +769,9 @@ test-layer-digest:
 
 # SPARE DONT_TOUCH
 # Every free spare but the flops, every tie cell and every tie net of the clusters must be dont_touch
-# in a level's final database (scripts/check_dont_touch.tcl). The failing cases clear it on one free
-# NOR and on one tie-high net of the two-lane top.
+# in a level's final database, and no free spare flop may be (scripts/check_dont_touch.tcl). The
+# failing cases clear it on one free NOR and on one tie-high net of the two-lane top, and set it on
+# one free flop.
 .PHONY: check-dont-touch test-dont-touch
 DONT_TOUCH_CASE = $(CHECKS)/dont_touch_case
 DONT_TOUCH_DB ?= build/$(LEVEL)/final.odb
@@ -783,7 +784,7 @@ check-dont-touch:
 test-dont-touch:
 	rm -rf $(DONT_TOUCH_CASE) && mkdir -p $(DONT_TOUCH_CASE)
 	$(call check_dont_touch,yass_pfc,build/yass_pfc/final.odb) > $(DONT_TOUCH_CASE)/final.log
-	grep -q "^PASS dont_touch yass_pfc: [0-9]* free spares, 94 tie cells and 94 tie nets, all dont_touch$$" $(DONT_TOUCH_CASE)/final.log
+	grep -q "^PASS dont_touch yass_pfc: [0-9]* free spares, 94 tie cells and 94 tie nets, all dont_touch, and 47 free spare flops without it$$" $(DONT_TOUCH_CASE)/final.log
 	$(call clear_dont_touch,build/yass_pfc/final.odb,spare_10_nor2,$(DONT_TOUCH_CASE)/spare.odb) > $(DONT_TOUCH_CASE)/spare_case.log
 	! $(call check_dont_touch,yass_pfc,$(DONT_TOUCH_CASE)/spare.odb) > $(DONT_TOUCH_CASE)/spare.log
 	grep -q "^FAIL dont_touch yass_pfc: 1 free spares without dont_touch (spare_10_nor2)$$" $(DONT_TOUCH_CASE)/spare.log
@@ -792,7 +793,11 @@ test-dont-touch:
 	! $(call check_dont_touch,yass_pfc,$(DONT_TOUCH_CASE)/net.odb) > $(DONT_TOUCH_CASE)/net.log
 	grep -q "^FAIL dont_touch yass_pfc: 1 tie nets without dont_touch (spare_10_high)$$" $(DONT_TOUCH_CASE)/net.log
 	test "$$(grep -c '^FAIL' $(DONT_TOUCH_CASE)/net.log)" = 1
-	@echo "check_dont_touch fails the two-lane top's final database with dont_touch cleared on the free spare spare_10_nor2, and on the tie net spare_10_high"
+	$(call clear_dont_touch,build/yass_pfc/final.odb,spare_10_flop,$(DONT_TOUCH_CASE)/flop.odb) > $(DONT_TOUCH_CASE)/flop_case.log
+	! $(call check_dont_touch,yass_pfc,$(DONT_TOUCH_CASE)/flop.odb) > $(DONT_TOUCH_CASE)/flop.log
+	grep -q "^FAIL dont_touch yass_pfc: 1 free spare flops with dont_touch (spare_10_flop)$$" $(DONT_TOUCH_CASE)/flop.log
+	test "$$(grep -c '^FAIL' $(DONT_TOUCH_CASE)/flop.log)" = 1
+	@echo "check_dont_touch fails the two-lane top's final database with dont_touch cleared on the free spare spare_10_nor2, and on the tie net spare_10_high, and set on the free spare flop spare_10_flop"
 
 # METAL-ONLY CHANGE
 # The two-lane top is never laid out from the RTL in rtl/. Its base is rebuilt in a clone of the
@@ -875,6 +880,27 @@ $(addprefix build/yass_pfc/final,.odb .def .v .spef .gds) &: build/yass_pfc/meta
 		SDC_FILE=constraints/yass_pfc_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/yass_pfc/settings.tcl \
 		$(LAYOUT) flow/yass_pfc/metal_final.tcl > build/yass_pfc/final.log 2>&1 || (tail -20 build/yass_pfc/final.log; exit 1)
 	@grep -E "^final +(slow|fast) +setup|^new path|^dont_touch" build/yass_pfc/final.log
+
+# NEW PATHS
+# The worst setup and hold path through each spare NOR that the metal-only change uses, in both modes
+# at SS, TT and FF, on the two-lane top's hand-off views with each mode's constraints for that corner.
+# A report, not a check: sign-off's slack check judges every path.
+.PHONY: new-paths
+NEW_PATHS = $(CHECKS)/new_paths
+VIEW_LIBRARY_SS = slow
+VIEW_LIBRARY_TT = typical
+VIEW_LIBRARY_FF = fast
+corner_liberty = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*))))) \
+	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+new-paths: build/yass_pfc/views/yass_pfc.lef
+	rm -rf $(NEW_PATHS) && mkdir -p $(NEW_PATHS)
+	$(foreach corner,SS TT FF,$(foreach mode,func shift,env CELL_LIBS="$(call corner_liberty,$(corner))" \
+		BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(VIEW_LIBRARY_$(corner)).lib NETLIST=build/yass_pfc/views/yass_pfc.v DESIGN=yass_pfc \
+		SDC=build/yass_pfc/views/yass_pfc_$(mode)_$(corner).sdc SPEF=build/yass_pfc/views/yass_pfc_$(corner).spef MODE=$(mode) \
+		CORNER=$(corner) $(TIMER) scripts/new_paths.tcl > $(NEW_PATHS)/$(mode)_$(corner).log 2>&1 \
+		|| { tail -5 $(NEW_PATHS)/$(mode)_$(corner).log; exit 1; }; ))
+	grep -h "^new path" $(NEW_PATHS)/*.log | sort -k3,3 -k4,4 -k5,5 -k6,6
 
 # METAL-ONLY CHECK CASES
 # The checks after the splice, each on a bad input of its own: the edited DEF whose changed nets have

@@ -54,6 +54,21 @@ SS and +117 ps of hold at FF, the memory's ``ren_in`` +18.4 ps of hold at FF). I
 the patched netlist. The rows RR-1 and RR-2 are faults that the record runs of release 1.4 found
 after that review, each with its fix and the run that covers it.
 
+The rows EC-1 to EC-4 are the faults that a reading of the plan for release 1.4.1 (the lane read fix
+as a metal-only change on the release 1.4 base) found before any flow ran. The rows EC-5 to EC-14 come from a review of the patch,
+the mapping and the routing method, made before the layouts of release 1.4.1 were run for the
+record, by a reviewer with no part in them, which was given the specification, the flow and its
+scripts, the sign-off configuration and a working patched layout (R32) with a partial sign-off run
+of it. It probed them with read-only scripts and one sign-off check of its own. It checked and
+found sound the function of the two gates (``NOR(INV(enable), trace_end)`` is the RTL's enable, with
+the right polarity and reset), that neither gate takes the scan enable and the read clock gate's
+test enable is unchanged, the ``trace_end`` net of each lane (``_12565_`` and ``_12425_``, from that
+lane's own registers), that the frozen table's layers lie within those that the patch leaves equal,
+the reach after the patch (24.5 um to a free cell of each kind, and no target beyond 25 um of a
+complete cluster), dont_touch on every tie cell, tie net and free gate, and that the base's clone
+gets the record's thread count and none of the caller's make flags. It did not run the full
+sign-off, flat timing or the views.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 24
@@ -653,3 +668,133 @@ after that review, each with its fix and the run that covers it.
        corner alone, and the view check reads those. A register chosen to stay nearest sign-off's
        at every corner was the same one, 2.48 ps off, so no single file can serve all three.
      - ``make check-views`` at both tops in R28 (within 0.01 ps); ``make test-check-views``.
+   * - EC-1
+     - high
+     - With the fix in ``rtl/``, ``make signoff`` from a fresh clone synthesizes the new RTL and lays
+       out a whole new two-lane top, which its configuration (no ``[frozen]`` table) signs off as the
+       release with every mask new, while the trial's own first step then fails its digest compare.
+     - ``rtl/`` holds the new RTL, which the released netlist must equal, and ``make signoff`` and
+       ``make release`` build the two-lane top as its base, rebuilt from 8b8a447 in a clone, followed
+       by the metal-only stage. No target lays the new RTL out. The two-lane top's release
+       configuration carries the frozen check.
+     - ``make signoff`` from a fresh clone in R34 (``frozen`` in its report, the digest compare of
+       the base before the patch).
+   * - EC-2
+     - high
+     - The base digests cover placement, the front-end layers, V0, the cells' M1 and V7 to M9, not the
+       signal metal and vias (M2 to M7, V1 to V6). A rebuild with other routing passes every digest,
+       the partition and the one-lane top are called unchanged on that evidence, and the frozen
+       check's kept layers are judged against the rebuild instead of the released masks.
+     - The record gains a digest of every metal and via layer of each level, from release 1.4's
+       layouts (R28). The partition and the one-lane top must equal them on every layer, and the
+       patched top lists each layer as equal or changed.
+     - ``make base-check`` at all three levels in R34; ``make test-base-digest`` (one M3 shape moved
+       fails its layer alone).
+   * - EC-3
+     - medium
+     - Each cluster holds one cell of each kind, so the trial's mapping onto the nearest clusters
+       leaves ``_41893_`` 27.6 um from the next free NOR, and a reach check per kind at 25 um on the
+       patched layout fails (the base's farthest cell is 24.4 um).
+     - The mapping chooses the pair of clusters nearest the read clock gates that keeps every
+       register and gate within 25 um of a free cell of each kind (clusters 40 and 31, 24.5 um),
+       paid for by the enable paths' setup margin. On a layout with spares in use the reach check
+       judges each kind and reports the complete-cluster figure with every target beyond 25 um.
+     - ``make spare-reach LEVEL=yass_pfc`` in R34; ``make test-spare-reach`` (the base with the NORs
+       of clusters 40 and 25 in use fails on ``_41893_`` at 27.6 um); the enable paths' slack at
+       sign-off.
+   * - EC-4
+     - medium
+     - The base record was taken at six threads while the Makefile defaulted to four, and the base
+       rebuild built its own partition while the patched top was signed off against the working
+       build's partition views, so a level could differ from its record and the top's base and
+       sign-off could rest on two partition builds.
+     - Every level is built at the record's thread count (the Makefile's default), and the base's
+       clone takes this tree's partition build by a link, on which its content stamps find nothing
+       to redo.
+     - The digest compare of every level in ``make signoff`` (R34); ``levels`` at the two-lane top.
+   * - EC-5
+     - high
+     - Lane 0's new read enable ``eco_u_lane0_read_enable`` came out open in sign-off's extraction
+       (``parasitics`` failed at SS, TT and FF on R32's first layout) while the flow's own join check
+       passed it. The router had joined the kept M3 wire in mid-segment and drawn wires along it,
+       and the extraction joins two wiring statements only at a shared point.
+     - The splice leaves out every new wire that runs inside a kept one and cuts a kept wire where a
+       new one joins it. The metal-only stage extracts the spliced layout as sign-off does and fails
+       unless each changed net is one tree from its pins (``scripts/check_spef_nets.py``).
+     - ``parasitics`` in R34; ``make test-metal-change`` (the edited DEF before routing fails the
+       join and the extracted trees).
+   * - EC-6
+     - high
+     - The branch handed to the new net kept a 3.3 um M3 stub toward the old junction and a bare
+       VIA23, whose lone M2 pad broke the minimum area (``routing`` failed on R32's first layout, at
+       18.045, 166.437 um).
+     - A branch handed to a new net is cut back to the path between its pins, with what lies on that
+       path's own metal (a jog between overlapping vias, a patch). The spliced layout is checked
+       against the rules around each changed net.
+     - ``routing`` in R34; ``make test-metal-change`` (a lone via beside lane 0's inverter net fails
+       the rule check).
+   * - EC-7
+     - medium
+     - The routing session drops every marker whose only sources are a net and its held pieces, so
+       it counted none of the minimum-area markers on the held stub of EC-6.
+     - The session's markers on a net against its own held shapes are artifacts of holding the
+       pieces on a net of their own, so the session keeps its filter, and the spliced layout, where
+       each changed net is one net, is checked again as a whole (``flow/common/check_changed_nets.tcl``):
+       every marker that names a changed net fails the stage.
+     - The metal-only stage of R34 (0 markers); ``make test-metal-change``.
+   * - EC-8
+     - medium
+     - No target compared the layer digests: the rebuilt base, the partition and the one-lane top
+       were judged on the base kinds alone, and nothing failed a layer that the frozen table keeps.
+     - The base's build compares every layer, ``make base-check`` compares every layer of the
+       partition and the one-lane top and lists each layer of the patched top as equal or changed,
+       and fails on a changed layer that ``[frozen]`` keeps.
+     - ``make signoff`` in R34 (21 digests equal at each level, the base included; the patched top's
+       list); ``make test-layer-digest``.
+   * - EC-9
+     - medium
+     - The base's clone reaches the partition through a link, so a partition input that differs at
+       the record's commit would make the clone's make rebuild the partition in place, beside the
+       one-lane top's build.
+     - The base's build fails when any file of the partition is newer than its start. It is seen
+       to fail when one comment is added to the clone's partition settings (the clone then remade
+       the partition's floorplan and placement). The partition's inputs are equal at 8b8a447, so the
+       link is kept.
+     - R32 (the comment case) and R34 (no file touched).
+   * - EC-10
+     - low
+     - The thread count is in no content stamp, so a partition built at four threads is reused by
+       ``make signoff`` and fails its digest compare late, with no cause given.
+     - ``make signoff`` stops at once when ``THREADS`` is not the record's. The stamps are left as
+       they are, because the clone's make at 8b8a447 computes them without a thread count and would
+       rebuild the linked partition.
+     - ``make signoff THREADS=4`` stops with the message (R32).
+   * - EC-11
+     - medium
+     - In the routing session the clock nets' held wires were widened by their rule's extra spacing,
+       but not their vias, and sign-off holds those nets to the LEF's spacing only.
+     - The held vias of nets with a non-default rule are drawn as their shapes, widened like the
+       wires. No project check measures the new wires against the rule; that stays on the open list.
+     - The routing session of R34 (0 markers on the routed nets).
+   * - EC-12
+     - low
+     - The patched database made the 47 free spare flops dont_touch, against the specification
+       (the tree builder stops at a dont_touch flop), and the dont_touch check let it pass.
+     - The edit and the patched database leave the spare flops free of dont_touch, and the check
+       fails a free spare flop that has it.
+     - ``make check-dont-touch`` at every level in R34; ``make test-dont-touch``.
+   * - EC-13
+     - low
+     - The flow reported the new paths in the functional mode only, at SS and FF, and judged none.
+     - The patched database's session fails on a negative new path, and ``make new-paths`` reports
+       both modes at SS, TT and FF on the hand-off views. In the shift mode the timer finds no path
+       through the new gates, nor to the read clock gate's enable in the base. Sign-off's slack
+       check judges every path.
+     - ``make new-paths`` in R34.
+   * - EC-14
+     - low
+     - ``make trial-eco`` is still documented after the trial's targets were replaced, and the edit
+       script still names the trial in its messages.
+     - The README and the integration notes describe the metal-only stage as run, and the messages
+       name the edit script.
+     - This release's README and integration notes.

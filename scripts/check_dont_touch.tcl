@@ -4,8 +4,7 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 
 # SPARES
-# Free spare flops are placed without dont_touch, because the tree builder stops at a dont_touch flop,
-# so they are counted apart and not judged.
+# Free spare flops must stay without dont_touch, because the tree builder stops at a dont_touch flop.
 set free {}
 set flops {}
 set used {}
@@ -62,7 +61,12 @@ foreach {what names} [list "free spares" $loose_free "tie cells" $loose_ties "ti
         set failed 1
     }
 }
+if {$flops_kept} {
+    set held [lsort [lmap flop $flops { expr {[$flop isDoNotTouch] ? [$flop getName] : [continue]} }]]
+    puts "FAIL dont_touch $level: $flops_kept free spare flops with dont_touch ([join $held {, }])"
+    set failed 1
+}
 if {$failed} {
     exit 1
 }
-puts "PASS dont_touch $level: [llength $free] free spares, [llength $ties] tie cells and [llength $nets] tie nets, all dont_touch"
+puts "PASS dont_touch $level: [llength $free] free spares, [llength $ties] tie cells and [llength $nets] tie nets, all dont_touch, and [llength $flops] free spare flops without it"

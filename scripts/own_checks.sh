@@ -60,6 +60,9 @@ step test_layer_digest make test-layer-digest
 step test_dont_touch make test-dont-touch
 step test_metal_change make test-metal-change
 
+# REPORT OF THE METAL-ONLY CHANGE'S NEW PATHS
+step new_paths make new-paths
+
 # RELEASE 1.4.1 RTL
 step release_compare make release-compare
 step test_release_compare make test-release-compare

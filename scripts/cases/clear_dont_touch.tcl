@@ -3,10 +3,13 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set name $::env(CLEAR)
 
-# A free spare other than a flop, or a tie net, loses its dont_touch.
+# A free spare other than a flop, or a tie net, loses its dont_touch, and a free spare flop gets it.
 set inst [$block findInst $name]
 set net [$block findNet $name]
-if {$inst ne "NULL" && [is_spare $inst] && ![string match *_flop $name] && [$inst isDoNotTouch]} {
+if {$inst ne "NULL" && [is_spare $inst] && [string match *_flop $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    puts "$::env(OUT): dont_touch set on the free spare flop $name"
+} elseif {$inst ne "NULL" && [is_spare $inst] && ![string match *_flop $name] && [$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
     puts "$::env(OUT): dont_touch cleared on the free spare $name"
 } elseif {$inst eq "NULL" && $net ne "NULL" && [regexp "^$spare_prefix\\d+_(high|low)$" $name] && [$net isDoNotTouch]} {

@@ -973,6 +973,7 @@ COMPARE = $(RTL_WORK)/release_compare
 release_compare = python3 scripts/release_compare.py --simulate "$(SIMULATE)" --options tools/checks.f \
 	--release $(RELEASE_COMMIT)
 release-compare:
+	mkdir -p $(RTL_WORK)
 	$(release_compare) --work $(COMPARE) > $(RTL_WORK)/release_compare.txt; status=$$?; cat $(RTL_WORK)/release_compare.txt; \
 		exit $$status
 

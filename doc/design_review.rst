@@ -677,7 +677,7 @@ sign-off, flat timing or the views.
        ``make release`` build the two-lane top as its base, rebuilt from 8b8a447 in a clone, followed
        by the metal-only stage. No target lays the new RTL out. The two-lane top's release
        configuration carries the frozen check.
-     - ``make signoff`` from a fresh clone in R34 (``frozen`` in its report, the digest compare of
+     - ``make signoff`` from a fresh clone in R35 (``frozen`` in its report, the digest compare of
        the base before the patch).
    * - EC-2
      - high
@@ -688,7 +688,7 @@ sign-off, flat timing or the views.
      - The record gains a digest of every metal and via layer of each level, from release 1.4's
        layouts (R28). The partition and the one-lane top must equal them on every layer, and the
        patched top lists each layer as equal or changed.
-     - ``make base-check`` at all three levels in R34; ``make test-base-digest`` (one M3 shape moved
+     - ``make base-check`` at all three levels in R35; ``make test-base-digest`` (one M3 shape moved
        fails its layer alone).
    * - EC-3
      - medium
@@ -699,7 +699,7 @@ sign-off, flat timing or the views.
        register and gate within 25 um of a free cell of each kind (clusters 40 and 31, 24.5 um),
        paid for by the enable paths' setup margin. On a layout with spares in use the reach check
        judges each kind and reports the complete-cluster figure with every target beyond 25 um.
-     - ``make spare-reach LEVEL=yass_pfc`` in R34; ``make test-spare-reach`` (the base with the NORs
+     - ``make spare-reach LEVEL=yass_pfc`` in R35; ``make test-spare-reach`` (the base with the NORs
        of clusters 40 and 25 in use fails on ``_41893_`` at 27.6 um); the enable paths' slack at
        sign-off.
    * - EC-4
@@ -711,7 +711,7 @@ sign-off, flat timing or the views.
      - Every level is built at the record's thread count (the Makefile's default), and the base's
        clone takes this tree's partition build by a link, on which its content stamps find nothing
        to redo.
-     - The digest compare of every level in ``make signoff`` (R34); ``levels`` at the two-lane top.
+     - The digest compare of every level in ``make signoff`` (R35); ``levels`` at the two-lane top.
    * - EC-5
      - high
      - Lane 0's new read enable ``eco_u_lane0_read_enable`` came out open in sign-off's extraction
@@ -721,7 +721,7 @@ sign-off, flat timing or the views.
      - The splice leaves out every new wire that runs inside a kept one and cuts a kept wire where a
        new one joins it. The metal-only stage extracts the spliced layout as sign-off does and fails
        unless each changed net is one tree from its pins (``scripts/check_spef_nets.py``).
-     - ``parasitics`` in R34; ``make test-metal-change`` (the edited DEF before routing fails the
+     - ``parasitics`` in R35; ``make test-metal-change`` (the edited DEF before routing fails the
        join and the extracted trees).
    * - EC-6
      - high
@@ -731,7 +731,7 @@ sign-off, flat timing or the views.
      - A branch handed to a new net is cut back to the path between its pins, with what lies on that
        path's own metal (a jog between overlapping vias, a patch). The spliced layout is checked
        against the rules around each changed net.
-     - ``routing`` in R34; ``make test-metal-change`` (a lone via beside lane 0's inverter net fails
+     - ``routing`` in R35; ``make test-metal-change`` (a lone via beside lane 0's inverter net fails
        the rule check).
    * - EC-7
      - medium
@@ -741,7 +741,7 @@ sign-off, flat timing or the views.
        pieces on a net of their own, so the session keeps its filter, and the spliced layout, where
        each changed net is one net, is checked again as a whole (``flow/common/check_changed_nets.tcl``):
        every marker that names a changed net fails the stage.
-     - The metal-only stage of R34 (0 markers); ``make test-metal-change``.
+     - The metal-only stage of R35 (0 markers); ``make test-metal-change``.
    * - EC-8
      - medium
      - No target compared the layer digests: the rebuilt base, the partition and the one-lane top
@@ -749,7 +749,7 @@ sign-off, flat timing or the views.
      - The base's build compares every layer, ``make base-check`` compares every layer of the
        partition and the one-lane top and lists each layer of the patched top as equal or changed,
        and fails on a changed layer that ``[frozen]`` keeps.
-     - ``make signoff`` in R34 (21 digests equal at each level, the base included; the patched top's
+     - ``make signoff`` in R35 (21 digests equal at each level, the base included; the patched top's
        list); ``make test-layer-digest``.
    * - EC-9
      - medium
@@ -760,7 +760,7 @@ sign-off, flat timing or the views.
        to fail when one comment is added to the clone's partition settings (the clone then remade
        the partition's floorplan and placement). The partition's inputs are equal at 8b8a447, so the
        link is kept.
-     - R32 (the comment case) and R34 (no file touched).
+     - R32 (the comment case) and R35 (no file touched).
    * - EC-10
      - low
      - The thread count is in no content stamp, so a partition built at four threads is reused by
@@ -775,14 +775,14 @@ sign-off, flat timing or the views.
        but not their vias, and sign-off holds those nets to the LEF's spacing only.
      - The held vias of nets with a non-default rule are drawn as their shapes, widened like the
        wires. No project check measures the new wires against the rule; that stays on the open list.
-     - The routing session of R34 (0 markers on the routed nets).
+     - The routing session of R35 (0 markers on the routed nets).
    * - EC-12
      - low
      - The patched database made the 47 free spare flops dont_touch, against the specification
        (the tree builder stops at a dont_touch flop), and the dont_touch check let it pass.
      - The edit and the patched database leave the spare flops free of dont_touch, and the check
        fails a free spare flop that has it.
-     - ``make check-dont-touch`` at every level in R34; ``make test-dont-touch``.
+     - ``make check-dont-touch`` at every level in R35; ``make test-dont-touch``.
    * - EC-13
      - low
      - The flow reported the new paths in the functional mode only, at SS and FF, and judged none.
@@ -790,7 +790,7 @@ sign-off, flat timing or the views.
        both modes at SS, TT and FF on the hand-off views. In the shift mode the timer finds no path
        through the new gates, nor to the read clock gate's enable in the base. Sign-off's slack
        check judges every path.
-     - ``make new-paths`` in R34.
+     - ``make new-paths`` in R35.
    * - EC-14
      - low
      - ``make trial-eco`` is still documented after the trial's targets were replaced, and the edit

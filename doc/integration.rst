@@ -458,35 +458,76 @@ The clusters are placed by the flow from each layout's own cells, so a layout of
 carries others, in other places. The spares' cells are named ``spare_NN_<kind>`` in every netlist
 and DEF handed over, the partition's under each copy's instance.
 
-A fix is made on the released base and never on a new layout:
+A fix is made on the released base and never on a new layout. Release 1.4.1 is the first, and
+its procedure is ``make signoff`` itself (the README's Building and testing):
 
-1. Rebuild the base. ``make base-rebuild COMMIT=<release commit> LEVEL=<level>`` clones the release
-   commit, lays the level out at the thread count recorded in ``runs/base_digest.txt`` and stops
-   unless its placement (every component, place and orientation, fill and taps), its GDS base
-   layers (front-end layers, V0 and the cells' own M1) and its supply grid above the signal layers
-   (V7, M8, V8, M9) match the recorded digests. A layout tool of another version can place
-   differently, and the digest is the only proof that the rebuild is the released base.
-2. Write the RTL change as a patch in ``eco/`` and synthesize the patched RTL in a scratch worktree;
-   ``rtl/`` stays as released.
-3. Map the new logic onto the nearest free spares with a script on the base's final database
-   (``scripts/spare_map.py`` for the trial below). A spare is free while every input is on its own
-   cluster's tie nets and no output is on a net. The edit cuts the ties it needs and keeps
-   dont_touch on the spares and tie nets.
-4. Route the changed nets only. Every other net is held as special wiring while they are routed,
-   because the router otherwise moves neighbours and clock trunks (``flow/common/route_changed_nets.tcl``);
-   the changed nets' wiring is then spliced into the base's DEF (``scripts/splice_def.py``), which
-   also lists the layers that they leave and take. The base has no metal fill, so no fill is
-   changed. Stream the GDS.
-5. Sign off the patched layout with a configuration whose ``[frozen]`` table keeps the base layers,
-   placement, ports, pins, pin order, outline and clock tree and lists the metal layers that the fix
-   keeps, with equivalence against the patched RTL's synthesis. Hold is judged on the patched layout
-   in both modes, because a metal-only change can add no hold cell.
+1. Rebuild the base. The record ``runs/base_digest.txt`` names the base's commit (8b8a447) and thread
+   count (six), and every level is built at that count. The partition and the one-lane top are laid
+   out by the release's flow, which is the base's for them, and must equal every recorded digest:
+   placement (every component, place and orientation, fill and taps), the GDS base layers
+   (front-end layers, V0 and the cells' own M1), the supply grid above the signal layers, and each
+   metal and via layer of the GDS (``make base-check``). The two-lane top's base is built in a clone
+   of the base's commit under ``build/base/`` on this tree's partition build, and must match every
+   digest before anything is patched. A layout tool of another version can place or route
+   otherwise, and the digests are the only proof that the rebuild is the released base.
+2. Change the RTL in ``rtl/`` and synthesize it, since the released netlist must equal the RTL. No
+   target lays the new RTL out.
+3. Map the new logic onto free spares of the base's final database (``scripts/spare_map.py``). A
+   spare is free while every input is on its own cluster's tie nets and no output is on a net. The
+   clusters are chosen so that every register and gate stays within 25 um of a free cell of each
+   kind, because each cluster holds one cell of each kind and a used cluster is no longer complete.
+   The edit (``flow/yass_pfc/spare_edits.tcl``) cuts the ties it needs.
+4. Keep what still serves. Each changed net keeps the branches of its old wiring that join its
+   remaining pins, and a branch that served pins now on a new net goes to that net, cut back to the
+   path between them (``scripts/eco_branches.py``). The router then joins only what is still apart:
+   each kept branch is a pin of its net, and every other net is held as special wiring, the clock
+   nets widened by their rule's extra spacing (``flow/common/route_connections.tcl``). The new
+   wiring may use M2 to M4. It is spliced into the base's DEF (``scripts/splice_def.py``), and the
+   spliced layout must join every changed net in one piece, pass the router's rule check around
+   each changed net and extract as one tree a net. The base has no metal fill, so no fill changes.
+5. Put dont_touch back. The DEF drops it, so the patched database sets it again on every spare but
+   the flops and on every tie net, and ``make check-dont-touch`` fails a free spare or tie net
+   without it and a free spare flop with it.
+6. Sign off the patched layout with the level's release configuration, whose ``[frozen]`` table keeps
+   the base layers, placement, ports, pins, pin order, outline, clock tree and every metal and via
+   layer that the change leaves equal, against the rebuilt base. Hold is judged in both modes at
+   every corner on the patched wires, because a metal-only change can add no hold cell. The views
+   are written again from the patched layout, and every own check runs on it. The reach check then
+   judges the reach to a free cell of each kind and reports the reach to a complete cluster.
 
 A fix that uses a spare flop links it into the nearest chain of its clock domain in the same change
 (specification, Spare cells), which adds one stage to that chain's length and inversion, or the
-README lists it as a non-scan flop with the reason. ``make trial-eco`` runs these steps for the
-trial fix of the two-lane top, which holds each Viterbi lane's survivor memory read off in the last
-cycle of a traceback. It is not released.
+README lists it as a non-scan flop with the reason.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 holds each two-lane Viterbi lane's survivor memory read off in the traceback's last
+step, whose word no step uses. The ports of the two-lane top behave exactly as in release 1.4, cycle
+for cycle, and each traceback reads one row and raises the read clock once fewer
+(``runs/release_1_4_1.rst``). The partition and the one-lane top are release 1.4's on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Spares used
+     - From the lane's read clock gate
+     - Connections
+   * - ``u_lane0``
+     - ``spare_40_inv0``, ``spare_40_nor2``
+     - 18.0 um
+     - the inverter takes the old enable ``_07797_``, the NOR that and ``trace_end`` (``_12565_``),
+       and drives the memory's ``ren_in`` and the gate's ``ENA``
+   * - ``u_lane1``
+     - ``spare_31_inv0``, ``spare_31_nor2``
+     - 21.1 um
+     - the same with ``_09465_`` and ``_12425_``
+
+The two-lane top keeps 45 complete clusters. Its free spares are 513 gates and buffers and 47
+flops beside its 94 tie cells, and four are in use. Its masks V1, M2, V2, M3, V3 and M4 change; every other layer, M1 and the base layers
+among them, is release 1.4's. M1's mask is equal because the new vias' M1 enclosures lie inside the
+cells' pin metal.
 
 Memory release
 ==============

@@ -3,7 +3,7 @@ Own checks
 =============
 
 Yass-PFC is judged by the sign-off command, which times each level on its own,
-simulates the benches and reads the layout. Eight short checks of our own cover
+simulates the benches and reads the layout. Short checks of our own cover
 what it leaves out: the floorplan's targets, the scan chains in simulation,
 unknown control outputs after reset, the SLVT share, the keep-out at the top,
 clock figures per level, timing across the hierarchy and the hand-off views.
@@ -63,11 +63,28 @@ are called through the make variables of ``tools/tools.mk`` (see
    * - Spare reach
      - ``scripts/spare_reach.py``
      - ``make spare-reach LEVEL=...``
-     - ``make test-spare-reach`` (one cluster left; one spare XOR taken out)
+     - ``make test-spare-reach`` (one cluster left; one spare XOR taken out; the two-lane base
+       with the NORs of clusters 40 and 25 in use)
    * - Base digest
      - ``scripts/base_digest.py``
-     - ``make base-digest LEVEL=...``, ``make base-rebuild COMMIT=... LEVEL=...``
-     - ``make test-base-digest`` (a filler moved, made SL or removed; one M9 shape moved)
+     - ``make base-digest LEVEL=...``, ``make base-check LEVEL=...``
+     - ``make test-base-digest`` (a filler moved, made SL or removed; one M9 shape moved),
+       ``make test-layer-digest`` (one M3 wire moved, in the partition and inside the top's copy of
+       it; a layer record or the GDS missing)
+   * - Spare dont_touch
+     - ``scripts/check_dont_touch.tcl``
+     - ``make check-dont-touch LEVEL=...``
+     - ``make test-dont-touch`` (cleared on a free NOR and on a tie net; set on a free flop)
+   * - Metal-only change: join, rules, extraction
+     - ``scripts/eco_branches.py --check``, ``flow/common/check_changed_nets.tcl``,
+       ``scripts/check_spef_nets.py``
+     - in the metal-only stage (``make final LEVEL=yass_pfc``)
+     - ``make test-metal-change`` (the changed nets before routing; a lone via on a changed net)
+   * - Lane read end and the transcript compare with release 1.4
+     - ``tb/unit/pfc_viterbi_lane_tb.sv``, ``scripts/release_compare.py``
+     - ``make release-compare``
+     - ``make test-lane-read-end`` (release 1.4's lane), ``make test-release-compare`` (a lane
+       result a cycle late)
    * - Spare flops in the scan and clock checks
      - ``scripts/scan_shift.py``, ``scripts/clock_report.tcl``
      - with the scan shift and clock report
@@ -80,13 +97,29 @@ the cells that took over its nets, and measures the Manhattan distance from its
 centre to the centre of the nearest complete cluster of free spares (every
 input on its own cluster's tie nets, no output on a net). It fails above
 25 um, on an incomplete cluster, on any register or non-buffer gate that the
-layout no longer holds, and when more than 2% of the targets are missing.
+layout no longer holds, and when more than 2% of the targets are missing. On
+the two-lane top, whose metal-only change uses spares, it judges instead the
+reach to a free cell of each kind, placed at its cluster's centre, and reports
+the reach to a complete cluster with every target beyond 25 um; its targets are
+the base's synthesized cells, which the patched layout keeps.
 
 The base digest check holds a level's final placement (every component with its
 master, place, orientation and status, fill and taps included, with the die and
 rows), its GDS base layers (front-end layers, V0 and the cells' own M1) and its
 supply grid above the signal layers (V7, M8, V8, M9) to the digests recorded in
-``runs/base_digest.txt``.
+``runs/base_digest.txt``, and with ``--layers`` each metal and via layer of the
+GDS, flattened from the top cell (a top's copies of the partition included),
+merged by datatype, with its texts. For a patched layout it lists each layer as
+equal or changed, fails on the base kinds, and fails a changed layer that the
+frozen table keeps.
+
+After the metal-only stage splices its new wiring, each changed net must be
+joined in one piece by its wiring's geometry, pass the router's rule check in
+its own area, and come out of the extraction that sign-off runs as one tree from
+its pins. The first layout of the stage passed the first and failed sign-off's
+parasitics and routing checks (design review EC-5, EC-6), which the other two
+now catch. The dont_touch check fails a free spare other than a flop, a tie cell
+or a tie net without dont_touch, and a free spare flop with it.
 
 Floorplan
 =========

@@ -417,3 +417,77 @@ column.
      - n/a
      - n/a
      - release_1_4.rst
+   * - R32
+     - two-lane top
+     - working runs of the metal-only stage on a copy of R28's build: the first patched layout failed
+       sign-off's ``parasitics`` and ``routing`` on lane 0's new enable (design review EC-5, EC-6);
+       routed on M2 and M3 alone, lane 1 left a joint of abutting patches and an open in
+       extraction; the base's guard seen to fail on a comment added to the clone's partition
+       settings, ``make signoff THREADS=4`` seen to stop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4_1.rst
+   * - R33
+     - all three
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 56ad768 with an empty build: every
+       level equal to the base record (21 digests each, the two-lane base before the patch), SIGNOFF
+       PASS at all three levels (28, 30 with ``frozen``, 29 checks), own checks 39 of 39, 54 minutes
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4_1.rst
+   * - R34
+     - all three
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of f8de0f1 with an empty build:
+       figures equal to R33's, SIGNOFF PASS at all three levels, own checks 42 of 43 (the
+       transcript compare's output folder was missing in a fresh build), 51 minutes
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4_1.rst
+   * - R35
+     - all three
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 59ab3f6 with an empty build, the
+       record run of release 1.4.1: figures equal to R33's, SIGNOFF PASS at all three levels (28,
+       30 with ``frozen``, 29 checks), own checks 43 of 43, 51 minutes
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4_1.rst, signoff.csv
+   * - R37
+     - all three
+     - ``make release`` on R35's build at commit 59ab3f6 in a clone beside the lock: SIGNOFF PASS at
+       all three levels (29, 31 and 30 checks, ``lock`` and ``levels`` passed, ``frozen`` at the
+       two-lane top), 1,373 s
+     - +127 / +169 / +147
+     - 0
+     - +5.9 / +3.7 / +3.3
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 (cells)
+     - release_1_4_1.rst, signoff_pfc_antenna.txt, signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt
+   * - R36
+     - two-lane RTL
+     - ``make equivalence-read-end`` in the working tree (RTL of 29d0c4f, script of 6f1411f), 6
+       minutes: the masked versions proved equal, both broken copies found to differ, the unmasked
+       check reported with the four read-enable points
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4_1.rst, ``tools/eqcheck/read_end_verdicts.txt``

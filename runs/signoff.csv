@@ -22,11 +22,11 @@ yass_pfc,exceptions,8
 yass_pfc,hold_slack_ns,0.003665
 yass_pfc,max_delays_ns,1.176
 yass_pfc,period_ns,1.176
-yass_pfc,power_mw,81.0792
+yass_pfc,power_mw,81.079
 yass_pfc,setup_slack_ns,0.168583
-yass_pfc,synth_cells,21974
+yass_pfc,synth_cells,22038
 yass_pfc,timed_endpoints,20872
-yass_pfc,wire_length_um,269472
+yass_pfc,wire_length_um,269566
 yass_pfc_one_lane,bench_decision_cycles,140
 yass_pfc_one_lane,bench_symbol_busy_cycles,1035
 yass_pfc_one_lane,cell_area_um2,3591.16

@@ -13,7 +13,7 @@ instead of 120, on a smaller die.
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner, the spare-cell clusters marked in red](doc/yass_pfc_final.png)
 
 *`yass_pfc` after routing and fill, with its 47 spare-cell clusters marked in red (the layout of run
-R28, release 1.4). The partition alone is in `doc/pfc_antenna_final.png` and the one-lane top in
+R35, release 1.4.1: release 1.4's base with the lane read fix on clusters 40 and 31). The partition alone is in `doc/pfc_antenna_final.png` and the one-lane top in
 `doc/yass_pfc_one_lane_final.png`.*
 
 ## Targets and results
@@ -21,76 +21,87 @@ R28, release 1.4). The partition alone is in `doc/pfc_antenna_final.png` and the
 The RTL was frozen at commit d340731 and opened twice: at commit 7641679 to clock each memory macro
 only in cycles with an access (release 1.1), and at commits 0610aee, c3a2732 and 536c9ab to make the
 decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze).
-Releases 1.3 and 1.4 changed no RTL, model, bench or case: `git diff 1ae5ffb -- rtl models tb
-tests/cases` is empty. Release 1.4 adds spare-cell clusters to every level (specification, Spare
-cells). The figures below come from run R28, `make signoff` with `--record` on a fresh clone of
-commit 8b8a447 with an empty build, which rebuilt all three levels to GDS with their views, signed
-each off whole and ran the own checks, and from run R30, `make release` on R28's build. Release
-1.3's figures (R21) stand beside them. Each figure names its run; the runs are recorded in `runs/`
-with the sign-off report lines.
+Releases 1.3 and 1.4 changed no RTL, model, bench or case, and release 1.4 added spare-cell
+clusters to every level (specification, Spare cells). Release 1.4.1 changes one RTL file, the
+two-lane Viterbi lane, which holds its survivor memory's read off in a traceback's last step, and
+puts that change on release 1.4's base as a metal-only change: `git diff bec8003 -- rtl models
+tests/cases` shows only `rtl/pfc_viterbi_lane.v`, and `git diff bec8003 -- tb/*.sv tb/*.f` is empty
+(the lane's unit bench in `tb/unit` gains a check). The figures below come from run R35, `make
+signoff` with `--record` on a fresh clone of commit 59ab3f6 with an empty build, which rebuilt the
+partition and the one-lane top, rebuilt the two-lane top's base from commit 8b8a447 and patched it,
+compared every level with the base record, signed each off whole with its views and ran the own
+checks, and from run R37, `make release` on R35's build. Release 1.4's figures (R28) stand beside
+them where they differ. Each figure names its run; the runs are recorded in `runs/` with the
+sign-off report lines.
 
 ### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R28, R30, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R28, R30, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases, all levels | all pass | 33 passed, 0 failed | R28, `make own-checks` |
-| Spare reach (partition / top) | every register and gate of the synthesized netlist within 25 um of a complete cluster | 8 clusters, farthest cell 20.3 um / 47 clusters, 24.4 um | R28, `make spare-reach` |
-| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 658 cells, 75.38 um² | R28, `runs/breakdown.rst` |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R28) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R28) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R28) |
-| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 260 (R21: 103 / 233) | R28, `scripts/breakdown.py`, `runs/breakdown.rst` |
-| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +168.6 ps (R21: +105.0 / +169.7) | R28 |
-| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.7 ps, both at FF (R21: +5.9 / +3.5) | R28 |
-| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +3.3 ps (FF) (R21: +104.9 / +4.2) | R28, `make flat-timing LEVEL=yass_pfc` |
-| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,887.7 um² (R21: 982.7 / 3,810.5) | R28 |
-| Chip power, TT, workload (partition / chip) | chip not above 81.13 mW (release 1.4) | 8.292 / 81.079 mW (R21: 8.291 / 81.082) | R28 |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R28; cause and fix of the top's margin in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at all three levels | R28 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R28 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R28, `runs/mutants.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R28 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R28; `make check-floorplan` |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R28 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 21,974 synthesized | R28 |
-| SLVT share, spares counted | at most 25% | 0.2% partition, 0.1% top | R28, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.01 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items) | R28, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.6 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R28, `make check-views` |
-| Two-lane RTL against release 1.1's | equivalent | equivalent, and a broken netlist found to differ | `make equivalence-release`, `runs/equivalence_release.rst` |
-| Base digests (placement, GDS base layers, supply grid) | recorded; a rebuild must match | recorded for all three levels (`runs/base_digest.txt`); a rebuild from the commit matched | R28, R31 |
-| Metal-only trial on the base | `frozen`, `equiv`, `rtl`, `slack`, `routing`, `drc`, `parasitics` pass, base layers unchanged | all seven passed; no cell added, moved or resized, 10 nets rerouted | R29, `runs/trial_eco_1_4.rst` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R35, R37, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS, `frozen` judged | SIGNOFF PASS, 30 checks with `frozen`; under the release bars SIGNOFF PASS, 31 checks with `lock` | R35, R37, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases, all levels | all pass | 43 passed, 0 failed (R28: 33) | R35, `make own-checks` |
+| Base rebuild | every recorded digest matched at all three levels before the patch | 21 of 21 at each level (placement, GDS base layers, supply grid, 18 metal and via layers), the two-lane base rebuilt from 8b8a447 on the tree's partition build at six threads | R35, `make base-check`, `runs/base_digest.txt` |
+| Partition | equal to release 1.4 on every layer, every figure as R28 | every layer and every sign-off figure equal | R35 |
+| Patched top: cells and masks | no cell added, moved or resized; fewer changed masks than the trial's 13 | none added, moved or resized (`frozen` passed); 6 masks changed (V1, M2, V2, M3, V3, M4), M1, V0, M5 to M9, V4 to V8 and the base layers equal | R35, `runs/release_1_4_1.rst` |
+| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster; after a fix, of a free cell of each kind | 8 clusters, farthest 20.3 um / free NOR in 45 clusters and free inverter in 47, farthest 24.5 um; complete clusters 45, 24.5 um, none beyond 25 um | R35, `make spare-reach` |
+| Spare dont_touch (partition / top) | free spares but flops, tie cells and tie nets dont_touch, flops not | 88 and 513 free spares, 16 and 94 tie cells and nets, all dont_touch; 8 and 47 free flops without it | R35, `make check-dont-touch` |
+| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 658 cells, 75.38 um², 4 of them in use | R35 |
+| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R35) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R35) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R35) |
+| Ports and lane outputs against release 1.4 | equal at every clock edge | equal on 2 lane and 12 top cases (1,447,051 core and 796,853 MAC edges at the top) | R35, `make release-compare` |
+| Survivor reads per PPDU, workload | fewer, one per traceback | 75.67 against 78.00 (R28's RTL), read clock edges the same | R35, `make release-compare` |
+| RTL against release 1.4 | equal but at the two read enables | proved equal at all 1,035 compare points with the read enables cut; a broken copy differs | R36, `make equivalence-read-end`, `runs/release_1_4_1.rst` |
+| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 260 (unchanged) | R35, `runs/breakdown.rst` |
+| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +168.6 ps (unchanged) | R35 |
+| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.7 ps, both at FF (unchanged) | R35 |
+| New paths, functional mode | reported | lane 0 setup +431.3 ps at SS, hold +31.9 ps at FF; lane 1 +485.4 ps and +47.7 ps | R35, `make new-paths` |
+| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +3.3 ps (FF), as R28 | R35, `make flat-timing LEVEL=yass_pfc` |
+| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,887.7 um² (unchanged) | R35 |
+| Chip power, TT, workload (partition / chip) | chip not above 81.079 mW (R28) | 8.292 / 81.079 mW (R28: 81.0792, R35: 81.0790) | R35 |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R35; cause and fix of the top's margin in `runs/ir_margin.rst` |
+| DRC, LVS, routing | clean | clean at all three levels | R35 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R35 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top (no mutant of the draw on the new term; `runs/release_1_4_1.rst`) | R35, `runs/mutants.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R35 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R35; `make check-floorplan` |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R35 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 22,038 synthesized from the new RTL (the layout keeps the base's 21,974) | R35 |
+| SLVT share, spares counted | at most 25% | 0.2% partition, 0.1% top | R35, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.48 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items; the patched top's func setup at FF 0.48 ps, every other within 0.01 ps) | R35, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.6 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R35, `make check-views` |
+| Two-lane RTL against release 1.1's | equivalent | equivalent up to release 1.4's RTL, and a broken netlist found to differ; not run on release 1.4.1's, whose read enables differ (row above) | `make equivalence-release`, `runs/equivalence_release.rst` |
 
-Against release 1.3 (R21), the spares add 12.83 um² to the partition and 75.38 um² to the top, and
-every other figure moves within the layouts' noise. The partition's setup at SS rose from +105.0 to
-+127.3 ps, because the filter path that limited R21 lost 20 ps to its clock there and no longer
-limits (`runs/release_1_4.rst`). The top has 27 hold cells more (236 at the ECO stage against 210),
-on a tree that came out with 250 buffers against 270.
+Against release 1.4 (R28), the partition and the one-lane top are the same layouts, and the two-lane
+top keeps every cell and every figure but its wire (+94 um) and its chip power (0.2 uW less). The
+fix's two gates sit 18.0 and 21.1 um from the read clock gates, with at least +431 ps of setup at
+SS and +31.9 ps of hold at FF on the new paths (`runs/release_1_4_1.rst`).
 
 ### One-lane top
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R28, R30, `runs/signoff_yass_pfc_one_lane.txt` |
-| Spare reach | as above | 49 clusters, farthest cell 21.8 um | R28, `make spare-reach` |
-| Spare cells | reported as a class | 686 cells, 78.59 um² | R28, `runs/breakdown.rst` |
-| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R28); specification, Decision latency with one lane |
-| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R28) |
-| Product latency | exactly 5 cycles | 5 (the same partition) | R28 |
-| Hold cells | at most 300 (release 1.4) | 226 (R21: 220) | R28, `scripts/breakdown.py` |
-| Setup, slow corner, func | at least +100 ps | +146.7 ps (R21: +197.8) | R28 |
-| Hold, SS and FF, both modes | no negative slack | +18.3 ps (SS), +3.3 ps (FF) (R21: +13.1 / +3.7) | R28 |
-| Flat timing across the hierarchy | no negative slack | setup +126.0 ps (SS), hold +3.2 ps (FF) (R21: +104.9 / +2.8) | R28, `make flat-timing LEVEL=yass_pfc_one_lane` |
-| Cell area, top's own, spares included | at most 3,650 um² | 3,591.2 um² (R21: 3,527.9) | R28 |
-| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.016 mW (R21: 81.012) | R28 |
-| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R28 |
-| SLVT share, spares counted | at most 25% | 0.1% | R28, `make slvt-share` |
-| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R28; specification, Floorplan with one lane |
-| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R28 |
-| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R28, `runs/mutants.rst` |
-| Cells, own | at most 38,000 | 19,405 synthesized | R28 |
-| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.01 ps of sign-off (24 items); Liberty within 4.6 ps of flat timing at 430 setup and 428 hold ports (R21: 3.8 ps) | R28, `make check-views LEVEL=yass_pfc_one_lane` |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R35, R37, `runs/signoff_yass_pfc_one_lane.txt` |
+| Equal to release 1.4 | every layer, every figure as R28 | 21 of 21 digests equal, every sign-off figure equal to R28's | R35, `make base-check` |
+| Spare reach | as above | 49 clusters, farthest cell 21.8 um | R35, `make spare-reach` |
+| Spare cells | reported as a class | 686 cells, 78.59 um² | R35, `runs/breakdown.rst` |
+| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R35); specification, Decision latency with one lane |
+| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R35) |
+| Product latency | exactly 5 cycles | 5 (the same partition) | R35 |
+| Hold cells | at most 300 (release 1.4) | 226 (R21: 220) | R35, `scripts/breakdown.py` |
+| Setup, slow corner, func | at least +100 ps | +146.7 ps (R21: +197.8) | R35 |
+| Hold, SS and FF, both modes | no negative slack | +18.3 ps (SS), +3.3 ps (FF) (R21: +13.1 / +3.7) | R35 |
+| Flat timing across the hierarchy | no negative slack | setup +126.0 ps (SS), hold +3.2 ps (FF) (R21: +104.9 / +2.8) | R35, `make flat-timing LEVEL=yass_pfc_one_lane` |
+| Cell area, top's own, spares included | at most 3,650 um² | 3,591.2 um² (R21: 3,527.9) | R35 |
+| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.016 mW (R21: 81.012) | R35 |
+| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R35 |
+| SLVT share, spares counted | at most 25% | 0.1% | R35, `make slvt-share` |
+| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R35; specification, Floorplan with one lane |
+| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R35 |
+| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R35, `runs/mutants.rst` |
+| Cells, own | at most 38,000 | 19,405 synthesized | R35 |
+| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.01 ps of sign-off (24 items); Liberty within 4.6 ps of flat timing at 430 setup and 428 hold ports (R21: 3.8 ps) | R35, `make check-views LEVEL=yass_pfc_one_lane` |
 
 The one-lane top's setup at SS fell from +197.8 to +146.7 ps, still above its bar: its setup repair
 aims at 60 ps, and the tree came out with 263 buffers against 303 (R21).
@@ -118,6 +129,41 @@ in the channel between the partition rows against five). Each cause was reasoned
 breakdown's classes; no path or activity was traced for the register and macro rows.
 
 ## Releases
+
+### Release 1.4.1
+
+Release 1.4.1 is the commit that lands its records, which adds only records and documents to the flow of commit
+59ab3f6. It is signed off as the specification defines it (Sign-off): one `make signoff` from a
+fresh clone with an empty build (R35, commit 59ab3f6) gave SIGNOFF PASS at all three levels, the
+two-lane top with `frozen` judged and passed, and every own check passed (43 passed, 0 failed).
+Under the release bars, `make release` on R35's build gave SIGNOFF PASS at each level with 29, 31 and 30
+checks, `lock` passed at each level and `levels` at both tops (R37, 1,373 s). The pending list
+`signoff/pending` is empty. `git diff bec8003 -- rtl models tests/cases` shows only
+`rtl/pfc_viterbi_lane.v`, and `git diff bec8003 -- tb/*.sv tb/*.f` is empty.
+
+Changed since release 1.4 (`runs/release_1_4_1.rst`):
+
+- Each two-lane Viterbi lane holds its survivor memory's read enable, and with it the read clock
+  gate's enable, low in the traceback's last step, whose word no step uses (specification,
+  Survivor memory and traceback; memory map). Every lane output and top port is release 1.4's at
+  every clock edge on every unit and top case, each traceback reads one row and raises the read
+  clock once fewer, and the RTL is proved equal to release 1.4's but at the two read enables.
+- The two-lane top is release 1.4's base, rebuilt from 8b8a447 in a clone on the tree's partition
+  build at the record's six threads, matched to every recorded digest, and patched with metal and
+  via layers alone: the fix's inverter and NOR of clusters 40 and 31, chosen so that every register
+  and gate stays within 25 um of a free cell of each kind, connected by keeping the branches of each
+  changed net that still serve it and routing only the new connections on M2 to M4 with every
+  other net held. Six masks change (V1, M2, V2, M3, V3, M4), against the trial's 13. No target lays
+  the new RTL out (design review EC-1).
+- The base record gains a digest of every metal and via layer of each level, from release 1.4's
+  layouts. The partition and the one-lane top equal them on every layer, and the patched top lists
+  each layer as equal or changed and keeps those of its frozen table (`make base-check`, EC-2).
+- New own checks with failing cases: the reach to a free cell of each kind after a fix (EC-3), the
+  layer digests, dont_touch on the spares and tie nets, and the spliced layout's join, rule check
+  and extraction; the lane bench's check of the traceback's last step, the transcript compare with
+  release 1.4, and a report of the new paths (`make new-paths`).
+- Two reviews: four faults of the plan (design review EC-1 to EC-4) and ten of the patch, mapping
+  and routing method (EC-5 to EC-14), each with its fix and covering run.
 
 ### Release 1.4, commit bec8003
 
@@ -322,16 +368,18 @@ builds (frozen, opened for the macros' clock gates and for the decoder count), o
 both builds and the partition's bench with coverage and mutants, constraints by mode, the flow from
 synthesis to GDS with scan, clock trees, macro clock gates, spare-cell clusters and the power grid
 for all three levels, the outlines fixed in numbers, the sign-off of all three levels from an empty
-build (R28) and under the release bars with the lock judged (R30, `make release`), hold fixed at its
+build (R35) and under the release bars with the lock judged (R37, `make release`), hold fixed at its
 causes with the hold cells traced by class (`runs/hold_trace.rst`, `make hold-trace`), the base
-digests of release 1.4 with a rebuild from its commit that matched them (R31), a metal-only trial
-on the two-lane top's base that passed the trial's sign-off checks (R29), the hand-off views of
+digests of release 1.4, every metal and via layer among them, with every level rebuilt to match
+them (R35), the lane read fix in the RTL and as a metal-only change on the two-lane top's release
+1.4 base, signed off with the frozen check (R35), the hand-off views of
 every level with timing models that agree with timing of their netlists at every port and
 constraints for each mode and corner, the two-lane RTL proved equal to release 1.1's, the power and
 area breakdown of both tops (`runs/breakdown.rst`), the IR and hold margins with their causes, and
 the project's own checks (floorplan, scan shift through every chain, four-state run, SLVT share,
-keep-out, clock report, flat timing, views, spare reach, base digest) on both tops, each seen to
-fail on a bad input. No pending row stands in `signoff/pending`, because no sign-off check and no
+keep-out, clock report, flat timing, views, spare reach, base and layer digests, spare dont_touch,
+the metal-only change's join, rules and extraction, the lane's read-end check and the transcript
+compare with release 1.4) on both tops, each seen to fail on a bad input. No pending row stands in `signoff/pending`, because no sign-off check and no
 own check fails.
 
 Open, and judged by no limit:
@@ -339,8 +387,8 @@ Open, and judged by no limit:
 - Hold at FF is small at every level: +5.9 ps (partition), +3.7 ps (two-lane) and +3.3 ps
   (one-lane) at sign-off, and +3.3 and +3.2 ps in flat timing (R28). The ECO stage repairs hold to
   5 ps on the flow's own extraction and pads no path that meets that, and sign-off reads a little
-  less. A metal-only fix can add no hold cell, so its hold at FF rests on this margin (the trial
-  kept the base's +3.7 ps, R29).
+  less. A metal-only fix can add no hold cell, so its hold at FF rests on this margin (release
+  1.4.1 kept the base's +3.7 ps, R35).
 - The flow picks one reference register for the port budgets with its two corners loaded, and
   sign-off one at each corner. The review measured up to 7.6 ps between them on a trial layout
   (design review HR-5), and on R27's one-lane top sign-off's own registers at SS and TT lay 2.5 ps
@@ -365,23 +413,33 @@ Open, and judged by no limit:
   (`runs/release_1_4.rst`). A tighter skew bound changed nothing, because the tree builder's own
   estimate of its skew was 3.4 ps.
 - The one-lane top's setup repair aims at 60 ps; its SLVT share is 0.1% in R28.
-- The two-lane Viterbi lanes still read their survivor memory in the cycle that ends a traceback,
-  whose data they do not use. The one-lane lane already holds its reads low then
-  (`reading = trace_start | (tracing & ~trace_end)`), so this item is true only of the two-lane
-  top. The fix was tried as a metal-only change on the release 1.4 base (R29,
-  `runs/trial_eco_1_4.rst`) and is not released; the patched RTL and netlist were not simulated.
-- The metal-only trial routes each changed net again in full, so its two gates change M1 to M7 and
-  V1 to V6: lane 0's read enable ran 80 um on M6 and M7 in the base. Keeping the unchanged branches
-  of a net and routing only the new ones was not tried. The clock nets' non-default spacing to the
-  changed nets rests on the router and on one read of a working trial layout, not on a check of the
-  project.
+- The clock nets' non-default spacing to the metal-only change's new wires rests on the routing
+  session, which draws the held clock wires and vias wider by the rule's extra spacing. No project
+  check measures it, and sign-off holds those nets to the LEF's spacing (design review EC-11).
+- The metal-only change's new connections use M2 to M4. On M2 and M3 alone lane 1's inverter input
+  took a long detour, the router left a joint of two abutting patches, and lane 1's new enable came
+  out in two trees in extraction, so V3 and M4 change too (six masks, `runs/release_1_4_1.rst`).
+- In the shift mode the timer on the hand-off views times no path through the fix's gates, and
+  none to the read clock gate's enable in the base; sign-off judges both modes.
+- The unmasked equivalence check of the RTL against release 1.4 names exactly the four read-enable
+  points that differ, but its search ended with a trace in two runs and without an answer in two,
+  so it is reported only; the masked check, which proves every other point equal, and the broken
+  copies are judged (`make equivalence-read-end`). `make equivalence-release` was not run on
+  release 1.4.1's RTL, which differs from release 1.1's at those points.
+- The transcript compare runs in the simulator, not in Verilator, which sign-off and CI use. The
+  reads per PPDU are counted up to the next result packet, which is exact on the workload but not
+  made for aborted PPDUs.
+- The base's clone reaches the partition through a link. A partition input that differs at the
+  base's commit would make the clone rebuild the partition in place; the build then stops (seen on
+  a one-comment change, EC-9), but the rebuild is not prevented. The thread count is in no content
+  stamp; `make signoff` stops when it differs from the record's (EC-10).
 - The reach check scores a synthesized cell that repair rebuilt (153 / 309 / 320 of them in R28) at
-  the cells that took it over, by shared nets. Once a fix uses a cluster, the cells it served can
-  lie beyond 25 um of the next free one (one cell, 27.6 um, at the two-lane top after the trial,
-R29).
+  the cells that took it over, by shared nets. On the patched two-lane top its targets are the
+  base's synthesized cells, since the layout keeps them, while the new RTL's synthesis has 22,038
+  cells with other names (sign-off's `equiv` proves the patched netlist against it).
 - No spare flop has been used on a layout: the chain rule for one in use is shown on a netlist case
-  (`make test-spare-cells`). The DEF keeps no dont_touch, so a database read back from a patched DEF
-  loses it on the spares.
+  (`make test-spare-cells`). The DEF keeps no dont_touch, so the patched database sets it again and
+  `make check-dont-touch` judges it at every level.
 - The base digest record holds no tool versions: a rebuild with another layout tool or KLayout
   version fails the digest without saying why.
 - That a gated macro behaves as one that sees an edge with its enable low rests on the macro models
@@ -459,12 +517,17 @@ the partition's run, then both tops side by side, each in `build/release/<level>
 the specification's lock, `lock` is judged too. The target was added after R22, and on R22's build
 at commit f38fbbe gave SIGNOFF PASS at all three levels in 2,255 s (R23, `runs/release_1_3.rst`).
 `make hold-trace` prints every level's hold cells by class, cause and stage from the build's
-final and routed databases (R24, 30 s). `make spare-reach LEVEL=...` measures the reach rule on a
-level's latest layout. `make base-digest LEVEL=...` prints a built level's digests, and `make
-base-rebuild COMMIT=... LEVEL=...` clones a commit under `build/base/`, lays the level out there at
-the thread count of `runs/base_digest.txt` and stops unless its digests match the record (R31 took
-the two-lane top, with the partition first, from commit 8b8a447). `make trial-eco` runs the
-metal-only trial on a built tree (`make trial-layout`, about 2 minutes, then `make trial-signoff`).
+final and routed databases (R24, 30 s); it reads the routed databases, which the patched two-lane
+top has only in its base's clone, so it was not run on release 1.4.1. `make spare-reach LEVEL=...`
+measures the reach rule on a level's latest layout. `make base-digest LEVEL=...` prints a built
+level's digests, and `make base-check LEVEL=...` compares a built level with `runs/base_digest.txt`.
+The two-lane top is built as its base (`make base-layout`, a clone of the record's commit under
+`build/base/` at the record's thread count, about a minute of layout) followed by the metal-only
+stage (`make final LEVEL=yass_pfc`, about 2 minutes), which `make signoff` runs. Every level is
+built at the record's thread count, the Makefile's default, and `make signoff` stops on another.
+`make new-paths` reports the fix's new paths from the two-lane top's views. `make release-compare`,
+`make test-lane-read-end` and `make equivalence-read-end` (about 10 minutes) compare the RTL with
+release 1.4's, taken from its commit at run time.
 
 Tools the project needs:
 
@@ -485,9 +548,8 @@ Tools the project needs:
 | `tests/model/`, `tests/cases/` | the reference model, the case generator and the generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow, one Tcl script per stage and level |
-| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane top's shared with the metal-only trial's through `yass_pfc_setup.toml`), design descriptions |
-| `scripts/` | the project's own checks, CI and bench scripts, the layout pictures, the metal-only trial's mapping and DEF splice; `scripts/cases/` writes the new checks' bad inputs into `build/` |
-| `eco/` | RTL patches of metal-only fixes, applied by make to a scratch worktree (the read-enable trial) |
+| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane top's with its frozen table, its other settings in `yass_pfc_setup.toml`), design descriptions |
+| `scripts/` | the project's own checks, CI and bench scripts, the layout pictures, the metal-only change's mapping, kept branches and DEF splice; `scripts/cases/` writes the new checks' bad inputs into `build/` |
 | `doc/` | specification, interface, memory map, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off report lines |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |

@@ -130,9 +130,9 @@ breakdown's classes; no path or activity was traced for the register and macro r
 
 ## Releases
 
-### Release 1.4.1
+### Release 1.4.1, commit 3a3a70a
 
-Release 1.4.1 is the commit that lands its records, which adds only records and documents to the flow of commit
+Release 1.4.1 is commit 3a3a70a, which adds only records and documents to the flow of commit
 59ab3f6. It is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R35, commit 59ab3f6) gave SIGNOFF PASS at all three levels, the
 two-lane top with `frozen` judged and passed, and every own check passed (43 passed, 0 failed).

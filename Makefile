@@ -2,21 +2,30 @@ include tools/tools.mk
 
 LEVEL ?= pfc_antenna
 
-# Every level is built at the thread count that the base record names, since a layout repeats exactly
-# only at a fixed count.
-RECORD_THREADS := $(shell awk '$$1 == "threads" { print $$2 }' runs/base_digest.txt)
-THREADS ?= $(RECORD_THREADS)
+# Every level is built at the thread count that the base record names for it, since a layout repeats
+# exactly only at a fixed count. A level with no record yet is built at four.
+BASE_DIGEST ?= runs/base_digest.txt
+record_field = $(shell awk '$$1 == "$(1)" && $$2 == "$(2)" { print $$3 }' $(BASE_DIGEST))
+RECORD_THREADS := $(call record_field,$(LEVEL),threads)
+THREADS ?= $(or $(RECORD_THREADS),4)
 PLATFORM_DIR := build/platform/asap7
 TIME := /usr/bin/time -f "%e s, %M kB"
 
 export PLATFORM_DIR
 
 # LEVELS
-# Every top is the module yass_pfc built from its own design file, and all tops share the two-lane
-# top's scripts and constraints. Each top has its own settings file under flow/.
-TOPS = yass_pfc yass_pfc_one_lane
-LEVELS = pfc_antenna $(TOPS)
-flow_of = $(if $(filter $(TOPS),$(1)),yass_pfc,$(1))
+# Every partition is the module pfc_antenna and every top the module yass_pfc, each built from its own
+# design file and settings file under flow/ on its family's scripts. The 1 GHz grade has constraints of
+# its own; the one-lane top shares the two-lane top's. Each top holds the partition of its grade.
+PARTITIONS = pfc_antenna pfc_antenna_1ghz
+TOPS = yass_pfc yass_pfc_one_lane yass_pfc_1ghz
+LEVELS = $(PARTITIONS) $(TOPS)
+flow_of = $(if $(filter $(TOPS),$(1)),yass_pfc,pfc_antenna)
+constraints_of = $(if $(filter yass_pfc_one_lane,$(1)),yass_pfc,$(1))
+partition_of = $(if $(filter yass_pfc_1ghz,$(1)),pfc_antenna_1ghz,pfc_antenna)
+# The hand-off views of a top's partition, as a path less its ending (.lef, _slow.lib and so on).
+partition_views = build/$(call partition_of,$(1))/views/$(call partition_of,$(1))
+partition_abstract = build/$(call partition_of,$(1))/abstract/$(call partition_of,$(1))
 
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2], ""); \
 	print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
@@ -33,14 +42,14 @@ cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R S
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 place: build/$(LEVEL)/place.odb
-abstract: build/pfc_antenna/abstract/pfc_antenna.lef
+abstract: build/$(LEVEL)/abstract/$(LEVEL).lef
 cts: build/$(LEVEL)/cts.odb
 route: build/$(LEVEL)/route.odb
 eco: build/$(LEVEL)/eco.odb
 final: build/$(LEVEL)/final.odb build/$(LEVEL)/final.gds
 views: build/$(LEVEL)/views/$(LEVEL).lef
 hierarchy:
-	$(MAKE) place LEVEL=pfc_antenna
+	$(foreach partition,$(PARTITIONS),$(MAKE) place LEVEL=$(partition) &&) true
 	$(foreach top,$(TOPS),$(MAKE) place LEVEL=$(top) &&) true
 
 # CONTENT STAMPS
@@ -62,24 +71,26 @@ build/platform/done: build/platform.sums
 
 # SYNTHESIS
 # The top module comes from the level's design file, and so do the defines it is read with.
-SYNTH_pfc_antenna =
-SYNTH_yass_pfc = blackbox pfc_antenna macro_lib build/pfc_antenna/abstract/pfc_antenna_slow.lib
+synth_blackbox = $(if $(filter $(TOPS),$(1)),blackbox pfc_antenna macro_lib $(call partition_abstract,$(1))_slow.lib)
 RESETS_pfc_antenna = core_rst_n
 RESETS_yass_pfc = core_rst_n mac_rst_n
 
-INPUTS_pfc_antenna/synth = $(call design_files,pfc_antenna) designs/pfc_antenna.json tools/synth.tcl \
-	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc build/platform/done build/tools.version
+define partition_synth
+INPUTS_$(1)/synth = $$(call design_files,$(1)) designs/$(1).json tools/synth.tcl \
+	constraints/$(1)_flow.sdc constraints/$(1)_ports.sdc build/platform/done build/tools.version
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_synth,$(partition))))
 define top_synth
 INPUTS_$(1)/synth = $$(call design_files,$(1)) designs/$(1).json tools/synth.tcl \
-	constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc build/platform/done build/tools.version \
-	build/pfc_antenna/abstract/pfc_antenna_slow.lib
+	constraints/$(call constraints_of,$(1))_flow.sdc constraints/$(call constraints_of,$(1))_ports.sdc build/platform/done \
+	build/tools.version $(call partition_abstract,$(1))_slow.lib
 endef
 $(foreach top,$(TOPS),$(eval $(call top_synth,$(top))))
 
 build/%/synth.v: build/%/synth.sums
-	$(TIME) $(SYNTH) top $(call design_top,$*) platform $(PLATFORM_DIR) sdc constraints/$(call flow_of,$*)_flow.sdc out $@ \
+	$(TIME) $(SYNTH) top $(call design_top,$*) platform $(PLATFORM_DIR) sdc constraints/$(call constraints_of,$*)_flow.sdc out $@ \
 		files "$(call design_files,$*)" defines "$(call design_defines,$*)" resets "$(RESETS_$(call flow_of,$*))" \
-		stages build/$*/stages $(SYNTH_$(call flow_of,$*)) > build/$*/synth.log 2>&1 \
+		stages build/$*/stages $(call synth_blackbox,$*) > build/$*/synth.log 2>&1 \
 		|| (tail -20 build/$*/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" build/$*/synth.log
 	sh scripts/check_withdrawn_macro.sh $@
@@ -87,28 +98,35 @@ build/%/synth.v: build/%/synth.sums
 # LAYOUT
 # A stage runs its family's script on the level's own settings file.
 LAYOUT_ENV = DESIGN_NAME=$(call design_top,$*) RESULTS_DIR=build/$* SYNTH_NETLIST=build/$*/synth.v \
-	SDC_FILE=constraints/$(call flow_of,$*)_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/$*/settings.tcl
-# The top is laid out on the partition's hand-off views: its LEF, GDS and the Liberty of each corner.
+	SDC_FILE=constraints/$(call constraints_of,$*)_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/$*/settings.tcl
+# A top is laid out on its partition's hand-off views: the LEF, GDS and the Liberty of each corner.
 PARTITION_VIEWS = build/pfc_antenna/views
-BLOCK_ENV_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib \
-	BLOCK_GDS=$(PARTITION_VIEWS)/pfc_antenna.gds
+block_env = $(if $(filter $(TOPS),$(1)),BLOCK_LEFS=$(call partition_views,$(1)).lef \
+	BLOCK_LIBS=$(call partition_views,$(1))_slow.lib BLOCK_GDS=$(call partition_views,$(1)).gds \
+	$(if $(filter $(PORT_LATENCY_PARTITIONS),$(call partition_of,$(1))),PARTITION_PORT_LATENCY=$(call port_latency,$(1))))
 
 FLOORPLAN_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_swap.tcl
 PLACE_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
 	flow/common/report_placed.tcl flow/common/spare_cells.tcl flow/common/spare_sites.py $(LAYOUT_SETTINGS)
-INPUTS_pfc_antenna/floorplan = build/pfc_antenna/synth.v $(FLOORPLAN_FILES) \
-	$(addprefix flow/pfc_antenna/,settings.tcl floorplan.tcl pdn.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-INPUTS_pfc_antenna/place = build/pfc_antenna/floorplan.odb $(PLACE_FILES) \
-	$(addprefix flow/pfc_antenna/,settings.tcl place.tcl) constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
 
-# A top's settings file sources the two-lane top's, so both are inputs of each top's stages.
-top_settings = $(sort flow/yass_pfc/settings.tcl flow/$(1)/settings.tcl)
+# A level's settings file sources its family's, so both are inputs of each of its stages.
+level_settings = $(sort flow/$(call flow_of,$(1))/settings.tcl flow/$(1)/settings.tcl)
+level_constraints = $(addprefix constraints/$(call constraints_of,$(1)),_flow.sdc _ports.sdc)
+define partition_placement
+INPUTS_$(1)/floorplan = build/$(1)/synth.v $$(FLOORPLAN_FILES) \
+	$(call level_settings,$(1)) $$(addprefix flow/pfc_antenna/,floorplan.tcl pdn.tcl) $(call level_constraints,$(1))
+INPUTS_$(1)/place = build/$(1)/floorplan.odb $$(PLACE_FILES) \
+	$(call level_settings,$(1)) $$(addprefix flow/pfc_antenna/,place.tcl) $(call level_constraints,$(1))
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_placement,$(partition))))
+
+top_settings = $(call level_settings,$(1))
 define top_placement
-INPUTS_$(1)/floorplan = build/$(1)/synth.v $$(FLOORPLAN_FILES) $$(PARTITION_VIEWS)/pfc_antenna.lef $(call top_settings,$(1)) \
-	$$(addprefix flow/yass_pfc/,floorplan.tcl pdn.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
-INPUTS_$(1)/place = build/$(1)/floorplan.odb $$(PLACE_FILES) $$(PARTITION_VIEWS)/pfc_antenna.lef $(call top_settings,$(1)) \
-	$$(addprefix flow/yass_pfc/,place.tcl scan.tcl) constraints/yass_pfc_flow.sdc constraints/yass_pfc_ports.sdc
-build/$(1)/synth.sums: build/pfc_antenna/abstract/pfc_antenna.lef
+INPUTS_$(1)/floorplan = build/$(1)/synth.v $$(FLOORPLAN_FILES) $(call partition_views,$(1)).lef $(call level_settings,$(1)) \
+	$$(addprefix flow/yass_pfc/,floorplan.tcl pdn.tcl) $(call level_constraints,$(1))
+INPUTS_$(1)/place = build/$(1)/floorplan.odb $$(PLACE_FILES) $(call partition_views,$(1)).lef $(call level_settings,$(1)) \
+	$$(addprefix flow/yass_pfc/,place.tcl scan.tcl) $(call level_constraints,$(1))
+build/$(1)/synth.sums: $(call partition_abstract,$(1)).lef
 endef
 $(foreach top,$(TOPS),$(eval $(call top_placement,$(top))))
 
@@ -120,64 +138,70 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call stage_order,$(level))))
 
 build/%/floorplan.odb: build/%/floorplan.sums
-	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$(call flow_of,$*)) $(LAYOUT) flow/$(call flow_of,$*)/floorplan.tcl > build/$*/floorplan.log 2>&1 \
+	$(TIME) env $(LAYOUT_ENV) $(call block_env,$*) $(LAYOUT) flow/$(call flow_of,$*)/floorplan.tcl > build/$*/floorplan.log 2>&1 \
 		|| (tail -20 build/$*/floorplan.log; exit 1)
 	@tail -1 build/$*/floorplan.log
 
 build/%/place.odb: build/%/place.sums
-	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$(call flow_of,$*)) $(LAYOUT) flow/$(call flow_of,$*)/place.tcl > build/$*/place.log 2>&1 \
+	$(TIME) env $(LAYOUT_ENV) $(call block_env,$*) $(LAYOUT) flow/$(call flow_of,$*)/place.tcl > build/$*/place.log 2>&1 \
 		|| (tail -20 build/$*/place.log; exit 1)
 	@tail -1 build/$*/place.log
 	sh scripts/check_withdrawn_macro.sh build/$*/place.v
 	grep -E "^(wns|tns|cells|Design area)" build/$*/place.log
 
 # PARTITION ABSTRACT
-INPUTS_pfc_antenna/abstract = build/pfc_antenna/place.odb flow/pfc_antenna/abstract.tcl flow/common/libraries.tcl \
-	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-build/pfc_antenna/abstract.sums: build/pfc_antenna/place.odb
+# One session a corner, so that each view keeps its own corner's clock-to-output. The views are named
+# after the level and hold the cell pfc_antenna.
+define partition_abstract_rules
+INPUTS_$(1)/abstract = build/$(1)/place.odb flow/pfc_antenna/abstract.tcl flow/common/libraries.tcl $(call level_constraints,$(1))
+build/$(1)/abstract.sums: build/$(1)/place.odb
 
-# One session a corner, so that each view keeps its own corner's clock-to-output.
-ABSTRACT_VIEWS = $(foreach view,slow typical fast,build/pfc_antenna/abstract/pfc_antenna_$(view).lib)
-build/pfc_antenna/abstract/pfc_antenna.lef $(ABSTRACT_VIEWS) &: build/pfc_antenna/abstract.sums
+build/$(1)/abstract/$(1).lef $(foreach view,slow typical fast,build/$(1)/abstract/$(1)_$(view).lib) &: build/$(1)/abstract.sums
 	for corner in SS TT FF; do \
-		$(TIME) env CORNER=$$corner DESIGN_NAME=pfc_antenna RESULTS_DIR=build/pfc_antenna SDC_FILE=constraints/pfc_antenna_flow.sdc \
-			$(LAYOUT) flow/pfc_antenna/abstract.tcl > build/pfc_antenna/abstract_$$corner.log 2>&1 \
-			|| { tail -20 build/pfc_antenna/abstract_$$corner.log; exit 1; }; \
+		$$(TIME) env CORNER=$$$$corner LEVEL=$(1) DESIGN_NAME=pfc_antenna RESULTS_DIR=build/$(1) \
+			SDC_FILE=constraints/$(1)_flow.sdc $$(LAYOUT) flow/pfc_antenna/abstract.tcl > build/$(1)/abstract_$$$$corner.log 2>&1 \
+			|| { tail -20 build/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract_rules,$(partition))))
 
 # PARTITION CLOCK TREE, ROUTING AND FINISH
 # Each stage reads the database of the one before and saves its own, so a run restarts from the
 # first stage whose inputs changed.
-TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
-	constraints/pfc_antenna_flow.sdc constraints/pfc_antenna_ports.sdc
-INPUTS_pfc_antenna/cts = build/pfc_antenna/place.odb $(TIMING_FILES) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
-	flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/spare_cells.tcl $(addprefix flow/pfc_antenna/,settings.tcl cts.tcl)
-INPUTS_pfc_antenna/route = build/pfc_antenna/cts.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl route.tcl)
-INPUTS_pfc_antenna/eco = build/pfc_antenna/route.odb $(TIMING_FILES) $(addprefix flow/pfc_antenna/,settings.tcl eco.tcl)
-INPUTS_pfc_antenna/final = build/pfc_antenna/eco.odb build/pfc_antenna/eco.spef $(TIMING_FILES) flow/common/checks.tcl \
-	$(addprefix flow/pfc_antenna/,settings.tcl final.tcl)
-INPUTS_pfc_antenna/gds = build/pfc_antenna/final.def flow/common/stream_gds.sh build/platform/done
-build/pfc_antenna/cts.sums: build/pfc_antenna/place.odb
-build/pfc_antenna/route.sums: build/pfc_antenna/cts.odb
-build/pfc_antenna/eco.sums: build/pfc_antenna/route.odb
-build/pfc_antenna/final.sums: build/pfc_antenna/eco.odb
-build/pfc_antenna/gds.sums: build/pfc_antenna/final.odb
+timing_files = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
+	$(call level_constraints,$(1))
+define partition_timing
+INPUTS_$(1)/cts = build/$(1)/place.odb $(call timing_files,$(1)) flow/common/macro_clock.tcl flow/common/plain_names.tcl \
+	flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/spare_cells.tcl $(call level_settings,$(1)) \
+	flow/pfc_antenna/cts.tcl
+INPUTS_$(1)/route = build/$(1)/cts.odb $(call timing_files,$(1)) $(call level_settings,$(1)) flow/pfc_antenna/route.tcl
+INPUTS_$(1)/eco = build/$(1)/route.odb $(call timing_files,$(1)) $(call level_settings,$(1)) flow/pfc_antenna/eco.tcl
+INPUTS_$(1)/final = build/$(1)/eco.odb build/$(1)/eco.spef $(call timing_files,$(1)) flow/common/checks.tcl \
+	$(call level_settings,$(1)) flow/pfc_antenna/final.tcl
+INPUTS_$(1)/gds = build/$(1)/final.def flow/common/stream_gds.sh build/platform/done
+build/$(1)/cts.sums: build/$(1)/place.odb
+build/$(1)/route.sums: build/$(1)/cts.odb
+build/$(1)/eco.sums: build/$(1)/route.odb
+build/$(1)/final.sums: build/$(1)/eco.odb
+build/$(1)/gds.sums: build/$(1)/final.odb
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_timing,$(partition))))
 
 define layout_stage
 build/%/$(1).odb: build/%/$(1).sums
-	$$(TIME) env $$(LAYOUT_ENV) $$(BLOCK_ENV_$$(call flow_of,$$*)) $$(LAYOUT) flow/$$(call flow_of,$$*)/$(1).tcl > build/$$*/$(1).log 2>&1 \
+	$$(TIME) env $$(LAYOUT_ENV) $$(call block_env,$$*) $$(LAYOUT) flow/$$(call flow_of,$$*)/$(1).tcl > build/$$*/$(1).log 2>&1 \
 		|| (tail -20 build/$$*/$(1).log; exit 1)
 	@grep -E "^[a-z_]+ +(slow|fast) +setup|slvt share|^Design area|GRT-9011|antenna violations" build/$$*/$(1).log || true
 endef
 $(foreach stage,cts route eco,$(eval $(call layout_stage,$(stage))))
 
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/final.sums
-	$(TIME) env $(LAYOUT_ENV) $(BLOCK_ENV_$(call flow_of,$*)) $(LAYOUT) flow/$(call flow_of,$*)/final.tcl > build/$*/final.log 2>&1 \
+	$(TIME) env $(LAYOUT_ENV) $(call block_env,$*) $(LAYOUT) flow/$(call flow_of,$*)/final.tcl > build/$*/final.log 2>&1 \
 		|| (tail -20 build/$*/final.log; exit 1)
 	@grep -E "^final +(slow|fast) +setup|slvt share|^Design area" build/$*/final.log
 
 build/%/final.gds: build/%/gds.sums
-	$(TIME) env $(BLOCK_ENV_$(call flow_of,$*)) sh flow/common/stream_gds.sh $(call design_top,$*) build/$*/final.def $@ \
+	$(TIME) env $(call block_env,$*) sh flow/common/stream_gds.sh $(call design_top,$*) build/$*/final.def $@ \
 		> build/$*/gds.log 2>&1 \
 		|| (tail -20 build/$*/gds.log; exit 1)
 
@@ -193,11 +217,11 @@ EXTRACTION = openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEW_NAMES = .lef .gds .v _SS.spef _TT.spef _FF.spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,_$(mode)_$(corner).sdc))
 views_of = $(addprefix build/$(1)/views/$(1),$(VIEW_NAMES))
-VIEW_INPUTS_yass_pfc = $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _typical.lib _fast.lib)
-VIEW_BLOCKS_yass_pfc = BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(1).lib
-# A top's views are named after its level and hold the module yass_pfc.
+view_inputs = $(if $(filter $(TOPS),$(1)),$(addprefix $(call partition_views,$(1)),.lef _slow.lib _typical.lib _fast.lib))
+view_blocks = $(if $(filter $(TOPS),$(1)),BLOCK_LEFS=$(call partition_views,$(1)).lef BLOCK_LIBS=$(call partition_views,$(1))_$(2).lib)
+# A level's views are named after it and hold the module pfc_antenna or yass_pfc.
 views_session = $(TIME) env LEVEL=$(1) DESIGN_NAME=$(call design_top,$(1)) RESULTS_DIR=build/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS) \
-	$(call VIEW_BLOCKS_$(call flow_of,$(1)),$(2)) $(3) flow/$(call flow_of,$(1))/views.tcl \
+	$(call view_blocks,$(1),$(2)) $(3) flow/$(call flow_of,$(1))/views.tcl \
 	> build/$(1)/views_$(4).log 2>&1 || { tail -20 build/$(1)/views_$(4).log; exit 1; }
 
 # Each mode's constraints are also written for each corner alone, in a session of their own, so that
@@ -208,39 +232,61 @@ corner_constraints = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(call 
 define level_views
 INPUTS_$(1)/views = $(addprefix build/$(1)/final,.odb .def .spef .v .gds) flow/$(2)/views.tcl flow/common/libraries.tcl \
 	flow/common/view_corners.tcl $(TIMER_SETTINGS) \
-	flow/common/constraints.tcl $(addprefix constraints/$(2),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
-	build/platform/done $(VIEW_INPUTS_$(2))
-build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(VIEW_INPUTS_$(2))
+	flow/common/constraints.tcl $(addprefix constraints/$(3),.sdc _shift.sdc _flow.sdc _ports.sdc) /opt/signoff/sdc.tcl \
+	build/platform/done $(call view_inputs,$(1))
+build/$(1)/views.sums: build/$(1)/final.odb build/$(1)/final.gds $(call view_inputs,$(1))
 
 $(call views_of,$(1)) &: build/$(1)/views.sums
 	$$(call views_session,$(1),slow,VIEW=parasitics $$(EXTRACTION),parasitics)
-	$$(call views_session,$(1),slow,VIEW=timing CORNER=SS SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),SS)
-	$$(call views_session,$(1),typical,VIEW=timing CORNER=TT SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),TT)
-	$$(call views_session,$(1),fast,VIEW=timing CORNER=FF SDC_FILE=constraints/$(2)_flow.sdc $$(LAYOUT),FF)
-	$$(call views_session,$(1),slow,VIEW=constraints MODE=func SDC_FILE=constraints/$(2).sdc $$(LAYOUT),func)
-	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(2)_shift.sdc $$(LAYOUT),shift)
-	$$(call corner_constraints,$(1),$(2))
+	$$(call views_session,$(1),slow,VIEW=timing CORNER=SS SDC_FILE=constraints/$(3)_flow.sdc $$(LAYOUT),SS)
+	$$(call views_session,$(1),typical,VIEW=timing CORNER=TT SDC_FILE=constraints/$(3)_flow.sdc $$(LAYOUT),TT)
+	$$(call views_session,$(1),fast,VIEW=timing CORNER=FF SDC_FILE=constraints/$(3)_flow.sdc $$(LAYOUT),FF)
+	$$(call views_session,$(1),slow,VIEW=constraints MODE=func SDC_FILE=constraints/$(3).sdc $$(LAYOUT),func)
+	$$(call views_session,$(1),slow,VIEW=constraints MODE=shift SDC_FILE=constraints/$(3)_shift.sdc $$(LAYOUT),shift)
+	$$(call corner_constraints,$(1),$(3))
 	cp build/$(1)/final.gds build/$(1)/views/$(1).gds
 	cp build/$(1)/final.v build/$(1)/views/$(1).v
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_views,$(level),$(call flow_of,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level),$(call flow_of,$(level)),$(call constraints_of,$(level)))))
+
+# PORT REGISTER LATENCY
+# The 1 GHz partition also hands over the latency of the registers that launch its outputs, on which
+# its top balances each partition's clock pin (flow/pfc_antenna/port_latency.tcl).
+PORT_LATENCY_PARTITIONS = pfc_antenna_1ghz
+port_latency = $(if $(filter $(PORT_LATENCY_PARTITIONS),$(call partition_of,$(1))),$(call partition_views,$(1))_port_latency.txt)
+define partition_port_latency
+INPUTS_$(1)/port_latency = $(addprefix build/$(1)/views/$(1),.v _FF.spef _SS.spef _func_FF.sdc _func_SS.sdc) \
+	flow/pfc_antenna/port_latency.tcl build/platform/done
+build/$(1)/port_latency.sums: $(call views_of,$(1))
+build/$(1)/views/$(1)_port_latency.txt: build/$(1)/port_latency.sums
+	rm -f $$@.part
+	for corner in FF SS; do \
+		env LEVEL=$(1) CORNER=$$$$corner RESULTS_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) OUT=$$@.part \
+			$$(TIMER) flow/pfc_antenna/port_latency.tcl > build/$(1)/port_latency_$$$$corner.log 2>&1 \
+			|| { tail -5 build/$(1)/port_latency_$$$$corner.log; exit 1; }; \
+		grep "^port_latency" build/$(1)/port_latency_$$$$corner.log; \
+	done
+	mv $$@.part $$@
+endef
+$(foreach partition,$(PORT_LATENCY_PARTITIONS),$(eval $(call partition_port_latency,$(partition))))
 
 # TOP CLOCK TREE, ROUTING AND FINISH
 # The same stage rules as the partition's, with the partition's views in place of its layout.
-TOP_TIMING_FILES = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
-	$(addprefix flow/yass_pfc/,corners.tcl clock_report.tcl) constraints/yass_pfc_flow.sdc \
-	constraints/yass_pfc_ports.sdc $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef _slow.lib _fast.lib)
+top_timing_files = $(LAYOUT_SETTINGS) flow/common/corners.tcl flow/common/constraints.tcl flow/common/report_stage.tcl \
+	$(addprefix flow/yass_pfc/,corners.tcl clock_report.tcl) $(call level_constraints,$(1)) \
+	$(addprefix $(call partition_views,$(1)),.lef _slow.lib _fast.lib)
+TOP_TIMING_FILES = $(call top_timing_files,yass_pfc)
 define top_timing
-INPUTS_$(1)/cts = build/$(1)/place.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/macro_clock.tcl \
+INPUTS_$(1)/cts = build/$(1)/place.odb $(call top_timing_files,$(1)) $(call level_settings,$(1)) flow/common/macro_clock.tcl \
 	flow/common/plain_names.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/spare_cells.tcl \
-	$$(addprefix flow/yass_pfc/,cts.tcl partition_clocks.tcl) $$(PARTITION_VIEWS)/pfc_antenna_fast.lib
-INPUTS_$(1)/route = build/$(1)/cts.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/yass_pfc/route.tcl
-INPUTS_$(1)/eco = build/$(1)/route.odb $$(TOP_TIMING_FILES) $(call top_settings,$(1)) \
-	$$(addprefix flow/yass_pfc/,eco.tcl partition_clocks.tcl)
-INPUTS_$(1)/final = build/$(1)/eco.odb build/$(1)/eco.spef $$(TOP_TIMING_FILES) $(call top_settings,$(1)) flow/common/checks.tcl \
-	flow/yass_pfc/final.tcl
+	$$(addprefix flow/yass_pfc/,cts.tcl partition_clocks.tcl) $(call partition_views,$(1))_fast.lib $(call port_latency,$(1))
+INPUTS_$(1)/route = build/$(1)/cts.odb $(call top_timing_files,$(1)) $(call level_settings,$(1)) flow/yass_pfc/route.tcl
+INPUTS_$(1)/eco = build/$(1)/route.odb $(call top_timing_files,$(1)) $(call level_settings,$(1)) \
+	$$(addprefix flow/yass_pfc/,eco.tcl partition_clocks.tcl) $(call port_latency,$(1))
+INPUTS_$(1)/final = build/$(1)/eco.odb build/$(1)/eco.spef $(call top_timing_files,$(1)) $(call level_settings,$(1)) \
+	flow/common/checks.tcl flow/yass_pfc/final.tcl
 INPUTS_$(1)/gds = build/$(1)/final.def flow/common/stream_gds.sh build/platform/done \
-	$$(addprefix $$(PARTITION_VIEWS)/pfc_antenna,.lef .gds)
+	$(addprefix $(call partition_views,$(1)),.lef .gds)
 build/$(1)/cts.sums: build/$(1)/place.odb
 build/$(1)/route.sums: build/$(1)/cts.odb
 build/$(1)/eco.sums: build/$(1)/route.odb
@@ -255,7 +301,8 @@ $(foreach top,$(TOPS),$(eval $(call top_timing,$(top))))
 # its sign-off alone. The two-lane top is the release 1.4 base with a metal-only change (METAL-ONLY
 # CHANGE below).
 # SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
-.PHONY: signoff-level signoff-all bump-sources pictures $(addprefix signoff-top-,$(TOPS))
+.PHONY: signoff-level signoff-all bump-sources pictures $(addprefix signoff-partition-,$(PARTITIONS)) \
+	$(addprefix signoff-top-,$(TOPS))
 ifeq ($(origin LEVEL),file)
 signoff: signoff-all
 else
@@ -265,30 +312,38 @@ endif
 signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The tops depend only on the partition's views, so they are built and signed off side by side.
-signoff-all:
-	@test "$(THREADS)" = "$(RECORD_THREADS)" || { echo "THREADS=$(THREADS), but the base record's layouts were built at $(RECORD_THREADS)"; exit 1; }
-	$(MAKE) final LEVEL=pfc_antenna
-	$(MAKE) base-check LEVEL=pfc_antenna
-	$(MAKE) signoff LEVEL=pfc_antenna
-	$(MAKE) views LEVEL=pfc_antenna
+# The partitions of both grades go side by side, then the tops, which depend only on their
+# partition's views. Every level must be recorded at one thread count, since one make builds them
+# all (record-threads).
+signoff-all: record-threads
+	$(MAKE) -j 2 $(addprefix signoff-partition-,$(PARTITIONS))
 	$(MAKE) -j 2 $(addprefix signoff-top-,$(TOPS))
 	$(MAKE) own-checks
 
 # A static pattern, since make looks for no implicit rule of a phony target.
+$(addprefix signoff-partition-,$(PARTITIONS)): signoff-partition-%:
+	$(MAKE) final LEVEL=$*
+	$(MAKE) base-check LEVEL=$*
+	$(MAKE) signoff LEVEL=$*
+	$(MAKE) views LEVEL=$*
+	$(if $(filter $(PORT_LATENCY_PARTITIONS),$*),$(MAKE) build/$*/views/$*_port_latency.txt)
+
 $(addprefix signoff-top-,$(TOPS)): signoff-top-%:
 	$(MAKE) final LEVEL=$*
 	$(MAKE) base-check LEVEL=$*
 	$(MAKE) signoff LEVEL=$*
 	$(MAKE) views LEVEL=$*
 
-# The release bars on a built tree (after `make signoff`): the partition first, under build/signoff/
-# where a top's `levels` check and its chip power look for the partition's run, then both tops side
+# The release bars on a built tree (after `make signoff`): the partitions first, under build/signoff/
+# where a top's `levels` check and its chip power look for its partition's run, then the tops side
 # by side, each in its own folder. In a clone beside the specification's lock, `lock` is judged too.
-.PHONY: release $(addprefix release-top-,$(TOPS))
+.PHONY: release $(addprefix release-partition-,$(PARTITIONS)) $(addprefix release-top-,$(TOPS))
 release:
-	signoff run signoff/pfc_antenna.toml --release -j $(THREADS)
+	$(MAKE) -j 2 $(addprefix release-partition-,$(PARTITIONS))
 	$(MAKE) -j 2 $(addprefix release-top-,$(TOPS))
+
+$(addprefix release-partition-,$(PARTITIONS)): release-partition-%:
+	signoff run signoff/$*.toml --release -j $(THREADS)
 
 $(addprefix release-top-,$(TOPS)): release-top-%:
 	signoff run signoff/$*.toml --release -j $(THREADS) --out build/release/$*
@@ -313,10 +368,10 @@ pictures: build/pfc_antenna/final.def $(foreach top,$(TOPS),build/$(top)/final.d
 # CHECKS
 CLOCKS_pfc_antenna = core_clk
 CLOCKS_yass_pfc = core_clk mac_clk
-BLACKBOX_yass_pfc = pfc_antenna build/pfc_antenna/abstract/pfc_antenna_slow.lib
+equivalence_blackbox = $(if $(filter $(TOPS),$(1)),pfc_antenna $(call partition_abstract,$(1))_slow.lib)
 FAMILY = $(call flow_of,$(LEVEL))
 equivalence: build/$(LEVEL)/place.odb
-	$(TIME) $(EQUIVALENCE) $(LEVEL) build/$(LEVEL)/place.v "$(CLOCKS_$(FAMILY))" $(BLACKBOX_$(FAMILY)) \
+	$(TIME) $(EQUIVALENCE) $(LEVEL) build/$(LEVEL)/place.v "$(CLOCKS_$(FAMILY))" $(call equivalence_blackbox,$(LEVEL)) \
 		> build/$(LEVEL)/equivalence.log 2>&1 || (tail -5 build/$(LEVEL)/equivalence.log; exit 1)
 	@grep -h "Verdict" build/$(LEVEL)/equivalence.log
 
@@ -328,11 +383,15 @@ equivalence-rtl: build/platform/done
 equivalence-release: build/platform/done build/pfc_antenna/views/pfc_antenna.lef
 	$(EQUIVALENCE_RELEASE)
 
-# The two-lane top's placement is its base's.
+# The two-lane top's placement is its base's. The 1 GHz partition is laid out on the 850 MHz
+# partition's outline, so it is held to that die and core, and its larger netlist's starting
+# utilization is reported without the 54% rule.
 PLACED_DIR = $(if $(filter yass_pfc,$(LEVEL)),$(BASE_BUILD)/yass_pfc,build/$(LEVEL))
+OUTLINE_OF_pfc_antenna_1ghz = pfc_antenna
+outline_of = $(if $(OUTLINE_OF_$(1)), --outline-of $(OUTLINE_OF_$(1)))
 check-floorplan: $(if $(filter yass_pfc,$(LEVEL)),base-layout,build/$(LEVEL)/place.odb)
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(PLACED_DIR)/place.def --netlist $(PLACED_DIR)/synth.v \
-		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter $(TOPS),$(LEVEL)),$(PARTITION_VIEWS)/pfc_antenna.lef)
+	python3 scripts/check_floorplan.py --level $(LEVEL)$(call outline_of,$(LEVEL)) --def $(PLACED_DIR)/place.def --netlist $(PLACED_DIR)/synth.v \
+		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter $(TOPS),$(LEVEL)),$(call partition_views,$(LEVEL)).lef)
 
 test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 	! python3 scripts/check_floorplan.py --level pfc_antenna --def tests/cases/floorplan/pin_wrong_side.def \
@@ -345,6 +404,13 @@ test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 		> build/check_floorplan_netlist_case.log
 	grep -q "^FAIL netlist: starting utilization 33.5%" build/check_floorplan_netlist_case.log
 	@echo "check_floorplan fails the netlist that leaves the frozen core at 33.5% against 54%"
+	! python3 scripts/check_floorplan.py --level pfc_antenna_1ghz --outline-of pfc_antenna --def tests/cases/floorplan/die_grown_1ghz.def \
+		--netlist tests/cases/floorplan/shrunk_netlist.v --settings flow/pfc_antenna_1ghz/settings.tcl --lef $(cell_lefs) \
+		> build/check_floorplan_outline_case.log
+	grep -q "^FAIL outline: die 74.000 x 62.000 um (fixed by pfc_antenna at 0 0 73.14 61.31)$$" build/check_floorplan_outline_case.log
+	grep -q "^     netlist: starting utilization 33.5% .*, not judged" build/check_floorplan_outline_case.log
+	test "$$(grep -c '^FAIL' build/check_floorplan_outline_case.log)" = 1
+	@echo "check_floorplan fails the 1 GHz partition on a die other than the 850 MHz partition's, on the die alone, and reports its starting utilization without judging it"
 
 # OWN CHECKS
 # Each check reads the latest stage that a level has reached, and each has a test- target that shows
@@ -354,10 +420,14 @@ test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 
 CHECKS = build/checks
 latest = $(firstword $(wildcard $(foreach stage,final eco route cts place,build/$(1)/$(stage).$(2))) build/$(1)/place.$(2))
-CHECK_PARTITION_LEF = $(firstword $(wildcard build/pfc_antenna/views/pfc_antenna.lef) build/pfc_antenna/abstract/pfc_antenna.lef)
+# A top's partition by its views, or by its abstract before the views are written.
+check_partition_lef = $(firstword $(wildcard $(call partition_views,$(1)).lef) $(call partition_abstract,$(1)).lef)
 
-# The keep-out, flat timing and view checks read LEVEL when it is a top, and the two-lane top otherwise.
-TOP_LEVEL = $(if $(filter $(TOPS),$(LEVEL)),$(LEVEL),yass_pfc)
+# The keep-out, flat timing and view checks read LEVEL when it is a top, and otherwise the first top
+# that holds LEVEL as its partition, or the two-lane top, each with its own partition.
+top_of = $(firstword $(foreach top,$(TOPS),$(if $(filter $(1),$(call partition_of,$(top))),$(top))))
+TOP_LEVEL = $(if $(filter $(TOPS),$(LEVEL)),$(LEVEL),$(or $(call top_of,$(LEVEL)),yass_pfc))
+TOP_PARTITION = $(call partition_of,$(TOP_LEVEL))
 
 # Scan shift
 CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
@@ -365,14 +435,14 @@ CELL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE 
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))))
 SCAN_CHAINS_pfc_antenna = 2
 SCAN_CHAINS_yass_pfc = 11
-SCAN_BLOCK_yass_pfc = --block $(call latest,pfc_antenna,v)
+scan_block = $(if $(filter $(TOPS),$(1)),--block $(call latest,$(call partition_of,$(1)),v))
 scan_shift = python3 scripts/scan_shift.py --cells $(CELL_MODELS) --simulate "$(SIMULATE)" --options tools/checks.f
 
 $(CELL_MODELS): scripts/liberty_models.py build/platform/done
 	python3 scripts/liberty_models.py --out $@ $(CELL_LIBERTY)
 
 scan-shift: $(CELL_MODELS)
-	$(scan_shift) --level $(LEVEL) --top $(call design_top,$(LEVEL)) --netlist $(call latest,$(LEVEL),v) $(SCAN_BLOCK_$(FAMILY)) \
+	$(scan_shift) --level $(LEVEL) --top $(call design_top,$(LEVEL)) --netlist $(call latest,$(LEVEL),v) $(call scan_block,$(LEVEL)) \
 		--chains $(SCAN_CHAINS_$(FAMILY)) --work $(CHECKS)/scan_shift/$(LEVEL)
 
 test-scan-shift: $(CELL_MODELS)
@@ -425,7 +495,7 @@ test-slvt-share:
 KEEPOUT_DEF = $(call latest,$(TOP_LEVEL),def)
 check-keepout:
 	python3 scripts/check_floorplan.py --level $(TOP_LEVEL) --keepout-only --def $(KEEPOUT_DEF) \
-		$(if $(filter %/route.def %/eco.def %/final.def,$(KEEPOUT_DEF)),--routed) --lef $(cell_lefs) $(CHECK_PARTITION_LEF)
+		$(if $(filter %/route.def %/eco.def %/final.def,$(KEEPOUT_DEF)),--routed) --lef $(cell_lefs) $(call check_partition_lef,$(TOP_LEVEL))
 
 test-check-keepout: build/platform/done
 	@mkdir -p $(CHECKS)
@@ -441,10 +511,11 @@ test-check-keepout: build/platform/done
 CLOCK_DB = $(call latest,$(LEVEL),odb)
 CLOCK_LIBRARY_SS = slow
 CLOCK_LIBRARY_FF = fast
-CLOCK_ENV_yass_pfc = BLOCK_LEFS=$(CHECK_PARTITION_LEF) BLOCK_LIBS=$(dir $(CHECK_PARTITION_LEF))pfc_antenna_$(CLOCK_LIBRARY_$(1)).lib \
-	PARTITION_REPORT=$(CHECKS)/clock_report/pfc_antenna_$(1).txt
-clock_report = env CORNER=$(2) LEVEL=$(1) DB=$(3) SPEF=$(wildcard $(basename $(3)).spef) SDC=constraints/$(call flow_of,$(1)).sdc \
-	REPORT=$(4).txt $(call CLOCK_ENV_$(call flow_of,$(1)),$(2)) $(LAYOUT) scripts/clock_report.tcl > $(4).log 2>&1 \
+clock_env = $(if $(filter $(TOPS),$(1)),BLOCK_LEFS=$(call check_partition_lef,$(1)) \
+	BLOCK_LIBS=$(basename $(call check_partition_lef,$(1)))_$(CLOCK_LIBRARY_$(2)).lib \
+	PARTITION_REPORT=$(CHECKS)/clock_report/$(call partition_of,$(1))_$(2).txt)
+clock_report = env CORNER=$(2) LEVEL=$(1) DB=$(3) SPEF=$(wildcard $(basename $(3)).spef) SDC=constraints/$(call constraints_of,$(1)).sdc \
+	REPORT=$(4).txt $(call clock_env,$(1),$(2)) $(LAYOUT) scripts/clock_report.tcl > $(4).log 2>&1 \
 	|| { grep "^FAIL" $(4).log || tail -20 $(4).log; exit 1; }
 
 clock-report:
@@ -472,26 +543,26 @@ flat_final = $(wildcard build/$(1)/final.v build/$(1)/final.spef)
 flat_netlist = $(if $(word 2,$(call flat_final,$(1))),build/$(1)/final.v,build/$(1)/place.v)
 flat_extracted = $(firstword $(wildcard build/$(1)/views/$(1)_SS.spef) build/$(1)/final.spef)
 flat_spef = $(if $(word 2,$(call flat_final,$(1))),$(call flat_extracted,$(1)),$(CHECKS)/flat_timing/$(1)_estimated.spef)
-FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,pfc_antenna) $(call flat_netlist,$(TOP_LEVEL))))),propagated,ideal)
-FLAT_SDC = constraints/yass_pfc.sdc
+FLAT_CLOCKS = $(if $(filter 2,$(words $(filter %/final.v,$(call flat_netlist,$(TOP_PARTITION)) $(call flat_netlist,$(TOP_LEVEL))))),propagated,ideal)
+FLAT_SDC = constraints/$(call constraints_of,$(TOP_LEVEL)).sdc
 FLAT_DIR = $(CHECKS)/flat_timing/$(TOP_LEVEL)
 # Behind both trees the port budgets count from the registers that sign-off picks at each corner. A
 # session reads the top as sign-off does, on the hand-off SPEF, which is made again first if the
 # top's layout has changed since, and names them for flat timing.
 FLAT_REFERENCE = $(if $(filter propagated,$(FLAT_CLOCKS)),build/$(TOP_LEVEL)/views/$(TOP_LEVEL)_SS.spef)
 reference_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	PARTITION_LEF=$(CHECK_PARTITION_LEF) PARTITION_LIB=$(dir $(CHECK_PARTITION_LEF))pfc_antenna_slow.lib \
+	PARTITION_LEF=$(call check_partition_lef,$(TOP_LEVEL)) PARTITION_LIB=$(basename $(call check_partition_lef,$(TOP_LEVEL)))_slow.lib \
 	TOP_NETLIST=build/$(TOP_LEVEL)/final.v TOP_SPEF=$(FLAT_REFERENCE) SDC=$(FLAT_SDC) \
 	REFERENCE_FILE=$(FLAT_DIR)/reference_$(1).txt $(EXTRACTION) scripts/reference_pins.tcl > $(FLAT_DIR)/reference_$(1).log 2>&1 \
 	|| { grep "^FAIL" $(FLAT_DIR)/reference_$(1).log || tail -20 $(FLAT_DIR)/reference_$(1).log; false; }
-flat_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PARTITION_NETLIST=$(call flat_netlist,pfc_antenna) \
-	TOP_NETLIST=$(call flat_netlist,$(TOP_LEVEL)) PARTITION_SPEF=$(call flat_spef,pfc_antenna) TOP_SPEF=$(call flat_spef,$(TOP_LEVEL)) \
+flat_run = env CORNER=$(1) DESIGN_NAME=$(call design_top,$(TOP_LEVEL)) PARTITION_NETLIST=$(call flat_netlist,$(TOP_PARTITION)) \
+	TOP_NETLIST=$(call flat_netlist,$(TOP_LEVEL)) PARTITION_SPEF=$(call flat_spef,$(TOP_PARTITION)) TOP_SPEF=$(call flat_spef,$(TOP_LEVEL)) \
 	CLOCKS=$(FLAT_CLOCKS) SDC=$(2) REPORT_DIR=$(4) TIMER_SETTINGS=$(TIMER_SETTINGS) \
 	$(if $(FLAT_REFERENCE),REFERENCE_FILE=$(FLAT_DIR)/reference_$(1).txt) $(LAYOUT) scripts/flat_timing.tcl > $(3) 2>&1
 
 flat-estimates:
 	@mkdir -p $(FLAT_DIR)
-	for level in pfc_antenna $(TOP_LEVEL); do \
+	for level in $(TOP_PARTITION) $(TOP_LEVEL); do \
 		if [ ! -f build/$$level/final.spef ] || [ ! -f build/$$level/final.v ]; then \
 			env DB=build/$$level/place.odb SPEF=$(CHECKS)/flat_timing/$${level}_estimated.spef \
 				$(LAYOUT) scripts/estimate_spef.tcl > $(CHECKS)/flat_timing/estimate_$$level.log 2>&1 || exit 1; \
@@ -523,7 +594,7 @@ SIGNOFF_DIR = build/signoff
 check_views = python3 scripts/check_views.py --jobs $(THREADS) --timer "$(TIMER)" --platform $(PLATFORM_DIR) --signoff $(SIGNOFF_DIR)
 
 check-views: build/platform/done
-	$(check_views) --level pfc_antenna --level $(TOP_LEVEL) --work $(CHECKS)/views/$(TOP_LEVEL)
+	$(check_views) --level $(TOP_PARTITION) --level $(TOP_LEVEL) --work $(CHECKS)/views/$(TOP_LEVEL)
 
 test-check-views: build/platform/done
 	rm -rf $(CHECKS)/views_case
@@ -564,7 +635,7 @@ test-check-views: build/platform/done
 SPARE_CASE = $(CHECKS)/spare_reach_case
 REACH_NETLIST = $(if $(filter yass_pfc,$(1)),$(BASE_BUILD)/yass_pfc/synth.v,build/$(1)/synth.v)
 spare_reach = python3 scripts/spare_reach.py --level $(1) --def $(2) --netlist $(call REACH_NETLIST,$(1)) \
-	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(CHECK_PARTITION_LEF)) $(if $(filter yass_pfc,$(1)),--per-kind)
+	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(call check_partition_lef,$(1))) $(if $(filter yass_pfc,$(1)),--per-kind)
 
 spare-reach: build/platform/done
 	$(call spare_reach,$(LEVEL),$(call latest,$(LEVEL),def))
@@ -629,37 +700,42 @@ test-spare-cells: $(CELL_MODELS)
 # HOLD TRACE
 # Every hold cell of each level classed by the path it pads and by its cause, with the stage that
 # added it (runs/hold_trace.rst): a timing session of the final and of the routed database of each
-# level, read as the ECO and finish stages read them, then the tables of all three levels, and where
-# the partition's registers that drive or capture its ports stand against its views' latency at FF and
+# level, read as the ECO and finish stages read them, then the tables of every level, and where each
+# partition's registers that drive or capture its ports stand against its views' latency at FF and
 # SS. A report, not a check: it judges nothing, and a session that fails stops it.
 HOLD_TRACE = $(CHECKS)/hold_trace
 hold_trace_session = env LEVEL=$(1) OUT_DIR=$(HOLD_TRACE)/$(2) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(call design_top,$(1)) \
-	DB=build/$(1)/$(2).odb SPEF=build/$(1)/$(2).spef SDC_FILE=constraints/$(call flow_of,$(1))_flow.sdc \
-	LEVEL_SETTINGS=flow/$(1)/settings.tcl LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(BLOCK_ENV_$(call flow_of,$(1))) \
+	DB=build/$(1)/$(2).odb SPEF=build/$(1)/$(2).spef SDC_FILE=constraints/$(call constraints_of,$(1))_flow.sdc \
+	LEVEL_SETTINGS=flow/$(1)/settings.tcl LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(call block_env,$(1)) \
 	$(LAYOUT) scripts/hold_trace.tcl > $(HOLD_TRACE)/$(1)_$(2).log 2>&1 || { tail -20 $(HOLD_TRACE)/$(1)_$(2).log; exit 1; }
 .PHONY: hold-trace
-hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb final.spef route.odb)) build/pfc_antenna/views/pfc_antenna.lef
+HOLD_TRACE_PARTITIONS = $(filter $(PARTITIONS),$(LEVELS))
+hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb final.spef route.odb)) \
+	$(foreach partition,$(HOLD_TRACE_PARTITIONS),build/$(partition)/views/$(partition).lef)
 	rm -rf $(HOLD_TRACE) && mkdir -p $(HOLD_TRACE)/final $(HOLD_TRACE)/route
 	$(foreach level,$(LEVELS),$(call hold_trace_session,$(level),final) && $(call hold_trace_session,$(level),route) && ) true
 	python3 scripts/hold_trace.py classes --layout build=$(HOLD_TRACE)/final --before build=$(HOLD_TRACE)/route \
 		--build build=build > $(HOLD_TRACE)/classes.rst
 	python3 scripts/hold_trace.py captures --layout build=$(HOLD_TRACE)/final >> $(HOLD_TRACE)/classes.rst
 	cat $(HOLD_TRACE)/classes.rst
-	for corner in FF SS; do \
-		env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(PARTITION_VIEWS) $(TIMER) scripts/partition_latency.tcl \
-			> $(HOLD_TRACE)/partition_latency_$$corner.log 2>&1 || { tail -20 $(HOLD_TRACE)/partition_latency_$$corner.log; exit 1; }; \
-		grep -E "^(outputs|inputs|all|view) " $(HOLD_TRACE)/partition_latency_$$corner.log; \
+	for partition in $(HOLD_TRACE_PARTITIONS); do \
+		for corner in FF SS; do \
+			env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=build/$$partition/views/$$partition $(TIMER) \
+				scripts/partition_latency.tcl > $(HOLD_TRACE)/partition_latency_$${partition}_$$corner.log 2>&1 \
+				|| { tail -20 $(HOLD_TRACE)/partition_latency_$${partition}_$$corner.log; exit 1; }; \
+			sed -n -E "s/^(outputs|inputs|all|view) /$$partition &/p" $(HOLD_TRACE)/partition_latency_$${partition}_$$corner.log; \
+		done; \
 	done
 
 # BASE DIGEST
 # A metal-only release is patched on a base rebuilt from the base release's commit, and that base must
 # match the digests of the released layouts (scripts/base_digest.py). The record (runs/base_digest.txt)
-# holds a line `commit <hash>`, a line `threads <count>` and for each level the lines
-# `<level> placement|gds_base|grid_metal <sha256>` and `<level> layer <name> <sha256>` for every metal
-# and via layer of its GDS. base-digest prints the digests of LEVEL's build and writes its lines to
-# build/<level>/base_digest.txt.
-.PHONY: base-digest test-base-digest
-BASE_DIGEST ?= runs/base_digest.txt
+# holds for each level the lines `<level> commit <hash>` and `<level> threads <count>`, which name the
+# level's base release and the thread count of its layouts, `<level> placement|gds_base|grid_metal
+# <sha256>` and `<level> layer <name> <sha256>` for every metal and via layer of its GDS. A patched
+# level adds `<level> patched_layer <name> <sha256>` for each layer that its change redraws.
+# base-digest prints the digests of LEVEL's build and writes its lines to build/<level>/base_digest.txt.
+.PHONY: base-digest test-base-digest record-threads
 BASE_CASE = $(CHECKS)/base_digest_case
 base_digest = $(PYTHON_EXE) scripts/base_digest.py
 base_compare = $(base_digest) compare --level $(1) --def $(2) --gds $(3) --record $(4)
@@ -671,13 +747,26 @@ base-digest:
 
 # base-check compares a level's final layout with the record: every kind and layer for the partition
 # and the one-lane top, which are released again unchanged, and for the patched two-lane top the base
-# kinds, with each metal and via layer listed as equal or changed and every layer that its frozen
-# table keeps equal.
+# kinds, with each metal and via layer listed as equal or changed, every layer that its frozen table
+# keeps equal to the base and every changed layer equal to its patched record. The level's recorded
+# commit must also be in the repository and hold the level's design file or settings file.
 FROZEN_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/yass_pfc.toml", "rb"))["frozen"]["layers"]))')
 base-check:
 	$(call base_compare,$(LEVEL),build/$(LEVEL)/final.def,build/$(LEVEL)/final.gds,$(BASE_DIGEST)) --jobs $(LAYER_JOBS) \
-		$(if $(filter yass_pfc,$(LEVEL)),--patched --equal-list --keep $(FROZEN_LAYERS),--layers) \
+		--repository . $(if $(filter yass_pfc,$(LEVEL)),--patched --patched-layers --equal-list --keep $(FROZEN_LAYERS),--layers) \
 		--out build/$(LEVEL)/base_digest.txt > build/$(LEVEL)/base_check.log; status=$$?; cat build/$(LEVEL)/base_check.log; exit $$status
+
+# record-threads passes when every level that make signoff builds has one recorded thread count and
+# THREADS is that count.
+SIGNOFF_THREADS = $(sort $(foreach level,$(LEVELS),$(call record_field,$(level),threads)))
+UNRECORDED_THREADS = $(strip $(foreach level,$(LEVELS),$(if $(call record_field,$(level),threads),,$(level))))
+RECORDED_THREADS = $(foreach level,$(LEVELS),$(level)=$(call record_field,$(level),threads))
+record-threads:
+	@test -z "$(UNRECORDED_THREADS)" || { echo "FAIL record_threads: $(BASE_DIGEST) names no thread count for $(UNRECORDED_THREADS)"; exit 1; }
+	@test "$(words $(SIGNOFF_THREADS))" = 1 || { echo "FAIL record_threads: the levels are recorded at different thread counts ($(RECORDED_THREADS)), and make signoff builds them all at one"; exit 1; }
+	@test "$(THREADS)" = "$(SIGNOFF_THREADS)" || { echo "THREADS=$(THREADS), but the base record's layouts were built at $(SIGNOFF_THREADS)"; exit 1; }
+	@echo "PASS record_threads: $(LEVELS) recorded at $(SIGNOFF_THREADS) threads"
+
 test-base-digest:
 	rm -rf $(BASE_CASE) && mkdir -p $(BASE_CASE)
 	$(base_digest) digest --level pfc_antenna --def build/pfc_antenna/final.def --gds build/pfc_antenna/final.gds \
@@ -707,20 +796,54 @@ test-base-digest:
 		> $(BASE_CASE)/grid.log
 	grep -q "^FAIL base_digest yass_pfc grid_metal: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/grid.log
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(BASE_CASE)/grid.log)" = 2
-	@echo "base_digest fails the partition's final DEF and GDS with a filler moved by one site, made SL or removed, each on its own digest alone, and the two-lane top's GDS with one M9 shape moved on its grid digest alone"
+
+	{ cat $(BASE_DIGEST) && echo "yass_pfc_1ghz commit $(call record_field,yass_pfc,commit)" && echo "yass_pfc_1ghz threads 6" && \
+		sed -n 's/^pfc_antenna /yass_pfc_1ghz /p' $(BASE_CASE)/record.txt; } > $(BASE_CASE)/new_level.txt
+	! $(call base_compare,yass_pfc_1ghz,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(BASE_CASE)/new_level.txt) \
+		--repository . > $(BASE_CASE)/new_level.log
+	grep -q "^FAIL base_digest yass_pfc_1ghz commit: 8b8a44772d0c holds neither designs/yass_pfc_1ghz.json nor flow/yass_pfc_1ghz/settings.tcl$$" \
+		$(BASE_CASE)/new_level.log
+	test "$$(grep -c '^FAIL' $(BASE_CASE)/new_level.log)" = 1
+	test "$$(grep -c '^PASS base_digest yass_pfc_1ghz' $(BASE_CASE)/new_level.log)" = 3
+	sed 's/^yass_pfc_1ghz commit .*/yass_pfc_1ghz commit 0123456789abcdef0123456789abcdef01234567/' $(BASE_CASE)/new_level.txt \
+		> $(BASE_CASE)/no_commit.txt
+	! $(base_digest) commit --level yass_pfc_1ghz --record $(BASE_CASE)/no_commit.txt --repository . > $(BASE_CASE)/no_commit.log
+	grep -q "^FAIL base_digest yass_pfc_1ghz commit: 0123456789ab is no commit of .$$" $(BASE_CASE)/no_commit.log
+	grep -v "^yass_pfc_1ghz threads " $(BASE_CASE)/new_level.txt > $(BASE_CASE)/no_threads.txt
+	! $(base_digest) commit --level yass_pfc_1ghz --record $(BASE_CASE)/no_threads.txt --repository . > $(BASE_CASE)/no_threads.log
+	grep -q "^FAIL base_digest yass_pfc_1ghz threads: no .yass_pfc_1ghz threads. line in $(BASE_CASE)/no_threads.txt$$" $(BASE_CASE)/no_threads.log
+	$(base_digest) commit --level yass_pfc --record $(BASE_DIGEST) --repository . > $(BASE_CASE)/commit.log
+	grep -q "^PASS base_digest yass_pfc commit: 8b8a44772d0c holds designs/yass_pfc.json and flow/yass_pfc/settings.tcl$$" $(BASE_CASE)/commit.log
+
+	$(foreach level,$(LEVELS),echo "$(level) threads $(if $(filter yass_pfc_one_lane,$(level)),4,6)" >> $(BASE_CASE)/threads.txt;)
+	! $(MAKE) --no-print-directory record-threads BASE_DIGEST=$(BASE_CASE)/threads.txt THREADS=6 > $(BASE_CASE)/threads.log 2>&1
+	grep -q "^FAIL record_threads: the levels are recorded at different thread counts (.*yass_pfc_one_lane=4.*)" $(BASE_CASE)/threads.log
+	grep -v "^yass_pfc_one_lane " $(BASE_CASE)/threads.txt > $(BASE_CASE)/one_lane_threads.txt
+	! $(MAKE) --no-print-directory record-threads BASE_DIGEST=$(BASE_CASE)/one_lane_threads.txt THREADS=6 > $(BASE_CASE)/one_lane_threads.log 2>&1
+	grep -q "^FAIL record_threads: $(BASE_CASE)/one_lane_threads.txt names no thread count for yass_pfc_one_lane$$" $(BASE_CASE)/one_lane_threads.log
+	sed 's/ 4$$/ 6/' $(BASE_CASE)/threads.txt > $(BASE_CASE)/six_threads.txt
+	$(MAKE) --no-print-directory record-threads BASE_DIGEST=$(BASE_CASE)/six_threads.txt THREADS=6 > $(BASE_CASE)/six_threads.log
+	! $(MAKE) --no-print-directory record-threads BASE_DIGEST=$(BASE_CASE)/six_threads.txt THREADS=4 > $(BASE_CASE)/four_threads.log 2>&1
+	grep -q "^THREADS=4, but the base record's layouts were built at 6$$" $(BASE_CASE)/four_threads.log
+	@echo "base_digest fails the partition's final DEF and GDS with a filler moved by one site, made SL or removed, each on its own digest alone, the two-lane top's GDS with one M9 shape moved on its grid digest alone, a level whose recorded commit 8b8a447 does not hold it on the commit alone, a commit that is not in the repository and a level with no thread count; record-threads stops make signoff on levels recorded at 6 and 4 threads, on a level with no count and at THREADS=4"
 
 # LAYER DIGEST CASES
 # Each metal and via layer has a digest of its own (base_digest.py --layers). The partition's cases run
 # on a record made from its own build: one M3 wire moved fails M3 alone, which --patched lists as
 # changed, a missing layer record and a missing GDS fail, and --patched still fails a filler moved in
 # the GDS. The top's case moves an M3 wire inside the partition's cell, which must fail the top's M3,
-# since the partition's GDS counts there.
+# since the partition's GDS counts there. The patched top's cases run on a record of its own build, its
+# changed layers (those of the patched_layer lines of runs/base_digest.txt) as patched layers over the
+# base's: the build passes, and the M3 wire moved fails M3 alone against the patched record.
 .PHONY: test-layer-digest
 LAYER_CASE = $(CHECKS)/layer_digest_case
 layer_compare = $(call base_compare,$(1),$(2),$(3),$(4)) --layers --jobs $(LAYER_JOBS)
 layer_record = $(base_digest) digest --layers --jobs $(LAYER_JOBS) --level $(1) --def build/$(1)/final.def \
 	--gds build/$(1)/final.gds --out $(2)
 ALL_BUT_M3 = layers = ["M1", "M2", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+PATCHED_LAYERS = $(shell awk '$$1 == "yass_pfc" && $$2 == "patched_layer" { print $$3 }' $(BASE_DIGEST))
+patched_compare = $(call base_compare,yass_pfc,build/yass_pfc/final.def,$(1),$(2)) --jobs $(LAYER_JOBS) \
+	--patched --patched-layers --keep $(FROZEN_LAYERS)
 
 test-layer-digest:
 	rm -rf $(LAYER_CASE) && mkdir -p $(LAYER_CASE)
@@ -764,7 +887,20 @@ test-layer-digest:
 	grep -q "^FAIL base_digest yass_pfc layer M3: [0-9a-f]* against the recorded [0-9a-f]*$$" $(LAYER_CASE)/block_wire.log
 	test "$$(grep -c '^FAIL' $(LAYER_CASE)/block_wire.log)" = 1
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(LAYER_CASE)/block_wire.log)" = 20
-	@echo "base_digest --layers fails the partition's GDS with one M3 wire moved on its M3 digest alone, which --patched lists as changed, a missing layer record and a missing GDS, --patched still fails a filler moved in the GDS, and the two-lane top fails its M3 alone with an M3 wire of the partition's cell moved"
+
+	awk '$$1 == "yass_pfc" && $$2 == "layer" && index(" $(PATCHED_LAYERS) ", " " $$3 " ")' $(BASE_DIGEST) > $(LAYER_CASE)/patched_record.txt
+	awk 'index(" $(PATCHED_LAYERS) ", " " $$3 " ") { $$2 = "patched_layer" } 1' $(LAYER_CASE)/top_record.txt >> $(LAYER_CASE)/patched_record.txt
+	$(call patched_compare,build/yass_pfc/final.gds,$(LAYER_CASE)/patched_record.txt) > $(LAYER_CASE)/patched.log
+	test "$$(grep -c '^PASS base_digest yass_pfc layer [MV][0-9]: equal to the patched record$$' $(LAYER_CASE)/patched.log)" = 6
+	grep -q "^PASS base_digest yass_pfc kept layers: " $(LAYER_CASE)/patched.log
+	! $(call patched_compare,$(LAYER_CASE)/block_wire.gds,$(LAYER_CASE)/patched_record.txt) > $(LAYER_CASE)/patched_wire.log
+	grep -q "^FAIL base_digest yass_pfc layer M3: [0-9a-f]* against the patched record [0-9a-f]*$$" $(LAYER_CASE)/patched_wire.log
+	test "$$(grep -c '^FAIL' $(LAYER_CASE)/patched_wire.log)" = 1
+	test "$$(grep -c '^PASS base_digest yass_pfc layer [MV][0-9]: equal to the patched record$$' $(LAYER_CASE)/patched_wire.log)" = 5
+	grep -v " patched_layer " $(LAYER_CASE)/patched_record.txt > $(LAYER_CASE)/unpatched_record.txt
+	! $(call patched_compare,build/yass_pfc/final.gds,$(LAYER_CASE)/unpatched_record.txt) > $(LAYER_CASE)/unpatched.log
+	grep -q "^FAIL base_digest yass_pfc patched layers: no patched_layer record in $(LAYER_CASE)/unpatched_record.txt$$" $(LAYER_CASE)/unpatched.log
+	@echo "base_digest --layers fails the partition's GDS with one M3 wire moved on its M3 digest alone, which --patched lists as changed, a missing layer record and a missing GDS, --patched still fails a filler moved in the GDS, the two-lane top fails its M3 alone with an M3 wire of the partition's cell moved, and with --patched-layers the patched top fails that M3 alone against its patched record and fails a record without patched layers"
 
 
 # SPARE DONT_TOUCH
@@ -800,19 +936,22 @@ test-dont-touch:
 	@echo "check_dont_touch fails the two-lane top's final database with dont_touch cleared on the free spare spare_10_nor2, and on the tie net spare_10_high, and set on the free spare flop spare_10_flop"
 
 # METAL-ONLY CHANGE
-# The two-lane top is never laid out from the RTL in rtl/. Its base is rebuilt in a clone of the
-# record's commit under build/base/, on this tree's partition build and at the record's thread count,
-# and must match every recorded digest before anything is patched. The new RTL is synthesized here
+# The two-lane top is never laid out from the RTL in rtl/. Its base is rebuilt, partition and top, in a
+# clone of the commit that the record names for it under build/base/, each level at its recorded
+# thread count, and must match every recorded digest before anything is patched. The clone's
+# partition must also hand over exactly the views of this tree's partition, which the patched top is
+# laid out and signed off on (scripts/compare_views.py). The new RTL is synthesized here
 # for the equivalence checks. Its difference is mapped onto an inverter and a NOR of a free cluster
 # for each lane (scripts/spare_map.py), the connections are made on the base's final database, each
 # changed net keeps the branches of its old wiring that still serve it (scripts/eco_branches.py), the
 # router joins only what is still apart while every other net is held as special wiring, and the new
 # wiring is spliced into the base's DEF and streamed. Sign-off judges the patched layout against the
 # base (the [frozen] table of signoff/yass_pfc.toml).
-.PHONY: base-layout base-check
-RECORD_COMMIT := $(shell awk '$$1 == "commit" { print $$2 }' runs/base_digest.txt)
-BASE_TREE = build/base/$(shell echo $(RECORD_COMMIT) | cut -c1-7)
+.PHONY: base-layout base-check base-commits test-view-compare
+BASE_COMMIT := $(call record_field,yass_pfc,commit)
+BASE_TREE = build/base/$(shell echo $(BASE_COMMIT) | cut -c1-7)
 BASE_BUILD = $(BASE_TREE)/build
+BASE_PARTITION = $(BASE_BUILD)/pfc_antenna
 BASE_TOP = $(BASE_BUILD)/yass_pfc
 BASE_MAKE = env -u MAKEFLAGS -u MFLAGS make -C $(BASE_TREE)
 METAL = build/yass_pfc/metal
@@ -823,25 +962,66 @@ METAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_anten
 # joint of two abutting patches.
 METAL_LAYERS = M2-M4
 
-# The clone's make is given none of this make's command line, and its partition is a link to this
-# tree's, whose content stamps it finds up to date.
-$(BASE_TREE)/.checkout:
+# Both levels of the base must be recorded with a commit that holds them and a thread count.
+base-commits:
+	$(base_digest) commit --level pfc_antenna --record $(BASE_DIGEST) --repository .
+	$(base_digest) commit --level yass_pfc --record $(BASE_DIGEST) --repository .
+
+# The clone's make is given none of this make's command line. It builds its own partition: a link to
+# this tree's was remade through the link as soon as this tree's stage inputs differed from the base
+# commit's, and raced this tree's own build of the partition. A clone made with such a link has only
+# the older stamp .checkout, so it is made again.
+$(BASE_TREE)/.clone: | base-commits
 	rm -rf $(BASE_TREE)
 	git clone --quiet --no-checkout . $(BASE_TREE)
-	git -C $(BASE_TREE) checkout --quiet --detach $(RECORD_COMMIT)
-	mkdir -p $(BASE_TREE)/build
-	ln -s $(abspath build/pfc_antenna) $(BASE_TREE)/build/pfc_antenna
+	git -C $(BASE_TREE) checkout --quiet --detach $(BASE_COMMIT)
 	touch $@
 
-# The partition must come out of the clone's build untouched: a file of it newer than the build's
-# start means that the clone's make found an input of it changed.
-base-layout: $(BASE_TREE)/.checkout build/pfc_antenna/views/pfc_antenna.lef
-	touch $(BASE_TREE)/build.start
-	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(RECORD_THREADS) >> $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
-	@touched=$$(find build/pfc_antenna/ -newer $(BASE_TREE)/build.start -type f | head -5); \
-		test -z "$$touched" || { echo "FAIL base_layout: the base's build remade the partition: $$touched"; exit 1; }
+view_compare = python3 scripts/compare_views.py --level pfc_antenna --reference $(PARTITION_VIEWS) --views
+
+base-layout: base-commits $(BASE_TREE)/.clone $(PARTITION_VIEWS)/pfc_antenna.lef
+	$(TIME) -o $(BASE_TREE)/partition.time $(BASE_MAKE) final views LEVEL=pfc_antenna THREADS=$(call record_field,pfc_antenna,threads) \
+		>> $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
+	@echo "base partition: $$(cat $(BASE_TREE)/partition.time)"
+	$(call base_compare,pfc_antenna,$(BASE_PARTITION)/final.def,$(BASE_PARTITION)/final.gds,$(BASE_DIGEST)) --layers --jobs $(LAYER_JOBS) \
+		--out $(BASE_PARTITION)/base_digest.txt
+	$(view_compare) $(BASE_PARTITION)/views
+	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(call record_field,yass_pfc,threads) >> $(BASE_TREE)/build.log 2>&1 \
+		|| { tail -20 $(BASE_TREE)/build.log; exit 1; }
 	$(call base_compare,yass_pfc,$(BASE_TOP)/final.def,$(BASE_TOP)/final.gds,$(BASE_DIGEST)) --layers --jobs $(LAYER_JOBS) \
 		--out $(BASE_TOP)/base_digest.txt
+
+# The view compare's cases run on copies of this tree's partition views: a copy passes, and so does one
+# with the SPEF and GDS dated otherwise, while one timing arc changed in the SS Liberty fails that file
+# alone, and a missing netlist fails.
+VIEW_CASE = $(CHECKS)/view_compare_case
+test-view-compare:
+	rm -rf $(VIEW_CASE) && mkdir -p $(VIEW_CASE)
+	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/same
+	$(view_compare) $(VIEW_CASE)/same > $(VIEW_CASE)/same.log
+	test "$$(grep -c '^PASS view_compare pfc_antenna pfc_antenna.*: equal byte for byte$$' $(VIEW_CASE)/same.log)" = 17
+
+	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/dated
+	for view in pfc_antenna_SS.spef pfc_antenna.gds; do \
+		python3 scripts/cases/change_view.py date $(PARTITION_VIEWS)/$$view $(VIEW_CASE)/dated/$$view || exit 1; \
+	done
+	$(view_compare) $(VIEW_CASE)/dated > $(VIEW_CASE)/dated.log
+	grep -q "^PASS view_compare pfc_antenna pfc_antenna_SS.spef: equal but for 1 \*DATE line$$" $(VIEW_CASE)/dated.log
+	grep -q "^PASS view_compare pfc_antenna pfc_antenna.gds: equal but for [0-9]* BGNLIB and BGNSTR dates$$" $(VIEW_CASE)/dated.log
+
+	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/arc
+	python3 scripts/cases/change_view.py arc $(PARTITION_VIEWS)/pfc_antenna_slow.lib $(VIEW_CASE)/arc/pfc_antenna_slow.lib
+	! $(view_compare) $(VIEW_CASE)/arc > $(VIEW_CASE)/arc.log
+	grep -q "^FAIL view_compare pfc_antenna pfc_antenna_slow.lib: line [0-9]* differs$$" $(VIEW_CASE)/arc.log
+	test "$$(grep -c '^FAIL view_compare pfc_antenna pfc_antenna' $(VIEW_CASE)/arc.log)" = 1
+	test "$$(grep -c '^PASS view_compare pfc_antenna pfc_antenna' $(VIEW_CASE)/arc.log)" = 16
+	grep -q "^FAIL view_compare pfc_antenna: 1 of 17 views differ from $(PARTITION_VIEWS)$$" $(VIEW_CASE)/arc.log
+
+	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/missing
+	rm $(VIEW_CASE)/missing/pfc_antenna.v
+	! $(view_compare) $(VIEW_CASE)/missing > $(VIEW_CASE)/missing.log
+	grep -q "^FAIL view_compare pfc_antenna pfc_antenna.v: not in $(VIEW_CASE)/missing$$" $(VIEW_CASE)/missing.log
+	@echo "compare_views passes a copy of the partition's views and one with the SS SPEF and the GDS dated otherwise, and fails one with a timing arc of the SS Liberty changed on that file alone and one without the netlist"
 
 INPUTS_yass_pfc/metal = $(addprefix $(BASE_TOP)/,final.odb final.def final.v final.gds synth.v base_digest.txt) \
 	build/yass_pfc/synth.v runs/base_digest.txt scripts/spare_map.py scripts/spare_reach.py scripts/liberty_models.py \
@@ -997,13 +1177,64 @@ test-release-compare:
 equivalence-read-end: build/platform/done build/pfc_antenna/views/pfc_antenna.lef
 	THREADS=$(THREADS) $(EQUIVALENCE_READ_END)
 
+# TIMING AT A PERIOD
+# The partition alone, the two-lane top alone over the partition's slow Liberty view, and both flat with
+# every copy's parasitics, at SS from a build folder's final netlists and hand-off SS parasitics, with
+# propagated clocks, at a core period of PERIOD ps. Every failing setup endpoint is classed by unit, and
+# its worst path split into clock latency, cells and wires (build/checks/timing_at_period/PERIOD). A
+# report, not a check: it fails only where a session or the classifier cannot run, and at the sign-off
+# record's period where the partition's or the top's worst slack is not the record's.
+.PHONY: timing-at-period test-timing-at-period
+PERIOD ?= 1000
+PERIOD_BUILD ?= build
+PERIOD_DIR = $(CHECKS)/timing_at_period/$(PERIOD)
+PERIOD_FLAT = $(PERIOD_DIR)/flat
+timing_at_period = python3 scripts/timing_at_period.py
+period_views = $(PERIOD_BUILD)/$(1)/views/$(1)
+
+# Each level's functional sign-off constraints are copied into PERIOD_DIR with core_clk's period, and at
+# the top the 1176 ps max_delay bounds on the resets and the clock crossings, set to PERIOD.
+period_level = env TIMING=$(1) PATHS_REPORT=$(PERIOD_DIR)/$(1).rpt DESIGN=$(2) NETLIST=$(PERIOD_BUILD)/$(2)/final.v \
+	SPEF=$(call period_views,$(2))_SS.spef SDC=$(PERIOD_DIR)/$(2).sdc $(3) $(TIMER) scripts/timing_at_period.tcl \
+	> $(PERIOD_DIR)/$(1).log 2>&1 || { tail -20 $(PERIOD_DIR)/$(1).log; exit 1; }
+period_flat = CORNER=SS DESIGN_NAME=yass_pfc SDC=$(PERIOD_DIR)/yass_pfc.sdc TOP_NETLIST=$(PERIOD_BUILD)/yass_pfc/final.v \
+	TOP_SPEF=$(call period_views,yass_pfc)_SS.spef REFERENCE_FILE=$(PERIOD_FLAT)/reference_SS.txt
+
+# Flat timing exits failed on negative slack, which is expected below the record's period, so that
+# failure alone is let through. Its paths are written before the verdict.
+timing-at-period: build/platform/done
+	rm -rf $(PERIOD_DIR) && mkdir -p $(PERIOD_FLAT)
+	$(timing_at_period) constraints --period $(PERIOD) --out $(PERIOD_DIR)
+	$(call period_level,partition,pfc_antenna)
+	$(call period_level,top,yass_pfc,BLOCK_LIB=$(call period_views,pfc_antenna)_slow.lib)
+	env $(period_flat) PARTITION_LEF=$(call period_views,pfc_antenna).lef PARTITION_LIB=$(call period_views,pfc_antenna)_slow.lib \
+		$(EXTRACTION) scripts/reference_pins.tcl > $(PERIOD_FLAT)/reference_SS.log 2>&1 \
+		|| { grep "^FAIL" $(PERIOD_FLAT)/reference_SS.log || tail -20 $(PERIOD_FLAT)/reference_SS.log; exit 1; }
+	env $(period_flat) PARTITION_NETLIST=$(PERIOD_BUILD)/pfc_antenna/final.v PARTITION_SPEF=$(call period_views,pfc_antenna)_SS.spef \
+		CLOCKS=propagated REPORT_DIR=$(PERIOD_FLAT) TIMER_SETTINGS=$(TIMER_SETTINGS) EXTRA_REPORTS=scripts/failing_paths.tcl \
+		TIMING=flat PATHS_REPORT=$(PERIOD_DIR)/flat.rpt $(LAYOUT) scripts/flat_timing.tcl > $(PERIOD_FLAT)/SS.log 2>&1 \
+		|| grep -q "^FAIL flat_timing SS: negative slack$$" $(PERIOD_FLAT)/SS.log || { tail -20 $(PERIOD_FLAT)/SS.log; exit 1; }
+	$(timing_at_period) classify --period $(PERIOD) --record runs/signoff.csv --out $(PERIOD_DIR) \
+		$(foreach timing,partition top flat,--paths $(timing)=$(PERIOD_DIR)/$(timing).rpt)
+
+# The classifier on the partition's report at 1000 ps, cut to its worst path, which has lost its capture
+# clock section.
+PERIOD_CASE = $(CHECKS)/timing_at_period_case
+test-timing-at-period:
+	rm -rf $(PERIOD_CASE) && mkdir -p $(PERIOD_CASE)
+	! $(timing_at_period) classify --period 1000 --paths partition=tests/cases/checks/failing_paths_no_capture.rpt \
+		--out $(PERIOD_CASE) > $(PERIOD_CASE)/run.log
+	grep -q "^FAIL timing_at_period partition: path 1 to u_noise.power\[27\]\$$_DFF_P_: no capture clock section" $(PERIOD_CASE)/run.log
+	! grep -q "^path (start unit" $(PERIOD_CASE)/run.log
+	@echo "timing_at_period fails the path report whose worst path has no capture clock section, and prints no table"
+
 # Every check for the levels that exist, then every failing case, ending with the counts.
 own-checks:
 	bash scripts/own_checks.sh
 
 # A top is held early on its synthesized netlist, the partition on its placed DEF.
-EARLY = $(if $(filter pfc_antenna,$(LEVEL)),build/pfc_antenna/place.def,build/$(LEVEL)/synth.v)
-early: $(if $(filter pfc_antenna,$(LEVEL)),build/pfc_antenna/place.odb,build/$(LEVEL)/synth.v)
+EARLY = $(if $(filter $(PARTITIONS),$(LEVEL)),build/$(LEVEL)/place.def,build/$(LEVEL)/synth.v)
+early: $(if $(filter $(PARTITIONS),$(LEVEL)),build/$(LEVEL)/place.odb,build/$(LEVEL)/synth.v)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY) --out build/signoff-early/$(LEVEL)
 
 # The flow's part of continuous integration: the partition through placement with its checks and

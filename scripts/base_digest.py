@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import multiprocessing
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -226,44 +227,74 @@ def layer_digests(level, gds_path, jobs):
 
 
 # RECORDS
+# Each level names the commit of its base release and the thread count its layouts were built at, so
+# that a level added later can have a base of its own. A patched level may also hold the digests of
+# its changed layers (patched_layer).
 def read_record(path):
     record = {"digests": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if len(fields) == 2 and fields[0] == "commit" and re.fullmatch(r"[0-9a-f]{7,40}", fields[1]):
-            key, value = "commit", fields[1]
-        elif len(fields) == 2 and fields[0] == "threads" and fields[1].isdigit():
-            key, value = "threads", fields[1]
+        if len(fields) == 2 and fields[0] in ("commit", "threads"):
+            raise ValueError(f"line {number} names no level: {line.strip()} (write <level> {fields[0]} {fields[1]})")
+        if len(fields) == 3 and fields[1] == "commit" and re.fullmatch(r"[0-9a-f]{7,40}", fields[2]):
+            key = (fields[0], "commit")
+        elif len(fields) == 3 and fields[1] == "threads" and fields[2].isdigit():
+            key = (fields[0], "threads")
         elif len(fields) == 3 and fields[1] in KINDS and re.fullmatch(r"[0-9a-f]{64}", fields[2]):
-            key, value = (fields[0], fields[1]), fields[2]
-        elif (len(fields) == 4 and fields[1] == "layer" and fields[2] in LAYER_NAMES
+            key = (fields[0], fields[1])
+        elif (len(fields) == 4 and fields[1] in ("layer", "patched_layer") and fields[2] in LAYER_NAMES
               and re.fullmatch(r"[0-9a-f]{64}", fields[3])):
-            key, value = (fields[0], "layer", fields[2]), fields[3]
+            key = (fields[0], fields[1], fields[2])
         else:
             raise ValueError(f"line {number} not understood: {line.strip()}")
-        table = record["digests"] if isinstance(key, tuple) else record
-        if key in table:
-            raise ValueError(f"line {number} repeats {' '.join(key) if isinstance(key, tuple) else key}")
-        table[key] = value
+        if key in record["digests"]:
+            raise ValueError(f"line {number} repeats {' '.join(key)}")
+        record["digests"][key] = fields[-1]
     return record
 
 
-def check_record(record, path, level, commit, need, layers):
+def check_record(record, path, level, commit, need, kinds, layers, patched_layers):
+    digests = record["digests"]
     problems = []
     for key in need:
-        if key not in record:
-            problems.append(f"FAIL base_digest {level} {key}: no {key} line in {path}")
-    if commit and "commit" in record and not commit.startswith(record["commit"]):
-        problems.append(f"FAIL base_digest {level} commit: {commit[:12]} is not the recorded commit {record['commit'][:12]}")
-    for kind in KINDS:
-        if (level, kind) not in record["digests"]:
+        if (level, key) not in digests:
+            problems.append(f"FAIL base_digest {level} {key}: no `{level} {key}` line in {path}")
+    if commit and (level, "commit") in digests and not commit.startswith(digests[(level, "commit")]):
+        problems.append(f"FAIL base_digest {level} commit: {commit[:12]} is not the recorded commit {digests[(level, 'commit')][:12]}")
+    for kind in KINDS if kinds else ():
+        if (level, kind) not in digests:
             problems.append(f"FAIL base_digest {level} {kind}: no record in {path}")
     for name in LAYER_NAMES if layers else ():
-        if (level, "layer", name) not in record["digests"]:
+        if (level, "layer", name) not in digests:
             problems.append(f"FAIL base_digest {level} layer {name}: no record in {path}")
+    if patched_layers and not any((level, "patched_layer", name) in digests for name in LAYER_NAMES):
+        problems.append(f"FAIL base_digest {level} patched layers: no patched_layer record in {path}")
     return problems
+
+
+# BASE COMMIT
+# The level's recorded commit must be in the repository and hold the level, as its design file or its
+# settings file.
+def commit_check(record, level, repository):
+    commit = record["digests"][(level, "commit")]
+
+    def git(*arguments):
+        return subprocess.run(["git", "-C", repository, *arguments], capture_output=True, text=True)
+
+    try:
+        found = git("rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}")
+        if found.returncode != 0:
+            return f"FAIL base_digest {level} commit: {commit[:12]} is no commit of {repository}"
+        full = found.stdout.strip()
+        files = (f"designs/{level}.json", f"flow/{level}/settings.tcl")
+        held = [name for name in files if git("cat-file", "-e", f"{full}:{name}").returncode == 0]
+    except OSError as error:
+        return f"FAIL base_digest {level} commit: git not run on {repository}: {error}"
+    if not held:
+        return f"FAIL base_digest {level} commit: {full[:12]} holds neither {files[0]} nor {files[1]}"
+    return f"PASS base_digest {level} commit: {full[:12]} holds {' and '.join(held)}"
 
 
 def digests_of(level, def_path, gds_path):
@@ -281,16 +312,19 @@ def digests_of(level, def_path, gds_path):
 
 def main():
     parser = argparse.ArgumentParser(description="Digests of a level's placement, GDS base layers, supply grid and metal and via layers, and their comparison with the record")
-    parser.add_argument("mode", choices=["digest", "compare", "threads"])
+    parser.add_argument("mode", choices=["digest", "compare", "commit"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--gds")
     parser.add_argument("--out", help="file for the level's record lines")
-    parser.add_argument("--record", help="compare, threads: file of recorded digests")
-    parser.add_argument("--commit", help="compare, threads: the full hash the level was built from")
+    parser.add_argument("--record", help="compare, commit: file of recorded digests")
+    parser.add_argument("--commit", help="compare: the full hash the level was built from")
+    parser.add_argument("--repository", help="compare, commit: the level's recorded commit must be in this repository and hold the level")
     parser.add_argument("--layers", action="store_true", help="digest, compare: also every metal and via layer")
     parser.add_argument("--patched", action="store_true",
                         help="compare: the layers too, a changed one listed and not failed, while the base kinds must still match")
+    parser.add_argument("--patched-layers", action="store_true",
+                        help="compare with --patched: a layer with a patched_layer record must equal it, and every other the base record")
     parser.add_argument("--equal-list", action="store_true", help="compare with --patched: print the equal layers as a TOML list")
     parser.add_argument("--keep", nargs="+", default=[], help="compare with --patched: layers that must be equal")
     parser.add_argument("--jobs", type=int, default=1, help="processes for the layer digests")
@@ -298,8 +332,10 @@ def main():
     level = arguments.level
     if arguments.patched and arguments.mode != "compare":
         parser.error("--patched is a mode of compare")
-    if arguments.equal_list and not arguments.patched:
-        parser.error("--equal-list needs --patched")
+    if (arguments.equal_list or arguments.patched_layers) and not arguments.patched:
+        parser.error("--equal-list and --patched-layers need --patched")
+    if arguments.mode == "commit" and not arguments.repository:
+        parser.error("commit needs --repository")
     arguments.layers = arguments.layers or arguments.patched
 
     if arguments.mode != "digest":
@@ -308,14 +344,20 @@ def main():
         except (OSError, ValueError, TypeError) as error:
             print(f"FAIL base_digest {level} record: {arguments.record} not read: {error}")
             return 1
-        need = ("commit", "threads") if arguments.mode == "threads" else ("commit",) if arguments.commit else ()
-        problems = check_record(record, arguments.record, level, arguments.commit, need, arguments.layers)
+        need = ("commit", "threads") if arguments.repository else ("commit",) if arguments.commit else ()
+        problems = check_record(record, arguments.record, level, arguments.commit, need, arguments.mode == "compare",
+                                arguments.layers, arguments.patched_layers)
         if problems:
             print("\n".join(problems))
             return 1
-        if arguments.mode == "threads":
-            print(record["threads"])
-            return 0
+
+    failed = 0
+    if arguments.repository:
+        verdict = commit_check(record, level, arguments.repository)
+        print(verdict)
+        failed += verdict.startswith("FAIL")
+        if arguments.mode == "commit":
+            return 1 if failed else 0
 
     results = digests_of(level, arguments.def_path, arguments.gds)
     layers = layer_digests(level, arguments.gds, arguments.jobs) if arguments.layers else {}
@@ -328,7 +370,6 @@ def main():
     if arguments.mode == "digest":
         return 0
 
-    failed = 0
     for kind in KINDS:
         recorded = record["digests"][(level, kind)]
         if results[kind] == recorded:
@@ -338,29 +379,47 @@ def main():
             failed += 1
 
     # A patched layout lists its changed layers and passes them, so that the equal ones can be frozen.
+    # With its patched record each changed layer is judged against that record instead.
+    patched = {name: record["digests"][(level, "patched_layer", name)] for name in LAYER_NAMES
+               if arguments.patched_layers and (level, "patched_layer", name) in record["digests"]}
     equal = []
     for name in layers:
         recorded = record["digests"][(level, "layer", name)]
         if layers[name] == recorded:
             equal.append(name)
             print(f"{'EQUAL' if arguments.patched else 'PASS'} base_digest {level} layer {name}: equal to the record")
+            if name in patched and patched[name] != recorded:
+                print(f"FAIL base_digest {level} layer {name}: unchanged, against the patched record {patched[name][:16]}")
+                failed += 1
         elif arguments.patched:
             print(f"CHANGED base_digest {level} layer {name}: {layers[name][:16]} against the recorded {recorded[:16]}")
+            if not arguments.patched_layers:
+                continue
+            if name not in patched:
+                print(f"FAIL base_digest {level} layer {name}: changed, and no patched record of it")
+                failed += 1
+            elif layers[name] == patched[name]:
+                print(f"PASS base_digest {level} layer {name}: equal to the patched record")
+            else:
+                print(f"FAIL base_digest {level} layer {name}: {layers[name][:16]} against the patched record {patched[name][:16]}")
+                failed += 1
         else:
             print(f"FAIL base_digest {level} layer {name}: {layers[name][:16]} against the recorded {recorded[:16]}")
             failed += 1
     if arguments.patched:
         changed = [name for name in layers if name not in equal]
         print(f"layers {level}: {len(equal)} equal, {len(changed)} changed ({' '.join(changed) or 'none'})")
+    unkept = 0
     for name in arguments.keep:
         if name not in layers:
             print(f"FAIL base_digest {level} layer {name}: no such layer to keep")
-            failed += 1
+            unkept += 1
         elif name not in equal:
             print(f"FAIL base_digest {level} layer {name}: changed, but kept by the frozen table")
-            failed += 1
-    if arguments.keep and not failed:
+            unkept += 1
+    if arguments.keep and not unkept:
         print(f"PASS base_digest {level} kept layers: {' '.join(arguments.keep)} equal to the record")
+    failed += unkept
     if arguments.equal_list:
         frozen = sorted(equal, key=lambda name: (name[0], int(name[1:])))
         print("layers = [" + ", ".join(f'"{name}"' for name in frozen) + "]")

@@ -34,7 +34,10 @@ TARGETS = {
         "chains": 11,
     },
 }
+TARGETS["pfc_antenna_1ghz"] = TARGETS["pfc_antenna"]
 TARGETS["yass_pfc_one_lane"] = TARGETS["yass_pfc"]
+TARGETS["yass_pfc_1ghz"] = TARGETS["yass_pfc"]
+PARTITIONS = [level for level, target in TARGETS.items() if target is TARGETS["pfc_antenna"]]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOLERANCE = 0.01
 
@@ -295,19 +298,27 @@ def check_settings(level, settings, target):
         check(keepout == [target["keepout"]] * 2, f"settings: keep-out {keepout} um (target {target['keepout']} square)")
 
 
-def check_frozen_outline(level, design, lef, settings):
+def check_frozen_outline(level, design, lef, settings, fixed_by=None):
+    source = f"fixed by {fixed_by} at" if fixed_by else "frozen"
     die = design["die"]
     frozen = [float(value) for value in settings.get("die_area", [])]
     check(len(frozen) == 4 and all(abs(a - b) < 0.001 for a, b in zip(die, frozen)),
-          f"outline: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um (frozen {' '.join(settings.get('die_area', ['none']))})")
-    if level == "pfc_antenna":
+          f"outline: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({source} {' '.join(settings.get('die_area', ['none']))})")
+    if level in PARTITIONS:
         core = core_box(design, lef)
         frozen = [float(value) for value in settings.get("core_area", [])]
         check(len(frozen) == 4 and all(abs(a - b) < 0.001 for a, b in zip(core, frozen)),
-              f"outline: core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um (frozen {' '.join(settings.get('core_area', ['none']))})")
+              f"outline: core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um ({source} {' '.join(settings.get('core_area', ['none']))})")
 
 
-def check_starting_utilization(netlist, lef, settings, target):
+def check_outline_of(settings, fixed_by, fixed):
+    """A level laid out on another level's outline must not set an outline of its own."""
+    for key in ("die_area", "core_area"):
+        own, wanted = settings.get(key, ["none"]), fixed.get(key, ["none"])
+        check(own == wanted, f"settings: {key} {' '.join(own)} (that of {fixed_by}, {' '.join(wanted)})")
+
+
+def check_starting_utilization(netlist, lef, settings, target, judged=True):
     masters = read_netlist_masters(netlist, lef)
     core = [float(value) for value in settings.get("core_area", [])]
     if len(core) != 4:
@@ -315,6 +326,9 @@ def check_starting_utilization(netlist, lef, settings, target):
         return
     area = sum(lef[master]["size"][0] * lef[master]["size"][1] for master in masters if master in lef)
     utilization = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    if not judged:
+        print(f"     netlist: starting utilization {utilization:.1f}% of {len(masters)} cells at the fixed core, not judged")
+        return
     check(abs(utilization - target["utilization"]) <= 1.0,
           f"netlist: starting utilization {utilization:.1f}% of {len(masters)} cells at the frozen core "
           f"(target {target['utilization']}% within one point)")
@@ -323,7 +337,7 @@ def check_starting_utilization(netlist, lef, settings, target):
 def check_outline(level, design, lef, target):
     die = design["die"]
     core = core_box(design, lef)
-    box = core if level == "pfc_antenna" else die
+    box = core if level in PARTITIONS else die
     aspect = (box[2] - box[0]) / (box[3] - box[1])
     check(abs(aspect - target["aspect"]) < 0.02, f"outline: width over height {aspect:.3f} (target {target['aspect']})")
     area = blocked = 0.0
@@ -344,7 +358,7 @@ def check_outline(level, design, lef, target):
     utilization = 100 * area / core_area
     print(f"     utilization {utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
           f"{100 * (area - blocked) / (core_area - blocked):.1f}% of the area that macros leave free")
-    if level == "pfc_antenna":
+    if level in PARTITIONS:
         check(utilization <= target["placed_utilization_max"], f"outline: placed utilization {utilization:.1f}% (at most {target['placed_utilization_max']}%)")
     else:
         cells = 100 * (area - blocked) / (core_area - blocked)
@@ -594,7 +608,7 @@ def check_chains(level, design, lef, target):
     if chained:
         check(not still_tied, f"scan: {len(still_tied)} spare flops on a chain with the clock still tied {clocks(still_tied)}"
               if still_tied else f"scan: {len(chained)} spare flops on a chain, none with its clock tied {sorted(chained)[:3]}")
-    if level != "pfc_antenna":
+    if level not in PARTITIONS:
         for name, component in design["components"].items():
             if component["master"] == "pfc_antenna":
                 check(in_chain[name] == 2, f"scan: both chains of {name} joined into one top chain")
@@ -610,6 +624,9 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", help="the synthesized netlist, whose starting utilization the frozen core must keep")
+    parser.add_argument("--outline-of", metavar="LEVEL", choices=sorted(TARGETS),
+                        help="the level whose outline (flow/LEVEL/settings.tcl) this one is laid out on: its die and "
+                             "core are held to that outline, and the starting utilization is reported but not judged")
     parser.add_argument("--keepout-only", action="store_true", help="only the keep-out: blockages, cells and signal wiring")
     parser.add_argument("--routed", action="store_true", help="the DEF comes from a routed stage, so its wiring is judged")
     arguments = parser.parse_args()
@@ -629,17 +646,24 @@ def main():
     settings = read_settings(arguments.settings)
 
     check_settings(arguments.level, settings, target)
-    check_frozen_outline(arguments.level, design, lef, settings)
+    if arguments.outline_of:
+        if TARGETS[arguments.outline_of] is not target:
+            parser.error(f"{arguments.level} cannot take the outline of {arguments.outline_of}")
+        fixed = read_settings(f"flow/{arguments.outline_of}/settings.tcl")
+        check_outline_of(settings, arguments.outline_of, fixed)
+        check_frozen_outline(arguments.level, design, lef, fixed, fixed_by=arguments.outline_of)
+    else:
+        check_frozen_outline(arguments.level, design, lef, settings)
     if "utilization" in target:
         if not arguments.netlist:
             parser.error(f"--netlist is needed for {arguments.level}")
-        check_starting_utilization(arguments.netlist, lef, settings, target)
+        check_starting_utilization(arguments.netlist, lef, settings, target, judged=not arguments.outline_of)
     check_outline(arguments.level, design, lef, target)
     check_pins(design, target, target["max_routing_layer"])
     for master, count in target["macros"].items():
         found = sum(component["master"] == master for component in design["components"].values())
         check(found == count, f"macros: {found} of {master} (target {count})")
-    if arguments.level == "pfc_antenna":
+    if arguments.level in PARTITIONS:
         check_partition_macros(design, lef, target)
     else:
         check_top_floorplan(design, lef, target)

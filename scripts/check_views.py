@@ -14,8 +14,8 @@ from pathlib import Path
 
 from check_floorplan import read_settings
 
-PARTITION = "pfc_antenna"
-TOPS = ("yass_pfc", "yass_pfc_one_lane")
+PARTITIONS = ("pfc_antenna", "pfc_antenna_1ghz")
+TOPS = ("yass_pfc", "yass_pfc_one_lane", "yass_pfc_1ghz")
 MODES = ("func", "shift")
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SLACK_TOLERANCE = 2.0                  # ps, view timing against sign-off
@@ -295,7 +295,7 @@ def planned_spans(settings, width, partition_size):
     return groups
 
 
-def check_top_layout(level, lef_path, partition_lef, settings_path, gds_path):
+def check_top_layout(level, lef_path, partition_lef, settings_path, gds_path, partition_cell):
     settings = read_settings(settings_path)
     for key in ("pins_mac", "pins_core", "keepout", "keepout_layers"):
         if isinstance(settings.get(key), str):
@@ -340,10 +340,10 @@ def check_top_layout(level, lef_path, partition_lef, settings_path, gds_path):
         layout = db.Layout()
         layout.read(str(gds_path))
         top = layout.cell(design_of(level))
-        partition = layout.cell(PARTITION)
-        copies = sum(instance.cell.name == PARTITION for instance in top.each_inst()) if top else 0
+        partition = layout.cell(partition_cell)
+        copies = sum(instance.cell.name == partition_cell for instance in top.each_inst()) if top else 0
         drawn = partition is not None and not partition.is_empty()
-        check(copies == 8 and drawn, f"gds {level}: {copies} placements of a drawn {PARTITION} ({'drawn' if drawn else 'empty'})")
+        check(copies == 8 and drawn, f"gds {level}: {copies} placements of a drawn {partition_cell} ({'drawn' if drawn else 'empty'})")
     except (ImportError, OSError, RuntimeError) as error:
         check(False, f"gds {level}: {gds_path} not read: {error}")
 
@@ -393,7 +393,7 @@ def compare_ports(level, corner, flat, context, clocks, table):
                 within += 1
         wrong = [text for _, text in sorted(wrong)]
         check(timed and not wrong, f"liberty {level} {corner} {kind}: {within} of {timed} timed ports within {PORT_TOLERANCE:g} ps "
-              f"of {'its netlist' if level == PARTITION else 'flat timing'}, worst {worst[1]} {worst[0]:+.2f} ps"
+              f"of {'its netlist' if level in PARTITIONS else 'flat timing'}, worst {worst[1]} {worst[0]:+.2f} ps"
               f"{f', not {wrong[:6]}' if wrong else ''}")
 
 
@@ -406,14 +406,22 @@ def main():
     parser.add_argument("--work", default="build/checks/views", type=Path)
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="the bare timing session's command")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--level", action="append", choices=[PARTITION, *TOPS], help=f"default: {PARTITION} and {TOPS[0]}")
+    parser.add_argument("--level", action="append", choices=[*PARTITIONS, *TOPS], help=f"default: {PARTITIONS[0]} and {TOPS[0]}")
+    parser.add_argument("--partition", choices=PARTITIONS,
+                        help="the partition whose views the tops hold, when it is not given by --level")
     parser.add_argument("--only", action="append", choices=["slack", "liberty", "layout"], help="default: all")
     parser.add_argument("--replace", action="append", default=[], metavar="VIEW=FILE",
                         help="read FILE in place of the view of that name, such as pfc_antenna_func.sdc")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE",
                         help="read a level's sign-off figures from FILE in place of SIGNOFF/LEVEL/report.json")
     arguments = parser.parse_args()
-    levels = arguments.level or [PARTITION, TOPS[0]]
+    levels = arguments.level or [PARTITIONS[0], TOPS[0]]
+    partitions = sorted({level for level in levels if level in PARTITIONS} | ({arguments.partition} if arguments.partition else set()))
+    if len(partitions) > 1:
+        parser.error(f"the tops hold one partition, not {' and '.join(partitions)}")
+    if not partitions and any(level in TOPS for level in levels):
+        parser.error("a top needs its partition, by --level or --partition")
+    partition = partitions[0] if partitions else None
     reports = dict(item.split("=", 1) for item in arguments.report)
     parts = arguments.only or ["slack", "liberty", "layout"]
     arguments.work.mkdir(parents=True, exist_ok=True)
@@ -460,18 +468,18 @@ def main():
                 if latency_free:
                     print(f"note: liberty {level}: {len(latency_free)} set_max_delay bounds read without -ignore_clock_latency in both "
                           f"sessions, since the Liberty's arcs hold the block's clock tree ({'; '.join(latency_free)})")
-                netlists = [view(PARTITION, f"{PARTITION}.v")] + ([] if level == PARTITION else [view(level, f"{level}.v")])
+                netlists = [view(partition, f"{partition}.v")] + ([] if level == partition else [view(level, f"{level}.v")])
                 for corner in CORNERS:
                     jobs["flat", level, corner] = pool.submit(
                         timer.run, f"flat_{level}_{corner}", "flat", corner, design_of(level), netlists, compared[level],
                         spef=view(level, f"{level}_{corner}.spef"),
-                        partition_spef="" if level == PARTITION else view(PARTITION, f"{PARTITION}_{corner}.spef"),
+                        partition_spef="" if level == partition else view(partition, f"{partition}_{corner}.spef"),
                         references=pins)
         if "slack" in parts:
             for level in levels:
                 for mode in MODES:
                     for corner, library in CORNERS.items():
-                        libraries = [] if level == PARTITION else [view(PARTITION, f"{PARTITION}_{library}.lib")]
+                        libraries = [] if level == partition else [view(partition, f"{partition}_{library}.lib")]
                         jobs["slack", level, mode, corner] = pool.submit(
                             timer.run, f"slack_{level}_{mode}_{corner}", "slack", corner, design_of(level),
                             [view(level, f"{level}.v")],
@@ -522,9 +530,9 @@ def main():
             for corner in CORNERS:
                 try:
                     flat = jobs["flat", level, corner].result()
-                    if level != PARTITION:
+                    if level != partition:
                         copies = [int(words[1]) for words in flat if words[0] == "copies"]
-                        check(copies == [8], f"liberty {level} {corner}: flat timing with {copies[0] if copies else 'no'} copies of {PARTITION}")
+                        check(copies == [8], f"liberty {level} {corner}: flat timing with {copies[0] if copies else 'no'} copies of {design_of(partition)}")
                     missing = [words[1] for words in flat if words[0] == "reference" and words[2:] == ["missing"]]
                     check(not missing, f"liberty {level} {corner}: every reference pin found in the netlist"
                           f"{f', not {missing[:3]}' if missing else ''}")
@@ -538,11 +546,11 @@ def main():
 
     # ABSTRACT AND GDS
     for level in levels:
-        if "layout" not in parts or level == PARTITION:
+        if "layout" not in parts or level == partition:
             continue
         try:
-            check_top_layout(level, view(level, f"{level}.lef"), view(PARTITION, f"{PARTITION}.lef"),
-                             arguments.settings or f"flow/{level}/settings.tcl", view(level, f"{level}.gds"))
+            check_top_layout(level, view(level, f"{level}.lef"), view(partition, f"{partition}.lef"),
+                             arguments.settings or f"flow/{level}/settings.tcl", view(level, f"{level}.gds"), design_of(partition))
         except (OSError, ValueError, KeyError, IndexError) as error:
             check(False, f"lef {level}: not read: {error}")
 

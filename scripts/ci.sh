@@ -61,10 +61,14 @@ step memory_map python3 tests/model/gen_memory_map.py
 step_background unit_benches env UNIT_JOBS=2 bash scripts/run_unit.sh
 
 # FUNCTION, EVERY LEVEL
-# The three levels side by side, beside the unit benches above.
+# The 850 MHz levels side by side, beside the unit benches above. The 1 GHz levels share their RTL,
+# so they run the benches at their own period without coverage and mutants.
 step_background signoff_pfc_antenna signoff run signoff/pfc_antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/pfc_antenna
 step_background signoff_yass_pfc signoff run signoff/yass_pfc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc
 step_background signoff_yass_pfc_one_lane signoff run signoff/yass_pfc_one_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/yass_pfc_one_lane
+collect
+step_background signoff_pfc_antenna_1ghz signoff run signoff/pfc_antenna_1ghz.toml --only lock,design,bench -j 4 --out build/ci/signoff/pfc_antenna_1ghz
+step_background signoff_yass_pfc_1ghz signoff run signoff/yass_pfc_1ghz.toml --only lock,design,bench -j 4 --out build/ci/signoff/yass_pfc_1ghz
 collect
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
@@ -76,6 +80,14 @@ step floorplan_check_bad_input make THREADS=4 test-check-floorplan
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 step top_early make THREADS=4 early LEVEL=yass_pfc
+
+# 1 GHZ GRADE
+# Its partition through placement with its early sign-off and floorplan check, and its top's
+# constraints on its synthesized netlist.
+step partition_1ghz_place make THREADS=4 place LEVEL=pfc_antenna_1ghz
+step partition_1ghz_early make THREADS=4 early LEVEL=pfc_antenna_1ghz
+step partition_1ghz_floorplan_check make THREADS=4 check-floorplan LEVEL=pfc_antenna_1ghz
+step top_1ghz_early make THREADS=4 early LEVEL=yass_pfc_1ghz
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

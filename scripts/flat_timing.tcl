@@ -267,6 +267,13 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $setup_wor
 close $out
 puts "flat $corner paths in $report_dir/hold_paths_$corner.rpt and setup_paths_$corner.rpt"
 
+# FURTHER REPORTS
+# A script named in EXTRA_REPORTS is sourced with the hierarchy timed, before the verdict, so that it
+# can report on the same session and use the procs above.
+if {[info exists ::env(EXTRA_REPORTS)]} {
+    source $::env(EXTRA_REPORTS)
+}
+
 # VERDICT
 if {$setup < 0 || $hold < 0} {
     puts "FAIL flat_timing $corner: negative slack"

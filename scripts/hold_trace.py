@@ -7,7 +7,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-LEVELS = ("pfc_antenna", "yass_pfc", "yass_pfc_one_lane")
+PARTITIONS = ("pfc_antenna", "pfc_antenna_1ghz")
+LEVELS = ("pfc_antenna", "yass_pfc", "yass_pfc_one_lane", "pfc_antenna_1ghz", "yass_pfc_1ghz")
 CLASSES = (
     ("scan_link", "scan link"),
     ("register", "register to register"),
@@ -367,7 +368,7 @@ def report_references(arguments):
                 for pin in sorted(pins):
                     picks[clock].append((f"sign-off, func {corner}", pin, "level"))
         flat_all = {}
-        if flat and level != "pfc_antenna":
+        if flat and level not in PARTITIONS:
             for corner in ("SS", "FF"):
                 path = flat / f"flat_{level}_{corner}_reference.tsv"
                 if not path.is_file():
@@ -403,7 +404,7 @@ def report_references(arguments):
 def report_captures(arguments):
     for name, folder in named_dirs(arguments.layout, "--layout").items():
         for level in levels_in(folder):
-            if level == "pfc_antenna":
+            if level in PARTITIONS:
                 continue
             means = {}
             for row in read_tsv(folder / f"{level}_partitions.tsv"):

@@ -19,10 +19,12 @@ step() {
   fi
 }
 
-# A level takes part once it has a netlist. The partition goes first, since a top's clock report
-# reads the partition's.
+# A level takes part once it has a netlist. The partitions go first, since a top's clock report
+# reads its partition's.
+partitions=(pfc_antenna pfc_antenna_1ghz)
+tops=(yass_pfc yass_pfc_one_lane yass_pfc_1ghz)
 levels=()
-for level in pfc_antenna yass_pfc yass_pfc_one_lane; do
+for level in "${partitions[@]}" "${tops[@]}"; do
   [ -f "build/$level/synth.v" ] && levels+=("$level")
 done
 
@@ -36,8 +38,8 @@ for level in "${levels[@]}"; do
   step "dont_touch_$level" make check-dont-touch LEVEL="$level"
 done
 step fourstate make fourstate
-for level in "${levels[@]}"; do
-  [ "$level" = pfc_antenna ] && continue
+for level in "${tops[@]}"; do
+  [ -f "build/$level/synth.v" ] || continue
   step "check_keepout_$level" make check-keepout LEVEL="$level"
   step "flat_timing_$level" make flat-timing LEVEL="$level"
   if [ -f "build/$level/final.odb" ]; then
@@ -57,6 +59,8 @@ step test_check_views make THREADS=4 test-check-views
 step test_spare_reach make test-spare-reach
 step test_base_digest make test-base-digest
 step test_layer_digest make test-layer-digest
+step test_view_compare make test-view-compare
+step test_timing_at_period make test-timing-at-period
 step test_dont_touch make test-dont-touch
 step test_metal_change make test-metal-change
 

@@ -5,7 +5,8 @@
 # and latest register latency that the corner's Liberty view gives the top (min_ and max_clock_tree_path,
 # over its slew index). The top balances each partition pin on the midpoint of that view's two
 # latencies; this shows where the registers that drive the top's capture flops stand against it.
-# Environment: PLATFORM_DIR, CORNER (SS, TT or FF), VIEWS (the partition's views folder).
+# Environment: PLATFORM_DIR, CORNER (SS, TT or FF), VIEWS (the partition's views as a path less its
+# ending, such as build/pfc_antenna/views/pfc_antenna).
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set view [dict get {SS slow TT typical FF fast} $corner]
@@ -18,10 +19,10 @@ foreach flavour {LVT RVT SLVT} {
 foreach macro {fakeram_256x64} {
     read_liberty $lib_dir/$macro.lib
 }
-read_verilog $views/pfc_antenna.v
+read_verilog $views.v
 link_design pfc_antenna
-read_sdc $views/pfc_antenna_func.sdc
-read_spef $views/pfc_antenna_$corner.spef
+read_sdc ${views}_func.sdc
+read_spef ${views}_$corner.spef
 
 # Mean of the early and late rising arrival of core_clk at a register's clock pin, in ps.
 proc clock_arrival {pin} {
@@ -98,7 +99,7 @@ if {$spares_in_use} {
 }
 
 # The view's tables, as the top reads them.
-set handle [open $views/pfc_antenna_$view.lib]
+set handle [open ${views}_$view.lib]
 set text [read $handle]
 close $handle
 foreach kind {min max} {

@@ -1,6 +1,17 @@
 include = ["signoff/yass_pfc.limits.toml", "signoff/yass_pfc_setup.toml"]
 design = "designs/yass_pfc.json"
 
+# The partition of this grade, and the constraints of the two-lane top at its clock.
+[vars]
+partition = "pfc_antenna"
+constraints = "yass_pfc"
+
+# FUNCTIONAL SCAN OUTPUT BUDGET
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
 # METAL-ONLY CHANGE
 # The release 1.4 base, rebuilt from its commit, with each lane's survivor memory read held off in a
 # traceback's last step on spares. The equivalence checks take the new RTL and its synthesis.

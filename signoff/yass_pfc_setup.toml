@@ -20,11 +20,6 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.6]
-
-[[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
@@ -36,11 +31,11 @@ output_ns = [0.0, 4.0]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/yass_pfc.sdc"]
+sdc = ["constraints/$constraints.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/yass_pfc_shift.sdc"]
+sdc = ["constraints/${constraints}_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -56,9 +51,10 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "pfc_antenna"
-lef = "build/pfc_antenna/views/pfc_antenna.lef"
-gds = "build/pfc_antenna/final.gds"
-lib = { slow = "build/pfc_antenna/views/pfc_antenna_slow.lib", typical = "build/pfc_antenna/views/pfc_antenna_typical.lib", fast = "build/pfc_antenna/views/pfc_antenna_fast.lib" }
+lef = "build/$partition/views/$partition.lef"
+gds = "build/$partition/final.gds"
+lib = { slow = "build/$partition/views/${partition}_slow.lib", typical = "build/$partition/views/${partition}_typical.lib", fast = "build/$partition/views/${partition}_fast.lib" }
+report = "build/signoff/$partition/report.json"
 
 # POWER
 # The chip's bumps stand on a 50 um grid for each rail, from (25, 25) um for VDD and (50, 50) um for

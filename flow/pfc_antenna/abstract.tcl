@@ -9,9 +9,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 file mkdir $::env(RESULTS_DIR)/abstract
 set view [dict get {SS slow TT typical FF fast} $corner]
-write_timing_model -library_name pfc_antenna_$view $::env(RESULTS_DIR)/abstract/pfc_antenna_$view.lib
+write_timing_model -library_name $::env(LEVEL)_$view $::env(RESULTS_DIR)/abstract/$::env(LEVEL)_$view.lib
 
 # PHYSICAL VIEW
 if {$view eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/abstract/pfc_antenna.lef
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/abstract/$::env(LEVEL).lef
 }

@@ -1,7 +1,7 @@
 source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/place.odb
 source flow/common/constraints.tcl
-source flow/pfc_antenna/settings.tcl
+source $::env(LEVEL_SETTINGS)
 source $::env(LAYOUT_SETTINGS)
 source flow/common/macro_clock.tcl
 source flow/common/report_stage.tcl

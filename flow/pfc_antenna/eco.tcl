@@ -9,7 +9,7 @@ write_spef $::env(RESULTS_DIR)/route.spef
 read_spef $::env(RESULTS_DIR)/route.spef
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
-source flow/pfc_antenna/settings.tcl
+source $::env(LEVEL_SETTINGS)
 source $::env(LAYOUT_SETTINGS)
 source flow/common/report_stage.tcl
 set_propagated_clock [all_clocks]

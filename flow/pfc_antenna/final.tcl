@@ -3,7 +3,7 @@ read_db $::env(RESULTS_DIR)/eco.odb
 read_spef $::env(RESULTS_DIR)/eco.spef
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
-source flow/pfc_antenna/settings.tcl
+source $::env(LEVEL_SETTINGS)
 source $::env(LAYOUT_SETTINGS)
 source flow/common/report_stage.tcl
 set_propagated_clock [all_clocks]

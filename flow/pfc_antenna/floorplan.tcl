@@ -2,7 +2,7 @@ source flow/common/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 source flow/common/constraints.tcl
-source flow/pfc_antenna/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 # CORE
 initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area

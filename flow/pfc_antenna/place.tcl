@@ -1,7 +1,7 @@
 source flow/common/libraries.tcl
 read_db $::env(RESULTS_DIR)/floorplan.odb
 source flow/common/constraints.tcl
-source flow/pfc_antenna/settings.tcl
+source $::env(LEVEL_SETTINGS)
 source $::env(LAYOUT_SETTINGS)
 source flow/common/scan_stitch.tcl
 source flow/common/spare_cells.tcl

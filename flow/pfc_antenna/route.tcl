@@ -2,7 +2,7 @@ source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
-source flow/pfc_antenna/settings.tcl
+source $::env(LEVEL_SETTINGS)
 source $::env(LAYOUT_SETTINGS)
 source flow/common/report_stage.tcl
 set_propagated_clock [all_clocks]

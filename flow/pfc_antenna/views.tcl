@@ -4,6 +4,7 @@ if {$::env(VIEW) eq "constraints"} {
     source flow/common/libraries.tcl
 }
 set views $::env(RESULTS_DIR)/views
+set level $::env(LEVEL)
 file mkdir $views
 
 # PARASITICS
@@ -22,9 +23,9 @@ if {$::env(VIEW) eq "parasitics"} {
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $views/pfc_antenna_SS.spef
+    write_spef $views/${level}_SS.spef
     foreach corner {TT FF} {
-        file copy -force $views/pfc_antenna_SS.spef $views/pfc_antenna_$corner.spef
+        file copy -force $views/${level}_SS.spef $views/${level}_$corner.spef
     }
     exit
 }
@@ -36,11 +37,11 @@ read_db $::env(RESULTS_DIR)/final.odb
 # stands nearest the mean arrival at all three corners, so that the file reads without the sign-off
 # budget script. Sign-off picks that pin again at each corner.
 if {$::env(VIEW) eq "constraints"} {
-    read_spef $views/pfc_antenna_SS.spef
+    read_spef $views/${level}_SS.spef
     set ::clock_tree_built 1
     source flow/common/constraints.tcl
     set_propagated_clock [all_clocks]
-    set sdc $views/pfc_antenna_$::env(MODE)[expr {[info exists ::env(CORNER)] ? "_$::env(CORNER)" : ""}].sdc
+    set sdc $views/${level}_$::env(MODE)[expr {[info exists ::env(CORNER)] ? "_$::env(CORNER)" : ""}].sdc
     write_sdc $sdc
 
     # With three corners loaded the writer names the slow corner's library on each driving cell,
@@ -63,12 +64,12 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $views/pfc_antenna_$corner.spef
+read_spef $views/${level}_$corner.spef
 source $::env(TIMER_SETTINGS)
 set view [dict get {SS slow TT typical FF fast} $corner]
-write_timing_model -library_name pfc_antenna_$view $views/pfc_antenna_$view.lib
+write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
 
 # PHYSICAL VIEW
 if {$view eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/pfc_antenna.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

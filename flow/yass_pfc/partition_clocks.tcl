@@ -4,10 +4,11 @@
 # top's by about 1.6. The short paths, from a partition's registers into the top's flops that capture
 # from them, are at the fast corner, so the pin is balanced there: clock buffers go in front of the
 # pin until the partition's registers, at the pin's arrival plus the midpoint of the view's earliest
-# and latest register latency, fire within half a buffer's delay of the mean arrival of those
-# capture flops. The residual at the slow corner (the partition later than the top) is timed, not
-# assumed: it costs partition-to-top setup and top-to-partition hold there. The ECO stage makes the
-# balance again on the routed wires.
+# and latest register latency (or the latency of its output registers, where the partition gives
+# it), fire within half a buffer's delay of the mean arrival of those capture flops. The residual at
+# the slow corner (the partition later than the top) is timed, not assumed: it costs
+# partition-to-top setup and top-to-partition hold there. The ECO stage makes the balance again on
+# the routed wires.
 
 # Earliest and latest register latency behind a clock pin in a Liberty view, at a rising input slew:
 # {min max} in the view's time unit, from its min_ and max_clock_tree_path tables.
@@ -90,6 +91,24 @@ proc capture_clock_pins {inst_name} {
     return [dict keys $clocks]
 }
 
+# Where a partition hands over the latency of the registers that launch its outputs, as an offset
+# from the midpoint of its view's earliest and latest register latency (PARTITION_PORT_LATENCY), the
+# balance aims those registers at the capture flops, since a register inside the partition that is
+# clocked early or late for its own paths moves the midpoint but not them.
+proc port_register_offset {clock lib_file} {
+    if {![info exists ::env(PARTITION_PORT_LATENCY)]} { return 0.0 }
+    if {![regexp {_(slow|typical|fast)\.lib$} $lib_file -> view]} {
+        error "partition_clocks: no corner in the view's name $lib_file"
+    }
+    set handle [open $::env(PARTITION_PORT_LATENCY)]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+        if {[lindex $line 0] eq $clock && [lindex $line 1] eq $view} { return [lindex $line 2] }
+    }
+    error "partition_clocks: no $clock $view offset in $::env(PARTITION_PORT_LATENCY)"
+}
+
 proc partition_clock_facts {inst_name pin_name clock lib_file scene} {
     set pin [get_pins $inst_name/$pin_name]
     set arrival [clock_pin_arrival $pin $clock $scene]
@@ -100,7 +119,7 @@ proc partition_clock_facts {inst_name pin_name clock lib_file scene} {
         lappend capture [clock_pin_arrival [get_pins $name] $clock $scene]
     }
     set capture_mean [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
-    set registers [expr {$arrival + ($earliest + $latest) / 2.0}]
+    set registers [expr {$arrival + ($earliest + $latest) / 2.0 + [port_register_offset $clock $lib_file]}]
     list $arrival $registers $capture_mean [expr {$registers - $capture_mean}] [llength $capture]
 }
 

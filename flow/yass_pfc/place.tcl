@@ -19,6 +19,19 @@ puts "spare targets: [mark_spare_targets]"
 source flow/yass_pfc/scan.tcl
 global_connect
 
+# The stitch replaces the RTL's tie cells on the scan outputs with port buffers, which the reach check
+# then measures in their place. Where the level's settings ask for it, the buffers are spare targets.
+if {[info exists spare_scan_out_buffers] && $spare_scan_out_buffers} {
+    set marked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {scan_out\[*\]_buffer} [$inst getName]]} {
+            odb::dbBoolProperty_create $inst spare_target 1
+            incr marked
+        }
+    }
+    puts "spare targets at the scan outputs: $marked"
+}
+
 # DESIGN REPAIR
 # The scan enable reaches every flop, and repair builds its buffer tree along with the other long nets.
 set_max_fanout $max_fanout [current_design]

@@ -1,0 +1,19 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name mac_clk -period 10000 [get_ports mac_clk]
+
+# MODE
+# Shift mode holds the scan enable high, so every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/yass_pfc_1ghz_ports.sdc
+
+# SCAN PORTS
+set_input_delay {*}$core_arrival -max 4000 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max 4000 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$mac_arrival -max 4000 $mac_scan_in
+set_input_delay {*}$mac_arrival -min 0 $mac_scan_in
+set_output_delay {*}$mac_arrival -max 4000 $mac_scan_out
+set_output_delay {*}$mac_arrival -min 0 $mac_scan_out

@@ -69,6 +69,19 @@ complete cluster), dont_touch on every tie cell, tie net and free gate, and that
 gets the record's thread count and none of the caller's make flags. It did not run the full
 sign-off, flat timing or the views.
 
+The rows SG-1 to SG-6 are the faults that a reading of the plan for release 1.5 (the 1 GHz grade)
+found before any flow ran. The rows SG-7 to SG-9 come from a review of the grade's constraints, port
+budgets, threshold voltage use and closure settings, made before the layouts of release 1.5 were run
+for the record, by a reviewer with no part in them, which was given the requirements of the grade,
+the constraints and sign-off configurations of both grades, the settings, the flow's tree, ECO and
+port latency scripts, and the layouts of R41 with the partition's sign-off run. It probed them with
+read-only flat timing sessions at SS and FF. It checked and found sound that no 1,176 ps figure is
+left in a 1 GHz file, the clocks, uncertainty, derates and the top's budgets against the
+requirements, the resets' and crossings' bounds of one 1,000 ps period, that the 1 GHz top's
+configuration names the 1 GHz partition's views and run and no 850 MHz file, the macro power
+estimates (counted once), the hold cell counts and SLVT shares of R41, and top-to-partition hold at
+FF in flat timing (at least 20.8 ps). It did not run sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 24
@@ -798,3 +811,88 @@ sign-off, flat timing or the views.
      - The README and the integration notes describe the metal-only stage as run, and the messages
        name the edit script.
      - This release's README and integration notes.
+   * - SG-1
+     - high
+     - The partition's stage scripts sourced its settings file by a fixed path and its flow
+       constraints set a 1,176 ps clock, and both are content-stamp inputs of every 850 MHz
+       partition stage. A 1 GHz partition on the one flow changes their form, so the two-lane
+       base's clone of 8b8a447, whose partition build was a link to this tree's, would find other
+       stamps, rebuild the partition in place and stop, and ``make signoff`` could no longer build
+       the released two-lane top.
+     - The clone builds its own partition from 8b8a447, which must match the partition's 21
+       recorded digests and give the same 17 views as this tree's partition (equal but for the
+       dates in the SPEF headers and GDS records) before the base is built.
+     - ``make signoff`` from a fresh clone (R43): the clone's partition digests and view compare,
+       then the base's 21 digests; ``make test-view-compare``.
+   * - SG-2
+     - high
+     - The plan's power bounds of 95.3 and 9.75 mW scaled all of release 1.4.1's power with the
+       clock, but 56.0 mW of the chip's 81.079 mW and 6.0 mW of the partition's 8.292 mW are fixed
+       macro estimates, so they allowed 33% and 39% more energy per cycle in the logic.
+     - The fixed estimates stay, and the rest may cost 5% more energy per core cycle: 87.0 mW for
+       the chip and 8.83 mW for the partition's own run, with the breakdown by class.
+     - Sign-off's power at both 1 GHz levels (R43); ``runs/breakdown.rst``.
+   * - SG-3
+     - high
+     - Useful skew that delays a partition register for setup can make it the latest in the
+       partition and raise the clock pin's balance point (the midpoint of the view's earliest and
+       latest register latency), so that all outputs of every partition fire earlier at FF against
+       3.3 ps of flat hold, and a scan link into the delayed flop loses hold.
+     - Each partition pin is balanced on the latency of the partition's output registers, which
+       the partition hands over (``flow/pfc_antenna/port_latency.tcl``). No useful skew was used,
+       because synthesis for 1.0 ns closed setup (R40), so no chain needed ordering again.
+     - Hold at SS and FF in both modes at the 1 GHz top and in flat timing (R43); hold cells by
+       class (``make hold-trace``).
+   * - SG-4
+     - low
+     - The plan counted the 470 ps FFT delay twice: the partition's own ``fft_*`` delay must add the
+       top's crossing to the partition's pin.
+     - The budget is derived in the specification (1 GHz grade) from the layout: 670 ps (row SG-8).
+     - Flat timing of the FFT ports at the 1 GHz top, and the partition's Liberty against flat
+       timing at those ports (``make check-views``, R43).
+   * - SG-5
+     - low
+     - The floorplan check held a level's own synthesized netlist to 54% within one point of its
+       core, so a 1.0 ns synthesis on the same die failed it.
+     - The 1 GHz partition is held to the 850 MHz partition's die and core, and its own starting
+       utilization is reported.
+     - ``make check-floorplan LEVEL=pfc_antenna_1ghz`` (R43); ``make test-check-floorplan`` with a
+       1 GHz DEF on a grown die.
+   * - SG-6
+     - low
+     - The base record named one commit and one thread count, and the base build cloned that
+       commit, so a later metal-only fix of a 1 GHz level would go to 8b8a447, where the level does
+       not exist.
+     - The record names a commit and a thread count for each level, and ``make base-check`` fails a
+       level whose commit is not in the repository or does not hold the level.
+     - ``make base-check`` at all five levels (R43); ``make test-base-digest`` fails a record that
+       names 8b8a447 for ``yass_pfc_1ghz``.
+   * - SG-7
+     - medium
+     - The partition's offset for the clock pin balance was taken against the midpoint of the
+       session's register arrivals, whose earliest was a bank's clock pin (76.9 ps at FF), and added
+       at the top to the midpoint of the view's tables (90.5 ps at 20 ps of slew). R41's partition
+       wrote -0.3 ps where -4.2 ps was right, the output registers counted the two scan chain ends,
+       and partition-to-top hold at FF in flat timing was 4.37 ps.
+     - The offset is taken against the view's own tables at the clock port's slew in the session,
+       behind the load of the port's net, on the registers that launch the product and noise
+       outputs alone (-3.1 ps at FF and -5.8 ps at SS in R42). The ECO stage's balance keeps its
+       13 ps step.
+     - Flat hold at FF at the 1 GHz top (R43).
+   * - SG-8
+     - medium
+     - The partition's ``fft_*`` budget of 570 ps counted 100 ps for a crossing that does not lie
+       in front of a south-row partition. On R41 a north-row pin sees data 627 ps after the top's
+       reference register at SS, and the partition's reference register is clocked about 40 ps
+       before that one, so the pin sees it about 667 ps after the partition's own.
+     - 670 ps, derived in the specification (1 GHz grade). The partition registers its inputs, so
+       the partition closes as before.
+     - The partition's sign-off at 670 ps (R42, R43); flat timing of the FFT ports (R43).
+   * - SG-9
+     - low
+     - The partition's other budgets stayed at the 850 MHz grade's 600 ps, so its own share fell to
+       365 ps while the top's paths from the partition's outputs took at most 170 ps.
+     - Reset and configuration inputs 400 ps and product and noise outputs 300 ps, derived in the
+       specification from R41's layout; the functional scan budgets stay 600 ps, with the
+       partitions' chain ends to the top's scan outputs timed flat.
+     - Sign-off of both 1 GHz levels and flat timing (R43).

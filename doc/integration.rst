@@ -461,15 +461,28 @@ and DEF handed over, the partition's under each copy's instance.
 A fix is made on the released base and never on a new layout. Release 1.4.1 is the first, and
 its procedure is ``make signoff`` itself (the README's Building and testing):
 
-1. Rebuild the base. The record ``runs/base_digest.txt`` names the base's commit (8b8a447) and thread
-   count (six), and every level is built at that count. The partition and the one-lane top are laid
-   out by the release's flow, which is the base's for them, and must equal every recorded digest:
-   placement (every component, place and orientation, fill and taps), the GDS base layers
-   (front-end layers, V0 and the cells' own M1), the supply grid above the signal layers, and each
-   metal and via layer of the GDS (``make base-check``). The two-lane top's base is built in a clone
-   of the base's commit under ``build/base/`` on this tree's partition build, and must match every
-   digest before anything is patched. A layout tool of another version can place or route
-   otherwise, and the digests are the only proof that the rebuild is the released base.
+1. Rebuild the base. The record ``runs/base_digest.txt`` names for each level the commit of its base
+   release and the thread count of its layouts (8b8a447 and six for all three levels), so that a
+   level added later, such as one of the 1 GHz grade, is fixed on its own base. Each level is built
+   at its own count. ``make signoff`` stops unless every level that it builds is recorded at one
+   count and ``THREADS`` is that count (``make record-threads``), and a level with no count is built
+   at four. ``make base-check`` fails when a level's commit is not in the repository or holds neither
+   its design file nor its settings file. The partition and the one-lane top are laid out by the
+   release's flow, which is the base's for them, and must equal every recorded digest: placement
+   (every component, place and orientation, fill and taps), the GDS base layers (front-end layers,
+   V0 and the cells' own M1), the supply grid above the signal layers, and each metal and via layer
+   of the GDS (``make base-check``). A layout tool of another version can place or route otherwise,
+   and the digests are the only proof that the rebuild is the released base.
+
+   The two-lane top's base is built by ``make base-layout`` in a clone of its commit under
+   ``build/base/``, partition and top alike, at the recorded counts. A clone that reached this
+   tree's partition by a link would remake it in place as soon as the tree's stage inputs differ
+   from the base commit's, as they do while a new level is added. The clone's partition must equal
+   the partition's digests, and its hand-off views must equal this tree's partition views, on which
+   the patched top is laid out and signed off (``scripts/compare_views.py``). The views are compared
+   byte for byte, except that the SPEF's ``*DATE`` line and the GDS's library and structure dates
+   (BGNLIB, BGNSTR) hold the time of writing and are blanked first. The base top must then match
+   every digest before anything is patched.
 2. Change the RTL in ``rtl/`` and synthesize it, since the released netlist must equal the RTL. No
    target lays the new RTL out.
 3. Map the new logic onto free spares of the base's final database (``scripts/spare_map.py``). A
@@ -488,7 +501,11 @@ its procedure is ``make signoff`` itself (the README's Building and testing):
 5. Put dont_touch back. The DEF drops it, so the patched database sets it again on every spare but
    the flops and on every tie net, and ``make check-dont-touch`` fails a free spare or tie net
    without it and a free spare flop with it.
-6. Sign off the patched layout with the level's release configuration, whose ``[frozen]`` table keeps
+6. Compare the patched layout with the record. The record holds a digest of each layer that the
+   change redraws (``<level> patched_layer <name> <sha256>``), and ``make base-check`` passes only
+   while the base kinds and every other layer equal the base and each redrawn layer equals its
+   patched digest.
+7. Sign off the patched layout with the level's release configuration, whose ``[frozen]`` table keeps
    the base layers, placement, ports, pins, pin order, outline, clock tree and every metal and via
    layer that the change leaves equal, against the rebuilt base. Hold is judged in both modes at
    every corner on the patched wires, because a metal-only change can add no hold cell. The views
@@ -528,6 +545,48 @@ The two-lane top keeps 45 complete clusters. Its free spares are 513 gates and b
 flops beside its 94 tie cells, and four are in use. Its masks V1, M2, V2, M3, V3 and M4 change; every other layer, M1 and the base layers
 among them, is release 1.4's. M1's mask is equal because the new vias' M1 enclosures lie inside the
 cells' pin metal.
+
+The patched digests of those six layers come from R38, a rebuild of release 1.4.1 at commit 586c23e
+(release 1.4.1's flow) whose base matched every recorded digest. Release 1.4.1's own layouts were
+not digested.
+
+1 GHz grade
+===========
+
+Release 1.5 adds a 1 GHz grade of the two-lane block, ``yass_pfc_1ghz``, with the core clock at
+1.000 ns. It has the same outline, pins, pin places, keep-out, supply straps, bump points, scan
+chains and spare plan as ``yass_pfc``, and its ports behave exactly as that block's; only the timing
+views, the layout inside and the power differ. Its partition, ``pfc_antenna_1ghz``, is the module
+``pfc_antenna`` laid out for 1.0 ns in the same 73.14 x 61.31 um outline. Both grades' partitions
+carry the cell name ``pfc_antenna``, so a chip holds one grade: the two blocks' GDS files cannot be
+merged into one library.
+
+``make views LEVEL=pfc_antenna_1ghz`` and ``make views LEVEL=yass_pfc_1ghz`` write the same
+seventeen files as above, named after the level. The 1 GHz partition also hands over
+``pfc_antenna_1ghz_port_latency.txt``, the latency of its output registers against its view's
+midpoint, on which its top balances each partition's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Constraints (functional, shift)
+     - ``core_clk``
+     - Budgets
+   * - ``yass_pfc_1ghz``
+     - ``constraints/yass_pfc_1ghz.sdc``, ``constraints/yass_pfc_1ghz_shift.sdc``
+     - 1.000 ns, 10 ns in shift
+     - FFT 470 ps, AXI4-Stream 1,000 ps at ``mac_clk`` 2.0 ns, resets and crossings bounded to
+       1,000 ps
+   * - ``pfc_antenna_1ghz``
+     - ``constraints/pfc_antenna_1ghz.sdc``, ``constraints/pfc_antenna_1ghz_shift.sdc``
+     - 1.000 ns, 10 ns in shift
+     - ``fft_*`` 670 ps, ``core_rst_n`` and ``cfg_enable`` 400 ps, ``prod_*`` and ``noise_*``
+       300 ps, scan ports 600 ps in the functional mode
+
+The partition's budgets are derived in the specification (1 GHz grade). The chip's side of the
+block is unchanged: the FFTs still owe 470 ps and the sequencer 1,000 ps. A chip that builds the
+1 GHz grade takes its power figures and IR drop from that grade's run (README).
 
 Memory release
 ==============

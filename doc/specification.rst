@@ -961,6 +961,109 @@ chain in tree order and adds one stage to the chain's length and inversion.
 Otherwise the README lists it as a non-scan flop with the reason. The
 integration notes give the metal-only procedure.
 
+1 GHz grade
+===========
+
+The two-lane product is also built as a 1 GHz grade, with the core clock at 1.000 ns. The grade is
+two levels of its own, ``pfc_antenna_1ghz`` and ``yass_pfc_1ghz``, built from the same RTL with two
+lanes, the same macros and places, outlines, pins, channels, keep-out, supply grid, scan chains and
+spare plan as the 850 MHz levels. Each level has its own design file, settings file (which sources
+its family's) and constraints; the flow's scripts are shared. The hardened partition is still the
+module ``pfc_antenna``, synthesized and laid out again for 1.0 ns, so both grades' partitions carry
+the cell name ``pfc_antenna`` and a chip holds one grade. The hand-off views are named after the
+level (``pfc_antenna_1ghz.lef``, ``pfc_antenna_1ghz_slow.lib`` and so on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+   * - ``mac_clk``
+     - 2.000 ns
+     - 10 ns
+
+Uncertainty, derates, corners and the top's port budgets (470 ps on the FFT streams, 1,000 ps on
+AXI4-Stream) are those of the 850 MHz grade. The resets and the clock crossings are bounded to one
+core period, 1,000 ps. The decision bound stays 120 core cycles and the symbol busy time 2,720. The
+sign-off benches run the core clock at 1.0 ns, so that the workload's activity, power and IR drop
+are those of 1 GHz.
+
+Partition port budgets at 1.0 ns
+---------------------------------
+
+The budgets were derived from timing of the top's views on the first 1 GHz layouts (run R41), at
+SS, against the partition's own reference register, which sits about 40 ps before the top's
+reference register at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 850 MHz
+     - 1 GHz
+     - Derivation
+   * - ``fft_*`` inputs
+     - 600 ps
+     - 670 ps
+     - 470 ps at the top's pin, 157 ps to a north-row partition's pin (the port's ramp and the
+       buffered crossing of a south-row partition and the channel; 84 ps to a south-row pin), and
+       the 40 ps between the two levels' reference registers
+   * - ``core_rst_n``, ``cfg_enable`` inputs
+     - 600 ps
+     - 400 ps
+     - the top's per-partition registers reach the latest pin 311 ps after the top's reference,
+       about 350 ps after the partition's
+   * - ``prod_*``, ``noise_*`` outputs
+     - 600 ps
+     - 300 ps
+     - the top's path from a partition pin to its first register is at most 170 ps, with 24 to 33 ps
+       of setup and 35 ps of uncertainty, about 220 ps before the partition's next edge
+   * - ``scan_in*``, ``scan_out*``, functional mode
+     - 600 ps
+     - 600 ps
+     - unchanged; the top gives its own scan outputs 600 ps, and a partition's chain end to the
+       top's scan output, which crosses the die, is timed in flat timing (+40.1 ps at SS in R41)
+
+The partition registers every port, so inside it a budget leaves a clock-to-output or a setup
+time, and the 1 GHz budgets cost it nothing. The FFT budget of the 850 MHz grade (600 ps of its
+1,176 ps) was derived without the difference of the reference registers, which its larger period
+covered.
+
+Clock tree at 1.0 ns
+--------------------
+
+- Partition clock pins. The 1 GHz top balances each partition's clock pin on the latency of the
+  registers that launch the partition's product and noise outputs, not on the midpoint of the
+  view's earliest and latest register latency, because a register clocked early or late inside the
+  partition moves the midpoint but not the outputs. The partition hands that latency over as an
+  offset from its view's midpoint at each corner, measured behind its clock port at the port's slew
+  (``<level>_port_latency.txt``, ``flow/pfc_antenna/port_latency.tcl``), and the tree and ECO
+  stages add the fast corner's offset. The scan outputs are left out, because no top register
+  captures from them in the functional mode. At SS the 1 GHz partitions fire up to 25 ps before the
+  top's flops that capture from them, which costs top-to-partition setup and partition-to-top hold
+  there.
+- Estimate bank inputs. The registers that write the banks are clocked one ``BUFx4`` after their
+  leaf, not two. The port skew bar is 5% of the period, 50 ps, and with two buffers a write data
+  register that is also a port register stood 55.6 ps after the mean arrival at SS (R40).
+- Threshold voltage. LVT is the main threshold, and repair alone may use SLVT, on the paths it
+  repairs. Synthesis for 1.0 ns closed both levels without a step that swaps cells to SLVT by path.
+
+Power, area and hold cells at 1.0 ns
+------------------------------------
+
+The fixed macro estimates (3.0 mW for each 256x64 and 2.0 mW for each register file, 56.0 mW in the
+chip and 6.0 mW in the partition's own run) do not scale with the clock, and the rest of the power
+may cost at most 5% more energy per core cycle than in release 1.4.1, for SLVT leakage and
+upsizing. The bounds are 56.0 + 25.08 x 1.176 x 1.05 = 87.0 mW for the chip at TT on the workload
+and 6.0 + 2.292 x 1.176 x 1.05 = 8.83 mW for the partition's own run. Cell area, spares included,
+is held to 1,100 um² in the partition and 4,300 um² at the top, and hold cells to 150 and 300. The
+floorplan check holds the 1 GHz partition to the 850 MHz partition's die and core and reports its
+own starting utilization, which the larger 1.0 ns netlist puts above the 54% of the frozen outline.
+
 Sign-off
 ========
 

@@ -68,9 +68,15 @@ are called through the make variables of ``tools/tools.mk`` (see
    * - Base digest
      - ``scripts/base_digest.py``
      - ``make base-digest LEVEL=...``, ``make base-check LEVEL=...``
-     - ``make test-base-digest`` (a filler moved, made SL or removed; one M9 shape moved),
-       ``make test-layer-digest`` (one M3 wire moved, in the partition and inside the top's copy of
-       it; a layer record or the GDS missing)
+     - ``make test-base-digest`` (a filler moved, made SL or removed; one M9 shape moved; a level
+       whose recorded commit does not hold it; a commit not in the repository; levels recorded at
+       different thread counts), ``make test-layer-digest`` (one M3 wire moved, in the partition and
+       inside the top's copy of it, and in the patched top against its patched record; a layer
+       record, the patched records or the GDS missing)
+   * - Base partition views
+     - ``scripts/compare_views.py``
+     - ``make base-layout``
+     - ``make test-view-compare`` (one timing arc of the SS Liberty changed; the netlist missing)
    * - Spare dont_touch
      - ``scripts/check_dont_touch.tcl``
      - ``make check-dont-touch LEVEL=...``
@@ -110,8 +116,14 @@ supply grid above the signal layers (V7, M8, V8, M9) to the digests recorded in
 ``runs/base_digest.txt``, and with ``--layers`` each metal and via layer of the
 GDS, flattened from the top cell (a top's copies of the partition included),
 merged by datatype, with its texts. For a patched layout it lists each layer as
-equal or changed, fails on the base kinds, and fails a changed layer that the
-frozen table keeps.
+equal or changed, fails on the base kinds, fails a changed layer that the
+frozen table keeps, and fails a layer that differs from its patched record (or
+changed with none). It also fails a level whose recorded commit is not in the
+repository or holds neither its design file nor its settings file.
+
+The base's clone builds its own partition, whose hand-off views must equal
+those of the tree's partition byte for byte, but for the SPEF's ``*DATE`` line
+and the GDS's BGNLIB and BGNSTR dates.
 
 After the metal-only stage splices its new wiring, each changed net must be
 joined in one piece by its wiring's geometry, pass the router's rule check in

@@ -491,3 +491,59 @@ column.
      - n/a
      - n/a
      - release_1_4_1.rst, ``tools/eqcheck/read_end_verdicts.txt``
+   * - R38
+     - all three
+     - the partition and the two-lane top rebuilt at commit 586c23e (release 1.4.1's flow) with an
+       empty build, the base in a clone of 8b8a447, every recorded digest matched; the layouts that
+       R39 times and the patched top's six changed layers of the base record
+     - as R35
+     - 0
+     - as R35
+     - 0
+     - n/a
+     - 996 / 3,888 (cells)
+     - release_1_5.rst, base_digest.txt
+   * - R39
+     - all three
+     - ``make timing-at-period`` on R38's layouts at 1.0 ns and at 1.176 ns (+127.27 / +168.58 /
+       +127.13 ps, the release's figures): 58, 2 and 468 failing endpoints
+     - -48.7 / -7.4 / -48.9 (flat)
+     - -1,173 / -14 / -9,453
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5.rst
+   * - R40
+     - ``pfc_antenna_1ghz``, ``yass_pfc_1ghz``
+     - the 1 GHz levels synthesized for 1.0 ns with the 850 MHz settings; the partition's sign-off
+       failed port skew (55.6 ps against 50 ps)
+     - +71.9 / +89.0 (flow)
+     - 0
+     - +6.3 / +5.1 (flow)
+     - 0
+     - 0
+     - 1,020 / n/a
+     - release_1_5.rst
+   * - R41
+     - ``pfc_antenna_1ghz``, ``yass_pfc_1ghz``
+     - one bank launch buffer, the top's partition pins balanced on the output registers; both
+       sign-offs failed only ``record`` (and the top ``levels``)
+     - +74.3 / +40.1
+     - 0
+     - +5.2 / +3.9
+     - 0
+     - 0
+     - 1,016 / 3,950 (cells)
+     - release_1_5.rst
+   * - R42
+     - ``pfc_antenna_1ghz``, ``yass_pfc_1ghz``
+     - the partition's budgets derived from R41's layout and the offset taken against the view,
+       after the review of the grade
+     - +72.4 / see R43
+     - 0
+     - +5.1 / see R43
+     - 0
+     - 0
+     - 1,026 / see R43
+     - release_1_5.rst

@@ -356,14 +356,15 @@ PYTHON_EXE ?= python3
 
 # Small layout pictures for the documents, from the final DEFs, with the spare clusters marked in red.
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-pictures: build/pfc_antenna/final.def $(foreach top,$(TOPS),build/$(top)/final.def)
-	$(PYTHON_EXE) scripts/layout_picture.py --def build/pfc_antenna/final.def --out doc/pfc_antenna_final.png \
-		--width 480 --height 400 --mark spare_ --mark-grow 1.0 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
-	for top in $(TOPS); do \
-		$(PYTHON_EXE) scripts/layout_picture.py --def build/$$top/final.def --out doc/$${top}_final.png \
+PICTURE_LEVELS ?= $(LEVELS)
+pictures: $(foreach level,$(PICTURE_LEVELS),build/$(level)/final.def)
+	$(foreach partition,$(filter $(PARTITIONS),$(PICTURE_LEVELS)),\
+		$(PYTHON_EXE) scripts/layout_picture.py --def build/$(partition)/final.def --out doc/$(partition)_final.png \
+		--width 480 --height 400 --mark spare_ --mark-grow 1.0 --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef) &&) true
+	$(foreach top,$(filter $(TOPS),$(PICTURE_LEVELS)),\
+		$(PYTHON_EXE) scripts/layout_picture.py --def build/$(top)/final.def --out doc/$(top)_final.png \
 			--width 640 --height 320 --mark spare_ --lef $(abspath $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-			$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/pfc_antenna/views/pfc_antenna.lef) || exit 1; \
-	done
+			$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(call partition_views,$(top)).lef) &&) true
 
 # CHECKS
 CLOCKS_pfc_antenna = core_clk
@@ -404,7 +405,12 @@ test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
 		> build/check_floorplan_netlist_case.log
 	grep -q "^FAIL netlist: starting utilization 33.5%" build/check_floorplan_netlist_case.log
 	@echo "check_floorplan fails the netlist that leaves the frozen core at 33.5% against 54%"
-	! python3 scripts/check_floorplan.py --level pfc_antenna_1ghz --outline-of pfc_antenna --def tests/cases/floorplan/die_grown_1ghz.def \
+	mkdir -p build/checks
+	sed -e 's/^DIEAREA ( 0 0 ) ( 73140 61310 ) ;$$/DIEAREA ( 0 0 ) ( 74000 62000 ) ;/' \
+		-e 's/+ PLACED ( 40020 61298 ) S ;$$/+ PLACED ( 40020 12 ) N ;/' tests/cases/floorplan/pin_wrong_side.def \
+		> build/checks/die_grown_1ghz.def
+	test "$$(diff tests/cases/floorplan/pin_wrong_side.def build/checks/die_grown_1ghz.def | grep -c '^>')" = 2
+	! python3 scripts/check_floorplan.py --level pfc_antenna_1ghz --outline-of pfc_antenna --def build/checks/die_grown_1ghz.def \
 		--netlist tests/cases/floorplan/shrunk_netlist.v --settings flow/pfc_antenna_1ghz/settings.tcl --lef $(cell_lefs) \
 		> build/check_floorplan_outline_case.log
 	grep -q "^FAIL outline: die 74.000 x 62.000 um (fixed by pfc_antenna at 0 0 73.14 61.31)$$" build/check_floorplan_outline_case.log
@@ -709,11 +715,13 @@ hold_trace_session = env LEVEL=$(1) OUT_DIR=$(HOLD_TRACE)/$(2) PLATFORM_DIR=$(PL
 	LEVEL_SETTINGS=flow/$(1)/settings.tcl LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(call block_env,$(1)) \
 	$(LAYOUT) scripts/hold_trace.tcl > $(HOLD_TRACE)/$(1)_$(2).log 2>&1 || { tail -20 $(HOLD_TRACE)/$(1)_$(2).log; exit 1; }
 .PHONY: hold-trace
-HOLD_TRACE_PARTITIONS = $(filter $(PARTITIONS),$(LEVELS))
-hold-trace: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,final.odb final.spef route.odb)) \
+# The patched two-lane top's routed database lies in its base's clone, so it is left out.
+HOLD_TRACE_LEVELS ?= $(filter-out yass_pfc,$(LEVELS))
+HOLD_TRACE_PARTITIONS = $(filter $(PARTITIONS),$(HOLD_TRACE_LEVELS))
+hold-trace: $(foreach level,$(HOLD_TRACE_LEVELS),$(addprefix build/$(level)/,final.odb final.spef route.odb)) \
 	$(foreach partition,$(HOLD_TRACE_PARTITIONS),build/$(partition)/views/$(partition).lef)
 	rm -rf $(HOLD_TRACE) && mkdir -p $(HOLD_TRACE)/final $(HOLD_TRACE)/route
-	$(foreach level,$(LEVELS),$(call hold_trace_session,$(level),final) && $(call hold_trace_session,$(level),route) && ) true
+	$(foreach level,$(HOLD_TRACE_LEVELS),$(call hold_trace_session,$(level),final) && $(call hold_trace_session,$(level),route) && ) true
 	python3 scripts/hold_trace.py classes --layout build=$(HOLD_TRACE)/final --before build=$(HOLD_TRACE)/route \
 		--build build=build > $(HOLD_TRACE)/classes.rst
 	python3 scripts/hold_trace.py captures --layout build=$(HOLD_TRACE)/final >> $(HOLD_TRACE)/classes.rst
@@ -1219,12 +1227,23 @@ timing-at-period: build/platform/done
 
 # The classifier on the partition's report at 1000 ps, cut to its worst path, which has lost its capture
 # clock section.
+# The case is the 850 MHz partition's own report at 1000 ps, where it fails, with the capture clock
+# section of its first failing path taken out (scripts/cases/drop_capture.py).
+# The partition alone, for the failing case.
+.PHONY: period-partition
+period-partition: build/platform/done
+	rm -rf $(PERIOD_DIR) && mkdir -p $(PERIOD_DIR)
+	$(timing_at_period) constraints --period $(PERIOD) --out $(PERIOD_DIR)
+	$(call period_level,partition,pfc_antenna)
+
 PERIOD_CASE = $(CHECKS)/timing_at_period_case
-test-timing-at-period:
+test-timing-at-period: build/platform/done
 	rm -rf $(PERIOD_CASE) && mkdir -p $(PERIOD_CASE)
-	! $(timing_at_period) classify --period 1000 --paths partition=tests/cases/checks/failing_paths_no_capture.rpt \
+	$(MAKE) --no-print-directory PERIOD=1000 PERIOD_DIR=$(PERIOD_CASE)/1000 period-partition
+	python3 scripts/cases/drop_capture.py $(PERIOD_CASE)/1000/partition.rpt $(PERIOD_CASE)/no_capture.rpt
+	! $(timing_at_period) classify --period 1000 --paths partition=$(PERIOD_CASE)/no_capture.rpt \
 		--out $(PERIOD_CASE) > $(PERIOD_CASE)/run.log
-	grep -q "^FAIL timing_at_period partition: path 1 to u_noise.power\[27\]\$$_DFF_P_: no capture clock section" $(PERIOD_CASE)/run.log
+	grep -q "^FAIL timing_at_period partition: path 1 to .*: no capture clock section" $(PERIOD_CASE)/run.log
 	! grep -q "^path (start unit" $(PERIOD_CASE)/run.log
 	@echo "timing_at_period fails the path report whose worst path has no capture clock section, and prints no table"
 

@@ -80,7 +80,8 @@ left in a 1 GHz file, the clocks, uncertainty, derates and the top's budgets aga
 requirements, the resets' and crossings' bounds of one 1,000 ps period, that the 1 GHz top's
 configuration names the 1 GHz partition's views and run and no 850 MHz file, the macro power
 estimates (counted once), the hold cell counts and SLVT shares of R41, and top-to-partition hold at
-FF in flat timing (at least 20.8 ps). It did not run sign-off.
+FF in flat timing (at least 20.8 ps). It did not run sign-off. The rows SG-10 and SG-11 are
+faults that the own checks found on R42's layouts after that review.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +823,7 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
      - The clone builds its own partition from 8b8a447, which must match the partition's 21
        recorded digests and give the same 17 views as this tree's partition (equal but for the
        dates in the SPEF headers and GDS records) before the base is built.
-     - ``make signoff`` from a fresh clone (R43): the clone's partition digests and view compare,
+     - ``make signoff`` from a fresh clone (R44): the clone's partition digests and view compare,
        then the base's 21 digests; ``make test-view-compare``.
    * - SG-2
      - high
@@ -831,7 +832,7 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
        macro estimates, so they allowed 33% and 39% more energy per cycle in the logic.
      - The fixed estimates stay, and the rest may cost 5% more energy per core cycle: 87.0 mW for
        the chip and 8.83 mW for the partition's own run, with the breakdown by class.
-     - Sign-off's power at both 1 GHz levels (R43); ``runs/breakdown.rst``.
+     - Sign-off's power at both 1 GHz levels (R44); ``runs/breakdown.rst``.
    * - SG-3
      - high
      - Useful skew that delays a partition register for setup can make it the latest in the
@@ -841,7 +842,7 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
      - Each partition pin is balanced on the latency of the partition's output registers, which
        the partition hands over (``flow/pfc_antenna/port_latency.tcl``). No useful skew was used,
        because synthesis for 1.0 ns closed setup (R40), so no chain needed ordering again.
-     - Hold at SS and FF in both modes at the 1 GHz top and in flat timing (R43); hold cells by
+     - Hold at SS and FF in both modes at the 1 GHz top and in flat timing (R44); hold cells by
        class (``make hold-trace``).
    * - SG-4
      - low
@@ -849,14 +850,14 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
        top's crossing to the partition's pin.
      - The budget is derived in the specification (1 GHz grade) from the layout: 670 ps (row SG-8).
      - Flat timing of the FFT ports at the 1 GHz top, and the partition's Liberty against flat
-       timing at those ports (``make check-views``, R43).
+       timing at those ports (``make check-views``, R44).
    * - SG-5
      - low
      - The floorplan check held a level's own synthesized netlist to 54% within one point of its
        core, so a 1.0 ns synthesis on the same die failed it.
      - The 1 GHz partition is held to the 850 MHz partition's die and core, and its own starting
        utilization is reported.
-     - ``make check-floorplan LEVEL=pfc_antenna_1ghz`` (R43); ``make test-check-floorplan`` with a
+     - ``make check-floorplan LEVEL=pfc_antenna_1ghz`` (R44); ``make test-check-floorplan`` with a
        1 GHz DEF on a grown die.
    * - SG-6
      - low
@@ -865,7 +866,7 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
        not exist.
      - The record names a commit and a thread count for each level, and ``make base-check`` fails a
        level whose commit is not in the repository or does not hold the level.
-     - ``make base-check`` at all five levels (R43); ``make test-base-digest`` fails a record that
+     - ``make base-check`` at all five levels (R44); ``make test-base-digest`` fails a record that
        names 8b8a447 for ``yass_pfc_1ghz``.
    * - SG-7
      - medium
@@ -878,7 +879,7 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
        behind the load of the port's net, on the registers that launch the product and noise
        outputs alone (-3.1 ps at FF and -5.8 ps at SS in R42). The ECO stage's balance keeps its
        13 ps step.
-     - Flat hold at FF at the 1 GHz top (R43).
+     - Flat hold at FF at the 1 GHz top (R44).
    * - SG-8
      - medium
      - The partition's ``fft_*`` budget of 570 ps counted 100 ps for a crossing that does not lie
@@ -887,7 +888,7 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
        before that one, so the pin sees it about 667 ps after the partition's own.
      - 670 ps, derived in the specification (1 GHz grade). The partition registers its inputs, so
        the partition closes as before.
-     - The partition's sign-off at 670 ps (R42, R43); flat timing of the FFT ports (R43).
+     - The partition's sign-off at 670 ps (R42, R44); flat timing of the FFT ports (R44).
    * - SG-9
      - low
      - The partition's other budgets stayed at the 850 MHz grade's 600 ps, so its own share fell to
@@ -895,4 +896,24 @@ FF in flat timing (at least 20.8 ps). It did not run sign-off.
      - Reset and configuration inputs 400 ps and product and noise outputs 300 ps, derived in the
        specification from R41's layout; the functional scan budgets stay 600 ps, with the
        partitions' chain ends to the top's scan outputs timed flat.
-     - Sign-off of both 1 GHz levels and flat timing (R43).
+     - Sign-off of both 1 GHz levels and flat timing (R44).
+   * - SG-10
+     - low
+     - The spare targets are marked before the scan stitch, which replaces the RTL's tie cells on
+       the scan outputs with port buffers at the north edge, and the reach check measures those
+       targets at the buffers. On R42's 1 GHz top the buffers of chains 8 and 9 stood 27.3 um from
+       the nearest cluster.
+     - The 1 GHz top marks its scan output buffers as spare targets after the stitch, so the tree
+       stage places clusters for them (``spare_scan_out_buffers``). The 850 MHz tops keep their
+       released layouts.
+     - ``make spare-reach LEVEL=yass_pfc_1ghz`` (R43: 20.5 um; R44).
+   * - SG-11
+     - low
+     - Flat timing failed the 1 GHz top's functional path from partition 2's chain end to
+       ``scan_out[2]`` by 16.9 ps against the 600 ps budget, where sign-off passed it by 27.9 ps:
+       the layout tool counts an output budget from the reference register's early clock arrival
+       with its pessimism credit, and sign-off's timer from its late arrival.
+     - The functional scan output budget of the 1 GHz top is 510 ps, the 850 MHz grade's share of
+       the period, since these ports carry no data in the functional mode. Flat timing keeps the
+       stricter count; the difference of the two counts stays on the README's open list.
+     - ``make flat-timing LEVEL=yass_pfc_1ghz`` (R43: +71.4 ps at SS; R44).

@@ -7,13 +7,18 @@ simulates the benches and reads the layout. Short checks of our own cover
 what it leaves out: the floorplan's targets, the scan chains in simulation,
 unknown control outputs after reset, the SLVT share, the keep-out at the top,
 clock figures per level, timing across the hierarchy and the hand-off views.
-Every check runs on both tops, ``yass_pfc`` and ``yass_pfc_one_lane``, as well
-as the partition where it applies. Each check reads the latest stage that its
+Every check runs on the three tops, ``yass_pfc``, ``yass_pfc_one_lane`` and
+``yass_pfc_1ghz``, and on both partitions, ``pfc_antenna`` and ``pfc_antenna_1ghz``,
+where it applies, each top with the partition of its grade. The floorplan check
+holds the 1 GHz partition to the 850 MHz partition's die and core and reports its
+starting utilization without judging it. Each check reads the latest stage that its
 level has reached (final, else the routed, clock-tree or placed one), and each
 has a failing case with a ``test-`` target that shows the failure. The bad
 inputs of the release 1.3 checks lie under ``tests/cases/checks/``; those of the
-spare, base digest and spare flop checks are written into ``build/`` by the
-scripts under ``scripts/cases/`` from the level's own layout.
+spare, base digest, spare flop, view compare and timing-at-period checks are
+written into ``build/`` by the scripts under ``scripts/cases/`` from the level's
+own layout or report, and the 1 GHz floorplan case is derived from a release
+1.3 case by the test itself.
 
 ``make own-checks`` runs every check for each level that has a netlist, then
 every failing case, and ends with the line ``N passed, M failed``. Logs and
@@ -31,7 +36,8 @@ are called through the make variables of ``tools/tools.mk`` (see
    * - Floorplan
      - ``scripts/check_floorplan.py``
      - ``make check-floorplan LEVEL=...``
-     - ``make test-check-floorplan``
+     - ``make test-check-floorplan`` (a pin on the wrong side; a netlist that leaves the core at
+       33.5%; the wrong-side case with its pin put back and its die grown, for the 1 GHz partition)
    * - Scan shift
      - ``scripts/scan_shift.py``
      - ``make scan-shift LEVEL=...``
@@ -77,6 +83,11 @@ are called through the make variables of ``tools/tools.mk`` (see
      - ``scripts/compare_views.py``
      - ``make base-layout``
      - ``make test-view-compare`` (one timing arc of the SS Liberty changed; the netlist missing)
+   * - Timing at another period (a report)
+     - ``scripts/timing_at_period.tcl``, ``scripts/failing_paths.tcl``, ``scripts/timing_at_period.py``
+     - ``make timing-at-period PERIOD=... [PERIOD_BUILD=...]``
+     - ``make test-timing-at-period`` (the 850 MHz partition's own report at 1,000 ps with the
+       capture clock section of its first failing path taken out)
    * - Spare dont_touch
      - ``scripts/check_dont_touch.tcl``
      - ``make check-dont-touch LEVEL=...``

@@ -539,11 +539,24 @@ column.
    * - R42
      - ``pfc_antenna_1ghz``, ``yass_pfc_1ghz``
      - the partition's budgets derived from R41's layout and the offset taken against the view,
-       after the review of the grade
-     - +72.4 / see R43
+       after the review of the grade; the partition's sign-off passed, the top's failed only
+       ``record`` (and power, IR and ``levels`` beside the partition's run, which passed alone);
+       spare reach (27.3 um) and flat timing (-16.9 ps at SS) failed at the top
+     - +72.4 / +27.9
      - 0
-     - +5.1 / see R43
+     - +5.1 / +3.6
      - 0
      - 0
-     - 1,026 / see R43
+     - 1,026 / 3,957 (cells)
+     - release_1_5.rst
+   * - R43
+     - ``yass_pfc_1ghz``
+     - the scan output buffers as spare targets and the functional scan output budget at 510 ps;
+       sign-off failed only ``record``, spare reach 20.5 um, flat timing +71.4 ps
+     - +71.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,957 (cells)
      - release_1_5.rst

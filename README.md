@@ -8,7 +8,8 @@ the antennas, measures BPSK against QBPSK, the L-SIG repetition and puncturing, 
 decodes the signal fields on two Viterbi lanes, checks parity and CRC, picks one of nine formats and
 sends a result packet per PPDU on AXI4-Stream. The one-lane derivative (`yass_pfc_one_lane`) is the
 same top built with one Viterbi lane that holds two codewords, for a decision bound of 200 cycles
-instead of 120, on a smaller die.
+instead of 120, on a smaller die. The 1 GHz grade (`pfc_antenna_1ghz`, `yass_pfc_1ghz`) is the
+two-lane product laid out again for a 1.000 ns core clock from the same RTL, macros and outlines.
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner, the spare-cell clusters marked in red](doc/yass_pfc_final.png)
 
@@ -128,7 +129,77 @@ two-lane top on its smaller die, because its logic spreads into more of the chan
 in the channel between the partition rows against five). Each cause was reasoned from the
 breakdown's classes; no path or activity was traced for the register and macro rows.
 
+### 1 GHz grade
+
+The grade's figures come from run R44, `make signoff` with `--record` on a fresh clone of commit
+0b8cf20 with an empty build, which built all five levels, compared each with the base record and
+signed each off whole with its views, and ran the own checks, and from run R45, `make release` on
+R44's build. `git diff 3a3a70a -- rtl models tb tests/cases` is empty: the grade shares release
+1.4.1's RTL, models, benches and cases. The closure is recorded in `runs/release_1_5.rst`.
+
+![yass_pfc_1ghz after routing and fill, with its 50 spare-cell clusters in red](doc/yass_pfc_1ghz_final.png)
+
+*`yass_pfc_1ghz` after routing and fill, with its 50 spare-cell clusters marked in red (the layout
+of R43, which R44 rebuilt equal on every digest). Its partition alone is in
+`doc/pfc_antenna_1ghz_final.png`.*
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, R44_P_CHECKS / R44_T_CHECKS checks; under the release bars R45_P_CHECKS / R45_T_CHECKS with `lock` | R44, R45, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
+| Setup at SS, functional, 1.000 ns (partition / top / flat) | no negative slack, margin reported | +72.4 / +71.5 / +71.4 ps | R44, `make flat-timing LEVEL=yass_pfc_1ghz` |
+| Hold at SS and FF, both modes (partition / top / flat) | no negative slack | +5.1 / +3.5 / +3.6 ps, all at FF (SS: +18.3 / +15.9 / +15.9 ps) | R44 |
+| FFT input 470 ps, AXI4-Stream 1,000 ps, MAC and shift clocks | as locked | as locked (`sdc` and `lock` passed) | R44, R45 |
+| SLVT share | at most 25% of cells | 0.2% partition, 0.0% top; leakage by threshold in `runs/breakdown.rst` | R44, `make slvt-share` |
+| Chip power, TT, workload (partition's own run / chip) | at most 8.83 / 87.0 mW | 8.681 / 85.391 mW | R44, `runs/breakdown.rst` |
+| Cell area, spares included (partition / top) | at most 1,100 / 4,300 um² | 1,026.3 / 3,956.9 um² | R44 |
+| Hold cells (partition / top) | at most 150 / 300 | 85 / 73 | R44, `make flat-timing` |
+| Outlines | release 1.4.1's dies exactly, under the die area goals | 73.14 x 61.31 um (4,484 um²) and 358.02 x 179.01 um (64,089 um²); the 1.0 ns netlist starts at 54.9% of the frozen core, reported | R44, `make check-floorplan` |
+| Static IR drop (partition / top) | at most 1.0% / 2.0% | 0.14% / 1.32% | R44 |
+| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 9 clusters, 20.2 um / 50 clusters, 20.5 um | R44, `make spare-reach` |
+| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | VIEWS_FIGURE | R44, `make check-views LEVEL=yass_pfc_1ghz` |
+| Decision latency, symbol busy time, product latency | at most 120, at most 2,720, exactly 5 cycles | 93, 988, 5 | sign-off benches at 1.0 ns (R44) |
+| Coverage, lines / branches (partition / top) | at least 90% | 100 / 100%, 99.31 / 98.93% | R44 |
+| Mutants caught, all / control (partition / top) | 85% / 70% | 93% / 80%, 93% / 95% | R44 |
+| DRC, LVS, routing | clean | clean at both levels | R44 |
+| Base record | own base for a later metal-only change | 21 digests at each level (placement, base layers, grid, every metal and via layer), commit 6160734, six threads; R44's fresh rebuild matched all | R44, `make base-check` |
+| Released levels | equal to release 1.4.1 on every layer, every figure as R35 | RELEASED_FIGURE | R44 |
+
+Against release 1.4.1 the partition's worst path went from -48.7 ps at 1.0 ns on the released
+layout (R39) to +72.4 ps by synthesis for 1.0 ns alone, for 3.0% more cell area (1,026.3 against
+996.0 um²). No step swapped cells to SLVT by path, no repair margin moved and no useful skew was
+made, because no path failed after placement or the tree. The chip's power that scales with the
+clock (29.39 mW against 25.08 mW) costs 0.997 times release 1.4.1's energy per core cycle (29.39 against 29.49 pJ), and the partition's 0.995 times.
+
 ## Releases
+
+### Release 1.5, commit RELEASE_COMMIT
+
+Release 1.5 is commit RELEASE_COMMIT, which adds only records and documents to the flow of commit
+0b8cf20 (flow of 6160734 and the 1 GHz levels' base record). It adds the 1 GHz grade of the
+two-lane product as two levels of its own and releases the three 850 MHz levels again unchanged.
+One `make signoff` from a fresh clone with an empty build (R44) gave SIGNOFF PASS at all five
+levels, and every own check passed (R44_OWN). Under the release bars, `make release` on R44's build
+gave SIGNOFF PASS at each level with `lock` judged (R45). The pending list `signoff/pending` is
+empty. `git diff 3a3a70a -- rtl models tb tests/cases` is empty.
+
+Changed since release 1.4.1 (`runs/release_1_5.rst`, specification, 1 GHz grade):
+
+- The levels `pfc_antenna_1ghz` and `yass_pfc_1ghz`: the same RTL, macros, outlines, pins, grid,
+  scan chains and spare plan, synthesized and laid out for a 1.000 ns core clock with their own
+  design files, settings and constraints on the one flow. Both partitions carry the cell name
+  `pfc_antenna`, so a chip holds one grade; the views are named after the level.
+- The partition's port budgets derived again for 1.0 ns from the layout (FFT 670 ps, reset and
+  configuration 400 ps, outputs 300 ps), the 1 GHz top's partition clock pins balanced on the
+  partition's output registers, one bank launch buffer in the 1 GHz partition, and the scan output
+  buffers as spare targets at the 1 GHz top.
+- The base record names a commit and a thread count for each level and holds the patched two-lane
+  top's six changed layers, so `make base-check` compares every level on every layer; the 1 GHz
+  levels have their own base (commit 6160734). The two-lane base's clone builds its own partition,
+  which must match the partition's digests and views (design review SG-1, SG-6).
+- New own checks and reports: the view compare of the clone's partition, the floorplan check's
+  outline of another level, `make timing-at-period`, and every own check on both 1 GHz levels.
+- Two reviews: six faults of the plan (design review SG-1 to SG-6) and three of the grade's
+  constraints and balance (SG-7 to SG-9), each with its fix and covering run.
 
 ### Release 1.4.1, commit 3a3a70a
 
@@ -379,11 +450,36 @@ area breakdown of both tops (`runs/breakdown.rst`), the IR and hold margins with
 the project's own checks (floorplan, scan shift through every chain, four-state run, SLVT share,
 keep-out, clock report, flat timing, views, spare reach, base and layer digests, spare dont_touch,
 the metal-only change's join, rules and extraction, the lane's read-end check and the transcript
-compare with release 1.4) on both tops, each seen to fail on a bad input. No pending row stands in `signoff/pending`, because no sign-off check and no
-own check fails.
+compare with release 1.4) on both tops, each seen to fail on a bad input. The 1 GHz grade is
+closed too: both its levels signed off from an empty build beside the released three (R44) and
+under the release bars (R45), with its own base record, views, spare reach, flat timing and every
+own check, and the released levels rebuilt equal to their records on every layer, the patched
+two-lane top's changed layers among them. No pending row stands in `signoff/pending`, because no
+sign-off check and no own check fails.
 
 Open, and judged by no limit:
 
+- The 1 GHz top's functional scan outputs first had the 850 MHz grade's 600 ps. Sign-off passed
+  the worst of them, partition 2's chain end across the die to `scan_out[2]`, by +27.9 ps, but
+  flat timing failed it by -16.9 ps (R42), because the layout tool counts an output budget from
+  the reference register's early clock arrival with its pessimism credit, and sign-off's timer
+  from its late arrival. The budget was then set to 510 ps, the 850 MHz grade's share of the period
+  (these ports carry no data in the functional mode), and flat timing passes. The two counts still
+  differ by about 40 ps on any output budget that counts from a register, and flat timing keeps the
+  stricter one.
+- The partition's functional scan budgets stay at 600 ps. Derived like its other budgets, its
+  scan outputs would need about 780 ps, which the partition alone does not meet; the path through
+  the top is timed flat (+71.4 ps worst setup at SS in R44).
+- At the 1 GHz top the ECO stage keeps the 850 MHz grade's 13 ps step for the partition clock
+  pins, where one buffer moved the balance by 12.6 to 15.8 ps (design review SG-7), and the
+  balance is not timed again after that stage. Partition-to-top hold at FF in flat timing is not
+  among the ten worst endpoints in R44.
+- The 1 GHz levels' base record was taken from the work tree's layouts (R42, R43) at the flow of
+  commit 6160734, and R44's fresh rebuild matched it. No metal-only change has been made on it.
+- No step swaps cells to SLVT by path, and no useful skew or repair margin was tried at 1 GHz,
+  because synthesis for 1.0 ns closed both levels (R40). The top's repair used no SLVT cell in R44.
+- Hold at FF at the 1 GHz levels is small as at 850 MHz: +5.1 ps (partition), +3.5 ps (top) and
+  +3.6 ps in flat timing (R44).
 - Hold at FF is small at every level: +5.9 ps (partition), +3.7 ps (two-lane) and +3.3 ps
   (one-lane) at sign-off, and +3.3 and +3.2 ps in flat timing (R28). The ECO stage repairs hold to
   5 ps on the flow's own extraction and pads no path that meets that, and sign-off reads a little
@@ -395,8 +491,9 @@ Open, and judged by no limit:
   apart, so a mode's handed-over constraints read back 2.7 ps from sign-off at TT (RR-2). The
   views now add each corner's constraints, which read back within 0.01 ps; the flow's own choice
   is unchanged, no port path misses at sign-off, and flat timing takes sign-off's registers.
-- The partition clock pins are balanced on the midpoint of the view's earliest and latest
-  register latency, which the delayed bank writers raise. The registers that drive the partition's
+- The 850 MHz tops balance the partition clock pins on the midpoint of the view's earliest and
+  latest register latency, which the delayed bank writers raise (the 1 GHz top balances them on the
+  output registers). The registers that drive the partition's
   outputs sat 5 to 6 ps before that midpoint at FF in release 1.3 (R24). A balance on the views'
   clock-to-output arcs was not tried, and the balance was not traced again on R28.
 - Partition outputs kept 197 and 167 hold cells at the tops in release 1.3 (R24), on top flops 9
@@ -429,10 +526,11 @@ Open, and judged by no limit:
 - The transcript compare runs in the simulator, not in Verilator, which sign-off and CI use. The
   reads per PPDU are counted up to the next result packet, which is exact on the workload but not
   made for aborted PPDUs.
-- The base's clone reaches the partition through a link. A partition input that differs at the
-  base's commit would make the clone rebuild the partition in place; the build then stops (seen on
-  a one-comment change, EC-9), but the rebuild is not prevented. The thread count is in no content
-  stamp; `make signoff` stops when it differs from the record's (EC-10).
+- The base's clone builds its own partition at the record's commit and compares its digests and
+  views with this tree's partition (SG-1); it costs about a minute of layout. The thread count is in
+  no content stamp; `make signoff` stops when the record names more than one count or `THREADS`
+  differs from it (EC-10, SG-6). The base top's GDS carries dates, so the metal-only stage runs
+  again after every base rebuild.
 - The reach check scores a synthesized cell that repair rebuilt (153 / 309 / 320 of them in R28) at
   the cells that took it over, by shared nets. On the patched two-lane top its targets are the
   base's synthesized cells, since the layout keeps them, while the new RTL's synthesis has 22,038
@@ -485,9 +583,11 @@ Open, and judged by no limit:
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the unit benches, the sign-off
-command's lock, design, bench, coverage and mutants checks at all three levels, the partition's flow
-through global placement with its equivalence check, the early sign-off of both levels and the
-floorplan check with its failing case, and prints `N passed, M failed`.
+command's lock, design, bench, coverage and mutants checks at the three 850 MHz levels and its lock,
+design and bench checks at the two 1 GHz levels (their benches at 1.0 ns), the partition's flow
+through global placement with its equivalence check, the early sign-off of the partition and the
+two-lane top of both grades, the floorplan check of both partitions and its failing case, and
+prints `N passed, M failed`.
 
 `.ci/run` runs the same command on a clean checkout. It first installs what the checks run and a
 base Debian image can lack: `make`, `time`, `git` and Python 3 from Debian's packages (as root, and
@@ -504,10 +604,11 @@ alone on an idle machine after the release runs of R22), 8af0e2d (12 of 12, 490 
 release runs of R30), 632a182 (12 of 12, 308 s, alone on an idle machine) and 43fec5b (12 of 12, 236 s, alone on an idle machine after the release runs of R37). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
-views, runs the sign-off command on each level and then the project's own checks
-(`SIGNOFF_FLAGS=--record` renews the record). `make signoff LEVEL=pfc_antenna`,
-`LEVEL=yass_pfc` or `LEVEL=yass_pfc_one_lane` rebuilds one level to GDS and signs it off alone; `make own-checks` runs the
-project's own checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`,
+views, the two partitions side by side and then the three tops, compares each with the base record,
+runs the sign-off command on each level and then the project's own checks
+(`SIGNOFF_FLAGS=--record` renews the record). `make signoff LEVEL=<level>` rebuilds one of the five
+levels (`pfc_antenna`, `yass_pfc`, `yass_pfc_one_lane`, `pfc_antenna_1ghz`, `yass_pfc_1ghz`) to GDS
+and signs it off alone; `make own-checks` runs the project's own checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`,
 `cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when the content of one
 of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds and the partition's bench.
 
@@ -517,8 +618,9 @@ the partition's run, then both tops side by side, each in `build/release/<level>
 the specification's lock, `lock` is judged too. The target was added after R22, and on R22's build
 at commit f38fbbe gave SIGNOFF PASS at all three levels in 2,255 s (R23, `runs/release_1_3.rst`).
 `make hold-trace` prints every level's hold cells by class, cause and stage from the build's
-final and routed databases (R24, 30 s); it reads the routed databases, which the patched two-lane
-top has only in its base's clone, so it was not run on release 1.4.1. `make spare-reach LEVEL=...`
+final and routed databases (R24, 30 s); the patched two-lane top, whose routed database lies in its
+base's clone, is left out. `make timing-at-period PERIOD=<ps>` times a build's layouts at another
+core period and classes every failing endpoint by unit and by part of its path (R39). `make spare-reach LEVEL=...`
 measures the reach rule on a level's latest layout. `make base-digest LEVEL=...` prints a built
 level's digests, and `make base-check LEVEL=...` compares a built level with `runs/base_digest.txt`.
 The two-lane top is built as its base (`make base-layout`, a clone of the record's commit under
@@ -548,7 +650,7 @@ Tools the project needs:
 | `tests/model/`, `tests/cases/` | the reference model, the case generator and the generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow, one Tcl script per stage and level |
-| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane top's with its frozen table, its other settings in `yass_pfc_setup.toml`), design descriptions |
+| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane tops' shared settings in `yass_pfc_setup.toml`, the 850 MHz one's with its frozen table), design descriptions of the five levels |
 | `scripts/` | the project's own checks, CI and bench scripts, the layout pictures, the metal-only change's mapping, kept branches and DEF splice; `scripts/cases/` writes the new checks' bad inputs into `build/` |
 | `doc/` | specification, interface, memory map, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off report lines |

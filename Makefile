@@ -805,7 +805,8 @@ test-base-digest:
 	grep -q "^FAIL base_digest yass_pfc grid_metal: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/grid.log
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(BASE_CASE)/grid.log)" = 2
 
-	{ cat $(BASE_DIGEST) && echo "yass_pfc_1ghz commit $(call record_field,yass_pfc,commit)" && echo "yass_pfc_1ghz threads 6" && \
+	{ grep -v "^yass_pfc_1ghz " $(BASE_DIGEST) && echo "yass_pfc_1ghz commit $(call record_field,yass_pfc,commit)" && \
+		echo "yass_pfc_1ghz threads 6" && \
 		sed -n 's/^pfc_antenna /yass_pfc_1ghz /p' $(BASE_CASE)/record.txt; } > $(BASE_CASE)/new_level.txt
 	! $(call base_compare,yass_pfc_1ghz,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(BASE_CASE)/new_level.txt) \
 		--repository . > $(BASE_CASE)/new_level.log

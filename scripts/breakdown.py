@@ -13,7 +13,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "pfc_antenna"
 TOPS = ("yass_pfc", "yass_pfc_one_lane")
-STAGES = {level: ("floorplan", "place", "cts", "route", "eco", "final") for level in (PARTITION, *TOPS)}
+PARTITIONS = (PARTITION, "pfc_antenna_1ghz")
+PARTITION_OF = {"yass_pfc_1ghz": "pfc_antenna_1ghz"}
+STAGES = {level: ("floorplan", "place", "cts", "route", "eco", "final")
+          for level in (*PARTITIONS, *TOPS, "yass_pfc_1ghz")}
 # The top has had an ECO stage since release 1.1, and its earlier layouts are read without it.
 OPTIONAL_STAGES = {"yass_pfc": ("eco",)}
 POWER_TOLERANCE_MW = 0.05
@@ -51,6 +54,8 @@ ORDER = {key: index for index, (key, _, _, _) in enumerate(CLASSES)}
 GROUPS = ("Macro estimates (configuration)", "Macros by Liberty", "Partitions", "Clock tree", "Registers",
           "Combinational logic", "Buffers and hold cells", "Spare cells", "Fill, decap and taps", "Unclassified")
 
+FLAVOUR = re.compile(r"_(SL|L|R)$")
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 REPAIR_NAME = re.compile(r"^(rebuffer|max_length|load_slew|fanout|wire|split)\d+$")
 REBUILT_NAME = re.compile(r"^(remap|clone)\d+$")
@@ -157,7 +162,7 @@ def read_def(path):
 
 def read_power(path):
     columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-    rows = {}
+    rows, leakage_w = {}, {}
     with need(path).open(newline="") as handle:
         reader = csv.reader(handle, delimiter="\t")
         if next(reader, None) != columns:
@@ -177,9 +182,10 @@ def read_power(path):
             if row[0] in rows:
                 raise Failure(f"{where}: instance {row[0]} appears twice")
             rows[row[0]] = (row[1], internal, total)
+            leakage_w[row[0]] = leakage
     if not rows:
         raise Failure(f"{path}: no instances")
-    return rows
+    return rows, leakage_w
 
 
 def read_figures(path, names):
@@ -194,12 +200,16 @@ def read_figures(path, names):
 
 
 # The files that a configuration includes add up, as sign-off reads them, from the project's root.
-def read_estimates(path):
+def read_config(path):
     with need(path).open("rb") as handle:
         try:
-            config = tomllib.load(handle)
+            return tomllib.load(handle)
         except tomllib.TOMLDecodeError as error:
             raise Failure(f"{path}: {error}") from None
+
+
+def read_estimates(path):
+    config = read_config(path)
     estimates = dict(config.get("power", {}).get("macro_mw", {}))
     included = config.get("include", [])
     for name in [included] if isinstance(included, str) else included:
@@ -405,16 +415,31 @@ def classify(stage, raw, master, spares=()):
     return "unclassified"
 
 
-def trace(build, level, directions):
-    folder = Path(build) / level
-    current = read_netlist(folder / "synth.v")
+# A metal-only change keeps every cell of its base, so the patched level is traced from the netlist and
+# stage DEFs of the base that sign-off judges it against ([frozen] start of its configuration), up to its
+# own final DEF. The base's path is under the build folder.
+def layout_files(arguments, level):
+    folder = Path(arguments.build) / level
+    start = read_config(Path(arguments.config) / f"{level}.toml").get("frozen", {}).get("start")
+    if start:
+        if not start.startswith("build/"):
+            raise Failure(f"{level}: the base {start} is not under build/")
+        base = (Path(arguments.build) / start[len("build/"):]).parent
+    else:
+        base = folder
+    stages = [(stage, (folder if stage == "final" else base) / f"{stage}.def") for stage in STAGES[level]
+              if stage not in OPTIONAL_STAGES.get(level, ()) or (base / f"{stage}.def").exists()]
+    return base / "synth.v", stages
+
+
+def trace(netlist, stage_files, directions):
+    current = read_netlist(netlist)
     origin = {key: ("synth", classify("synth", raw, master)) for key, (raw, master) in current.items()}
     changes = [("synth", len(current), len(current), 0, 0, 0)]
     added_by = Counter(origin.values())
-    stages = [stage for stage in STAGES[level]
-              if stage not in OPTIONAL_STAGES.get(level, ()) or (folder / f"{stage}.def").exists()]
-    for stage in stages:
-        cells, spare_pins = read_def(folder / f"{stage}.def")
+    stages = [stage for stage, _ in stage_files]
+    for stage, path in stage_files:
+        cells, spare_pins = read_def(path)
         spares = free_spares(cells, spare_pins, directions)
         renamed = {}
         if stage != stages[0]:
@@ -447,9 +472,10 @@ def breakdown(arguments, level, partition_mw):
     names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "cell_area_um2",
              "placed_cells", "synth_cells", "logic_cells"]
     figures = read_figures(signoff / level / "report.json", names)
-    power = read_power(signoff / level / "power/instances.tsv")
+    power, leakage = read_power(signoff / level / "power/instances.tsv")
     estimates = read_estimates(Path(arguments.config) / f"{level}.toml")
-    final, changes, added_by = trace(build, level, read_directions(lef_folder(build)))
+    netlist, stage_files = layout_files(arguments, level)
+    final, changes, added_by = trace(netlist, stage_files, read_directions(lef_folder(build)))
     in_use = Counter(kind for key, (_, (_, kind)) in final.items() if SPARE.match(key) and kind != "spare")
 
     stray = sorted(set(power) ^ set(final))
@@ -488,7 +514,8 @@ def breakdown(arguments, level, partition_mw):
     if cells["partition"]:
         if partition_mw is None:
             raise Failure(f"{level}: holds partitions and no partition run was read")
-        parts.append(("Partitions", f"{cells['partition']} x {PARTITION} at {partition_mw:.3f} mW",
+        partition = PARTITION_OF.get(level, PARTITION)
+        parts.append(("Partitions", f"{cells['partition']} x {partition} at {partition_mw:.3f} mW",
                       cells["partition"], cells["partition"] * partition_mw + mw["partition"]))
     parts += [(GROUP[key], TITLE[key], cells[key], mw[key]) for key, _, _, _ in CLASSES
               if cells[key] and key != "partition"]
@@ -506,7 +533,28 @@ def breakdown(arguments, level, partition_mw):
     counted_cells = sum(placed[item][0] for item in placed if item[1] in COUNTED)
     counted_area = sum(placed[item][1] for item in placed if item[1] in COUNTED)
     synth = Counter(kind for stage, kind in added_by.elements() if stage == "synth")
+    # Sign-off counts the level's own synthesis, which a patched level's cells did not come from.
+    own_netlist = build / level / "synth.v"
+    if own_netlist.resolve() != netlist.resolve():
+        synth = Counter(classify("synth", raw, master) for raw, master in read_netlist(own_netlist).values())
     synth_cells = sum(synth.values()) - synth["macro"] - synth["partition"]
+
+    # Leakage by threshold voltage
+    leakage_mw = Counter()
+    flavour_cells = Counter()
+    flavour_area = Counter()
+    for name, (cell, _, _) in power.items():
+        kind = final[name][1][1]
+        flavour = {"macro": "macros (Liberty)", "partition": "partitions"}.get(kind)
+        if flavour is None:
+            found = FLAVOUR.search(cell)
+            if not found:
+                raise Failure(f"{level}: {name} is {cell}, which names no threshold voltage")
+            flavour = FLAVOURS[found[1]]
+        leakage_mw[flavour] += leakage[name] * 1e3
+        if kind in COUNTED:
+            flavour_cells[flavour] += 1
+            flavour_area[flavour] += area[cell]
 
     clock_pins = macro_clocks(signoff, level, power)
     groups = Counter()
@@ -527,7 +575,9 @@ def breakdown(arguments, level, partition_mw):
     return dict(level=level, figures=figures, parts=parts, groups=groups, total_mw=total_mw, residual=residual,
                 placed=placed, added_by=added_by, stage_mw=stage_mw, rows=rows, changes=changes,
                 clock_pins=clock_pins, checks=checks, counted_area=counted_area, counted_cells=counted_cells,
-                in_use=in_use)
+                in_use=in_use, mw=mw, cells=cells, estimates_mw=groups[GROUPS[0]],
+                estimate_cells=sum(part[2] for part in parts if part[0] == GROUPS[0]), leakage_mw=leakage_mw,
+                flavour_cells=flavour_cells, flavour_area=flavour_area)
 
 
 # TABLES
@@ -596,7 +646,7 @@ def render(result):
         out.append(f"{sum(in_use.values())} spare cells of ``{level}`` are in use and counted by their function, "
                    f"{in_use['logic']} as logic and {in_use['register']} as registers.\n")
 
-    if level != PARTITION:
+    if level not in PARTITIONS:
         totals = defaultdict(lambda: [0, 0.0])
         for (stage, kind), (count, um2) in placed.items():
             totals[kind][0] += count
@@ -658,6 +708,201 @@ def render_comparison(base, other):
     return "\n".join(out)
 
 
+# GRADES
+# Each 1 GHz level against its release 1.4.1 level. The fixed macro estimates do not scale with the clock,
+# and the rest may cost 5% more energy per core cycle than at 850 MHz.
+GRADES = (("pfc_antenna", "pfc_antenna_1ghz"), ("yass_pfc", "yass_pfc_1ghz"))
+ENERGY_MARGIN = 1.05
+AREA_BOUND_UM2 = {"pfc_antenna_1ghz": 1100, "yass_pfc_1ghz": 4300}
+HOLD_BOUND = {"pfc_antenna_1ghz": 150, "yass_pfc_1ghz": 300}
+LEAKAGE_TOLERANCE_MW = 0.001
+GRADE_CLASSES = (
+    ("Clock tree", ("clock_gate", "clock_tree", "macro_clock")),
+    ("Registers", ("register",)),
+    ("Logic", ("logic", "rebuilt", "tie")),
+    ("Repair, port and scan buffers", ("port_buffer", "scan_stitch", "placement_repair", "repair")),
+    ("Hold cells", ("hold",)),
+    ("Spare cells", ("spare",)),
+    ("Unclassified", ("unclassified",)),
+)
+FIXED = "Fixed macro estimates"
+FLAVOUR_ROWS = ("LVT", "RVT", "SLVT", "macros (Liberty)")
+
+
+def period(result):
+    value = result["figures"].get("period_core_clk_ns")
+    if not isinstance(value, (int, float)) or value <= 0:
+        raise Failure(f"{result['level']}: report.json has no period_core_clk_ns")
+    return value
+
+
+def check_leakage(result):
+    ours = sum(result["leakage_mw"].values())
+    theirs = result["figures"].get("leakage_power_mw")
+    if not isinstance(theirs, (int, float)):
+        raise Failure(f"{result['level']}: report.json has no leakage_power_mw")
+    if abs(ours - theirs) > LEAKAGE_TOLERANCE_MW:
+        raise Failure(f"{result['level']}: leakage of instances.tsv comes to {ours:.4f} mW, the report's "
+                      f"leakage_power_mw is {theirs:.4f} mW")
+
+
+def change(first, second, digits):
+    return f"{round(second - first, digits) + 0.0:+,.{digits}f}"
+
+
+# Power (mW), cells and area (um², counted classes) by the grade's classes. Given the partition's result,
+# the top's partitions are replaced by as many copies of the partition's classes, which is the chip.
+def grade_classes(result, partition=None):
+    totals = defaultdict(lambda: [0, 0.0])
+    for (_, kind), (count, um2) in result["placed"].items():
+        totals[kind][0] += count
+        totals[kind][1] += um2
+    mw, cells = result["mw"], result["cells"]
+    rows = {FIXED: [result["estimates_mw"], result["estimate_cells"], None],
+            "Macros by Liberty": [mw["macro"], cells["macro"], None]}
+    for title, kinds in GRADE_CLASSES:
+        rows[title] = [sum(mw[kind] for kind in kinds), sum(totals[kind][0] for kind in kinds),
+                       sum(totals[kind][1] for kind in kinds)]
+    rows["Fill, decap and taps"] = [mw["fill"] + mw["tap"], cells["fill"] + cells["tap"], None]
+    copies = cells["partition"]
+    if copies and partition is None:
+        rows["Partitions"] = [result["groups"]["Partitions"], copies, None]
+    elif copies:
+        for title, (value, count, um2) in grade_classes(partition).items():
+            rows[title][0] += copies * value
+            rows[title][1] += copies * count
+            if um2 is not None:
+                rows[title][2] += copies * um2
+        if mw["partition"]:
+            rows["Partition instances at the top"] = [mw["partition"], copies, None]
+    return rows
+
+
+def chip_sum(top, partition, key):
+    copies = top["cells"]["partition"]
+    return Counter({flavour: top[key][flavour] + copies * partition[key][flavour]
+                    for flavour in set(top[key]) | set(partition[key]) if flavour != "partitions"})
+
+
+def render_grades(results):
+    """The 1 GHz levels against release 1.4.1's: energy per core cycle, bounds, power, cells and leakage."""
+    out = []
+    pairs = [(results[slow], results[fast]) for slow, fast in GRADES]
+    (slow_partition, fast_partition), (slow_top, fast_top) = pairs
+    partition_of = {slow_top["level"]: slow_partition, fast_top["level"]: fast_partition}
+    levels = [slow_partition, fast_partition, slow_top, fast_top]
+
+    # Energy per core cycle
+    fixed, scales, energy = {}, {}, {}
+    for result in levels:
+        level = result["level"]
+        fixed[level] = result["estimates_mw"]
+        if level in partition_of:
+            fixed[level] += result["cells"]["partition"] * partition_of[level]["estimates_mw"]
+        scales[level] = result["figures"]["power_mw"] - fixed[level]
+        energy[level] = scales[level] * period(result)
+    ratio = {fast["level"]: energy[fast["level"]] / energy[slow["level"]] for slow, fast in pairs}
+    rows = [["Core clock period (ns)"] + [f"{period(result):.3f}" for result in levels],
+            ["power_mw (mW)"] + [f"{result['figures']['power_mw']:.3f}" for result in levels],
+            ["Fixed macro estimates (mW)"] + [f"{fixed[result['level']]:.3f}" for result in levels],
+            ["Power that scales (mW)"] + [f"{scales[result['level']]:.3f}" for result in levels],
+            ["Its energy (pJ a core cycle)"] + [f"{energy[result['level']]:.3f}" for result in levels],
+            ["Ratio to release 1.4.1"] + [f"{ratio[result['level']]:.4f}" if result["level"] in ratio else ""
+                                          for result in levels]]
+    out.append(table("Energy per core cycle of the power that scales with the clock (each top with its "
+                     "partitions)", [""] + [f"``{result['level']}``" for result in levels], rows, {1, 2, 3, 4}))
+
+    # Bounds
+    rows = []
+
+    def bound(figure, level, value, limit, source, digits):
+        rows.append((figure, f"``{level}``", f"{value:,.{digits}f}", f"{limit:,.{digits}f}", source,
+                     change(value, limit, digits), "within" if value <= limit else "misses"))
+
+    for slow, fast in pairs:
+        speedup = period(slow) / period(fast)
+        limit = fixed[fast["level"]] + scales[slow["level"]] * speedup * ENERGY_MARGIN
+        bound("power_mw (mW)", fast["level"], fast["figures"]["power_mw"], limit,
+              f"{fixed[fast['level']]:.3f} + {scales[slow['level']]:.3f} x {speedup:.3f} x {ENERGY_MARGIN:.2f}", 3)
+    for slow, fast in pairs:
+        bound("Energy per core cycle, ratio", fast["level"], ratio[fast["level"]], ENERGY_MARGIN, "", 4)
+    for slow, fast in pairs:
+        bound("cell_area_um2 (um²)", fast["level"], fast["figures"]["cell_area_um2"], AREA_BOUND_UM2[fast["level"]],
+              "spares included", 2)
+    for slow, fast in pairs:
+        hold = sum(count for (_, kind), (count, _) in fast["placed"].items() if kind == "hold")
+        bound("Hold cells", fast["level"], hold, HOLD_BOUND[fast["level"]], "", 0)
+    out.append(table("Bounds of the 1 GHz grade", ["Figure", "Level", "1 GHz", "Bound", "Bound from", "Margin",
+                                                  "Verdict"], rows, {2, 3, 5}))
+
+    # Power by class
+    scopes = (("the partition's own run", slow_partition, fast_partition, None, None),
+              ("the top's own cells", slow_top, fast_top, None, None),
+              ("the chip (the top and its eight partitions)", slow_top, fast_top, slow_partition, fast_partition))
+    for caption, slow, fast, slow_copy, fast_copy in scopes:
+        first, second = grade_classes(slow, slow_copy), grade_classes(fast, fast_copy)
+        slow_period, fast_period = period(slow), period(fast)
+        rows = []
+        for title in list(first) + [title for title in second if title not in first]:
+            (one, one_cells, _), (two, two_cells, _) = (classes.get(title, (0.0, 0, None))
+                                                        for classes in (first, second))
+            if title == "Unclassified" and not (one_cells or two_cells):
+                continue
+            if title == FIXED:
+                rows.append((title, f"{one:.3f}", f"{two:.3f}", change(one, two, 3), "fixed", "fixed", ""))
+                continue
+            rows.append((title, f"{one:.3f}", f"{two:.3f}", change(one, two, 3), f"{one * slow_period:.3f}",
+                         f"{two * fast_period:.3f}", f"{two * fast_period / (one * slow_period):.3f}" if one else ""))
+        sums = [sum(values[0] for values in classes.values()) for classes in (first, second)]
+        rows.append(("Sum", f"{sums[0]:.3f}", f"{sums[1]:.3f}", change(*sums, 3), "", "", ""))
+        other = [sum(values[0] for title, values in classes.items() if title not in (FIXED, "Partitions"))
+                 for classes in (first, second)]
+        energies = (other[0] * slow_period, other[1] * fast_period)
+        rows.append(("Sum less fixed estimates" + (" and partitions" if "Partitions" in first else ""),
+                     f"{other[0]:.3f}", f"{other[1]:.3f}", change(*other, 3), f"{energies[0]:.3f}",
+                     f"{energies[1]:.3f}", f"{energies[1] / energies[0]:.3f}"))
+        out.append(table(f"Power by class of {caption} (mW, and pJ a core cycle)",
+                         ["Class", f"``{slow['level']}``", f"``{fast['level']}``", "Change", "pJ, 850 MHz",
+                          "pJ, 1 GHz", "Ratio"], rows, {1, 2, 3, 4, 5, 6}))
+
+    # Cells by class
+    for slow, fast in pairs:
+        first, second = grade_classes(slow), grade_classes(fast)
+        rows = []
+        for title, _ in GRADE_CLASSES:
+            if title == "Unclassified" and not (first[title][1] or second[title][1]):
+                continue
+            rows.append((title, f"{first[title][1]:,}", f"{second[title][1]:,}", f"{first[title][2]:,.2f}",
+                         f"{second[title][2]:,.2f}", change(first[title][2], second[title][2], 2)))
+        rows.append(("Cell area", f"{slow['counted_cells']:,}", f"{fast['counted_cells']:,}",
+                     f"{slow['counted_area']:,.2f}", f"{fast['counted_area']:,.2f}",
+                     change(slow["counted_area"], fast["counted_area"], 2)))
+        out.append(table(f"Placed cells of ``{slow['level']}`` and ``{fast['level']}`` by class",
+                         ["Class", "Cells, 850 MHz", "Cells, 1 GHz", "um², 850 MHz", "um², 1 GHz", "Change (um²)"],
+                         rows, {1, 2, 3, 4, 5}))
+
+    # Leakage by threshold voltage
+    chips = [(slow_top, slow_partition), (fast_top, fast_partition)]
+    header = [""] + [f"``{result['level']}``" for result in levels] + [f"Chip, ``{top['level']}``" for top, _ in chips]
+
+    def line(name, key, flavours, form):
+        values = [sum(result[key][flavour] for flavour in flavours) for result in levels]
+        values += [sum(chip_sum(top, partition, key)[flavour] for flavour in flavours) for top, partition in chips]
+        return [name] + [form.format(value) for value in values]
+
+    rows = [line(f"{flavour} (mW)", "leakage_mw", (flavour,), "{:.4f}") for flavour in FLAVOUR_ROWS]
+    rows.append(line("Sum (mW)", "leakage_mw", FLAVOUR_ROWS, "{:.4f}"))
+    reports = [result["figures"]["leakage_power_mw"] for result in levels]
+    reports += [top["figures"]["leakage_power_mw"]
+                + top["cells"]["partition"] * partition["figures"]["leakage_power_mw"] for top, partition in chips]
+    rows.append(["leakage_power_mw (mW)"] + [f"{value:.4f}" for value in reports])
+    rows += [line(f"{flavour} (cells)", "flavour_cells", (flavour,), "{:,}") for flavour in FLAVOUR_ROWS[:3]]
+    rows += [line(f"{flavour} (um²)", "flavour_area", (flavour,), "{:,.2f}") for flavour in FLAVOUR_ROWS[:3]]
+    out.append(table("Leakage by threshold voltage, and the placed cells of each (counted classes)", header, rows,
+                     set(range(1, len(header)))))
+    return "\n".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Power by group and placed cells by class and flow stage of a built and signed-off layout")
@@ -668,6 +913,9 @@ def main():
     parser.add_argument("--top", default=TOPS[0], choices=TOPS, help=f"the top level (default {TOPS[0]})")
     parser.add_argument("--against", choices=TOPS,
                         help="also break down this top and compare it with --top, row by row")
+    parser.add_argument("--grades", action="store_true",
+                        help="also break down the 1 GHz levels and compare them with pfc_antenna and yass_pfc, "
+                             "class by class and against the grade's bounds")
     arguments = parser.parse_args()
     arguments.signoff = arguments.signoff or str(Path(arguments.build) / "signoff")
 
@@ -675,7 +923,20 @@ def main():
         partition = breakdown(arguments, PARTITION, None)
         top = breakdown(arguments, arguments.top, partition["figures"]["power_mw"])
         other = breakdown(arguments, arguments.against, partition["figures"]["power_mw"]) if arguments.against else None
-        for result in (partition, top) + ((other,) if other else ()):
+        results = {result["level"]: result for result in (partition, top, other) if result}
+        added = []
+        if arguments.grades:
+            for slow, level in GRADES:
+                if slow not in results:
+                    results[slow] = breakdown(arguments, slow, partition["figures"]["power_mw"])
+                    added.append(results[slow])
+                partition_mw = results[PARTITION_OF[level]]["figures"]["power_mw"] if level in PARTITION_OF else None
+                results[level] = breakdown(arguments, level, partition_mw)
+                added.append(results[level])
+            for result in (results[level] for pair in GRADES for level in pair):
+                check_leakage(result)
+                period(result)
+        for result in results.values():
             if abs(result["residual"]) > POWER_TOLERANCE_MW:
                 raise Failure(f"{result['level']}: groups add up to {result['total_mw']:.4f} mW, the report's "
                               f"power_mw is {result['figures']['power_mw']:.4f} mW")
@@ -692,6 +953,8 @@ def main():
     text = render(partition) + "\n" + render(top)
     if other:
         text += "\n" + render(other) + "\n" + render_comparison(top, other)
+    if arguments.grades:
+        text += "".join("\n" + render(result) for result in added) + "\n" + render_grades(results)
     if arguments.out:
         Path(arguments.out).write_text(text)
     else:

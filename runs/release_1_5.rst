@@ -310,7 +310,192 @@ R43: the scan output buffers as spare targets, and the functional scan output bu
   after flat timing failed at 600 ps, so the two timers' counts of an output budget still differ.
 
 The top's sign-off passed every check but ``record``: setup +71.5 ps at SS (the lanes' path metric
-loops; the scan outputs are no longer among the worst paths), hold +3.5 ps at FF, 85.391 mW, 3,956.9 um², 0.0% SLVT,
-IR drop 1.32%. Flat timing gave +71.4 ps of setup at SS and +3.6 ps of hold at FF, with 73 hold
-cells at the top and 85 in each partition; no partition-to-top path is among the ten worst hold
-endpoints.
+loops; the scan outputs are no longer among the worst paths), hold +3.5 ps at FF, 85.391 mW,
+3,956.9 um², 0.0% SLVT, IR drop 1.32%. Flat timing gave +71.4 ps of setup at SS and +3.6 ps of
+hold at FF, with 73 hold cells at the top and 85 in each partition; no partition-to-top path is
+among the ten worst hold endpoints.
+
+R44: make signoff from a fresh clone
+====================================
+
+``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0b8cf20 (the flow of 6160734
+and the 1 GHz levels' base record) with an empty build, beside the lock, at six threads: 1 h 13 min,
+the largest process 6.9 GB. Both partitions were built and signed off side by side, then the three
+tops, each compared with the base record before its sign-off.
+
+- The two-lane base's clone of 8b8a447 built its own partition, which matched the partition's 21
+  recorded digests, and its 17 views matched this tree's partition views (``PASS view_compare
+  pfc_antenna: 17 views equal to build/pfc_antenna/views``); the base then matched its 21 digests.
+- The partition and the one-lane top matched all 21 digests, and the patched two-lane top its 12
+  kept layers and its 6 changed layers (``PASS base_digest yass_pfc layer V1: equal to the patched
+  record`` and five more). Every recorded figure of the three 850 MHz levels came out equal to R35's
+  in ``runs/signoff.csv``.
+- The 1 GHz levels matched the base record taken from the work tree's R42 and R43 on all 21
+  digests each, so their layouts repeat from a clean checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfc_antenna_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pfc_antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS yass_pfc_one_lane: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS yass_pfc: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS yass_pfc_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks gave 59 passed and 1 failed. ``test_base_digest`` failed because its wrong-commit
+case appended a line naming 8b8a447 for ``yass_pfc_1ghz`` to a record that already named 6160734 for
+it, and the first line counts. The case now takes the level's own lines out first (d41085f), and
+``make own-checks`` on R44's build at that commit (R44b) passed every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pfc_antenna_1ghz``
+     - ``yass_pfc_1ghz``
+     - Flat
+   * - Setup at SS, functional
+     - +72.4 ps
+     - +71.5 ps
+     - +71.4 ps
+   * - Hold at FF (SS)
+     - +5.1 ps (+18.3 ps)
+     - +3.5 ps (+15.9 ps)
+     - +3.6 ps (+15.9 ps)
+   * - Power at TT on the workload
+     - 8.681 mW
+     - 85.391 mW
+     - 
+   * - Cell area, cells
+     - 1,026.3 um², 7,006
+     - 3,956.9 um², 25,951
+     - 
+   * - Hold cells, SLVT share
+     - 85, 0.2%
+     - 73, 0.0%
+     - 
+   * - IR drop
+     - 0.14%
+     - 1.32%
+     - 
+   * - Spare clusters, farthest target
+     - 9, 20.2 um
+     - 50, 20.5 um
+     - 
+   * - Views against sign-off, Liberty against netlist timing
+     - 0.10 ps, 1.38 ps
+     - 1.28 ps, 4.45 ps (flat)
+     - 
+
+Hold cells by class
+-------------------
+
+``make hold-trace`` on R44's build (at d41085f, which leaves out the patched two-lane top whose
+routed database lies in its base's clone) classes every hold cell by the path it pads. The 1 GHz
+top, whose partition clock pins are balanced on the partitions' output registers, has no hold cell
+on a partition output, where the one-lane top, balanced on the view's midpoint, has 132 of its 226:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``yass_pfc_one_lane``
+     - ``yass_pfc_1ghz``
+     - ``pfc_antenna_1ghz``
+   * - partition output to top register
+     - 132
+     - 0
+     - n/a
+   * - macro pin
+     - 58
+     - 38
+     - 3
+   * - scan link, register to register
+     - 17
+     - 20
+     - 2
+   * - port input, scan input port, reset or scan enable
+     - 19
+     - 15
+     - 80
+   * - all
+     - 226
+     - 73
+     - 85
+
+The partition's 76 port input cells pad the FFT inputs, whose hold budget is zero at the pin. At FF
+the 1 GHz partition's 105 output-side registers arrive at a mean of 97.8 ps in its own session
+(``scripts/partition_latency.tcl``), between its earliest and latest registers (79.2 and 114.3 ps),
+and the top's balance now aims at them rather than at the midpoint of those extremes.
+
+Power and area against release 1.4.1
+------------------------------------
+
+``python3 scripts/breakdown.py --build build --top yass_pfc --against yass_pfc_one_lane --grades``
+on R44's build splits both grades by class (``runs/breakdown.rst``). Every bound holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1
+     - 1 GHz
+     - Bound
+   * - Chip power, TT, workload
+     - 81.079 mW
+     - 85.391 mW
+     - 86.968 mW
+   * - Partition's own run
+     - 8.292 mW
+     - 8.680 mW
+     - 8.830 mW
+   * - Chip energy per core cycle, less the fixed estimates
+     - 29.493 pJ
+     - 29.391 pJ (0.9965)
+     - 1.05 times
+   * - Cell area, partition / top
+     - 996.0 / 3,887.7 um²
+     - 1,026.3 / 3,956.9 um²
+     - 1,100 / 4,300 um²
+   * - Hold cells, partition / top
+     - 104 / 260
+     - 85 / 73
+     - 150 / 300
+
+The chip's 4.312 mW more went to registers (+1.366 mW), the macros by their Liberty (+1.142 mW),
+logic (+0.940 mW) and the clock tree (+0.800 mW). Per core cycle the logic rose 7.6%, almost all in
+the partitions, whose synthesis for 1.0 ns gave more cells and whose repair rebuilt 187 cells
+against 103, and the clock tree 3.2%, while the macros' 2.578 mW of leakage does not scale with the
+clock. SLVT leakage is 0.0012 mW in both grades (140 cells in release 1.4.1, 122 at 1 GHz); no RVT
+cell is placed. The script's new checks (leakage adding up to sign-off's, the core period present, a
+threshold suffix on every cell name) were seen to fail on copies of R44's data by hand; no make
+target runs them.
+
+R45: make release
+=================
+
+``make -O release`` on R44's build, in its clone beside the lock after it was moved on to d41085f,
+which changed no layout or sign-off input, 2,457 s. Both partitions went first, under
+``build/signoff/``, where the tops' ``levels`` checks and chip power read them, then the three tops
+two at a time.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfc_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pfc_antenna_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS yass_pfc_one_lane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS yass_pfc: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS yass_pfc_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` passed at every level, ``record`` compared every level with the rows that R44 wrote, and
+the 1 GHz top's ``levels`` check read the 1 GHz partition's run. Each level's report lines are in
+``runs/signoff_<level>.txt``.
+
+What was not run or not checked:
+
+- The breakdown script's new failure checks were run by hand on copies of R44's data; no make target
+  runs them.
+- ``make equivalence-release`` was not run on this RTL, which is release 1.4.1's.
+- Release 1.4.1 was not rebuilt from its own commit in this release.
+- The ECO stage's partition clock balance at the 1 GHz top was not timed again after that stage;
+  flat timing judges the result.
+

@@ -560,3 +560,41 @@ column.
      - 0
      - 3,957 (cells)
      - release_1_5.rst
+   * - R44
+     - all five
+     - ``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 0b8cf20 with an empty build
+       beside the lock, six threads, 1 h 13 min: every level matched the base record on every
+       layer (the two-lane base's clone on its own partition, 21 digests and 17 views equal), SIGNOFF
+       PASS at all five (28, 28, 30, 29 and 29 checks), the 850 MHz levels' figures equal to R35's;
+       own checks 59 passed, 1 failed (the wrong-commit case of ``test-base-digest``)
+     - +127 / +169 / +147 / +72 / +72
+     - 0
+     - +5.9 / +3.7 / +3.3 / +5.1 / +3.5
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 / 1,026 / 3,957 (cells)
+     - release_1_5.rst, signoff.csv
+   * - R44b
+     - all five
+     - ``make own-checks`` on R44's build at d41085f (the wrong-commit case fixed), and ``make
+       hold-trace``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5.rst
+   * - R45
+     - all five
+     - ``make -O release`` on R44's build at d41085f in a clone beside the lock: SIGNOFF PASS at all
+       five levels (29, 29, 31, 30 and 30 checks, ``lock``, ``levels`` and ``record`` passed,
+       ``frozen`` at the two-lane top), 2,457 s
+     - +127 / +169 / +147 / +72 / +72
+     - 0
+     - +5.9 / +3.7 / +3.3 / +5.1 / +3.5
+     - 0
+     - 0
+     - 996 / 3,888 / 3,591 / 1,026 / 3,957 (cells)
+     - release_1_5.rst, signoff_pfc_antenna.txt, signoff_pfc_antenna_1ghz.txt, signoff_yass_pfc.txt,
+       signoff_yass_pfc_one_lane.txt, signoff_yass_pfc_1ghz.txt

@@ -12,6 +12,19 @@ pfc_antenna,setup_slack_ns,0.127272
 pfc_antenna,synth_cells,6123
 pfc_antenna,timed_endpoints,4552
 pfc_antenna,wire_length_um,36024
+pfc_antenna_1ghz,bench_product_latency_cycles,5
+pfc_antenna_1ghz,cell_area_um2,1026.26
+pfc_antenna_1ghz,core_area_um2,4195.63
+pfc_antenna_1ghz,die_area_um2,4484.21
+pfc_antenna_1ghz,excepted_endpoints,0
+pfc_antenna_1ghz,exceptions,2
+pfc_antenna_1ghz,hold_slack_ns,0.005058
+pfc_antenna_1ghz,period_ns,1
+pfc_antenna_1ghz,power_mw,8.68046
+pfc_antenna_1ghz,setup_slack_ns,0.07243
+pfc_antenna_1ghz,synth_cells,6456
+pfc_antenna_1ghz,timed_endpoints,4552
+pfc_antenna_1ghz,wire_length_um,37933.7
 yass_pfc,bench_decision_cycles,94
 yass_pfc,bench_symbol_busy_cycles,989
 yass_pfc,cell_area_um2,3887.71
@@ -27,6 +40,21 @@ yass_pfc,setup_slack_ns,0.168583
 yass_pfc,synth_cells,22038
 yass_pfc,timed_endpoints,20872
 yass_pfc,wire_length_um,269566
+yass_pfc_1ghz,bench_decision_cycles,93
+yass_pfc_1ghz,bench_symbol_busy_cycles,988
+yass_pfc_1ghz,cell_area_um2,3956.88
+yass_pfc_1ghz,core_area_um2,61787.9
+yass_pfc_1ghz,die_area_um2,64089.2
+yass_pfc_1ghz,excepted_endpoints,528
+yass_pfc_1ghz,exceptions,8
+yass_pfc_1ghz,hold_slack_ns,0.003519
+yass_pfc_1ghz,max_delays_ns,1
+yass_pfc_1ghz,period_ns,1
+yass_pfc_1ghz,power_mw,85.3909
+yass_pfc_1ghz,setup_slack_ns,0.071539
+yass_pfc_1ghz,synth_cells,22752
+yass_pfc_1ghz,timed_endpoints,20872
+yass_pfc_1ghz,wire_length_um,271072
 yass_pfc_one_lane,bench_decision_cycles,140
 yass_pfc_one_lane,bench_symbol_busy_cycles,1035
 yass_pfc_one_lane,cell_area_um2,3591.16

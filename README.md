@@ -33,7 +33,9 @@ partition and the one-lane top, rebuilt the two-lane top's base from commit 8b8a
 compared every level with the base record, signed each off whole with its views and ran the own
 checks, and from run R37, `make release` on R35's build. Release 1.4's figures (R28) stand beside
 them where they differ. Each figure names its run; the runs are recorded in `runs/` with the
-sign-off report lines.
+sign-off report lines. Release 1.5's run R44 rebuilt all three levels from a fresh clone of commit
+0b8cf20 equal to their records on every layer, with every recorded sign-off figure equal to R35's,
+and R45 passed them again under the release bars.
 
 ### Two-lane top and partition
 
@@ -145,42 +147,47 @@ of R43, which R44 rebuilt equal on every digest). Its partition alone is in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, R44_P_CHECKS / R44_T_CHECKS checks; under the release bars R45_P_CHECKS / R45_T_CHECKS with `lock` | R44, R45, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks; under the release bars SIGNOFF PASS, 29 / 30 checks with `lock`, `levels` and `record` | R44, R45, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
 | Setup at SS, functional, 1.000 ns (partition / top / flat) | no negative slack, margin reported | +72.4 / +71.5 / +71.4 ps | R44, `make flat-timing LEVEL=yass_pfc_1ghz` |
 | Hold at SS and FF, both modes (partition / top / flat) | no negative slack | +5.1 / +3.5 / +3.6 ps, all at FF (SS: +18.3 / +15.9 / +15.9 ps) | R44 |
 | FFT input 470 ps, AXI4-Stream 1,000 ps, MAC and shift clocks | as locked | as locked (`sdc` and `lock` passed) | R44, R45 |
-| SLVT share | at most 25% of cells | 0.2% partition, 0.0% top; leakage by threshold in `runs/breakdown.rst` | R44, `make slvt-share` |
+| SLVT share | at most 25% of cells | 0.2% partition, 0.0% top; SLVT leakage 0.0012 mW of the chip's 2.680 mW, as in release 1.4.1 | R44, `make slvt-share`, `runs/breakdown.rst` |
 | Chip power, TT, workload (partition's own run / chip) | at most 8.83 / 87.0 mW | 8.681 / 85.391 mW | R44, `runs/breakdown.rst` |
 | Cell area, spares included (partition / top) | at most 1,100 / 4,300 um² | 1,026.3 / 3,956.9 um² | R44 |
-| Hold cells (partition / top) | at most 150 / 300 | 85 / 73 | R44, `make flat-timing` |
+| Hold cells (partition / top) | at most 150 / 300 | 85 / 73, none on a partition output at the top (the one-lane top: 132 of 226) | R44, `make hold-trace` (R44b) |
 | Outlines | release 1.4.1's dies exactly, under the die area goals | 73.14 x 61.31 um (4,484 um²) and 358.02 x 179.01 um (64,089 um²); the 1.0 ns netlist starts at 54.9% of the frozen core, reported | R44, `make check-floorplan` |
 | Static IR drop (partition / top) | at most 1.0% / 2.0% | 0.14% / 1.32% | R44 |
 | Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 9 clusters, 20.2 um / 50 clusters, 20.5 um | R44, `make spare-reach` |
-| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | VIEWS_FIGURE | R44, `make check-views LEVEL=yass_pfc_1ghz` |
+| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | within 1.3 ps of sign-off at both levels, both modes, SS, TT and FF (24 items each); Liberty within 1.4 ps of the partition's netlist at 147 ports, and the top's within 4.5 ps of flat timing at 430 setup and 428 hold ports | R44, `make check-views LEVEL=yass_pfc_1ghz` |
 | Decision latency, symbol busy time, product latency | at most 120, at most 2,720, exactly 5 cycles | 93, 988, 5 | sign-off benches at 1.0 ns (R44) |
 | Coverage, lines / branches (partition / top) | at least 90% | 100 / 100%, 99.31 / 98.93% | R44 |
 | Mutants caught, all / control (partition / top) | 85% / 70% | 93% / 80%, 93% / 95% | R44 |
 | DRC, LVS, routing | clean | clean at both levels | R44 |
 | Base record | own base for a later metal-only change | 21 digests at each level (placement, base layers, grid, every metal and via layer), commit 6160734, six threads; R44's fresh rebuild matched all | R44, `make base-check` |
-| Released levels | equal to release 1.4.1 on every layer, every figure as R35 | RELEASED_FIGURE | R44 |
+| Released levels | equal to release 1.4.1 on every layer, every figure as R35 | the partition and the one-lane top equal to their records on all 21 digests; the two-lane base rebuilt in its clone on a partition of its own (21 digests and 17 views equal to the tree's partition) and matched on all 21, and the patched top's 12 kept layers equal to the base and its 6 changed layers to the patched record; SIGNOFF PASS at 28, 30 and 29 checks, every recorded figure equal to R35's | R44, `make base-check` |
 
 Against release 1.4.1 the partition's worst path went from -48.7 ps at 1.0 ns on the released
-layout (R39) to +72.4 ps by synthesis for 1.0 ns alone, for 3.0% more cell area (1,026.3 against
-996.0 um²). No step swapped cells to SLVT by path, no repair margin moved and no useful skew was
+layout (R39) to +71.9 ps by synthesis for 1.0 ns alone (R40) and +72.4 ps on the released layout,
+for 3.0% more cell area (1,026.3 against 996.0 um²). No step swapped cells to SLVT by path, no repair margin moved and no useful skew was
 made, because no path failed after placement or the tree. The chip's power that scales with the
-clock (29.39 mW against 25.08 mW) costs 0.997 times release 1.4.1's energy per core cycle (29.39 against 29.49 pJ), and the partition's 0.995 times.
+clock (29.39 mW against 25.08 mW) costs 0.997 times release 1.4.1's energy per core cycle (29.39
+against 29.49 pJ), and the partition's 0.995 times.
 
 ## Releases
 
-### Release 1.5, commit RELEASE_COMMIT
+### Release 1.5
 
-Release 1.5 is commit RELEASE_COMMIT, which adds only records and documents to the flow of commit
-0b8cf20 (flow of 6160734 and the 1 GHz levels' base record). It adds the 1 GHz grade of the
-two-lane product as two levels of its own and releases the three 850 MHz levels again unchanged.
-One `make signoff` from a fresh clone with an empty build (R44) gave SIGNOFF PASS at all five
-levels, and every own check passed (R44_OWN). Under the release bars, `make release` on R44's build
-gave SIGNOFF PASS at each level with `lock` judged (R45). The pending list `signoff/pending` is
-empty. `git diff 3a3a70a -- rtl models tb tests/cases` is empty.
+Release 1.5 is the commit that adds this section. Its layouts and sign-off runs come from the flow of commit
+0b8cf20 (the flow of 6160734 and the 1 GHz levels' base record); the later commits change only
+three own checks' failing cases, the hold trace's and the pictures' level lists, the breakdown
+script and documents. It adds the 1 GHz grade of the two-lane product as two levels of its own and
+releases the three 850 MHz levels again unchanged. One `make signoff` from a fresh clone of 0b8cf20
+with an empty build (R44) gave SIGNOFF PASS at all five levels. Its own checks gave 59 passed and 1
+failed, a fault of the base digest test's own wrong-commit case, fixed at commit d41085f; `make
+own-checks` on R44's build at that commit passed 60 of 60 (R44b). Under the release bars, `make
+release` on R44's build at d41085f gave SIGNOFF PASS at each level with `lock` judged: 29, 29, 31,
+30 and 30 checks, in 2,457 s (R45). The
+pending list `signoff/pending` is empty. `git diff 3a3a70a -- rtl models tb tests/cases` is empty.
 
 Changed since release 1.4.1 (`runs/release_1_5.rst`, specification, 1 GHz grade):
 
@@ -601,7 +608,8 @@ environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy r
 release runs of R18), b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
 two at a time and the three levels' function checks side by side) and f38fbbe (12 of 12, 301 s,
 alone on an idle machine after the release runs of R22), 8af0e2d (12 of 12, 490 s, beside the
-release runs of R30), 632a182 (12 of 12, 308 s, alone on an idle machine) and 43fec5b (12 of 12, 236 s, alone on an idle machine after the release runs of R37). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
+release runs of R30), 632a182 (12 of 12, 308 s, alone on an idle machine) 43fec5b (12 of 12, 236 s, alone on an idle machine after the release runs of R37) and 0b8cf20
+(18 of 18, 452 s, beside the sign-off run R44). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, the two partitions side by side and then the three tops, compares each with the base record,

@@ -175,9 +175,9 @@ against 29.49 pJ), and the partition's 0.995 times.
 
 ## Releases
 
-### Release 1.5
+### Release 1.5, commit 2d631a7
 
-Release 1.5 is the commit that adds this section. Its layouts and sign-off runs come from the flow of commit
+Release 1.5 is commit 2d631a7. Its layouts and sign-off runs come from the flow of commit
 0b8cf20 (the flow of 6160734 and the 1 GHz levels' base record); the later commits change only
 three own checks' failing cases, the hold trace's and the pictures' level lists, the breakdown
 script and documents. It adds the 1 GHz grade of the two-lane product as two levels of its own and

@@ -608,8 +608,9 @@ environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy r
 release runs of R18), b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
 two at a time and the three levels' function checks side by side) and f38fbbe (12 of 12, 301 s,
 alone on an idle machine after the release runs of R22), 8af0e2d (12 of 12, 490 s, beside the
-release runs of R30), 632a182 (12 of 12, 308 s, alone on an idle machine) 43fec5b (12 of 12, 236 s, alone on an idle machine after the release runs of R37) and 0b8cf20
-(18 of 18, 452 s, beside the sign-off run R44). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
+release runs of R30), 632a182 (12 of 12, 308 s, alone on an idle machine) 43fec5b (12 of 12, 236 s, alone on an idle machine after the release runs of R37), 0b8cf20
+(18 of 18, 452 s, beside the sign-off run R44) and 093b1b3 (18 of 18, 311 s, alone on an idle
+machine after the release run R45). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, the two partitions side by side and then the three tops, compares each with the base record,

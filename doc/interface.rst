@@ -341,7 +341,8 @@ MAC reset alone
   point. A configuration packet cut by the reset is lost.
 - The FIFO keeps its packets and its read count. The packet that was being
   sent restarts at beat 0, so the MAC side must drop any beats it took before
-  the reset.
+  the reset. A beat taken before the reset acts counts as taken, so a packet
+  whose last beat was taken then is not sent again.
 - The core runs on. Results keep being written, and a result that does not fit
   is dropped and counted.
 - While the MAC side is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
@@ -412,7 +413,9 @@ Misaligned burst
   ``noise_subchannel``. A noise mismatch between bursts counts against the
   next one. The soft-bit writes of the burst stop from the mismatch on. When
   the burst closes, an open PPDU closes with format 15, ``misaligned`` set and
-  the burst's symbol as closing symbol, and the rest of the PPDU is ignored
+  the burst's symbol as closing symbol, and the misaligned burst's own
+  measures (the punctured mask on symbol 2, ``rep`` and ``qbpsk3`` on symbol 3,
+  ``qbpsk4``, ``qbpsk5``) are reported as 0. The rest of the PPDU is ignored
   until the next symbol 0. A close in the cycle in which the L-SIG result
   arrives comes first, so the result reports no L-SIG (beat 1 and
   ``lsig_parity_ok`` are 0). Bursts of symbol 7 and bursts outside a PPDU give

@@ -51,8 +51,8 @@ positions 2 to 53; the edge tones -28, -27, 27 and 28 are positions 0, 1, 54
 and 55. Pilots are tones ±7 and ±21. The FFTs remove any per-subchannel phase
 rotation, so every subchannel carries the 20 MHz legacy structure.
 
-The L-LTF symbols arrive 2,720 cycles apart and the signal symbols 3,400 cycles
-apart (first subcarrier to first subcarrier). ``fft_valid`` may drop between
+The L-LTF symbols arrive at least 2,720 cycles apart and the signal symbols at
+least 3,400 cycles apart (first subcarrier to first subcarrier). ``fft_valid`` may drop between
 any two subcarriers. The eight FFTs share one timing reference, so all eight
 streams carry the same subcarrier in the same cycle.
 
@@ -196,7 +196,7 @@ registers.
 
 Soft values are scaled by the subchannel's noise with a shift:
 sh = clamp(msb(NZ_s) + SOFT_OFFSET, 0, 31), where msb(x) is the index of the
-highest set bit. The real-axis soft value is clamp(RE >>> sh, -7, 7) and the
+highest set bit and msb(0) is 0. The real-axis soft value is clamp(RE >>> sh, -7, 7) and the
 imaginary-axis value clamp(IM >>> sh, -7, 7), each a 4-bit two's-complement
 nibble. A positive value stands for coded bit 1.
 
@@ -329,7 +329,7 @@ one-lane build runs the same jobs in turn (One-lane build).
      - BPSK, no repetition
      - lane 0: VHT-SIG-A first half, real axis
    * - 3
-     - repetition
+     - BPSK, repetition
      - none
    * - 4
      - HT path

@@ -97,8 +97,13 @@ reset.
 The top follows the reference antenna, the lowest one enabled. A burst starts
 at the reference's first subcarrier after a close, on a change of symbol
 number or at k = 0, and it closes on k = 895. A burst that never reaches
-k = 895 does not close. Symbol 7 stands for symbol 7 and every later one, and
-its bursts are ignored by the top.
+k = 895 does not close. A burst is whole when it starts at k = 0 and takes
+every subcarrier in order up to k = 895. A PPDU opens on a symbol-0 burst that
+starts at k = 0, and it takes each symbol it waits for, from symbol 0 on, only
+from a whole burst, so every estimate and soft value that it reads was written
+by it. A symbol-0 burst that starts at another k opens no PPDU and aborts
+none. Symbol 7 stands for symbol 7 and every later one, and its bursts are
+ignored by the top.
 
 Partition outputs
 -----------------
@@ -171,6 +176,11 @@ core takes it. The idle point is judged at the first top register, which lies
 six edges behind the input registers. If a new ANTENNA_ENABLE enables an
 antenna and a symbol-0 burst starts within those cycles, the newly enabled
 antenna misses the first subcarriers and the PPDU is reported as misaligned.
+This holds as well for an antenna below the reference, which becomes the new
+reference. The top leaves a newly enabled antenna out of the comparison, and
+out of the choice of reference, until the first products that the antenna
+took under the new value reach the first top register (see Misaligned
+burst).
 Disabling an antenna at that moment has no effect on the result, because
 symbol 0 carries no products.
 
@@ -332,6 +342,10 @@ Core reset alone
   completed after it and applied as usual.
 - The estimate and soft-bit memories are not cleared. Every word is written
   by a PPDU before that PPDU reads it.
+- The rest of a PPDU cut by the reset gives no result and is not counted. A
+  symbol 0 whose subcarrier 0 the core does not take, because it came before
+  E6, opens no PPDU, so the core stays idle through the rest of that PPDU and
+  the next PPDU has sequence number 1 and ``lost_count`` 0.
 
 MAC reset alone
 ---------------
@@ -410,10 +424,11 @@ Misaligned burst
   A burst is misaligned when, in any of its cycles, an enabled antenna's
   ``prod_valid`` differs from the reference's, or its ``prod_index`` differs
   while the reference's is valid, and likewise for ``noise_valid`` and
-  ``noise_subchannel``. A noise mismatch between bursts counts against the
-  next one. The soft-bit writes of the burst stop from the mismatch on. When
-  the burst closes, an open PPDU closes with format 15, ``misaligned`` set and
-  the burst's symbol as closing symbol, and the misaligned burst's own
+  ``noise_subchannel``, or when a newly enabled antenna joins the comparison
+  inside it. A noise mismatch between bursts counts against the next one.
+  The soft-bit writes of the burst stop from the mismatch on. When the burst
+  closes, an open PPDU closes with format 15, ``misaligned`` set and the
+  burst's symbol as closing symbol, and the misaligned burst's own
   measures (the punctured mask on symbol 2, ``rep`` and ``qbpsk3`` on symbol 3,
   ``qbpsk4``, ``qbpsk5``) are reported as 0. The rest of the PPDU is ignored
   until the next symbol 0. A close in the cycle in which the L-SIG result
@@ -421,8 +436,8 @@ Misaligned burst
   ``lsig_parity_ok`` are 0). Bursts of symbol 7 and bursts outside a PPDU give
   no result.
 
-A PPDU whose next expected symbol never closes stays open until a symbol 0
-aborts it, and no configuration is taken meanwhile.
+A PPDU whose next expected symbol, from symbol 0 on, never closes stays open
+until a symbol 0 aborts it, and no configuration is taken meanwhile.
 
 Latency
 =======

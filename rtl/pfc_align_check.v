@@ -14,13 +14,48 @@ module pfc_align_check (
     output reg          reference_noise_valid,
     output reg  [3:0]   reference_noise_subchannel,
     output reg          prod_mismatch,
-    output reg          noise_mismatch
+    output reg          noise_mismatch,
+    output reg          enable_joined
 );
+
+    // NEWLY ENABLED ANTENNAS
+    // A partition takes subcarriers under a new enable three edges after the core takes it, and
+    // their products reach this check six edges later. Until then a newly enabled antenna is left
+    // out of the comparison and of the choice of reference, and the pulse marks where it joins.
+    localparam [3:0] JOIN_EDGES = 4'd7;
+
+    reg  [7:0] enable_before;
+    reg  [7:0] joining;
+    reg  [3:0] join_count;
+    reg        join_edge;
+    wire [7:0] gained = antenna_enable & ~enable_before;
+    wire [7:0] compare_enable = antenna_enable & ~(joining | gained);
+
+    always @(posedge core_clk) begin
+        enable_before <= antenna_enable;
+        if (reset) begin
+            joining    <= 8'd0;
+            join_count <= 4'd0;
+            join_edge  <= 1'b0;
+        end else begin
+            join_edge <= 1'b0;
+            if (|gained) begin
+                joining    <= joining | gained;
+                join_count <= JOIN_EDGES;
+            end else if (join_count != 4'd0) begin
+                join_count <= join_count - 4'd1;
+                if (join_count == 4'd1) begin
+                    joining   <= 8'd0;
+                    join_edge <= |joining;
+                end
+            end
+        end
+    end
 
     // REFERENCE ANTENNA
     // Antenna 0 stands in when none is enabled; no partition then sends anything.
-    wire [7:0] lowest_enabled   = antenna_enable & (~antenna_enable + 8'd1);
-    wire [7:0] reference_select = (antenna_enable == 8'd0) ? 8'd1 : lowest_enabled;
+    wire [7:0] lowest_enabled   = compare_enable & (~compare_enable + 8'd1);
+    wire [7:0] reference_select = (compare_enable == 8'd0) ? 8'd1 : lowest_enabled;
 
     reg        select_valid;
     reg [12:0] select_index;
@@ -63,11 +98,13 @@ module pfc_align_check (
             reference_noise_valid <= 1'b0;
             prod_mismatch         <= 1'b0;
             noise_mismatch        <= 1'b0;
+            enable_joined         <= 1'b0;
         end else begin
             reference_valid       <= select_valid;
             reference_noise_valid <= select_noise_valid;
-            prod_mismatch         <= |(prod_differs & antenna_enable);
-            noise_mismatch        <= |(noise_differs & antenna_enable);
+            prod_mismatch         <= |(prod_differs & compare_enable);
+            noise_mismatch        <= |(noise_differs & compare_enable);
+            enable_joined         <= join_edge;
         end
         reference_index            <= select_index;
         reference_noise_subchannel <= select_noise_subchannel;

@@ -6,9 +6,11 @@ module pfc_ppdu_control #(
     input  wire         reset,
     input  wire         sym_start,
     input  wire [2:0]   sym_start_symbol,
+    input  wire         sym_start_first,
     input  wire         sym_close,
     input  wire [2:0]   sym_close_symbol,
     input  wire         sym_misaligned,
+    input  wire         sym_whole,
     input  wire         sym_qbpsk,
     input  wire         sym_rep,
     input  wire [15:0]  punctured,
@@ -38,8 +40,10 @@ module pfc_ppdu_control #(
 
   // PHASES
   // {decoding, symbol}: waiting for the closure of symbol n, or for the lane result of the job
-  // that symbol n closed.
+  // that symbol n closed. The phase is IDLE whenever no PPDU is open.
   localparam [3:0] IDLE = 4'b0000;
+  localparam [3:0] WAIT_SYMBOL0 = 4'b0000;
+  localparam [3:0] WAIT_SYMBOL1 = 4'b0001;
   localparam [3:0] WAIT_SYMBOL2 = 4'b0010;
   localparam [3:0] WAIT_SYMBOL3 = 4'b0011;
   localparam [3:0] WAIT_SYMBOL4 = 4'b0100;
@@ -50,6 +54,7 @@ module pfc_ppdu_control #(
   localparam [3:0] DECODE_SYMBOL5 = 4'b1101;
   localparam [3:0] DECODE_SYMBOL6 = 4'b1110;
 
+  reg        active;
   reg  [3:0] phase;
   wire       decoding = phase[3];
   wire [2:0] phase_symbol = phase[2:0];
@@ -120,10 +125,12 @@ module pfc_ppdu_control #(
   );
 
   // EVENTS
-  wire open_event = sym_start & (sym_start_symbol == 3'd0);
-  wire close_event = sym_close & (phase != IDLE) & (sym_close_symbol != 3'd7);
+  // A PPDU opens only on a symbol 0 taken from subcarrier 0, and each symbol it waits for counts
+  // only from a whole burst, so every estimate and soft value it reads was written by it.
+  wire open_event = sym_start & sym_start_first & (sym_start_symbol == 3'd0);
+  wire close_event = sym_close & active & (sym_close_symbol != 3'd7);
   wire misaligned_close = close_event & sym_misaligned;
-  wire expected_close = close_event & ~sym_misaligned & ~decoding & (sym_close_symbol == phase_symbol);
+  wire expected_close = close_event & ~sym_misaligned & sym_whole & ~decoding & (sym_close_symbol == phase_symbol);
   wire lsig_done = (phase == DECODE_LSIG) & lane_result_valid[0];
   wire final_done;
 
@@ -158,6 +165,7 @@ module pfc_ppdu_control #(
     job_first = 1'b0;
     job_last = 1'b0;
     case (phase_symbol)
+      3'd0, 3'd1: job_needed = 1'b0;
       3'd2: begin
         job_first = 1'b1;
         job_last = 1'b1;
@@ -200,6 +208,7 @@ module pfc_ppdu_control #(
   // PPDU STATE
   always @(posedge core_clk) begin
     if (reset) begin
+      active <= 1'b0;
       phase <= IDLE;
       sequence_number <= 8'd0;
       ppdu_abort <= 1'b0;
@@ -208,18 +217,23 @@ module pfc_ppdu_control #(
       ppdu_abort <= 1'b0;
       result_valid <= 1'b0;
       if (open_event) begin
-        ppdu_abort <= (phase != IDLE);
-        phase <= WAIT_SYMBOL2;
+        ppdu_abort <= active;
+        active <= 1'b1;
+        phase <= WAIT_SYMBOL0;
         sequence_number <= sequence_number + 8'd1;
       end else if (misaligned_close) begin
+        active <= 1'b0;
         phase <= IDLE;
         result_valid <= 1'b1;
       end else if (expected_close) begin
         case (phase_symbol)
+          3'd0: phase <= WAIT_SYMBOL1;
+          3'd1: phase <= WAIT_SYMBOL2;
           3'd2: phase <= DECODE_LSIG;
           3'd3: phase <= WAIT_SYMBOL4;
           3'd4: begin
             if (!job_needed) begin
+              active <= 1'b0;
               phase <= IDLE;
               result_valid <= 1'b1;
             end else if (repetition) begin
@@ -232,9 +246,11 @@ module pfc_ppdu_control #(
           default: phase <= DECODE_SYMBOL6;
         endcase
       end else if (lsig_done) begin
+        active <= check_parity_ok & check_rate_ok;
         phase <= (check_parity_ok & check_rate_ok) ? WAIT_SYMBOL3 : IDLE;
         result_valid <= ~(check_parity_ok & check_rate_ok);
       end else if (final_done) begin
+        active <= 1'b0;
         phase <= IDLE;
         result_valid <= 1'b1;
       end
@@ -291,8 +307,8 @@ module pfc_ppdu_control #(
     end
   end
 
-  assign ppdu_open = (phase != IDLE) | result_valid;
-  assign write_enable = (phase != IDLE);
+  assign ppdu_open = active | result_valid;
+  assign write_enable = active;
 
   // RESULT PACKET
   wire [63:0] beat0 = {cfg_config_tag, sequence_number, 8'd0, punctured_mask, result_symbol,

@@ -7,6 +7,7 @@ module pfc_stream_tracker (
     input  wire [12:0] reference_index,
     input  wire        prod_mismatch,
     input  wire        noise_mismatch,
+    input  wire        enable_joined,
 
     output reg         stream_valid,
     output reg  [2:0]  stream_symbol,
@@ -26,9 +27,11 @@ module pfc_stream_tracker (
 
     output wire        sym_start,
     output wire [2:0]  sym_start_symbol,
+    output wire        sym_start_first,
     output reg         sym_close,
     output reg  [2:0]  sym_close_symbol,
-    output reg         sym_misaligned
+    output reg         sym_misaligned,
+    output reg         sym_whole
 );
 
     // Subchannel of a subcarrier from k div 8, counting the multiples of 7 passed.
@@ -90,6 +93,8 @@ module pfc_stream_tracker (
     reg [2:0] burst_symbol;
     reg       burst_misaligned;
     reg       late_noise_mismatch;
+    reg [9:0] burst_next;
+    reg       burst_whole;
 
     wire burst_start = reference_valid & (~in_burst | (symbol != burst_symbol) | (subcarrier == 10'd0));
     wire burst_close = reference_valid & (subcarrier == 10'd895);
@@ -97,9 +102,13 @@ module pfc_stream_tracker (
     // A noise pulse may leave the partitions after the last subcarrier of its
     // symbol, so a noise mismatch between bursts is carried into the next one.
     // Product mismatches between bursts are dropped, because a shifted stream
-    // also mismatches inside the reference's own burst.
+    // also mismatches inside the reference's own burst. An antenna that joins
+    // the comparison inside a burst has missed its first subcarriers.
     wire misaligned_now = burst_start ? (prod_mismatch | noise_mismatch | late_noise_mismatch)
-                                      : (burst_misaligned | prod_mismatch | noise_mismatch);
+                                      : (burst_misaligned | prod_mismatch | noise_mismatch | enable_joined);
+
+    // A burst is whole when it starts at subcarrier 0 and takes every subcarrier in order.
+    wire whole_now = burst_start ? (subcarrier == 10'd0) : (burst_whole & (subcarrier == burst_next));
 
     always @(posedge core_clk) begin
         if (reset) begin
@@ -107,6 +116,7 @@ module pfc_stream_tracker (
             burst_symbol        <= 3'd0;
             burst_misaligned    <= 1'b0;
             late_noise_mismatch <= 1'b0;
+            burst_whole         <= 1'b0;
         end else begin
             if (burst_close) begin
                 in_burst <= 1'b0;
@@ -122,6 +132,10 @@ module pfc_stream_tracker (
                 burst_misaligned <= misaligned_now;
             end
 
+            if (reference_valid) begin
+                burst_whole <= whole_now;
+            end
+
             if (burst_start) begin
                 late_noise_mismatch <= 1'b0;
             end else if (~in_burst & noise_mismatch) begin
@@ -130,19 +144,29 @@ module pfc_stream_tracker (
         end
     end
 
+    always @(posedge core_clk) begin
+        if (reference_valid) begin
+            burst_next <= subcarrier + 10'd1;
+        end
+    end
+
     // STREAM POSITION
     reg stream_burst_start;
     reg stream_burst_close;
+    reg stream_start_first;
+    reg stream_whole;
 
     always @(posedge core_clk) begin
         if (reset) begin
             stream_valid       <= 1'b0;
             stream_burst_start <= 1'b0;
             stream_burst_close <= 1'b0;
+            stream_start_first <= 1'b0;
         end else begin
             stream_valid       <= reference_valid;
             stream_burst_start <= burst_start;
             stream_burst_close <= burst_close;
+            stream_start_first <= burst_start & (subcarrier == 10'd0);
         end
         stream_symbol      <= symbol;
         stream_subchannel  <= subchannel;
@@ -152,12 +176,15 @@ module pfc_stream_tracker (
         stream_legacy_tone <= legacy;
         stream_legacy_data <= tone[6] & legacy;
         stream_misaligned  <= misaligned_now;
+        stream_whole       <= whole_now;
     end
 
     // SHARED PIPELINE
     // Stages are counted from the first top register, so the stream position
     // is stage 3 and the soft writes leave at stage 5.
     reg       stage4_close;
+    reg       stage4_first;
+    reg       stage5_first;
     reg [2:0] stage4_symbol;
     reg [3:0] stage4_subchannel;
 
@@ -165,13 +192,17 @@ module pfc_stream_tracker (
         if (reset) begin
             stage4_start <= 1'b0;
             stage4_close <= 1'b0;
+            stage4_first <= 1'b0;
             stage5_start <= 1'b0;
             stage5_close <= 1'b0;
+            stage5_first <= 1'b0;
         end else begin
             stage4_start <= stream_burst_start;
             stage4_close <= stream_burst_close;
+            stage4_first <= stream_start_first;
             stage5_start <= stage4_start;
             stage5_close <= stage4_close;
+            stage5_first <= stage4_first;
         end
         stage4_symbol     <= stream_symbol;
         stage4_subchannel <= stream_subchannel;
@@ -183,9 +214,11 @@ module pfc_stream_tracker (
     // Starts line up with the first soft write and closes come one cycle
     // after the last, with the measures of the closing symbol.
     reg [1:0] misaligned_delay;
+    reg [1:0] whole_delay;
 
     assign sym_start        = stage5_start;
     assign sym_start_symbol = stage5_symbol;
+    assign sym_start_first  = stage5_first;
 
     always @(posedge core_clk) begin
         if (reset) begin
@@ -196,6 +229,8 @@ module pfc_stream_tracker (
         sym_close_symbol <= stage5_symbol;
         misaligned_delay <= {misaligned_delay[0], stream_misaligned};
         sym_misaligned   <= misaligned_delay[1];
+        whole_delay      <= {whole_delay[0], stream_whole};
+        sym_whole        <= whole_delay[1];
     end
 
 endmodule

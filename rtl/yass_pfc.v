@@ -356,6 +356,7 @@ module yass_pfc #(
     wire [3:0]   reference_noise_subchannel;
     wire         prod_mismatch;
     wire         noise_mismatch;
+    wire         enable_joined;
 
     pfc_combine_tree u_combine_tree (
         .core_clk                   (core_clk),
@@ -393,7 +394,8 @@ module yass_pfc #(
         .reference_noise_valid      (reference_noise_valid),
         .reference_noise_subchannel (reference_noise_subchannel),
         .prod_mismatch              (prod_mismatch),
-        .noise_mismatch             (noise_mismatch)
+        .noise_mismatch             (noise_mismatch),
+        .enable_joined              (enable_joined)
     );
 
     // STREAM POSITION
@@ -413,9 +415,11 @@ module yass_pfc #(
     wire [3:0] stage5_subchannel;
     wire       sym_start;
     wire [2:0] sym_start_symbol;
+    wire       sym_start_first;
     wire       sym_close;
     wire [2:0] sym_close_symbol;
     wire       sym_misaligned;
+    wire       sym_whole;
 
     pfc_stream_tracker u_stream_tracker (
         .core_clk           (core_clk),
@@ -424,6 +428,7 @@ module yass_pfc #(
         .reference_index    (reference_index),
         .prod_mismatch      (prod_mismatch),
         .noise_mismatch     (noise_mismatch),
+        .enable_joined      (enable_joined),
         .stream_valid       (stream_valid),
         .stream_symbol      (stream_symbol),
         .stream_subchannel  (stream_subchannel),
@@ -440,9 +445,11 @@ module yass_pfc #(
         .stage5_subchannel  (stage5_subchannel),
         .sym_start          (sym_start),
         .sym_start_symbol   (sym_start_symbol),
+        .sym_start_first    (sym_start_first),
         .sym_close          (sym_close),
         .sym_close_symbol   (sym_close_symbol),
-        .sym_misaligned     (sym_misaligned)
+        .sym_misaligned     (sym_misaligned),
+        .sym_whole          (sym_whole)
     );
 
     // SOFT VALUES AND MEASURES
@@ -528,6 +535,7 @@ module yass_pfc #(
         .scan_en                  (scan_en),
         .sym_start                (sym_start),
         .sym_start_symbol         (sym_start_symbol),
+        .sym_start_first          (sym_start_first),
         .sw_valid                 (sw_valid),
         .sw_symbol                (sw_symbol),
         .sw_tone                  (sw_tone),
@@ -538,6 +546,7 @@ module yass_pfc #(
         .sym_close                (sym_close),
         .sym_close_symbol         (sym_close_symbol),
         .sym_misaligned           (sym_misaligned),
+        .sym_whole                (sym_whole),
         .sym_qbpsk                (sym_qbpsk),
         .sym_rep                  (sym_rep),
         .punctured                (punctured),

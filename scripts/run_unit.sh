@@ -93,6 +93,16 @@ spawn run_unit_with pfc_decoder_unit_tb DECODERS=1 +seed=1
 spawn run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/cases/antenna/enable \
   +case=tests/cases/antenna/short_reset
 
+# ANTENNA ENABLE SWEEPS
+sweeps=()
+for sweep in enable_lower enable_upper; do
+  for period in 1.176 1.0; do
+    sweeps+=("+case=tests/cases/sweep/$sweep +period_ns=$period")
+  done
+done
+spawn run_unit yass_pfc_enable_tb "${sweeps[@]}"
+spawn run_unit_with yass_pfc_enable_tb DECODERS=1 "${sweeps[@]}"
+
 # BROKEN MACRO CLOCK GATES
 spawn run_broken sram_gate_open pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
   'macro clock u_bank[01]\.clk rose with ce_in low'
@@ -111,7 +121,7 @@ wait
 cat "$results"/*
 passed=$(cat "$results"/* | grep -c '^PASS')
 failed=$(cat "$results"/* | grep -c '^FAIL')
-expected=18
+expected=26
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL unit benches: $((passed + failed)) results, $expected expected"
   failed=$((failed + 1))

@@ -21,6 +21,8 @@ module pfc_decoder_unit_tb #(
   logic         sym_close;
   logic [2:0]   sym_close_symbol;
   logic         sym_misaligned;
+  logic         sym_start_first = 1'b1;   // bursts start at subcarrier 0
+  logic         sym_whole = 1'b1;         // and close whole
   logic         sym_qbpsk;
   logic         sym_rep;
   logic [15:0]  punctured;
@@ -45,6 +47,7 @@ module pfc_decoder_unit_tb #(
       .scan_en(1'b0),
       .sym_start(sym_start),
       .sym_start_symbol(sym_start_symbol),
+      .sym_start_first(sym_start_first),
       .sw_valid(sw_valid),
       .sw_symbol(sw_symbol),
       .sw_tone(sw_tone),
@@ -55,6 +58,7 @@ module pfc_decoder_unit_tb #(
       .sym_close(sym_close),
       .sym_close_symbol(sym_close_symbol),
       .sym_misaligned(sym_misaligned),
+      .sym_whole(sym_whole),
       .sym_qbpsk(sym_qbpsk),
       .sym_rep(sym_rep),
       .punctured(punctured),

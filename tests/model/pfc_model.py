@@ -491,6 +491,7 @@ class Ppdu:
         self.length = 0
         self.lanes = None
         self.second_lane = False
+        self.expected = 0              # symbol whose whole, aligned close the PPDU waits for
 
     def lane_mask(self, lane):
         usable = self.config.channel_mask & ~self.punctured & 0xFFFF
@@ -522,7 +523,7 @@ class Ppdu:
 
 
 def close_symbol(ppdu, symbol, sums, store):
-    """Handles the close of an aligned burst of an open PPDU; returns result beats or None."""
+    """Handles the whole, aligned close of the symbol that an open PPDU waits for; returns result beats or None."""
     config = ppdu.config
     if symbol == 1:
         return None
@@ -826,15 +827,22 @@ class TopModel:
             if (accepted >> reference) & 1:
                 index = row[reference]
                 symbol = index >> 10
+                subcarrier = index & 1023
+
+                # A burst starts on the reference's first subcarrier after a close or a core reset, on a new
+                # symbol number or on subcarrier 0. It is whole when it takes subcarriers 0 to 895 in order.
                 burst = self.current_burst
-                if burst is None or burst["symbol"] != symbol:
+                if burst is None or burst["symbol"] != symbol or subcarrier == 0:
                     burst = {"symbol": symbol, "lines": [], "aligned": True, "start": cycle,
-                             "enabled": enabled, "reference": reference}
+                             "enabled": enabled, "reference": reference, "first": subcarrier,
+                             "whole": True, "next": 0}
                     self.current_burst = burst
                     self.start_burst(burst, cycle)
+                burst["whole"] &= subcarrier == burst["next"]
+                burst["next"] = subcarrier + 1
                 burst["lines"].append(line)
                 burst["aligned"] &= aligned
-                if index & 1023 == LAST_SUBCARRIER:
+                if subcarrier == LAST_SUBCARRIER:
                     self.current_burst = None
                     self.close_burst(burst, cycle)
             elif self.current_burst is not None:
@@ -863,8 +871,12 @@ class TopModel:
             outputs[antenna] = (chosen, products, noise)
         return outputs
 
+    @staticmethod
+    def opens_ppdu(burst):
+        return burst["symbol"] == 0 and burst["first"] == 0
+
     def start_burst(self, burst, cycle):
-        if burst["symbol"] != 0:
+        if not self.opens_ppdu(burst):
             return
         if self.ppdu is not None:
             self.lost = min(255, self.lost + 1)
@@ -909,6 +921,11 @@ class TopModel:
             soft_real = soft_values(real, ppdu.noise, ppdu.config.soft_offset)
             soft_imaginary = soft_values(imaginary, ppdu.noise, ppdu.config.soft_offset)
             write_soft_bits(self.store, symbol, soft_real, soft_imaginary)
+
+        # symbols in order, each from a whole burst
+        if not burst["whole"] or symbol != ppdu.expected:
+            return
+        ppdu.expected = symbol + 1
         if symbol == 0:
             return
         beats = close_symbol(ppdu, symbol, SymbolSums(real, imaginary, gain), self.store)

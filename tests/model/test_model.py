@@ -364,6 +364,144 @@ def test_top_decodes_formats():
         assert punctured == mask & ~ppdu.occupied & 0xFFFF
 
 
+# PPDU OPENING AND SYMBOL ORDER
+
+
+class Stream:
+    """Symbol bursts on every antenna, each subcarrier k of a burst in cycle start + k."""
+
+    def __init__(self):
+        self.lines = []
+        self.events = []
+
+    def symbol(self, start, symbol, received, subcarriers=range(model.SUBCARRIERS), shift=None):
+        in_phase, quadrature = received
+        for k in subcarriers:
+            indices = [(symbol << 10) | k] * model.ANTENNAS
+            if shift:
+                for antenna, offset in shift.items():
+                    indices[antenna] = (symbol << 10) | ((k + offset) % model.SUBCARRIERS)
+            self.lines.append((start + k, indices, in_phase[symbol, :, k], quadrature[symbol, :, k]))
+
+    def ppdu(self, start, received, cuts=None, shifts=None):
+        for symbol in range(len(received[0])):
+            subcarriers = (cuts or {}).get(symbol, range(model.SUBCARRIERS))
+            self.symbol(start + 2720 * symbol, symbol, received, subcarriers, (shifts or {}).get(symbol))
+
+    def run(self):
+        lines = sorted(self.lines, key=lambda line: line[0])
+        top = model.TopModel([line[0] for line in lines], [[1] * model.ANTENNAS for _ in lines],
+                             [line[1] for line in lines], [line[2] for line in lines], [line[3] for line in lines],
+                             self.events)
+        packets = [packet["beats"][0] for packet in top.run()]
+        return top, [(beat & 15, (beat >> 32) & 0xFF, (beat >> 40) & 0xFF) for beat in packets]
+
+
+def received_non_ht(seed):
+    rng = np.random.default_rng(seed)
+    ppdu = transmitter.Ppdu("non_ht", rate=54)
+    channel = transmitter.Channel(rng, rng.uniform(15, 25, size=model.ANTENNAS))
+    return transmitter.receive(ppdu.symbols(rng)[:ppdu.closing + 1], channel, rng)
+
+
+CUT = range(447)
+WHOLE = range(model.SUBCARRIERS)
+NEXT_PPDU = 20000
+
+
+def test_whole_ppdus_close_in_turn():
+    stream = Stream()
+    stream.ppdu(1000, received_non_ht(10))
+    stream.ppdu(1000 + NEXT_PPDU, received_non_ht(11))
+    _, results = stream.run()
+    assert results == [(model.NON_HT, 0, 1), (model.NON_HT, 0, 2)]
+
+
+def test_cut_lltf_leaves_ppdu_open():
+    # symbol 0 or 1 never closes, so the later symbols are ignored until the next PPDU aborts it
+    for symbol in (0, 1):
+        stream = Stream()
+        stream.ppdu(1000, received_non_ht(12), cuts={symbol: CUT})
+        stream.ppdu(1000 + NEXT_PPDU, received_non_ht(13))
+        top, results = stream.run()
+        assert results == [(model.NON_HT, 1, 2)], (symbol, results)
+        assert any(text == "PPDU 1 aborted" for _, text in top.log)
+
+
+def test_symbol_closing_not_whole_is_ignored():
+    later = range(448, model.SUBCARRIERS)
+    missing = [k for k in WHOLE if k != 447]
+    for symbol, subcarriers in ((0, missing), (1, later), (1, missing)):
+        stream = Stream()
+        stream.ppdu(1000, received_non_ht(14), cuts={symbol: subcarriers})
+        stream.ppdu(1000 + NEXT_PPDU, received_non_ht(15))
+        _, results = stream.run()
+        assert results == [(model.NON_HT, 1, 2)], (symbol, results)
+
+
+def test_burst_restarts_at_subcarrier_zero():
+    received = received_non_ht(16)
+    stream = Stream()
+    stream.symbol(1000, 0, received, CUT)
+    stream.ppdu(1000 + len(CUT), received)
+    top, results = stream.run()
+    assert results == [(model.NON_HT, 1, 2)]
+    assert top.opens == [1000, 1000 + len(CUT)]
+
+
+def test_symbol0_from_later_subcarrier_opens_and_aborts_nothing():
+    stream = Stream()
+    stream.ppdu(1000, received_non_ht(17), cuts={0: range(708, model.SUBCARRIERS)})
+    stream.ppdu(1000 + NEXT_PPDU, received_non_ht(18))
+    top, results = stream.run()
+    assert results == [(model.NON_HT, 0, 1)]
+    assert top.opens == [1000 + NEXT_PPDU]
+
+    # between symbols 1 and 2 of an open PPDU, whose result still comes
+    received = received_non_ht(19)
+    stream = Stream()
+    stream.ppdu(1000, received)
+    stream.symbol(1000 + 2720 + 1800, 0, received, range(708, model.SUBCARRIERS))
+    top, results = stream.run()
+    assert [result[1:] for result in results] == [(0, 1)]
+    assert top.opens == [1000]
+
+
+def test_symbol0_again_after_its_close():
+    # the same symbol 0 again after its close is a burst of its own, which neither opens nor aborts
+    received = received_non_ht(20)
+    stream = Stream()
+    stream.symbol(1000, 0, received)
+    stream.symbol(1000 + model.SUBCARRIERS, 0, received, range(5, model.SUBCARRIERS))
+    stream.symbol(1000 + 2720, 1, received)
+    stream.symbol(1000 + 2 * 2720, 2, received)
+    top, results = stream.run()
+    assert results == [(model.NON_HT, 0, 1)]
+    assert top.opens == [1000]
+
+
+def test_misaligned_close_ends_ppdu_whatever_wholeness():
+    stream = Stream()
+    stream.ppdu(1000, received_non_ht(21), cuts={1: range(448, model.SUBCARRIERS)}, shifts={1: {5: 1}})
+    _, results = stream.run()
+    assert results == [(model.INVALID, 0, 1)]
+
+
+def test_core_reset_inside_lltf():
+    # The first subcarrier taken after the reset is the one in cycle reset + hold + 6. None of these
+    # opens a PPDU, so the next one is sequence 1 with nothing lost.
+    for reset, first in ((655, 708), (-100, 300), (200, 892)):
+        stream = Stream()
+        stream.ppdu(1000, received_non_ht(22))
+        stream.events.append((1000 + reset, "core_reset", [first - reset - model.FIRST_ACCEPT_AFTER_RELEASE]))
+        stream.ppdu(1000 + NEXT_PPDU, received_non_ht(23))
+        top, results = stream.run()
+        assert results == [(model.NON_HT, 0, 1)], (reset, results)
+        opened = [1000 + NEXT_PPDU] if reset < 0 else [1000, 1000 + NEXT_PPDU]
+        assert top.opens == opened, (reset, top.opens)
+        assert top.checks[0] == ("core_reset", 1000 + reset, 1000 + first - 1)
+
+
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 
 
@@ -373,11 +511,12 @@ def expect_lines(path):
 
 
 def test_committed_top_case_matches_model():
-    folder = os.path.join(CASES, "top", "misaligned")
-    top = model.TopModel(*model.read_top_case(folder))
-    results = [line for line in expect_lines(os.path.join(folder, "expect.txt")) if line.startswith("R ")]
-    assert model.format_top_expect(top.run()) == results
-    assert top.ambiguities() == []
+    for name in ("misaligned", "lltf_cut", "lltf_reset"):
+        folder = os.path.join(CASES, "top", name)
+        top = model.TopModel(*model.read_top_case(folder))
+        results = [line for line in expect_lines(os.path.join(folder, "expect.txt")) if line.startswith("R ")]
+        assert model.format_top_expect(top.run()) == results, name
+        assert top.ambiguities() == [], name
 
 
 def test_committed_antenna_case_matches_model():

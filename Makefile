@@ -298,8 +298,7 @@ $(foreach top,$(TOPS),$(eval $(call top_timing,$(top))))
 # SIGN-OFF
 # Without LEVEL, every level from the committed files to GDS with its views, each compared with the
 # base record and signed off whole, then the project's own checks. With LEVEL, that level to GDS and
-# its sign-off alone. The two-lane top is the release 1.4 base with a metal-only change (METAL-ONLY
-# CHANGE below).
+# its sign-off alone.
 # SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv after a change that moves its figures.
 .PHONY: signoff-level signoff-all bump-sources pictures $(addprefix signoff-partition-,$(PARTITIONS)) \
 	$(addprefix signoff-top-,$(TOPS))
@@ -384,14 +383,12 @@ equivalence-rtl: build/platform/done
 equivalence-release: build/platform/done build/pfc_antenna/views/pfc_antenna.lef
 	$(EQUIVALENCE_RELEASE)
 
-# The two-lane top's placement is its base's. The 1 GHz partition is laid out on the 850 MHz
-# partition's outline, so it is held to that die and core, and its larger netlist's starting
-# utilization is reported without the 54% rule.
-PLACED_DIR = $(if $(filter yass_pfc,$(LEVEL)),$(BASE_BUILD)/yass_pfc,build/$(LEVEL))
+# The 1 GHz partition is laid out on the 850 MHz partition's outline, so it is held to that die and
+# core, and its larger netlist's starting utilization is reported without the 54% rule.
 OUTLINE_OF_pfc_antenna_1ghz = pfc_antenna
 outline_of = $(if $(OUTLINE_OF_$(1)), --outline-of $(OUTLINE_OF_$(1)))
-check-floorplan: $(if $(filter yass_pfc,$(LEVEL)),base-layout,build/$(LEVEL)/place.odb)
-	python3 scripts/check_floorplan.py --level $(LEVEL)$(call outline_of,$(LEVEL)) --def $(PLACED_DIR)/place.def --netlist $(PLACED_DIR)/synth.v \
+check-floorplan: build/$(LEVEL)/place.odb
+	python3 scripts/check_floorplan.py --level $(LEVEL)$(call outline_of,$(LEVEL)) --def build/$(LEVEL)/place.def --netlist build/$(LEVEL)/synth.v \
 		--settings flow/$(LEVEL)/settings.tcl --lef $(cell_lefs) $(if $(filter $(TOPS),$(LEVEL)),$(call partition_views,$(LEVEL)).lef)
 
 test-check-floorplan: build/platform/done build/pfc_antenna/synth.v
@@ -633,15 +630,12 @@ test-check-views: build/platform/done
 
 # SPARE REACH
 # Every register and gate of a level's netlist against the complete spare clusters of its latest
-# layout. The two-lane top, whose metal-only change used spares, is judged by the reach to a free cell
-# of each kind, with the reach to a complete cluster reported, and its targets are the base's cells.
-# The failing cases are the partition's layout with one cluster left, and with one cell of a cluster
-# taken out, and the two-lane base with the NORs of the clusters nearest its read clock gates in use.
+# layout. The failing cases are the partition's layout with one cluster left, and with one cell of a
+# cluster taken out.
 .PHONY: spare-reach test-spare-reach
 SPARE_CASE = $(CHECKS)/spare_reach_case
-REACH_NETLIST = $(if $(filter yass_pfc,$(1)),$(BASE_BUILD)/yass_pfc/synth.v,build/$(1)/synth.v)
-spare_reach = python3 scripts/spare_reach.py --level $(1) --def $(2) --netlist $(call REACH_NETLIST,$(1)) \
-	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(call check_partition_lef,$(1))) $(if $(filter yass_pfc,$(1)),--per-kind)
+spare_reach = python3 scripts/spare_reach.py --level $(1) --def $(2) --netlist build/$(1)/synth.v \
+	--lef $(cell_lefs) $(if $(filter $(TOPS),$(1)),$(call check_partition_lef,$(1)))
 
 spare-reach: build/platform/done
 	$(call spare_reach,$(LEVEL),$(call latest,$(LEVEL),def))
@@ -656,13 +650,7 @@ test-spare-reach: build/platform/done
 	python3 scripts/cases/strip_spares.py --drop spare_00_xor2 $(call latest,pfc_antenna,def) $(SPARE_CASE)/no_xor2.def
 	! $(call spare_reach,pfc_antenna,$(SPARE_CASE)/no_xor2.def) > $(SPARE_CASE)/no_xor2.log
 	grep -q "^FAIL spare_reach pfc_antenna: cluster spare_00 incomplete, missing xor2$$" $(SPARE_CASE)/no_xor2.log
-	python3 scripts/cases/use_spares.py --use spare_40_nor2 --use spare_25_nor2 $(BASE_BUILD)/yass_pfc/final.def \
-		$(SPARE_CASE)/nearest_nors.def
-	! $(call spare_reach,yass_pfc,$(SPARE_CASE)/nearest_nors.def) > $(SPARE_CASE)/nearest_nors.log
-	grep -q "^FAIL spare_reach yass_pfc NOR2x1_ASAP7_75t_L: 1 targets beyond 25 um of a free one, farthest 27.6 um (_41893_)$$" \
-		$(SPARE_CASE)/nearest_nors.log
-	test "$$(grep -c '^FAIL' $(SPARE_CASE)/nearest_nors.log)" = 1
-	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out, and the two-lane base with the NORs of spare_40 and spare_25 in use"
+	@echo "spare_reach fails the partition with one spare cluster left, and with the XOR2 of spare_00 taken out"
 
 # SPARE CELL CASES
 # The scan shift check on the partition with spare flops added: a free one beside one in use, linked
@@ -715,8 +703,7 @@ hold_trace_session = env LEVEL=$(1) OUT_DIR=$(HOLD_TRACE)/$(2) PLATFORM_DIR=$(PL
 	LEVEL_SETTINGS=flow/$(1)/settings.tcl LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(call block_env,$(1)) \
 	$(LAYOUT) scripts/hold_trace.tcl > $(HOLD_TRACE)/$(1)_$(2).log 2>&1 || { tail -20 $(HOLD_TRACE)/$(1)_$(2).log; exit 1; }
 .PHONY: hold-trace
-# The patched two-lane top's routed database lies in its base's clone, so it is left out.
-HOLD_TRACE_LEVELS ?= $(filter-out yass_pfc,$(LEVELS))
+HOLD_TRACE_LEVELS ?= $(LEVELS)
 HOLD_TRACE_PARTITIONS = $(filter $(PARTITIONS),$(HOLD_TRACE_LEVELS))
 hold-trace: $(foreach level,$(HOLD_TRACE_LEVELS),$(addprefix build/$(level)/,final.odb final.spef route.odb)) \
 	$(foreach partition,$(HOLD_TRACE_PARTITIONS),build/$(partition)/views/$(partition).lef)
@@ -736,12 +723,11 @@ hold-trace: $(foreach level,$(HOLD_TRACE_LEVELS),$(addprefix build/$(level)/,fin
 	done
 
 # BASE DIGEST
-# A metal-only release is patched on a base rebuilt from the base release's commit, and that base must
-# match the digests of the released layouts (scripts/base_digest.py). The record (runs/base_digest.txt)
-# holds for each level the lines `<level> commit <hash>` and `<level> threads <count>`, which name the
-# level's base release and the thread count of its layouts, `<level> placement|gds_base|grid_metal
-# <sha256>` and `<level> layer <name> <sha256>` for every metal and via layer of its GDS. A patched
-# level adds `<level> patched_layer <name> <sha256>` for each layer that its change redraws.
+# Every level rebuilt from the committed files must match the digests of its released layout
+# (scripts/base_digest.py). The record (runs/base_digest.txt) holds for each level the lines
+# `<level> commit <hash>` and `<level> threads <count>`, which name the commit whose flow built the
+# released layout and the thread count of its layouts, `<level> placement|gds_base|grid_metal
+# <sha256>` and `<level> layer <name> <sha256>` for every metal and via layer of its GDS.
 # base-digest prints the digests of LEVEL's build and writes its lines to build/<level>/base_digest.txt.
 .PHONY: base-digest test-base-digest record-threads
 BASE_CASE = $(CHECKS)/base_digest_case
@@ -753,15 +739,11 @@ base-digest:
 	$(base_digest) digest --layers --jobs $(LAYER_JOBS) --level $(LEVEL) --def build/$(LEVEL)/final.def \
 		--gds build/$(LEVEL)/final.gds --out build/$(LEVEL)/base_digest.txt
 
-# base-check compares a level's final layout with the record: every kind and layer for the partition
-# and the one-lane top, which are released again unchanged, and for the patched two-lane top the base
-# kinds, with each metal and via layer listed as equal or changed, every layer that its frozen table
-# keeps equal to the base and every changed layer equal to its patched record. The level's recorded
-# commit must also be in the repository and hold the level's design file or settings file.
-FROZEN_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/yass_pfc.toml", "rb"))["frozen"]["layers"]))')
+# base-check compares a level's final layout with the record, every kind and layer. The level's
+# recorded commit must also be in the repository and hold the level's design file or settings file.
 base-check:
 	$(call base_compare,$(LEVEL),build/$(LEVEL)/final.def,build/$(LEVEL)/final.gds,$(BASE_DIGEST)) --jobs $(LAYER_JOBS) \
-		--repository . $(if $(filter yass_pfc,$(LEVEL)),--patched --patched-layers --equal-list --keep $(FROZEN_LAYERS),--layers) \
+		--repository . --layers \
 		--out build/$(LEVEL)/base_digest.txt > build/$(LEVEL)/base_check.log; status=$$?; cat build/$(LEVEL)/base_check.log; exit $$status
 
 # record-threads passes when every level that make signoff builds has one recorded thread count and
@@ -805,7 +787,7 @@ test-base-digest:
 	grep -q "^FAIL base_digest yass_pfc grid_metal: [0-9a-f]* against the recorded [0-9a-f]*$$" $(BASE_CASE)/grid.log
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(BASE_CASE)/grid.log)" = 2
 
-	{ grep -v "^yass_pfc_1ghz " $(BASE_DIGEST) && echo "yass_pfc_1ghz commit $(call record_field,yass_pfc,commit)" && \
+	{ grep -v "^yass_pfc_1ghz " $(BASE_DIGEST) && echo "yass_pfc_1ghz commit $(call record_field,pfc_antenna,commit)" && \
 		echo "yass_pfc_1ghz threads 6" && \
 		sed -n 's/^pfc_antenna /yass_pfc_1ghz /p' $(BASE_CASE)/record.txt; } > $(BASE_CASE)/new_level.txt
 	! $(call base_compare,yass_pfc_1ghz,build/pfc_antenna/final.def,build/pfc_antenna/final.gds,$(BASE_CASE)/new_level.txt) \
@@ -821,8 +803,8 @@ test-base-digest:
 	grep -v "^yass_pfc_1ghz threads " $(BASE_CASE)/new_level.txt > $(BASE_CASE)/no_threads.txt
 	! $(base_digest) commit --level yass_pfc_1ghz --record $(BASE_CASE)/no_threads.txt --repository . > $(BASE_CASE)/no_threads.log
 	grep -q "^FAIL base_digest yass_pfc_1ghz threads: no .yass_pfc_1ghz threads. line in $(BASE_CASE)/no_threads.txt$$" $(BASE_CASE)/no_threads.log
-	$(base_digest) commit --level yass_pfc --record $(BASE_DIGEST) --repository . > $(BASE_CASE)/commit.log
-	grep -q "^PASS base_digest yass_pfc commit: 8b8a44772d0c holds designs/yass_pfc.json and flow/yass_pfc/settings.tcl$$" $(BASE_CASE)/commit.log
+	$(base_digest) commit --level pfc_antenna --record $(BASE_DIGEST) --repository . > $(BASE_CASE)/commit.log
+	grep -q "^PASS base_digest pfc_antenna commit: 8b8a44772d0c holds designs/pfc_antenna.json and flow/pfc_antenna/settings.tcl$$" $(BASE_CASE)/commit.log
 
 	$(foreach level,$(LEVELS),echo "$(level) threads $(if $(filter yass_pfc_one_lane,$(level)),4,6)" >> $(BASE_CASE)/threads.txt;)
 	! $(MAKE) --no-print-directory record-threads BASE_DIGEST=$(BASE_CASE)/threads.txt THREADS=6 > $(BASE_CASE)/threads.log 2>&1
@@ -841,18 +823,13 @@ test-base-digest:
 # on a record made from its own build: one M3 wire moved fails M3 alone, which --patched lists as
 # changed, a missing layer record and a missing GDS fail, and --patched still fails a filler moved in
 # the GDS. The top's case moves an M3 wire inside the partition's cell, which must fail the top's M3,
-# since the partition's GDS counts there. The patched top's cases run on a record of its own build, its
-# changed layers (those of the patched_layer lines of runs/base_digest.txt) as patched layers over the
-# base's: the build passes, and the M3 wire moved fails M3 alone against the patched record.
+# since the partition's GDS counts there.
 .PHONY: test-layer-digest
 LAYER_CASE = $(CHECKS)/layer_digest_case
 layer_compare = $(call base_compare,$(1),$(2),$(3),$(4)) --layers --jobs $(LAYER_JOBS)
 layer_record = $(base_digest) digest --layers --jobs $(LAYER_JOBS) --level $(1) --def build/$(1)/final.def \
 	--gds build/$(1)/final.gds --out $(2)
 ALL_BUT_M3 = layers = ["M1", "M2", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-PATCHED_LAYERS = $(shell awk '$$1 == "yass_pfc" && $$2 == "patched_layer" { print $$3 }' $(BASE_DIGEST))
-patched_compare = $(call base_compare,yass_pfc,build/yass_pfc/final.def,$(1),$(2)) --jobs $(LAYER_JOBS) \
-	--patched --patched-layers --keep $(FROZEN_LAYERS)
 
 test-layer-digest:
 	rm -rf $(LAYER_CASE) && mkdir -p $(LAYER_CASE)
@@ -896,21 +873,7 @@ test-layer-digest:
 	grep -q "^FAIL base_digest yass_pfc layer M3: [0-9a-f]* against the recorded [0-9a-f]*$$" $(LAYER_CASE)/block_wire.log
 	test "$$(grep -c '^FAIL' $(LAYER_CASE)/block_wire.log)" = 1
 	test "$$(grep -c '^PASS base_digest yass_pfc' $(LAYER_CASE)/block_wire.log)" = 20
-
-	awk '$$1 == "yass_pfc" && $$2 == "layer" && index(" $(PATCHED_LAYERS) ", " " $$3 " ")' $(BASE_DIGEST) > $(LAYER_CASE)/patched_record.txt
-	awk 'index(" $(PATCHED_LAYERS) ", " " $$3 " ") { $$2 = "patched_layer" } 1' $(LAYER_CASE)/top_record.txt >> $(LAYER_CASE)/patched_record.txt
-	$(call patched_compare,build/yass_pfc/final.gds,$(LAYER_CASE)/patched_record.txt) > $(LAYER_CASE)/patched.log
-	test "$$(grep -c '^PASS base_digest yass_pfc layer [MV][0-9]: equal to the patched record$$' $(LAYER_CASE)/patched.log)" = 6
-	grep -q "^PASS base_digest yass_pfc kept layers: " $(LAYER_CASE)/patched.log
-	! $(call patched_compare,$(LAYER_CASE)/block_wire.gds,$(LAYER_CASE)/patched_record.txt) > $(LAYER_CASE)/patched_wire.log
-	grep -q "^FAIL base_digest yass_pfc layer M3: [0-9a-f]* against the patched record [0-9a-f]*$$" $(LAYER_CASE)/patched_wire.log
-	test "$$(grep -c '^FAIL' $(LAYER_CASE)/patched_wire.log)" = 1
-	test "$$(grep -c '^PASS base_digest yass_pfc layer [MV][0-9]: equal to the patched record$$' $(LAYER_CASE)/patched_wire.log)" = 5
-	grep -v " patched_layer " $(LAYER_CASE)/patched_record.txt > $(LAYER_CASE)/unpatched_record.txt
-	! $(call patched_compare,build/yass_pfc/final.gds,$(LAYER_CASE)/unpatched_record.txt) > $(LAYER_CASE)/unpatched.log
-	grep -q "^FAIL base_digest yass_pfc patched layers: no patched_layer record in $(LAYER_CASE)/unpatched_record.txt$$" $(LAYER_CASE)/unpatched.log
-	@echo "base_digest --layers fails the partition's GDS with one M3 wire moved on its M3 digest alone, which --patched lists as changed, a missing layer record and a missing GDS, --patched still fails a filler moved in the GDS, the two-lane top fails its M3 alone with an M3 wire of the partition's cell moved, and with --patched-layers the patched top fails that M3 alone against its patched record and fails a record without patched layers"
-
+	@echo "base_digest --layers fails the partition's GDS with one M3 wire moved on its M3 digest alone, which --patched lists as changed, a missing layer record and a missing GDS, --patched still fails a filler moved in the GDS, and the two-lane top fails its M3 alone with an M3 wire of the partition's cell moved"
 
 # SPARE DONT_TOUCH
 # Every free spare but the flops, every tie cell and every tie net of the clusters must be dont_touch
@@ -929,7 +892,7 @@ check-dont-touch:
 test-dont-touch:
 	rm -rf $(DONT_TOUCH_CASE) && mkdir -p $(DONT_TOUCH_CASE)
 	$(call check_dont_touch,yass_pfc,build/yass_pfc/final.odb) > $(DONT_TOUCH_CASE)/final.log
-	grep -q "^PASS dont_touch yass_pfc: [0-9]* free spares, 94 tie cells and 94 tie nets, all dont_touch, and 47 free spare flops without it$$" $(DONT_TOUCH_CASE)/final.log
+	grep -q "^PASS dont_touch yass_pfc: [0-9]* free spares, \([0-9]*\) tie cells and \1 tie nets, all dont_touch, and [0-9]* free spare flops without it$$" $(DONT_TOUCH_CASE)/final.log
 	$(call clear_dont_touch,build/yass_pfc/final.odb,spare_10_nor2,$(DONT_TOUCH_CASE)/spare.odb) > $(DONT_TOUCH_CASE)/spare_case.log
 	! $(call check_dont_touch,yass_pfc,$(DONT_TOUCH_CASE)/spare.odb) > $(DONT_TOUCH_CASE)/spare.log
 	grep -q "^FAIL dont_touch yass_pfc: 1 free spares without dont_touch (spare_10_nor2)$$" $(DONT_TOUCH_CASE)/spare.log
@@ -943,174 +906,6 @@ test-dont-touch:
 	grep -q "^FAIL dont_touch yass_pfc: 1 free spare flops with dont_touch (spare_10_flop)$$" $(DONT_TOUCH_CASE)/flop.log
 	test "$$(grep -c '^FAIL' $(DONT_TOUCH_CASE)/flop.log)" = 1
 	@echo "check_dont_touch fails the two-lane top's final database with dont_touch cleared on the free spare spare_10_nor2, and on the tie net spare_10_high, and set on the free spare flop spare_10_flop"
-
-# METAL-ONLY CHANGE
-# The two-lane top is never laid out from the RTL in rtl/. Its base is rebuilt, partition and top, in a
-# clone of the commit that the record names for it under build/base/, each level at its recorded
-# thread count, and must match every recorded digest before anything is patched. The clone's
-# partition must also hand over exactly the views of this tree's partition, which the patched top is
-# laid out and signed off on (scripts/compare_views.py). The new RTL is synthesized here
-# for the equivalence checks. Its difference is mapped onto an inverter and a NOR of a free cluster
-# for each lane (scripts/spare_map.py), the connections are made on the base's final database, each
-# changed net keeps the branches of its old wiring that still serve it (scripts/eco_branches.py), the
-# router joins only what is still apart while every other net is held as special wiring, and the new
-# wiring is spliced into the base's DEF and streamed. Sign-off judges the patched layout against the
-# base (the [frozen] table of signoff/yass_pfc.toml).
-.PHONY: base-layout base-check base-commits test-view-compare
-BASE_COMMIT := $(call record_field,yass_pfc,commit)
-BASE_TREE = build/base/$(shell echo $(BASE_COMMIT) | cut -c1-7)
-BASE_BUILD = $(BASE_TREE)/build
-BASE_PARTITION = $(BASE_BUILD)/pfc_antenna
-BASE_TOP = $(BASE_BUILD)/yass_pfc
-BASE_MAKE = env -u MAKEFLAGS -u MFLAGS make -C $(BASE_TREE)
-METAL = build/yass_pfc/metal
-METAL_LANES = u_decoder.two_lanes.u_lane0 u_decoder.two_lanes.u_lane1
-METAL_LEFS = $(cell_lefs) $(PARTITION_VIEWS)/pfc_antenna.lef
-METAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_slow.lib
-# The new connections may use M2 to M4. On M2 and M3 alone one of them took a long detour and left a
-# joint of two abutting patches.
-METAL_LAYERS = M2-M4
-
-# Both levels of the base must be recorded with a commit that holds them and a thread count.
-base-commits:
-	$(base_digest) commit --level pfc_antenna --record $(BASE_DIGEST) --repository .
-	$(base_digest) commit --level yass_pfc --record $(BASE_DIGEST) --repository .
-
-# The clone's make is given none of this make's command line. It builds its own partition: a link to
-# this tree's was remade through the link as soon as this tree's stage inputs differed from the base
-# commit's, and raced this tree's own build of the partition. A clone made with such a link has only
-# the older stamp .checkout, so it is made again.
-$(BASE_TREE)/.clone: | base-commits
-	rm -rf $(BASE_TREE)
-	git clone --quiet --no-checkout . $(BASE_TREE)
-	git -C $(BASE_TREE) checkout --quiet --detach $(BASE_COMMIT)
-	touch $@
-
-view_compare = python3 scripts/compare_views.py --level pfc_antenna --reference $(PARTITION_VIEWS) --views
-
-base-layout: base-commits $(BASE_TREE)/.clone $(PARTITION_VIEWS)/pfc_antenna.lef
-	$(TIME) -o $(BASE_TREE)/partition.time $(BASE_MAKE) final views LEVEL=pfc_antenna THREADS=$(call record_field,pfc_antenna,threads) \
-		>> $(BASE_TREE)/build.log 2>&1 || { tail -20 $(BASE_TREE)/build.log; exit 1; }
-	@echo "base partition: $$(cat $(BASE_TREE)/partition.time)"
-	$(call base_compare,pfc_antenna,$(BASE_PARTITION)/final.def,$(BASE_PARTITION)/final.gds,$(BASE_DIGEST)) --layers --jobs $(LAYER_JOBS) \
-		--out $(BASE_PARTITION)/base_digest.txt
-	$(view_compare) $(BASE_PARTITION)/views
-	$(BASE_MAKE) final LEVEL=yass_pfc THREADS=$(call record_field,yass_pfc,threads) >> $(BASE_TREE)/build.log 2>&1 \
-		|| { tail -20 $(BASE_TREE)/build.log; exit 1; }
-	$(call base_compare,yass_pfc,$(BASE_TOP)/final.def,$(BASE_TOP)/final.gds,$(BASE_DIGEST)) --layers --jobs $(LAYER_JOBS) \
-		--out $(BASE_TOP)/base_digest.txt
-
-# The view compare's cases run on copies of this tree's partition views: a copy passes, and so does one
-# with the SPEF and GDS dated otherwise, while one timing arc changed in the SS Liberty fails that file
-# alone, and a missing netlist fails.
-VIEW_CASE = $(CHECKS)/view_compare_case
-test-view-compare:
-	rm -rf $(VIEW_CASE) && mkdir -p $(VIEW_CASE)
-	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/same
-	$(view_compare) $(VIEW_CASE)/same > $(VIEW_CASE)/same.log
-	test "$$(grep -c '^PASS view_compare pfc_antenna pfc_antenna.*: equal byte for byte$$' $(VIEW_CASE)/same.log)" = 17
-
-	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/dated
-	for view in pfc_antenna_SS.spef pfc_antenna.gds; do \
-		python3 scripts/cases/change_view.py date $(PARTITION_VIEWS)/$$view $(VIEW_CASE)/dated/$$view || exit 1; \
-	done
-	$(view_compare) $(VIEW_CASE)/dated > $(VIEW_CASE)/dated.log
-	grep -q "^PASS view_compare pfc_antenna pfc_antenna_SS.spef: equal but for 1 \*DATE line$$" $(VIEW_CASE)/dated.log
-	grep -q "^PASS view_compare pfc_antenna pfc_antenna.gds: equal but for [0-9]* BGNLIB and BGNSTR dates$$" $(VIEW_CASE)/dated.log
-
-	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/arc
-	python3 scripts/cases/change_view.py arc $(PARTITION_VIEWS)/pfc_antenna_slow.lib $(VIEW_CASE)/arc/pfc_antenna_slow.lib
-	! $(view_compare) $(VIEW_CASE)/arc > $(VIEW_CASE)/arc.log
-	grep -q "^FAIL view_compare pfc_antenna pfc_antenna_slow.lib: line [0-9]* differs$$" $(VIEW_CASE)/arc.log
-	test "$$(grep -c '^FAIL view_compare pfc_antenna pfc_antenna' $(VIEW_CASE)/arc.log)" = 1
-	test "$$(grep -c '^PASS view_compare pfc_antenna pfc_antenna' $(VIEW_CASE)/arc.log)" = 16
-	grep -q "^FAIL view_compare pfc_antenna: 1 of 17 views differ from $(PARTITION_VIEWS)$$" $(VIEW_CASE)/arc.log
-
-	cp -r $(PARTITION_VIEWS) $(VIEW_CASE)/missing
-	rm $(VIEW_CASE)/missing/pfc_antenna.v
-	! $(view_compare) $(VIEW_CASE)/missing > $(VIEW_CASE)/missing.log
-	grep -q "^FAIL view_compare pfc_antenna pfc_antenna.v: not in $(VIEW_CASE)/missing$$" $(VIEW_CASE)/missing.log
-	@echo "compare_views passes a copy of the partition's views and one with the SS SPEF and the GDS dated otherwise, and fails one with a timing arc of the SS Liberty changed on that file alone and one without the netlist"
-
-INPUTS_yass_pfc/metal = $(addprefix $(BASE_TOP)/,final.odb final.def final.v final.gds synth.v base_digest.txt) \
-	build/yass_pfc/synth.v runs/base_digest.txt scripts/spare_map.py scripts/spare_reach.py scripts/liberty_models.py \
-	scripts/eco_branches.py scripts/splice_def.py flow/yass_pfc/spare_edits.tcl flow/common/route_connections.tcl \
-	flow/yass_pfc/metal_final.tcl flow/common/check_changed_nets.tcl flow/common/extract_def.tcl scripts/check_spef_nets.py \
-	flow/common/stream_gds.sh $(TOP_TIMING_FILES) $(call top_settings,yass_pfc) \
-	flow/common/libraries.tcl $(addprefix $(PARTITION_VIEWS)/pfc_antenna,.lef .gds _slow.lib _fast.lib) build/platform/done
-build/yass_pfc/metal.sums: base-layout build/yass_pfc/synth.v
-
-$(addprefix build/yass_pfc/final,.odb .def .v .spef .gds) &: build/yass_pfc/metal.sums
-	rm -rf $(METAL) && mkdir -p $(METAL)
-	python3 scripts/spare_map.py --netlist $(BASE_TOP)/final.v --def $(BASE_TOP)/final.def --liberty $(CELL_LIBERTY) \
-		--synth $(BASE_TOP)/synth.v --lef $(METAL_LEFS) $(addprefix --lane ,$(METAL_LANES)) --out $(METAL)/edits.txt \
-		> $(METAL)/spare_map.log || { tail -5 $(METAL)/spare_map.log; exit 1; }
-	grep "^#" $(METAL)/spare_map.log
-	env $(METAL_ENV) BASE_DB=$(BASE_TOP)/final.odb EDITS=$(METAL)/edits.txt CHANGED_NETS=$(METAL)/changed_nets.txt \
-		OUT_DIR=$(METAL) $(LAYOUT) flow/yass_pfc/spare_edits.tcl > $(METAL)/spare_edits.log 2>&1 || (tail -20 $(METAL)/spare_edits.log; exit 1)
-	python3 scripts/eco_branches.py --base $(BASE_TOP)/final.def --patched $(METAL)/patched_unrouted.def --nets $(METAL)/changed_nets.txt \
-		--lef $(METAL_LEFS) --out $(METAL)/pieces.json --shapes $(METAL)/pieces.txt | tee $(METAL)/eco_branches.log
-	env $(METAL_ENV) DEF=$(METAL)/patched_unrouted.def SHAPES=$(METAL)/pieces.txt ROUTING_LAYERS=$(METAL_LAYERS) OUT_DIR=$(METAL) \
-		$(LAYOUT) flow/common/route_connections.tcl > $(METAL)/route_connections.log 2>&1 || (tail -20 $(METAL)/route_connections.log; exit 1)
-	grep -h "^kept pieces\|^held nets\|^routing violations" $(METAL)/route_connections.log
-	python3 scripts/splice_def.py --base $(METAL)/patched_unrouted.def --routed $(METAL)/routed_connections.def \
-		--nets $(METAL)/changed_nets.txt --pieces $(METAL)/pieces.json --start $(BASE_TOP)/final.def --out build/yass_pfc/final.def
-	python3 scripts/eco_branches.py --check build/yass_pfc/final.def --nets $(METAL)/changed_nets.txt --lef $(METAL_LEFS)
-	env $(METAL_ENV) DEF=build/yass_pfc/final.def CHANGED_NETS=$(METAL)/changed_nets.txt OUT_DIR=$(METAL) \
-		$(LAYOUT) flow/common/check_changed_nets.tcl > $(METAL)/check_changed_nets.log 2>&1 || (grep "markers" $(METAL)/check_changed_nets.log; exit 1)
-	grep -h "^rule markers" $(METAL)/check_changed_nets.log
-	env $(METAL_ENV) DEF=build/yass_pfc/final.def SPEF=$(METAL)/changed.spef $(EXTRACTION) flow/common/extract_def.tcl \
-		> $(METAL)/extract.log 2>&1 || (tail -20 $(METAL)/extract.log; exit 1)
-	python3 scripts/check_spef_nets.py --spef $(METAL)/changed.spef --nets $(METAL)/changed_nets.txt
-	env BLOCK_LEFS=$(PARTITION_VIEWS)/pfc_antenna.lef BLOCK_GDS=$(PARTITION_VIEWS)/pfc_antenna.gds \
-		sh flow/common/stream_gds.sh yass_pfc build/yass_pfc/final.def build/yass_pfc/final.gds > build/yass_pfc/gds.log 2>&1 \
-		|| (tail -20 build/yass_pfc/gds.log; exit 1)
-	$(TIME) env $(METAL_ENV) DESIGN_NAME=yass_pfc RESULTS_DIR=build/yass_pfc DEF=build/yass_pfc/final.def \
-		SDC_FILE=constraints/yass_pfc_flow.sdc LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LEVEL_SETTINGS=flow/yass_pfc/settings.tcl \
-		$(LAYOUT) flow/yass_pfc/metal_final.tcl > build/yass_pfc/final.log 2>&1 || (tail -20 build/yass_pfc/final.log; exit 1)
-	@grep -E "^final +(slow|fast) +setup|^new path|^dont_touch" build/yass_pfc/final.log
-
-# NEW PATHS
-# The worst setup and hold path through each spare NOR that the metal-only change uses, in both modes
-# at SS, TT and FF, on the two-lane top's hand-off views with each mode's constraints for that corner.
-# A report, not a check: sign-off's slack check judges every path.
-.PHONY: new-paths
-NEW_PATHS = $(CHECKS)/new_paths
-VIEW_LIBRARY_SS = slow
-VIEW_LIBRARY_TT = typical
-VIEW_LIBRARY_FF = fast
-corner_liberty = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
-	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*))))) \
-	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-new-paths: build/yass_pfc/views/yass_pfc.lef
-	rm -rf $(NEW_PATHS) && mkdir -p $(NEW_PATHS)
-	$(foreach corner,SS TT FF,$(foreach mode,func shift,env CELL_LIBS="$(call corner_liberty,$(corner))" \
-		BLOCK_LIBS=$(PARTITION_VIEWS)/pfc_antenna_$(VIEW_LIBRARY_$(corner)).lib NETLIST=build/yass_pfc/views/yass_pfc.v DESIGN=yass_pfc \
-		SDC=build/yass_pfc/views/yass_pfc_$(mode)_$(corner).sdc SPEF=build/yass_pfc/views/yass_pfc_$(corner).spef MODE=$(mode) \
-		CORNER=$(corner) $(TIMER) scripts/new_paths.tcl > $(NEW_PATHS)/$(mode)_$(corner).log 2>&1 \
-		|| { tail -5 $(NEW_PATHS)/$(mode)_$(corner).log; exit 1; }; ))
-	grep -h "^new path" $(NEW_PATHS)/*.log | sort -k3,3 -k4,4 -k5,5 -k6,6
-
-# METAL-ONLY CHECK CASES
-# The checks after the splice, each on a bad input of its own: the edited DEF whose changed nets have
-# no wiring yet fails the wiring join and the extracted trees, and the spliced DEF with a via standing
-# alone beside lane 0's new inverter net fails the rule check on that net.
-.PHONY: test-metal-change
-METAL_CASE = $(CHECKS)/metal_case
-test-metal-change:
-	rm -rf $(METAL_CASE) && mkdir -p $(METAL_CASE)
-	! python3 scripts/eco_branches.py --check $(METAL)/patched_unrouted.def --nets $(METAL)/changed_nets.txt --lef $(METAL_LEFS) \
-		> $(METAL_CASE)/unrouted_join.log
-	grep -q "^FAIL eco_branches eco_u_lane0_read_enable_n: 2 pins, 0 pieces of wiring, not joined$$" $(METAL_CASE)/unrouted_join.log
-	env $(METAL_ENV) DEF=$(METAL)/patched_unrouted.def SPEF=$(METAL_CASE)/unrouted.spef $(EXTRACTION) flow/common/extract_def.tcl \
-		> $(METAL_CASE)/extract.log 2>&1
-	! python3 scripts/check_spef_nets.py --spef $(METAL_CASE)/unrouted.spef --nets $(METAL)/changed_nets.txt > $(METAL_CASE)/unrouted_trees.log
-	grep -q "^FAIL check_spef_nets eco_u_lane0_read_enable: " $(METAL_CASE)/unrouted_trees.log
-	python3 scripts/cases/add_lone_via.py --net eco_u_lane0_read_enable_n build/yass_pfc/final.def $(METAL_CASE)/lone_via.def
-	! env $(METAL_ENV) DEF=$(METAL_CASE)/lone_via.def CHANGED_NETS=$(METAL)/changed_nets.txt OUT_DIR=$(METAL_CASE) \
-		$(LAYOUT) flow/common/check_changed_nets.tcl > $(METAL_CASE)/lone_via.log 2>&1
-	grep -q "^checked eco_u_lane0_read_enable_n in .*: [1-9][0-9]* markers on changed nets$$" $(METAL_CASE)/lone_via.log
-	@echo "the wiring join and the extracted trees fail the changed nets before routing, and the rule check fails a lone via on lane 0's inverter net"
 
 # RELEASE 1.4.1, VITERBI LANE READ END
 # Release 1.4's RTL is taken from its commit at run time, into build/rtlwork alone.

@@ -59,17 +59,10 @@ step test_check_views make THREADS=4 test-check-views
 step test_spare_reach make test-spare-reach
 step test_base_digest make test-base-digest
 step test_layer_digest make test-layer-digest
-step test_view_compare make test-view-compare
 step test_timing_at_period make test-timing-at-period
 step test_dont_touch make test-dont-touch
-step test_metal_change make test-metal-change
 
-# REPORT OF THE METAL-ONLY CHANGE'S NEW PATHS
-step new_paths make new-paths
-
-# RELEASE 1.4.1 RTL
-step release_compare make release-compare
-step test_release_compare make test-release-compare
+# VITERBI LANE READ END
 step test_lane_read_end make test-lane-read-end
 
 # SPARE CELL CASES

@@ -5,6 +5,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import pfc_model as model
 import transmitter
 
@@ -517,6 +518,49 @@ def test_committed_top_case_matches_model():
         results = [line for line in expect_lines(os.path.join(folder, "expect.txt")) if line.startswith("R ")]
         assert model.format_top_expect(top.run()) == results, name
         assert top.ambiguities() == [], name
+
+
+# The new ANTENNA_ENABLE packets of enable_window meet the opening of their PPDU, which the model refuses.
+# Those results must be misaligned closes of symbol 0 under the new tag, and every other result the model's.
+def check_enable_window(folder):
+    case = model.read_top_case(folder)
+    top = model.TopModel(*case)
+    packets = top.run()
+    meets = {}
+    for check in top.checks:
+        if check[0] == "config":
+            for opened in top.opens:
+                if check[1] < opened <= check[2] + model.SETTLE:
+                    meets[opened] = check[1]
+    assert len(meets) == 2 and len(top.ambiguities()) == 2, top.ambiguities()
+    assert all(opened - queued == gen_cases.WINDOW_OFFSET for opened, queued in meets.items()), meets
+
+    tags = {}
+    for cycle, name, arguments in case[-1]:
+        if name == "config":
+            for beat in arguments:
+                if beat >> 32 == model.REGISTER_CONFIG_TAG:
+                    tags[cycle] = beat & 0xFFFF
+    results = [line for line in expect_lines(os.path.join(folder, "expect.txt")) if line.startswith("R ")]
+    assert len(results) == len(packets)
+    window = 0
+    for line, packet in zip(results, packets):
+        beats = packet["beats"]
+        opened = top.opens[((beats[0] >> 40) & 0xFF) - 1]
+        if opened not in meets:
+            assert line == model.format_top_expect([packet])[0]
+            continue
+        config = model.Config()
+        config.write(model.REGISTER_CONFIG_TAG, tags[meets[opened]])
+        expected = model.Ppdu((beats[0] >> 40) & 0xFF, config).result(model.INVALID, 0, misaligned=1)
+        expected[0] |= beats[0] & (0xFF << 32)
+        assert line == "R %d %s" % (opened + model.LAST_SUBCARRIER, " ".join("%016x" % beat for beat in expected))
+        window += 1
+    assert window == 2
+
+
+def test_committed_enable_window_case():
+    check_enable_window(os.path.join(CASES, "top", "enable_window"))
 
 
 def test_committed_antenna_case_matches_model():

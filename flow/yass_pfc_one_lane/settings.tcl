@@ -24,5 +24,7 @@ set strip_macros {
 
 # TIMING REPAIR
 # At 15 ps the repair left 78 ps at SS on the lane's adder path from the soft-bit store's lane select,
-# whose register sits 70 ps later on the tree than the lane's (run R20b, release 1.3 record).
-set setup_margin 60                   ;# ps
+# whose register sits 70 ps later on the tree than the lane's (run R20b, release 1.3 record). At 60 ps
+# the layout of the mended RTL kept 93.5 ps on the path metric update, whose registers' clock gate
+# branch came out 82 ps ahead of the lane gate's branch that launches it (R46).
+set setup_margin 110                  ;# ps

@@ -313,8 +313,10 @@ signoff-level: build/$(LEVEL)/final.def build/$(LEVEL)/final.gds
 
 # The partitions of both grades go side by side, then the tops, which depend only on their
 # partition's views. Every level must be recorded at one thread count, since one make builds them
-# all (record-threads).
+# all (record-threads). The platform copy is made first, because two makes that each found it
+# missing both wrote it and one stopped.
 signoff-all: record-threads
+	$(MAKE) build/platform/done build/tools.version
 	$(MAKE) -j 2 $(addprefix signoff-partition-,$(PARTITIONS))
 	$(MAKE) -j 2 $(addprefix signoff-top-,$(TOPS))
 	$(MAKE) own-checks

@@ -103,7 +103,7 @@ LAYOUT_ENV = DESIGN_NAME=$(call design_top,$*) RESULTS_DIR=build/$* SYNTH_NETLIS
 PARTITION_VIEWS = build/pfc_antenna/views
 block_env = $(if $(filter $(TOPS),$(1)),BLOCK_LEFS=$(call partition_views,$(1)).lef \
 	BLOCK_LIBS=$(call partition_views,$(1))_slow.lib BLOCK_GDS=$(call partition_views,$(1)).gds \
-	$(if $(filter $(PORT_LATENCY_PARTITIONS),$(call partition_of,$(1))),PARTITION_PORT_LATENCY=$(call port_latency,$(1))))
+	$(if $(call port_latency,$(1)),PARTITION_PORT_LATENCY=$(call port_latency,$(1))))
 
 FLOORPLAN_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_swap.tcl
 PLACE_FILES = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
@@ -250,10 +250,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level),$(call flow_of,$(level)),$(call constraints_of,$(level)))))
 
 # PORT REGISTER LATENCY
-# The 1 GHz partition also hands over the latency of the registers that launch its outputs, on which
-# its top balances each partition's clock pin (flow/pfc_antenna/port_latency.tcl).
-PORT_LATENCY_PARTITIONS = pfc_antenna_1ghz
-port_latency = $(if $(filter $(PORT_LATENCY_PARTITIONS),$(call partition_of,$(1))),$(call partition_views,$(1))_port_latency.txt)
+# Each partition also hands over the latency of the registers that launch its outputs, on which the
+# two-lane tops balance each partition's clock pin (flow/pfc_antenna/port_latency.tcl). The one-lane
+# top keeps the midpoint of the view's register latency: on its layout of the mended RTL the output
+# registers' balance took its partition-output hold cells from 263 to 83 but its macro-pin cells from
+# 197 to 739 (R49a).
+PORT_LATENCY_TOPS = yass_pfc yass_pfc_1ghz
+PORT_LATENCY_PARTITIONS = $(sort $(foreach top,$(PORT_LATENCY_TOPS),$(call partition_of,$(top))))
+port_latency = $(if $(filter $(PORT_LATENCY_TOPS),$(1)),$(call partition_views,$(1))_port_latency.txt)
 define partition_port_latency
 INPUTS_$(1)/port_latency = $(addprefix build/$(1)/views/$(1),.v _FF.spef _SS.spef _func_FF.sdc _func_SS.sdc) \
 	flow/pfc_antenna/port_latency.tcl build/platform/done

@@ -424,7 +424,8 @@ inside its abstract, and each of the eight copies has its own. The chip sees non
 inputs are tied inside each cluster and their outputs are open.
 
 Each cluster holds one of each kind of the specification's table (two ``INVx2``), so a level has
-as many spares of each kind as it has clusters. In the layouts of release 1.4 (run R28):
+as many spares of each kind as it has clusters. In the layouts of release 1.6 (the partition's of
+release 1.4, run R28, and the tops' of runs R46, R46b and R49a):
 
 .. list-table::
    :header-rows: 1
@@ -433,48 +434,54 @@ as many spares of each kind as it has clusters. In the layouts of release 1.4 (r
      - Clusters
      - Cells
      - Area
-     - Places
    * - ``pfc_antenna``
      - 8
      - 112
      - 12.83 um²
-     - between the estimate banks, along the data flow from the FFT input registers at the south
-       edge to the output registers at the north edge
    * - ``yass_pfc``
-     - 47
-     - 658
-     - 75.38 um²
-     - 33 in the strip (around both lanes, the soft-bit store, the combine tree and the MAC-side
-       logic), 5 in the channel between the partition rows, 4 in the channels between columns and
-       5 at the south ends of those channels, beside the FFT input logic
+     - 48
+     - 672
+     - 76.98 um²
    * - ``yass_pfc_one_lane``
-     - 49
-     - 686
-     - 78.59 um²
-     - 30 in the strip, 8 in the channel between the rows, 6 in the channels between columns and
-       5 at their south ends
+     - 46
+     - 644
+     - 73.77 um²
+   * - ``yass_pfc_1ghz``
+     - 45
+     - 630
+     - 72.17 um²
+
+The partition's clusters lie between the estimate banks, along the data flow from the FFT input
+registers at the south edge to the output registers at the north edge. The tops' lie mostly in the
+strip, around the lanes, the soft-bit store, the combine tree and the MAC-side logic, and the rest
+in the channels between the partitions and at their south ends, beside the FFT input logic (see the
+layout pictures).
 
 The clusters are placed by the flow from each layout's own cells, so a layout of another netlist
 carries others, in other places. The spares' cells are named ``spare_NN_<kind>`` in every netlist
 and DEF handed over, the partition's under each copy's instance.
 
-A fix is made on the released base and never on a new layout. Release 1.4.1 is the first, and
-its procedure is ``make signoff`` itself (the README's Building and testing):
+A fix is made on the released base and never on a new layout. Release 1.4.1 made the first, on
+the two-lane top. Its rules are those of the Makefile at commit 2d631a7 (release 1.5), where ``make
+signoff`` rebuilt the base and patched it, and the scripts that they name are still in the tree
+outside the build. Release 1.6 changed the top's control logic beyond what spares can carry, so
+every top was laid out again from the RTL, and the base record now holds those layouts. A later
+metal-only fix starts from them with those rules brought back:
 
-1. Rebuild the base. The record ``runs/base_digest.txt`` names for each level the commit of its base
-   release and the thread count of its layouts (8b8a447 and six for all three levels), so that a
-   level added later, such as one of the 1 GHz grade, is fixed on its own base. Each level is built
+1. Rebuild the base. The record ``runs/base_digest.txt`` names for each level the commit whose flow
+   built its released layout and the thread count of its layouts (six for every level), so that
+   each level is fixed on its own base. Each level is built
    at its own count. ``make signoff`` stops unless every level that it builds is recorded at one
    count and ``THREADS`` is that count (``make record-threads``), and a level with no count is built
    at four. ``make base-check`` fails when a level's commit is not in the repository or holds neither
-   its design file nor its settings file. The partition and the one-lane top are laid out by the
-   release's flow, which is the base's for them, and must equal every recorded digest: placement
+   its design file nor its settings file. Each level is laid out by the release's flow and must
+   equal every recorded digest: placement
    (every component, place and orientation, fill and taps), the GDS base layers (front-end layers,
    V0 and the cells' own M1), the supply grid above the signal layers, and each metal and via layer
    of the GDS (``make base-check``). A layout tool of another version can place or route otherwise,
    and the digests are the only proof that the rebuild is the released base.
 
-   The two-lane top's base is built by ``make base-layout`` in a clone of its commit under
+   In release 1.4.1 the two-lane top's base was built by ``make base-layout`` in a clone of its commit under
    ``build/base/``, partition and top alike, at the recorded counts. A clone that reached this
    tree's partition by a link would remake it in place as soon as the tree's stage inputs differ
    from the base commit's, as they do while a new level is added. The clone's partition must equal
@@ -546,9 +553,32 @@ flops beside its 94 tie cells, and four are in use. Its masks V1, M2, V2, M3, V3
 among them, is release 1.4's. M1's mask is equal because the new vias' M1 enclosures lie inside the
 cells' pin metal.
 
-The patched digests of those six layers come from R38, a rebuild of release 1.4.1 at commit 586c23e
-(release 1.4.1's flow) whose base matched every recorded digest. Release 1.4.1's own layouts were
-not digested.
+The patched digests of those six layers came from R38, a rebuild of release 1.4.1 at commit 586c23e
+(release 1.4.1's flow) whose base matched every recorded digest. Release 1.6 laid the top out again,
+and the record no longer holds them.
+
+Release 1.6
+-----------
+
+Release 1.6 changes how a top treats L-LTF symbols that it did not take whole and antennas enabled
+as symbol 0 starts (interface specification, Stream, When a configuration takes effect, Core reset
+alone, Misaligned burst, Where requests meet). A receiver built on the block sees these differences:
+
+- A PPDU whose symbol 0 or 1 is cut short, or runs with a subcarrier missing or out of order, gives
+  no result. It stays open until the next symbol 0 from subcarrier 0, whose result counts it in
+  ``lost_count``, and no configuration packet is taken while it is open.
+- A symbol 0 that does not start at subcarrier 0, such as the rest of a PPDU after a core reset
+  alone, opens no PPDU and aborts none. After a core reset inside symbol 0, the next whole PPDU has
+  sequence number 1 and ``lost_count`` 0.
+- An ANTENNA_ENABLE that enables an antenna, below the reference or above it, and is taken while
+  the first subcarriers of a symbol 0 are on their way to the top gives a misaligned result
+  (format 15, closing symbol 0). Sent a few cycles earlier the PPDU runs whole under the new value,
+  and sent later it runs under the old one. The MAC side avoids all three by sending configuration
+  packets between PPDUs.
+
+Every result of the top cases that release 1.5 played is unchanged, and the partitions are release
+1.5's on every layer. The three tops are new layouts of the same outlines, pins, grid and
+scan chains.
 
 1 GHz grade
 ===========

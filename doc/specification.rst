@@ -760,6 +760,14 @@ and stood open since release 1.0. The two-lane RTL is proved equal to release 1.
 "Two-lane RTL against release 1.1"), and its outline stays frozen. The one-lane top has an outline
 of its own (section "One-lane build").
 
+It was opened at commit 29d0c4f for release 1.4.1, to hold each two-lane lane's survivor memory
+read off in a traceback's last step, a change made on the released layout in metal alone. It was
+opened again at commit 53bbbd7 for release 1.6, so that a PPDU runs only on L-LTF words that it
+wrote: it opens on a symbol 0 taken from subcarrier 0, takes each symbol only from a whole burst,
+and an antenna enabled as symbol 0 starts makes it misaligned (interface specification, Stream and
+When a configuration takes effect). All three tops were laid out again from that commit's RTL on
+their frozen outlines, and the partitions did not change.
+
 .. list-table::
    :header-rows: 1
 
@@ -775,6 +783,12 @@ of its own (section "One-lane build").
    * - 0610aee, c3a2732, 536c9ab
      - ``DECODERS`` selects one or two lanes, the one-lane build (release 1.2)
      - 6,123 / 21,974 with two lanes, 19,405 with one (R17)
+   * - 29d0c4f
+     - the two-lane lane's survivor read held off in a traceback's last step (release 1.4.1)
+     - 6,123 / 22,038 with two lanes (R35)
+   * - 53bbbd7
+     - PPDUs only on L-LTF words they wrote (release 1.6)
+     - 6,123 / 22,314 with two lanes, 19,596 with one (R46)
 
 The frozen netlists of d340731:
 

@@ -15,7 +15,7 @@ starting utilization without judging it. Each check reads the latest stage that 
 level has reached (final, else the routed, clock-tree or placed one), and each
 has a failing case with a ``test-`` target that shows the failure. The bad
 inputs of the release 1.3 checks lie under ``tests/cases/checks/``; those of the
-spare, base digest, spare flop, view compare and timing-at-period checks are
+spare, base digest, spare flop and timing-at-period checks are
 written into ``build/`` by the scripts under ``scripts/cases/`` from the level's
 own layout or report, and the 1 GHz floorplan case is derived from a release
 1.3 case by the test itself.
@@ -69,20 +69,14 @@ are called through the make variables of ``tools/tools.mk`` (see
    * - Spare reach
      - ``scripts/spare_reach.py``
      - ``make spare-reach LEVEL=...``
-     - ``make test-spare-reach`` (one cluster left; one spare XOR taken out; the two-lane base
-       with the NORs of clusters 40 and 25 in use)
+     - ``make test-spare-reach`` (one cluster left; one spare XOR taken out)
    * - Base digest
      - ``scripts/base_digest.py``
      - ``make base-digest LEVEL=...``, ``make base-check LEVEL=...``
      - ``make test-base-digest`` (a filler moved, made SL or removed; one M9 shape moved; a level
        whose recorded commit does not hold it; a commit not in the repository; levels recorded at
        different thread counts), ``make test-layer-digest`` (one M3 wire moved, in the partition and
-       inside the top's copy of it, and in the patched top against its patched record; a layer
-       record, the patched records or the GDS missing)
-   * - Base partition views
-     - ``scripts/compare_views.py``
-     - ``make base-layout``
-     - ``make test-view-compare`` (one timing arc of the SS Liberty changed; the netlist missing)
+       inside the top's copy of it; a layer record or the GDS missing)
    * - Timing at another period (a report)
      - ``scripts/timing_at_period.tcl``, ``scripts/failing_paths.tcl``, ``scripts/timing_at_period.py``
      - ``make timing-at-period PERIOD=... [PERIOD_BUILD=...]``
@@ -92,16 +86,10 @@ are called through the make variables of ``tools/tools.mk`` (see
      - ``scripts/check_dont_touch.tcl``
      - ``make check-dont-touch LEVEL=...``
      - ``make test-dont-touch`` (cleared on a free NOR and on a tie net; set on a free flop)
-   * - Metal-only change: join, rules, extraction
-     - ``scripts/eco_branches.py --check``, ``flow/common/check_changed_nets.tcl``,
-       ``scripts/check_spef_nets.py``
-     - in the metal-only stage (``make final LEVEL=yass_pfc``)
-     - ``make test-metal-change`` (the changed nets before routing; a lone via on a changed net)
-   * - Lane read end and the transcript compare with release 1.4
-     - ``tb/unit/pfc_viterbi_lane_tb.sv``, ``scripts/release_compare.py``
-     - ``make release-compare``
-     - ``make test-lane-read-end`` (release 1.4's lane), ``make test-release-compare`` (a lane
-       result a cycle late)
+   * - Lane read end
+     - ``tb/unit/pfc_viterbi_lane_tb.sv``
+     - with the unit benches
+     - ``make test-lane-read-end`` (release 1.4's lane)
    * - Spare flops in the scan and clock checks
      - ``scripts/scan_shift.py``, ``scripts/clock_report.tcl``
      - with the scan shift and clock report
@@ -114,11 +102,7 @@ the cells that took over its nets, and measures the Manhattan distance from its
 centre to the centre of the nearest complete cluster of free spares (every
 input on its own cluster's tie nets, no output on a net). It fails above
 25 um, on an incomplete cluster, on any register or non-buffer gate that the
-layout no longer holds, and when more than 2% of the targets are missing. On
-the two-lane top, whose metal-only change uses spares, it judges instead the
-reach to a free cell of each kind, placed at its cluster's centre, and reports
-the reach to a complete cluster with every target beyond 25 um; its targets are
-the base's synthesized cells, which the patched layout keeps.
+layout no longer holds, and when more than 2% of the targets are missing.
 
 The base digest check holds a level's final placement (every component with its
 master, place, orientation and status, fill and taps included, with the die and
@@ -126,22 +110,9 @@ rows), its GDS base layers (front-end layers, V0 and the cells' own M1) and its
 supply grid above the signal layers (V7, M8, V8, M9) to the digests recorded in
 ``runs/base_digest.txt``, and with ``--layers`` each metal and via layer of the
 GDS, flattened from the top cell (a top's copies of the partition included),
-merged by datatype, with its texts. For a patched layout it lists each layer as
-equal or changed, fails on the base kinds, fails a changed layer that the
-frozen table keeps, and fails a layer that differs from its patched record (or
-changed with none). It also fails a level whose recorded commit is not in the
-repository or holds neither its design file nor its settings file.
-
-The base's clone builds its own partition, whose hand-off views must equal
-those of the tree's partition byte for byte, but for the SPEF's ``*DATE`` line
-and the GDS's BGNLIB and BGNSTR dates.
-
-After the metal-only stage splices its new wiring, each changed net must be
-joined in one piece by its wiring's geometry, pass the router's rule check in
-its own area, and come out of the extraction that sign-off runs as one tree from
-its pins. The first layout of the stage passed the first and failed sign-off's
-parasitics and routing checks (design review EC-5, EC-6), which the other two
-now catch. The dont_touch check fails a free spare other than a flop, a tie cell
+merged by datatype, with its texts. It also fails a level whose recorded commit
+is not in the repository or holds neither its design file nor its settings
+file. The dont_touch check fails a free spare other than a flop, a tie cell
 or a tie net without dont_touch, and a free spare flop with it.
 
 Floorplan

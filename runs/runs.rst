@@ -598,3 +598,110 @@ column.
      - 996 / 3,888 / 3,591 / 1,026 / 3,957 (cells)
      - release_1_5.rst, signoff_pfc_antenna.txt, signoff_pfc_antenna_1ghz.txt, signoff_yass_pfc.txt,
        signoff_yass_pfc_one_lane.txt, signoff_yass_pfc_1ghz.txt
+   * - R46
+     - the three tops
+     - ``make final views`` at 46163a0 on an empty build, six threads (partitions equal to their
+       records on all 21 digests), then a dry-run sign-off of each top: SIGNOFF PASS at the two-lane
+       top (30 checks) and the 1 GHz top (30), two mutants of the join logic surviving; the one-lane
+       top's flow ended at +93.5 ps
+     - +166.5 / +93.5 (flow) / +76.7
+     - 0
+     - +2.5 / +5.1 (flow) / +4.1
+     - 0
+     - 0
+     - 3,946 / n/a / 3,972 (cells)
+     - release_1_6.rst
+   * - R46b
+     - ``yass_pfc_one_lane``
+     - setup repair aimed at 110 ps (2f877f2); flow's final stage +130.0 ps; the dry-run sign-off
+       failed ``gatesim`` on case files being rewritten and ``mutants`` (25 of 30)
+     - +130.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - n/a
+     - release_1_6.rst
+   * - R46c
+     - ``yass_pfc_one_lane``
+     - ``signoff run --only mutants`` at 5b197c2, with ``enable_window``: 26 of 30 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - R47
+     - all five
+     - ``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 1ebd72b with an empty build
+       beside the lock, six threads, 69 min: every level equal to the base record on all 21 digests,
+       SIGNOFF PASS at all five (28, 28, 29, 29 and 29 checks); own checks 55 passed, 0 failed
+     - +127 / +167 / +139 / +72 / +77
+     - 0
+     - +5.9 / +2.5 / +1.5 / +5.1 / +4.1
+     - 0
+     - 0
+     - 996 / 3,946 / 3,674 / 1,026 / 3,972 (cells)
+     - release_1_6.rst
+   * - R48
+     - all five
+     - ``make -O release`` on R47's build: SIGNOFF PASS at all five (29, 29, 30, 30 and 30 checks,
+       ``lock`` judged), 60 min
+     - as R47
+     - 0
+     - as R47
+     - 0
+     - 0
+     - as R47
+     - release_1_6.rst
+   * - R49a
+     - ``yass_pfc``, ``yass_pfc_one_lane``
+     - the partition pins balanced on the partition's output registers in the dev build (5e00421):
+       the two-lane top signed off with 77 hold cells and flat timing +108.9 / +2.9 ps; the one-lane
+       top took 981 hold cells and was not signed off
+     - +139.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 3,908 (cells)
+     - release_1_6.rst
+   * - R49
+     - all five
+     - ``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of b819b2a: cut off when its
+       machine shut down, before the own checks had ended; its build and log were lost, and its
+       figures are not used
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - R50
+     - all five
+     - ``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of b819b2a with an empty build
+       beside the lock, six threads, 66 min: every level equal to the base record on all 21 digests,
+       SIGNOFF PASS at all five (28, 28, 29, 29 and 29 checks), the figures and the renewed record
+       equal to those R49 had written; own checks 55 passed, 0 failed
+     - +127 / +139 / +139 / +72 / +77
+     - 0
+     - +5.9 / +3.6 / +1.5 / +5.1 / +4.1
+     - 0
+     - 0
+     - 996 / 3,908 / 3,674 / 1,026 / 3,972 (cells)
+     - release_1_6.rst, signoff.csv
+   * - R51
+     - all five
+     - ``make -O release`` on R50's build: SIGNOFF PASS at all five levels (29 checks at each
+       partition and 30 at each top, ``lock`` judged, ``levels`` and ``record`` passed at the
+       tops), 2,737 s
+     - as R50
+     - 0
+     - as R50
+     - 0
+     - 0
+     - as R50
+     - release_1_6.rst, signoff_pfc_antenna.txt, signoff_pfc_antenna_1ghz.txt, signoff_yass_pfc.txt,
+       signoff_yass_pfc_one_lane.txt, signoff_yass_pfc_1ghz.txt

@@ -13,167 +13,172 @@ two-lane product laid out again for a 1.000 ns core clock from the same RTL, mac
 
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner, the spare-cell clusters marked in red](doc/yass_pfc_final.png)
 
-*`yass_pfc` after routing and fill, with its 47 spare-cell clusters marked in red (the layout of run
-R35, release 1.4.1: release 1.4's base with the lane read fix on clusters 40 and 31). The partition alone is in `doc/pfc_antenna_final.png` and the one-lane top in
-`doc/yass_pfc_one_lane_final.png`.*
+*`yass_pfc` after routing and fill, with its 48 spare-cell clusters marked in red (the layout of run
+R49a, which R50 rebuilt equal on every digest; release 1.6). The partition alone is in
+`doc/pfc_antenna_final.png`, the one-lane top in `doc/yass_pfc_one_lane_final.png` and the 1 GHz top
+in `doc/yass_pfc_1ghz_final.png`.*
 
 ## Targets and results
 
-The RTL was frozen at commit d340731 and opened twice: at commit 7641679 to clock each memory macro
-only in cycles with an access (release 1.1), and at commits 0610aee, c3a2732 and 536c9ab to make the
-decoder count a parameter and build the one-lane top (release 1.2; specification, RTL freeze).
-Releases 1.3 and 1.4 changed no RTL, model, bench or case, and release 1.4 added spare-cell
-clusters to every level (specification, Spare cells). Release 1.4.1 changes one RTL file, the
-two-lane Viterbi lane, which holds its survivor memory's read off in a traceback's last step, and
-puts that change on release 1.4's base as a metal-only change: `git diff bec8003 -- rtl models
-tests/cases` shows only `rtl/pfc_viterbi_lane.v`, and `git diff bec8003 -- tb/*.sv tb/*.f` is empty
-(the lane's unit bench in `tb/unit` gains a check). The figures below come from run R35, `make
-signoff` with `--record` on a fresh clone of commit 59ab3f6 with an empty build, which rebuilt the
-partition and the one-lane top, rebuilt the two-lane top's base from commit 8b8a447 and patched it,
-compared every level with the base record, signed each off whole with its views and ran the own
-checks, and from run R37, `make release` on R35's build. Release 1.4's figures (R28) stand beside
-them where they differ. Each figure names its run; the runs are recorded in `runs/` with the
-sign-off report lines. Release 1.5's run R44 rebuilt all three levels from a fresh clone of commit
-0b8cf20 equal to their records on every layer, with every recorded sign-off figure equal to R35's,
-and R45 passed them again under the release bars.
+The RTL was frozen at commit d340731 and opened for the macros' clock gates (release 1.1), the
+decoder count and the one-lane top (release 1.2), the lane's read end (release 1.4.1) and, at
+commit 53bbbd7, the PPDU rules of release 1.6 (specification, RTL freeze). Release 1.6 changes the
+tops' RTL so that a PPDU runs only on L-LTF words that it wrote, and lays all three tops out again
+from it; the partitions are release 1.5's on every layer. The figures below come from run R50,
+`make signoff` with `--record` on a fresh clone of commit b819b2a with an empty build, which built
+all five levels, compared each with the base record, signed each off whole with its views and ran
+the own checks, and from run R51, `make release` on R50's build. Release 1.5's figures (R44) stand
+beside them where they differ. Each figure names its run; the runs are recorded in `runs/` with the
+sign-off report lines (`runs/release_1_6.rst` for this release).
 
 ### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R35, R37, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS, `frozen` judged | SIGNOFF PASS, 30 checks with `frozen`; under the release bars SIGNOFF PASS, 31 checks with `lock` | R35, R37, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases, all levels | all pass | 43 passed, 0 failed (R28: 33) | R35, `make own-checks` |
-| Base rebuild | every recorded digest matched at all three levels before the patch | 21 of 21 at each level (placement, GDS base layers, supply grid, 18 metal and via layers), the two-lane base rebuilt from 8b8a447 on the tree's partition build at six threads | R35, `make base-check`, `runs/base_digest.txt` |
-| Partition | equal to release 1.4 on every layer, every figure as R28 | every layer and every sign-off figure equal | R35 |
-| Patched top: cells and masks | no cell added, moved or resized; fewer changed masks than the trial's 13 | none added, moved or resized (`frozen` passed); 6 masks changed (V1, M2, V2, M3, V3, M4), M1, V0, M5 to M9, V4 to V8 and the base layers equal | R35, `runs/release_1_4_1.rst` |
-| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster; after a fix, of a free cell of each kind | 8 clusters, farthest 20.3 um / free NOR in 45 clusters and free inverter in 47, farthest 24.5 um; complete clusters 45, 24.5 um, none beyond 25 um | R35, `make spare-reach` |
-| Spare dont_touch (partition / top) | free spares but flops, tie cells and tie nets dont_touch, flops not | 88 and 513 free spares, 16 and 94 tie cells and nets, all dont_touch; 8 and 47 free flops without it | R35, `make check-dont-touch` |
-| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 658 cells, 75.38 um², 4 of them in use | R35 |
-| Decision latency, two lanes | at most 120 core cycles | 94 | sign-off bench, workload run (R35) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R35) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R35) |
-| Ports and lane outputs against release 1.4 | equal at every clock edge | equal on 2 lane and 12 top cases (1,447,051 core and 796,853 MAC edges at the top) | R35, `make release-compare` |
-| Survivor reads per PPDU, workload | fewer, one per traceback | 75.67 against 78.00 (R28's RTL), read clock edges the same | R35, `make release-compare` |
-| RTL against release 1.4 | equal but at the two read enables | proved equal at all 1,035 compare points with the read enables cut; a broken copy differs | R36, `make equivalence-read-end`, `runs/release_1_4_1.rst` |
-| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 260 (unchanged) | R35, `runs/breakdown.rst` |
-| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +168.6 ps (unchanged) | R35 |
-| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.7 ps, both at FF (unchanged) | R35 |
-| New paths, functional mode | reported | lane 0 setup +431.3 ps at SS, hold +31.9 ps at FF; lane 1 +485.4 ps and +47.7 ps | R35, `make new-paths` |
-| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +3.3 ps (FF), as R28 | R35, `make flat-timing LEVEL=yass_pfc` |
-| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,887.7 um² (unchanged) | R35 |
-| Chip power, TT, workload (partition / chip) | chip not above 81.079 mW (R28) | 8.292 / 81.079 mW (R28: 81.0792, R35: 81.0790) | R35 |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R35; cause and fix of the top's margin in `runs/ir_margin.rst` |
-| DRC, LVS, routing | clean | clean at all three levels | R35 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.31% / 98.93% top | R35 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top (no mutant of the draw on the new term; `runs/release_1_4_1.rst`) | R35, `runs/mutants.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R35 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R35; `make check-floorplan` |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R35 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 22,038 synthesized from the new RTL (the layout keeps the base's 21,974) | R35 |
-| SLVT share, spares counted | at most 25% | 0.2% partition, 0.1% top | R35, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.48 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items; the patched top's func setup at FF 0.48 ps, every other within 0.01 ps) | R35, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.4 ps at 147 ports, top within 3.6 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R35, `make check-views` |
-| Two-lane RTL against release 1.1's | equivalent | equivalent up to release 1.4's RTL, and a broken netlist found to differ; not run on release 1.4.1's, whose read enables differ (row above) | `make equivalence-release`, `runs/equivalence_release.rst` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R50, R51, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R50, R51, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases, all levels | all pass | 55 passed, 0 failed | R50, `make own-checks` |
+| Base record | every level equal to its record on all 21 digests (placement, GDS base layers, supply grid, 18 metal and via layers) | 21 of 21 at each level; the partitions' records are release 1.5's, the tops' new | R50, `make base-check`, `runs/base_digest.txt` |
+| Decision latency, two lanes | at most 120 core cycles | 94 (R44: 94) | sign-off bench, workload run (R50) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R50) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R50) |
+| PPDUs on L-LTF words they did not write | none | none in `lltf_cut`, `lltf_reset` and `enable_window` at all three tops, and in the enable sweeps on both builds at 1.176 and 1.000 ns; each failed on release 1.5's RTL but `enable_window`, which catches the fix's two join mutants | R50 (sign-off benches), CI at b819b2a (`scripts/run_unit.sh`), `runs/release_1_6.rst` |
+| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +139.0 ps (R44: +168.6) | R50 |
+| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.6 ps, both at FF (R44: +3.7) | R50 |
+| Flat timing across the hierarchy | no negative slack | setup +108.9 ps (SS), hold +2.9 ps (FF) (R44: +127.1 / +3.3) | R50, `make flat-timing LEVEL=yass_pfc` |
+| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 77 (R44: 260), 26 on partition outputs | R50, `make hold-trace` |
+| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,907.6 um² (R44: 3,887.7), missed at the top | R50 |
+| Chip power, TT, workload (partition / chip) | chip not above 81.079 mW (release 1.4) | 8.292 / 81.139 mW, missed | R50 |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R50 |
+| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 8 clusters, 20.3 um / 48 clusters, 22.5 um | R50, `make spare-reach` |
+| Spare dont_touch (partition / top) | free spares but flops, tie cells and tie nets dont_touch, flops not | 88 and 528 free spares, 16 and 96 tie cells and nets, all dont_touch; 8 and 48 free flops without it | R50, `make check-dont-touch` |
+| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 672 cells, 76.98 um² | R50 |
+| DRC, LVS, routing | clean | clean at both levels | R50 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.34% / 98.97% top | R50 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R50, `runs/release_1_6.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R50 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R50; `make check-floorplan` |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R50 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 22,314 synthesized | R50 |
+| SLVT share, spares counted | at most 25% | 0.2% partition, 0.2% top | R50, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 1.17 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items) | R50, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.44 ps at 147 ports, top within 4.28 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R50, `make check-views` |
 
-Against release 1.4 (R28), the partition and the one-lane top are the same layouts, and the two-lane
-top keeps every cell and every figure but its wire (+94 um) and its chip power (0.2 uW less). The
-fix's two gates sit 18.0 and 21.1 um from the read clock gates, with at least +431 ps of setup at
-SS and +31.9 ps of hold at FF on the new paths (`runs/release_1_4_1.rst`).
+The two-lane top is a new layout of the mended RTL on release 1.5's outline, pins, grid and scan
+chains, no longer release 1.4's base with a metal-only change. It balances each partition's clock
+pin on the partition's output registers, as the 1 GHz top does, which took its hold cells from 361
+to 77 (R49a). Its area and power miss release 1.4's figures by the mend's logic, 276 more
+synthesized cells, with 48 spare clusters against release 1.4's 47 (`runs/breakdown.rst`).
 
 ### One-lane top
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R35, R37, `runs/signoff_yass_pfc_one_lane.txt` |
-| Equal to release 1.4 | every layer, every figure as R28 | 21 of 21 digests equal, every sign-off figure equal to R28's | R35, `make base-check` |
-| Spare reach | as above | 49 clusters, farthest cell 21.8 um | R35, `make spare-reach` |
-| Spare cells | reported as a class | 686 cells, 78.59 um² | R35, `runs/breakdown.rst` |
-| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R35); specification, Decision latency with one lane |
-| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R35) |
-| Product latency | exactly 5 cycles | 5 (the same partition) | R35 |
-| Hold cells | at most 300 (release 1.4) | 226 (R21: 220) | R35, `scripts/breakdown.py` |
-| Setup, slow corner, func | at least +100 ps | +146.7 ps (R21: +197.8) | R35 |
-| Hold, SS and FF, both modes | no negative slack | +18.3 ps (SS), +3.3 ps (FF) (R21: +13.1 / +3.7) | R35 |
-| Flat timing across the hierarchy | no negative slack | setup +126.0 ps (SS), hold +3.2 ps (FF) (R21: +104.9 / +2.8) | R35, `make flat-timing LEVEL=yass_pfc_one_lane` |
-| Cell area, top's own, spares included | at most 3,650 um² | 3,591.2 um² (R21: 3,527.9) | R35 |
-| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.016 mW (R21: 81.012) | R35 |
-| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R35 |
-| SLVT share, spares counted | at most 25% | 0.1% | R35, `make slvt-share` |
-| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R35; specification, Floorplan with one lane |
-| Coverage, lines and branches | at least 90% | 99.32% / 98.94% | R35 |
-| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R35, `runs/mutants.rst` |
-| Cells, own | at most 38,000 | 19,405 synthesized | R35 |
-| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.01 ps of sign-off (24 items); Liberty within 4.6 ps of flat timing at 430 setup and 428 hold ports (R21: 3.8 ps) | R35, `make check-views LEVEL=yass_pfc_one_lane` |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R50, R51, `runs/signoff_yass_pfc_one_lane.txt` |
+| Base record | equal on all 21 digests | 21 of 21, the layout of R46b | R50, `make base-check` |
+| Spare reach | as above | 46 clusters, farthest cell 20.2 um | R50, `make spare-reach` |
+| Spare cells | reported as a class | 644 cells, 73.77 um² | R50 |
+| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R50); specification, Decision latency with one lane |
+| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R50) |
+| Product latency | exactly 5 cycles | 5 (the same partition) | R50 |
+| Hold cells | at most 300 (release 1.4) | 574, missed: 263 on partition outputs and 197 on macro pins (R44: 226) | R50, `make hold-trace` |
+| Setup, slow corner, func | at least +100 ps | +138.6 ps (R44: +146.7) | R50 |
+| Hold, SS and FF, both modes | no negative slack | +19.0 ps (SS), +1.5 ps (FF) (R44: +18.3 / +3.3) | R50 |
+| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +1.6 ps (FF) (R44: +126.0 / +3.2) | R50, `make flat-timing LEVEL=yass_pfc_one_lane` |
+| Cell area, top's own, spares included | at most 3,650 um² | 3,673.6 um², missed (R44: 3,591.2) | R50 |
+| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.233 mW, missed (R44: 81.016) | R50 |
+| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R50 |
+| SLVT share, spares counted | at most 25% | 5.1% (R44: 0.1%) | R50, `make slvt-share` |
+| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R50; specification, Floorplan with one lane |
+| Coverage, lines and branches | at least 90% | 99.35% / 98.98% | R50 |
+| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R50, `runs/release_1_6.rst` |
+| Cells, own | at most 38,000 | 19,596 synthesized | R50 |
+| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.05 ps of sign-off (24 items); Liberty within 3.98 ps of flat timing at 430 setup and 428 hold ports | R50, `make check-views LEVEL=yass_pfc_one_lane` |
 
-The one-lane top's setup at SS fell from +197.8 to +146.7 ps, still above its bar: its setup repair
-aims at 60 ps, and the tree came out with 263 buffers against 303 (R21).
-
-Against the two-lane top (`python3 scripts/breakdown.py --top yass_pfc --against yass_pfc_one_lane`
-on R28's build, `runs/breakdown.rst`):
-
-| Figure | `yass_pfc` | `yass_pfc_one_lane` | Change |
-|---|---|---|---|
-| Chip power, TT, workload (`power_mw`) | 81.079 mW | 81.016 mW | -0.063 mW |
-| Clock tree | 1.761 mW | 1.691 mW | -0.070 mW |
-| Registers | 3.667 mW | 3.663 mW | -0.004 mW |
-| Macros by Liberty, fixed macro estimates, partitions | 75.378 mW | 75.381 mW | +0.003 mW, not lower |
-| Top's cell area (`cell_area_um2`) | 3,887.7 um² | 3,591.2 um² | -296.6 um² |
-| Synthesized logic, registers | 3,565.0 um² | 3,255.4 um² | -309.7 um² |
-| Hold cells | 260, 22.1 um² | 226, 17.5 um² | -4.6 um² |
-| Spare cells | 658, 75.4 um² | 686, 78.6 um² | +3.2 um², not lower |
-| Repair and timing-driven placement buffers, logic rebuilt by repair | 134.0 um² | 144.0 um² | +10.0 um², not lower |
-| Die | 64,089 um² | 62,361 um² | -1,728 um² |
-
-The power hardly moves, because 75.4 mW of the chip's 81.1 mW are the eight partitions and the four
-register files, which both builds share. The one-lane top carries two clusters more than the
-two-lane top on its smaller die, because its logic spreads into more of the channels (eight clusters
-in the channel between the partition rows against five). Each cause was reasoned from the
-breakdown's classes; no path or activity was traced for the register and macro rows.
+The one-lane top's setup repair aims at 110 ps, where 60 ps left this layout 93.5 ps on the lane's
+path metric update (R46), at the cost of 185 cells and SLVT cells on that loop. Its hold cells sit
+on partition outputs and on the lane's macro pins; balancing the partition pins on their output
+registers, as the two-lane top does, took the first class to 83 but the second to 739 (R49a), so
+the one-lane top keeps the midpoint balance and the miss.
 
 ### 1 GHz grade
 
-The grade's figures come from run R44, `make signoff` with `--record` on a fresh clone of commit
-0b8cf20 with an empty build, which built all five levels, compared each with the base record and
-signed each off whole with its views, and ran the own checks, and from run R45, `make release` on
-R44's build. `git diff 3a3a70a -- rtl models tb tests/cases` is empty: the grade shares release
-1.4.1's RTL, models, benches and cases. The closure is recorded in `runs/release_1_5.rst`.
+The grade's figures come from run R50 and from run R51. Its partition is release 1.5's layout, and
+its top a new layout of the mended RTL. The closure of the grade is recorded in
+`runs/release_1_5.rst`.
 
-![yass_pfc_1ghz after routing and fill, with its 50 spare-cell clusters in red](doc/yass_pfc_1ghz_final.png)
+![yass_pfc_1ghz after routing and fill, with its 45 spare-cell clusters in red](doc/yass_pfc_1ghz_final.png)
 
-*`yass_pfc_1ghz` after routing and fill, with its 50 spare-cell clusters marked in red (the layout
-of R43, which R44 rebuilt equal on every digest). Its partition alone is in
+*`yass_pfc_1ghz` after routing and fill, with its 45 spare-cell clusters marked in red (the layout
+of R46, which R50 rebuilt equal on every digest). Its partition alone is in
 `doc/pfc_antenna_1ghz_final.png`.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks; under the release bars SIGNOFF PASS, 29 / 30 checks with `lock`, `levels` and `record` | R44, R45, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
-| Setup at SS, functional, 1.000 ns (partition / top / flat) | no negative slack, margin reported | +72.4 / +71.5 / +71.4 ps | R44, `make flat-timing LEVEL=yass_pfc_1ghz` |
-| Hold at SS and FF, both modes (partition / top / flat) | no negative slack | +5.1 / +3.5 / +3.6 ps, all at FF (SS: +18.3 / +15.9 / +15.9 ps) | R44 |
-| FFT input 470 ps, AXI4-Stream 1,000 ps, MAC and shift clocks | as locked | as locked (`sdc` and `lock` passed) | R44, R45 |
-| SLVT share | at most 25% of cells | 0.2% partition, 0.0% top; SLVT leakage 0.0012 mW of the chip's 2.680 mW, as in release 1.4.1 | R44, `make slvt-share`, `runs/breakdown.rst` |
-| Chip power, TT, workload (partition's own run / chip) | at most 8.83 / 87.0 mW | 8.681 / 85.391 mW | R44, `runs/breakdown.rst` |
-| Cell area, spares included (partition / top) | at most 1,100 / 4,300 um² | 1,026.3 / 3,956.9 um² | R44 |
-| Hold cells (partition / top) | at most 150 / 300 | 85 / 73, none on a partition output at the top (the one-lane top: 132 of 226) | R44, `make hold-trace` (R44b) |
-| Outlines | release 1.4.1's dies exactly, under the die area goals | 73.14 x 61.31 um (4,484 um²) and 358.02 x 179.01 um (64,089 um²); the 1.0 ns netlist starts at 54.9% of the frozen core, reported | R44, `make check-floorplan` |
-| Static IR drop (partition / top) | at most 1.0% / 2.0% | 0.14% / 1.32% | R44 |
-| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 9 clusters, 20.2 um / 50 clusters, 20.5 um | R44, `make spare-reach` |
-| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | within 1.3 ps of sign-off at both levels, both modes, SS, TT and FF (24 items each); Liberty within 1.4 ps of the partition's netlist at 147 ports, and the top's within 4.5 ps of flat timing at 430 setup and 428 hold ports | R44, `make check-views LEVEL=yass_pfc_1ghz` |
-| Decision latency, symbol busy time, product latency | at most 120, at most 2,720, exactly 5 cycles | 93, 988, 5 | sign-off benches at 1.0 ns (R44) |
-| Coverage, lines / branches (partition / top) | at least 90% | 100 / 100%, 99.31 / 98.93% | R44 |
-| Mutants caught, all / control (partition / top) | 85% / 70% | 93% / 80%, 93% / 95% | R44 |
-| DRC, LVS, routing | clean | clean at both levels | R44 |
-| Base record | own base for a later metal-only change | 21 digests at each level (placement, base layers, grid, every metal and via layer), commit 6160734, six threads; R44's fresh rebuild matched all | R44, `make base-check` |
-| Released levels | equal to release 1.4.1 on every layer, every figure as R35 | the partition and the one-lane top equal to their records on all 21 digests; the two-lane base rebuilt in its clone on a partition of its own (21 digests and 17 views equal to the tree's partition) and matched on all 21, and the patched top's 12 kept layers equal to the base and its 6 changed layers to the patched record; SIGNOFF PASS at 28, 30 and 29 checks, every recorded figure equal to R35's | R44, `make base-check` |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks; under the release bars SIGNOFF PASS, 29 / 30 checks with `lock`, `levels` and `record` | R50, R51, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
+| Setup at SS, functional, 1.000 ns (partition / top / flat) | no negative slack, margin reported | +72.4 / +76.7 / +72.4 ps (R44: +71.5 top, +71.4 flat) | R50, `make flat-timing LEVEL=yass_pfc_1ghz` |
+| Hold at SS and FF, both modes (partition / top / flat) | no negative slack | +5.1 / +4.1 / +3.0 ps, all at FF (R44: +3.5 top, +3.6 flat) | R50 |
+| FFT input 470 ps, AXI4-Stream 1,000 ps, MAC and shift clocks | as locked | as locked (`sdc` and `lock` passed) | R50, R51 |
+| SLVT share | at most 25% of cells | 0.2% partition, 0.4% top | R50, `make slvt-share` |
+| Chip power, TT, workload (partition's own run / chip) | at most 8.83 / 87.0 mW | 8.681 / 85.358 mW (R44: 85.391) | R50 |
+| Cell area, spares included (partition / top) | at most 1,100 / 4,300 um² | 1,026.3 / 3,972.2 um² (R44: 3,956.9) | R50 |
+| Hold cells (partition / top) | at most 150 / 300 | 85 / 73, 2 of them on partition outputs | R50, `make hold-trace` |
+| Outlines | release 1.4.1's dies exactly, under the die area goals | 73.14 x 61.31 um (4,484 um²) and 358.02 x 179.01 um (64,089 um²) | R50, `make check-floorplan` |
+| Static IR drop (partition / top) | at most 1.0% / 2.0% | 0.14% / 1.32% | R50 |
+| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 9 clusters, 20.2 um / 45 clusters, 20.1 um | R50, `make spare-reach` |
+| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | within 0.10 ps of sign-off at both levels, both modes, SS, TT and FF (24 items); Liberty within 1.38 ps of the partition's netlist at 147 ports, and the top's within 3.82 ps of flat timing at 430 setup and 428 hold ports | R50, `make check-views LEVEL=yass_pfc_1ghz` |
+| Decision latency, symbol busy time, product latency | at most 120, at most 2,720, exactly 5 cycles | 93, 988, 5 | sign-off benches at 1.0 ns (R50) |
+| Coverage, lines / branches (partition / top) | at least 90% | 100 / 100%, 99.34 / 98.97% | R50 |
+| Mutants caught, all / control (partition / top) | 85% / 70% | 93% / 80%, 93% / 95% | R50 |
+| DRC, LVS, routing | clean | clean at both levels | R50 |
+| Base record | own record for a later metal-only change | 21 digests at each level; partition commit 6160734, top 2f877f2, six threads; R50's fresh rebuild matched all | R50, `make base-check` |
 
-Against release 1.4.1 the partition's worst path went from -48.7 ps at 1.0 ns on the released
-layout (R39) to +71.9 ps by synthesis for 1.0 ns alone (R40) and +72.4 ps on the released layout,
-for 3.0% more cell area (1,026.3 against 996.0 um²). No step swapped cells to SLVT by path, no repair margin moved and no useful skew was
-made, because no path failed after placement or the tree. The chip's power that scales with the
-clock (29.39 mW against 25.08 mW) costs 0.997 times release 1.4.1's energy per core cycle (29.39
-against 29.49 pJ), and the partition's 0.995 times.
+Release 1.5 closed the grade (`runs/release_1_5.rst`): the partition's worst path went from -48.7 ps
+at 1.0 ns on release 1.4.1's layout (R39) to +71.9 ps by synthesis for 1.0 ns alone (R40), for 3.0%
+more cell area, with no SLVT swap by path, repair margin or useful skew. Its power that scales with
+the clock cost 0.997 times release 1.4.1's energy per core cycle (R44).
 
 ## Releases
+
+### Release 1.6
+
+Release 1.6 is the commit that adds the records of R50 and R51, titled 'Release 1.6'. Its layouts
+and sign-off runs come from the flow of commit b819b2a (the flow of 5e00421 with its base record);
+the later commits add only records and documents. It mends three ways in which a top ran a PPDU on
+L-LTF words that the PPDU never wrote, in the RTL of both builds, and lays all three tops out again
+from that RTL; the partitions of both grades are release 1.5's on every layer. One `make signoff`
+from a fresh clone of b819b2a with an empty build (R50) gave SIGNOFF PASS at all five levels, with
+every level equal to the base record on all 21 digests, and the own checks passed (55 passed, 0
+failed). Under the release bars, `make release` on R50's build gave SIGNOFF PASS at each level with
+`lock` judged: 29 checks at each partition and 30 at each top, in 2,737 s (R51). The pending list
+`signoff/pending` is empty. An earlier pair of runs, R47 and R48, signed off the flow of 1ebd72b,
+whose two-lane top balanced the partition pins on the view's midpoint, in the same way
+(`runs/release_1_6.rst`).
+
+Changed since release 1.5 (`runs/release_1_6.rst`; interface specification, Stream, When a
+configuration takes effect, Core reset alone, Misaligned burst and Where requests meet):
+
+- A PPDU opens only on a symbol-0 burst that starts at subcarrier 0, and takes each symbol it waits
+  for, from symbol 0 on, only from a whole burst (k = 0 to 895 in order). A symbol 0 or 1 cut short
+  leaves the PPDU open until the next symbol 0 aborts it, and the rest of a PPDU cut by a core reset
+  gives no result and is not counted (RTL commit 53bbbd7).
+- A newly enabled antenna, the new reference among them, joins the alignment check only when its
+  first products taken under the new enable reach the top, and one that joins inside a burst makes
+  that burst misaligned.
+- New tests that fail on release 1.5's RTL and pass on this one: the top cases `lltf_cut` and
+  `lltf_reset` in the sign-off bench at all three tops, and the enable sweep bench
+  `tb/unit/yass_pfc_enable_tb.sv` with its sweeps in `tests/cases/sweep/`; and `enable_window`,
+  which catches the two mutants of the new join logic that the first sign-off left. The model
+  follows the rules, and every earlier case is unchanged byte for byte.
+- The two-lane top is laid out from the RTL like the other tops, no longer as a metal-only change on
+  release 1.4's base, and balances the partition pins on the partition's output registers as the
+  1 GHz top does. The metal-only rules leave the build (Makefile of 2d631a7) and their scripts stay
+  in the tree. The one-lane top's setup repair aims at 110 ps. `make signoff` makes the platform
+  copy before the partitions' makes go side by side. The base record holds the three new tops'
+  layouts.
+- The specification and interface specification settle five readings that the RTL already follows:
+  msb(0), QBPSK against the repetition on symbol 3, the least symbol spacing, the measures of a
+  misaligned burst and result beats taken as a MAC reset begins.
 
 ### Release 1.5, commit 2d631a7
 
@@ -214,9 +219,9 @@ Release 1.4.1 is commit 3a3a70a, which adds only records and documents to the fl
 59ab3f6. It is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R35, commit 59ab3f6) gave SIGNOFF PASS at all three levels, the
 two-lane top with `frozen` judged and passed, and every own check passed (43 passed, 0 failed).
-Under the release bars, `make release` on R35's build gave SIGNOFF PASS at each level with 29, 31 and 30
-checks, `lock` passed at each level and `levels` at both tops (R37, 1,373 s). The pending list
-`signoff/pending` is empty. `git diff bec8003 -- rtl models tests/cases` shows only
+Under the release bars, `make release` on R35's build gave SIGNOFF PASS at each level with 29, 31
+and 30 checks, `lock` passed at each level and `levels` at both tops (R37, 1,373 s). The pending
+list `signoff/pending` is empty. `git diff bec8003 -- rtl models tests/cases` shows only
 `rtl/pfc_viterbi_lane.v`, and `git diff bec8003 -- tb/*.sv tb/*.f` is empty.
 
 Changed since release 1.4 (`runs/release_1_4_1.rst`):
@@ -246,13 +251,13 @@ Changed since release 1.4 (`runs/release_1_4_1.rst`):
 ### Release 1.4, commit bec8003
 
 Release 1.4 is commit bec8003, which adds only records and documents to the flow of commit 8b8a447.
-It is signed off as the specification defines it (Sign-off): one `make signoff` from a
-fresh clone with an empty build (R28, commit 8b8a447) gave SIGNOFF PASS at all three levels, and
-every own check passed (33 passed, 0 failed), the spare reach check and its failing cases among
-them. Under the release bars, `make release` on R28's build gave SIGNOFF PASS at each level, with
-29, 30 and 30 checks, `lock` passed at each level and `levels` at both tops, in 1,895 s (R30, at
-commit ea1bb9c, which adds only R28's record to 8b8a447). The pending list `signoff/pending` is empty, and `git diff 1ae5ffb -- rtl models
-tb tests/cases` is empty.
+It is signed off as the specification defines it (Sign-off): one `make signoff` from a fresh clone
+with an empty build (R28, commit 8b8a447) gave SIGNOFF PASS at all three levels, and every own check
+passed (33 passed, 0 failed), the spare reach check and its failing cases among them. Under the
+release bars, `make release` on R28's build gave SIGNOFF PASS at each level, with 29, 30 and 30
+checks, `lock` passed at each level and `levels` at both tops, in 1,895 s (R30, at commit ea1bb9c,
+which adds only R28's record to 8b8a447). The pending list `signoff/pending` is empty, and `git diff
+1ae5ffb -- rtl models tb tests/cases` is empty.
 
 Changed since release 1.3 (`runs/release_1_4.rst`):
 
@@ -329,11 +334,11 @@ found (`runs/hold_trace.rst`, `runs/release_1_3.rst`):
 Release 1.2 is signed off as the specification defines it (Sign-off): one `make signoff` from a
 fresh clone with an empty build (R17, commit b94baf4) gave SIGNOFF PASS at all three levels, and
 every own check passed on both tops (27 passed, 0 failed). Under the release bars, `signoff run
---release` gave SIGNOFF PASS at each level on the same build (R18, commit 8b47f27, which adds only the
-records of R17 and documents), in 14, 73 and 72 minutes. R18 ran in a clone outside
-the working folder, where the sign-off command found no lock to compare and reported `lock` as not
-applicable; `signoff lock` at 8b47f27 in the working checkout gave LOCK PASS. The pending list
-`signoff/pending` is empty.
+--release` gave SIGNOFF PASS at each level on the same build (R18, commit 8b47f27, which adds only
+the records of R17 and documents), in 14, 73 and 72 minutes. R18 ran in a clone outside the working
+folder, where the sign-off command found no lock to compare and reported `lock` as not applicable;
+`signoff lock` at 8b47f27 in the working checkout gave LOCK PASS. The pending list `signoff/pending`
+is empty.
 
 Changed since release 1.1:
 
@@ -442,30 +447,53 @@ repository's history; the release is commit 30eead8.
 ## Status
 
 Closed: the specification and interface, the reference model and its cases, the full RTL of both
-builds (frozen, opened for the macros' clock gates and for the decoder count), one top bench for
-both builds and the partition's bench with coverage and mutants, constraints by mode, the flow from
-synthesis to GDS with scan, clock trees, macro clock gates, spare-cell clusters and the power grid
-for all three levels, the outlines fixed in numbers, the sign-off of all three levels from an empty
-build (R35) and under the release bars with the lock judged (R37, `make release`), hold fixed at its
-causes with the hold cells traced by class (`runs/hold_trace.rst`, `make hold-trace`), the base
-digests of release 1.4, every metal and via layer among them, with every level rebuilt to match
-them (R35), the lane read fix in the RTL and as a metal-only change on the two-lane top's release
-1.4 base, signed off with the frozen check (R35), the hand-off views of
-every level with timing models that agree with timing of their netlists at every port and
-constraints for each mode and corner, the two-lane RTL proved equal to release 1.1's, the power and
-area breakdown of both tops (`runs/breakdown.rst`), the IR and hold margins with their causes, and
-the project's own checks (floorplan, scan shift through every chain, four-state run, SLVT share,
-keep-out, clock report, flat timing, views, spare reach, base and layer digests, spare dont_touch,
-the metal-only change's join, rules and extraction, the lane's read-end check and the transcript
-compare with release 1.4) on both tops, each seen to fail on a bad input. The 1 GHz grade is
-closed too: both its levels signed off from an empty build beside the released three (R44) and
-under the release bars (R45), with its own base record, views, spare reach, flat timing and every
-own check, and the released levels rebuilt equal to their records on every layer, the patched
-two-lane top's changed layers among them. No pending row stands in `signoff/pending`, because no
-sign-off check and no own check fails.
+builds (frozen, and opened for the macros' clock gates, the decoder count, the lane's read end and
+the PPDU rules of release 1.6), one top bench for both builds and the partition's bench with
+coverage and mutants, the enable sweep bench, constraints by mode, the flow from synthesis to GDS
+with scan, clock trees, macro clock gates, spare-cell clusters and the power grid for all five
+levels, the outlines fixed in numbers, the sign-off of all five levels from an empty build (R50)
+and under the release bars with the lock judged (R51, `make release`), hold fixed at its causes
+with the hold cells traced by class (`runs/hold_trace.rst`, `make hold-trace`), the base digests of
+every level, every metal and via layer among them, with every level rebuilt to match them (R50),
+the hand-off views of every level with timing models that agree with timing of their netlists at
+every port and constraints for each mode and corner, the power and area breakdown
+(`runs/breakdown.rst`), the IR and hold margins with their causes, and the project's own checks
+(floorplan, scan shift through every chain, four-state run, SLVT share, keep-out, clock report,
+flat timing, views, spare reach, base and layer digests, spare dont_touch, the lane's read-end
+check) at every level, each seen to fail on a bad input. The three faults of PPDUs that ran on
+L-LTF words they never wrote are mended in the RTL of both builds, with tests that failed before
+the mend and pass after it (`runs/release_1_6.rst`). No pending row stands in `signoff/pending`,
+because no sign-off check and no own check fails.
+
+Missed, against the project's own targets and no limit:
+
+- The two-lane top's cell area is 3,907.6 um² against the 3,900 um² that release 1.4 set, and its
+  chip power 81.139 mW against release 1.4's 81.079 mW. The one-lane top's are 3,673.6 um²
+  against 3,650 um² and 81.233 mW against 81.06 mW. The mend adds 276 and 191 synthesized cells
+  of control logic (`runs/release_1_6.rst`, `runs/breakdown.rst`), and the one-lane top's repair at
+  110 ps adds 185 cells more.
+- The one-lane top has 574 hold cells against the 300 of release 1.4: 263 on partition outputs and
+  197 on the lane's macro pins, nearly all added by the ECO stage. Release 1.5's layout had 226. The
+  two-lane top's balance on the partition's output registers cut its own count from 361 to
+  77, but at the one-lane top it took the macro-pin cells to 739 (R49a), and no balance
+  of the macro clock gates was tried.
 
 Open, and judged by no limit:
 
+- The window in which an ANTENNA_ENABLE taken near symbol 0 gives a misaligned PPDU (9 to 1 cycles
+  from the packet to symbol 0, moving by a cycle with the MAC clock's phase) was measured by the
+  sweep bench in simulation at two periods, not derived. The model cannot place a configuration
+  that meets an opening, so the sign-off case `enable_window` takes its two expected results from
+  that measurement, at the window's middle.
+- The sweep bench judges each PPDU from the ports. Before the mend, PPDUs that missed one to four
+  subcarriers of antenna 0 gave results equal bit for bit to whole ones, and only a higher puncture
+  shift and an inverted channel on odd points made four offsets fail.
+- The model does not apply the RTL's rule that closes are ignored while a lane job decodes, and it
+  takes the symbol-1 noise from any aligned symbol-1 close of an open PPDU. No case reaches either.
+- A PPDU left open by a cut L-LTF holds `core_idle` low until the next symbol 0 aborts it, and the
+  next PPDU then opens at once, so a configuration packet sent in that time waits until that next
+  PPDU ends. The interface specification says that no configuration is taken while a PPDU is open;
+  no case plays the packet there.
 - The 1 GHz top's functional scan outputs first had the 850 MHz grade's 600 ps. Sign-off passed
   the worst of them, partition 2's chain end across the die to `scan_out[2]`, by +27.9 ps, but
   flat timing failed it by -16.9 ps (R42), because the layout tool counts an output budget from
@@ -476,22 +504,17 @@ Open, and judged by no limit:
   stricter one.
 - The partition's functional scan budgets stay at 600 ps. Derived like its other budgets, its
   scan outputs would need about 780 ps, which the partition alone does not meet; the path through
-  the top is timed flat (+71.4 ps worst setup at SS in R44).
+  the top is timed flat (+72.4 ps worst setup at SS in R50).
 - At the 1 GHz top the ECO stage keeps the 850 MHz grade's 13 ps step for the partition clock
   pins, where one buffer moved the balance by 12.6 to 15.8 ps (design review SG-7), and the
-  balance is not timed again after that stage. Partition-to-top hold at FF in flat timing is not
-  among the ten worst endpoints in R44.
-- The 1 GHz levels' base record was taken from the work tree's layouts (R42, R43) at the flow of
-  commit 6160734, and R44's fresh rebuild matched it. No metal-only change has been made on it.
+  balance is not timed again after that stage.
 - No step swaps cells to SLVT by path, and no useful skew or repair margin was tried at 1 GHz,
-  because synthesis for 1.0 ns closed both levels (R40). The top's repair used no SLVT cell in R44.
-- Hold at FF at the 1 GHz levels is small as at 850 MHz: +5.1 ps (partition), +3.5 ps (top) and
-  +3.6 ps in flat timing (R44).
-- Hold at FF is small at every level: +5.9 ps (partition), +3.7 ps (two-lane) and +3.3 ps
-  (one-lane) at sign-off, and +3.3 and +3.2 ps in flat timing (R28). The ECO stage repairs hold to
-  5 ps on the flow's own extraction and pads no path that meets that, and sign-off reads a little
-  less. A metal-only fix can add no hold cell, so its hold at FF rests on this margin (release
-  1.4.1 kept the base's +3.7 ps, R35).
+  because synthesis for 1.0 ns closed both levels (R40).
+- Hold at FF is small at every level: +5.9 ps (partition), +3.6 ps (two-lane), +1.5 ps (one-lane),
+  +5.1 ps (1 GHz partition) and +4.1 ps (1 GHz top) at sign-off, and +2.9, +1.6 and +3.0 ps in flat
+  timing at the three tops (R50). The ECO stage repairs hold to 5 ps on the flow's own extraction
+  and pads no path that meets that, and sign-off reads a little less. A metal-only fix can add no
+  hold cell, so its hold at FF would rest on this margin.
 - The flow picks one reference register for the port budgets with its two corners loaded, and
   sign-off one at each corner. The review measured up to 7.6 ps between them on a trial layout
   (design review HR-5), and on R27's one-lane top sign-off's own registers at SS and TT lay 2.5 ps
@@ -516,46 +539,25 @@ Open, and judged by no limit:
   from the filter path's clock, whose launch leaf was 38 ps later than its capture leaf in R21
   (`runs/release_1_4.rst`). A tighter skew bound changed nothing, because the tree builder's own
   estimate of its skew was 3.4 ps.
-- The one-lane top's setup repair aims at 60 ps; its SLVT share is 0.1% in R28.
-- The clock nets' non-default spacing to the metal-only change's new wires rests on the routing
-  session, which draws the held clock wires and vias wider by the rule's extra spacing. No project
-  check measures it, and sign-off holds those nets to the LEF's spacing (design review EC-11).
-- The metal-only change's new connections use M2 to M4. On M2 and M3 alone lane 1's inverter input
-  took a long detour, the router left a joint of two abutting patches, and lane 1's new enable came
-  out in two trees in extraction, so V3 and M4 change too (six masks, `runs/release_1_4_1.rst`).
-- In the shift mode the timer on the hand-off views times no path through the fix's gates, and
-  none to the read clock gate's enable in the base; sign-off judges both modes.
-- The unmasked equivalence check of the RTL against release 1.4 names exactly the four read-enable
-  points that differ, but its search ended with a trace in two runs and without an answer in two,
-  so it is reported only; the masked check, which proves every other point equal, and the broken
-  copies are judged (`make equivalence-read-end`). `make equivalence-release` was not run on
-  release 1.4.1's RTL, which differs from release 1.1's at those points.
-- The transcript compare runs in the simulator, not in Verilator, which sign-off and CI use. The
-  reads per PPDU are counted up to the next result packet, which is exact on the workload but not
-  made for aborted PPDUs.
-- The base's clone builds its own partition at the record's commit and compares its digests and
-  views with this tree's partition (SG-1); it costs about a minute of layout. The thread count is in
-  no content stamp; `make signoff` stops when the record names more than one count or `THREADS`
-  differs from it (EC-10, SG-6). The base top's GDS carries dates, so the metal-only stage runs
-  again after every base rebuild.
-- The reach check scores a synthesized cell that repair rebuilt (153 / 309 / 320 of them in R28) at
-  the cells that took it over, by shared nets. On the patched two-lane top its targets are the
-  base's synthesized cells, since the layout keeps them, while the new RTL's synthesis has 22,038
-  cells with other names (sign-off's `equiv` proves the patched netlist against it).
+- The one-lane top's setup repair aims at 110 ps since R46b; its SLVT share is 5.1% in R50.
+- The reach check scores a synthesized cell that repair rebuilt at the cells that took it over, by
+  shared nets (153 / 309 / 320 of them in R28).
 - No spare flop has been used on a layout: the chain rule for one in use is shown on a netlist case
-  (`make test-spare-cells`). The DEF keeps no dont_touch, so the patched database sets it again and
-  `make check-dont-touch` judges it at every level.
+  (`make test-spare-cells`). The DEF keeps no dont_touch, so a patched database would set it again,
+  and `make check-dont-touch` judges it at every level.
 - The base digest record holds no tool versions: a rebuild with another layout tool or KLayout
   version fails the digest without saying why.
 - That a gated macro behaves as one that sees an edge with its enable low rests on the macro models
   and the kit's views, not on a proof; scan mode was not compared with the frozen RTL
   (`runs/equivalence_rtl.rst`). Sign-off does not judge slew at macro clock pins; the gates were
   sized so that they match the buffers they replaced.
-- Two drawn mutants survive at the two-lane top (one more in its control draw), four at the
-  one-lane top (one more in control) and six at the partition. The one-lane top meets the bar of 26
-  of 30 with no margin. Macro reads and writes that change no data are caught by the unit benches
-  but not by the sign-off benches, because a sign-off bench may not look inside the design;
-  `runs/mutants.rst` gives the reason for each, and says which reasons were reasoned and not run.
+- Two drawn mutants survive at the two-lane and 1 GHz tops (one more in each control draw), four at
+  the one-lane top (one more in control) and six at the partition, as in release 1.5. The one-lane
+  top meets the bar of 26 of 30 with no margin; before `enable_window` the new join logic left one
+  more there (25 of 30, R46b). Macro reads and writes that change no data are caught by the unit
+  benches but not by the sign-off benches, because a sign-off bench may not look inside the design;
+  `runs/mutants.rst` gives the reason for each survivor of release 1.5, and says which reasons were
+  reasoned and not run.
 - The sign-off command's mutation step reads the RTL with a reader that left slot 1's half of a
   slot-indexed part-select at zero, where the RTL bench and the netlists were right. The one-lane
   RTL writes each half in its own branch since 536c9ab (`runs/release_1_2.rst`); the reader was
@@ -570,9 +572,9 @@ Open, and judged by no limit:
   along M4 from outside the bank. It was judged on the routed layouts of both tops alone.
 - The cell count is far from the original estimate: the partition has 6,123 cells against the
   planned 26,000, because its store is two SRAMs and its logic a pipeline, and the top's own logic
-  has 21,974 against 19,000 (19,405 with one lane). Nothing was padded, and the outlines follow the real count. The
-  locked size limits (52,000 and 38,000) are twice the estimates; the size check passes under
-  either.
+  has 22,314 against 19,000 (19,596 with one lane). Nothing was padded, and the outlines follow the
+  real count. The locked size limits (52,000 and 38,000) are twice the estimates; the size check
+  passes under either.
 - The hold-cell classes are printed by `make hold-trace` (`scripts/hold_trace.tcl` sessions and
   `scripts/hold_trace.py`), not by `scripts/breakdown.py`, because they need timing sessions of
   each level. The trace takes a partition output's launch at the view's earliest register latency,
@@ -603,42 +605,55 @@ cannot import it. The sign-off command, the tools named in `tools/`, Verilator, 
 ASAP7 platform are assumed preinstalled, and the sign-off command must start for the user that runs
 CI. Nothing is written to HOME or outside `build/`. A fresh clone with an empty HOME and a bare
 environment passed 11 of 11 as root, also with `make`, `time`, `git` and NumPy removed first
-(commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s), a675138
-(1,052 s, beside the release run), a76fc7a (883 s), 8b47f27 (12 of 12, 1,791 s, beside the three
-release runs of R18), b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches
-two at a time and the three levels' function checks side by side) and f38fbbe (12 of 12, 301 s,
-alone on an idle machine after the release runs of R22), 8af0e2d (12 of 12, 490 s, beside the
-release runs of R30), 632a182 (12 of 12, 308 s, alone on an idle machine) 43fec5b (12 of 12, 236 s, alone on an idle machine after the release runs of R37), 0b8cf20
-(18 of 18, 452 s, beside the sign-off run R44) and 093b1b3 (18 of 18, 311 s, alone on an idle
-machine after the release run R45). Nothing had to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
+(commits 4b9d5ad and 7a764f2), and again at commits 63124db (953 s), b257ac3 (712 s), a675138 (1,052
+s, beside the release run), a76fc7a (883 s), 8b47f27 (12 of 12, 1,791 s, beside the three release
+runs of R18), b3d5f05 (12 of 12, 612 s, alone on an idle machine, with the unit benches two at a
+time and the three levels' function checks side by side), f38fbbe (12 of 12, 301 s, alone on an idle
+machine after the release runs of R22), 8af0e2d (12 of 12, 490 s, beside the release runs of R30),
+632a182 (12 of 12, 308 s, alone on an idle machine), 43fec5b (12 of 12, 236 s, alone on an idle
+machine after the release runs of R37), 0b8cf20 (18 of 18, 452 s, beside the sign-off run R44),
+093b1b3 (18 of 18, 311 s, alone on an idle machine after the release run R45) and b819b2a (18 of 18,
+421 s, beside the sign-off run R49, with the enable sweep bench among the unit benches). Nothing had
+to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
 views, the two partitions side by side and then the three tops, compares each with the base record,
-runs the sign-off command on each level and then the project's own checks
-(`SIGNOFF_FLAGS=--record` renews the record). `make signoff LEVEL=<level>` rebuilds one of the five
-levels (`pfc_antenna`, `yass_pfc`, `yass_pfc_one_lane`, `pfc_antenna_1ghz`, `yass_pfc_1ghz`) to GDS
-and signs it off alone; `make own-checks` runs the project's own checks. Stages are also reachable one by one (`make synth`, `floorplan`, `place`,
-`cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when the content of one
-of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds and the partition's bench.
+runs the sign-off command on each level and then the project's own checks (`SIGNOFF_FLAGS=--record`
+renews the record). `make signoff LEVEL=<level>` rebuilds one of the five levels (`pfc_antenna`,
+`yass_pfc`, `yass_pfc_one_lane`, `pfc_antenna_1ghz`, `yass_pfc_1ghz`) to GDS and signs it off alone;
+`make own-checks` runs the project's own checks. Stages are also reachable one by one (`make synth`,
+`floorplan`, `place`, `cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when
+the content of one of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds
+and the partition's bench. `scripts/run_unit.sh` runs the unit benches, among them
+`tb/unit/yass_pfc_enable_tb.sv`, which sweeps a configuration packet that enables an antenna across
+the start of symbol 0 (`tests/cases/sweep/`, written by `tests/model/gen_enable_sweep.py`) on both
+builds at 1.176 and 1.000 ns and takes each PPDU's result as one of its three allowed forms, in
+order along the sweep.
 
 `make release` then runs the sign-off command under the release bars on the built tree: the
 partition first, under `build/signoff/`, where a top's `levels` check and its chip power look for
 the partition's run, then both tops side by side, each in `build/release/<level>`. In a clone beside
 the specification's lock, `lock` is judged too. The target was added after R22, and on R22's build
 at commit f38fbbe gave SIGNOFF PASS at all three levels in 2,255 s (R23, `runs/release_1_3.rst`).
-`make hold-trace` prints every level's hold cells by class, cause and stage from the build's
-final and routed databases (R24, 30 s); the patched two-lane top, whose routed database lies in its
-base's clone, is left out. `make timing-at-period PERIOD=<ps>` times a build's layouts at another
-core period and classes every failing endpoint by unit and by part of its path (R39). `make spare-reach LEVEL=...`
-measures the reach rule on a level's latest layout. `make base-digest LEVEL=...` prints a built
-level's digests, and `make base-check LEVEL=...` compares a built level with `runs/base_digest.txt`.
-The two-lane top is built as its base (`make base-layout`, a clone of the record's commit under
-`build/base/` at the record's thread count, about a minute of layout) followed by the metal-only
-stage (`make final LEVEL=yass_pfc`, about 2 minutes), which `make signoff` runs. Every level is
-built at the record's thread count, the Makefile's default, and `make signoff` stops on another.
-`make new-paths` reports the fix's new paths from the two-lane top's views. `make release-compare`,
-`make test-lane-read-end` and `make equivalence-read-end` (about 10 minutes) compare the RTL with
-release 1.4's, taken from its commit at run time.
+`make hold-trace` prints every level's hold cells by class, cause and stage from the build's final
+and routed databases (R24, 30 s). `make timing-at-period PERIOD=<ps>` times a build's layouts at
+another core period and classes every failing endpoint by unit and by part of its path (R39). `make
+spare-reach LEVEL=...` measures the reach rule on a level's latest layout. `make base-digest
+LEVEL=...` prints a built level's digests, and `make base-check LEVEL=...` compares a built level
+with `runs/base_digest.txt`. Every level is built at the record's thread count, the Makefile's
+default, and `make signoff` stops on another. `make test-lane-read-end` runs the lane bench on
+release 1.4's lane, taken from its commit at run time. `make release-compare` and `make
+equivalence-read-end` compare the RTL with release 1.4's and `make equivalence-release` with release
+1.1's; they stay in the Makefile but were not run on this RTL, which differs from both by the PPDU
+rules.
+
+The metal-only change of release 1.4.1 is no longer built: the three tops are laid out from the
+RTL. Its scripts stay in the tree (`scripts/spare_map.py`, `eco_branches.py`, `splice_def.py`,
+`check_spef_nets.py`, `compare_views.py`, `new_paths.tcl`, `flow/yass_pfc/spare_edits.tcl`,
+`metal_final.tcl`, `flow/common/route_connections.tcl`, `check_changed_nets.tcl`,
+`extract_def.tcl`), and the Makefile at commit 2d631a7 (release 1.5) holds the rules that run them
+(`make base-layout`, `make final LEVEL=yass_pfc`, `make new-paths`, `make test-metal-change`,
+`make test-view-compare`).
 
 Tools the project needs:
 
@@ -659,8 +674,8 @@ Tools the project needs:
 | `tests/model/`, `tests/cases/` | the reference model, the case generator and the generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow, one Tcl script per stage and level |
-| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane tops' shared settings in `yass_pfc_setup.toml`, the 850 MHz one's with its frozen table), design descriptions of the five levels |
-| `scripts/` | the project's own checks, CI and bench scripts, the layout pictures, the metal-only change's mapping, kept branches and DEF splice; `scripts/cases/` writes the new checks' bad inputs into `build/` |
+| `signoff/`, `designs/` | sign-off configurations with the locked limits (the two-lane tops' shared settings in `yass_pfc_setup.toml`), design descriptions of the five levels |
+| `scripts/` | the project's own checks, CI and bench scripts, the layout pictures, and release 1.4.1's metal-only change's mapping, kept branches and DEF splice (not built); `scripts/cases/` writes the checks' bad inputs into `build/` |
 | `doc/` | specification, interface, memory map, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off report lines |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |

@@ -223,6 +223,8 @@ Sign-off of the release (R50, R51)
   (29 checks at each partition and 30 at each top, ``levels`` and ``record`` passed at the tops),
   2,737 s.
 - CI: ``.ci/run`` on a fresh clone of b819b2a with an empty HOME, beside R49: 18 of 18 in 421 s.
+  Again on a fresh clone of 7b110fd (this release's records) with an empty HOME, alone after R51:
+  18 of 18 in 353 s.
 
 .. list-table::
    :header-rows: 1

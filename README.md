@@ -140,9 +140,9 @@ the clock cost 0.997 times release 1.4.1's energy per core cycle (R44).
 
 ## Releases
 
-### Release 1.6
+### Release 1.6, commit 7b110fd
 
-Release 1.6 is the commit that adds the records of R50 and R51, titled 'Release 1.6'. Its layouts
+Release 1.6 is commit 7b110fd, which adds the records of R50 and R51. Its layouts
 and sign-off runs come from the flow of commit b819b2a (the flow of 5e00421 with its base record);
 the later commits add only records and documents. It mends three ways in which a top ran a PPDU on
 L-LTF words that the PPDU never wrote, in the RTL of both builds, and lays all three tops out again
@@ -613,7 +613,8 @@ machine after the release runs of R22), 8af0e2d (12 of 12, 490 s, beside the rel
 632a182 (12 of 12, 308 s, alone on an idle machine), 43fec5b (12 of 12, 236 s, alone on an idle
 machine after the release runs of R37), 0b8cf20 (18 of 18, 452 s, beside the sign-off run R44),
 093b1b3 (18 of 18, 311 s, alone on an idle machine after the release run R45) and b819b2a (18 of 18,
-421 s, beside the sign-off run R49, with the enable sweep bench among the unit benches). Nothing had
+421 s, beside the sign-off run R49, with the enable sweep bench among the unit benches) and
+7b110fd (18 of 18, 353 s, alone on an idle machine after the release run R51). Nothing had
 to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its

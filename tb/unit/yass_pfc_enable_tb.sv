@@ -315,6 +315,10 @@ module yass_pfc_enable_tb #(
   int point_offset[$];
   int point_start[$];
   bit [63:0] expect_beat[$];         // point p, outcome o, beat b at 12 p + 4 o + b
+  // A sweep may end with a trailer, a PPDU after the last point whose one expected packet shows by its
+  // sequence number and lost_count that the last point's PPDU was counted.
+  bit has_trailer = 1'b0;
+  bit [63:0] trailer_beat [4];
 
   task automatic read_expect(input string path);
     int file;
@@ -348,11 +352,21 @@ module yass_pfc_enable_tb #(
           fail({"bad or misplaced point line: ", line});
         point_offset.push_back(offset);
         point_start.push_back(start);
+      end else if (words[0] == "trailer") begin
+        if (words.size() != 5 || has_trailer || point_offset.size() == 0 || filled != 3 * point_offset.size())
+          fail({"bad or misplaced trailer line: ", line});
+        for (int position = 1; position < 5; position++) begin
+          if (!parse_hex(words[position], value))
+            fail({"bad result beat: ", line});
+          trailer_beat[position - 1] = value;
+        end
+        has_trailer = 1'b1;
       end else begin
         for (int candidate = NEW; candidate <= OLD; candidate++)
           if (words[0] == OUTCOME_NAME[candidate])
             outcome = candidate;
-        if (outcome == NONE || words.size() != 5 || filled != 3 * (point_offset.size() - 1) + outcome) begin
+        if (outcome == NONE || words.size() != 5 || has_trailer ||
+            filled != 3 * (point_offset.size() - 1) + outcome) begin
           fail({"unknown or misplaced expected line: ", line});
           continue;
         end
@@ -467,9 +481,20 @@ module yass_pfc_enable_tb #(
                      expect_beat[first + 2], expect_beat[first + 3]);
   endfunction
 
+  bit trailer_seen = 1'b0;
+
   task automatic check_packet();
     int point = packet_count;
     int outcome = NONE;
+    if (has_trailer && point == point_offset.size()) begin
+      trailer_seen = 1'b1;
+      if (received[0] !== trailer_beat[0] || received[1] !== trailer_beat[1] || received[2] !== trailer_beat[2] ||
+          received[3] !== trailer_beat[3])
+        fail($sformatf("trailer packet: got %h %h %h %h (%s), expected %h %h %h %h (%s)", received[0], received[1],
+                       received[2], received[3], describe(received[0], received[1]), trailer_beat[0],
+                       trailer_beat[1], trailer_beat[2], trailer_beat[3], describe(trailer_beat[0], trailer_beat[1])));
+      return;
+    end
     if (point >= point_offset.size()) begin
       fail($sformatf("unexpected packet %0d: %h %h %h %h (%s)", point, received[0], received[1], received[2],
                      received[3], describe(received[0], received[1])));
@@ -500,6 +525,8 @@ module yass_pfc_enable_tb #(
                            last_beat_time[tag] - symbol0_edge[point]);
       $display("point %0d offset %0d: %s, %s", point, point_offset[point], OUTCOME_NAME[outcome_of[point]], timing);
     end
+    if (has_trailer)
+      $display("trailer: %s", trailer_seen ? "as expected" : "not received");
   endtask
 
   // Along the sweep the packet comes later and later relative to symbol 0, so the outcomes must run
@@ -668,20 +695,23 @@ module yass_pfc_enable_tb #(
       run_cycle();
     end_requested = 1'b0;
     wait_start = cycle;
-    while (packet_count < point_offset.size() && cycle < wait_start + RESULT_WAIT_CYCLES)
+    while (packet_count < point_offset.size() + has_trailer && cycle < wait_start + RESULT_WAIT_CYCLES)
       run_cycle();
     repeat (DRAIN_CYCLES)
       run_cycle();
 
-    if (packet_count < point_offset.size())
-      fail($sformatf("%0d of %0d expected packets received by cycle %0d", packet_count, point_offset.size(), cycle));
+    if (packet_count < point_offset.size() + has_trailer)
+      fail($sformatf("%0d of %0d expected packets received by cycle %0d", packet_count,
+                     point_offset.size() + has_trailer, cycle));
     if (config_sent < config_data.size())
       fail($sformatf("%0d of %0d configuration beats accepted by cycle %0d", config_sent, config_data.size(), cycle));
-    if (symbol0_edge.size() != point_offset.size())
-      fail($sformatf("%0d symbols 0 presented for %0d points", symbol0_edge.size(), point_offset.size()));
+    if (symbol0_edge.size() != point_offset.size() + has_trailer)
+      fail($sformatf("%0d symbols 0 presented for %0d points and %0d trailer", symbol0_edge.size(),
+                     point_offset.size(), has_trailer));
     report_points();
     check_sweep();
-    $display("%0d packets received for %0d points", packet_count, point_offset.size());
+    $display("%0d packets received for %0d points%s", packet_count, point_offset.size(),
+             has_trailer ? " and the trailer" : "");
     finish_run();
   end
 

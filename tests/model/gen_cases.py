@@ -813,28 +813,43 @@ class WindowCase(TopCase):
         return self.packets
 
 
-def case_enable_window():
-    case = WindowCase("enable_window", 59, "ANTENNA_ENABLE changes that meet symbol 0, each new antenna joining in it")
+def window_case(name, seed, description, points, tags, last):
+    case = WindowCase(name, seed, description)
     restore = FIRST_START
-    for point, (old, new, rate) in enumerate(WINDOW_POINTS):
+    for point, (old, new, rate) in enumerate(points):
         case.config(restore, [(REGISTER_ANTENNA_ENABLE, old), (REGISTER_SOFT_OFFSET, SOFT_OFFSET),
-                              (REGISTER_CONFIG_TAG, 0x0590 | point)])
+                              (REGISTER_CONFIG_TAG, tags | point)])
         packet = restore + WINDOW_LEAD
         start = packet + WINDOW_OFFSET
         case.window_packet(packet, restore + WINDOW_EARLY,
-                           [(REGISTER_ANTENNA_ENABLE, new), (REGISTER_CONFIG_TAG, 0x05A0 | point)], start)
+                           [(REGISTER_ANTENNA_ENABLE, new), (REGISTER_CONFIG_TAG, (tags + 0x10) | point)], start)
         case.send(Ppdu("non_ht", rate=rate, length=300 + 41 * point), start, standard_channel(case.rng))
         restore += WINDOW_SPACING
 
-    # a whole PPDU after the last point
-    case.send(Ppdu("non_ht", rate=24), restore + WINDOW_LEAD, standard_channel(case.rng))
+    # a whole PPDU after the last point, whose sequence number and lost count show that every point counted
+    case.send(last, restore + WINDOW_LEAD, standard_channel(case.rng))
     return case
+
+
+def case_enable_window():
+    return window_case("enable_window", 59, "ANTENNA_ENABLE changes that meet symbol 0, each new antenna joining in it",
+                       WINDOW_POINTS, 0x0590, Ppdu("non_ht", rate=24))
+
+
+# Packets that swap every enabled antenna for others, the new reference below and above the old one, in the
+# same window: the antennas that were enabled stay the reference until the new ones join.
+SWAP_POINTS = [(0x02, 0x01, 18), (0x02, 0x04, 48), (0xF0, 0x0F, 54)]   # old and new ANTENNA_ENABLE, rate
+
+
+def case_enable_swap():
+    return window_case("enable_swap", 61, "ANTENNA_ENABLE changes that meet symbol 0 and enable none of the antennas "
+                       "that were enabled", SWAP_POINTS, 0x05B0, Ppdu("he_su"))
 
 
 TOP_CASES = [case_formats20, case_formats320, case_workload, case_resets, case_fifo_full, case_config,
              case_misaligned, case_edge_tones, case_lowsnr, case_quiet_subchannels, case_usig_subblocks,
              case_config_reset, case_two_codewords, case_lowsnr_paths, case_lltf_cut, case_lltf_reset,
-             case_enable_window]
+             case_enable_window, case_enable_swap]
 
 # PARTITION CASES
 

@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import CASES, SHORT_OFFSETS, TopCase, standard_channel
-from pfc_model import (ANTENNAS, INVALID, NON_HT, REGISTER_ANTENNA_ENABLE, REGISTER_CONFIG_TAG,
+from pfc_model import (ANTENNAS, HE_SU, INVALID, NON_HT, REGISTER_ANTENNA_ENABLE, REGISTER_CONFIG_TAG,
                        REGISTER_PUNCTURE_SHIFT, SUBCARRIERS, Config, ModelError, TopModel, describe_packet,
                        pack_bits)
 from pfc_model import Ppdu as ModelPpdu
@@ -31,10 +31,16 @@ RATES = [9, 12, 18, 24, 36, 48, 54]
 
 # A newly enabled antenna that misses the first L-LTF subcarriers of subchannel 0 raises that subchannel's
 # noise sum. PUNCTURE_SHIFT 5 lets a few missed subcarriers puncture it, and the generator checks that the
-# clean PPDUs still pass the test with SHIFT_MARGIN more. The channel of the newly enabled antennas also
+# clean PPDUs still pass the test with SHIFT_MARGIN more. A swap of every enabled antenna leaves no antenna
+# that took the first subcarriers, so its sweeps need no such test and run at SWAP_PUNCTURE_SHIFT, which
+# keeps the one-antenna PPDUs clean, on multipath channels without a notch at SWAP_SNR, with
+# SWAP_SHIFT_MARGIN more. The channel of the newly enabled antennas also
 # changes sign from one point to the next, so that an estimate left in their store by the previous point is
 # far from the new one.
 PUNCTURE_SHIFT = 5
+SWAP_PUNCTURE_SHIFT = 3
+SWAP_SNR = (25.0, 30.0)
+SWAP_SHIFT_MARGIN = 1
 SHIFT_MARGIN = 2
 
 # The model cannot place a packet that meets symbol 0, so each outcome is modelled with the packet moved
@@ -47,8 +53,19 @@ LATE_PACKET = 200
 STALL_FROM = 5800
 STALL_CYCLES = 1100
 
-SWEEPS = [("enable_lower", 0xFE, 0xFF, 0x10, 11, "antenna 0 enabled below the reference antenna 1"),
-          ("enable_upper", 0x7F, 0xFF, 0x20, 12, "antenna 7 enabled above the reference antenna 0")]
+# A sweep that swaps every enabled antenna for others ends with a clean HE SU PPDU TRAILER_GAP cycles after
+# its last point, whose sequence number and lost_count show that the last point's PPDU was counted; each
+# earlier point is followed by the next point's PPDU.
+TRAILER_GAP = 500
+
+SWEEPS = [("enable_lower", 0xFE, 0xFF, 0x10, 11, "antenna 0 enabled below the reference antenna 1", PUNCTURE_SHIFT, False),
+          ("enable_upper", 0x7F, 0xFF, 0x20, 12, "antenna 7 enabled above the reference antenna 0", PUNCTURE_SHIFT, False),
+          ("swap_lower", 0x02, 0x01, 0x30, 13, "antenna 1 swapped for antenna 0 below it", SWAP_PUNCTURE_SHIFT,
+           True),
+          ("swap_upper", 0x02, 0x04, 0x40, 14, "antenna 1 swapped for antenna 2 above it", SWAP_PUNCTURE_SHIFT,
+           True),
+          ("swap_group", 0xF0, 0x0F, 0x50, 15, "antennas 4 to 7 swapped for antennas 0 to 3",
+           SWAP_PUNCTURE_SHIFT, True)]
 
 
 def tag_of(beats):
@@ -60,8 +77,11 @@ def field(beats, low, width):
 
 
 class Sweep:
-    def __init__(self, name, old_enable, new_enable, tag_prefix, seed, description, offsets=OFFSETS):
+    def __init__(self, name, old_enable, new_enable, tag_prefix, seed, description, shift, trailer, offsets=OFFSETS):
         self.name = name
+        self.shift = shift
+        self.margin = SWAP_SHIFT_MARGIN if shift == SWAP_PUNCTURE_SHIFT else SHIFT_MARGIN
+        self.trailer = trailer
         self.old_enable = old_enable
         self.new_enable = new_enable
         self.description = description
@@ -74,13 +94,18 @@ class Sweep:
         self.points = []
 
     def restore_writes(self, point):
-        return [(REGISTER_ANTENNA_ENABLE, self.old_enable), (REGISTER_PUNCTURE_SHIFT, PUNCTURE_SHIFT),
+        return [(REGISTER_ANTENNA_ENABLE, self.old_enable), (REGISTER_PUNCTURE_SHIFT, self.shift),
                 (REGISTER_CONFIG_TAG, self.restore_tags[point])]
 
     def new_writes(self, point):
         return [(REGISTER_ANTENNA_ENABLE, self.new_enable), (REGISTER_CONFIG_TAG, self.new_tags[point])]
 
     # STIMULUS
+    def channel(self):
+        if self.shift == SWAP_PUNCTURE_SHIFT:
+            return standard_channel(self.case.rng, kinds=["multipath"] * ANTENNAS, snr=SWAP_SNR)
+        return standard_channel(self.case.rng)
+
     def build(self):
         case = self.case
         for point, offset in enumerate(self.offsets):
@@ -93,7 +118,7 @@ class Sweep:
                 raise ModelError("%s: point %d runs into the next one" % (self.name, point))
             rate = RATES[point % len(RATES)]
             ppdu = Ppdu("non_ht", rate=rate, length=200 + 37 * point)
-            channel = standard_channel(case.rng)
+            channel = self.channel()
             stall = None
             if point % 2:
                 for antenna in range(ANTENNAS):
@@ -104,23 +129,32 @@ class Sweep:
             self.points.append({"offset": offset, "restore": restore, "packet": packet, "start": start,
                                 "late": late, "ppdu": ppdu, "stall": stall})
         self.end = FIRST_RESTORE + len(self.offsets) * POINT_CYCLES
+        self.trailer_start = None
+        if self.trailer:
+            self.trailer_start = self.end + TRAILER_GAP
+            self.trailer_ppdu = Ppdu("he_su")
+            case.send(self.trailer_ppdu, self.trailer_start, self.channel(), outcome=None)
+            self.end = self.trailer_start + SHORT_OFFSETS[self.trailer_ppdu.closing] + SUBCARRIERS + LATE_PACKET
         self.stim = case.arrays()
 
-        self.events = self.timeline("sweep", PUNCTURE_SHIFT)
-        early = self.model("early", PUNCTURE_SHIFT)
-        late = self.model("late", PUNCTURE_SHIFT)
+        self.events = self.timeline("sweep", self.shift)
+        early = self.model("early", self.shift)
+        late = self.model("late", self.shift)
         for point, entry in enumerate(self.points):
             entry["new"] = early[point]["beats"]
             entry["old"] = late[point]["beats"]
             entry["misaligned"] = self.misaligned_beats(point, entry["new"])
             self.check_point(point, entry)
+        if self.trailer:
+            self.trailer_beats = early[-1]["beats"]
+            self.check_trailer(late[-1]["beats"])
 
         # margin of the clean PPDUs in the puncture test
         for variant in ("early", "late"):
-            for point, packet in enumerate(self.model(variant, PUNCTURE_SHIFT + SHIFT_MARGIN)):
+            for point, packet in enumerate(self.model(variant, self.shift + self.margin)):
                 if field(packet["beats"], 16, 16) != 0:
                     raise ModelError("%s point %d, %s packet: punctured %04x with PUNCTURE_SHIFT %d" % (
-                        self.name, point, variant, field(packet["beats"], 16, 16), PUNCTURE_SHIFT + SHIFT_MARGIN))
+                        self.name, point, variant, field(packet["beats"], 16, 16), self.shift + self.margin))
 
     # The sweep sends the new packet at its place. The model places it clear of the PPDU, early for the new
     # configuration and late for the old one.
@@ -150,9 +184,9 @@ class Sweep:
         problems = model.ambiguities()
         if problems:
             raise ModelError("%s, %s packets: %s" % (self.name, variant, "; ".join(problems)))
-        if len(packets) != len(self.points):
-            raise ModelError("%s, %s packets: %d results for %d PPDUs" % (self.name, variant, len(packets),
-                                                                          len(self.points)))
+        ppdus = len(self.points) + (1 if self.trailer else 0)
+        if len(packets) != ppdus:
+            raise ModelError("%s, %s packets: %d results for %d PPDUs" % (self.name, variant, len(packets), ppdus))
         return packets
 
     # A PPDU closed by the misaligned symbol 0 under the new configuration reports only its format, the
@@ -187,6 +221,23 @@ class Sweep:
         if problems:
             raise ModelError("%s point %d: %s" % (self.name, point, ", ".join(problems)))
 
+    # The trailer runs under the last point's new configuration whatever the last point's outcome, and counts
+    # every PPDU before it.
+    def check_trailer(self, late_beats):
+        beats = self.trailer_beats
+        problems = []
+        if tuple(late_beats) != tuple(beats):
+            problems.append("the early and late models differ: %s against %s" % (describe_packet(beats),
+                                                                                describe_packet(late_beats)))
+        if field(beats, 0, 4) != HE_SU or field(beats, 10, 1) != 0 or field(beats, 16, 16) != 0:
+            problems.append(describe_packet(beats))
+        if field(beats, 40, 8) != (len(self.points) + 1) & 0xFF or field(beats, 32, 8) != 0:
+            problems.append("sequence number %d, lost_count %d" % (field(beats, 40, 8), field(beats, 32, 8)))
+        if tag_of(beats) != self.new_tags[-1]:
+            problems.append("tag %04x, sent %04x" % (tag_of(beats), self.new_tags[-1]))
+        if problems:
+            raise ModelError("%s trailer: %s" % (self.name, ", ".join(problems)))
+
     # FILES
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -219,6 +270,10 @@ class Sweep:
                 for outcome in ("new", "misaligned", "old"):
                     handle.write("# %s\n" % describe_packet(entry[outcome]))
                     handle.write("%s %s\n" % (outcome, " ".join("%016x" % beat for beat in entry[outcome])))
+            if self.trailer:
+                handle.write("# trailer: HE SU PPDU at cycle %d\n" % self.trailer_start)
+                handle.write("# %s\n" % describe_packet(self.trailer_beats))
+                handle.write("trailer %s\n" % " ".join("%016x" % beat for beat in self.trailer_beats))
         return folder
 
 

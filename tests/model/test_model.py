@@ -520,9 +520,10 @@ def test_committed_top_case_matches_model():
         assert top.ambiguities() == [], name
 
 
-# The new ANTENNA_ENABLE packets of enable_window meet the opening of their PPDU, which the model refuses.
-# Those results must be misaligned closes of symbol 0 under the new tag, and every other result the model's.
-def check_enable_window(folder):
+# The new ANTENNA_ENABLE packets of enable_window and enable_swap meet the opening of their PPDU, which the
+# model refuses. Those results must be misaligned closes of symbol 0 under the new tag, and every other result
+# the model's.
+def check_enable_window(folder, count):
     case = model.read_top_case(folder)
     top = model.TopModel(*case)
     packets = top.run()
@@ -532,7 +533,7 @@ def check_enable_window(folder):
             for opened in top.opens:
                 if check[1] < opened <= check[2] + model.SETTLE:
                     meets[opened] = check[1]
-    assert len(meets) == 2 and len(top.ambiguities()) == 2, top.ambiguities()
+    assert len(meets) == count and len(top.ambiguities()) == count, top.ambiguities()
     assert all(opened - queued == gen_cases.WINDOW_OFFSET for opened, queued in meets.items()), meets
 
     tags = {}
@@ -556,11 +557,15 @@ def check_enable_window(folder):
         expected[0] |= beats[0] & (0xFF << 32)
         assert line == "R %d %s" % (opened + model.LAST_SUBCARRIER, " ".join("%016x" % beat for beat in expected))
         window += 1
-    assert window == 2
+    assert window == count
 
 
 def test_committed_enable_window_case():
-    check_enable_window(os.path.join(CASES, "top", "enable_window"))
+    check_enable_window(os.path.join(CASES, "top", "enable_window"), 2)
+
+
+def test_committed_enable_swap_case():
+    check_enable_window(os.path.join(CASES, "top", "enable_swap"), 3)
 
 
 def test_committed_antenna_case_matches_model():

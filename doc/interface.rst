@@ -180,7 +180,9 @@ This holds as well for an antenna below the reference, which becomes the new
 reference. The top leaves a newly enabled antenna out of the comparison, and
 out of the choice of reference, until the first products that the antenna
 took under the new value reach the first top register (see Misaligned
-burst).
+burst). Where the new value keeps none of the antennas that were enabled,
+the top follows the lowest of those as reference until then, since it still
+sends the products it took under the old value.
 Disabling an antenna at that moment has no effect on the result, because
 symbol 0 carries no products.
 

@@ -26,26 +26,36 @@ module pfc_align_check (
 
     reg  [7:0] enable_before;
     reg  [7:0] joining;
+    reg  [7:0] leaving;
     reg  [3:0] join_count;
     reg        join_edge;
     wire [7:0] gained = antenna_enable & ~enable_before;
     wire [7:0] compare_enable = antenna_enable & ~(joining | gained);
 
+    // The antennas compared before the enable changed still send the products they took under the old
+    // enable through the same edges. Where the new enable keeps none of them, they stay the reference
+    // until the newly enabled antennas join, so that a burst keeps its first subcarriers.
+    wire [7:0] leaving_now = (|gained) ? (((join_count != 4'd0) ? leaving : 8'd0) | (enable_before & ~joining))
+                                       : leaving;
+
     always @(posedge core_clk) begin
         enable_before <= antenna_enable;
         if (reset) begin
             joining    <= 8'd0;
+            leaving    <= 8'd0;
             join_count <= 4'd0;
             join_edge  <= 1'b0;
         end else begin
             join_edge <= 1'b0;
             if (|gained) begin
                 joining    <= joining | gained;
+                leaving    <= leaving_now;
                 join_count <= JOIN_EDGES;
             end else if (join_count != 4'd0) begin
                 join_count <= join_count - 4'd1;
                 if (join_count == 4'd1) begin
                     joining   <= 8'd0;
+                    leaving   <= 8'd0;
                     join_edge <= |joining;
                 end
             end
@@ -53,9 +63,11 @@ module pfc_align_check (
     end
 
     // REFERENCE ANTENNA
-    // Antenna 0 stands in when none is enabled; no partition then sends anything.
-    wire [7:0] lowest_enabled   = compare_enable & (~compare_enable + 8'd1);
-    wire [7:0] reference_select = (compare_enable == 8'd0) ? 8'd1 : lowest_enabled;
+    // The lowest compared antenna, else the lowest of those leaving while antennas join. Antenna 0
+    // stands in when there is neither; no partition then sends anything.
+    wire [7:0] reference_set    = (compare_enable != 8'd0) ? compare_enable : leaving_now;
+    wire [7:0] lowest_enabled   = reference_set & (~reference_set + 8'd1);
+    wire [7:0] reference_select = (reference_set == 8'd0) ? 8'd1 : lowest_enabled;
 
     reg        select_valid;
     reg [12:0] select_index;

@@ -103,6 +103,33 @@ done
 spawn run_unit yass_pfc_enable_tb "${sweeps[@]}"
 spawn run_unit_with yass_pfc_enable_tb DECODERS=1 "${sweeps[@]}"
 
+# A sweep whose trailer expects one PPDU fewer must fail on the trailer's packet.
+run_bad_sweep() {
+  local case=$1 sweep=$2 message=$3
+  local folder=$build_root/$case
+  mkdir -p "$folder"
+  if ! python3 scripts/cases/uncounted_trailer.py "tests/cases/sweep/$sweep" "$folder/case" > "$folder/case.log" 2>&1; then
+    echo "FAIL $case: the bad sweep was not written (see $folder/case.log)"
+    return
+  fi
+  if ! build_bench yass_pfc_enable_tb "$folder" rtl; then
+    echo "FAIL $case: yass_pfc_enable_tb does not build (see $folder/build.log)"
+    return
+  fi
+  local log=$folder/run.log
+  "$folder/obj/yass_pfc_enable_tb" "+case=$folder/case" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    echo "FAIL $case: the sweep bench passes on the bad sweep"
+  elif ! grep -q -E "$message" "$log"; then
+    echo "FAIL $case: the sweep bench fails without '$message': $(grep -m 1 -E 'BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
+  else
+    echo "PASS $case yass_pfc_enable_tb: $(grep -m 1 -E "$message" "$log" | cut -c 1-160)"
+  fi
+}
+
+spawn run_bad_sweep uncounted_trailer swap_lower 'BENCH FAIL trailer packet: got'
+
 # BROKEN MACRO CLOCK GATES
 spawn run_broken sram_gate_open pfc_antenna_unit_tb +case=tests/cases/antenna/gaps \
   'macro clock u_bank[01]\.clk rose with ce_in low'
@@ -121,7 +148,7 @@ wait
 cat "$results"/*
 passed=$(cat "$results"/* | grep -c '^PASS')
 failed=$(cat "$results"/* | grep -c '^FAIL')
-expected=38
+expected=39
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL unit benches: $((passed + failed)) results, $expected expected"
   failed=$((failed + 1))

@@ -93,7 +93,18 @@ repair_timing -setup -setup_margin $setup_margin
 
 # SPARE CELLS AGAIN
 # Repair rebuilds some synthesized logic away from where global placement left it, into the channels
-# too, so every synthesized cell that no cluster serves any more gets one of its own.
+# too, so every synthesized cell that no cluster serves any more gets one of its own. A synthesized
+# tie cell that repair replaced is measured by the reach check at the tie cells that took over its
+# loads, so every tie cell outside the clusters is a target too.
+set tie_targets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![string match $::spare_prefix* [$inst getName]]
+        && [odb::dbBoolProperty_find $inst spare_target] eq "NULL"} {
+        odb::dbBoolProperty_create $inst spare_target 1
+        incr tie_targets
+    }
+}
+puts "spare targets among the tie cells that repair added: $tie_targets"
 insert_spares $spare_top_up_radius $macro_halo
 detailed_placement
 check_placement -verbose

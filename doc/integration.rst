@@ -424,8 +424,9 @@ inside its abstract, and each of the eight copies has its own. The chip sees non
 inputs are tied inside each cluster and their outputs are open.
 
 Each cluster holds one of each kind of the specification's table (two ``INVx2``), so a level has
-as many spares of each kind as it has clusters. In the layouts of release 1.6 (the partition's of
-release 1.4, run R28, and the tops' of runs R46, R46b and R49a):
+as many spares of each kind as it has clusters. In the layouts of release 1.7 (the partition's of
+release 1.4, run R28, and the tops' of run R55; the 1 GHz top's area is its 54 clusters of
+1.604 um²):
 
 .. list-table::
    :header-rows: 1
@@ -439,17 +440,17 @@ release 1.4, run R28, and the tops' of runs R46, R46b and R49a):
      - 112
      - 12.83 um²
    * - ``yass_pfc``
-     - 48
-     - 672
-     - 76.98 um²
+     - 47
+     - 658
+     - 75.38 um²
    * - ``yass_pfc_one_lane``
-     - 46
-     - 644
-     - 73.77 um²
+     - 49
+     - 686
+     - 78.59 um²
    * - ``yass_pfc_1ghz``
-     - 45
-     - 630
-     - 72.17 um²
+     - 54
+     - 756
+     - 86.60 um²
 
 The partition's clusters lie between the estimate banks, along the data flow from the FFT input
 registers at the south edge to the output registers at the north edge. The tops' lie mostly in the
@@ -579,6 +580,19 @@ alone, Misaligned burst, Where requests meet). A receiver built on the block see
 Every result of the top cases that release 1.5 played is unchanged, and the partitions are release
 1.5's on every layer. The three tops are new layouts of the same outlines, pins, grid and
 scan chains.
+
+Release 1.7
+-----------
+
+Release 1.7 changes one case of an ANTENNA_ENABLE taken as symbol 0 starts (interface
+specification, When a configuration takes effect): a value that keeps none of the antennas that
+were enabled, such as 0x02 to 0x01 or 0xF0 to 0x0F. Until release 1.6 the PPDU that it met gave no
+result and was not counted, so the next result's sequence number showed no gap. It now gives a
+misaligned result (format 15, closing symbol 0), as a value that enables one more antenna does, in
+the same window. A receiver that swaps antennas only between PPDUs sees no difference.
+
+Every other result of the top cases is unchanged, and the partitions are release 1.5's on every
+layer. The three tops are new layouts of the same outlines, pins, grid and scan chains.
 
 1 GHz grade
 ===========

@@ -766,7 +766,11 @@ opened again at commit 53bbbd7 for release 1.6, so that a PPDU runs only on L-LT
 wrote: it opens on a symbol 0 taken from subcarrier 0, takes each symbol only from a whole burst,
 and an antenna enabled as symbol 0 starts makes it misaligned (interface specification, Stream and
 When a configuration takes effect). All three tops were laid out again from that commit's RTL on
-their frozen outlines, and the partitions did not change.
+their frozen outlines, and the partitions did not change. It was opened again at commit 08f0d39 for
+release 1.7, so that an ANTENNA_ENABLE that keeps none of the antennas that were enabled, taken as
+symbol 0 starts, makes that PPDU misaligned instead of losing it (interface specification, When a
+configuration takes effect). The three tops were laid out again from that RTL, and the partitions
+did not change.
 
 .. list-table::
    :header-rows: 1
@@ -789,6 +793,9 @@ their frozen outlines, and the partitions did not change.
    * - 53bbbd7
      - PPDUs only on L-LTF words they wrote (release 1.6)
      - 6,123 / 22,314 with two lanes, 19,596 with one (R46)
+   * - 08f0d39
+     - a swap of every enabled antenna as symbol 0 starts reported misaligned (release 1.7)
+     - 6,123 / 22,368 with two lanes, 19,580 with one (R53)
 
 The frozen netlists of d340731:
 
@@ -942,7 +949,9 @@ after the tree and the chain order, before its repair, and legalizes them. It
 chooses the centres for a reach of 20 um, so that the cells that later stages
 move keep within 25 um. The tree stage's setup repair rebuilds some logic
 elsewhere, into the channels too, so after it the stage adds a cluster for
-every marked cell that no cluster then serves within 22 um. Candidate centres
+every marked cell that no cluster then serves within 22 um. At the tops the
+tie cells that repair puts in place of synthesized ties are marked before
+that, because the reach check measures a replaced tie at them. Candidate centres
 lie on a 1 um grid in the core, clear of the macros and partitions with their
 halos and of the keep-out. Two greedy orders are tried (the centre that serves
 most unserved cells, and the one that serves most among the centres that reach

@@ -705,3 +705,75 @@ column.
      - as R50
      - release_1_6.rst, signoff_pfc_antenna.txt, signoff_pfc_antenna_1ghz.txt, signoff_yass_pfc.txt,
        signoff_yass_pfc_one_lane.txt, signoff_yass_pfc_1ghz.txt
+   * - R52
+     - the three tops
+     - ``make final views`` of each top at 08f0d39 (the mended alignment check) on release 1.6's
+       build, six threads, then a dry-run sign-off of each top: every check passed but ``record``
+       at the two 850 MHz tops (setup slack and wire length beyond the recorded tolerance); SIGNOFF
+       PASS at the 1 GHz top (30 checks)
+     - +194.5 / +146.9 / +61.0
+     - 0
+     - +3.4 / +2.2 / +5.3
+     - 0
+     - 0
+     - 3,917 / 3,640 / 3,987 (cells)
+     - release_1_7.rst
+   * - R53
+     - all five
+     - ``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 4a20e7b with an empty build
+       beside the lock, six threads, 3,738 s: every level equal to the base record on all 21
+       digests, SIGNOFF PASS at all five (28, 28, 29, 29 and 29 checks); own checks 54 passed, 1
+       failed (``spare_reach`` at the two-lane top, 27.1 um)
+     - +127 / +195 / +147 / +72 / +61
+     - 0
+     - +5.9 / +3.4 / +2.2 / +5.1 / +5.3
+     - 0
+     - 0
+     - 996 / 3,917 / 3,640 / 1,026 / 3,987 (cells)
+     - release_1_7.rst, signoff.csv
+   * - R54
+     - both partitions
+     - ``make -O release`` on R53's build: SIGNOFF PASS at both partitions (29 checks each,
+       ``lock`` judged); the top runs were stopped for the flow's mend and ran again in R56
+     - as R53
+     - 0
+     - as R53
+     - 0
+     - 0
+     - as R53
+     - release_1_7.rst, signoff_pfc_antenna.txt, signoff_pfc_antenna_1ghz.txt
+   * - R55a
+     - the three tops
+     - the tie cells that replace synthesized ties as spare targets (583439a), from the tree stage
+       on in the dev build: the two-lane and one-lane tops gain a cluster each and pass the spare
+       reach; the 1 GHz top equal to R52 on all 21 digests
+     - +184.6 / +206.1 / +51.9 (flow)
+     - 0
+     - +5.1 / +5.1 / +5.9 (flow)
+     - 0
+     - 0
+     - n/a
+     - release_1_7.rst
+   * - R55
+     - the three tops, own checks of all five
+     - in a fresh clone of 6e0fc46 on a copy of R53's build: the three tops laid out again, each
+       equal to the base record on all 21 digests; ``make signoff SIGNOFF_FLAGS=--record`` at the two
+       850 MHz tops, SIGNOFF PASS (29 checks each); own checks 55 passed, 0 failed
+     - +195 / +165 / +61
+     - 0
+     - +4.3 / +2.3 / +5.3
+     - 0
+     - 0
+     - 3,919 / 3,641 / 3,987 (cells)
+     - release_1_7.rst, signoff.csv
+   * - R56
+     - the three tops
+     - ``make release-top-...`` for the three tops in R55's clone beside the lock: SIGNOFF PASS at the three tops, 30 checks each with ``lock``, ``levels`` and ``record`` passed, side by side in about 25 minutes
+     - as R55
+     - 0
+     - as R55
+     - 0
+     - 0
+     - as R55
+     - release_1_7.rst, signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt,
+       signoff_yass_pfc_1ghz.txt

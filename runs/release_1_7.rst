@@ -119,6 +119,8 @@ unchanged on all 21 digests.
 - R56: ``make release-top-...`` for the three tops in R55's clone, beside the lock: SIGNOFF PASS at
   each, 30 checks with ``lock``, ``levels`` and ``record`` passed.
 - R55's own checks: 55 passed, 0 failed, in 939 s.
+- CI: ``.ci/run`` on a fresh clone of 7a2f2e7 (this release's records) with an empty HOME, alone
+  after R56: 18 of 18 in 356 s.
 
 Figures
 =======

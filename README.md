@@ -145,9 +145,9 @@ the clock cost 0.997 times release 1.4.1's energy per core cycle (R44).
 
 ## Releases
 
-### Release 1.7
+### Release 1.7, commit 7a2f2e7
 
-Release 1.7 is the commit that adds the records of R53 to R56. Its layouts come from the
+Release 1.7 is commit 7a2f2e7, which adds the records of R53 to R56. Its layouts come from the
 flow of commit 6e0fc46 (the flow of 583439a with its base record); the partitions' sign-off comes
 from R53 at 4a20e7b, whose partition flow 6e0fc46 does not change. It mends the loss of a PPDU whose
 symbol 0 meets an ANTENNA_ENABLE that keeps none of the antennas that were enabled, in the RTL of
@@ -663,7 +663,9 @@ machine after the release runs of R22), 8af0e2d (12 of 12, 490 s, beside the rel
 machine after the release runs of R37), 0b8cf20 (18 of 18, 452 s, beside the sign-off run R44),
 093b1b3 (18 of 18, 311 s, alone on an idle machine after the release run R45) and b819b2a (18 of 18,
 421 s, beside the sign-off run R49, with the enable sweep bench among the unit benches) and
-7b110fd (18 of 18, 353 s, alone on an idle machine after the release run R51). Nothing had
+7b110fd (18 of 18, 353 s, alone on an idle machine after the release run R51) and 7a2f2e7 (18 of
+18, 356 s, alone on an idle machine after the release runs of R56, with the swap sweeps among the
+unit benches; the environment held only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE). Nothing had
 to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its

@@ -47,7 +47,7 @@
     "defines": ["DECISION_BOUND=120"],
     "data": ["tests/cases"],
     "plusargs": ["+test=formats20 +then=enable_window", "+test=formats320", "+test=workload", "+test=resets +then=two_codewords", "+test=fifo_full", "+test=config", "+test=misaligned +then=lltf_cut", "+test=edge_tones +then=enable_swap",
-                 "+test=lowsnr +then=lowsnr_paths", "+test=quiet_subchannels", "+test=usig_subblocks", "+test=config_reset +then=lltf_reset"]
+                 "+test=lowsnr +then=lowsnr_paths", "+test=quiet_subchannels +then=enable_races", "+test=usig_subblocks", "+test=config_reset +then=lltf_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/pfc_model.py",

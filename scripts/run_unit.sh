@@ -95,7 +95,7 @@ spawn run_unit pfc_antenna_unit_tb +case=tests/cases/antenna/gaps +case=tests/ca
 
 # ANTENNA ENABLE SWEEPS
 sweeps=()
-for sweep in enable_lower enable_upper swap_lower swap_upper swap_group; do
+for sweep in enable_lower enable_upper swap_lower swap_upper swap_group pair_lower pair_upper pair_group off_all off_one; do
   for period in 1.176 1.0; do
     sweeps+=("+case=tests/cases/sweep/$sweep +period_ns=$period")
   done
@@ -148,7 +148,7 @@ wait
 cat "$results"/*
 passed=$(cat "$results"/* | grep -c '^PASS')
 failed=$(cat "$results"/* | grep -c '^FAIL')
-expected=39
+expected=59
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL unit benches: $((passed + failed)) results, $expected expected"
   failed=$((failed + 1))

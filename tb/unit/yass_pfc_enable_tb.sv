@@ -303,22 +303,29 @@ module yass_pfc_enable_tb #(
     $fclose(file);
   endtask
 
-  // Expected packets, three for every point of the sweep
-  localparam int NEW = 0;
-  localparam int MISALIGNED = 1;
-  localparam int OLD = 2;
-  localparam int NONE = 3;
-  localparam string OUTCOME_NAME [4] = '{"new", "misaligned", "old", "none"};
+  // Expected packets. The sweep file names the forms that a point's PPDU may take, in the order in which
+  // they appear along the sweep, and those that must appear. Each point gives the packets of every form,
+  // one or more, four beats each: a form that is not seen gives only the point's follow-up PPDU.
+  localparam int MAX_OUTCOMES = 8;
+  localparam int UNMATCHED = -1;
 
-  bit [7:0] old_enable = 8'd0;
-  bit [7:0] new_enable = 8'd0;
+  bit [7:0] enables[$];              // the old ANTENNA_ENABLE, then the value of each packet at the point
+  string outcome_name[$];
+  bit outcome_required[$];
   int point_offset[$];
   int point_start[$];
-  bit [63:0] expect_beat[$];         // point p, outcome o, beat b at 12 p + 4 o + b
+  int point_tag[$];                  // CONFIG_TAG of the point's first packet
+  int expect_first[$];               // point p, outcome o at MAX_OUTCOMES p + o: first beat in expect_beat
+  int expect_packets[$];             // and the number of packets
+  bit [63:0] expect_beat[$];
   // A sweep may end with a trailer, a PPDU after the last point whose one expected packet shows by its
   // sequence number and lost_count that the last point's PPDU was counted.
   bit has_trailer = 1'b0;
   bit [63:0] trailer_beat [4];
+
+  function automatic string outcome_label(input int outcome);
+    return outcome == UNMATCHED ? "unmatched" : outcome_name[outcome];
+  endfunction
 
   task automatic read_expect(input string path);
     int file;
@@ -328,9 +335,7 @@ module yass_pfc_enable_tb #(
     int offset;
     int start;
     bit [63:0] value;
-    bit [63:0] second;
-    int outcome;
-    int filled = 0;
+    int filled = 0;                  // outcome lines of the current point
     file = $fopen(path, "r");
     if (file == 0) begin
       fail({"cannot open ", path});
@@ -340,20 +345,49 @@ module yass_pfc_enable_tb #(
       if (first_char(line) == 0 || first_char(line) == "#")
         continue;
       split_words(line, words);
-      outcome = NONE;
       if (words[0] == "enable") begin
-        if (words.size() != 3 || !parse_hex(words[1], value) || !parse_hex(words[2], second))
-          fail({"bad enable line: ", line});
-        old_enable = value[7:0];
-        new_enable = second[7:0];
+        if (words.size() < 3 || enables.size() != 0)
+          fail({"bad or repeated enable line: ", line});
+        for (int position = 1; position < words.size(); position++) begin
+          if (!parse_hex(words[position], value))
+            fail({"bad enable line: ", line});
+          enables.push_back(value[7:0]);
+        end
+      end else if (words[0] == "outcomes") begin
+        if (words.size() < 2 || words.size() > MAX_OUTCOMES + 1 || outcome_name.size() != 0)
+          fail({"bad or repeated outcomes line: ", line});
+        for (int position = 1; position < words.size(); position++) begin
+          outcome_name.push_back(words[position]);
+          outcome_required.push_back(1'b0);
+        end
+      end else if (words[0] == "required") begin
+        if (words.size() < 2 || outcome_name.size() == 0)
+          fail({"bad or misplaced required line: ", line});
+        for (int position = 1; position < words.size(); position++) begin
+          int found = UNMATCHED;
+          for (int outcome = 0; outcome < outcome_name.size(); outcome++)
+            if (outcome_name[outcome] == words[position])
+              found = outcome;
+          if (found == UNMATCHED)
+            fail({"required outcome not among the outcomes: ", line});
+          else
+            outcome_required[found] = 1'b1;
+        end
       end else if (words[0] == "point") begin
-        if (words.size() != 4 || !parse_decimal(words[1], number) || !parse_decimal(words[2], offset) ||
-            !parse_decimal(words[3], start) || number != point_offset.size() || filled != 3 * number)
+        if (words.size() != 5 || !parse_decimal(words[1], number) || !parse_decimal(words[2], offset) ||
+            !parse_decimal(words[3], start) || !parse_hex(words[4], value) || number != point_offset.size() ||
+            outcome_name.size() == 0 || (number > 0 && filled != outcome_name.size()) || has_trailer)
           fail({"bad or misplaced point line: ", line});
         point_offset.push_back(offset);
         point_start.push_back(start);
+        point_tag.push_back(int'(value[15:0]));
+        filled = 0;
+        for (int outcome = 0; outcome < MAX_OUTCOMES; outcome++) begin
+          expect_first.push_back(0);
+          expect_packets.push_back(0);
+        end
       end else if (words[0] == "trailer") begin
-        if (words.size() != 5 || has_trailer || point_offset.size() == 0 || filled != 3 * point_offset.size())
+        if (words.size() != 5 || has_trailer || point_offset.size() == 0 || filled != outcome_name.size())
           fail({"bad or misplaced trailer line: ", line});
         for (int position = 1; position < 5; position++) begin
           if (!parse_hex(words[position], value))
@@ -362,15 +396,15 @@ module yass_pfc_enable_tb #(
         end
         has_trailer = 1'b1;
       end else begin
-        for (int candidate = NEW; candidate <= OLD; candidate++)
-          if (words[0] == OUTCOME_NAME[candidate])
-            outcome = candidate;
-        if (outcome == NONE || words.size() != 5 || has_trailer ||
-            filled != 3 * (point_offset.size() - 1) + outcome) begin
+        int slot = MAX_OUTCOMES * (point_offset.size() - 1) + filled;
+        if (point_offset.size() == 0 || has_trailer || filled >= outcome_name.size() ||
+            words[0] != outcome_name[filled] || words.size() < 5 || (words.size() - 1) % 4 != 0) begin
           fail({"unknown or misplaced expected line: ", line});
           continue;
         end
-        for (int position = 1; position < 5; position++) begin
+        expect_first[slot] = expect_beat.size();
+        expect_packets[slot] = (words.size() - 1) / 4;
+        for (int position = 1; position < words.size(); position++) begin
           if (!parse_hex(words[position], value))
             fail({"bad result beat: ", line});
           expect_beat.push_back(value);
@@ -379,20 +413,35 @@ module yass_pfc_enable_tb #(
       end
     end
     $fclose(file);
-    if (point_offset.size() == 0 || filled != 3 * point_offset.size())
-      fail($sformatf("%s gives %0d points and %0d expected packets", path, point_offset.size(), filled));
+    if (enables.size() == 0 || point_offset.size() == 0 || filled != outcome_name.size())
+      fail($sformatf("%s gives %0d enables, %0d points and %0d outcome lines at the last", path, enables.size(),
+                     point_offset.size(), filled));
   endtask
+
+  // The fewest packets that the sweep can give.
+  function automatic int fewest_packets();
+    int total = has_trailer;
+    for (int point = 0; point < point_offset.size(); point++) begin
+      int least = 1 << 30;
+      for (int outcome = 0; outcome < outcome_name.size(); outcome++)
+        if (expect_packets[MAX_OUTCOMES * point + outcome] < least)
+          least = expect_packets[MAX_OUTCOMES * point + outcome];
+      total = total + least;
+    end
+    return total;
+  endfunction
 
   // CORE CYCLE COUNT
   // Cycle c is driven after a falling edge and sampled by the rising edge that follows. The edge that
-  // samples the first subcarrier of each symbol 0 is timed for the report.
+  // samples the first subcarrier of each symbol 0 is timed for the report, by the cycle that drives it.
   longint cycle = 0;
   bit symbol0_driven = 1'b0;
-  realtime symbol0_edge[$];
+  longint symbol0_cycle = 0;
+  realtime symbol0_edge [longint];
 
   always @(posedge core_clk) begin
     if (symbol0_driven)
-      symbol0_edge.push_back($realtime);
+      symbol0_edge[symbol0_cycle] = $realtime;
     symbol0_driven = 1'b0;
   end
 
@@ -408,7 +457,6 @@ module yass_pfc_enable_tb #(
   int packet_count = 0;
   int received_beats = 0;
   bit [63:0] received [4];
-  int outcome_of[$];
   bit config_fired = 1'b0;
   realtime last_beat_time [int];     // by CONFIG_TAG of the packet
 
@@ -456,13 +504,16 @@ module yass_pfc_enable_tb #(
     end
   endtask
 
+  bit [63:0] got_beat[$];             // every packet received, four beats each
+
   task automatic take_beat();
     if (m_axis_tlast !== (received_beats == 3))
       fail($sformatf("m_axis_tlast is %b on beat %0d of packet %0d", m_axis_tlast, received_beats, packet_count));
     received[received_beats] = m_axis_tdata;
     received_beats = received_beats + 1;
     if (received_beats == 4) begin
-      check_packet();
+      for (int beat = 0; beat < 4; beat++)
+        got_beat.push_back(received[beat]);
       received_beats = 0;
       packet_count = packet_count + 1;
     end
@@ -475,87 +526,130 @@ module yass_pfc_enable_tb #(
                      beat1[23:0]);
   endfunction
 
-  function automatic string expected_beats(input int point, input int outcome);
-    int first = 12 * point + 4 * outcome;
-    return $sformatf("%s %h %h %h %h", OUTCOME_NAME[outcome], expect_beat[first], expect_beat[first + 1],
-                     expect_beat[first + 2], expect_beat[first + 3]);
+  function automatic string got_packet(input int packet);
+    return $sformatf("%h %h %h %h (%s)", got_beat[4 * packet], got_beat[4 * packet + 1], got_beat[4 * packet + 2],
+                     got_beat[4 * packet + 3], describe(got_beat[4 * packet], got_beat[4 * packet + 1]));
   endfunction
 
+  function automatic string expected_packets(input int point, input int outcome);
+    int slot = MAX_OUTCOMES * point + outcome;
+    string text = outcome_name[outcome];
+    for (int packet = 0; packet < expect_packets[slot]; packet++) begin
+      int first = expect_first[slot] + 4 * packet;
+      text = {text, $sformatf(" [%s]", describe(expect_beat[first], expect_beat[first + 1]))};
+    end
+    return text;
+  endfunction
+
+  // The sequence number of a point's packets depends on the forms that earlier points took, so it is
+  // left out here and checked along the whole run instead.
+  function automatic bit packets_match(input int point, input int outcome, input int packet);
+    int slot = MAX_OUTCOMES * point + outcome;
+    bit [63:0] sequence_field = 64'hFF << 40;
+    if (packet + expect_packets[slot] > packet_count)
+      return 1'b0;
+    for (int index = 0; index < 4 * expect_packets[slot]; index++) begin
+      bit [63:0] mask = (index % 4 == 0) ? ~sequence_field : ~64'd0;
+      if ((got_beat[4 * packet + index] & mask) !== (expect_beat[expect_first[slot] + index] & mask))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  int outcome_of[$];
   bit trailer_seen = 1'b0;
 
-  task automatic check_packet();
-    int point = packet_count;
-    int outcome = NONE;
-    if (has_trailer && point == point_offset.size()) begin
-      trailer_seen = 1'b1;
-      if (received[0] !== trailer_beat[0] || received[1] !== trailer_beat[1] || received[2] !== trailer_beat[2] ||
-          received[3] !== trailer_beat[3])
-        fail($sformatf("trailer packet: got %h %h %h %h (%s), expected %h %h %h %h (%s)", received[0], received[1],
-                       received[2], received[3], describe(received[0], received[1]), trailer_beat[0],
-                       trailer_beat[1], trailer_beat[2], trailer_beat[3], describe(trailer_beat[0], trailer_beat[1])));
-      return;
+  // Every PPDU that opens is counted, so the packets must carry the sequence numbers 1, 2, 3 and on
+  // with lost_count 0; a gap shows a PPDU counted but not reported. Each point then takes the first of
+  // its forms whose packets come next, and the trailer must follow exactly.
+  task automatic check_packets();
+    int packet = 0;
+    for (int index = 0; index < packet_count; index++) begin
+      bit [63:0] beat0 = got_beat[4 * index];
+      if (beat0[47:40] != 8'(index + 1) || beat0[39:32] != 8'd0)
+        fail($sformatf("packet %0d: sequence %0d and lost_count %0d where sequence %0d and lost_count 0 were due: %s",
+                       index, beat0[47:40], beat0[39:32], 8'(index + 1), got_packet(index)));
     end
-    if (point >= point_offset.size()) begin
-      fail($sformatf("unexpected packet %0d: %h %h %h %h (%s)", point, received[0], received[1], received[2],
-                     received[3], describe(received[0], received[1])));
-      return;
+    for (int point = 0; point < point_offset.size(); point++) begin
+      int outcome = UNMATCHED;
+      for (int candidate = 0; candidate < outcome_name.size() && outcome == UNMATCHED; candidate++)
+        if (packets_match(point, candidate, packet))
+          outcome = candidate;
+      outcome_of.push_back(outcome);
+      if (outcome != UNMATCHED) begin
+        packet = packet + expect_packets[MAX_OUTCOMES * point + outcome];
+      end else begin
+        string forms = "";
+        for (int candidate = 0; candidate < outcome_name.size(); candidate++)
+          forms = {forms, candidate == 0 ? "" : ", ", expected_packets(point, candidate)};
+        fail($sformatf("packet %0d (point %0d, offset %0d): got %s, expected one of %s", packet, point,
+                       point_offset[point], packet < packet_count ? got_packet(packet) : "no packet", forms));
+        if (packet < packet_count)
+          packet = packet + 1;
+      end
     end
-    for (int candidate = NEW; candidate <= OLD; candidate++) begin
-      int first = 12 * point + 4 * candidate;
-      if (received[0] === expect_beat[first] && received[1] === expect_beat[first + 1] &&
-          received[2] === expect_beat[first + 2] && received[3] === expect_beat[first + 3])
-        outcome = candidate;
+    if (has_trailer) begin
+      if (packet >= packet_count) begin
+        fail("trailer packet: not received");
+      end else begin
+        trailer_seen = 1'b1;
+        if (got_beat[4 * packet] !== trailer_beat[0] || got_beat[4 * packet + 1] !== trailer_beat[1] ||
+            got_beat[4 * packet + 2] !== trailer_beat[2] || got_beat[4 * packet + 3] !== trailer_beat[3])
+          fail($sformatf("trailer packet: got %s, expected %h %h %h %h (%s)", got_packet(packet), trailer_beat[0],
+                         trailer_beat[1], trailer_beat[2], trailer_beat[3], describe(trailer_beat[0], trailer_beat[1])));
+        packet = packet + 1;
+      end
     end
-    outcome_of.push_back(outcome);
-    if (outcome == NONE)
-      fail($sformatf("packet %0d (offset %0d): got %h %h %h %h (%s), expected one of %s, %s, %s", point,
-                     point_offset[point], received[0], received[1], received[2], received[3],
-                     describe(received[0], received[1]), expected_beats(point, NEW),
-                     expected_beats(point, MISALIGNED), expected_beats(point, OLD)));
+    for (; packet < packet_count; packet++)
+      fail($sformatf("unexpected packet %0d: %s", packet, got_packet(packet)));
   endtask
 
-  // The last beat of each point's new packet is timed against the edge that samples k = 0 of its
+  // The last beat of each point's first packet is timed against the edge that samples k = 0 of its
   // symbol 0, positive when the beat comes later.
   task automatic report_points();
     for (int point = 0; point < outcome_of.size(); point++) begin
-      int tag = int'(expect_beat[12 * point][63:48]);
       string timing = "last beat not seen";
-      if (last_beat_time.exists(tag) && point < symbol0_edge.size())
+      if (last_beat_time.exists(point_tag[point]) && symbol0_edge.exists(point_start[point]))
         timing = $sformatf("last beat %0.3f ns after the edge that samples k = 0",
-                           last_beat_time[tag] - symbol0_edge[point]);
-      $display("point %0d offset %0d: %s, %s", point, point_offset[point], OUTCOME_NAME[outcome_of[point]], timing);
+                           last_beat_time[point_tag[point]] - symbol0_edge[point_start[point]]);
+      $display("point %0d offset %0d: %s, %s", point, point_offset[point], outcome_label(outcome_of[point]), timing);
     end
     if (has_trailer)
-      $display("trailer: %s", trailer_seen ? "as expected" : "not received");
+      $display("trailer: %s", trailer_seen ? "received" : "not received");
   endtask
 
-  // Along the sweep the packet comes later and later relative to symbol 0, so the outcomes must run
-  // new, misaligned, old in that order, and each must appear.
+  // Along the sweep the packets come later and later relative to symbol 0, so the outcomes must run in
+  // the order of the sweep file, and each required one must appear.
   task automatic check_sweep();
     string summary = "";
-    bit seen [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
-    int last = NEW;
+    string values = "";
+    bit seen [MAX_OUTCOMES];
+    int last = 0;
     int run_start = 0;
+    for (int outcome = 0; outcome < MAX_OUTCOMES; outcome++)
+      seen[outcome] = 1'b0;
     for (int point = 0; point < outcome_of.size(); point++) begin
       int outcome = outcome_of[point];
-      seen[outcome] = 1'b1;
-      if (outcome != NONE) begin
+      if (outcome != UNMATCHED) begin
+        seen[outcome] = 1'b1;
         if (outcome < last)
           fail($sformatf("point %0d (offset %0d) came out %s after an earlier point came out %s", point,
-                         point_offset[point], OUTCOME_NAME[outcome], OUTCOME_NAME[last]));
+                         point_offset[point], outcome_name[outcome], outcome_name[last]));
         last = outcome;
       end
       if (point == outcome_of.size() - 1 || outcome_of[point + 1] != outcome) begin
         summary = {summary, summary == "" ? "" : ", ",
-                   $sformatf("%s at %0d..%0d", OUTCOME_NAME[outcome], point_offset[run_start], point_offset[point])};
+                   $sformatf("%s at %0d..%0d", outcome_label(outcome), point_offset[run_start], point_offset[point])};
         run_start = point + 1;
       end
     end
-    $display("SWEEP %s enable %02h to %02h, DECODERS %0d, %0.3f ns: %s", sweep_name, old_enable, new_enable, DECODERS,
+    for (int step = 1; step < enables.size(); step++)
+      values = {values, step == 1 ? "" : " then ", $sformatf("%02h", enables[step])};
+    $display("SWEEP %s enable %02h to %s, DECODERS %0d, %0.3f ns: %s", sweep_name, enables[0], values, DECODERS,
              period_ns, summary);
-    for (int outcome = NEW; outcome <= OLD; outcome++)
-      if (!seen[outcome])
-        fail($sformatf("no point of the sweep came out %s", OUTCOME_NAME[outcome]));
+    for (int outcome = 0; outcome < outcome_name.size(); outcome++)
+      if (outcome_required[outcome] && !seen[outcome])
+        fail($sformatf("no point of the sweep came out %s", outcome_name[outcome]));
   endtask
 
   // MAC SIDE DRIVERS
@@ -634,8 +728,10 @@ module yass_pfc_enable_tb #(
     for (int antenna = 0; antenna < 8; antenna++) begin
       fft_index[antenna] = stim_index[position][13 * antenna +: 13];
       fft_iq[antenna] = stim_iq[position][24 * antenna +: 24];
-      if (stim_mask[position][antenna] && fft_index[antenna] == 13'd0)
+      if (stim_mask[position][antenna] && fft_index[antenna] == 13'd0) begin
         symbol0_driven = 1'b1;
+        symbol0_cycle = cycle;
+      end
     end
   endtask
 
@@ -695,19 +791,17 @@ module yass_pfc_enable_tb #(
       run_cycle();
     end_requested = 1'b0;
     wait_start = cycle;
-    while (packet_count < point_offset.size() + has_trailer && cycle < wait_start + RESULT_WAIT_CYCLES)
+    while (packet_count < fewest_packets() && cycle < wait_start + RESULT_WAIT_CYCLES)
       run_cycle();
     repeat (DRAIN_CYCLES)
       run_cycle();
 
-    if (packet_count < point_offset.size() + has_trailer)
-      fail($sformatf("%0d of %0d expected packets received by cycle %0d", packet_count,
-                     point_offset.size() + has_trailer, cycle));
     if (config_sent < config_data.size())
       fail($sformatf("%0d of %0d configuration beats accepted by cycle %0d", config_sent, config_data.size(), cycle));
-    if (symbol0_edge.size() != point_offset.size() + has_trailer)
-      fail($sformatf("%0d symbols 0 presented for %0d points and %0d trailer", symbol0_edge.size(),
-                     point_offset.size(), has_trailer));
+    for (int point = 0; point < point_offset.size(); point++)
+      if (!symbol0_edge.exists(point_start[point]))
+        fail($sformatf("no symbol 0 presented at cycle %0d for point %0d", point_start[point], point));
+    check_packets();
     report_points();
     check_sweep();
     $display("%0d packets received for %0d points%s", packet_count, point_offset.size(),

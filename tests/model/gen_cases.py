@@ -783,10 +783,10 @@ class WindowCase(TopCase):
         super().__init__(name, seed, description)
         self.window = []
 
-    def window_packet(self, cycle, early, writes, start):
+    def window_packet(self, cycle, early, writes, start, misaligned=True):
         tag = dict(writes)[REGISTER_CONFIG_TAG]
         self.window.append({"event": len(self.events), "cycle": cycle, "start": start, "tag": tag,
-                            "result": len(self.intended)})
+                            "result": len(self.intended), "misaligned": misaligned})
         self.config(early, writes)
 
     def build(self):
@@ -798,6 +798,9 @@ class WindowCase(TopCase):
                     config.apply_beat(beat)
             point = next((entry for entry in self.window if entry["event"] == position), None)
             if point is None:
+                continue
+            if not point["misaligned"]:
+                self.events[position] = (point["cycle"], name, arguments)
                 continue
 
             # sequence number and lost count from the model, the rest as a misaligned close of symbol 0
@@ -846,10 +849,50 @@ def case_enable_swap():
                        "that were enabled", SWAP_POINTS, 0x05B0, Ppdu("he_su"))
 
 
+# Packets that meet symbol 0 two at a time, or disable every antenna. Each point restores the old
+# ANTENNA_ENABLE and queues its packets back to back WINDOW_LEAD cycles later, the PPDU's k = 0 of symbol 0
+# following the first packet's place by the point's offset. Two packets that swap every enabled antenna
+# twice close symbol 0 misaligned under the second packet's value: the enable sweep measures that window
+# at offsets 16 down to 8 at 1.176 ns and 17 down to 9 at 1.000 ns in both builds, and offset 12 leaves
+# room on either side. A packet that disables every antenna leaves the PPDU unseen and uncounted at
+# offsets 15 down to 1; the next point's restore enables the antennas again. The model places each packet
+# clear of its PPDU, early, so its results stand for every other PPDU of the case.
+RACE_POINTS = [(0x02, [0x01, 0x04], 24, 12), (0xF0, [0x0F, 0xF0], 36, 12), (0xFF, [0x00], 48, 5),
+               (0x01, [0x00], 54, 5)]   # old ANTENNA_ENABLE, the packets' values, rate in Mb/s, offset
+RACE_SECOND_EARLY = 40
+
+
+def case_enable_races():
+    case = WindowCase("enable_races", 67, "two ANTENNA_ENABLE packets back to back, and ANTENNA_ENABLE 0, "
+                      "as symbol 0 starts")
+    restore = FIRST_START
+    tags = 0x05D0
+    for point, (old, steps, rate, offset) in enumerate(RACE_POINTS):
+        case.config(restore, [(REGISTER_ANTENNA_ENABLE, old), (REGISTER_SOFT_OFFSET, SOFT_OFFSET),
+                              (REGISTER_CONFIG_TAG, tags | point)])
+        packet = restore + WINDOW_LEAD
+        start = packet + offset
+        for step, enable in enumerate(steps):
+            misaligned = enable != 0 and step == len(steps) - 1
+            case.window_packet(packet, restore + WINDOW_EARLY + RACE_SECOND_EARLY * step,
+                               [(REGISTER_ANTENNA_ENABLE, enable), (REGISTER_CONFIG_TAG, (tags + 0x10 * (step + 1)) | point)],
+                               start, misaligned=misaligned)
+        case.send(Ppdu("non_ht", rate=rate, length=280 + 43 * point), start,
+                  standard_channel(case.rng, kinds=["multipath"] * ANTENNAS, snr=(25.0, 30.0)),
+                  outcome=None if steps == [0] else "decoded")
+        restore += WINDOW_SPACING
+
+    # every antenna enabled again, and a whole PPDU whose sequence number and lost count show that no
+    # PPDU was lost
+    case.config(restore, [(REGISTER_ANTENNA_ENABLE, 0xFF), (REGISTER_CONFIG_TAG, tags | len(RACE_POINTS))])
+    case.send(Ppdu("he_su"), restore + WINDOW_LEAD, standard_channel(case.rng))
+    return case
+
+
 TOP_CASES = [case_formats20, case_formats320, case_workload, case_resets, case_fifo_full, case_config,
              case_misaligned, case_edge_tones, case_lowsnr, case_quiet_subchannels, case_usig_subblocks,
              case_config_reset, case_two_codewords, case_lowsnr_paths, case_lltf_cut, case_lltf_reset,
-             case_enable_window, case_enable_swap]
+             case_enable_window, case_enable_swap, case_enable_races]
 
 # PARTITION CASES
 

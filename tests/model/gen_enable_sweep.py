@@ -58,18 +58,64 @@ STALL_CYCLES = 1100
 # earlier point is followed by the next point's PPDU.
 TRAILER_GAP = 500
 
-SWEEPS = [("enable_lower", 0xFE, 0xFF, 0x10, 11, "antenna 0 enabled below the reference antenna 1", PUNCTURE_SHIFT, False),
-          ("enable_upper", 0x7F, 0xFF, 0x20, 12, "antenna 7 enabled above the reference antenna 0", PUNCTURE_SHIFT, False),
-          ("swap_lower", 0x02, 0x01, 0x30, 13, "antenna 1 swapped for antenna 0 below it", SWAP_PUNCTURE_SHIFT,
+# TWO PACKETS BACK TO BACK
+# A pair sweep sends two packets at the point, the second queued behind the first, so that the core takes
+# the second some cycles after the first. The offsets start higher, since it is the second packet that
+# must come clear of symbol 0 for the PPDU to run wholly under it.
+PAIR_OFFSETS = range(24, -6, -1)
+
+# ALL ANTENNAS DISABLED
+# An off sweep's packet sets ANTENNA_ENABLE to 0. Each point then sends a packet that enables the old
+# antennas again REENABLE_GAP cycles after the late place of the off packet, and a clean non-HT PPDU
+# FOLLOW_GAP cycles after that, whose result shows by its sequence number whether the point's PPDU was
+# counted. Its points are OFF_POINT_CYCLES apart.
+REENABLE_GAP = 100
+FOLLOW_GAP = 500
+FOLLOW_RATE = 24
+OFF_POINT_CYCLES = 60 * 250
+
+# name, old enable, the enables sent at the point (one packet each, back to back), tag prefix, seed,
+# description, PUNCTURE_SHIFT, trailer
+SWEEPS = [("enable_lower", 0xFE, [0xFF], 0x10, 11, "antenna 0 enabled below the reference antenna 1", PUNCTURE_SHIFT,
+           False),
+          ("enable_upper", 0x7F, [0xFF], 0x20, 12, "antenna 7 enabled above the reference antenna 0", PUNCTURE_SHIFT,
+           False),
+          ("swap_lower", 0x02, [0x01], 0x30, 13, "antenna 1 swapped for antenna 0 below it", SWAP_PUNCTURE_SHIFT,
            True),
-          ("swap_upper", 0x02, 0x04, 0x40, 14, "antenna 1 swapped for antenna 2 above it", SWAP_PUNCTURE_SHIFT,
+          ("swap_upper", 0x02, [0x04], 0x40, 14, "antenna 1 swapped for antenna 2 above it", SWAP_PUNCTURE_SHIFT,
            True),
-          ("swap_group", 0xF0, 0x0F, 0x50, 15, "antennas 4 to 7 swapped for antennas 0 to 3",
-           SWAP_PUNCTURE_SHIFT, True)]
+          ("swap_group", 0xF0, [0x0F], 0x50, 15, "antennas 4 to 7 swapped for antennas 0 to 3",
+           SWAP_PUNCTURE_SHIFT, True),
+          ("pair_lower", 0x02, [0x01, 0x04], 0x60, 16,
+           "antenna 1 swapped for antenna 0, then at once for antenna 2", SWAP_PUNCTURE_SHIFT, True),
+          ("pair_upper", 0x01, [0x02, 0x04], 0x70, 17,
+           "antenna 0 swapped for antenna 1, then at once for antenna 2", SWAP_PUNCTURE_SHIFT, True),
+          ("pair_group", 0xF0, [0x0F, 0xF0], 0x80, 18,
+           "antennas 4 to 7 swapped for antennas 0 to 3, then at once back", SWAP_PUNCTURE_SHIFT, True),
+          ("off_all", 0xFF, [0x00], 0x90, 19, "every antenna disabled, then enabled again", SWAP_PUNCTURE_SHIFT,
+           False),
+          ("off_one", 0x01, [0x00], 0xA0, 20, "antenna 0, the only one enabled, disabled and enabled again",
+           SWAP_PUNCTURE_SHIFT, False)]
+
+# OUTCOMES
+# Each point's PPDU comes out in one of the forms below, listed in the order in which they appear as the
+# packets come later and later relative to symbol 0. A single packet gives the PPDU under the new value,
+# a misaligned PPDU under it, or the PPDU under the old value. Two packets give the PPDU under the second,
+# misaligned under the second, under the first, misaligned under the first, or under the old value. A
+# packet that disables every antenna gives no PPDU or the PPDU under the old value, and in both cases the
+# point's follow-up PPDU under the value enabled again. The sweep must show each required form.
+SINGLE_OUTCOMES = ["new", "misaligned", "old"]
+PAIR_OUTCOMES = ["new", "misaligned", "first", "first_misaligned", "old"]
+OFF_OUTCOMES = ["none", "old"]
+REQUIRED = {"single": ["new", "misaligned", "old"], "pair": ["new", "misaligned", "old"], "off": ["none", "old"]}
 
 
 def tag_of(beats):
     return beats[0] >> 48
+
+
+def without_sequence(beats):
+    return (beats[0] & ~(0xFF << 40),) + tuple(beats[1:])
 
 
 def field(beats, low, width):
@@ -77,18 +123,29 @@ def field(beats, low, width):
 
 
 class Sweep:
-    def __init__(self, name, old_enable, new_enable, tag_prefix, seed, description, shift, trailer, offsets=OFFSETS):
+    def __init__(self, name, old_enable, steps, tag_prefix, seed, description, shift, trailer, offsets=None):
         self.name = name
         self.shift = shift
         self.margin = SWAP_SHIFT_MARGIN if shift == SWAP_PUNCTURE_SHIFT else SHIFT_MARGIN
         self.trailer = trailer
         self.old_enable = old_enable
-        self.new_enable = new_enable
+        self.steps = list(steps)
+        self.kind = "off" if self.steps == [0] else ("pair" if len(self.steps) == 2 else "single")
+        if self.kind == "single" and len(self.steps) != 1:
+            raise ModelError("%s: %d packets at a point" % (name, len(self.steps)))
+        self.outcomes = {"single": SINGLE_OUTCOMES, "pair": PAIR_OUTCOMES, "off": OFF_OUTCOMES}[self.kind]
+        self.required = REQUIRED[self.kind]
+        self.reenable = self.kind == "off"
+        self.point_cycles = OFF_POINT_CYCLES if self.reenable else POINT_CYCLES
         self.description = description
+        if offsets is None:
+            offsets = PAIR_OFFSETS if self.kind == "pair" else OFFSETS
         self.offsets = list(offsets)
         self.case = TopCase(name, seed, description)
         self.restore_tags = [(tag_prefix << 8) | point for point in range(len(self.offsets))]
-        self.new_tags = [((tag_prefix + 1) << 8) | point for point in range(len(self.offsets))]
+        self.step_tags = [[((tag_prefix + 1 + step) << 8) | point for point in range(len(self.offsets))]
+                          for step in range(len(self.steps))]
+        self.reenable_tags = [((tag_prefix + 1 + len(self.steps)) << 8) | point for point in range(len(self.offsets))]
         if len(self.offsets) > 256:
             raise ModelError("%s: more points than tags" % name)
         self.points = []
@@ -97,8 +154,18 @@ class Sweep:
         return [(REGISTER_ANTENNA_ENABLE, self.old_enable), (REGISTER_PUNCTURE_SHIFT, self.shift),
                 (REGISTER_CONFIG_TAG, self.restore_tags[point])]
 
-    def new_writes(self, point):
-        return [(REGISTER_ANTENNA_ENABLE, self.new_enable), (REGISTER_CONFIG_TAG, self.new_tags[point])]
+    def step_writes(self, point, step):
+        return [(REGISTER_ANTENNA_ENABLE, self.steps[step]), (REGISTER_CONFIG_TAG, self.step_tags[step][point])]
+
+    def reenable_writes(self, point):
+        return [(REGISTER_ANTENNA_ENABLE, self.old_enable), (REGISTER_CONFIG_TAG, self.reenable_tags[point])]
+
+    # The antennas that some packet of the point enables and the old value does not.
+    def newly_enabled(self):
+        mask = 0
+        for enable in self.steps:
+            mask |= enable & ~self.old_enable
+        return mask
 
     # STIMULUS
     def channel(self):
@@ -109,26 +176,34 @@ class Sweep:
     def build(self):
         case = self.case
         for point, offset in enumerate(self.offsets):
-            restore = FIRST_RESTORE + point * POINT_CYCLES
+            restore = FIRST_RESTORE + point * self.point_cycles
             packet = restore + RESTORE_LEAD
             start = packet + offset
             close = start + SHORT_OFFSETS[2] + SUBCARRIERS - 1
             late = close + LATE_PACKET
-            if late + 100 > restore + POINT_CYCLES:
-                raise ModelError("%s: point %d runs into the next one" % (self.name, point))
+            end = late + 100
             rate = RATES[point % len(RATES)]
             ppdu = Ppdu("non_ht", rate=rate, length=200 + 37 * point)
             channel = self.channel()
             stall = None
             if point % 2:
                 for antenna in range(ANTENNAS):
-                    if (self.new_enable & ~self.old_enable) >> antenna & 1:
+                    if self.newly_enabled() >> antenna & 1:
                         channel.response[antenna] = -channel.response[antenna]
                 stall = (packet + STALL_FROM, packet + STALL_FROM + STALL_CYCLES)
             case.send(ppdu, start, channel, outcome=None)
-            self.points.append({"offset": offset, "restore": restore, "packet": packet, "start": start,
-                                "late": late, "ppdu": ppdu, "stall": stall})
-        self.end = FIRST_RESTORE + len(self.offsets) * POINT_CYCLES
+            entry = {"offset": offset, "restore": restore, "packet": packet, "start": start, "late": late,
+                     "ppdu": ppdu, "stall": stall}
+            if self.reenable:
+                entry["reenable"] = late + REENABLE_GAP
+                entry["follow_start"] = entry["reenable"] + FOLLOW_GAP
+                entry["follow_ppdu"] = Ppdu("non_ht", rate=FOLLOW_RATE, length=100 + 11 * point)
+                case.send(entry["follow_ppdu"], entry["follow_start"], self.channel(), outcome=None)
+                end = entry["follow_start"] + SHORT_OFFSETS[2] + SUBCARRIERS + LATE_PACKET
+            if end > restore + self.point_cycles:
+                raise ModelError("%s: point %d runs into the next one" % (self.name, point))
+            self.points.append(entry)
+        self.end = FIRST_RESTORE + len(self.offsets) * self.point_cycles
         self.trailer_start = None
         if self.trailer:
             self.trailer_start = self.end + TRAILER_GAP
@@ -137,41 +212,51 @@ class Sweep:
             self.end = self.trailer_start + SHORT_OFFSETS[self.trailer_ppdu.closing] + SUBCARRIERS + LATE_PACKET
         self.stim = case.arrays()
 
-        self.events = self.timeline("sweep", self.shift)
-        early = self.model("early", self.shift)
-        late = self.model("late", self.shift)
+        # Each variant places every packet of the point early or late, clear of the PPDU.
+        self.events = self.timeline(None, self.shift)
+        variants = {"single": {"new": ("early",), "old": ("late",)},
+                    "pair": {"new": ("early", "early"), "first": ("early", "late"), "old": ("late", "late")},
+                    "off": {"none": ("early",), "old": ("late",)}}[self.kind]
+        modelled = {name: self.model(variant, self.shift) for name, variant in variants.items()}
         for point, entry in enumerate(self.points):
-            entry["new"] = early[point]["beats"]
-            entry["old"] = late[point]["beats"]
-            entry["misaligned"] = self.misaligned_beats(point, entry["new"])
+            entry["outcomes"] = self.point_outcomes(point, modelled)
             self.check_point(point, entry)
         if self.trailer:
-            self.trailer_beats = early[-1]["beats"]
-            self.check_trailer(late[-1]["beats"])
+            self.trailer_beats = modelled["new"][-1]["beats"]
+            self.check_trailer(modelled["old"][-1]["beats"])
 
         # margin of the clean PPDUs in the puncture test
-        for variant in ("early", "late"):
-            for point, packet in enumerate(self.model(variant, self.shift + self.margin)):
+        for name, variant in variants.items():
+            for number, packet in enumerate(self.model(variant, self.shift + self.margin)):
                 if field(packet["beats"], 16, 16) != 0:
-                    raise ModelError("%s point %d, %s packet: punctured %04x with PUNCTURE_SHIFT %d" % (
-                        self.name, point, variant, field(packet["beats"], 16, 16), self.shift + self.margin))
+                    raise ModelError("%s packet %d, %s variant: punctured %04x with PUNCTURE_SHIFT %d" % (
+                        self.name, number, name, field(packet["beats"], 16, 16), self.shift + self.margin))
 
-    # The sweep sends the new packet at its place. The model places it clear of the PPDU, early for the new
-    # configuration and late for the old one.
+    # The sweep sends the point's packets at its place, back to back. A variant places each packet clear of
+    # the PPDU, early for the new configuration and late for the old one.
     def timeline(self, variant, shift):
         events = []
         for point, entry in enumerate(self.points):
             restore = [(address, shift if address == REGISTER_PUNCTURE_SHIFT else data)
                        for address, data in self.restore_writes(point)]
-            packet = {"sweep": entry["packet"], "early": entry["restore"] + EARLY_PACKET, "late": entry["late"]}
             events.append((entry["restore"], "config", restore))
-            events.append((packet[variant], "config", self.new_writes(point)))
+            for step in range(len(self.steps)):
+                if variant is None:
+                    cycle = entry["packet"]
+                elif variant[step] == "early":
+                    cycle = entry["restore"] + EARLY_PACKET + 40 * step
+                else:
+                    cycle = entry["late"] + 20 * step
+                events.append((cycle, "config", self.step_writes(point, step)))
+            if self.reenable:
+                events.append((entry["reenable"], "config", self.reenable_writes(point)))
             if entry["stall"]:
                 events.append((entry["stall"][0], "tready", [0]))
                 events.append((entry["stall"][1], "tready", [1]))
         events.append((self.end, "end", []))
         return sorted(events, key=lambda event: event[0])
 
+    # The result packets of the whole run under one variant, each point's PPDU and follow-up in turn.
     def model(self, variant, shift):
         events = []
         for cycle, name, arguments in self.timeline(variant, shift):
@@ -184,44 +269,80 @@ class Sweep:
         problems = model.ambiguities()
         if problems:
             raise ModelError("%s, %s packets: %s" % (self.name, variant, "; ".join(problems)))
-        ppdus = len(self.points) + (1 if self.trailer else 0)
+        seen = 0 if variant[0] == "early" and self.kind == "off" else 1
+        ppdus = len(self.points) * (seen + (1 if self.reenable else 0)) + (1 if self.trailer else 0)
         if len(packets) != ppdus:
             raise ModelError("%s, %s packets: %d results for %d PPDUs" % (self.name, variant, len(packets), ppdus))
         return packets
 
-    # A PPDU closed by the misaligned symbol 0 under the new configuration reports only its format, the
-    # closing symbol, the flag, its sequence number, lost_count and the tag.
-    def misaligned_beats(self, point, new_beats):
+    # Each outcome's packets at one point, in order: the point's PPDU unless it is not seen, then the
+    # follow-up PPDU where the sweep has one.
+    def point_outcomes(self, point, modelled):
+        per_point = 2 if self.reenable else 1
+        outcomes = {}
+        for name, packets in modelled.items():
+            if self.kind == "off" and name == "none":
+                outcomes[name] = [packets[point]["beats"]]
+            else:
+                outcomes[name] = [packet["beats"] for packet in packets[per_point * point:per_point * (point + 1)]]
+        if self.kind in ("single", "pair"):
+            outcomes["misaligned"] = [self.misaligned_beats(point, outcomes["new"][0], len(self.steps))]
+        if self.kind == "pair":
+            outcomes["first_misaligned"] = [self.misaligned_beats(point, outcomes["first"][0], 1)]
+        return [(name, outcomes[name]) for name in self.outcomes]
+
+    # A PPDU closed by the misaligned symbol 0 under the point's first steps packets reports only its format,
+    # the closing symbol, the flag, its sequence number, lost_count and the tag.
+    def misaligned_beats(self, point, clean_beats, steps):
         config = Config()
-        for address, data in self.restore_writes(point) + self.new_writes(point):
+        writes = self.restore_writes(point)
+        for step in range(steps):
+            writes = writes + self.step_writes(point, step)
+        for address, data in writes:
             config.write(address, data)
-        beats = ModelPpdu(field(new_beats, 40, 8), config).result(INVALID, 0, misaligned=1)
-        beats[0] |= field(new_beats, 32, 8) << 32
+        beats = ModelPpdu(field(clean_beats, 40, 8), config).result(INVALID, 0, misaligned=1)
+        beats[0] |= field(clean_beats, 32, 8) << 32
         return beats
 
     def check_point(self, point, entry):
         problems = []
         lsig = pack_bits(entry["ppdu"].lsig)
-        for outcome, tag in (("new", self.new_tags[point]), ("old", self.restore_tags[point])):
-            beats = entry[outcome]
+        tags = {"new": self.step_tags[-1][point], "first": self.step_tags[0][point], "old": self.restore_tags[point]}
+        outcomes = dict(entry["outcomes"])
+        for name, tag in tags.items():
+            if name not in outcomes or (self.kind == "off" and name == "new"):
+                continue
+            beats = outcomes[name][0]
             if field(beats, 0, 4) != NON_HT or field(beats, 13, 3) != 2:
-                problems.append("%s: %s" % (outcome, describe_packet(beats)))
+                problems.append("%s: %s" % (name, describe_packet(beats)))
             if beats[1] != lsig or field(beats, 4, 1) != 1:
-                problems.append("%s: L-SIG %06x, sent %06x" % (outcome, beats[1], lsig))
+                problems.append("%s: L-SIG %06x, sent %06x" % (name, beats[1], lsig))
             if field(beats, 16, 16) != 0 or field(beats, 10, 1) != 0:
-                problems.append("%s: punctured %04x, misaligned %d" % (outcome, field(beats, 16, 16),
+                problems.append("%s: punctured %04x, misaligned %d" % (name, field(beats, 16, 16),
                                                                         field(beats, 10, 1)))
             if tag_of(beats) != tag:
-                problems.append("%s: tag %04x, sent %04x" % (outcome, tag_of(beats), tag))
-        if field(entry["new"], 40, 8) != (point + 1) & 0xFF:
-            problems.append("sequence number %d" % field(entry["new"], 40, 8))
-        beats = [tuple(entry[outcome]) for outcome in ("new", "misaligned", "old")]
-        if len(set(beats)) != 3:
+                problems.append("%s: tag %04x, sent %04x" % (name, tag_of(beats), tag))
+        if self.reenable:
+            follow_lsig = pack_bits(entry["follow_ppdu"].lsig)
+            for name, packets in entry["outcomes"]:
+                beats = packets[-1]
+                if (field(beats, 0, 4) != NON_HT or beats[1] != follow_lsig or field(beats, 10, 1) != 0 or
+                        field(beats, 16, 16) != 0 or tag_of(beats) != self.reenable_tags[point]):
+                    problems.append("%s follow-up: %s" % (name, describe_packet(beats)))
+            if len(dict(entry["outcomes"])["none"]) != 1:
+                problems.append("the PPDU is seen under ANTENNA_ENABLE 0")
+        else:
+            for name, packets in entry["outcomes"]:
+                if field(packets[0], 40, 8) != (point + 1) & 0xFF or field(packets[0], 32, 8) != 0:
+                    problems.append("%s: sequence number %d, lost_count %d" % (name, field(packets[0], 40, 8),
+                                                                                field(packets[0], 32, 8)))
+        forms = [tuple(without_sequence(packets[0])) for _, packets in entry["outcomes"]]
+        if len(set(forms)) != len(forms):
             problems.append("two outcomes give the same packet")
         if problems:
             raise ModelError("%s point %d: %s" % (self.name, point, ", ".join(problems)))
 
-    # The trailer runs under the last point's new configuration whatever the last point's outcome, and counts
+    # The trailer runs under the last point's last packet whatever the last point's outcome, and counts
     # every PPDU before it.
     def check_trailer(self, late_beats):
         beats = self.trailer_beats
@@ -233,8 +354,8 @@ class Sweep:
             problems.append(describe_packet(beats))
         if field(beats, 40, 8) != (len(self.points) + 1) & 0xFF or field(beats, 32, 8) != 0:
             problems.append("sequence number %d, lost_count %d" % (field(beats, 40, 8), field(beats, 32, 8)))
-        if tag_of(beats) != self.new_tags[-1]:
-            problems.append("tag %04x, sent %04x" % (tag_of(beats), self.new_tags[-1]))
+        if tag_of(beats) != self.step_tags[-1][-1]:
+            problems.append("tag %04x, sent %04x" % (tag_of(beats), self.step_tags[-1][-1]))
         if problems:
             raise ModelError("%s trailer: %s" % (self.name, ", ".join(problems)))
 
@@ -262,14 +383,21 @@ class Sweep:
                 handle.write(("%d %s %s" % (cycle, name, text)).rstrip() + "\n")
         with open(os.path.join(folder, "expect.txt"), "w") as handle:
             handle.write(HEADER + "\n")
-            handle.write("# ANTENNA_ENABLE %02x to %02x, %s\n" % (self.old_enable, self.new_enable, self.description))
-            handle.write("# point: number, cycles from the new packet to symbol 0, cycle of symbol 0\n")
-            handle.write("enable %02x %02x\n" % (self.old_enable, self.new_enable))
+            handle.write("# ANTENNA_ENABLE %02x to %s, %s\n" % (
+                self.old_enable, " then ".join("%02x" % enable for enable in self.steps), self.description))
+            handle.write("# outcomes: the forms a point's PPDU may take, in the order of the sweep, and those that\n")
+            handle.write("# must appear; each outcome line holds the packets of that form, four beats each\n")
+            handle.write("# point: number, cycles from the packet to symbol 0, cycle of symbol 0, tag of the packet\n")
+            handle.write("enable %02x %s\n" % (self.old_enable, " ".join("%02x" % enable for enable in self.steps)))
+            handle.write("outcomes %s\n" % " ".join(self.outcomes))
+            handle.write("required %s\n" % " ".join(self.required))
             for point, entry in enumerate(self.points):
-                handle.write("point %d %d %d\n" % (point, entry["offset"], entry["start"]))
-                for outcome in ("new", "misaligned", "old"):
-                    handle.write("# %s\n" % describe_packet(entry[outcome]))
-                    handle.write("%s %s\n" % (outcome, " ".join("%016x" % beat for beat in entry[outcome])))
+                handle.write("point %d %d %d %04x\n" % (point, entry["offset"], entry["start"],
+                                                        self.step_tags[0][point]))
+                for name, packets in entry["outcomes"]:
+                    for beats in packets:
+                        handle.write("# %s: %s\n" % (name, describe_packet(beats)))
+                    handle.write("%s %s\n" % (name, " ".join("%016x" % beat for beats in packets for beat in beats)))
             if self.trailer:
                 handle.write("# trailer: HE SU PPDU at cycle %d\n" % self.trailer_start)
                 handle.write("# %s\n" % describe_packet(self.trailer_beats))
@@ -283,7 +411,7 @@ def main():
     parser.add_argument("--offsets", nargs=2, type=int, metavar=("FIRST", "LAST"),
                         help="sweep the offsets from FIRST down to LAST instead")
     arguments = parser.parse_args()
-    offsets = OFFSETS
+    offsets = None
     if arguments.offsets:
         offsets = range(arguments.offsets[0], arguments.offsets[1] - 1, -1)
     sweeps = [Sweep(*entry, offsets=offsets) for entry in SWEEPS]

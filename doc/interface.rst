@@ -152,7 +152,9 @@ Address  Name                Field                        Default  Use
 =======  ==================  ===========================  =======  ==============================================
 
 When all bits of ANTENNA_ENABLE are 0, no partition sends anything and no
-PPDU is seen.
+PPDU opens, not even on products that the partitions took under the earlier
+value and that reach the top after the core has taken 0; such a PPDU is
+neither reported nor counted.
 
 When a configuration takes effect
 ---------------------------------
@@ -161,9 +163,9 @@ Each beat updates a staging copy on the MAC side. On the ``mac_clk`` edge
 after the last beat, the whole staging copy is handed to a crossing register
 and a request toggles, provided that the previous transfer has been
 acknowledged. The core takes the crossing register at its first idle point,
-when no PPDU is open, no lane, soft-bit read or result is busy, and no
-product has been at the first top register in the current or the previous
-cycle. While the core is idle, its copy changes on the third ``core_clk`` edge
+when no PPDU is open or opens on that edge, no lane, soft-bit read or result
+is busy, and no product has been at the first top register in the current or
+the previous cycle. While the core is idle, its copy changes on the third ``core_clk`` edge
 after the request toggles. It then toggles its acknowledge, which the MAC side
 sees two ``mac_clk`` edges later.
 
@@ -180,9 +182,10 @@ This holds as well for an antenna below the reference, which becomes the new
 reference. The top leaves a newly enabled antenna out of the comparison, and
 out of the choice of reference, until the first products that the antenna
 took under the new value reach the first top register (see Misaligned
-burst). Where the new value keeps none of the antennas that were enabled,
-the top follows the lowest of those as reference until then, since it still
-sends the products it took under the old value.
+burst). While every enabled antenna is held out, the top follows as
+reference the lowest antenna whose product reaches it on each edge, since all
+such products were taken under earlier values, however many changes fall
+within the hold.
 Disabling an antenna at that moment has no effect on the result, because
 symbol 0 carries no products.
 

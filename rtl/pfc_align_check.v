@@ -26,36 +26,26 @@ module pfc_align_check (
 
     reg  [7:0] enable_before;
     reg  [7:0] joining;
-    reg  [7:0] leaving;
     reg  [3:0] join_count;
     reg        join_edge;
     wire [7:0] gained = antenna_enable & ~enable_before;
     wire [7:0] compare_enable = antenna_enable & ~(joining | gained);
 
-    // The antennas compared before the enable changed still send the products they took under the old
-    // enable through the same edges. Where the new enable keeps none of them, they stay the reference
-    // until the newly enabled antennas join, so that a burst keeps its first subcarriers.
-    wire [7:0] leaving_now = (|gained) ? (((join_count != 4'd0) ? leaving : 8'd0) | (enable_before & ~joining))
-                                       : leaving;
-
     always @(posedge core_clk) begin
         enable_before <= antenna_enable;
         if (reset) begin
             joining    <= 8'd0;
-            leaving    <= 8'd0;
             join_count <= 4'd0;
             join_edge  <= 1'b0;
         end else begin
             join_edge <= 1'b0;
             if (|gained) begin
                 joining    <= joining | gained;
-                leaving    <= leaving_now;
                 join_count <= JOIN_EDGES;
             end else if (join_count != 4'd0) begin
                 join_count <= join_count - 4'd1;
                 if (join_count == 4'd1) begin
                     joining   <= 8'd0;
-                    leaving   <= 8'd0;
                     join_edge <= |joining;
                 end
             end
@@ -63,11 +53,14 @@ module pfc_align_check (
     end
 
     // REFERENCE ANTENNA
-    // The lowest compared antenna, else the lowest of those leaving while antennas join. Antenna 0
-    // stands in when there is neither; no partition then sends anything.
-    wire [7:0] reference_set    = (compare_enable != 8'd0) ? compare_enable : leaving_now;
-    wire [7:0] lowest_enabled   = reference_set & (~reference_set + 8'd1);
-    wire [7:0] reference_select = (reference_set == 8'd0) ? 8'd1 : lowest_enabled;
+    // The lowest compared antenna. While no antenna is compared, every product that reaches this
+    // check was taken under an earlier enable, by whichever antennas that enable held, and all of
+    // them carry the same subcarrier on the same edge: the reference is then the lowest antenna whose
+    // product (or noise pulse) is valid on this edge, however many changes the hold has seen.
+    wire [7:0] prod_set       = (compare_enable != 8'd0) ? compare_enable : prod_valid;
+    wire [7:0] noise_set      = (compare_enable != 8'd0) ? compare_enable : noise_valid;
+    wire [7:0] prod_select    = prod_set & (~prod_set + 8'd1);
+    wire [7:0] noise_select   = noise_set & (~noise_set + 8'd1);
 
     reg        select_valid;
     reg [12:0] select_index;
@@ -81,9 +74,11 @@ module pfc_align_check (
         select_noise_valid      = 1'b0;
         select_noise_subchannel = 4'd0;
         for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
-            if (reference_select[antenna]) begin
+            if (prod_select[antenna]) begin
                 select_valid            = select_valid | prod_valid[antenna];
                 select_index            = select_index | prod_index[13*antenna +: 13];
+            end
+            if (noise_select[antenna]) begin
                 select_noise_valid      = select_noise_valid | noise_valid[antenna];
                 select_noise_subchannel = select_noise_subchannel | noise_subchannel[4*antenna +: 4];
             end

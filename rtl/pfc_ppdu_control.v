@@ -18,6 +18,7 @@ module pfc_ppdu_control #(
     input  wire         cfg_usig_second_enable,
     input  wire [1:0]   cfg_usig_second_subblock,
     input  wire [15:0]  cfg_config_tag,
+    input  wire [7:0]   cfg_antenna_enable,
     input  wire [1:0]   lane_result_valid,
     input  wire [51:0]  lane0_bits,
     input  wire [51:0]  lane1_bits,
@@ -126,8 +127,9 @@ module pfc_ppdu_control #(
 
   // EVENTS
   // A PPDU opens only on a symbol 0 taken from subcarrier 0, and each symbol it waits for counts
-  // only from a whole burst, so every estimate and soft value it reads was written by it.
-  wire open_event = sym_start & sym_start_first & (sym_start_symbol == 3'd0);
+  // only from a whole burst, so every estimate and soft value it reads was written by it. None opens
+  // while every antenna is disabled, on products taken before, since no burst could then close it.
+  wire open_event = sym_start & sym_start_first & (sym_start_symbol == 3'd0) & (cfg_antenna_enable != 8'd0);
   wire close_event = sym_close & active & (sym_close_symbol != 3'd7);
   wire misaligned_close = close_event & sym_misaligned;
   wire expected_close = close_event & ~sym_misaligned & sym_whole & ~decoding & (sym_close_symbol == phase_symbol);
@@ -307,7 +309,8 @@ module pfc_ppdu_control #(
     end
   end
 
-  assign ppdu_open = active | result_valid;
+  // A PPDU that opens on this edge counts as open, so no configuration is taken under it.
+  assign ppdu_open = active | result_valid | open_event;
   assign write_enable = active;
 
   // RESULT PACKET

@@ -554,6 +554,7 @@ module yass_pfc #(
         .cfg_usig_second_enable   (cfg_usig_second_enable),
         .cfg_usig_second_subblock (cfg_usig_second_subblock),
         .cfg_config_tag           (cfg_config_tag),
+        .cfg_antenna_enable       (cfg_antenna_enable),
         .write_enable             (write_enable),
         .lsig_pattern             (lsig_pattern),
         .lsig_pattern_valid       (lsig_pattern_valid),

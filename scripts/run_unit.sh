@@ -140,6 +140,16 @@ spawn run_broken regfile_gate_open pfc_decoder_unit_tb +seed=1 \
 spawn run_broken survivor_gate_open pfc_viterbi_lane_tb +seed=1 \
   'macro clock u_survivor_memory\.wclk rose with wen_in low'
 
+# REFERENCE AND PPDU OPENING WHILE ANTENNA_ENABLE CHANGES
+spawn run_broken reference_leaving yass_pfc_enable_tb "+case=tests/cases/sweep/pair_lower +period_ns=1.176" \
+  'BENCH FAIL packet [0-9]+ \(point [0-9]+, offset [0-9-]+\): got'
+spawn run_broken sequence_skip yass_pfc_enable_tb "+case=tests/cases/sweep/swap_lower +period_ns=1.176" \
+  'BENCH FAIL packet 0: sequence 2 and lost_count 0 where sequence 1'
+spawn run_broken open_while_disabled pfc_decoder_unit_tb +seed=1 \
+  'ppdu_open 1 in the cycle that starts symbol 0 with ANTENNA_ENABLE 00'
+spawn run_broken open_edge_idle pfc_decoder_unit_tb +seed=1 \
+  'ppdu_open 0 in the cycle that starts symbol 0 with ANTENNA_ENABLE ff'
+
 # ONE-LANE SLOTS
 spawn run_broken survivor_slot_write pfc_viterbi_one_lane_tb +seed=1 \
   'survivor memory 0 row [0-9]+ of open codeword [0-9]+ overwritten'
@@ -148,7 +158,7 @@ wait
 cat "$results"/*
 passed=$(cat "$results"/* | grep -c '^PASS')
 failed=$(cat "$results"/* | grep -c '^FAIL')
-expected=59
+expected=63
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL unit benches: $((passed + failed)) results, $expected expected"
   failed=$((failed + 1))

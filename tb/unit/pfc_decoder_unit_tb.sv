@@ -30,6 +30,7 @@ module pfc_decoder_unit_tb #(
   logic         cfg_usig_second_enable;
   logic [1:0]   cfg_usig_second_subblock;
   logic [15:0]  cfg_config_tag;
+  logic [7:0]   cfg_antenna_enable = 8'hFF;
   wire          write_enable;
   wire  [47:0]  lsig_pattern;
   wire          lsig_pattern_valid;
@@ -66,6 +67,7 @@ module pfc_decoder_unit_tb #(
       .cfg_usig_second_enable(cfg_usig_second_enable),
       .cfg_usig_second_subblock(cfg_usig_second_subblock),
       .cfg_config_tag(cfg_config_tag),
+      .cfg_antenna_enable(cfg_antenna_enable),
       .write_enable(write_enable),
       .lsig_pattern(lsig_pattern),
       .lsig_pattern_valid(lsig_pattern_valid),
@@ -311,12 +313,28 @@ module pfc_decoder_unit_tb #(
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Symbol 0 starts from a falling edge, so that ppdu_open can be seen in the cycle whose edge opens the
+  // PPDU: it must be high there already, so that no configuration is taken on that edge, and with every
+  // antenna disabled no PPDU opens.
   task automatic start_symbol(input int n);
-    sym_start <= 1'b1;
-    sym_start_symbol <= 3'(n);
-    @(posedge core_clk);
-    sym_start <= 1'b0;
-    if (n == 0) opened++;
+    if (n == 0) begin
+      @(negedge core_clk);
+      sym_start = 1'b1;
+      sym_start_symbol = 3'd0;
+      #0.1;
+      check(ppdu_open == (cfg_antenna_enable != 8'd0),
+            $sformatf("ppdu_open %b in the cycle that starts symbol 0 with ANTENNA_ENABLE %02h", ppdu_open,
+                      cfg_antenna_enable));
+      @(negedge core_clk);
+      sym_start = 1'b0;
+      @(posedge core_clk);
+      if (cfg_antenna_enable != 8'd0) opened++;
+    end else begin
+      sym_start <= 1'b1;
+      sym_start_symbol <= 3'(n);
+      @(posedge core_clk);
+      sym_start <= 1'b0;
+    end
   endtask
 
   task automatic write_symbol(input int n);
@@ -765,6 +783,25 @@ module pfc_decoder_unit_tb #(
     expect_jobs(name, '{"lane0 symbol2 real 24 first last", "lane0 symbol2 real 24 first last"});
   endtask
 
+  // With every antenna disabled a symbol 0 opens no PPDU and no sequence number is spent, the
+  // products of symbols 0 to 2 having been taken before the change; the next PPDU then gets the
+  // next number.
+  task automatic case_disabled(input string name);
+    logic [23:0] lsig = make_lsig(RATE_9, 12'd123, 0);
+    string       no_jobs [$];
+    cfg_antenna_enable = 8'h00;
+    send_preamble();
+    check(!ppdu_open && !write_enable, {name, ": no PPDU open"});
+    fill_noise();
+    place(1'b0, 1'b0, encode({28'd0, lsig}, 24), 0, 48, ALL);
+    send_symbol(2);
+    expect_no_result(name);
+    check(!ppdu_open && !write_enable, {name, ": no PPDU open after symbol 2"});
+    expect_jobs(name, no_jobs);
+    cfg_antenna_enable = 8'h01;
+    case_legacy({name, " (next PPDU)"}, RATE_9, 0);
+  endtask
+
   // MAIN
   initial begin
     reset = 1'b1;
@@ -815,6 +852,7 @@ module pfc_decoder_unit_tb #(
     case_misaligned("misaligned symbol 3", 3);
     case_abort("abort");
     case_ht("HT-MF after the abort", 0);
+    case_disabled("symbols 0 to 2 with every antenna disabled");
 
     check(result_delay_max <= 3, $sformatf("result %0d cycles after the lane result", result_delay_max));
     $display("FIGURE decoder_result_delay_cycles %0d", result_delay_max);

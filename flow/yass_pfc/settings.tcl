@@ -42,6 +42,10 @@ set place_density 0.70                 ;# at 0.60 the logic spread and lost 200 
 set max_fanout 24                     ;# flow only, for the scan enable and reset trees
 set spare_radius 20                    ;# um at placement, five short of the reach rule, for cells that move later
 set spare_top_up_radius 22             ;# um after the tree's repair, for the moves of routing and the ECO
+# The scan output buffers at the north edge stand for the RTL's tie cells on scan_out, so they are spare
+# targets at every top: in R42 (1 GHz top) and R58 (two-lane top) those of chains 8 and 9 lay 27.3 and
+# 27.1 um from the nearest cluster.
+set spare_scan_out_buffers 1
 
 # SCAN
 set scan_chains 11

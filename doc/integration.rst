@@ -424,8 +424,8 @@ inside its abstract, and each of the eight copies has its own. The chip sees non
 inputs are tied inside each cluster and their outputs are open.
 
 Each cluster holds one of each kind of the specification's table (two ``INVx2``), so a level has
-as many spares of each kind as it has clusters. In the layouts of release 1.7 (the partition's of
-release 1.4, run R28, and the tops' of run R55; the 1 GHz top's area is its 54 clusters of
+as many spares of each kind as it has clusters. In the layouts of release 1.8 (the partition's of
+release 1.4, run R28, and the tops' of run R59; the 1 GHz top's area is its 55 clusters of
 1.604 um²):
 
 .. list-table::
@@ -444,13 +444,13 @@ release 1.4, run R28, and the tops' of run R55; the 1 GHz top's area is its 54 c
      - 658
      - 75.38 um²
    * - ``yass_pfc_one_lane``
-     - 49
-     - 686
-     - 78.59 um²
+     - 52
+     - 728
+     - 83.40 um²
    * - ``yass_pfc_1ghz``
-     - 54
-     - 756
-     - 86.60 um²
+     - 55
+     - 770
+     - 88.22 um²
 
 The partition's clusters lie between the estimate banks, along the data flow from the FFT input
 registers at the south edge to the output registers at the north edge. The tops' lie mostly in the
@@ -593,6 +593,27 @@ the same window. A receiver that swaps antennas only between PPDUs sees no diffe
 
 Every other result of the top cases is unchanged, and the partitions are release 1.5's on every
 layer. The three tops are new layouts of the same outlines, pins, grid and scan chains.
+
+Release 1.8
+-----------
+
+Release 1.8 changes two more cases of ANTENNA_ENABLE taken as symbol 0 starts (interface
+specification, Registers and When a configuration takes effect):
+
+- Two packets back to back, the second taken while the first subcarriers that the first value
+  took are still on their way to the top, such as 0x02, then 0x01, then 0x04. Until release 1.7
+  the PPDU could give no result and go uncounted. It now gives a misaligned result (format 15,
+  closing symbol 0) under the second packet's CONFIG_TAG, or under the first packet's where only
+  the first meets symbol 0 and the second waits for the PPDU to end.
+- ANTENNA_ENABLE 0 taken as symbol 0 starts. Until release 1.7 a PPDU could open on products
+  taken under the old value, never close, and hold every later packet, so that only a core reset
+  ended it. Now no PPDU opens while every antenna is disabled: that PPDU is neither reported nor
+  counted, and the next packet is taken at the next idle point.
+
+The core also takes no packet on the edge on which a PPDU opens. A receiver that changes
+ANTENNA_ENABLE only between PPDUs sees no difference. Every other result of the top cases is
+unchanged, and the partitions are release 1.5's on every layer. The three tops are new layouts of
+the same outlines, pins, grid and scan chains.
 
 1 GHz grade
 ===========

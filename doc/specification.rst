@@ -770,7 +770,11 @@ their frozen outlines, and the partitions did not change. It was opened again at
 release 1.7, so that an ANTENNA_ENABLE that keeps none of the antennas that were enabled, taken as
 symbol 0 starts, makes that PPDU misaligned instead of losing it (interface specification, When a
 configuration takes effect). The three tops were laid out again from that RTL, and the partitions
-did not change.
+did not change. It was opened again at commit b261b7f for release 1.8, so that while every enabled
+antenna is held out the top follows the antenna whose products arrive, however many changes fall
+in one hold, and so that no PPDU opens while every antenna is disabled (interface specification,
+Registers and When a configuration takes effect). The three tops were laid out again from that
+RTL, and the partitions did not change.
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +800,9 @@ did not change.
    * - 08f0d39
      - a swap of every enabled antenna as symbol 0 starts reported misaligned (release 1.7)
      - 6,123 / 22,368 with two lanes, 19,580 with one (R53)
+   * - b261b7f
+     - two ANTENNA_ENABLE packets and ANTENNA_ENABLE 0 as symbol 0 starts (release 1.8)
+     - 6,123 / 22,104 with two lanes, 19,414 with one (R59)
 
 The frozen netlists of d340731:
 
@@ -944,7 +951,8 @@ level's synthesized netlist must have a complete cluster within 25 um,
 Manhattan, from its centre to the cluster's centre, wherever it sits, channels
 included. A cell that repair has rebuilt is measured at the cells that took it
 over. The place stage marks the synthesized cells after global placement
-(``flow/common/spare_cells.tcl``), and the tree stage inserts the clusters
+(``flow/common/spare_cells.tcl``), and at the tops also the scan output
+buffers that take the place of the RTL's tie cells on ``scan_out``; the tree stage inserts the clusters
 after the tree and the chain order, before its repair, and legalizes them. It
 chooses the centres for a reach of 20 um, so that the cells that later stages
 move keep within 25 um. The tree stage's setup repair rebuilds some logic

@@ -777,3 +777,57 @@ column.
      - as R55
      - release_1_7.rst, signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt,
        signoff_yass_pfc_1ghz.txt
+   * - R57
+     - the three tops
+     - the mended RTL (b261b7f): the tops laid out in the dev build on R57's partitions (themselves
+       rebuilt there equal to the base record, SIGNOFF PASS at both), the enable sweeps, the top case
+       ``enable_races`` and the decoder unit bench on release 1.7's RTL and on b261b7f, then a
+       sign-off of each top: SIGNOFF PASS at the two-lane top (30 checks); ``record`` failed at the
+       one-lane top (wire length) and ``gatesim`` and ``record`` at the 1 GHz top (a case file
+       rewritten under the run by the case generator; setup slack beyond the recorded tolerance)
+     - +182 / +143 / +106
+     - 0
+     - +3.2 / +3.0 / +3.6
+     - 0
+     - 0
+     - 3,902 / 3,655 / 3,995 (cells)
+     - release_1_8.rst
+   * - R58
+     - all five
+     - ``make -O signoff SIGNOFF_FLAGS=--record`` on a fresh clone of b49fd74 with an empty build
+       beside the lock, six threads, 5,233 s (beside CI for part of it): every level equal to the
+       base record on all 21 digests, SIGNOFF PASS at all five (28, 28, 29, 29 and 29 checks); own
+       checks 54 passed, 1 failed (``spare_reach`` at the two-lane top, 27.1 um)
+     - +127 / +182 / +143 / +72 / +106
+     - 0
+     - +5.9 / +3.2 / +3.0 / +5.1 / +3.6
+     - 0
+     - 0
+     - 996 / 3,902 / 3,655 / 1,026 / 3,995 (cells)
+     - release_1_8.rst
+   * - R59a
+     - the three tops
+     - the scan output buffers as spare targets at every top (8892da3), in the dev build: the
+       two-lane top reaches every target within 21.3 um (47 clusters), the one-lane top within
+       19.9 um (52 clusters); the 1 GHz top equal to R57 on all 21 digests
+     - +180.9 / +148.0 / +107.8 (flow)
+     - 0
+     - +4.8 / +5.1 / +5.1 (flow)
+     - 0
+     - 0
+     - n/a
+     - release_1_8.rst
+   * - R59
+     - all five
+     - R58's clone updated to 5c2f362: the three tops laid out again, each equal to the base record
+       on all 21 digests; ``make signoff SIGNOFF_FLAGS=--record`` at the three tops, SIGNOFF PASS
+       (29 checks each); the partitions' and the tops' release runs, SIGNOFF PASS (29 and 30 checks,
+       ``lock`` judged, ``levels`` and ``record`` passed at the tops); own checks 55 passed, 0 failed
+     - +127 / +188 / +135 / +72 / +106
+     - 0
+     - +5.9 / +3.0 / +1.8 / +5.1 / +3.6
+     - 0
+     - 0
+     - 996 / 3,902 / 3,656 / 1,026 / 3,995 (cells)
+     - release_1_8.rst, signoff.csv, signoff_pfc_antenna.txt, signoff_pfc_antenna_1ghz.txt,
+       signoff_yass_pfc.txt, signoff_yass_pfc_one_lane.txt, signoff_yass_pfc_1ghz.txt

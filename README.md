@@ -14,7 +14,7 @@ two-lane product laid out again for a 1.000 ns core clock from the same RTL, mac
 ![yass_pfc after routing and fill: eight partitions in two rows, the top's strip with its four register files along the north edge, the keep-out at the north-east corner, the spare-cell clusters marked in red](doc/yass_pfc_final.png)
 
 *`yass_pfc` after routing and fill, with its 47 spare-cell clusters marked in red (the layout of run
-R55, release 1.7). The partition alone is in
+R59, release 1.8). The partition alone is in
 `doc/pfc_antenna_final.png`, the one-lane top in `doc/yass_pfc_one_lane_final.png` and the 1 GHz top
 in `doc/yass_pfc_1ghz_final.png`.*
 
@@ -22,121 +22,123 @@ in `doc/yass_pfc_1ghz_final.png`.*
 
 The RTL was frozen at commit d340731 and opened for the macros' clock gates (release 1.1), the
 decoder count and the one-lane top (release 1.2), the lane's read end (release 1.4.1), at commit
-53bbbd7 for the PPDU rules of release 1.6 and at commit 08f0d39 for the antenna swap of release 1.7
-(specification, RTL freeze). Release 1.7 changes the tops' RTL so that an ANTENNA_ENABLE that keeps
-none of the enabled antennas, taken as symbol 0 starts, makes that PPDU misaligned instead of losing
-it, and lays all three tops out again from it; the partitions are release 1.5's on every layer.
-The figures come from three runs. R53, `make signoff` with `--record` on a fresh clone of commit
-4a20e7b with an empty build, built all five levels, compared each with the base record and signed
-each off whole; its own checks failed the spare reach at the two-lane top. The flow was mended at
-583439a, and R55, in a fresh clone of 6e0fc46 on a copy of R53's build, laid the three tops out
-again (the 1 GHz top came out equal to R53's on every digest), signed off the two 850 MHz tops with
-`--record` and ran every own check on all five levels. R54 (`make release` on R53's build, the
-partitions) and R56 (the three tops' release runs in R55's clone) give the release bars. Release
-1.6's figures (R50) stand beside them where they differ. Each figure names its run; the runs are
-recorded in `runs/` with the sign-off report lines (`runs/release_1_7.rst` for this release).
+53bbbd7 for the PPDU rules of release 1.6, at commit 08f0d39 for the antenna swap of release 1.7
+and at commit b261b7f for the ANTENNA_ENABLE races of release 1.8 (specification, RTL freeze).
+Release 1.8 changes the tops' RTL so that two ANTENNA_ENABLE packets back to back, taken as symbol
+0 starts, make that PPDU misaligned instead of losing it, and so that no PPDU opens while every
+antenna is disabled; it lays all three tops out again from it, and the partitions are release
+1.5's on every layer. The figures come from two runs. R58, `make signoff` with `--record` on a
+fresh clone of commit b49fd74 with an empty build, built all five levels, compared each with the
+base record and signed each off whole; its own checks failed the spare reach at the two-lane top.
+The flow was mended at 8892da3, and R59, in R58's clone updated to 5c2f362, laid the three tops out
+again (the 1 GHz top came out equal to R58's on every digest), signed off the three tops with
+`--record`, ran every own check on all five levels, and ran the release bars at all five levels.
+Release 1.7's figures (R55, R53 for the 1 GHz top) stand beside them where they differ. Each figure
+names its run; the runs are recorded in `runs/` with the sign-off report lines
+(`runs/release_1_8.rst` for this release).
 
 ### Two-lane top and partition
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R53, R54, `runs/signoff_pfc_antenna.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R55, R56, `runs/signoff_yass_pfc.txt` |
-| Own checks and their failing cases, all levels | all pass | 55 passed, 0 failed | R55, `make own-checks` (R53: 54 passed, 1 failed, the spare reach below) |
-| Base record | every level equal to its record on all 21 digests (placement, GDS base layers, supply grid, 18 metal and via layers) | 21 of 21 at each level; the partitions' records are release 1.5's, the tops' new | R53 (partitions), R55 (tops), `make base-check`, `runs/base_digest.txt` |
-| Decision latency, two lanes | at most 120 core cycles | 94 (R50: 94) | sign-off bench, workload run (R55) |
-| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R55) |
-| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R53) |
-| PPDUs on L-LTF words they did not write, or lost to an antenna swap | none | none in `lltf_cut`, `lltf_reset`, `enable_window` and `enable_swap` at all three tops, and in the enable and swap sweeps on both builds at 1.176 and 1.000 ns; `enable_swap` and the swap sweeps failed on release 1.6's RTL | R55 and R53 (sign-off benches), `scripts/run_unit.sh` at 6646da8, `runs/release_1_7.rst` |
-| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +194.7 ps (R50: +139.0) | R53 / R55 |
-| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +4.3 ps, both at FF (R50: +3.6) | R53 / R55 |
-| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +3.5 ps (FF) (R50: +108.9 / +2.9) | R55, `make flat-timing LEVEL=yass_pfc` |
-| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 93 (R50: 77) | R55, `runs/breakdown.rst` |
-| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,918.9 um² (R50: 3,907.6), missed at the top | R53 / R55 |
-| Chip power, TT, workload (partition / chip) | chip not above 81.079 mW (release 1.4) | 8.292 / 81.166 mW (R50: 81.139), missed | R53 / R55 |
-| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R53 / R55 |
-| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 8 clusters, 20.3 um / 47 clusters, 22.0 um | R55, `make spare-reach` |
-| Spare dont_touch (partition / top) | free spares but flops, tie cells and tie nets dont_touch, flops not | 88 and 517 free spares, 16 and 94 tie cells and nets, all dont_touch; 8 and 47 free flops without it | R55, `make check-dont-touch` |
-| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 658 cells, 75.38 um² | R53 / R55 |
-| DRC, LVS, routing | clean | clean at both levels | R53 / R55 |
-| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.35% / 98.98% top | R53 / R55 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R53 / R55, `runs/release_1_7.rst` |
-| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R53 / R55 |
-| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R53; `make check-floorplan` |
-| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R55 |
-| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 22,368 synthesized | R53 / R55 |
-| SLVT share, spares counted | at most 25% | 0.2% partition, 0.6% top | R55, `make slvt-share` |
-| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.84 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items) | R55, `make check-views` |
-| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.44 ps at 147 ports, top within 3.97 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R55, `make check-views` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; under the release bars SIGNOFF PASS, 29 checks with `lock` | R58, R59, `runs/signoff_pfc_antenna.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R59, `runs/signoff_yass_pfc.txt` |
+| Own checks and their failing cases, all levels | all pass | 55 passed, 0 failed | R59, `make own-checks` (R58: 54 passed, 1 failed, the spare reach below) |
+| Base record | every level equal to its record on all 21 digests (placement, GDS base layers, supply grid, 18 metal and via layers) | 21 of 21 at each level; the partitions' records are release 1.5's, the tops' new | R58 (partitions), R59 (tops), `make base-check`, `runs/base_digest.txt` |
+| Decision latency, two lanes | at most 120 core cycles | 94 (R55: 94) | sign-off bench, workload run (R59) |
+| Symbol busy time | at most 2,720 cycles | 989 | sign-off bench, workload run (R59) |
+| Product latency, every subcarrier | exactly 5 cycles | 5 | sign-off bench, partition runs (R58) |
+| PPDUs on L-LTF words they did not write, lost to an ANTENNA_ENABLE change, or left open by ANTENNA_ENABLE 0 | none | none in `lltf_cut`, `lltf_reset`, `enable_window`, `enable_swap` and `enable_races` at all three tops, and in the enable, swap, pair and off sweeps on both builds at 1.176 and 1.000 ns; `enable_races`, the pair sweeps at 1.176 ns and the off sweeps failed on release 1.7's RTL | R59 (sign-off benches), `scripts/run_unit.sh` at b49fd74 (R57), `runs/release_1_8.rst` |
+| Setup, slow corner, func (partition / top) | at least +100 ps | +127.3 ps / +188.2 ps (R55: +194.7) | R58 / R59 |
+| Hold, every corner, both modes (partition / top) | no negative slack | +5.9 ps / +3.0 ps, both at FF (R55: +4.3) | R58 / R59 |
+| Flat timing across the hierarchy | no negative slack | setup +127.1 ps (SS), hold +3.3 ps (FF) (R55: +127.1 / +3.5) | R59, `make flat-timing LEVEL=yass_pfc` |
+| Hold cells (partition / top) | at most 150 / 300 (release 1.4) | 104 / 126 (R55: 93) | R59, `runs/breakdown.rst` |
+| Cell area, spares included (partition / top) | at most 1,000 / 3,900 um² (release 1.4) | 996.0 / 3,901.8 um² (R55: 3,918.9), missed at the top by 1.8 um² | R58 / R59 |
+| Chip power, TT, workload (partition / chip) | chip not above 81.079 mW (release 1.4) | 8.292 / 81.128 mW (R55: 81.166), missed | R58 / R59 |
+| Static IR drop (partition / top) | 1.0% / 2.0% of the supply | 0.14% / 1.26% | R58 / R59 |
+| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 8 clusters, 20.3 um / 47 clusters, 21.3 um (R58: 27.1 um, failed) | R59, `make spare-reach` |
+| Spare dont_touch (partition / top) | free spares but flops, tie cells and tie nets dont_touch, flops not | 88 and 517 free spares, 16 and 94 tie cells and nets, all dont_touch; 8 and 47 free flops without it | R59, `make check-dont-touch` |
+| Spare cells (partition / top) | reported as a class | 112 cells, 12.83 um² / 658 cells, 75.38 um² | R58 / R59 |
+| DRC, LVS, routing | clean | clean at both levels | R58 / R59 |
+| Coverage, lines and branches | at least 90% | 100% / 100% partition, 99.34% / 98.98% top | R58 / R59 |
+| Mutants caught (all / control) | 85% / 70% | 93% / 80% partition, 93% / 95% top | R58 / R59, `runs/release_1_8.rst` |
+| Die area (partition / top) | at most 4,500 / 64,300 um² | 4,484 / 64,089 um² | R58 / R59 |
+| Partition outline | 1.2 : 1, 54% start, M1 to M6 | 73.14 x 61.31 um die, 70.96 x 59.13 um core, frozen netlist at 54.0% | R58; `make check-floorplan` |
+| Top outline | 2 : 1, M1 to M7, channels at most 12 um | 358.02 x 179.01 um, channels 11.96 and 11.97 um | R59 |
+| Cells, partition / top own | planned 26,000 / 19,000 | 6,123 / 22,104 synthesized | R58 / R59 |
+| SLVT share, spares counted | at most 25% | 0.2% partition, 0.4% top | R59, `make slvt-share` |
+| Hand-off views read back alone | sign-off's slack within 2 ps | within 0.11 ps at both levels, both modes, SS, TT and FF, with each corner's constraints (24 items) | R59, `make check-views` |
+| Each level's Liberty against timing of its netlist, every port | within 5 ps | partition within 1.44 ps at 147 ports, top within 3.44 ps of flat timing at 430 setup and 428 hold ports, at SS, TT and FF | R59, `make check-views` |
 
-The two-lane top is a new layout of release 1.7's RTL on release 1.5's outline, pins, grid and scan
+The two-lane top is a new layout of release 1.8's RTL on release 1.5's outline, pins, grid and scan
 chains. It balances each partition's clock pin on the partition's output registers, as the 1 GHz
-top does. Its area and power miss release 1.4's figures by the logic of releases 1.6 and 1.7, 330
-more synthesized cells than release 1.4.1 (`runs/breakdown.rst`).
+top does. Its area misses release 1.4's figure by 1.8 um² and its power by 0.049 mW, with 66 more
+synthesized cells than release 1.4.1 for the logic of releases 1.6 to 1.8 (`runs/breakdown.rst`).
 
 ### One-lane top
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R55, R56, `runs/signoff_yass_pfc_one_lane.txt` |
-| Base record | equal on all 21 digests | 21 of 21, the layout of R55a | R55, `make base-check` |
-| Spare reach | as above | 49 clusters, farthest cell 20.5 um | R55, `make spare-reach` |
-| Spare cells | reported as a class | 686 cells, 78.59 um² | R55 |
-| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R55); specification, Decision latency with one lane |
-| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R55) |
-| Product latency | exactly 5 cycles | 5 (the same partition) | R53 |
-| Hold cells | at most 300 (release 1.4) | 289 (R50: 574, missed) | R55, `runs/breakdown.rst` |
-| Setup, slow corner, func | at least +100 ps | +165.1 ps (R50: +138.6) | R55 |
-| Hold, SS and FF, both modes | no negative slack | +20.0 ps (SS), +2.3 ps (FF) (R50: +19.0 / +1.5) | R55 |
-| Flat timing across the hierarchy | no negative slack | setup +99.7 ps (SS), hold +1.3 ps (FF) (R50: +127.1 / +1.6) | R55, `make flat-timing LEVEL=yass_pfc_one_lane` |
-| Cell area, top's own, spares included | at most 3,650 um² | 3,640.7 um² (R50: 3,673.6, missed) | R55 |
-| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.170 mW, missed (R50: 81.233) | R55 |
-| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R55 (R53) |
-| SLVT share, spares counted | at most 25% | 1.6% (R50: 5.1%) | R55, `make slvt-share` |
-| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R55; specification, Floorplan with one lane |
-| Coverage, lines and branches | at least 90% | 99.36% / 98.99% | R55 |
-| Mutants caught (all / control) | 85% / 70% | 87% / 95% | R55, `runs/release_1_7.rst` |
-| Cells, own | at most 38,000 | 19,580 synthesized | R55 |
-| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.02 ps of sign-off (24 items); Liberty within 3.95 ps of flat timing at 430 setup and 428 hold ports | R55, `make check-views LEVEL=yass_pfc_one_lane` |
+| Sign-off, one-lane top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks with `lock` | R59, `runs/signoff_yass_pfc_one_lane.txt` |
+| Base record | equal on all 21 digests | 21 of 21, the layout of R59a | R59, `make base-check` |
+| Spare reach | as above | 52 clusters, farthest cell 19.9 um | R59, `make spare-reach` |
+| Spare cells | reported as a class | 728 cells, 83.40 um² | R59 |
+| Decision latency, one lane, workload and worst-case directed run | at most 200 core cycles | 140 in `workload`, `formats320` and `usig_subblocks` (stage table: 158 on paper, 141 with 46-cycle tracebacks) | sign-off bench (R59); specification, Decision latency with one lane |
+| Symbol busy time | at most 2,720 cycles | 1,035 | sign-off bench, workload run (R59) |
+| Product latency | exactly 5 cycles | 5 (the same partition) | R58 |
+| Hold cells | at most 300 (release 1.4) | 328, missed (R55: 289) | R59, `runs/breakdown.rst` |
+| Setup, slow corner, func | at least +100 ps | +134.6 ps (R55: +165.1) | R59 |
+| Hold, SS and FF, both modes | no negative slack | +3.6 ps (SS), +1.8 ps (FF) (R55: +20.0 / +2.3) | R59 |
+| Flat timing across the hierarchy | no negative slack | setup +84.0 ps (SS), hold +0.6 ps (FF) (R55: +99.7 / +1.3) | R59, `make flat-timing LEVEL=yass_pfc_one_lane` |
+| Cell area, top's own, spares included | at most 3,650 um² | 3,655.9 um², missed (R55: 3,640.7) | R59 |
+| Chip power, TT, workload | not above 81.06 mW (release 1.4) | 81.285 mW, missed (R55: 81.170) | R59 |
+| Static IR drop at the top (partition) | at most 2.0% (1.0%) | 1.15% (0.14%) | R59 (R58) |
+| SLVT share, spares counted | at most 25% | 1.7% (R55: 1.6%) | R59, `make slvt-share` |
+| Die | 2 : 1, at most 64,300 um², not above the two-lane die | 353.16 x 176.58 um, 62,361 um² | R59; specification, Floorplan with one lane |
+| Coverage, lines and branches | at least 90% | 99.35% / 98.99% | R59 |
+| Mutants caught (all / control) | 85% / 70% | 90% / 95% | R59, `runs/release_1_8.rst` |
+| Cells, own | at most 38,000 | 19,414 synthesized | R59 |
+| Hand-off views read back alone, Liberty against flat timing | within 2 ps, within 5 ps | views within 0.85 ps of sign-off (24 items); Liberty within 3.43 ps of flat timing at 430 setup and 428 hold ports | R59, `make check-views LEVEL=yass_pfc_one_lane` |
 
 The one-lane top's setup repair aims at 110 ps, where 60 ps left R46's layout 93.5 ps on the lane's
 path metric update, at the cost of cells and SLVT cells on that loop. It keeps the midpoint balance
 of the partition pins: balancing them on their output registers, as the two-lane top does, took
-R49a's macro-pin hold cells to 739. The layout of R55 came out with 289 hold cells where R50's had
-574, on the same settings; no trace by class was run on it.
+R49a's macro-pin hold cells to 739. The layout of R59 came out with 328 hold cells where R55's had
+289 and R50's 574, on the same settings but for the scan output buffers as spare targets; no trace
+by class was run on it.
 
 ### 1 GHz grade
 
-The grade's figures come from runs R53 and R54 (partition and top sign-off) and R55 (own checks)
-and R56 (the top's release run). Its partition is release 1.5's layout, and its top a new layout of
-release 1.7's RTL, which R55 rebuilt equal on every digest after the flow's mend. The closure of the
+The grade's figures come from runs R58 (partition sign-off) and R59 (top sign-off, own checks and
+both release runs). Its partition is release 1.5's layout, and its top a new layout of release
+1.8's RTL, which R59 rebuilt equal to R58's on every digest after the flow's mend. The closure of the
 grade is recorded in `runs/release_1_5.rst`.
 
-![yass_pfc_1ghz after routing and fill, with its 54 spare-cell clusters in red](doc/yass_pfc_1ghz_final.png)
+![yass_pfc_1ghz after routing and fill, with its 55 spare-cell clusters in red](doc/yass_pfc_1ghz_final.png)
 
-*`yass_pfc_1ghz` after routing and fill, with its 54 spare-cell clusters marked in red (the layout
-of R52, which R53 and R55 rebuilt equal on every digest). Its partition alone is in
+*`yass_pfc_1ghz` after routing and fill, with its 55 spare-cell clusters marked in red (the layout
+of R57, which R58 and R59 rebuilt equal on every digest). Its partition alone is in
 `doc/pfc_antenna_1ghz_final.png`.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks; under the release bars SIGNOFF PASS, 29 / 30 checks with `lock`, `levels` and `record` | R53, R54 / R56, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
-| Setup at SS, functional, 1.000 ns (partition / top / flat) | no negative slack, margin reported | +72.4 / +61.0 / +61.0 ps (R50: +76.7 top, +72.4 flat) | R53, R55 `make flat-timing LEVEL=yass_pfc_1ghz` |
-| Hold at SS and FF, both modes (partition / top / flat) | no negative slack | +5.1 / +5.3 / +5.2 ps, all at FF (R50: +4.1 top, +3.0 flat) | R53, R55 |
-| FFT input 470 ps, AXI4-Stream 1,000 ps, MAC and shift clocks | as locked | as locked (`sdc` and `lock` passed) | R53, R56 |
-| SLVT share | at most 25% of cells | 0.2% partition, 0.1% top | R55, `make slvt-share` |
-| Chip power, TT, workload (partition's own run / chip) | at most 8.83 / 87.0 mW | 8.681 / 85.415 mW (R50: 85.358) | R53 |
-| Cell area, spares included (partition / top) | at most 1,100 / 4,300 um² | 1,026.3 / 3,987.2 um² (R50: 3,972.2) | R53 |
-| Hold cells (partition / top) | at most 150 / 300 | 85 / 88 (R50: 73) | R53, hold cells named by the repair in the final DEF |
-| Outlines | release 1.4.1's dies exactly, under the die area goals | 73.14 x 61.31 um (4,484 um²) and 358.02 x 179.01 um (64,089 um²) | R55, `make check-floorplan` |
-| Static IR drop (partition / top) | at most 1.0% / 2.0% | 0.14% / 1.32% | R53 |
-| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 9 clusters, 20.2 um / 54 clusters, 20.2 um | R55, `make spare-reach` |
-| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | within 0.42 ps of sign-off at both levels, both modes, SS, TT and FF (24 items); Liberty within 1.38 ps of the partition's netlist at 147 ports, and the top's within 3.67 ps of flat timing at 430 setup and 428 hold ports | R55, `make check-views LEVEL=yass_pfc_1ghz` |
-| Decision latency, symbol busy time, product latency | at most 120, at most 2,720, exactly 5 cycles | 93, 988, 5 | sign-off benches at 1.0 ns (R53) |
-| Coverage, lines / branches (partition / top) | at least 90% | 100 / 100%, 99.35 / 98.98% | R53 |
-| Mutants caught, all / control (partition / top) | 85% / 70% | 93% / 80%, 93% / 95% | R53 |
-| DRC, LVS, routing | clean | clean at both levels | R53 |
-| Base record | own record for a later metal-only change | 21 digests at each level; partition commit 6160734, top 08f0d39, six threads; R53's fresh rebuild and R55's rebuild matched all | R53, R55, `make base-check` |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks; under the release bars SIGNOFF PASS, 29 / 30 checks with `lock`, `levels` and `record` | R58 / R59, `runs/signoff_pfc_antenna_1ghz.txt`, `runs/signoff_yass_pfc_1ghz.txt` |
+| Setup at SS, functional, 1.000 ns (partition / top / flat) | no negative slack, margin reported | +72.4 / +105.6 / +72.4 ps (R53, R55: +61.0 top, +61.0 flat) | R58, R59 `make flat-timing LEVEL=yass_pfc_1ghz` |
+| Hold at SS and FF, both modes (partition / top / flat) | no negative slack | +5.1 / +3.6 / +3.6 ps, all at FF (R53, R55: +5.3 top, +5.2 flat) | R58, R59 |
+| FFT input 470 ps, AXI4-Stream 1,000 ps, MAC and shift clocks | as locked | as locked (`sdc` and `lock` passed) | R58, R59 |
+| SLVT share | at most 25% of cells | 0.2% partition, 2.1% top | R59, `make slvt-share` |
+| Chip power, TT, workload (partition's own run / chip) | at most 8.83 / 87.0 mW | 8.681 / 85.392 mW (R53: 85.415) | R58 / R59 |
+| Cell area, spares included (partition / top) | at most 1,100 / 4,300 um² | 1,026.3 / 3,995.2 um² (R53: 3,987.2) | R58 / R59 |
+| Hold cells (partition / top) | at most 150 / 300 | 85 / 127 (R53: 88) | R59, hold cells named by the repair in the final DEF |
+| Outlines | release 1.4.1's dies exactly, under the die area goals | 73.14 x 61.31 um (4,484 um²) and 358.02 x 179.01 um (64,089 um²) | R59, `make check-floorplan` |
+| Static IR drop (partition / top) | at most 1.0% / 2.0% | 0.14% / 1.32% | R58 / R59 |
+| Spare reach (partition / top) | every register and gate within 25 um of a complete cluster | 9 clusters, 20.2 um / 55 clusters, 21.8 um | R59, `make spare-reach` |
+| Hand-off views read back alone; Liberty against netlist timing | within 2 ps; within 5 ps at every port | within 0.81 ps of sign-off at both levels, both modes, SS, TT and FF (24 items); Liberty within 1.38 ps of the partition's netlist at 147 ports, and the top's within 3.52 ps of flat timing at 430 setup and 428 hold ports | R59, `make check-views LEVEL=yass_pfc_1ghz` |
+| Decision latency, symbol busy time, product latency | at most 120, at most 2,720, exactly 5 cycles | 93, 988, 5 | sign-off benches at 1.0 ns (R58, R59) |
+| Coverage, lines / branches (partition / top) | at least 90% | 100 / 100%, 99.34 / 98.98% | R58 / R59 |
+| Mutants caught, all / control (partition / top) | 85% / 70% | 93% / 80%, 93% / 95% | R58 / R59 |
+| DRC, LVS, routing | clean | clean at both levels | R58 / R59 |
+| Base record | own record for a later metal-only change | 21 digests at each level; partition commit 6160734, top b261b7f, six threads; R58's fresh rebuild and R59's rebuild matched all | R58, R59, `make base-check` |
 
 Release 1.5 closed the grade (`runs/release_1_5.rst`): the partition's worst path went from -48.7 ps
 at 1.0 ns on release 1.4.1's layout (R39) to +71.9 ps by synthesis for 1.0 ns alone (R40), for 3.0%
@@ -144,6 +146,48 @@ more cell area, with no SLVT swap by path, repair margin or useful skew. Its pow
 the clock cost 0.997 times release 1.4.1's energy per core cycle (R44).
 
 ## Releases
+
+### Release 1.8
+
+Release 1.8 is the commit that adds the records of R57 to R59. Its layouts come from the
+flow of commit 5c2f362 (the flow of 8892da3 with its base record); the partitions' sign-off comes
+from R58 at b49fd74, whose partition flow 5c2f362 does not change. It mends two more cases of an
+ANTENNA_ENABLE taken as symbol 0 starts, in the RTL of both builds: two packets back to back, whose
+PPDU went lost and uncounted, and ANTENNA_ENABLE 0, which could leave a PPDU open for good. The
+three tops are laid out again; the partitions of both grades are release 1.5's on every layer.
+
+- R57: the three tops laid out from the mended RTL (b261b7f) in the dev build, the tests run on
+  release 1.7's RTL and on the mended one, and a sign-off of each top.
+- R58, `make signoff` with `--record` from a fresh clone of b49fd74 with an empty build, 5,233 s:
+  every level equal to the base record on all 21 digests, SIGNOFF PASS at all five levels, and the
+  own checks 54 passed and 1 failed, the spare reach at the two-lane top (two targets at 27.1 um).
+- The flow's mend (8892da3) makes the scan output buffers spare targets at every top, as the 1 GHz
+  top had them. The two-lane and one-lane tops changed; the 1 GHz top's layout did not.
+- R59, in R58's clone updated to 5c2f362: the three tops laid out again, each equal to the base
+  record on all 21 digests; SIGNOFF PASS at the three tops with `record` renewed (29 checks each); the
+  own checks on all five levels: 55 passed, 0 failed; and under the release bars SIGNOFF PASS at both
+  partitions (29 checks each, `lock` judged) and at the three tops (30 checks each with `lock`,
+  `levels` and `record`).
+
+The pending list `signoff/pending` is empty. `runs/release_1_8.rst` records the runs.
+
+Changed since release 1.7 (`runs/release_1_8.rst`; interface specification, Registers and When a
+configuration takes effect):
+
+- While every enabled antenna is held out of the alignment check, the reference is the lowest
+  antenna whose product arrives on that edge, however many changes fall in the hold. Two packets
+  back to back taken as symbol 0 starts then give a misaligned result, counted by its sequence
+  number, where the PPDU was lost (RTL commit b261b7f).
+- No PPDU opens while every antenna is disabled, so ANTENNA_ENABLE 0 taken as symbol 0 starts
+  leaves that PPDU unseen and uncounted, and the next packet is taken, where the PPDU stayed open
+  until a core reset. The core takes no packet on the edge on which a PPDU opens.
+- New tests that fail on release 1.7's RTL and pass on this one: three pair sweeps and two off
+  sweeps in the enable sweep bench (both builds, 1.176 and 1.000 ns; the pair sweeps pass on the
+  old RTL at 1.000 ns, where the second packet is taken one edge later), the top case
+  `enable_races` in the sign-off bench at all three tops, and the decoder unit bench's case with
+  every antenna disabled. The sweep bench checks that sequence numbers run on without a gap. Four
+  failing cases in the unit runner; 63 unit results in all.
+- The scan output buffers are spare targets at every top (above).
 
 ### Release 1.7, commit 7a2f2e7
 
@@ -490,50 +534,61 @@ repository's history; the release is commit 30eead8.
 
 Closed: the specification and interface, the reference model and its cases, the full RTL of both
 builds (frozen, and opened for the macros' clock gates, the decoder count, the lane's read end,
-the PPDU rules of release 1.6 and the antenna swap of release 1.7), one top bench for both builds and the partition's bench with
+the PPDU rules of release 1.6, the antenna swap of release 1.7 and the ANTENNA_ENABLE races of
+release 1.8), one top bench for both builds and the partition's bench with
 coverage and mutants, the enable sweep bench, constraints by mode, the flow from synthesis to GDS
 with scan, clock trees, macro clock gates, spare-cell clusters and the power grid for all five
-levels, the outlines fixed in numbers, the sign-off of all five levels from an empty build (R53,
-with the two 850 MHz tops signed off again in R55 after the flow's mend) and under the release bars
-with the lock judged (R54 and R56), hold fixed at its causes
+levels, the outlines fixed in numbers, the sign-off of all five levels from an empty build (R58,
+with the three tops laid out and signed off again in R59 after the flow's mend) and under the
+release bars with the lock judged (R59), hold fixed at its causes
 with the hold cells traced by class (`runs/hold_trace.rst`, `make hold-trace`), the base digests of
-every level, every metal and via layer among them, with every level rebuilt to match them (R53,
-R55),
+every level, every metal and via layer among them, with every level rebuilt to match them (R58,
+R59),
 the hand-off views of every level with timing models that agree with timing of their netlists at
 every port and constraints for each mode and corner, the power and area breakdown
 (`runs/breakdown.rst`), the IR and hold margins with their causes, and the project's own checks
 (floorplan, scan shift through every chain, four-state run, SLVT share, keep-out, clock report,
 flat timing, views, spare reach, base and layer digests, spare dont_touch, the lane's read-end
 check) at every level, each seen to fail on a bad input. The three faults of PPDUs that ran on
-L-LTF words they never wrote, and the PPDU lost to a swap of every enabled antenna, are mended in
-the RTL of both builds, with tests that failed before the mend and pass after it
-(`runs/release_1_6.rst`, `runs/release_1_7.rst`). No pending row stands in `signoff/pending`,
+L-LTF words they never wrote, the PPDU lost to a swap of every enabled antenna, the PPDU lost to
+two packets back to back and the PPDU left open by ANTENNA_ENABLE 0 are mended in the RTL of both
+builds, with tests that failed before the mend and pass after it (`runs/release_1_6.rst`,
+`runs/release_1_7.rst`, `runs/release_1_8.rst`). No pending row stands in `signoff/pending`,
 because no sign-off check and no own check fails.
 
 Missed, against the project's own targets and no limit:
 
-- The two-lane top's cell area is 3,918.9 um² against the 3,900 um² that release 1.4 set, and its
-  chip power 81.166 mW against release 1.4's 81.079 mW (R55). The one-lane top's chip power is
-  81.170 mW against 81.06 mW; its area, 3,640.7 um², and its 289 hold cells now meet their targets
-  (R50: 3,673.6 um² and 574). The PPDU rules of releases 1.6 and 1.7 add 330 synthesized cells at
-  the two-lane top (`runs/breakdown.rst`).
+- The two-lane top's cell area is 3,901.8 um² against the 3,900 um² that release 1.4 set, and its
+  chip power 81.128 mW against release 1.4's 81.079 mW (R59). The one-lane top misses three: chip
+  power 81.285 mW against 81.06 mW, cell area 3,655.9 um² against 3,650 um², and 328 hold cells
+  against 300 (R59; in R55 its area, 3,640.7 um², and its 289 hold cells met theirs). Its new
+  layout also has three more spare clusters (52) than R55's. The causes were read from the
+  breakdown's classes, not traced by path (`runs/breakdown.rst`).
 
 Open, and judged by no limit:
 
 - The window in which an ANTENNA_ENABLE taken near symbol 0 gives a misaligned PPDU (9 to 1 cycles
   from the packet to symbol 0, moving by a cycle with the MAC clock's phase) was measured by the
   sweep bench in simulation at two periods, not derived; the swap sweeps of release 1.7 give the
-  same window. The model cannot place a configuration that meets an opening, so the sign-off cases
-  `enable_window` and `enable_swap` take their expected results from that measurement, at the
-  window's middle.
-- Two configuration packets whose ANTENNA_ENABLE changes both fall within the seven-edge hold, and
-  an ANTENNA_ENABLE of 0 taken as symbol 0 starts, are played by no test. The alignment check adds
-  the antennas of a second change to those it may follow; with no antenna enabled, antenna 0 stands
-  in as before. The swap sweeps run at the puncture shift's reset value on channels without a notch,
+  same window, the pair sweeps 16 to 1 cycles from the first packet (17 to 1 at 1.000 ns), and the
+  off sweeps an unseen PPDU at 15 to 1. The model cannot place a configuration that meets an
+  opening, so the sign-off cases `enable_window`, `enable_swap` and `enable_races` take their
+  expected results from those measurements, inside each window.
+- Two packets back to back are played with both changes swapping every enabled antenna (the pair
+  sweeps and `enable_races`); a pair that keeps an antenna, three or more packets within one hold,
+  and a symbol 0 whose first subcarriers come with gaps while a packet is taken are played by no
+  test. That a PPDU opening on the edge on which a packet would be taken now holds the packet back
+  was found by reasoning and is checked at the decoder's ports by its unit bench, not at the top.
+  The swap, pair and off sweeps run at the puncture shift's reset value on channels without a notch,
   because one-antenna PPDUs on the other sweeps' channels came out punctured at a shift of 5.
 - The spare reach failed at the two-lane top in R53 on a tie cell that repair had put in place of a
-  synthesized one, which the flow did not count as a target. The flow now does (583439a), and
-  R55's tops pass; the check on R53 stays as that run recorded it.
+  synthesized one, and in R58 on the port buffers that stand for the RTL's tie cells on two scan
+  outputs, which the 850 MHz tops did not count as targets. The flow now counts both (583439a,
+  8892da3), and R59's tops pass; the checks of R53 and R58 stay as those runs recorded them.
+- The release figures combine two runs: the partitions' sign-off from R58 (an empty build at
+  b49fd74), and the tops', the own checks and every release run from R59 (R58's clone updated to
+  5c2f362). No single `make signoff` from an empty build ran at 5c2f362; its partition flow is that
+  of b49fd74, and its 1 GHz top was rebuilt equal to R58's on every digest.
 - The sweep bench judges each PPDU from the ports. Before the mend, PPDUs that missed one to four
   subcarriers of antenna 0 gave results equal bit for bit to whole ones, and only a higher puncture
   shift and an inverted channel on odd points made four offsets fail.
@@ -553,15 +608,16 @@ Open, and judged by no limit:
   stricter one.
 - The partition's functional scan budgets stay at 600 ps. Derived like its other budgets, its
   scan outputs would need about 780 ps, which the partition alone does not meet; the path through
-  the top is timed flat (+61.0 ps worst setup at SS at the 1 GHz top in R55).
+  the top is timed flat (+72.4 ps worst setup at SS at the 1 GHz top in R59).
 - At the 1 GHz top the ECO stage keeps the 850 MHz grade's 13 ps step for the partition clock
   pins, where one buffer moved the balance by 12.6 to 15.8 ps (design review SG-7), and the
   balance is not timed again after that stage.
 - No step swaps cells to SLVT by path, and no useful skew or repair margin was tried at 1 GHz,
   because synthesis for 1.0 ns closed both levels (R40).
-- Hold at FF is small at every level: +5.9 ps (partition), +4.3 ps (two-lane), +2.3 ps (one-lane),
-  +5.1 ps (1 GHz partition) and +5.3 ps (1 GHz top) at sign-off (R53, R55), and +3.5, +1.3 and
-  +5.2 ps in flat timing at the three tops (R55). The ECO stage repairs hold to 5 ps on the flow's own extraction
+- Hold at FF is small at every level: +5.9 ps (partition), +3.0 ps (two-lane), +1.8 ps (one-lane),
+  +5.1 ps (1 GHz partition) and +3.6 ps (1 GHz top) at sign-off (R58, R59), and +3.3, +0.6 and
+  +3.6 ps in flat timing at the three tops (R59). The one-lane top's flat setup is +84.0 ps (R59;
+  no limit but no negative slack). The ECO stage repairs hold to 5 ps on the flow's own extraction
   and pads no path that meets that, and sign-off reads a little less. A metal-only fix can add no
   hold cell, so its hold at FF would rest on this margin.
 - The flow picks one reference register for the port budgets with its two corners loaded, and
@@ -588,7 +644,7 @@ Open, and judged by no limit:
   from the filter path's clock, whose launch leaf was 38 ps later than its capture leaf in R21
   (`runs/release_1_4.rst`). A tighter skew bound changed nothing, because the tree builder's own
   estimate of its skew was 3.4 ps.
-- The one-lane top's setup repair aims at 110 ps since R46b; its SLVT share is 1.6% in R55.
+- The one-lane top's setup repair aims at 110 ps since R46b; its SLVT share is 1.7% in R59.
 - The reach check scores a synthesized cell that repair rebuilt at the cells that took it over, by
   shared nets (153 / 309 / 320 of them in R28).
 - No spare flop has been used on a layout: the chain rule for one in use is shown on a netlist case
@@ -600,10 +656,10 @@ Open, and judged by no limit:
   and the kit's views, not on a proof; scan mode was not compared with the frozen RTL
   (`runs/equivalence_rtl.rst`). Sign-off does not judge slew at macro clock pins; the gates were
   sized so that they match the buffers they replaced.
-- Two drawn mutants survive at the two-lane and 1 GHz tops (one more in each control draw), four at
-  the one-lane top (one more in control) and six at the partition, as in release 1.5. The one-lane
-  top meets the bar of 26 of 30 with no margin; before `enable_window` the new join logic left one
-  more there (25 of 30, R46b). Macro reads and writes that change no data are caught by the unit
+- Two drawn mutants survive at the two-lane and 1 GHz tops (one more in each control draw), three
+  at the one-lane top (one more in control) and six at the partition (R58, R59); none lies in the
+  logic of release 1.8. The one-lane top meets the bar of 26 of 30 by one (27 of 30 in R59, 26 in
+  R55); before `enable_window` the join logic of release 1.6 left one more there (25 of 30, R46b). Macro reads and writes that change no data are caught by the unit
   benches but not by the sign-off benches, because a sign-off bench may not look inside the design;
   `runs/mutants.rst` gives the reason for each survivor of release 1.5, and says which reasons were
   reasoned and not run.
@@ -665,7 +721,9 @@ machine after the release runs of R37), 0b8cf20 (18 of 18, 452 s, beside the sig
 421 s, beside the sign-off run R49, with the enable sweep bench among the unit benches) and
 7b110fd (18 of 18, 353 s, alone on an idle machine after the release run R51) and 7a2f2e7 (18 of
 18, 356 s, alone on an idle machine after the release runs of R56, with the swap sweeps among the
-unit benches; the environment held only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE). Nothing had
+unit benches; the environment held only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE) and b49fd74 (18
+of 18, 823 s, beside the sign-off run R58, with the pair and off sweeps among the unit benches and
+the same environment). Nothing had
 to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
@@ -677,11 +735,13 @@ renews the record). `make signoff LEVEL=<level>` rebuilds one of the five levels
 `floorplan`, `place`, `cts`, `route`, `final`, `views` with `LEVEL=...`), and a stage is redone when
 the content of one of its inputs changes. `scripts/run_bench.sh` runs the top bench on both builds
 and the partition's bench. `scripts/run_unit.sh` runs the unit benches, among them
-`tb/unit/yass_pfc_enable_tb.sv`, which sweeps a configuration packet that enables an antenna, or
-swaps every enabled antenna for others, across the start of symbol 0 (`tests/cases/sweep/`, written
-by `tests/model/gen_enable_sweep.py`) on both builds at 1.176 and 1.000 ns and takes each PPDU's
-result as one of its three allowed forms, in order along the sweep; a swap sweep ends with a
-trailer PPDU whose sequence number shows that every point was counted.
+`tb/unit/yass_pfc_enable_tb.sv`, which sweeps configuration packets across the start of symbol 0
+(`tests/cases/sweep/`, written by `tests/model/gen_enable_sweep.py`) on both builds at 1.176 and
+1.000 ns: one packet that enables an antenna or swaps every enabled antenna for others, two such
+packets back to back, or one that disables every antenna followed by one that enables them again
+and a follow-up PPDU. It takes each point's packets as one of the forms that the sweep file allows,
+in order along the sweep, checks that the sequence numbers run on without a gap, and a swap or pair
+sweep ends with a trailer PPDU whose sequence number shows that every point was counted.
 
 `make release` then runs the sign-off command under the release bars on the built tree: the
 partition first, under `build/signoff/`, where a top's `levels` check and its chip power look for

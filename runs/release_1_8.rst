@@ -146,6 +146,8 @@ Layouts
   ``lock``, ``levels`` and ``record``).
 - CI: ``.ci/run`` on a fresh clone of b49fd74 with only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in
   the environment, beside R58: 18 of 18 in 823 s.
+- CI: ``.ci/run`` on a fresh clone of 6ac9052 (this release's records) in the same environment, alone
+  after R59: 18 of 18 in 575 s.
 
 Figures
 =======

@@ -147,9 +147,9 @@ the clock cost 0.997 times release 1.4.1's energy per core cycle (R44).
 
 ## Releases
 
-### Release 1.8
+### Release 1.8, commit 6ac9052
 
-Release 1.8 is the commit that adds the records of R57 to R59. Its layouts come from the
+Release 1.8 is commit 6ac9052, which adds the records of R57 to R59. Its layouts come from the
 flow of commit 5c2f362 (the flow of 8892da3 with its base record); the partitions' sign-off comes
 from R58 at b49fd74, whose partition flow 5c2f362 does not change. It mends two more cases of an
 ANTENNA_ENABLE taken as symbol 0 starts, in the RTL of both builds: two packets back to back, whose
@@ -723,7 +723,8 @@ machine after the release runs of R37), 0b8cf20 (18 of 18, 452 s, beside the sig
 18, 356 s, alone on an idle machine after the release runs of R56, with the swap sweeps among the
 unit benches; the environment held only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE) and b49fd74 (18
 of 18, 823 s, beside the sign-off run R58, with the pair and off sweeps among the unit benches and
-the same environment). Nothing had
+the same environment) and 6ac9052 (18 of 18, 575 s, alone on an idle machine after the release runs
+of R59, the same environment). Nothing had
 to move into `make signoff` to keep CI within 20 minutes. It was not run as an unprivileged user.
 
 `make signoff` is the whole run: it rebuilds every level from the committed files to GDS with its
